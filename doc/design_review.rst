@@ -1,0 +1,126 @@
+========================
+Agena-CRE Design Review
+========================
+
+The architecture plan of Agena-CRE was reviewed before design work by
+reviewers given only the requirements and the plan. They worked concrete
+cases through it (ordinary operation, limits, errors and mode changes, and
+the budgets) and reported the faults they could show. The plan was then
+corrected. A second review of the job lifecycle, the resets and memory BIST
+found the cases of section 2. Each finding is listed with its failing case,
+its fix or the reason for none, and the testbench run, model or flow run
+that covers it. Testbench runs are named by their ``+test`` plusarg, and
+the Murphi models run with ``make model``.
+
+
+1. Plan review
+==============
+
+The findings of the first review are listed below.
+
+============================  ==============================================  ========  ==============================================  ========================
+Finding                       Failing case                                    Severity  Fix, or reason for none                         Covered by
+============================  ==============================================  ========  ==============================================  ========================
+R1 stale read at distance 9   Update X issues at t and writes at the edge     serious   Stall at distances 1 to 7, forward from the WB  make model, same_address
+                              ending t+9. A same-row update issuing at t+9              register at 8 and from a one-entry register of
+                              reads the macro on that edge, gets the old                the previous write at 9, read the macro from
+                              row, and at t+10 neither forward source holds             10. No reliance on a read and write of one row
+                              X, so X is lost from the sum.                             at one edge.
+
+R2 no register phase          A master on clk that guesses the wrong phase    serious   reg_phase output, a flop on clk with the 693    registers, resets
+                              completes a handshake one clk cycle before the            ps budget. The divider is cleared only while
+                              port samples. A write is lost, a response is              both resets are asserted.
+                              seen twice, and the path has 75 ps instead of
+                              1,141 ps.
+
+R3 ctb_ready from header      Ready was raised from the word enable of the    serious   ctb_ready is a flop, set when every slice       top placement run,
+                              offered header, a pin-to-pin path of 693 + 693            keeps a credit after the beat of the current    backpressure
+                              ps in a 1,067 ps period.                                  cycle. The P0 payload flops have no enable.
+
+R4 drain took update slots    Each drain operation used the single issue      serious   A drain operation issues with an update to the  workload
+                              slot of every slice. With fan-in 2 a slice                other bank, or alone when no update waits.
+                              needed 1.33 slots per cycle and intake fell to
+                              about 300 Gb/s while jobs drained.
+
+R5 seven slices               Choosing the nearest size picks 7 above about   serious   NUM_SLICES is 8, or 6 only after a reviewed     slice synthesis run
+                              26,700 cells per slice. One slice then takes              redesign of steering and floorplan. Seven is
+                              two words of every beat, credits drift until a            excluded.
+                              queue overflows, the columns leave their port
+                              bits, and the rate falls to about 378 Gb/s.
+
+R6 infinity became NaN        The textbook two-sum of (1.0, +0) and +Inf      serious   A non-finite sum in A gives (sum, +0) and       special, fp32
+                              gives e = Inf - Inf = NaN, and (MAX, +0) + MAX            bypasses B and C. A sum in C that rounds to
+                              gives (NaN, NaN) where IEEE 754 gives +Inf.               infinity gives (inf, +0). The drain returns a
+                                                                                        non-finite high word with +0.
+
+R7 write after core reset     The register block, on alternate clk edges,     serious   The core synchronizer gives the register block  resets
+                              sees the core reset one clk edge late, so a               an early copy one clk_reg cycle ahead. Readies
+                              handshake completes with the core already in              stay low until the core is out of reset and
+                              reset and the write is lost.                              its clear is done.
+
+R8 IR split on wrong supply   Signoff states drop as a share of 0.70 V, so    serious   0.45% for the slice and 1.7% for the top,       slice routed run, top
+                              0.6% + 1.8% is 16.8 mV at peak and 21 mV at               15.05 mV at peak and 18.8 mV at 1.25 times      routed run
+                              1.25 times peak, over 18.9 mV.                            peak.
+
+R9 tdo budget                 tdo is launched on the falling edge of tck, 5   serious   tdo has an output budget of 2.5 ns.             top placement run
+                              ns into a 10 ns period, which leaves nothing                                                              (shift, func)
+                              for a 5 ns outside delay.
+
+M1 res_ready fan-out          res_ready reaches 545 enables spread over 464   minor     The results pins and port register lie within   top placement run
+                              um and needs 200 to 250 ps of the 342 ps left.            about 120 um at the centre of the south edge.
+
+M2 top estimate low           The listed top units need about 4,400 flops     minor     None to the estimate, which is the              top synthesis run
+                              and four renormalizer lanes, about 25,000                 specification's. The measured count is
+                              cells against 14,500.                                     reported against it.
+
+M3 scan_out in func           A chain's last flop is on clk and was timed     minor     Every scan_out is gated by test_mode.           top placement run (func)
+                              against a tck output budget with 133 ps
+                              between edges.
+
+M4 dropped beat wedged job    A misaligned beat of an open job was never      minor     It counts as received and sets the job's error  lifecycle
+                              counted as received, so the job never                     bit, which the status and the results header
+                              finished.                                                 carry.
+
+M5 drain forwarded its pair   An update of a new job eight cycles after a     minor     A drain forwards its write data (zero). An      make model, lifecycle
+                              drain of the same row took the old sum.                   open that overlaps a live job is refused, and
+                                                                                        done is set when the last results beat has
+                                                                                        left.
+
+M6 BIST against traffic       BIST could take the macros with operations in   minor     The TAP start passes a synchronizer. BIST       mbist
+                              flight, and a TAP reset could end it on                   waits for idle slices, holds ctb_ready low,
+                              different edges in different slices.                      stops the drain, and a core reset must follow.
+
+M7 signed zero                Rows clear to +0, so a sum of -0 contributions  minor     None to the design. The specification states    special
+                              returns +0.                                               IEEE 754 signs from +0 rows.
+============================  ==============================================  ========  ==============================================  ========================
+
+
+2. Second review
+================
+
+The cases found by the second review are listed below.
+
+============================  ==============================================  ========  ==============================================  ========================
+Finding                       Failing case                                    Severity  Fix, or reason for none                         Covered by
+============================  ==============================================  ========  ==============================================  ========================
+S1 credits of dropped beats   A dropped beat took one credit in every slice   serious   P1 gives back the credits of every word it      lifecycle
+                              and never gave it back, so after eight dropped            does not send, for disabled words and dropped
+                              beats ctb_ready stayed low for good.                      beats.
+
+S2 open of a busy job         An open naming a job that was still OPEN,       serious   Such an open is refused as busy (code 2) and    lifecycle
+                              FINISHED or DRAINING was accepted, reset its              the entry is left unchanged.
+                              counts under beats and drains in flight, and
+                              corrupted sums.
+
+S3 register reset, no clock   clk_reg stops while both resets are asserted,   serious   The register-port outputs are gated by the      resets
+                              so a synchronous register reset never acts and            asynchronously asserted synchronizer output,
+                              stale AXI outputs survive the reset.                      and the synchronizer releases two clk_reg
+                                                                                        edges after the clock restarts.
+
+S4 BIST select untimed        The BIST select was held constant in both fast  serious   The select is left free in mbist mode and       top placement run
+                              modes, so neither timed its paths.                        registered at each slice, and the controller    (mbist), mbist
+                                                                                        waits 4 cycles before the first access.
+
+S5 beat of wrong format       A beat whose format differed from its job's     serious   It is dropped, counted in DROPPED and as        lifecycle
+                              had no defined outcome.                                   received, and sets the job's error bit.
+============================  ==============================================  ========  ==============================================  ========================

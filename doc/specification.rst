@@ -1,0 +1,536 @@
+=======================
+Agena-CRE Specification
+=======================
+
+Agena-CRE folds FP32 and FP64 reduction contributions arriving from the
+network into double-word (high, low) accumulators and returns the
+renormalized pairs up the reduction tree. It is built in ASAP7 at 937.5 MHz
+at the SS corner (0.63 V, 100 C) as eight copies of one hardened slice
+(``cre_slice``) under a top level (``cre_top``) that holds the shared logic
+and no SRAMs. The ports, headers and registers are specified in the
+Agena-CRE Interface Specification, which is the reference for
+verification. This document gives the function, the pipeline, the clocks
+and resets, the test modes, the floorplan and the power grid, with the
+sizes and margins from which they follow.
+
+
+1. Function
+===========
+
+A 512-bit beat on the contributions port carries eight 64-bit words, each
+one FP64 element or two FP32 elements, for one job. The job table, written
+over the AXI4-Lite register port, gives each of the 32 jobs a base row, a
+row count, an expected beat count and a format. The ingress checks every
+beat against its job and steers word i to slice i, at slice row base + b,
+where b is the beat index taken from the element offset. Each slice adds
+its word into the stored pair with a compensated addition (two-sum, error
+fold, fast two-sum). When a job has received its expected number of beats
+it is finished and queued for the drain, which reads every row of the job
+from all eight slices, renormalizes each pair once more and returns the row
+on the results port as two beats, high words first. Each drained row is
+written back to (+0, +0) and is then clear for the next job.
+
+The sustained rate follows from the clock and the slice count. The port
+carries 400 Gb/s, which on a 512-bit bus is one beat every 1.28 ns
+(781.25 MHz). The core clock is 1.2 times that word rate, and eight slices
+each retiring one 64-bit update per cycle take 8 x 64 bit x 937.5 MHz =
+480 Gb/s. The 20% margin absorbs same-row stalls and the drain traffic.
+
+Additions are IEEE 754 binary64, or binary32 on each 32-bit lane alone,
+rounded to nearest even, with subnormals kept. The compensated step for an
+update x of the pair (H, L) is listed below.
+
+======  ======  ==============================================================
+Step    Cycles  Operation
+======  ======  ==============================================================
+A       3       s = RNE(H + x), e = (H + x) - s exactly. A non-finite s gives
+                the pair (s, +0), and B and C pass it through.
+B       2       t = RNE(L + e).
+C       2       hi = RNE(s + t), lo = (s + t) - hi exactly. A hi that rounds
+                to infinity gives (hi, +0).
+======  ======  ==============================================================
+
+A NaN result is the canonical quiet NaN (64'h7FF8_0000_0000_0000,
+32'h7FC0_0000 per lane). Zero results follow the IEEE 754 sign rules. A sum
+of negative zeros into a cleared row returns +0, because the row starts at
++0. The drain applies the fast two-sum once more and passes a
+non-finite high word as (high, +0).
+
+
+2. Pipeline
+===========
+
+2.1 Stages and cycle budget
+---------------------------
+
+The top registers the port (P0), looks up the job and stages each word at
+its slice column (P1). The slice queues the word (Q), issues it (IS), reads
+the bank (RD), runs the three adder steps and writes back (WB). Only issue
+stalls, and the write-back slot of every operation is fixed when it issues.
+The stages are listed below, with the cycle in which each holds an
+operation whose beat was accepted at the edge ending cycle 0.
+
+=====  ======  =====  =========================================================
+Stage  Cycles  Cycle  Work
+=====  ======  =====  =========================================================
+P0     1       1      contributions port register at the south edge
+P1     1       2      job lookup and checks, row, staging register at the column
+Q      1       3      slice input queue, written at the slice boundary
+IS     1       4      hazard compare, read address to both macros of the bank
+RD     1       5      macro data (218 ps), forward multiplexer, operand register
+A      3       6-8    two-sum of high word and contribution
+B      2       9-10   error folded into the low word
+C      2       11-12  fast two-sum of the new pair
+WB     1       13     write register, macro write at the edge ending cycle 13
+=====  ======  =====  =========================================================
+
+The port-to-write-back latency is therefore 13 cycles against the required
+16. The three spare cycles are the only room for a stage added during
+timing closure, and each one spent also lengthens the same-row interval.
+
+2.2 Same-row issue distance
+---------------------------
+
+An operation that issues d cycles after an earlier operation of the same
+row is handled as shown below. The read is launched at the edge that ends
+IS and the write lands at the edge that ends IS + 9. At distance 9 the
+read and the earlier write therefore share an edge. The design never relies on the
+macro for that case.
+
+==========  ==========================================================
+Distance d  Operands of the later operation
+==========  ==========================================================
+1 to 7      issue stalls until the distance reaches 8
+8           forwarded from the WB register
+9           forwarded from a one-entry register holding the row and
+            pair written in the previous cycle
+10 or more  read from the macro
+==========  ==========================================================
+
+A stream aimed at one row therefore sustains one update every 8 cycles,
+half the required interval of 16. A stall holds the queue head and every
+entry behind it.
+
+2.3 Drain operations
+--------------------
+
+A drain operation enters the slice queue behind every earlier update, and
+behind an update that arrives in the same cycle. It is ordered by the
+hazard tracker like an update. Its pair, taken after the RD forward
+multiplexer, enters the slice's return FIFO (8 entries), and it writes (+0,
++0) in its own WB slot, which is also the value it forwards. A drain
+operation needs no adder, so issue sends the queue head together with the
+entry behind it when one is an update and the other a drain operation,
+their rows are in different banks and both are free of hazards. A drain
+operation with no update beside it issues alone. Each bank still sees at
+most one read and one write per cycle. The top pops all eight return FIFOs
+together and tracks their space by counting drain operations sent minus
+pops. A pop every second cycle keeps pace with the results port, which
+takes one row in two beats.
+
+2.4 Credits
+-----------
+
+Each slice queue holds 8 entries, and the ingress keeps 8 credits per
+slice. An accepted beat takes one credit in every slice at P0, and P1 gives
+back the credits of the words it does not send (disabled words and dropped
+beats). A drain operation takes one credit in every slice. A slice returns
+one credit for each entry leaving its queue, up to two per cycle.
+``ctb_ready`` is a flop that is set when every slice will still hold a
+credit after the beat accepted in the current cycle. The header therefore
+reaches only registers, and the P0 payload flops capture every cycle with
+no enable.
+
+
+3. Memories
+===========
+
+Each slice holds four ``fakeregfile_128x64`` macros (1R1W, 128 words of 64
+bits, 8.36 um by 33.6 um, pins on the west edge in M4, power on M4
+straps), 32 in all. Bank ``row[0]`` holds the row at macro address
+``row[7:1]``, with the high word in one macro and the low word in the
+other. Both clocks of every macro are ``clk``. The kit provides a typical
+Liberty view only, so the macros are timed with a 10% derate, each is
+counted at 3 mW for power, and every figure that rests on them is marked
+as an estimate. The project's own behavioural model returns the inverted
+old row for a read and a write of one row at the same edge, to make any
+reliance on that case fail in simulation.
+
+After a core reset each slice clears its 256 rows to (+0, +0), both banks
+in parallel, in 128 cycles, and holds back its credits until the clear is
+done.
+
+
+4. Clocks and resets
+====================
+
+4.1 Clocks
+----------
+
+The three clocks are listed below. No clock is asynchronous to another.
+
+===========  ==========  ========  ============================================
+Clock        Frequency   Period    Source
+===========  ==========  ========  ============================================
+``clk``      937.5 MHz   1.067 ns  port, through the DFT clock multiplexer
+``clk_reg``  468.75 MHz  2.133 ns  clock gate on ``clk``, enable toggling each
+                                   cycle
+``tck``      100 MHz     10 ns     port, TAP in every mode, every scan flop in
+                                   shift
+===========  ==========  ========  ============================================
+
+The core clock is ``test_mode ? tck : clk``, selected at the root of the
+core tree. ``clk_reg`` shares that tree, and its rising edges fall on every
+second ``clk`` edge. ``reg_phase`` is a flop on ``clk`` that is high in the
+cycle ending on a ``clk_reg`` rising edge. It tells an AXI4-Lite master
+running on ``clk`` which edges the register port samples. Paths between ``clk``
+and ``clk_reg`` are timed as ordinary synchronous paths, and a register
+write is handed to the core domain so that it acts exactly once. ``tck``
+never runs while ``clk`` runs. The signals between the TAP and the core are
+static test controls, with a ``static`` crossing entry and a bounded
+``set_max_delay``. The MBIST start request passes a two-flop synchronizer
+into the core domain.
+
+The divider is held clear only while both resets are asserted, so
+``clk_reg`` runs through a reset of either domain alone. Its clear passes
+its own synchronizer on ``clk``. After a joint reset ``clk_reg`` restarts
+two ``clk`` edges after the first of the two resets is released.
+
+4.2 Resets
+----------
+
+Each reset input is asynchronous and active low, and passes a two-flop
+synchronizer (``cre_reset_sync``, asynchronous assert, synchronous release)
+whose output serves as a synchronous active-high reset. Datapath flops have
+no reset. The effect of each reset alone and its minimum length are listed
+below.
+
+=============  ===========  ================  =================================
+Reset          Clock        Minimum length    Clears
+=============  ===========  ================  =================================
+``rst_n``      ``clk``      8 ``clk`` cycles  job table, DONE, ERROR, DROPPED,
+                                              OPEN_RESULT, BIST state, credits,
+                                              ingress, drain, results port,
+                                              slices (then the 256-row clear)
+``rst_reg_n``  ``clk_reg``  4 ``clk_reg``     JOB_BASE, JOB_EXPECT, IRQ_ENABLE,
+                            cycles (8 clk)    AXI channel state, ``irq``
+``trst_n``     ``tck``      2 ``tck`` cycles  TAP controller, instruction
+                                              register (IDCODE), data registers
+=============  ===========  ================  =================================
+
+The core synchronizer output closes the register port's ready outputs
+as soon as it asserts. Two ``clk`` edges later an early copy clears
+``ctb_ready``, and the core's own reset flop asserts one ``clk_reg`` cycle
+(two ``clk`` edges) after the early copy. The slices take the reset
+through a column flop and their own input flop, six edges after the
+synchronizer asserts, and their ``init_done`` is low one edge after that.
+The ready outputs and ``ctb_ready`` stay low until the core is out of
+reset and every slice has finished its clear. Holding ``rst_n`` for 8
+cycles keeps the synchronizer output asserted for at least nine edges, so
+every stage of this pipeline, ``init_done`` included, has taken the reset
+before any stage is released, and no port sees a stale ready state.
+
+The register synchronizer runs on ``clk_reg``, and its asynchronously
+asserted output gates ``axi_awready``, ``axi_wready``, ``axi_arready``,
+``axi_bvalid`` and ``axi_rvalid`` low at once. The minimum of 4
+``clk_reg`` cycles lets a write already being handed to the core domain
+(one ``clk_reg`` cycle) settle into a state in which it has acted once or
+not at all, and leaves at least two ``clk_reg`` edges of synchronous reset
+after that. While both resets are asserted the divider is clear and
+``clk_reg`` stops, so the synchronous reset of the register block cannot
+act. The gating keeps its outputs low all the same, and the register
+synchronizer releases two ``clk_reg`` edges after the clock restarts, so
+the synchronous reset always acts on at least two edges.
+
+``tck`` runs only on a tester. ``trst_n`` must therefore be held across two
+``tck`` cycles. A rising edge puts the controller in Test-Logic-Reset
+and loads IDCODE, and the falling edge after it clears the ``tdo`` flop.
+A TAP reset alone leaves the core, the register port and a running BIST
+untouched.
+
+The outcome of each reset against traffic and transfers is given in the
+Agena-CRE Interface Specification, section 8.
+
+
+5. Modes and case analysis
+==========================
+
+Each mode is timed with its own SDC. The clocks and the values held by case
+analysis are listed below.
+
+=========  ==================================  ==================  ==========
+Mode       Clocks                              Case analysis       BIST select
+=========  ==================================  ==================  ==========
+``func``   ``clk``, ``clk_reg``, ``tck``       ``test_mode`` = 0,  held at 0
+                                               ``scan_en`` = 0
+``shift``  ``tck``                             ``test_mode`` = 1,  not timed
+                                               ``scan_en`` = 1
+``mbist``  ``clk``, ``clk_reg``, ``tck``       ``test_mode`` = 0,  free
+                                               ``scan_en`` = 0
+=========  ==================================  ==================  ==========
+
+The BIST select is left free in ``mbist`` because holding it there as well
+would leave its own paths, and the collar multiplexers' BIST inputs,
+untimed in every mode. The select leaves a flop in the controller and is
+registered again at each slice boundary. The controller waits 4 cycles
+after raising it before the first macro access, to let the slice register
+and the collar multiplexers settle, with two cycles to spare, before any
+macro enable is asserted.
+
+In ``shift`` the core clock multiplexer selects ``tck``, and ``test_mode``
+opens the ``clk_reg`` clock gate. Every scan flop then shifts on ``tck``. The
+slice sees ``tck`` on its ``clk`` pin, with a period of 10 ns.
+
+
+6. Memory BIST
+==============
+
+One controller in the top runs March C- on all 32 macros in parallel, with
+all-0 and all-1 data backgrounds: up(w0), up(r0,w1), up(r1,w0),
+down(r0,w1), down(r1,w0), up(r0). That is 10 operations on each of the 128
+addresses, 1,280 in all, or about 1,300 cycles of ``clk`` including the
+select wait. The controller never reads and writes one row at the same
+edge. The expected value for each compare is the background bit of the read
+issued one cycle earlier, and each slice collar keeps a sticky fail bit per
+macro (bank 0 high, bank 0 low, bank 1 high, bank 1 low).
+
+A run is started by a write to BIST_CONTROL or by the TAP instruction
+MBIST_START on a tester, with the clocks taken in turn (``tck`` to load,
+``clk`` to run, ``tck`` to read MBIST_STATUS). The controller lowers
+``ctb_ready`` and stops the drain from issuing operations, waits until
+every slice is idle and every drain operation already issued has been
+returned, and then raises the select. The test overwrites the
+accumulators, so ``ctb_ready`` and the drain stay stopped after the run
+until a core reset, which also clears the fail bits.
+
+
+7. Scan
+=======
+
+Scan uses multiplexed scan flops swapped in by an odb script, because the
+flow's ``scan_replace`` fails on ASAP7. Each slice has two chains
+(``scan_in[1:0]``, ``scan_out[1:0]``), tied off in the RTL and stitched in
+the layout. Top chain k (``scan_in[k]`` to ``scan_out[k]``) runs through
+both chains of slice k and then through one eighth of the top's own flops,
+so the eight top chains are within a few percent of one another in length.
+Each ``scan_out`` is gated by ``test_mode`` and is constant outside scan, so
+its last flop, which is clocked by ``clk`` in ``func``, is not timed against
+a ``tck`` output budget. Shift runs at 100 MHz.
+
+
+8. Floorplan
+============
+
+8.1 Slice
+---------
+
+The slice outline is a 1.5:1 rectangle at 54% utilization of cells and
+macros, with every pin on its south long edge. Its size is derived below
+and is set again from the first synthesis.
+
+=====================================  ==============================
+Quantity                               Value
+=====================================  ==============================
+standard cells (estimate)              25,000 x 0.12 um2 = 3,000 um2
+macros                                 4 x 8.36 x 33.6 um = 1,124 um2
+outline area at 54%                    4,124 / 0.54 = 7,637 um2
+outline at 1.5:1                       107.0 um x 71.4 um
+=====================================  ==============================
+
+Bank 0 is stacked (high word above low word) against the west edge and
+mirrored so that its pins face east. Bank 1 is stacked against the east
+edge unmirrored, its pins facing west. The two stacks are 67.2 um tall,
+which with a 2 um halo needs an outline at least 69.2 um tall, reached at
+about 23,000 cells. Below that the four macros go in a row along the north
+edge in two facing pairs. The hazard tracker, the adder and the forward
+paths lie between the banks, and the input queue and return FIFO near the
+south pins.
+
+The slice has 242 signal pins (update 74, drain 9, return 130, BIST 17,
+clock, reset, status, credit and scan 12). On 107 um of edge that is one
+pin per 0.44 um, placed on M5 and M3.
+
+8.2 Top
+-------
+
+The top places the slices in four columns and two rows. Slice k sits in
+column k div 2, slice 2c in the south row and slice 2c + 1 in the north
+row. Each column then lies above its own 128 bits of the contributions
+port. Both rows are unmirrored. The north row's pins face the channel
+between the rows, and its nets cross the south row on M7. Channels between slices
+are at most 12 um and may hold top repeaters and the staging flops of the
+north row. The die follows from the array.
+
+==================================  ============================================
+Quantity                            Value
+==================================  ============================================
+array width                         4 x 107 + 3 x 12 = 464 um
+array height                        2 x 71.4 + 12 = 155 um
+west band                           36 um (register block, TAP, BIST, clocks)
+south band                          30 um (ingress, job table, drain, ports)
+die                                 about 500 um x 185 um
+==================================  ============================================
+
+The south band's depth is set by wiring rather than area. The return buses
+of the columns converge on the drain at the centre. Up to 512 bits cross
+the band on each side of it, which needs about 28 um of M4 and M6 at half
+their tracks.
+
+The port pins are grouped as follows.
+
+===================================================  ======  ================
+Pins                                                 Count   Edge
+===================================================  ======  ================
+``ctb_payload`` (128 bits under each column)         512     south
+``res_payload``, ``res_header``, ``res_valid``,      582     south, within
+``res_ready``, ``ctb_header``, ``ctb_valid``,                120 um of the
+``ctb_ready``, ``clk``, ``rst_n``                            centre
+``axi_*``, ``irq``, ``reg_phase``, ``rst_reg_n``     109     west
+``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,      23      west
+``test_mode``, ``scan_en``, ``scan_in``,
+``scan_out``
+===================================================  ======  ================
+
+The centre group puts ``res_ready`` within reach of the 545 enables of the
+results port register, and keeps the results path and the job lookup short.
+At 582 pins in 120 um the pitch is about 0.2 um, which M5 and M7 hold with
+room.
+
+
+9. Power grid
+=============
+
+The grid layers are listed below.
+
+=====  ===========  ====================================================
+Level  Layers       Use
+=====  ===========  ====================================================
+slice  M1, M2       rails on the cell rows
+slice  M5, M6       straps, M5 joined to the macros' M4 power straps.
+                    The M6 straps are the slice's power pins.
+top    M8           straps directly above the slice M6 straps, joined by
+                    via stacks through M7
+top    M9           straps across the die, under the bump columns
+=====  ===========  ====================================================
+
+Bumps form an array at 50 um pitch over the whole die, alternating VDD and
+VSS, about 40 in all. Each bump is given to signoff as the points where its
+pad meets the M9 straps.
+
+The static drop limit is 3% of 0.63 V (18.9 mV) at 1.25 times the peak
+workload's power, summed over both levels. Drop is linear in current, so at
+1.0 times peak the sum must stay under 15.1 mV. Signoff computes power at
+the typical corner and states the drop as a share of its 0.70 V. The split
+is derived below.
+
+==============  ========  =========  ============  ================
+Level           Share     At 1.0x    At 1.25x      Path
+==============  ========  =========  ============  ================
+slice           0.45%     3.15 mV    3.94 mV       pins to cells
+top             1.7%      11.90 mV   14.88 mV      bumps to pins
+sum                       15.05 mV   18.81 mV
+limit                     15.12 mV   18.90 mV
+==============  ========  =========  ============  ================
+
+The top takes the larger share because it carries the whole die's current
+from bumps up to 50 um away, while a slice carries only its own current and
+sits directly under the top's M8. The peak workload is random-address FP64
+updates in every slice at full rate with every macro reading and writing
+each cycle. The macros alone account for 32 x 3 mW = 96 mW (an estimate),
+and the logic's share comes from the testbench's workload activity.
+
+
+10. Timing budgets
+==================
+
+10.1 Top ports
+--------------
+
+The port budgets below are delays outside the block. The figure inside is
+what remains of the period after the uncertainty of 32 ps.
+
+=======================  =========  ========  =========  ==================
+Ports                    Clock      Outside   Inside     Note
+=======================  =========  ========  =========  ==================
+``ctb_*``, ``res_*``     ``clk``    693 ps    342 ps     65% of the period
+``reg_phase``            ``clk``    693 ps    342 ps     output
+``axi_*``, ``irq``       clk_reg    960 ps    1,141 ps   45% of 2,133 ps
+``tdo``                  ``tck``    2.5 ns    2.47 ns    falling-edge launch
+other TAP and scan       ``tck``    5 ns      4.97 ns    half the period
+=======================  =========  ========  =========  ==================
+
+The 65% budget leaves about 370 ps of the 1,067 ps period inside the top.
+At the contributions port that is the path from the pin to the P0 flops,
+placed under their columns, and from the ``ctb_ready`` flop to its pin.
+At the results port it is the fan-out of ``res_ready`` to 545 enables, the
+reason for the centre group. The AXI4-Lite ports count from ``clk_reg``.
+The master on ``clk`` launches and samples only at the edges that end a
+cycle in which ``reg_phase`` is high, which gives it the whole ``clk_reg``
+period. ``tdo`` leaves on the falling edge of ``tck`` at 5 ns, and a 5 ns
+budget would leave nothing. A budget of 2.5 ns leaves 2.5 ns inside.
+
+10.2 Slice ports
+----------------
+
+Every slice input is driven by a top flop (a P1 staging flop, the reset
+and BIST flops, or the drain), and every slice output is captured by a top
+flop. No path runs through the top from one slice pin to another. The slice
+is therefore constrained with 40% of the period (427 ps) outside on every
+input and output, which leaves it 608 ps for its clock insertion delay and
+the logic to its first or from its last flop. The top's 427 ps covers a
+staging flop placed next to the pins, or the route from the column to the
+drain at the centre, together with the skew between the top's tree and
+the slice's own. In ``shift`` the same ports are timed on the 10 ns ``tck``
+period at 50%.
+
+
+11. Threshold-voltage plan
+==========================
+
+Cells are mapped to LVT. Repair may swap cells on failing paths to SLVT,
+at most 35% of each level's cells, measured by the project's own script.
+The paths expected to need it are the RD stage (macro clock-to-output of
+218 ps plus 10%, then the forward multiplexer), the adder's stages, and
+the port paths of section 10.1. Hold buffers and the ``tck`` logic use RVT.
+
+
+12. Slice count
+===============
+
+``NUM_SLICES`` is 8. The estimates are 25,000 cells per slice and 14,500
+for the top's own logic, about 215,000 placed in all. The top's listed
+units (about 4,400 flops and four renormalizer lanes) are likely to need
+about 25,000, and the measured count is reported against the estimate.
+Six slices would bring the total nearer 215,000 only if a slice exceeded
+about 28,600 cells. Six need a new steering and a 3 by 2 floorplan and
+reach only 360 Gb/s (90% of line rate). That change would go through its
+own review. Seven is excluded. One slice would take two words of every
+beat, its credits would drift by one every seven beats until its queue
+overflowed, the columns would no longer lie over their port bits, and the
+rate would fall to about 378 Gb/s.
+
+
+13. Measured results
+====================
+
+The figures below are filled in from the runs of the flow and the
+testbench.
+
+==================================  ===============  ===============  ==============
+Figure                              Limit            Planned          Measured
+==================================  ===============  ===============  ==============
+slice cells                         50,000           25,000           to be measured
+top cells of its own                29,000           14,500           to be measured
+placed cells in all                                  215,000          to be measured
+slice outline                                        107 x 71 um      to be measured
+die                                                  500 x 185 um     to be measured
+port to write-back latency          16 cycles        13 cycles        to be measured
+same-row interval                   16 cycles        8 cycles         to be measured
+throughput, workload run            400 Gb/s (min)   480 Gb/s (peak)  to be measured
+setup slack, every mode and corner  0 ps (min)                        to be measured
+hold slack, every mode and corner   0 ps (min)                        to be measured
+static drop, slice at 0.70 V        0.45%                             to be measured
+static drop, top at 0.70 V          1.7%                              to be measured
+SLVT share of cells, slice          35%                               to be measured
+SLVT share of cells, top            35%                               to be measured
+==================================  ===============  ===============  ==============

@@ -1,0 +1,54 @@
+# -----------------------------------------------------------------------------
+# floorplan.tcl  Slice outline from the synthesized cell area
+# -----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Synthesis leaves buffers and gates that drive nothing (12,000 on the first
+# run). They go first, so that the outline follows the live cells.
+eliminate_dead_logic
+
+# -----------------------------------------------------------------------------
+# Cell and macro area
+# -----------------------------------------------------------------------------
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Core at the target utilization and aspect ratio
+# -----------------------------------------------------------------------------
+# The core is a whole number of rows high and of sites wide, so the figures
+# below are rounded up.
+foreach library [[ord::get_db] getLibs] {
+    set site [$library findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} break
+}
+set site_width  [expr {double([$site getWidth]) / $dbu}]
+set row_height  [expr {double([$site getHeight]) / $dbu}]
+set utilization $::env(FLOORPLAN_UTILIZATION)
+set aspect      $::env(FLOORPLAN_ASPECT)
+set margin      $::env(FLOORPLAN_MARGIN)
+
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set core_width  [expr {ceil($core_height * $aspect / $site_width) * $site_width}]
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
+
+set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+    [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+puts [format "Slice cells   %10.1f um2 in %d instances" $cell_area [llength [$block getInsts]]]
+puts [format "Slice macros  %10.1f um2" $macro_area]
+puts [format "Slice core    %10.3f x %.3f um at %.0f%%" $core_width $core_height [expr {100 * $utilization}]]
+puts [format "Slice die     %10.3f x %.3f um" $die_width $die_height]

@@ -1,0 +1,34 @@
+# -----------------------------------------------------------------------------
+# pdn.tcl  Slice power grid, M1 to M6
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Supply nets
+# -----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Cell rows and straps
+# -----------------------------------------------------------------------------
+# The M6 straps are the slice's supply pins. The top's M8 straps run straight
+# above them, so their pitch is fixed for both levels.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7 -offset 0.300
+add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+# The core's M5 straps cross every macro and drop onto its M4 supply straps.
+define_pdn_grid -name macros -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+    -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid macros -layers {M4 M5}

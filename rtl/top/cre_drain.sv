@@ -1,0 +1,363 @@
+// -----------------------------------------------------------------------------
+// cre_drain.sv  Drain sequencing, renormalization and results port
+// -----------------------------------------------------------------------------
+
+module cre_drain
+  import cre_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  reset,
+  input  logic                                  test_mode,
+  input  logic                                  bist_stop,
+
+  // Finished jobs
+  input  logic                                  queue_valid,
+  input  logic [JOB_WIDTH-1:0]                  queue_job,
+  output logic                                  drain_start,
+  input  logic [NUM_JOBS-1:0]                   job_format,
+  input  logic [NUM_JOBS-1:0][ROW_WIDTH-1:0]    job_base,
+  input  logic [NUM_JOBS-1:0][COUNT_WIDTH-1:0]  job_count,
+  input  logic [NUM_JOBS-1:0]                   job_error,
+  output logic                                  drain_finish,
+  output logic [JOB_WIDTH-1:0]                  drain_finish_job,
+
+  // Drain operations
+  input  logic                                  drain_credit_ok,
+  output logic                                  drain_waiting,
+  output logic                                  drain_issue,
+  output logic [ROW_WIDTH-1:0]                  drain_row,
+  output logic                                  drain_quiet,
+
+  // Slice return FIFOs
+  input  logic [NUM_SLICES-1:0]                 ret_valid,
+  input  logic [NUM_SLICES-1:0][WORD_WIDTH-1:0] ret_high,
+  input  logic [NUM_SLICES-1:0][WORD_WIDTH-1:0] ret_low,
+  output logic                                  ret_pop,
+
+  // Results port
+  output logic                                  res_valid,
+  input  logic                                  res_ready,
+  output logic [31:0]                           res_header,
+  output logic [PAYLOAD_WIDTH-1:0]              res_payload
+);
+
+  localparam int OUTSTANDING_WIDTH = $clog2(RETURN_DEPTH + 1);
+  localparam int META_POINTER      = $clog2(RETURN_DEPTH);
+
+  typedef struct packed {
+    logic [JOB_WIDTH-1:0] job;
+    logic                 format;
+    logic                 error;
+    logic [ROW_WIDTH-1:0] row;
+    logic                 last;
+  } row_meta_t;
+
+  typedef logic [RENORM_LANES-1:0][WORD_WIDTH-1:0] half_words_t;
+
+  // Sequencer
+  logic                           active;
+  logic [JOB_WIDTH-1:0]           sequence_job;
+  logic                           sequence_format;
+  logic                           sequence_error;
+  logic [ROW_WIDTH-1:0]           sequence_relative;
+  logic [COUNT_WIDTH-1:0]         sequence_left;
+  logic [OUTSTANDING_WIDTH-1:0]   outstanding;
+  logic                           return_room;
+
+  // Row descriptions in flight
+  row_meta_t                      meta_entry [RETURN_DEPTH];
+  logic [META_POINTER-1:0]        meta_read;
+  logic [META_POINTER-1:0]        meta_write;
+  row_meta_t                      meta_head;
+  row_meta_t                      meta_issue;
+
+  // Renormalizer pipeline
+  logic                           advance;
+  logic                           lane_clk;
+  logic                           second_half;
+  logic                           row_ready;
+  logic                           fetch;
+  logic                           lane_in_valid;
+  logic                           lane_in_second;
+  row_meta_t                      lane_in_meta;
+  half_words_t                    lane_in_high;
+  half_words_t                    lane_in_low;
+  logic [1:0]                     lane_valid;
+  logic [1:0]                     lane_second;
+  row_meta_t                      lane_meta [2];
+  half_words_t                    lane_out_high;
+  half_words_t                    lane_out_low;
+  half_words_t                    hold_upper;
+  half_words_t                    hold_lower;
+  logic                           low_pending;
+  row_meta_t                      low_meta;
+
+  // Beats
+  logic                           emit_valid;
+  logic [31:0]                    emit_header;
+  logic [PAYLOAD_WIDTH-1:0]       emit_payload;
+  logic                           skid_valid;
+  logic [31:0]                    skid_header;
+  logic [PAYLOAD_WIDTH-1:0]       skid_payload;
+  logic                           port_load;
+  logic                           last_leaves;
+
+  // ---------------------------------------------------------------------------
+  // Row sequencer
+  // ---------------------------------------------------------------------------
+
+  assign drain_start   = ~active & queue_valid & ~bist_stop;
+  assign return_room   = outstanding < OUTSTANDING_WIDTH'(RETURN_DEPTH);
+  assign drain_issue   = active & drain_credit_ok & return_room & ~bist_stop;
+  assign drain_waiting = active;
+  assign drain_quiet   = ~active & (outstanding == '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      active <= 1'b0;
+    end else if (drain_start) begin
+      active <= 1'b1;
+    end else if (drain_issue & (sequence_left == COUNT_WIDTH'(1))) begin
+      active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_start) begin
+      sequence_job      <= queue_job;
+      sequence_format   <= job_format[queue_job];
+      sequence_error    <= job_error[queue_job];
+      sequence_relative <= '0;
+      sequence_left     <= job_count[queue_job];
+      drain_row         <= job_base[queue_job];
+    end else if (drain_issue) begin
+      sequence_relative <= sequence_relative + ROW_WIDTH'(1);
+      sequence_left     <= sequence_left - COUNT_WIDTH'(1);
+      drain_row         <= drain_row + ROW_WIDTH'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding + OUTSTANDING_WIDTH'(drain_issue) - OUTSTANDING_WIDTH'(ret_pop);
+    end
+  end
+
+  return_bound : assert property (@(posedge clk) disable iff (reset) outstanding <= OUTSTANDING_WIDTH'(RETURN_DEPTH));
+
+  // ---------------------------------------------------------------------------
+  // Row descriptions
+  // ---------------------------------------------------------------------------
+
+  assign meta_issue.job    = sequence_job;
+  assign meta_issue.format = sequence_format;
+  assign meta_issue.error  = sequence_error;
+  assign meta_issue.row    = sequence_relative;
+  assign meta_issue.last   = sequence_left == COUNT_WIDTH'(1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      meta_write <= '0;
+      meta_read  <= '0;
+    end else begin
+      if (drain_issue) begin
+        meta_write <= meta_write + META_POINTER'(1);
+      end
+      if (ret_pop) begin
+        meta_read <= meta_read + META_POINTER'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_issue) begin
+      meta_entry[meta_write] <= meta_issue;
+    end
+  end
+
+  assign meta_head = meta_entry[meta_read];
+
+  // ---------------------------------------------------------------------------
+  // Lane feed
+  // ---------------------------------------------------------------------------
+
+  // The lanes have no enable, so their clock is gated with the pipeline. A
+  // full skid register stops the whole pipeline, lanes included.
+  assign advance = ~skid_valid;
+
+  cre_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (test_mode),
+    .gated_clk   (lane_clk)
+  );
+
+  assign row_ready = &ret_valid;
+  assign fetch     = advance & (second_half | row_ready);
+  assign ret_pop   = advance & second_half;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      second_half   <= 1'b0;
+      lane_in_valid <= 1'b0;
+      lane_valid    <= 2'b00;
+      low_pending   <= 1'b0;
+    end else if (advance) begin
+      second_half   <= fetch & ~second_half;
+      lane_in_valid <= fetch;
+      lane_valid    <= {lane_valid[0], lane_in_valid};
+      low_pending   <= lane_valid[1] & lane_second[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch) begin
+      lane_in_second <= second_half;
+      lane_in_meta   <= meta_head;
+      for (int lane = 0; lane < RENORM_LANES; lane++) begin
+        if (second_half) begin
+          lane_in_high[lane] <= ret_high[lane + RENORM_LANES];
+          lane_in_low[lane]  <= ret_low[lane + RENORM_LANES];
+        end else begin
+          lane_in_high[lane] <= ret_high[lane];
+          lane_in_low[lane]  <= ret_low[lane];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      lane_second  <= {lane_second[0], lane_in_second};
+      lane_meta[0] <= lane_in_meta;
+      lane_meta[1] <= lane_meta[0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Renormalizer lanes
+  // ---------------------------------------------------------------------------
+
+  for (genvar lane = 0; lane < RENORM_LANES; lane++) begin : g_lane
+    cre_renorm_lane u_lane (
+      .clk      (lane_clk),
+      .format   (lane_in_meta.format),
+      .in_high  (lane_in_high[lane]),
+      .in_low   (lane_in_low[lane]),
+      .out_high (lane_out_high[lane]),
+      .out_low  (lane_out_low[lane])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat assembly
+  // ---------------------------------------------------------------------------
+
+  // The first half waits in the hold register. When the second half arrives
+  // the high beat leaves, and the upper hold takes the second half's low words.
+  always_ff @(posedge clk) begin
+    if (advance & lane_valid[1]) begin
+      if (lane_second[1]) begin
+        hold_upper <= lane_out_low;
+      end else begin
+        hold_upper <= lane_out_high;
+        hold_lower <= lane_out_low;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance & lane_valid[1] & lane_second[1]) begin
+      low_meta <= lane_meta[1];
+    end
+  end
+
+  assign emit_valid = advance & ((lane_valid[1] & lane_second[1]) | low_pending);
+
+  always_comb begin
+    emit_header = '0;
+    if (low_pending) begin
+      emit_header[4:0]  = low_meta.job;
+      emit_header[5]    = low_meta.format;
+      emit_header[6]    = 1'b1;
+      emit_header[7]    = low_meta.error;
+      emit_header[15:8] = low_meta.row;
+      emit_header[16]   = low_meta.last;
+      emit_payload      = {hold_upper, hold_lower};
+    end else begin
+      emit_header[4:0]  = lane_meta[1].job;
+      emit_header[5]    = lane_meta[1].format;
+      emit_header[6]    = 1'b0;
+      emit_header[7]    = lane_meta[1].error;
+      emit_header[15:8] = lane_meta[1].row;
+      emit_header[16]   = 1'b0;
+      emit_payload      = {lane_out_high, hold_upper};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Skid and port registers
+  // ---------------------------------------------------------------------------
+
+  // res_ready drives only the port register enable and the done flag. The
+  // pipeline behind it stops on the registered skid flag.
+  assign port_load = ~res_valid | res_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      skid_valid <= ~port_load;
+    end else begin
+      skid_valid <= emit_valid & ~port_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit_valid) begin
+      skid_header  <= emit_header;
+      skid_payload <= emit_payload;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      res_valid <= 1'b0;
+    end else if (port_load) begin
+      res_valid <= skid_valid | emit_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_load & (skid_valid | emit_valid)) begin
+      if (skid_valid) begin
+        res_header  <= skid_header;
+        res_payload <= skid_payload;
+      end else begin
+        res_header  <= emit_header;
+        res_payload <= emit_payload;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Job completion
+  // ---------------------------------------------------------------------------
+
+  assign last_leaves = res_valid & res_ready & res_header[16];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_finish <= 1'b0;
+    end else begin
+      drain_finish <= last_leaves;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_finish_job <= res_header[4:0];
+  end
+
+endmodule

@@ -1,0 +1,152 @@
+// -----------------------------------------------------------------------------
+// cre_tap.sv  IEEE 1149.1 test access port controller
+// -----------------------------------------------------------------------------
+
+module cre_tap
+  import cre_pkg::*;
+(
+  input  logic                         tck,
+  input  logic                         reset,
+  input  logic                         tms,
+  input  logic                         tdi,
+  output logic                         tdo,
+
+  // Memory BIST
+  output logic                         mbist_start,
+  input  logic                         mbist_busy,
+  input  logic                         mbist_done,
+  input  logic [NUM_SLICES*MACROS-1:0] mbist_fail
+);
+
+  localparam int DR_WIDTH = 2 + NUM_SLICES * MACROS;
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t          state;
+  tap_state_t          state_next;
+  logic [3:0]          instruction;
+  logic [3:0]          ir_shift;
+  logic [DR_WIDTH-1:0] dr_shift;
+  logic [DR_WIDTH-1:0] dr_shifted;
+
+  // ---------------------------------------------------------------------------
+  // State machine
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    case (state)
+      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        state_next = tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       state_next = tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         state_next = tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         state_next = tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         state_next = tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         state_next = tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       state_next = tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         state_next = tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         state_next = tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         state_next = tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         state_next = tms ? UPDATE_IR : SHIFT_IR;
+      default:          state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  end
+
+  always_ff @(posedge tck) begin
+    if (reset) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Instruction register
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge tck) begin
+    if (reset | (state == TEST_LOGIC_RESET)) begin
+      instruction <= IR_IDCODE;
+      ir_shift    <= IR_IDCODE;
+    end else begin
+      case (state)
+        CAPTURE_IR: ir_shift <= IR_IDCODE;
+        SHIFT_IR:   ir_shift <= {tdi, ir_shift[3:1]};
+        UPDATE_IR:  instruction <= ir_shift;
+        default:    ;
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Data registers
+  // ---------------------------------------------------------------------------
+
+  // Unassigned codes select the bypass bit.
+  always_comb begin
+    dr_shifted = dr_shift >> 1;
+    case (instruction)
+      IR_IDCODE:       dr_shifted[31] = tdi;
+      IR_MBIST_STATUS: dr_shifted[DR_WIDTH-1] = tdi;
+      default:         dr_shifted[0] = tdi;
+    endcase
+  end
+
+  always_ff @(posedge tck) begin
+    if (state == CAPTURE_DR) begin
+      case (instruction)
+        IR_IDCODE:       dr_shift <= DR_WIDTH'(CHIP_ID);
+        IR_MBIST_STATUS: dr_shift <= {mbist_fail, mbist_done, mbist_busy};
+        IR_MBIST_START:  dr_shift <= DR_WIDTH'(mbist_start);
+        IR_BYPASS:       dr_shift <= '0;
+        default:         dr_shift <= '0;
+      endcase
+    end else if (state == SHIFT_DR) begin
+      dr_shift <= dr_shifted;
+    end
+  end
+
+  always_ff @(posedge tck) begin
+    if (reset | (state == TEST_LOGIC_RESET)) begin
+      mbist_start <= 1'b0;
+    end else if ((state == UPDATE_DR) & (instruction == IR_MBIST_START)) begin
+      mbist_start <= dr_shift[0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Test data out
+  // ---------------------------------------------------------------------------
+
+  always_ff @(negedge tck) begin
+    if (reset) begin
+      tdo <= 1'b0;
+    end else if (state == SHIFT_DR) begin
+      tdo <= dr_shift[0];
+    end else if (state == SHIFT_IR) begin
+      tdo <= ir_shift[0];
+    end else begin
+      tdo <= 1'b0;
+    end
+  end
+
+endmodule

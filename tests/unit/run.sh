@@ -1,0 +1,38 @@
+#!/bin/sh
+# -----------------------------------------------------------------------------
+# run.sh  Build and run the compensated adder unit testbench
+# -----------------------------------------------------------------------------
+set -eu
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+build=${CRE_UNIT_BUILD:-/var/cache/cre/adder}
+
+mkdir -p "$build"
+verilator --binary --timing -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+  --top-module cre_comp_adder_tb -Mdir "$build" -o cre_comp_adder_tb \
+  -CFLAGS -O1 -j 0 \
+  "$root/rtl/slice/cre_fp_lzc.sv" \
+  "$root/rtl/slice/cre_fp_prefix_and.sv" \
+  "$root/rtl/slice/cre_fp_increment.sv" \
+  "$root/rtl/slice/cre_fp_negate.sv" \
+  "$root/rtl/slice/cre_fp_compound_add.sv" \
+  "$root/rtl/slice/cre_fp_align.sv" \
+  "$root/rtl/slice/cre_fp_round.sv" \
+  "$root/rtl/slice/cre_fp_normalize.sv" \
+  "$root/rtl/slice/cre_two_sum.sv" \
+  "$root/rtl/slice/cre_fp_update_lane.sv" \
+  "$root/rtl/slice/cre_comp_adder.sv" \
+  "$root/rtl/top/cre_renorm_lane.sv" \
+  "$here/cre_comp_adder_tb.sv" > "$build/build.log" 2>&1 || { cat "$build/build.log"; echo "0 passed, 1 failed"; exit 1; }
+
+status=0
+"$build/cre_comp_adder_tb" +verilator+seed+${CRE_UNIT_SEED:-1} +verilator+quiet > "$build/run.log" 2>&1 || status=$?
+grep -v -e '^- ' -e '^\[' -e '^%' -e '^[0-9]* passed, [0-9]* failed$' "$build/run.log" || true
+
+summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/run.log" || echo "0 passed, 1 failed")
+echo "$summary"
+case "$summary" in
+  *" 0 failed") exit $status ;;
+  *) exit 1 ;;
+esac
