@@ -5,7 +5,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci test lock bench bench-top bench-slice unit-test model-test early early-slice early-top
+.PHONY: all ci ci-parallel ci-slice-layout ci-top-early test bench bench-top bench-slice unit-test early-slice early-top
 
 all: test
 
@@ -14,7 +14,31 @@ all: test
 # -----------------------------------------------------------------------------
 test: ci
 
-ci: model-test unit-test bench
+# The benches spend most of their time compiling, so they run beside the
+# slice layout and the top synthesis.
+ci: model-test unit-test
+	$(MAKE) -j4 --output-sync=target ci-parallel
+
+ci-parallel: bench-top bench-slice ci-slice-layout ci-top-early
+
+ci-slice-layout:
+	$(MAKE) NUM_CORES=6 slice-place
+	$(MAKE) slice-check
+	$(MAKE) slice-check-bad
+	$(MAKE) early-slice
+
+ci-top-early:
+	$(MAKE) NUM_CORES=2 top-synth
+	$(MAKE) early-top
+
+# -----------------------------------------------------------------------------
+# Constraints before routing
+# -----------------------------------------------------------------------------
+early-slice:
+	$(SIGNOFF) run signoff/cre_slice.toml --early build/cre_slice/results/3_place.odb
+
+early-top:
+	$(SIGNOFF) run signoff/cre_top.toml --early build/cre_top/results/1_2_yosys.v
 
 # -----------------------------------------------------------------------------
 # Function
@@ -32,3 +56,4 @@ unit-test:
 
 -include mk/model.mk
 -include mk/flow.mk
+-include mk/top.mk

@@ -11,12 +11,15 @@
     "rtl/slice/cre_bank.sv",
     "rtl/slice/cre_bist_collar.sv",
     "rtl/slice/cre_comp_adder.sv",
+    "rtl/slice/cre_fp_add.sv",
     "rtl/slice/cre_fp_align.sv",
     "rtl/slice/cre_fp_compound_add.sv",
+    "rtl/slice/cre_fp_delay.sv",
     "rtl/slice/cre_fp_increment.sv",
     "rtl/slice/cre_fp_lzc.sv",
     "rtl/slice/cre_fp_negate.sv",
     "rtl/slice/cre_fp_normalize.sv",
+    "rtl/slice/cre_fp_order.sv",
     "rtl/slice/cre_fp_prefix_and.sv",
     "rtl/slice/cre_fp_round.sv",
     "rtl/slice/cre_fp_update_lane.sv",

@@ -28,8 +28,10 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # -----------------------------------------------------------------------------
 # Port loads and drivers
 # -----------------------------------------------------------------------------
+# The clock port has no driver here, because the slice's timing views are
+# written from these constraints and a driver would enter every arc.
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 
 # -----------------------------------------------------------------------------
 # Top staging flops and top capture flops

@@ -50,6 +50,13 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # -----------------------------------------------------------------------------
+# Scan inputs
+# -----------------------------------------------------------------------------
+# scan_en is held low, so the slices' scan inputs, which their views check
+# against clk, capture nothing while clk runs.
+set_false_path -from [get_ports scan_in*] -to [get_clocks clk]
+
+# -----------------------------------------------------------------------------
 # Asynchronous resets
 # -----------------------------------------------------------------------------
 # Each reset asserts asynchronously and is released through its synchronizer,

@@ -8,6 +8,7 @@ import os
 import re
 import subprocess
 import sys
+import tempfile
 
 FLOW = os.path.dirname(os.path.abspath(__file__))
 
@@ -40,15 +41,17 @@ def read_settings(path):
 
 
 def read_layout(odb):
-    environment = dict(os.environ, LAYOUT_ODB=os.path.abspath(odb))
-    result = subprocess.run(
-        ["openroad", "-no_init", "-no_splash", "-exit", os.path.join(FLOW, "common", "layout_facts.tcl")],
-        capture_output=True, text=True, env=environment)
-    for line in result.stdout.splitlines():
-        if line.startswith("LAYOUT_FACTS "):
-            return json.loads(line[len("LAYOUT_FACTS "):])
-    sys.stderr.write(result.stdout[-2000:] + result.stderr[-2000:])
-    raise SystemExit("check_floorplan: no layout facts from " + odb)
+    with tempfile.TemporaryDirectory() as folder:
+        facts = os.path.join(folder, "facts.json")
+        environment = dict(os.environ, LAYOUT_ODB=os.path.abspath(odb), LAYOUT_FACTS=facts)
+        result = subprocess.run(
+            ["openroad", "-no_init", "-no_splash", "-exit", os.path.join(FLOW, "common", "layout_facts.tcl")],
+            capture_output=True, text=True, env=environment)
+        if result.returncode or not os.path.exists(facts):
+            sys.stderr.write(result.stdout[-2000:] + result.stderr[-2000:])
+            raise SystemExit("check_floorplan: no layout facts from " + odb)
+        with open(facts) as handle:
+            return json.load(handle)
 
 
 class Checker:

@@ -9,13 +9,13 @@ NUM_CORES  ?= 8
 # command line. DFFHQx4 has no scan twin, so synthesis must not map to it.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish slice-check slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish slice-views slice-check slice-check-bad slice-clean
 
 # -----------------------------------------------------------------------------
 # Slice
 # -----------------------------------------------------------------------------
 SLICE_BUILD := $(FLOW_BUILD)/cre_slice
-SLICE_FLOW   = $(MAKE) -C $(FLOW_HOME) \
+SLICE_ORFS   = $(MAKE) -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/flow/cre_slice/config.mk \
     WORK_HOME=$(SLICE_BUILD) \
     RESULTS_DIR=$(SLICE_BUILD)/results \
@@ -26,25 +26,74 @@ SLICE_FLOW   = $(MAKE) -C $(FLOW_HOME) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 slice-synth:
-	$(SLICE_FLOW) synth
+	$(SLICE_ORFS) synth
 
 slice-floorplan:
-	$(SLICE_FLOW) floorplan
+	$(SLICE_ORFS) floorplan
 
 slice-place:
-	$(SLICE_FLOW) place
+	$(SLICE_ORFS) place
 
 slice-cts:
-	$(SLICE_FLOW) cts
+	$(SLICE_ORFS) cts
 
 slice-route:
-	$(SLICE_FLOW) route
+	$(SLICE_ORFS) route
 
 slice-finish:
-	$(SLICE_FLOW) finish
+	$(SLICE_ORFS) finish
+
+# Views for the top, one session a corner, from the placed database until
+# the slice is routed.
+SLICE_VIEW_SOURCE ?= 3_place
+
+slice-views:
+	for corner in slow typical fast; do \
+	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	        VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(SLICE_BUILD)/views || exit 1; \
+	done
 
 slice-check: slice-place
 	python3 flow/check_floorplan.py --settings flow/cre_slice/config.mk --odb $(SLICE_BUILD)/results/3_place.odb
 
+# Settings that miss every target must fail the check.
+slice-check-bad:
+	! python3 flow/check_floorplan.py --settings tests/floorplan/bad_settings.mk --odb $(SLICE_BUILD)/results/3_place.odb
+
 slice-clean:
 	rm -rf $(SLICE_BUILD)
+
+# -----------------------------------------------------------------------------
+# Top
+# -----------------------------------------------------------------------------
+TOP_BUILD := $(FLOW_BUILD)/cre_top
+TOP_ORFS   = $(MAKE) -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(CURDIR)/flow/cre_top/config.mk \
+    WORK_HOME=$(TOP_BUILD) \
+    RESULTS_DIR=$(TOP_BUILD)/results \
+    REPORTS_DIR=$(TOP_BUILD)/reports \
+    LOG_DIR=$(TOP_BUILD)/logs \
+    OBJECTS_DIR=$(TOP_BUILD)/objects \
+    SLICE_VIEWS=$(SLICE_BUILD)/views \
+    NUM_CORES=$(NUM_CORES) \
+    DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: top-floorplan top-place top-cts top-route top-finish top-clean
+
+top-floorplan:
+	$(TOP_ORFS) floorplan
+
+top-place:
+	$(TOP_ORFS) place
+
+top-cts:
+	$(TOP_ORFS) cts
+
+top-route:
+	$(TOP_ORFS) route
+
+top-finish:
+	$(TOP_ORFS) finish
+
+top-clean:
+	rm -rf $(TOP_BUILD)

@@ -6,10 +6,10 @@ const
   JOBS:          2;
   ROWS:          2;
   CREDITS:       2;
-  RETURN_DEPTH:  1;
+  RETURN_DEPTH:  2;
   MAX_EXPECT:    2;
-  BEATS:         4;
-  OPENS:         3;
+  BEATS:         5;
+  OPENS:         4;
 
   -- Nonzero values select a known-bad variant; make model expects each to fail.
   --   1  a dropped beat keeps its credit
@@ -92,7 +92,7 @@ begin
   return jobs[j].state != IDLE;
 end;
 
-function covers(j: Job; r: Row): boolean;
+function owns_row(j: Job; r: Row): boolean;
 begin
   return jobs[j].base <= r & r < jobs[j].base + jobs[j].count;
 end;
@@ -193,12 +193,13 @@ begin
   end;
 
   if busy_for_open(j) then
-    -- code 2, entry unchanged
+    cover "open refused as busy" true;
   elsif base + count > ROWS then
-    -- code 3
+    cover "open refused for bad parameters" true;
   elsif overlap then
-    -- code 1
+    cover "open refused for overlap" true;
   else
+    cover "job number opened again after done" jobs[j].done;
     jobs[j].state := OPEN;
     jobs[j].base := base;
     jobs[j].count := count;
@@ -248,6 +249,7 @@ begin
     elsif port.malformed | port.relative >= entry.count then
       entry.failed := true;
       entry.received := entry.received + 1;
+      cover "job finishes on a dropped beat" entry.received = entry.expected;
       if MUTATION != 1 then
         return_credit();
       end;
@@ -337,7 +339,7 @@ rule "slice retires head"
 begin
   alias head: slice[0] do
     if head.kind = UPDATE then
-      assert jobs[head.job].state != IDLE & covers(head.job, head.row)
+      assert jobs[head.job].state != IDLE & owns_row(head.job, head.row)
         "update reached a row its job does not own";
       assert !drained[head.job][head.row - jobs[head.job].base]
         "update retired after its row was drained";
@@ -402,6 +404,12 @@ end;
 -- Properties
 -- -----------------------------------------------------------------------------
 
+cover "drain operation waits behind a staged update"
+  draining & staged.valid & credits > 0 & return_owed < RETURN_DEPTH;
+
+cover "beat waits for a credit"
+  credits = 0 & beats_left > 0 & !port.valid;
+
 invariant "jobs holding rows never overlap"
   forall a: Job do
     forall b: Job do
@@ -422,7 +430,7 @@ invariant "received never passes expected"
 
 invariant "idle rows are zero"
   forall r: Row do
-    (forall j: Job do !(holds_rows(j) & covers(j, r)) end
+    (forall j: Job do !(holds_rows(j) & owns_row(j, r)) end
      & slice_count = 0 & !staged.valid)
     -> memory[r] = 0
   end;

@@ -3,9 +3,9 @@
 -- -----------------------------------------------------------------------------
 
 const
-  QUEUE_DEPTH:    3;
+  QUEUE_DEPTH:    4;
   RETURN_DEPTH:   2;
-  OPERATIONS:     3;
+  OPERATIONS:     4;
   WB_AGE:         9;
   POISON:         3;
 
@@ -222,6 +222,16 @@ begin
       if operand = POISON then
         error "operand taken from a read that met a write of its row";
       end;
+      cover "update forwarded from WB"
+        pipe[b][1].kind = UPDATE & pipe[b][1].source = FROM_WB;
+      cover "update forwarded from the previous write"
+        pipe[b][1].kind = UPDATE & pipe[b][1].source = FROM_PREVIOUS;
+      cover "drain forwarded from WB"
+        pipe[b][1].kind = DRAIN & pipe[b][1].source = FROM_WB;
+      cover "drain forwarded from the previous write"
+        pipe[b][1].kind = DRAIN & pipe[b][1].source = FROM_PREVIOUS;
+      cover "update takes the zero of a drain from WB"
+        pipe[b][1].kind = UPDATE & pipe[b][1].source = FROM_WB & pipe[b][WB_AGE].kind = DRAIN;
 
       if pipe[b][1].kind = UPDATE then
         pipe[b][1].value := increment(operand);
@@ -257,6 +267,10 @@ begin
     end;
   end;
 
+  cover "update and drain issued together" issued = 2;
+  cover "dual issue with a forward"
+    issued = 2 & (source_for(queue[0]) != MACRO | source_for(queue[1]) != MACRO);
+
   for n := 0 to 1 do
     if n < issued then
       alias e: queue[n]; f: fresh[queue[n].bank] do
@@ -277,6 +291,7 @@ begin
   for b: Bank do
     if reads[b] then
       if pipe[b][WB_AGE].busy & pipe[b][WB_AGE].index = fresh[b].index then
+        cover "read meets the write of its row" true;
         read_data[b] := POISON;
       else
         read_data[b] := memory[b][fresh[b].index];
@@ -349,6 +364,9 @@ end;
 
 invariant "issue never stalls past distance 7"
   head_wait <= 7;
+
+cover "issue stalls for 7 cycles"
+  head_wait = 7;
 
 invariant "rows owned by one operation within 7 cycles"
   forall b: Bank do

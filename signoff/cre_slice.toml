@@ -33,3 +33,21 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched on the placed database"
+
+# Port budgets
+# Every slice pin is driven or captured by a top flop, so 40% of the period
+# is left outside on each side (specification, slice port budgets).
+[[timing.port]]
+name      = "*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.4267]
+output_ns = [0.0, 0.4267]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10

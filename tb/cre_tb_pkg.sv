@@ -36,7 +36,7 @@ package cre_tb_pkg;
     logic [7:0]  exponent;
     logic [22:0] fraction;
     logic [51:0] wide;
-    int          lead;
+    int          leading;
     sign     = a[31];
     exponent = a[30:23];
     fraction = a[22:0];
@@ -45,12 +45,12 @@ package cre_tb_pkg;
     if (exponent == 8'd0) begin
       if (fraction == 0)
         return {sign, 63'd0};
-      lead = 0;
+      leading = 0;
       for (int i = 0; i < 23; i++)
         if (fraction[i])
-          lead = i;
-      wide = 52'(fraction) << (52 - lead);
-      return {sign, 11'(lead - 149 + 1023), wide};
+          leading = i;
+      wide = 52'(fraction) << (52 - leading);
+      return {sign, 11'(leading - 149 + 1023), wide};
     end
     return {sign, 11'(int'(exponent) - 127 + 1023), fraction, 29'd0};
   endfunction

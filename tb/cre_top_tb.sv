@@ -439,6 +439,10 @@ module cre_top_tb;
   longint       ctb_first_accept  = -1;
   longint       ctb_last_accept   = -1;
   bit           ctb_ready_seen_low = 1'b0;
+  longint       ctb_idle_count    = 0;
+  longint       ctb_stall_count   = 0;
+  longint       ctb_idle_at_accept  = 0;
+  longint       ctb_stall_at_accept = 0;
 
   function automatic logic [511:0] random_payload();
     logic [511:0] value;
@@ -464,13 +468,19 @@ module cre_top_tb;
       #(SAMPLE - DRIVE);
       if (rst_n && ctb_ready === 1'b0)
         ctb_ready_seen_low = 1'b1;
+      if (!ctb_valid)
+        ctb_idle_count++;
+      else if (ctb_ready !== 1'b1)
+        ctb_stall_count++;
       if (ctb_valid && ctb_ready === 1'b1 && rst_n && ctb_queue.size() != 0) begin
         model_accept(ctb_header, ctb_payload);
         void'(ctb_queue.pop_front());
         ctb_accepts++;
         if (ctb_first_accept < 0)
           ctb_first_accept = cycle;
-        ctb_last_accept = cycle;
+        ctb_last_accept     = cycle;
+        ctb_idle_at_accept  = ctb_idle_count;
+        ctb_stall_at_accept = ctb_stall_count;
       end
     end
   end
@@ -850,7 +860,7 @@ module cre_top_tb;
 
   // Two passes over the rows; the second starts with the rows the first
   // sent earliest, so the two updates of a row are at least count/2 apart.
-  function automatic void fan_in_two(ref logic [543:0] beats[$], input int job, input bit fp64, input int count,
+  task automatic fan_in_two(ref logic [543:0] beats[$], input int job, input bit fp64, input int count,
                                      input bit edge_values);
     int order[$];
     int early[$];
@@ -871,7 +881,7 @@ module cre_top_tb;
       beats.push_back({make_header(job, fp64, early[k], 8'hFF), edge_values ? payload_mixed(fp64) : payload_f64(-20, 20)});
     foreach (late[k])
       beats.push_back({make_header(job, fp64, late[k], 8'hFF), edge_values ? payload_mixed(fp64) : payload_f64(-20, 20)});
-  endfunction
+  endtask
 
   // One job opened, filled in two passes and drained
   task automatic run_simple_job(int job, bit fp64, int base, int count);
@@ -1033,6 +1043,8 @@ module cre_top_tb;
     int  opened   = 0;
     int  next_job = 0;
     real gbps;
+    longint idle_start;
+    longint stall_start;
     foreach (region_job[r])
       region_job[r] = -1;
     res_mode = 0;
@@ -1040,6 +1052,8 @@ module cre_top_tb;
     ctb_first_accept = -1;
     ctb_accepts      = 0;
     reg_write(ADDR_JOB_EXPECT, 2 * WORK_ROWS);
+    idle_start  = -1;
+    stall_start = -1;
 
     while (opened < WORK_JOBS) begin
       int region;
@@ -1054,6 +1068,10 @@ module cre_top_tb;
         fan_in_two(job_beats[next_job], next_job, 1'b1, WORK_ROWS, 1'b0);
         filling.push_back(next_job);
         opened++;
+        if (idle_start < 0) begin
+          idle_start  = ctb_idle_count;
+          stall_start = ctb_stall_count;
+        end
         next_job = (next_job + 1) % NUM_JOBS;
       end else begin
         step();
@@ -1065,8 +1083,9 @@ module cre_top_tb;
     feeding = 1'b0;
     gbps = real'(ctb_accepts) * 512.0 / (real'(ctb_last_accept - ctb_first_accept + 1) * period_ns);
     wait_results();
-    $display("workload: %0d beats in %0d cycles, %0d results beats", ctb_accepts,
-             ctb_last_accept - ctb_first_accept + 1, res_beats);
+    $display("workload: %0d beats in %0d cycles, %0d results beats, %0d cycles without a beat offered, %0d with ctb_ready low",
+             ctb_accepts, ctb_last_accept - ctb_first_accept + 1, res_beats,
+             ctb_idle_at_accept - idle_start, ctb_stall_at_accept - stall_start);
     $display("FIGURE throughput_gbps %0.1f", gbps);
     step(10);
     reg_check(ADDR_DONE, done_mask(), 32'hFFFF_FFFF, "DONE");
@@ -1091,10 +1110,8 @@ module cre_top_tb;
     step();
     push_beat(first[543:512], first[511:0]);
     if (variant == 0) begin
-      while (ctb_queue.size() != 0)
-        step();
+      step(distance);
       first_cycle = ctb_last_accept;
-      step(distance - 1);
       push_beat(second[543:512], second[511:0]);
       wait_ctb_empty();
       if (ctb_last_accept - first_cycle != distance)
@@ -1900,6 +1917,11 @@ module cre_top_tb;
         fail("tdo not low in test reset");
     end
     trst_n = 1'b1;
+
+    // The release passes a two-flop synchronizer on tck, so the access
+    // opens with two Test-Logic-Reset cycles, which hold the state either way
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b1, 1'b0, unused);
     tap_check_idcode("at once after trst_n");
     tap_ir(IR_IDCODE);
     tap_check_idcode("after loading IDCODE");

@@ -132,8 +132,10 @@ foreach bterm [$block getBTerms] {
 # -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
-puts "LAYOUT_FACTS {\"die\": [box [$block getDieArea]], \"core\": [box [$block getCoreArea]],\
+set facts [open $::env(LAYOUT_FACTS) w]
+puts $facts "{\"die\": [box [$block getDieArea]], \"core\": [box [$block getCoreArea]],\
     \"cell_area\": [format %.3f $cell_area], \"macros\": \[[join $macros ", "]\],\
     \"cells\": \[[join $cells ", "]\], \"pins\": \[[join $pins ", "]\],\
     \"supply_layers\": \[[join [lmap layer $supply_layers {quoted $layer}] ", "]\],\
     \"chains\": \[[join $chains ", "]\]}"
+close $facts

@@ -63,6 +63,10 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # Supplies
 # -----------------------------------------------------------------------------
+# Timing-driven placement adds buffers without supply connections, so they
+# are connected first.
+global_connect
+
 set open_supplies 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {

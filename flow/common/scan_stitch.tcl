@@ -9,7 +9,7 @@ set db     [ord::get_db]
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
-set band   [expr {10 * [[lindex [$block getRows] 0] getSite] getHeight]}]
+set band   [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
 # -----------------------------------------------------------------------------
 # Flops by column and band

@@ -29,11 +29,12 @@ export FLOW_SDC           = $(SDC_FILE)
 # -----------------------------------------------------------------------------
 # LVT maps the logic, flops and clock buffers. SLVT is for the critical paths
 # and is held to 35% of the cells by the floorplan check.
-export ASAP7_USE_VT   = LVT RVT SLVT
-export CORNER         = WC
-export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
+export ASAP7_USE_VT      = LVT RVT SLVT
+export CORNER            = WC
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIB)
 
 export ADDITIONAL_LIBS = $(MACRO_LIB)
 export ADDITIONAL_LEFS = $(MACRO_LEF)

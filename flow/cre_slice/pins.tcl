@@ -7,7 +7,7 @@ proc ports_matching {block pattern} {
     set names {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
-        if {[regexp "^($pattern)(\\\[(\\d+)\\\])?\$" [$bterm getName] -> base - - bit]} {
+        if {[regexp "^($pattern)(\\\[(\\d+)\\\])?\$" [$bterm getName] -> base - bit]} {
             lappend names [list $base [expr {$bit eq "" ? -1 : $bit}] [$bterm getName]]
         }
     }

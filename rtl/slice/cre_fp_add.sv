@@ -24,7 +24,6 @@ module cre_fp_add #(
   output logic [LOW_COUNT-1:0]      plain_zeros,
   output logic [LOW_COUNT-1:0]      negated_zeros,
   output logic [NEAR_COUNT-1:0]     near_shift,
-  output logic [WORD-2:0]           near_half,
   output logic [SCALE_WIDTH-1:0]    error_base,
   output logic [SCALE_WIDTH-1:0]    error_low_base,
   output logic [DENORMAL_SHIFT-1:0] denormal_shift
@@ -81,24 +80,18 @@ module cre_fp_add #(
 
   // Near path shift. A marker bit at the exponent limit stops the count there,
   // so no compare follows it.
-  logic [PRECISION:0] near_marker;
+  logic [PRECISION+1:0] near_marker;
 
-  assign near_marker = (PRECISION + 1)'(1 << PRECISION) >> (larger_effective - EXPONENT_WIDTH'(1));
+  assign near_marker = (PRECISION + 2)'(1 << (PRECISION + 1)) >> larger_effective;
 
   cre_fp_lzc #(
     .WIDTH (PRECISION + 1)
   ) u_near_lzc (
-    .data  (near_difference | near_marker),
+    .data  (near_difference | near_marker[PRECISION:0]),
     .count (near_shift)
   );
 
   // Exponent terms for the last stage
-  logic [EXPONENT_WIDTH-1:0] half_exponent;
-  logic [FRACTION_WIDTH-1:0] half_fraction;
-
-  assign half_exponent  = larger_effective - EXPONENT_WIDTH'(PRECISION);
-  assign half_fraction  = FRACTION_WIDTH'(1) << (larger_effective - EXPONENT_WIDTH'(2));
-  assign near_half      = (larger_effective > EXPONENT_WIDTH'(PRECISION)) ? {half_exponent, {FRACTION_WIDTH{1'b0}}} : {{EXPONENT_WIDTH{1'b0}}, half_fraction};
   assign error_base     = SCALE_WIDTH'(larger_effective) - SCALE_WIDTH'(FRACTION_WIDTH);
   assign error_low_base = SCALE_WIDTH'(larger_effective) - SCALE_WIDTH'(FRACTION_WIDTH + 2);
   assign denormal_shift = DENORMAL_SHIFT'(2 * FRACTION_WIDTH + 3) - DENORMAL_SHIFT'(larger_effective);

@@ -34,7 +34,7 @@ module cre_fp_align #(
   logic [PRECISION-1:0] far_high;
 
   assign {far_high, far_low} = {smaller_mantissa, {GUARD{1'b0}}} >> distance;
-  assign far_addend          = {1'b0, far_high} ^ {(PRECISION + 1){subtract}};
+  assign far_addend = {1'b0, far_high} ^ {(PRECISION + 1){subtract}};
 
   // Discarded bits: bit j of the smaller mantissa lands below the high part
   // exactly when j is under the distance
@@ -47,8 +47,6 @@ module cre_fp_align #(
   logic [PRECISION:0]   near_smaller;
   logic [PRECISION+1:0] forward;
   logic [PRECISION+1:0] backward;
-  logic [PRECISION+1:0] forward_unused;
-  logic [PRECISION+1:0] backward_unused;
 
   assign near_larger  = {larger_mantissa, 1'b0};
   assign near_smaller = distance[0] ? {1'b0, smaller_mantissa} : {smaller_mantissa, 1'b0};
@@ -58,7 +56,7 @@ module cre_fp_align #(
   ) u_forward (
     .first        (near_larger),
     .second       (~near_smaller),
-    .sum          (forward_unused),
+    .sum          (),
     .sum_plus_one (forward)
   );
 
@@ -67,7 +65,7 @@ module cre_fp_align #(
   ) u_backward (
     .first        (near_smaller),
     .second       (~near_larger),
-    .sum          (backward_unused),
+    .sum          (),
     .sum_plus_one (backward)
   );
 

@@ -12,26 +12,25 @@ module cre_fp_normalize #(
   localparam int SCALE_WIDTH    = EXPONENT_WIDTH + 2,
   localparam int DENORMAL_SHIFT = $clog2(GUARD + 1 + FRACTION_WIDTH)
 ) (
-  input  logic [WORD-1:0]        larger,
-  input  logic [WORD-1:0]        smaller,
-  input  logic                   near,
-  input  logic                   bypass,
-  input  logic                   special,
-  input  logic                   invalid,
-  input  logic [WORD-1:0]        far_sum,
-  input  logic                   far_overflow,
-  input  logic [GUARD:0]         far_error,
-  input  logic [LOW_COUNT-1:0]   far_error_zeros,
-  input  logic                   far_error_sign,
-  input  logic [PRECISION:0]     near_difference,
-  input  logic                   near_sign,
-  input  logic [NEAR_COUNT-1:0]  near_shift,
-  input  logic [WORD-2:0]        near_half,
-  input  logic [SCALE_WIDTH-1:0] error_base,
-  input  logic [SCALE_WIDTH-1:0] error_low_base,
+  input  logic [WORD-1:0]           larger,
+  input  logic [WORD-1:0]           smaller,
+  input  logic                      near_path,
+  input  logic                      bypass,
+  input  logic                      special,
+  input  logic                      invalid,
+  input  logic [WORD-1:0]           far_sum,
+  input  logic                      far_overflow,
+  input  logic [GUARD:0]            far_error,
+  input  logic [LOW_COUNT-1:0]      far_error_zeros,
+  input  logic                      far_error_sign,
+  input  logic [PRECISION:0]        near_difference,
+  input  logic                      near_sign,
+  input  logic [NEAR_COUNT-1:0]     near_shift,
+  input  logic [SCALE_WIDTH-1:0]    error_base,
+  input  logic [SCALE_WIDTH-1:0]    error_low_base,
   input  logic [DENORMAL_SHIFT-1:0] denormal_shift,
-  output logic [WORD-1:0]        sum,
-  output logic [WORD-1:0]        error
+  output logic [WORD-1:0]           sum,
+  output logic [WORD-1:0]           error
 );
 
   localparam int EXTENDED_WIDTH = GUARD + 1 + FRACTION_WIDTH;
@@ -43,10 +42,10 @@ module cre_fp_normalize #(
   assign larger_effective = {larger_exponent[EXPONENT_WIDTH-1:1], larger_exponent[0] | (larger_exponent == '0)};
 
   // Near path, no shift: the only case that rounds, on a tie
-  logic                 near_top;
-  logic                 near_round_up;
-  logic [PRECISION:0]   near_increment;
-  logic [WORD-1:0]      near_top_sum;
+  logic               near_top;
+  logic               near_round_up;
+  logic [PRECISION:0] near_increment;
+  logic [WORD-1:0]    near_top_sum;
 
   assign near_top      = near_difference[PRECISION];
   assign near_round_up = near_difference[0] & near_difference[1];
@@ -62,23 +61,47 @@ module cre_fp_normalize #(
   assign near_top_sum = {near_sign, larger_effective, near_increment[FRACTION_WIDTH-1:0]};
 
   // Near path error: half a unit in the last place of the larger operand
-  logic [WORD-1:0] near_error;
+  logic [EXPONENT_WIDTH:0]   half_exponent;
+  logic [FRACTION_WIDTH+1:0] half_unit;
+  logic [WORD-2:0]           near_half;
+  logic [WORD-1:0]           near_error;
+
+  cre_fp_compound_add #(
+    .WIDTH (EXPONENT_WIDTH)
+  ) u_half_exponent (
+    .first        (larger_effective),
+    .second       (~EXPONENT_WIDTH'(PRECISION)),
+    .sum          (),
+    .sum_plus_one (half_exponent)
+  );
+
+  assign half_unit = (FRACTION_WIDTH + 2)'(1) << larger_effective;
+  assign near_half = (larger_effective > EXPONENT_WIDTH'(PRECISION)) ? {half_exponent[EXPONENT_WIDTH-1:0], {FRACTION_WIDTH{1'b0}}} : {{EXPONENT_WIDTH{1'b0}}, half_unit[FRACTION_WIDTH+1:2]};
 
   assign near_error = (near_top & near_difference[0]) ? {near_sign ^ near_round_up, near_half} : '0;
 
   // Near path with cancellation: exact after the shift
   logic [PRECISION:0]        near_shifted;
-  logic [EXPONENT_WIDTH-1:0] near_exponent;
+  logic [EXPONENT_WIDTH:0]   near_exponent;
   logic                      near_zero;
   logic [WORD-1:0]           near_shifted_sum;
 
-  assign near_shifted  = near_difference << near_shift;
-  assign near_exponent = larger_effective - EXPONENT_WIDTH'(near_shift);
-  assign near_zero     = near_difference == '0;
+  assign near_shifted = near_difference << near_shift;
+
+  cre_fp_compound_add #(
+    .WIDTH (EXPONENT_WIDTH)
+  ) u_near_exponent (
+    .first        (larger_effective),
+    .second       (~EXPONENT_WIDTH'(near_shift)),
+    .sum          (),
+    .sum_plus_one (near_exponent)
+  );
+
+  assign near_zero = near_difference == '0;
 
   always_comb begin
     if (near_shifted[PRECISION]) begin
-      near_shifted_sum = {near_sign, near_exponent, near_shifted[FRACTION_WIDTH:1]};
+      near_shifted_sum = {near_sign, near_exponent[EXPONENT_WIDTH-1:0], near_shifted[FRACTION_WIDTH:1]};
     end else begin
       near_shifted_sum = {near_sign & ~near_zero, {EXPONENT_WIDTH{1'b0}}, near_shifted[FRACTION_WIDTH:1]};
     end
@@ -86,11 +109,11 @@ module cre_fp_normalize #(
 
   // Far error, normal: the top two bits lead without a shift, else the low
   // part is shifted to its leading one
-  logic [GUARD-2:0]       error_low_shifted;
-  logic [SCALE_WIDTH:0]   low_exponent_unused;
-  logic [SCALE_WIDTH:0]   low_exponent;
+  logic [GUARD-2:0]          error_low_shifted;
+  logic [SCALE_WIDTH:0]      low_exponent;
+  logic [SCALE_WIDTH:0]      top_exponent;
   logic [FRACTION_WIDTH-1:0] error_fraction;
-  logic [SCALE_WIDTH-1:0] error_exponent;
+  logic [SCALE_WIDTH-1:0]    error_exponent;
 
   assign error_low_shifted = far_error[GUARD-2:0] << far_error_zeros;
 
@@ -99,8 +122,17 @@ module cre_fp_normalize #(
   ) u_low_exponent (
     .first        (error_low_base),
     .second       (~SCALE_WIDTH'(far_error_zeros)),
-    .sum          (low_exponent_unused),
+    .sum          (),
     .sum_plus_one (low_exponent)
+  );
+
+  cre_fp_compound_add #(
+    .WIDTH (SCALE_WIDTH)
+  ) u_top_exponent (
+    .first        (error_base),
+    .second       ('1),
+    .sum          (top_exponent),
+    .sum_plus_one ()
   );
 
   always_comb begin
@@ -109,7 +141,7 @@ module cre_fp_normalize #(
       error_exponent = error_base;
     end else if (far_error[GUARD-1]) begin
       error_fraction = far_error[GUARD-2:1];
-      error_exponent = error_base - SCALE_WIDTH'(1);
+      error_exponent = top_exponent[SCALE_WIDTH-1:0];
     end else begin
       error_fraction = error_low_shifted[GUARD-3:0];
       error_exponent = low_exponent[SCALE_WIDTH-1:0];
@@ -146,7 +178,7 @@ module cre_fp_normalize #(
     if (special) begin
       sum   = invalid ? {1'b0, {EXPONENT_WIDTH{1'b1}}, 1'b1, {(FRACTION_WIDTH - 1){1'b0}}} : larger;
       error = '0;
-    end else if (near) begin
+    end else if (near_path) begin
       sum   = near_top ? near_top_sum : near_shifted_sum;
       error = near_error;
     end else if (bypass) begin

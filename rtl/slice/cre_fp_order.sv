@@ -13,7 +13,7 @@ module cre_fp_order #(
   output logic [WORD-1:0]        larger,
   output logic [WORD-1:0]        smaller,
   output logic                   subtract,
-  output logic                   near,
+  output logic                   near_path,
   output logic                   bypass,
   output logic                   special,
   output logic                   invalid,
@@ -53,8 +53,6 @@ module cre_fp_order #(
   logic [EXPONENT_WIDTH-1:0] second_effective;
   logic [EXPONENT_WIDTH:0]   first_distance;
   logic [EXPONENT_WIDTH:0]   second_distance;
-  logic [EXPONENT_WIDTH+1:0] first_unused;
-  logic [EXPONENT_WIDTH+1:0] second_unused;
   logic [EXPONENT_WIDTH+1:0] first_difference;
   logic [EXPONENT_WIDTH+1:0] second_difference;
   logic                      first_larger;
@@ -68,7 +66,7 @@ module cre_fp_order #(
   ) u_first_distance (
     .first        ({1'b0, first_effective}),
     .second       (~{1'b0, second_effective}),
-    .sum          (first_unused),
+    .sum          (),
     .sum_plus_one (first_difference)
   );
 
@@ -77,27 +75,27 @@ module cre_fp_order #(
   ) u_second_distance (
     .first        ({1'b0, second_effective}),
     .second       (~{1'b0, first_effective}),
-    .sum          (second_unused),
+    .sum          (),
     .sum_plus_one (second_difference)
   );
 
-  assign first_distance   = first_difference[EXPONENT_WIDTH:0];
-  assign second_distance  = second_difference[EXPONENT_WIDTH:0];
-  assign first_larger     = ~first_distance[EXPONENT_WIDTH];
+  assign first_distance    = first_difference[EXPONENT_WIDTH:0];
+  assign second_distance   = second_difference[EXPONENT_WIDTH:0];
+  assign first_larger      = ~first_distance[EXPONENT_WIDTH];
   assign exponent_distance = first_larger ? first_distance[EXPONENT_WIDTH-1:0] : second_distance[EXPONENT_WIDTH-1:0];
 
-  assign larger  = first_larger ? first : second;
-  assign smaller = first_larger ? second : first;
-  assign near     = subtract & (exponent_distance[EXPONENT_WIDTH-1:1] == '0);
-  assign bypass   = exponent_distance >= EXPONENT_WIDTH'(PRECISION + 2);
-  assign distance = exponent_distance[SHIFT_WIDTH-1:0];
+  assign larger    = first_larger ? first : second;
+  assign smaller   = first_larger ? second : first;
+  assign near_path = subtract & (exponent_distance[EXPONENT_WIDTH-1:1] == '0);
+  assign bypass    = exponent_distance >= EXPONENT_WIDTH'(PRECISION + 2);
+  assign distance  = exponent_distance[SHIFT_WIDTH-1:0];
 
   // Trailing zeros of the smaller mantissa. A zero mantissa counts one more
   // than its width, above every aligned distance.
-  logic [PRECISION:0]        first_reversed;
-  logic [PRECISION:0]        second_reversed;
-  logic [SHIFT_WIDTH-1:0]    first_trailing;
-  logic [SHIFT_WIDTH-1:0]    second_trailing;
+  logic [PRECISION:0]     first_reversed;
+  logic [PRECISION:0]     second_reversed;
+  logic [SHIFT_WIDTH-1:0] first_trailing;
+  logic [SHIFT_WIDTH-1:0] second_trailing;
 
   assign first_reversed[0]  = 1'b0;
   assign second_reversed[0] = 1'b0;

@@ -88,20 +88,36 @@ module cre_fp_round #(
   end
 
   // Exponent: a round carry leaves the mantissa zero with the exponent one up
-  logic [EXPONENT_WIDTH-1:0] exponent_plus;
-  logic [EXPONENT_WIDTH-1:0] exponent_minus;
+  logic [EXPONENT_WIDTH:0]   exponent_plus;
+  logic [EXPONENT_WIDTH:0]   exponent_minus;
   logic                      exponent_top;
   logic [EXPONENT_WIDTH-1:0] exponent;
 
-  assign exponent_plus  = larger_effective + EXPONENT_WIDTH'(1);
-  assign exponent_minus = larger_effective - EXPONENT_WIDTH'(1);
-  assign exponent_top   = larger_effective == EXPONENT_WIDTH'((1 << EXPONENT_WIDTH) - 2);
+  cre_fp_compound_add #(
+    .WIDTH (EXPONENT_WIDTH)
+  ) u_exponent_plus (
+    .first        (larger_effective),
+    .second       ('0),
+    .sum          (),
+    .sum_plus_one (exponent_plus)
+  );
+
+  cre_fp_compound_add #(
+    .WIDTH (EXPONENT_WIDTH)
+  ) u_exponent_minus (
+    .first        (larger_effective),
+    .second       ('1),
+    .sum          (exponent_minus),
+    .sum_plus_one ()
+  );
+
+  assign exponent_top = larger_effective == EXPONENT_WIDTH'((1 << EXPONENT_WIDTH) - 2);
 
   always_comb begin
     if (lost_case) begin
-      exponent = exponent_up ? larger_effective : exponent_minus;
+      exponent = exponent_up ? larger_effective : exponent_minus[EXPONENT_WIDTH-1:0];
     end else begin
-      exponent = exponent_up ? exponent_plus : larger_effective;
+      exponent = exponent_up ? exponent_plus[EXPONENT_WIDTH-1:0] : larger_effective;
     end
   end
 

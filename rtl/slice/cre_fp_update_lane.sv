@@ -14,75 +14,114 @@ module cre_fp_update_lane #(
   output logic [WORD-1:0] sum_low
 );
 
+  // ---------------------------------------------------------------------------
+  // Register plan
+  // ---------------------------------------------------------------------------
+  // Six registers over the three steps, placed on the measured block delays
+  // (order, align, add, round, normalize). A step may end mid-cycle and the
+  // next one start in the same cycle.
+  localparam bit FIRST_ORDER   = 1'b0;
+  localparam bit FIRST_ALIGN   = 1'b1;
+  localparam bit FIRST_ADD     = 1'b0;
+  localparam bit FIRST_ROUND   = 1'b1;
+  localparam bit FIRST_OUTPUT  = 1'b0;
+  localparam bit FOLD_ORDER    = 1'b1;
+  localparam bit FOLD_ALIGN    = 1'b0;
+  localparam bit FOLD_ADD      = 1'b1;
+  localparam bit FOLD_ROUND    = 1'b0;
+  localparam bit FOLD_OUTPUT   = 1'b0;
+  localparam bit FINAL_ORDER   = 1'b1;
+  localparam bit FINAL_ALIGN   = 1'b0;
+  localparam bit FINAL_ADD     = 1'b1;
+  localparam bit FINAL_ROUND   = 1'b0;
+  localparam bit FINAL_OUTPUT  = 1'b0;
+
+  localparam int FIRST_DEPTH = int'(FIRST_ORDER) + int'(FIRST_ALIGN) + int'(FIRST_ADD) + int'(FIRST_ROUND) + int'(FIRST_OUTPUT);
+  localparam int FOLD_DEPTH  = int'(FOLD_ORDER) + int'(FOLD_ALIGN) + int'(FOLD_ADD) + int'(FOLD_ROUND) + int'(FOLD_OUTPUT);
+
   // Step A: two-sum of the high word and the addend
   logic [WORD-1:0] first_sum;
   logic [WORD-1:0] first_error;
+  logic            first_finite;
 
   cre_two_sum #(
     .EXPONENT_WIDTH (EXPONENT_WIDTH),
     .FRACTION_WIDTH (FRACTION_WIDTH),
-    .ALIGN_STAGE    (1'b1),
-    .ROUND_STAGE    (1'b1),
-    .OUTPUT_STAGE   (1'b1)
+    .ORDER_STAGE    (FIRST_ORDER),
+    .ALIGN_STAGE    (FIRST_ALIGN),
+    .ADD_STAGE      (FIRST_ADD),
+    .ROUND_STAGE    (FIRST_ROUND),
+    .OUTPUT_STAGE   (FIRST_OUTPUT)
   ) u_step_a (
-    .clk    (clk),
-    .first  (high),
-    .second (addend),
-    .sum    (first_sum),
-    .error  (first_error)
+    .clk        (clk),
+    .first      (high),
+    .second     (addend),
+    .sum        (first_sum),
+    .error      (first_error),
+    .sum_finite (first_finite)
   );
-
-  logic [WORD-1:0] low_delay [3];
-
-  always_ff @(posedge clk) begin
-    low_delay[0] <= low;
-    low_delay[1] <= low_delay[0];
-    low_delay[2] <= low_delay[1];
-  end
 
   // Step B: fold the error into the low word
   // A non-finite sum clears the low word, so that steps B and C pass it with +0.
-  logic            first_finite;
+  logic [WORD-1:0] low_delayed;
   logic [WORD-1:0] fold_low;
   logic [WORD-1:0] folded;
 
-  assign first_finite = first_sum[WORD-2:FRACTION_WIDTH] != '1;
-  assign fold_low     = first_finite ? low_delay[2] : '0;
-
-  cre_two_sum #(
-    .EXPONENT_WIDTH (EXPONENT_WIDTH),
-    .FRACTION_WIDTH (FRACTION_WIDTH),
-    .ALIGN_STAGE    (1'b1),
-    .ROUND_STAGE    (1'b0),
-    .OUTPUT_STAGE   (1'b1)
-  ) u_step_b (
-    .clk    (clk),
-    .first  (fold_low),
-    .second (first_error),
-    .sum    (folded),
-    .error  ()
+  cre_fp_delay #(
+    .WIDTH (WORD),
+    .DEPTH (FIRST_DEPTH)
+  ) u_low_delay (
+    .clk     (clk),
+    .data    (low),
+    .delayed (low_delayed)
   );
 
-  logic [WORD-1:0] sum_delay [2];
+  assign fold_low = first_finite ? low_delayed : '0;
 
-  always_ff @(posedge clk) begin
-    sum_delay[0] <= first_sum;
-    sum_delay[1] <= sum_delay[0];
-  end
-
-  // Step C: two-sum of the rounded sum and the folded low word
   cre_two_sum #(
     .EXPONENT_WIDTH (EXPONENT_WIDTH),
     .FRACTION_WIDTH (FRACTION_WIDTH),
-    .ALIGN_STAGE    (1'b1),
-    .ROUND_STAGE    (1'b0),
-    .OUTPUT_STAGE   (1'b0)
+    .ORDER_STAGE    (FOLD_ORDER),
+    .ALIGN_STAGE    (FOLD_ALIGN),
+    .ADD_STAGE      (FOLD_ADD),
+    .ROUND_STAGE    (FOLD_ROUND),
+    .OUTPUT_STAGE   (FOLD_OUTPUT)
+  ) u_step_b (
+    .clk        (clk),
+    .first      (fold_low),
+    .second     (first_error),
+    .sum        (folded),
+    .error      (),
+    .sum_finite ()
+  );
+
+  // Step C: two-sum of the rounded sum and the folded low word
+  logic [WORD-1:0] first_sum_delayed;
+
+  cre_fp_delay #(
+    .WIDTH (WORD),
+    .DEPTH (FOLD_DEPTH)
+  ) u_sum_delay (
+    .clk     (clk),
+    .data    (first_sum),
+    .delayed (first_sum_delayed)
+  );
+
+  cre_two_sum #(
+    .EXPONENT_WIDTH (EXPONENT_WIDTH),
+    .FRACTION_WIDTH (FRACTION_WIDTH),
+    .ORDER_STAGE    (FINAL_ORDER),
+    .ALIGN_STAGE    (FINAL_ALIGN),
+    .ADD_STAGE      (FINAL_ADD),
+    .ROUND_STAGE    (FINAL_ROUND),
+    .OUTPUT_STAGE   (FINAL_OUTPUT)
   ) u_step_c (
-    .clk    (clk),
-    .first  (sum_delay[1]),
-    .second (folded),
-    .sum    (sum_high),
-    .error  (sum_low)
+    .clk        (clk),
+    .first      (first_sum_delayed),
+    .second     (folded),
+    .sum        (sum_high),
+    .error      (sum_low),
+    .sum_finite ()
   );
 
 endmodule

@@ -17,15 +17,18 @@ module cre_renorm_lane (
   cre_two_sum #(
     .EXPONENT_WIDTH (11),
     .FRACTION_WIDTH (52),
+    .ORDER_STAGE    (1'b0),
     .ALIGN_STAGE    (1'b1),
+    .ADD_STAGE      (1'b0),
     .ROUND_STAGE    (1'b0),
     .OUTPUT_STAGE   (1'b0)
   ) u_double (
-    .clk    (clk),
-    .first  (in_high),
-    .second (in_low),
-    .sum    (double_sum),
-    .error  (double_error)
+    .clk        (clk),
+    .first      (in_high),
+    .second     (in_low),
+    .sum        (double_sum),
+    .error      (double_error),
+    .sum_finite ()
   );
 
   // FP32 lanes
@@ -36,15 +39,18 @@ module cre_renorm_lane (
     cre_two_sum #(
       .EXPONENT_WIDTH (8),
       .FRACTION_WIDTH (23),
+      .ORDER_STAGE    (1'b0),
       .ALIGN_STAGE    (1'b1),
+      .ADD_STAGE      (1'b0),
       .ROUND_STAGE    (1'b0),
       .OUTPUT_STAGE   (1'b0)
     ) u_single (
-      .clk    (clk),
-      .first  (in_high[32*lane+:32]),
-      .second (in_low[32*lane+:32]),
-      .sum    (single_sum[lane]),
-      .error  (single_error[lane])
+      .clk        (clk),
+      .first      (in_high[32*lane+:32]),
+      .second     (in_low[32*lane+:32]),
+      .sum        (single_sum[lane]),
+      .error      (single_error[lane]),
+      .sum_finite ()
     );
   end
 

@@ -410,9 +410,10 @@ module cre_comp_adder_tb;
   logic [63:0] state_high [2][ACCUMULATORS];
   logic [63:0] state_low [2][ACCUMULATORS];
 
-  int passed = 0;
-  int failed = 0;
-  int cycle  = 0;
+  int          passed    = 0;
+  int          failed    = 0;
+  int          cycle     = 0;
+  logic [63:0] signature = 64'd0;
 
   task automatic check_outputs();
     int slot;
@@ -455,6 +456,7 @@ module cre_comp_adder_tb;
     stimulus_high[slot]   = high_word;
     stimulus_low[slot]    = low_word;
     stimulus_addend[slot] = addend_word;
+    signature = {signature[62:0], signature[63]} ^ high_word ^ {low_word[31:0], low_word[63:32]} ^ addend_word;
     word_update(double, high_word, low_word, addend_word, expect_high[slot], expect_low[slot]);
     adder_live[slot] = 1'b1;
     renorm_expect_format[slot] = renorm_double;
@@ -554,7 +556,7 @@ module cre_comp_adder_tb;
       cycle++;
     end
 
-    $display("%0d directed operand sets, %0d random", directed, RANDOM_CYCLES);
+    $display("%0d directed operand sets, %0d random, stimulus signature %016h", directed, RANDOM_CYCLES, signature);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "compensated adder mismatches");

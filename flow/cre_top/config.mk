@@ -1,0 +1,104 @@
+# -----------------------------------------------------------------------------
+# config.mk  Top level settings for ORFS
+# -----------------------------------------------------------------------------
+TOP_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_FLOW := $(abspath $(TOP_FLOW)/../common)
+PROJECT     := $(abspath $(TOP_FLOW)/../..)
+DESIGN_JSON ?= $(PROJECT)/design.json
+SOURCE_ROOT ?= $(PROJECT)
+SLICE_VIEWS ?= $(PROJECT)/build/cre_slice/views
+MACRO_LIB    = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+export DESIGN_NAME     = cre_top
+export DESIGN_NICKNAME = cre_top
+export PLATFORM        = asap7
+
+# -----------------------------------------------------------------------------
+# Sources and constraints
+# -----------------------------------------------------------------------------
+# The slice is a hardened block, so synthesis takes it and its macros from
+# their Liberty views, and the slice RTL is only parsed.
+SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+export VERILOG_FILES      = $(addprefix $(SOURCE_ROOT)/,$(filter-out %/fakeregfile_128x64.sv,$(SOURCES)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(PROJECT)/constraints/cre_top_flow.sdc
+export FLOW_SDC           = $(SDC_FILE)
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB) $(SLICE_VIEWS)/cre_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB) $(SLICE_VIEWS)/cre_slice_fast.lib
+
+# A synthesis for the cell count alone takes the slice as a black box from its
+# RTL, so it needs no slice views.
+ifeq ($(TOP_SYNTH_ONLY),1)
+export SYNTH_BLACKBOXES = cre_slice
+export ADDITIONAL_LIBS  = $(MACRO_LIB)
+else
+export ADDITIONAL_LIBS  = $(MACRO_LIB) $(SLICE_VIEWS)/cre_slice_slow.lib
+export ADDITIONAL_LEFS  = $(SLICE_VIEWS)/cre_slice.lef
+endif
+export GDS_ALLOW_EMPTY = fake.*
+
+export HOLD_BUF_CELL         = BUFx2_ASAP7_75t_R
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/parasitics.tcl
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1066
+export SYNTH_HIERARCHICAL     = 0
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# The die follows from the 4 x 2 slice array, its channels and the two bands
+# of top logic. The channel height is chosen below 12 um so that the north
+# row's M6 straps fall on the same M8 straps as the south row's.
+export ARRAY_CHANNEL      = 12.0
+export WEST_BAND          = 36.0
+export SOUTH_BAND         = 30.0
+export STRAP_PITCH        = 5.4
+export PRE_FLOORPLAN_TCL  = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export SCAN_EXCLUDE       = _sync
+
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+export PDN_TCL           = $(TOP_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY                 = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_H                   = M4 M6
+export IO_PLACER_V                   = M5 M7
+export POST_GLOBAL_PLACE_TCL         = $(COMMON_FLOW)/place_checks.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree and timing repair
+# -----------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_FLOW)/post_cts.tcl
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 10
+
+# -----------------------------------------------------------------------------
+# Final report
+# -----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl

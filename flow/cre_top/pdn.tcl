@@ -1,0 +1,67 @@
+# -----------------------------------------------------------------------------
+# pdn.tcl  Top power grid: rails to M6 in the bands, M7 to M9 over the die
+# -----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Supply nets
+# -----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Strap offset from the slices' M6 supply pins
+# -----------------------------------------------------------------------------
+# The M6 and M8 straps of the top are laid on the slices' M6 pins, so that the
+# M8 straps run directly above them.
+set pitch $::env(STRAP_PITCH)
+set core  [$block getCoreArea]
+set lowest ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "cre_slice"} continue
+    lassign [$inst getOrigin] x y
+    foreach mpin [[[$inst findITerm VDD] getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne "M6"} continue
+            set bottom [expr {$y + [$box yMin]}]
+            if {$lowest eq "" || $bottom < $lowest} {
+                set lowest $bottom
+            }
+        }
+    }
+    break
+}
+set offset [expr {fmod(double($lowest - [$core yMin]) / $dbu, $pitch)}]
+
+# -----------------------------------------------------------------------------
+# Standard cell rows and straps
+# -----------------------------------------------------------------------------
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7  -offset 0.300
+add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset $offset
+add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.000
+add_pdn_stripe  -grid core -layer M8 -width 0.288 -spacing 0.096 -pitch $pitch -offset $offset
+add_pdn_stripe  -grid core -layer M9 -width 1.600 -spacing 23.40 -pitch 50.0 -offset 24.20
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The kit's deck wants wider cut spacing above M6 than pdngen's default arrays.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# -----------------------------------------------------------------------------
+# Slices
+# -----------------------------------------------------------------------------
+# Each slice's M6 straps are its supply pins. They join the top's M7 straps
+# that cross them.
+define_pdn_grid -name slices -macro -cells cre_slice -voltage_domains CORE \
+    -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078

@@ -1,0 +1,64 @@
+# -----------------------------------------------------------------------------
+# top.mk  Top-level layout through ORFS, slices as hardened blocks
+# -----------------------------------------------------------------------------
+FLOW_HOME     ?= /opt/orfs/flow
+FLOW_BUILD    ?= $(CURDIR)/build
+NUM_CORES     ?= 8
+FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_BUILD         ?= $(FLOW_BUILD)/cre_top
+SLICE_BUILD       ?= $(FLOW_BUILD)/cre_slice
+SLICE_RESULTS     ?= $(SLICE_BUILD)/results
+SLICE_VIEWS       ?= $(SLICE_BUILD)/views
+SLICE_VIEW_SOURCE ?= 4_cts
+TOP_CONFIG        ?= $(CURDIR)/flow/cre_top/config.mk
+
+TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(TOP_CONFIG) \
+    WORK_HOME=$(TOP_BUILD) \
+    RESULTS_DIR=$(TOP_BUILD)/results \
+    REPORTS_DIR=$(TOP_BUILD)/reports \
+    LOG_DIR=$(TOP_BUILD)/logs \
+    OBJECTS_DIR=$(TOP_BUILD)/objects \
+    SLICE_VIEWS=$(SLICE_VIEWS) \
+    NUM_CORES=$(NUM_CORES) \
+    DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: top-synth top-views top-floorplan top-place top-place-report
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# The slice is a black box here, so the netlist and its cell count do not wait
+# for the slice views.
+top-synth:
+	$(TOP_FLOW) TOP_SYNTH_ONLY=1 $(TOP_BUILD)/results/1_2_yosys.v
+
+# -----------------------------------------------------------------------------
+# Slice views
+# -----------------------------------------------------------------------------
+# One session a corner, from the slice database after its clock tree, so that
+# the arcs carry the slice's insertion delay.
+top-views:
+	for corner in slow typical fast; do \
+	    $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/cre_slice/config.mk \
+	        WORK_HOME=$(TOP_BUILD)/views RESULTS_DIR=$(SLICE_RESULTS) \
+	        REPORTS_DIR=$(TOP_BUILD)/views LOG_DIR=$(TOP_BUILD)/views OBJECTS_DIR=$(TOP_BUILD)/views \
+	        NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+	        RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+	        VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(SLICE_VIEWS) || exit 1; \
+	done
+
+# -----------------------------------------------------------------------------
+# Floorplan and placement
+# -----------------------------------------------------------------------------
+# The steps run without ORFS's own dependencies, which would synthesize again
+# whenever a slice view changes.
+top-floorplan:
+	$(TOP_FLOW) do-1_synth do-floorplan
+
+top-place:
+	$(TOP_FLOW) do-place
+
+top-place-report:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cre_top/place_report.tcl RUN_LOG_NAME_STEM=place_report
