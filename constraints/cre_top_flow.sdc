@@ -41,17 +41,24 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # -----------------------------------------------------------------------------
 # tck never runs while clk runs, and the TAP's controls and the status that it
 # reads are static while the other clock runs. The bound keeps the wires short.
-set_max_delay $period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
-set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+# With test_mode free, tck also reaches the register clock through the core
+# clock multiplexer, so the bound covers clk_reg as well.
+set core_clocks [get_clocks {clk clk_reg}]
+set_max_delay $period -ignore_clock_latency -from [get_clocks tck] -to $core_clocks
+set_max_delay $period -ignore_clock_latency -from $core_clocks -to [get_clocks tck]
+set_false_path -hold -from [get_clocks tck] -to $core_clocks
+set_false_path -hold -from $core_clocks -to [get_clocks tck]
 
 # -----------------------------------------------------------------------------
 # Scan controls
 # -----------------------------------------------------------------------------
-# test_mode, scan_en and scan_in are held while clk runs, so they are timed
-# only against tck, which clocks every scan flop in shift.
-set_false_path -from [get_ports {test_mode scan_en scan_in*}] -to [get_clocks {clk clk_reg}]
+# test_mode is set before any clock runs, and its paths into the core clock
+# multiplexer would otherwise be checked as clock gating.
+set_false_path -from [get_ports test_mode]
+
+# scan_en and scan_in are held while clk runs, so they are timed only against
+# tck, which clocks every scan flop in shift.
+set_false_path -from [get_ports {scan_en scan_in*}] -to [get_clocks {clk clk_reg}]
 
 # Outside scan every scan_out is held low by test_mode, so the chain ends are
 # timed only from tck.

@@ -124,3 +124,69 @@ S4 BIST select untimed        The BIST select was held constant in both fast  se
 S5 beat of wrong format       A beat whose format differed from its job's     serious   It is dropped, counted in DROPPED and as        lifecycle
                               had no defined outcome.                                   received, and sets the job's error bit.
 ============================  ==============================================  ========  ==============================================  ========================
+
+
+3. Model checking
+=================
+
+The Murphi models of the slice pipeline and of the job lifecycle pass, and
+each of their mutants fails (Murphi Model Findings, section 1). The faults
+that the mutants reproduce, and the points that the models forced, are
+listed below.
+
+============================  ==============================================  ========  ==============================================  ========================
+Finding                       Failing case                                    Severity  Fix, or reason for none                         Covered by
+============================  ==============================================  ========  ==============================================  ========================
+C1 read at distance 9         An update issuing 9 cycles after one of its     serious   Distance 9 forwards from the previous-write     make model,
+                              row reads the macro on the edge of that write             register and switches the macro read off.       same_address
+                              and takes the inverted row.
+
+C2 forward at distance 7      Forwarding from WB at distance 7 takes the      serious   Issue stalls at distances 1 to 7.               make model,
+                              operation behind the intended one.                                                                        same_address
+
+C3 drain forwards its pair    A drain 8 cycles after a drain of its row       serious   The forwarded value of a drain is its write     make model,
+                              returns the first drain's sum again.                      data (+0, +0).                                  same_address
+
+C4 dual issue hazard          Queue U(row 1), D(row 0), U(row 2), D(row 1)    serious   Both entries of a dual issue pass the hazard    make model, workload
+                              issues the drain of row 1 one cycle after the             compare.
+                              update of row 1.
+
+C5 credit of a dropped beat   A dropped beat that keeps its credit ends in    serious   As S1.                                          make model, lifecycle
+                              deadlock with a finished job never drained.
+
+C6 overlap against OPEN only  Two jobs hold one row when only OPEN jobs are   serious   Overlap is checked against OPEN, FINISHED and   make model, lifecycle
+                              checked.                                                  DRAINING jobs.
+
+C7 drain passes staged beat   A drain operation passes an update staged at    serious   Drain operations enter the slice queue behind   make model, lifecycle
+                              P1, and that update lands on the cleared row.             every update staged before them.
+
+C8 renormalization unseen     Every pair that a slice can store is already    minor     None to the function, which the requirements    unit test of
+                              normalized, so the drain's fast two-sum                   ask for. The lane is tested alone with          cre_renorm_lane
+                              returns it unchanged and a top-level bench                unnormalized pairs.
+                              cannot see a faulty renormalizer.
+============================  ==============================================  ========  ==============================================  ========================
+
+
+4. Findings from the first implementation
+==========================================
+
+The first synthesis, placement and workload run of the implementation gave
+the findings below. They stay open.
+
+============================  ==============================================  ========  ==============================================  ========================
+Finding                       Failing case                                    Severity  Fix, or reason for none                         Covered by
+============================  ==============================================  ========  ==============================================  ========================
+I1 drain takes intake slots   With fan-in 2 half of the drain operations      serious   Open. A deeper pairing window at issue (a       workload
+                              meet an update to their own bank and issue                drain may pair with any of the first entries
+                              alone, so ctb_ready falls and intake is 382               of the queue) is the planned fix.
+                              Gb/s against 400.
+
+I2 adder size                 Three separate datapaths (FP64 and two FP32     serious   Open. A shared datapath for one FP64 or two     slice synthesis run
+                              lanes) make the slice 69,045 cells against                FP32 lanes.
+                              25,000, and the renormalizer lanes make the
+                              top 130,849 against 14,500.
+
+I3 slice setup at placement   The fold and write-back paths miss by 226 ps    serious   Open. Shared datapath and a rebalanced B and C  slice placement run
+                              at SS after placement, against the 53 ps                  step split.
+                              allowed at this stage.
+============================  ==============================================  ========  ==============================================  ========================

@@ -860,7 +860,7 @@ module cre_top_tb;
 
   // Two passes over the rows; the second starts with the rows the first
   // sent earliest, so the two updates of a row are at least count/2 apart.
-  task automatic fan_in_two(ref logic [543:0] beats[$], input int job, input bit fp64, input int count,
+  task automatic fan_in_two(inout logic [543:0] beats[$], input int job, input bit fp64, input int count,
                                      input bit edge_values);
     int order[$];
     int early[$];
