@@ -17,25 +17,44 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Strap offset from the slices' M6 supply pins
 # -----------------------------------------------------------------------------
 # The M6 and M8 straps of the top are laid on the slices' M6 pins, so that the
-# M8 straps run directly above them.
-set pitch $::env(STRAP_PITCH)
-set core  [$block getCoreArea]
+# M8 straps run directly above them. pdngen puts the centre of the first strap
+# of a pair, which is the VSS strap, at the offset, so the offset is taken from
+# the centre of the lowest M6 pin of either net.
+set pitch  $::env(STRAP_PITCH)
+set core   [$block getCoreArea]
 set lowest ""
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "cre_slice"} continue
+    set master [$inst getMaster]
+    if {[$master getName] ne "cre_slice"} continue
     lassign [$inst getOrigin] x y
-    foreach mpin [[[$inst findITerm VDD] getMTerm] getMPins] {
-        foreach box [$mpin getGeometry] {
-            if {[[$box getTechLayer] getName] ne "M6"} continue
-            set bottom [expr {$y + [$box yMin]}]
-            if {$lowest eq "" || $bottom < $lowest} {
-                set lowest $bottom
+    foreach net {VDD VSS} {
+        foreach mpin [[$master findMTerm $net] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M6"} continue
+                set centre [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+                if {$lowest eq "" || $centre < $lowest} {
+                    set lowest $centre
+                }
             }
         }
     }
     break
 }
 set offset [expr {fmod(double($lowest - [$core yMin]) / $dbu, $pitch)}]
+
+# -----------------------------------------------------------------------------
+# M9 pairs under the bump columns
+# -----------------------------------------------------------------------------
+# The bump array is centred on the die. Each bump column covers one VSS and one
+# VDD strap, so every pad of the alternating array lands on a strap of its own
+# net.
+set bump_pitch   $::env(BUMP_PITCH)
+set pair_spacing 6.4
+set die          [$block getDieArea]
+set die_width    [expr {double([$die xMax] - [$die xMin]) / $dbu}]
+set columns      [expr {int(($die_width - $::env(BUMP_PAD)) / $bump_pitch) + 1}]
+set first_column [expr {double([$die xMin]) / $dbu + ($die_width - ($columns - 1) * $bump_pitch) / 2}]
+set pair_offset  [expr {$first_column - double([$core xMin]) / $dbu - (1.6 + $pair_spacing) / 2}]
 
 # -----------------------------------------------------------------------------
 # Standard cell rows and straps
@@ -47,7 +66,7 @@ add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7  -of
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset $offset
 add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.000
 add_pdn_stripe  -grid core -layer M8 -width 0.288 -spacing 0.096 -pitch $pitch -offset $offset
-add_pdn_stripe  -grid core -layer M9 -width 1.600 -spacing 23.40 -pitch 50.0 -offset 24.20
+add_pdn_stripe  -grid core -layer M9 -width 1.600 -spacing $pair_spacing -pitch $bump_pitch -offset $pair_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -1,0 +1,91 @@
+# Agena-CRE
+
+Agena-CRE is a compensated-precision FP32/FP64 reduction engine for the
+collective-offload path of a network interface. It folds 512-bit
+contribution beats into double-word (high, low) accumulators with a
+two-sum, an error fold and a fast two-sum, and returns the renormalized
+pairs on a 512-bit results port. It is built in ASAP7 at 937.5 MHz (SS,
+0.63 V, 100 C) as eight copies of one hardened slice, `cre_slice`, each with
+four 128x64 register-file macros, under a top level, `cre_top`, that holds
+the ingress, the job table, the drain, the AXI4-Lite register port, memory
+BIST and the test access port.
+
+<img src="runs/cre_slice_place.png" width="360" alt="cre_slice after placement">
+
+*One slice after placement (run S-PL-1): macros stacked on the west and east
+edges, pins on the south edge.*
+
+The design is **not signed off**. The RTL of both levels, the bench, the
+reference model, the Murphi models, the constraints and the slice flow to
+its clock tree are in; the top is synthesized only. See the open items
+below and `signoff/pending`.
+
+## Targets
+
+Figures name the run that made them (runs/README.rst). Runs S-SYN-1,
+S-PL-1, S-CTS-1 and T-SYN-1 read the working tree after commit a5a3d50.
+The bench figures were repeated by `signoff run --only lock,design,bench`
+on commit 4e2b5ef (run CI-4e2b5ef), with the same values at both levels.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 937.5 MHz at SS | slice WNS -225.6 ps placed, -161.8 ps after clock tree | S-PL-1, S-CTS-1 |
+| Placed setup slack, both levels | no worse than -53 ps | slice -225.6 ps; top not placed | S-PL-1 |
+| Throughput, random FP64, fan-in 2 | at least 400 Gb/s | 382.3 Gb/s | B-1, CI-4e2b5ef |
+| Same-accumulator update interval | at most 16 cycles | 8 cycles | B-1, CI-4e2b5ef |
+| Port to write-back latency | at most 16 cycles | 13 cycles by design; not measured by a script yet | |
+| Slice cells | 25,000 (ceiling 50,000) | 69,045 | S-SYN-1 |
+| Top own cells | 14,500 (ceiling 29,000) | 130,849 | T-SYN-1 |
+| Total placed cells | about 215,000 | about 683,000 from the two syntheses | S-SYN-1, T-SYN-1 |
+| `NUM_SLICES` | 8 (6 only by a reviewed redesign, never 7) | 8 | |
+| SLVT share | at most 35% | top 18.8% at synthesis; slice not counted | T-SYN-1 |
+| Slice outline | 1.5:1 at 54% | 148.4 x 99.6 um, 60% after placement repair | S-PL-1 |
+| Static IR drop | 0.45% slice, 1.7% top | not run | |
+
+The slice exceeds 28,600 cells, which by the plan's sizing rule would point
+to six slices. Six slices need a reviewed redesign of steering and
+floorplan and give only 90% of line rate, so `NUM_SLICES` stays 8 and the
+size is reduced in the RTL instead (shared FP64/FP32 datapath, narrower
+renormalizer).
+
+## Status
+
+Closed:
+- Specification, interface and review table (doc/).
+- RTL of both levels at full size, with the project's own model of
+  `fakeregfile_128x64`.
+- Self-checking top-level bench with nine runs, all passing on the RTL
+  (run B-1); unit bench of the compensated adder.
+- Python reference model with its tests; Murphi models of the slice
+  pipeline and the job lifecycle (`make model`, outside CI).
+- Constraints for `func`, `shift` and `mbist` at both levels; slice flow
+  through synthesis, floorplan, scan swap and stitching, placement and clock
+  tree.
+
+Open:
+- Throughput 382.3 Gb/s against 400 (drain pairing at issue).
+- Cell counts far above the estimates in both levels (adder and
+  renormalizer datapaths).
+- Slice setup -162 ps after the clock tree against the -53 ps goal at
+  placement.
+- Top placement, routing of both levels, GDS, the whole sign-off run,
+  mutants and coverage.
+
+## Tools
+
+The project needs, as installed on the build machine: the `signoff`
+command (version 1.6d), which is the project's sign-off; OpenROAD and
+OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`); Yosys with
+read_slang; Verilator 5.046; Python 3.11 with pytest; rumur (Debian) for
+`make model`.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make test` | the CI suite: reference model tests, adder unit bench, the bench through `signoff run --only lock,design,bench` at both levels, slice placement with the floorplan check (and its failing bad input), and `signoff run --early` at both levels |
+| `make model` | the Murphi models and their mutants |
+| `make slice-place`, `make slice-cts` | the slice flow to a stage |
+| `make top-synth` | the top's synthesis with the slice as a black box |
+
+CI (`.ci/run`) calls `make test`.
