@@ -22,6 +22,8 @@ ci: model-test unit-test
 ci-parallel: bench-top bench-slice ci-slice-layout ci-top-early
 
 ci-slice-layout:
+	$(MAKE) NUM_CORES=6 slice-synth
+	$(MAKE) NUM_CORES=6 slice-floorplan
 	$(MAKE) NUM_CORES=6 slice-place
 	$(MAKE) slice-check
 	$(MAKE) slice-check-bad

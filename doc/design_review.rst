@@ -171,15 +171,16 @@ C8 renormalization unseen     Every pair that a slice can store is already    mi
 ==========================================
 
 The first synthesis, placement and workload run of the implementation gave
-the findings below. They stay open.
+the findings below. I1 is fixed, and the others stay open.
 
 ============================  ==============================================  ========  ==============================================  ========================
 Finding                       Failing case                                    Severity  Fix, or reason for none                         Covered by
 ============================  ==============================================  ========  ==============================================  ========================
-I1 drain takes intake slots   With fan-in 2 half of the drain operations      serious   Open. A deeper pairing window at issue (a       workload
-                              meet an update to their own bank and issue                drain may pair with any of the first entries
-                              alone, so ctb_ready falls and intake is 382               of the queue) is the planned fix.
-                              Gb/s against 400.
+I1 credit loop too long       With fan-in 2 a slice takes about 1.25 queue    serious   Fixed. The top counts the slice's registered    workload
+                              entries a cycle, and with the credit return               credit return without a second flop, which
+                              registered twice the loop was long enough that            takes one cycle out of the loop. Intake rose
+                              eight credits ran out. ctb_ready fell and                 from 382.3 to 415.8 Gb/s.
+                              intake was 382.3 Gb/s against 400.
 
 I2 adder size                 Three separate datapaths (FP64 and two FP32     serious   Open. A shared datapath for one FP64 or two     slice synthesis run
                               lanes) make the slice 69,045 cells against                FP32 lanes.

@@ -24,7 +24,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
     NUM_CORES=$(NUM_CORES) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: top-synth top-views top-floorplan top-place top-place-report
+.PHONY: top-synth top-views top-floorplan top-place top-place-report top-bumps
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -62,3 +62,9 @@ top-place:
 
 top-place-report:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cre_top/place_report.tcl RUN_LOG_NAME_STEM=place_report
+
+# -----------------------------------------------------------------------------
+# Power sources
+# -----------------------------------------------------------------------------
+top-bumps:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cre_top/bumps.tcl RUN_LOG_NAME_STEM=bumps

@@ -14,11 +14,15 @@ S-PL-1     slice placement        a5a3d50 (1)   -225.6      -68.2        +22.2  
 S-CTS-1    slice clock tree       a5a3d50 (1)   -161.8      -52.7        +31.1       not routed  not run    n/a             slice_first.rst
 T-SYN-1    top synthesis          a5a3d50 (1)   n/a         n/a          n/a         n/a         n/a        13,896 cells    top_first.rst
 B-1        RTL bench, 9 runs      a5a3d50 (1)   n/a         n/a          n/a         n/a         n/a        n/a             bench_first.rst
+B-2        RTL bench, 9 runs      249fca6 (2)   n/a         n/a          n/a         n/a         n/a        n/a             bench_first.rst
 =========  =====================  ============  ==========  ===========  ==========  ==========  =========  ==============  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
 adder was still changing. These figures are of no committed state. Later
 rows repeat the runs on commits.
+
+(2) Commit 249fca6 with the credit-loop change to the ingress, committed
+next.
 
 The bench was repeated through ``signoff run --only lock,design,bench`` on
 commit 4e2b5ef (run CI-4e2b5ef). Both levels passed every run, with

@@ -21,13 +21,28 @@ resets           pass
 mbist            pass
 ===============  ========  ==========================================
 
-The workload misses its goal. In its window of 5,143 cycles the bench held
-``ctb_valid`` low for 1 cycle and ``ctb_ready`` was low for 1,047. Each
-slice received 2,048 drain operations, so about one cycle is lost for every
-second drain: a drain pairs with an update only when the update's row is in
-the other bank, which random addresses give half the time. The fix is a
-wider pairing window at issue, so that a drain can pair with any of the
-first queue entries that is free of hazards.
+The workload missed its goal. In its window of 5,143 cycles the bench held
+``ctb_valid`` low for 1 cycle and ``ctb_ready`` was low for 1,047. The
+first reading blamed drains that issue alone when the next update is in
+their own bank. The cause was the credit loop instead. With fan-in 2 each
+slice takes about 1.25 queue entries a cycle (0.83 updates and 0.42 drain
+operations), and a credit came back seven cycles after it was charged,
+because the slice registers its credit return and the top registered it
+once more. Eight credits then cover only about 1.14 entries a cycle. The
+top now counts the slice's registered return directly (run B-2).
+
+==================  ============  ============
+Figure              B-1           B-2
+==================  ============  ============
+throughput_gbps     382.3         415.8
+same_address        8             8
+runs passing        9 of 9        9 of 9
+==================  ============  ============
+
+Run B-2 is ``signoff run --only bench`` on commit 249fca6 with that one
+change to the ingress, which was then committed. The timing of the new
+path, from the slice's credit flop through the top's counter to
+``ctb_ready``, has not been read yet.
 
 The first sign-off build of the bench failed to compile, because
 Verilator's split output declared a function with a queue passed by

@@ -72,7 +72,6 @@ module cre_ingress
   logic [ROW_WIDTH-1:0]                  slice_row;
 
   logic [NUM_SLICES-1:0]                 refund;
-  logic [NUM_SLICES-1:0][1:0]            returned;
   logic [NUM_SLICES-1:0][CREDIT_WIDTH-1:0] credit;
   logic signed [SUM_WIDTH-1:0]           credit_kept [NUM_SLICES];
   logic signed [SUM_WIDTH-1:0]           credit_charged [NUM_SLICES];
@@ -153,12 +152,10 @@ module cre_ingress
         upd_valid[slice] <= 1'b0;
         drn_valid[slice] <= 1'b0;
         refund[slice]    <= 1'b0;
-        returned[slice]  <= 2'd0;
       end else begin
         upd_valid[slice] <= send & header_enable[slice];
         drn_valid[slice] <= drain_issue;
         refund[slice]    <= p0_valid & ~(send & header_enable[slice]);
-        returned[slice]  <= credit_return[slice];
       end
     end
 
@@ -179,7 +176,10 @@ module cre_ingress
   // Both outcomes of the offered beat are prepared from flops, so ctb_valid
   // only selects between them on its way to the counters and to ctb_ready.
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_credit
-    assign credit_kept[slice]    = $signed({2'b00, credit[slice]}) - $signed(SUM_WIDTH'(drain_issue)) + $signed(SUM_WIDTH'(refund[slice])) + $signed(SUM_WIDTH'(returned[slice]));
+    // The slice already registers its credit return, so it is counted here
+    // without a second flop. With one more cycle in the loop, eight credits
+    // did not cover updates and drains at full rate.
+    assign credit_kept[slice]    = $signed({2'b00, credit[slice]}) - $signed(SUM_WIDTH'(drain_issue)) + $signed(SUM_WIDTH'(refund[slice])) + $signed(SUM_WIDTH'(credit_return[slice]));
     assign credit_charged[slice] = credit_kept[slice] - $signed(SUM_WIDTH'(1));
     assign credit_next[slice]    = accept ? credit_charged[slice] : credit_kept[slice];
 

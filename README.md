@@ -31,7 +31,7 @@ on commit 4e2b5ef (run CI-4e2b5ef), with the same values at both levels.
 |---|---|---|---|
 | Core clock | 937.5 MHz at SS | slice WNS -225.6 ps placed, -161.8 ps after clock tree | S-PL-1, S-CTS-1 |
 | Placed setup slack, both levels | no worse than -53 ps | slice -225.6 ps; top not placed | S-PL-1 |
-| Throughput, random FP64, fan-in 2 | at least 400 Gb/s | 382.3 Gb/s | B-1, CI-4e2b5ef |
+| Throughput, random FP64, fan-in 2 | at least 400 Gb/s | 415.8 Gb/s | B-2 |
 | Same-accumulator update interval | at most 16 cycles | 8 cycles | B-1, CI-4e2b5ef |
 | Port to write-back latency | at most 16 cycles | 13 cycles by design; not measured by a script yet | |
 | Slice cells | 25,000 (ceiling 50,000) | 69,045 | S-SYN-1 |
@@ -63,7 +63,6 @@ Closed:
   tree.
 
 Open:
-- Throughput 382.3 Gb/s against 400 (drain pairing at issue).
 - Cell counts far above the estimates in both levels (adder and
   renormalizer datapaths).
 - Slice setup -162 ps after the clock tree against the -53 ps goal at
