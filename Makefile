@@ -48,10 +48,10 @@ early-top:
 bench: bench-top bench-slice
 
 bench-top:
-	$(SIGNOFF) run signoff/cre_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/cre_top.toml --only lock,design,bench,mutants
 
 bench-slice:
-	$(SIGNOFF) run signoff/cre_slice.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/cre_slice.toml --only lock,design,bench,mutants
 
 unit-test:
 	bash tests/unit/run.sh

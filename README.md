@@ -82,7 +82,7 @@ read_slang; Verilator 5.046; Python 3.11 with pytest; rumur (Debian) for
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite: reference model tests, adder unit bench, the bench through `signoff run --only lock,design,bench` at both levels, slice placement with the floorplan check (and its failing bad input), and `signoff run --early` at both levels |
+| `make test` | the CI suite: reference model tests, adder unit bench, the bench and its mutants through `signoff run --only lock,design,bench,mutants` at both levels, slice placement with the floorplan check (and its failing bad input), and `signoff run --early` at both levels |
 | `make model` | the Murphi models and their mutants |
 | `make slice-place`, `make slice-cts` | the slice flow to a stage |
 | `make top-synth` | the top's synthesis with the slice as a black box |
