@@ -5,7 +5,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci ci-parallel ci-slice-layout ci-top-early test bench bench-top bench-slice unit-test early-slice early-top
+.PHONY: all ci ci-slice-layout ci-top-early test bench bench-top bench-slice unit-test early-slice early-top
 
 all: test
 
@@ -17,9 +17,7 @@ test: ci
 # The benches spend most of their time compiling, so they run beside the
 # slice layout and the top synthesis.
 ci: model-test unit-test
-	$(MAKE) -j4 --output-sync=target ci-parallel
-
-ci-parallel: bench-top bench-slice ci-slice-layout ci-top-early
+	bash tests/run_parallel.sh bench-top bench-slice ci-slice-layout ci-top-early
 
 ci-slice-layout:
 	$(MAKE) NUM_CORES=6 slice-synth

@@ -13,6 +13,7 @@ S-SYN-1    slice synthesis        a5a3d50 (1)   n/a         n/a          n/a    
 S-PL-1     slice placement        a5a3d50 (1)   -225.6      -68.2        +22.2       not routed  not run    8,498 (60%)     slice_first.rst
 S-CTS-1    slice clock tree       a5a3d50 (1)   -161.8      -52.7        +31.1       not routed  not run    n/a             slice_first.rst
 T-SYN-1    top synthesis          a5a3d50 (1)   n/a         n/a          n/a         n/a         n/a        13,896 cells    top_first.rst
+T-PL-1     top placement          a5a3d50 (1)   -785.7      -519.4       +11.3       not known   not run    669.8 x 241.9   top_place_first.rst
 B-1        RTL bench, 9 runs      a5a3d50 (1)   n/a         n/a          n/a         n/a         n/a        n/a             bench_first.rst
 B-2        RTL bench, 9 runs      249fca6 (2)   n/a         n/a          n/a         n/a         n/a        n/a             bench_first.rst
 =========  =====================  ============  ==========  ===========  ==========  ==========  =========  ==============  ===============

@@ -54,8 +54,10 @@ report_checks -path_delay max -from [dict get $interfaces slice_outputs] -format
 # -----------------------------------------------------------------------------
 # Congestion
 # -----------------------------------------------------------------------------
+# A few rounds give the overflow map of a placement. The full 50 rounds of
+# rip-up take over an hour on this die.
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -verbose \
+global_route -allow_congestion -congestion_iterations 5 -verbose \
     -congestion_report_file $reports/${stage}_congestion.rpt
 
 # -----------------------------------------------------------------------------

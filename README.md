@@ -17,20 +17,20 @@ edges, pins on the south edge.*
 
 The design is **not signed off**. The RTL of both levels, the bench, the
 reference model, the Murphi models, the constraints and the slice flow to
-its clock tree are in; the top is synthesized only. See the open items
+its clock tree are in, and the top is placed (run T-PL-1). See the open items
 below and `signoff/pending`.
 
 ## Targets
 
 Figures name the run that made them (runs/README.rst). Runs S-SYN-1,
-S-PL-1, S-CTS-1 and T-SYN-1 read the working tree after commit a5a3d50.
+S-PL-1, S-CTS-1, T-SYN-1 and T-PL-1 read the working tree after commit a5a3d50.
 The bench figures were repeated by `signoff run --only lock,design,bench`
 on commit 4e2b5ef (run CI-4e2b5ef), with the same values at both levels.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 937.5 MHz at SS | slice WNS -225.6 ps placed, -161.8 ps after clock tree | S-PL-1, S-CTS-1 |
-| Placed setup slack, both levels | no worse than -53 ps | slice -225.6 ps; top not placed | S-PL-1 |
+| Placed setup slack, both levels | no worse than -53 ps | slice -225.6 ps; top -785.7 ps | S-PL-1, T-PL-1 |
 | Throughput, random FP64, fan-in 2 | at least 400 Gb/s | 415.8 Gb/s | B-2 |
 | Same-accumulator update interval | at most 16 cycles | 8 cycles | B-1, CI-4e2b5ef |
 | Port to write-back latency | at most 16 cycles | 13 cycles by design; not measured by a script yet | |
@@ -67,8 +67,10 @@ Open:
   renormalizer datapaths).
 - Slice setup -162 ps after the clock tree against the -53 ps goal at
   placement.
-- Top placement, routing of both levels, GDS, the whole sign-off run,
-  mutants and coverage.
+- Top setup -786 ps at placement (drain renormalizer lanes, AXI ready
+  outputs); routing of both levels, GDS, the whole sign-off run and
+  coverage.
+- Mutant survivors that still need a better test: see below.
 
 ## Tools
 
