@@ -29,3 +29,9 @@ The bench was repeated through ``signoff run --only lock,design,bench`` on
 commit 4e2b5ef (run CI-4e2b5ef). Both levels passed every run, with
 ``bench_throughput_gbps`` 382.3 and ``bench_same_address_cycles`` 8, in
 178 s (top) and 180 s (slice) including the build.
+
+The mutant check ran in CI on commit b440dc4 (run CI-b440dc4). At the top
+27 of 30 mutants over all modules and 17 of 20 in control logic were
+caught. At the slice level 19 of 30 over all modules were caught, against
+a bar of 26, and the control draw passed. The CI run of commit 6324c92
+repeated both, with the top passing and the slice score open.

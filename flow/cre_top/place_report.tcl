@@ -97,6 +97,7 @@ foreach inst [$block getInsts] {
     puts $boxes "$kind [microns [$inst getBBox]]"
 }
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] {
         foreach shape [$bpin getBoxes] {
             puts $boxes "pin [microns $shape]"

@@ -72,6 +72,47 @@ Open:
   coverage.
 - Mutant survivors that still need a better test: see below.
 
+## Known weaknesses
+
+These were found by the bench, the models or by reading, and are not yet
+covered:
+- The bench asserts both resets together in mid-traffic, but not while
+  `axi_bvalid` is high, and a TAP access in the first `tck` cycle after
+  `trst_n` is not checked (the bench first clocks two TMS ones).
+- The bench runs `tck` and `clk` together in its TAP steps, although a
+  tester takes them in turn.
+- The BIST select path is free in the `mbist` constraints, but its slack in
+  that mode has not been read on a placed database.
+- BIST is run only on fault-free macro models, so a failing fail map is
+  never seen. DROPPED wrapping, a DONE clear in the cycle of a new done and
+  a second BIST start during a run are not exercised.
+- The port-to-write-back latency and the SLVT share of the slice are not
+  measured by a script yet.
+- `reg_phase` is unknown in a four-state simulation until both resets have
+  been asserted together once.
+- The Murphi models are cut down to 2 rows a bank, 4 operations and 2 jobs.
+  What they leave out is listed in the Murphi Model Findings, sections 2.3
+  and 3.3.
+
+## Mutants
+
+The mutant check ran in CI on commit b440dc4. At the top 27 of 30 mutants
+over all modules and 17 of 20 in control logic were caught, which meets
+the bars. At the slice level 19 of 30 were caught over all modules (the bar
+is 26) and the control draw passed, so the slice's score is open in
+`signoff/pending`. Every survivor still needs a better test:
+
+| Level | Survivor | Place |
+|---|---|---|
+| top | group propagate stuck at 1 | renormalizer lane rounding (`cre_fp_compound_add`); a stored pair is already normalized, so no port shows it |
+| top | drain row bit 3 stuck at 1 in the hazard compare | `cre_hazard_tracker`, drain against a row differing in bit 3 |
+| top | collar fail bit stuck at 0 | `cre_bist_collar`; the bench has no way to plant a macro fault |
+| top | clear flag inverted in reset, init done forced | `cre_slice` after-reset clear |
+| top | open step condition stuck at 1 | `cre_job_table` open sequence |
+| slice | alignment sticky, rounding, leading-zero, denormal shift, fold constant and negation bits | adder steps A to C on rare operand classes |
+| slice | bank select of dual issue stuck at 1 | `cre_hazard_tracker` |
+| slice | read enable stuck at 1, return FIFO reset stuck at 0 | collar and return FIFO |
+
 ## Tools
 
 The project needs, as installed on the build machine: the `signoff`
