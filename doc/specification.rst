@@ -80,35 +80,58 @@ IS     1       4      hazard compare, read address to both macros of the bank
 RD     1       5      macro data (218 ps), forward multiplexer, operand register
 A      3       6-8    two-sum of high word and contribution
 B      2       9-10   error folded into the low word
-C      2       11-12  fast two-sum of the new pair
-WB     1       13     write register, macro write at the edge ending cycle 13
+C      3       11-13  fast two-sum of the new pair
+WB     1       14     write register, macro write at the edge ending cycle 14
 =====  ======  =====  =========================================================
 
-The port-to-write-back latency is therefore 13 cycles against the required
-16. The three spare cycles are the only room for a stage added during
-timing closure, and each one spent also lengthens the same-row interval.
+The port-to-write-back latency is therefore 14 cycles against the required
+16. The two spare cycles are the only room for a further stage, and each
+one spent also lengthens the same-row interval.
+
+The adder holds seven registers between the operand register and the WB
+register. Each step is built from five blocks (operand order, alignment,
+add, rounding, normalization), and no cycle holds more than two of them.
+Where a step ends in the middle of a cycle, the next one starts in the same
+cycle. The register plan is given below.
+
+=====  ==========================================================
+Cycle  Blocks
+=====  ==========================================================
+6      A order, A align
+7      A add, A round
+8      A normalize, B order (with the low word cleared for a
+       non-finite sum)
+9      B align, B add
+10     B round, B normalize
+11     C order, C align
+12     C add, C round
+13     C normalize, format select, WB register of both banks
+=====  ==========================================================
+
+The last adder cycle holds one block only, because its result runs to the
+WB registers of both banks, which lie at opposite edges of the slice.
 
 2.2 Same-row issue distance
 ---------------------------
 
 An operation that issues d cycles after an earlier operation of the same
 row is handled as shown below. The read is launched at the edge that ends
-IS and the write lands at the edge that ends IS + 9. At distance 9 the
+IS and the write lands at the edge that ends IS + 10. At distance 10 the
 read and the earlier write therefore share an edge. The design never relies on the
 macro for that case.
 
 ==========  ==========================================================
 Distance d  Operands of the later operation
 ==========  ==========================================================
-1 to 7      issue stalls until the distance reaches 8
-8           forwarded from the WB register
-9           forwarded from a one-entry register holding the row and
+1 to 8      issue stalls until the distance reaches 9
+9           forwarded from the WB register
+10          forwarded from a one-entry register holding the row and
             pair written in the previous cycle
-10 or more  read from the macro
+11 or more  read from the macro
 ==========  ==========================================================
 
-A stream aimed at one row therefore sustains one update every 8 cycles,
-half the required interval of 16. A stall holds the queue head and every
+A stream aimed at one row therefore sustains one update every 9 cycles,
+against the required interval of 16. A stall holds the queue head and every
 entry behind it.
 
 2.3 Drain operations
@@ -524,8 +547,8 @@ top cells of its own                29,000           14,500           to be meas
 placed cells in all                                  215,000          to be measured
 slice outline                                        107 x 71 um      to be measured
 die                                                  500 x 185 um     to be measured
-port to write-back latency          16 cycles        13 cycles        to be measured
-same-row interval                   16 cycles        8 cycles         to be measured
+port to write-back latency          16 cycles        14 cycles        to be measured
+same-row interval                   16 cycles        9 cycles         to be measured
 throughput, workload run            400 Gb/s (min)   480 Gb/s (peak)  to be measured
 setup slack, every mode and corner  0 ps (min)                        to be measured
 hold slack, every mode and corner   0 ps (min)                        to be measured

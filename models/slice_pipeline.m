@@ -6,13 +6,14 @@ const
   QUEUE_DEPTH:    4;
   RETURN_DEPTH:   2;
   OPERATIONS:     4;
-  WB_AGE:         9;
+  STALL_LIMIT:    8;
+  WB_AGE:         10;
   POISON:         3;
 
   -- Nonzero values select a known-bad variant of the plan; make model runs
   -- each one and expects it to fail.
-  --   1  distance 9 reads the macro instead of the previous-write register
-  --   2  distance 7 forwards from the WB register instead of stalling
+  --   1  distance 10 reads the macro instead of the previous-write register
+  --   2  distance 8 forwards from the WB register instead of stalling
   --   3  a drain forwards the pair it read instead of zero
   --   4  dual issue skips the hazard check of the second entry
   MUTATION:       0;
@@ -89,9 +90,9 @@ end;
 function stall_limit(): 0..WB_AGE;
 begin
   if MUTATION = 2 then
-    return 6;
+    return STALL_LIMIT - 1;
   end;
-  return 7;
+  return STALL_LIMIT;
 end;
 
 function hazard_free(e: Entry): boolean;
@@ -107,10 +108,10 @@ var
   a: 0..WB_AGE;
 begin
   a := youngest(e.bank, e.index);
-  if a = 8 | (MUTATION = 2 & a = 7) then
+  if a = WB_AGE - 1 | (MUTATION = 2 & a = STALL_LIMIT) then
     return FROM_WB;
   end;
-  if a = 9 & MUTATION != 1 then
+  if a = WB_AGE & MUTATION != 1 then
     return FROM_PREVIOUS;
   end;
   return MACRO;
@@ -362,18 +363,18 @@ end;
 -- Properties
 -- -----------------------------------------------------------------------------
 
-invariant "issue never stalls past distance 7"
-  head_wait <= 7;
+invariant "issue never stalls past distance 8"
+  head_wait <= STALL_LIMIT;
 
-cover "issue stalls for 7 cycles"
-  head_wait = 7;
+cover "issue stalls for 8 cycles"
+  head_wait = STALL_LIMIT;
 
-invariant "rows owned by one operation within 7 cycles"
+invariant "rows owned by one operation within 8 cycles"
   forall b: Bank do
     forall a1: Age do
       forall a2: Age do
         (a1 < a2 & pipe[b][a1].busy & pipe[b][a2].busy & pipe[b][a1].index = pipe[b][a2].index)
-        -> a2 - a1 >= 8
+        -> a2 - a1 > STALL_LIMIT
       end
     end
   end;

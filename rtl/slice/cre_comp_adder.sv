@@ -1,7 +1,9 @@
 // -----------------------------------------------------------------------------
 // cre_comp_adder.sv  Compensated adder, one FP64 or two FP32 lanes
 // -----------------------------------------------------------------------------
-module cre_comp_adder (
+module cre_comp_adder
+  import cre_slice_pkg::ADDER_LATENCY;
+(
   input  logic        clk,
   input  logic        format,
   input  logic [63:0] high,
@@ -10,8 +12,6 @@ module cre_comp_adder (
   output logic [63:0] sum_high,
   output logic [63:0] sum_low
 );
-
-  localparam int LATENCY = 6;
 
   // FP64 lane
   logic [63:0] double_high;
@@ -48,13 +48,13 @@ module cre_comp_adder (
   end
 
   // Format select
-  logic [LATENCY-1:0] format_delay;
+  logic [ADDER_LATENCY-1:0] format_delay;
 
   always_ff @(posedge clk) begin
-    format_delay <= {format_delay[LATENCY-2:0], format};
+    format_delay <= {format_delay[ADDER_LATENCY-2:0], format};
   end
 
-  assign sum_high = format_delay[LATENCY-1] ? double_high : single_high;
-  assign sum_low  = format_delay[LATENCY-1] ? double_low : single_low;
+  assign sum_high = format_delay[ADDER_LATENCY-1] ? double_high : single_high;
+  assign sum_low  = format_delay[ADDER_LATENCY-1] ? double_low : single_low;
 
 endmodule

@@ -17,9 +17,10 @@ module cre_fp_update_lane #(
   // ---------------------------------------------------------------------------
   // Register plan
   // ---------------------------------------------------------------------------
-  // Six registers over the three steps, placed on the measured block delays
-  // (order, align, add, round, normalize). A step may end mid-cycle and the
-  // next one start in the same cycle.
+  // Seven registers over the three steps, at most two of the blocks (order,
+  // align, add, round, normalize) in a cycle. The cycle that ends at the
+  // write-back register holds only step C's normalization and the format
+  // select, because its wires run out to both banks.
   localparam bit FIRST_ORDER   = 1'b0;
   localparam bit FIRST_ALIGN   = 1'b1;
   localparam bit FIRST_ADD     = 1'b0;
@@ -29,15 +30,21 @@ module cre_fp_update_lane #(
   localparam bit FOLD_ALIGN    = 1'b0;
   localparam bit FOLD_ADD      = 1'b1;
   localparam bit FOLD_ROUND    = 1'b0;
-  localparam bit FOLD_OUTPUT   = 1'b0;
-  localparam bit FINAL_ORDER   = 1'b1;
-  localparam bit FINAL_ALIGN   = 1'b0;
-  localparam bit FINAL_ADD     = 1'b1;
-  localparam bit FINAL_ROUND   = 1'b0;
+  localparam bit FOLD_OUTPUT   = 1'b1;
+  localparam bit FINAL_ORDER   = 1'b0;
+  localparam bit FINAL_ALIGN   = 1'b1;
+  localparam bit FINAL_ADD     = 1'b0;
+  localparam bit FINAL_ROUND   = 1'b1;
   localparam bit FINAL_OUTPUT  = 1'b0;
 
   localparam int FIRST_DEPTH = int'(FIRST_ORDER) + int'(FIRST_ALIGN) + int'(FIRST_ADD) + int'(FIRST_ROUND) + int'(FIRST_OUTPUT);
   localparam int FOLD_DEPTH  = int'(FOLD_ORDER) + int'(FOLD_ALIGN) + int'(FOLD_ADD) + int'(FOLD_ROUND) + int'(FOLD_OUTPUT);
+  localparam int FINAL_DEPTH = int'(FINAL_ORDER) + int'(FINAL_ALIGN) + int'(FINAL_ADD) + int'(FINAL_ROUND) + int'(FINAL_OUTPUT);
+
+  // The hazard tracker's distances follow the package's adder latency.
+  if (FIRST_DEPTH + FOLD_DEPTH + FINAL_DEPTH != cre_slice_pkg::ADDER_LATENCY) begin : g_latency_mismatch
+    $fatal(1, "register plan of %0d stages differs from ADDER_LATENCY", FIRST_DEPTH + FOLD_DEPTH + FINAL_DEPTH);
+  end
 
   // Step A: two-sum of the high word and the addend
   logic [WORD-1:0] first_sum;

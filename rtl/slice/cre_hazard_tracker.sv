@@ -38,7 +38,7 @@ module cre_hazard_tracker
   output logic                          busy
 );
 
-  // Tags of the operations issued 1 to 9 cycles ago
+  // Tags of the operations issued 1 to TRACK_DISTANCE cycles ago
   logic [TRACK_DISTANCE:1] update_valid;
   logic [ROW_WIDTH-1:0]    update_row [1:TRACK_DISTANCE];
   logic [TRACK_DISTANCE:1] drain_valid;
@@ -95,7 +95,7 @@ module cre_hazard_tracker
   // Bank read and forward select
   // ---------------------------------------------------------------------------
 
-  // Forwarded operations skip the macro read. A read at distance 9 would meet
+  // Forwarded operations skip the macro read. A read at TRACK_DISTANCE would meet
   // the earlier write of the same row on the same edge.
   always_comb begin
     for (int b = 0; b < 2; b++) begin

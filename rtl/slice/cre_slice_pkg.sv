@@ -6,10 +6,13 @@ package cre_slice_pkg;
 
   import cre_pkg::ROW_WIDTH;
 
-  // Distances from issue, fixed by the adder's seven cycles
-  localparam int STALL_DISTANCE = 7;
-  localparam int WRITE_DISTANCE = 8;
-  localparam int TRACK_DISTANCE = 9;
+  // Adder registers, operand register to write-back register
+  localparam int ADDER_LATENCY  = 7;
+
+  // Distances from issue: the read stage, the adder, then the WB register
+  localparam int WRITE_DISTANCE = ADDER_LATENCY + 2;
+  localparam int STALL_DISTANCE = WRITE_DISTANCE - 1;
+  localparam int TRACK_DISTANCE = WRITE_DISTANCE + 1;
 
   // Macro address, row bits 7:1
   localparam int ADDRESS_WIDTH  = ROW_WIDTH - 1;

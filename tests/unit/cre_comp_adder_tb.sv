@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 module cre_comp_adder_tb;
 
-  localparam int ADDER_LATENCY  = 6;
+  localparam int ADDER_LATENCY  = cre_slice_pkg::ADDER_LATENCY;
   localparam int RENORM_LATENCY = 2;
   localparam int HISTORY        = 16;
   localparam int ACCUMULATORS   = 8;

@@ -9,6 +9,8 @@ root=$(cd "$here/../.." && pwd)
 build=${CRE_UNIT_BUILD:-/var/cache/cre/adder}
 
 sources="
+  $root/rtl/common/cre_pkg.sv
+  $root/rtl/slice/cre_slice_pkg.sv
   $root/rtl/slice/cre_fp_lzc.sv
   $root/rtl/slice/cre_fp_prefix_and.sv
   $root/rtl/slice/cre_fp_increment.sv
