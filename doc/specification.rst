@@ -128,6 +128,18 @@ together and tracks their space by counting drain operations sent minus
 pops. A pop every second cycle keeps pace with the results port, which
 takes one row in two beats.
 
+The top renormalizes each popped row in four lanes, four words a cycle.
+Each lane holds one FP64 and two FP32 two-sums with every internal stage
+registered (order, alignment, addition, rounding) and an output register
+after normalization, so a word takes five cycles through the lane. The
+row's description (job, format, half, row, last) travels beside it in a
+shift register of the same depth. The lanes, that shift register and the
+beat assembly stop together while the skid register in front of the
+results port register is full. The skid register is loaded in the cycle
+in which ``res_ready`` stops the port, so the pipeline halts one cycle late
+and no beat is lost or sent twice. The lanes' depth adds to the drain's
+latency only, which no requirement bounds.
+
 2.4 Credits
 -----------
 
@@ -218,10 +230,13 @@ Reset          Clock        Minimum length    Clears
                                               register (IDCODE), data registers
 =============  ===========  ================  =================================
 
-The core synchronizer output closes the register port's ready outputs
-as soon as it asserts. Two ``clk`` edges later an early copy clears
-``ctb_ready``, and the core's own reset flop asserts one ``clk_reg`` cycle
-(two ``clk`` edges) after the early copy. The slices take the reset
+A second synchronizer of ``rst_n``, clocked by ``clk_reg``, closes the
+register port's ready outputs as soon as it asserts. The register block
+reopens them from a ``clk_reg`` copy of the core's ready state, so every
+term of a ready output is a ``clk_reg`` flop. Two ``clk`` edges after the
+core synchronizer asserts, an early copy clears ``ctb_ready``, and the
+core's own reset flop asserts one ``clk_reg`` cycle (two ``clk`` edges)
+after the early copy. The slices take the reset
 through a column flop and their own input flop, six edges after the
 synchronizer asserts, and their ``init_done`` is low one edge after that.
 The ready outputs and ``ctb_ready`` stay low until the core is out of

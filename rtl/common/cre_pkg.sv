@@ -21,6 +21,15 @@ package cre_pkg;
   localparam int RENORM_LANES  = 4;
   localparam int SETTLE_CYCLES = 4;
 
+  // Drain renormalizer stages. The lane adds its own output register after
+  // the two-sum's normalization, so the two-sum needs no output stage.
+  localparam bit RENORM_ORDER_STAGE  = 1'b1;
+  localparam bit RENORM_ALIGN_STAGE  = 1'b1;
+  localparam bit RENORM_ADD_STAGE    = 1'b1;
+  localparam bit RENORM_ROUND_STAGE  = 1'b1;
+  localparam bit RENORM_OUTPUT_STAGE = 1'b0;
+  localparam int RENORM_LATENCY      = int'(RENORM_ORDER_STAGE) + int'(RENORM_ALIGN_STAGE) + int'(RENORM_ADD_STAGE) + int'(RENORM_ROUND_STAGE) + int'(RENORM_OUTPUT_STAGE) + 1;
+
   localparam int JOB_WIDTH     = 5;
   localparam int ROW_WIDTH     = 8;
   localparam int COUNT_WIDTH   = 9;

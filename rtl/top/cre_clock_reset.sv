@@ -15,14 +15,15 @@ module cre_clock_reset (
   output logic reg_phase,
   output logic core_phase,
 
-  output logic core_reset_async,
   output logic core_reset_early,
   output logic core_reset,
+  output logic core_reset_register,
   output logic reg_reset,
   output logic tap_reset
 );
 
   logic       divider_clear;
+  logic       core_reset_async;
   logic       divider_enable;
   logic [2:0] core_delay;
 
@@ -100,6 +101,15 @@ module cre_clock_reset (
     .clk        (clk_reg),
     .reset_in_n (rst_reg_n),
     .reset      (reg_reset)
+  );
+
+  // The core reset as seen by the register block. It closes the AXI ready
+  // outputs at once, like the core synchronizer, but releases on clk_reg, so
+  // that no clk flop drives a register-port output.
+  cre_reset_sync u_core_register_sync (
+    .clk        (clk_reg),
+    .reset_in_n (rst_n),
+    .reset      (core_reset_register)
   );
 
   cre_reset_sync u_tap_sync (

@@ -43,6 +43,7 @@ module cre_drain
 
   localparam int OUTSTANDING_WIDTH = $clog2(RETURN_DEPTH + 1);
   localparam int META_POINTER      = $clog2(RETURN_DEPTH);
+  localparam int LANE_LAST         = RENORM_LATENCY - 1;
 
   typedef struct packed {
     logic [JOB_WIDTH-1:0] job;
@@ -82,9 +83,9 @@ module cre_drain
   row_meta_t                      lane_in_meta;
   half_words_t                    lane_in_high;
   half_words_t                    lane_in_low;
-  logic [1:0]                     lane_valid;
-  logic [1:0]                     lane_second;
-  row_meta_t                      lane_meta [2];
+  logic [RENORM_LATENCY-1:0]      lane_valid;
+  logic [RENORM_LATENCY-1:0]      lane_second;
+  row_meta_t                      lane_meta [RENORM_LATENCY];
   half_words_t                    lane_out_high;
   half_words_t                    lane_out_low;
   half_words_t                    hold_upper;
@@ -202,13 +203,13 @@ module cre_drain
     if (reset) begin
       second_half   <= 1'b0;
       lane_in_valid <= 1'b0;
-      lane_valid    <= 2'b00;
+      lane_valid    <= '0;
       low_pending   <= 1'b0;
     end else if (advance) begin
       second_half   <= fetch & ~second_half;
       lane_in_valid <= fetch;
-      lane_valid    <= {lane_valid[0], lane_in_valid};
-      low_pending   <= lane_valid[1] & lane_second[1];
+      lane_valid    <= {lane_valid[RENORM_LATENCY-2:0], lane_in_valid};
+      low_pending   <= lane_valid[LANE_LAST] & lane_second[LANE_LAST];
     end
   end
 
@@ -228,11 +229,14 @@ module cre_drain
     end
   end
 
+  // Row description and half travel beside the lanes, one step per stage
   always_ff @(posedge clk) begin
     if (advance) begin
-      lane_second  <= {lane_second[0], lane_in_second};
+      lane_second  <= {lane_second[RENORM_LATENCY-2:0], lane_in_second};
       lane_meta[0] <= lane_in_meta;
-      lane_meta[1] <= lane_meta[0];
+      for (int stage = 1; stage < RENORM_LATENCY; stage++) begin
+        lane_meta[stage] <= lane_meta[stage-1];
+      end
     end
   end
 
@@ -241,7 +245,13 @@ module cre_drain
   // ---------------------------------------------------------------------------
 
   for (genvar lane = 0; lane < RENORM_LANES; lane++) begin : g_lane
-    cre_renorm_lane u_lane (
+    cre_renorm_lane #(
+      .ORDER_STAGE  (RENORM_ORDER_STAGE),
+      .ALIGN_STAGE  (RENORM_ALIGN_STAGE),
+      .ADD_STAGE    (RENORM_ADD_STAGE),
+      .ROUND_STAGE  (RENORM_ROUND_STAGE),
+      .OUTPUT_STAGE (RENORM_OUTPUT_STAGE)
+    ) u_lane (
       .clk      (lane_clk),
       .format   (lane_in_meta.format),
       .in_high  (lane_in_high[lane]),
@@ -258,8 +268,8 @@ module cre_drain
   // The first half waits in the hold register. When the second half arrives
   // the high beat leaves, and the upper hold takes the second half's low words.
   always_ff @(posedge clk) begin
-    if (advance & lane_valid[1]) begin
-      if (lane_second[1]) begin
+    if (advance & lane_valid[LANE_LAST]) begin
+      if (lane_second[LANE_LAST]) begin
         hold_upper <= lane_out_low;
       end else begin
         hold_upper <= lane_out_high;
@@ -269,12 +279,12 @@ module cre_drain
   end
 
   always_ff @(posedge clk) begin
-    if (advance & lane_valid[1] & lane_second[1]) begin
-      low_meta <= lane_meta[1];
+    if (advance & lane_valid[LANE_LAST] & lane_second[LANE_LAST]) begin
+      low_meta <= lane_meta[LANE_LAST];
     end
   end
 
-  assign emit_valid = advance & ((lane_valid[1] & lane_second[1]) | low_pending);
+  assign emit_valid = advance & ((lane_valid[LANE_LAST] & lane_second[LANE_LAST]) | low_pending);
 
   always_comb begin
     emit_header = '0;
@@ -287,11 +297,11 @@ module cre_drain
       emit_header[16]   = low_meta.last;
       emit_payload      = {hold_upper, hold_lower};
     end else begin
-      emit_header[4:0]  = lane_meta[1].job;
-      emit_header[5]    = lane_meta[1].format;
+      emit_header[4:0]  = lane_meta[LANE_LAST].job;
+      emit_header[5]    = lane_meta[LANE_LAST].format;
       emit_header[6]    = 1'b0;
-      emit_header[7]    = lane_meta[1].error;
-      emit_header[15:8] = lane_meta[1].row;
+      emit_header[7]    = lane_meta[LANE_LAST].error;
+      emit_header[15:8] = lane_meta[LANE_LAST].row;
       emit_header[16]   = 1'b0;
       emit_payload      = {lane_out_high, hold_upper};
     end

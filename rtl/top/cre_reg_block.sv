@@ -7,7 +7,7 @@ module cre_reg_block
 (
   input  logic                                  clk_reg,
   input  logic                                  reg_reset,
-  input  logic                                  core_reset_async,
+  input  logic                                  core_reset_register,
   input  logic                                  core_reset_early,
   input  logic                                  core_ready,
 
@@ -68,6 +68,7 @@ module cre_reg_block
     WRITE_RESPOND
   } write_step_t;
 
+  logic                 core_open;
   logic                 port_closed;
   logic                 aw_full;
   logic [11:2]          aw_address;
@@ -98,8 +99,17 @@ module cre_reg_block
   // ---------------------------------------------------------------------------
 
   // The synchronizer outputs assert asynchronously, so the handshakes close in
-  // the same cycle as either reset input falls.
-  assign port_closed = reg_reset | core_reset_async | ~core_ready;
+  // the same cycle as either reset input falls. Every term is a clk_reg flop,
+  // so the ready outputs have the whole clk_reg period.
+  always_ff @(posedge clk_reg) begin
+    if (core_reset_register) begin
+      core_open <= 1'b0;
+    end else begin
+      core_open <= core_ready;
+    end
+  end
+
+  assign port_closed = reg_reset | core_reset_register | ~core_open;
 
   assign axi_awready = ~aw_full & ~port_closed;
   assign axi_wready  = ~w_full & ~port_closed;

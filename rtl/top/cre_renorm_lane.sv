@@ -1,7 +1,14 @@
 // -----------------------------------------------------------------------------
 // cre_renorm_lane.sv  Drain renormalization of one accumulator pair
 // -----------------------------------------------------------------------------
-module cre_renorm_lane (
+module cre_renorm_lane #(
+  parameter  bit ORDER_STAGE  = 1'b0,
+  parameter  bit ALIGN_STAGE  = 1'b1,
+  parameter  bit ADD_STAGE    = 1'b0,
+  parameter  bit ROUND_STAGE  = 1'b0,
+  parameter  bit OUTPUT_STAGE = 1'b0,
+  localparam int SUM_LATENCY  = int'(ORDER_STAGE) + int'(ALIGN_STAGE) + int'(ADD_STAGE) + int'(ROUND_STAGE) + int'(OUTPUT_STAGE)
+) (
   input  logic        clk,
   input  logic        format,
   input  logic [63:0] in_high,
@@ -17,11 +24,11 @@ module cre_renorm_lane (
   cre_two_sum #(
     .EXPONENT_WIDTH (11),
     .FRACTION_WIDTH (52),
-    .ORDER_STAGE    (1'b0),
-    .ALIGN_STAGE    (1'b1),
-    .ADD_STAGE      (1'b0),
-    .ROUND_STAGE    (1'b0),
-    .OUTPUT_STAGE   (1'b0)
+    .ORDER_STAGE    (ORDER_STAGE),
+    .ALIGN_STAGE    (ALIGN_STAGE),
+    .ADD_STAGE      (ADD_STAGE),
+    .ROUND_STAGE    (ROUND_STAGE),
+    .OUTPUT_STAGE   (OUTPUT_STAGE)
   ) u_double (
     .clk        (clk),
     .first      (in_high),
@@ -39,11 +46,11 @@ module cre_renorm_lane (
     cre_two_sum #(
       .EXPONENT_WIDTH (8),
       .FRACTION_WIDTH (23),
-      .ORDER_STAGE    (1'b0),
-      .ALIGN_STAGE    (1'b1),
-      .ADD_STAGE      (1'b0),
-      .ROUND_STAGE    (1'b0),
-      .OUTPUT_STAGE   (1'b0)
+      .ORDER_STAGE    (ORDER_STAGE),
+      .ALIGN_STAGE    (ALIGN_STAGE),
+      .ADD_STAGE      (ADD_STAGE),
+      .ROUND_STAGE    (ROUND_STAGE),
+      .OUTPUT_STAGE   (OUTPUT_STAGE)
     ) u_single (
       .clk        (clk),
       .first      (in_high[32*lane+:32]),
@@ -54,16 +61,22 @@ module cre_renorm_lane (
     );
   end
 
-  // Non-finite high words pass unchanged with a +0 low word
+  // Format and high word, delayed alongside the two-sums
   logic        format_q;
   logic [63:0] high_q;
-  logic        double_pass;
-  logic [1:0]  single_pass;
 
-  always_ff @(posedge clk) begin
-    format_q <= format;
-    high_q   <= in_high;
-  end
+  cre_fp_delay #(
+    .WIDTH (65),
+    .DEPTH (SUM_LATENCY)
+  ) u_high_delay (
+    .clk     (clk),
+    .data    ({format, in_high}),
+    .delayed ({format_q, high_q})
+  );
+
+  // Non-finite high words pass unchanged with a +0 low word
+  logic       double_pass;
+  logic [1:0] single_pass;
 
   assign double_pass    = high_q[62:52] == '1;
   assign single_pass[0] = high_q[30:23] == '1;
