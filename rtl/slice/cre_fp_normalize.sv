@@ -4,6 +4,7 @@
 module cre_fp_normalize #(
   parameter  int EXPONENT_WIDTH = 11,
   parameter  int FRACTION_WIDTH = 52,
+  parameter  bit ERROR_OUTPUT   = 1'b1,
   localparam int WORD           = EXPONENT_WIDTH + FRACTION_WIDTH + 1,
   localparam int PRECISION      = FRACTION_WIDTH + 1,
   localparam int GUARD          = FRACTION_WIDTH + 2,
@@ -60,26 +61,6 @@ module cre_fp_normalize #(
 
   assign near_top_sum = {near_sign, larger_effective, near_increment[FRACTION_WIDTH-1:0]};
 
-  // Near path error: half a unit in the last place of the larger operand
-  logic [EXPONENT_WIDTH:0]   half_exponent;
-  logic [FRACTION_WIDTH+1:0] half_unit;
-  logic [WORD-2:0]           near_half;
-  logic [WORD-1:0]           near_error;
-
-  cre_fp_compound_add #(
-    .WIDTH (EXPONENT_WIDTH)
-  ) u_half_exponent (
-    .first        (larger_effective),
-    .second       (~EXPONENT_WIDTH'(PRECISION)),
-    .sum          (),
-    .sum_plus_one (half_exponent)
-  );
-
-  assign half_unit = (FRACTION_WIDTH + 2)'(1) << larger_effective;
-  assign near_half = (larger_effective > EXPONENT_WIDTH'(PRECISION)) ? {half_exponent[EXPONENT_WIDTH-1:0], {FRACTION_WIDTH{1'b0}}} : {{EXPONENT_WIDTH{1'b0}}, half_unit[FRACTION_WIDTH+1:2]};
-
-  assign near_error = (near_top & near_difference[0]) ? {near_sign ^ near_round_up, near_half} : '0;
-
   // Near path with cancellation: exact after the shift
   logic [PRECISION:0]        near_shifted;
   logic [EXPONENT_WIDTH:0]   near_exponent;
@@ -107,66 +88,95 @@ module cre_fp_normalize #(
     end
   end
 
-  // Far error, normal: the top two bits lead without a shift, else the low
-  // part is shifted to its leading one
-  logic [GUARD-2:0]          error_low_shifted;
-  logic [SCALE_WIDTH:0]      low_exponent;
-  logic [SCALE_WIDTH:0]      top_exponent;
-  logic [FRACTION_WIDTH-1:0] error_fraction;
-  logic [SCALE_WIDTH-1:0]    error_exponent;
-
-  assign error_low_shifted = far_error[GUARD-2:0] << far_error_zeros;
-
-  cre_fp_compound_add #(
-    .WIDTH (SCALE_WIDTH)
-  ) u_low_exponent (
-    .first        (error_low_base),
-    .second       (~SCALE_WIDTH'(far_error_zeros)),
-    .sum          (),
-    .sum_plus_one (low_exponent)
-  );
-
-  cre_fp_compound_add #(
-    .WIDTH (SCALE_WIDTH)
-  ) u_top_exponent (
-    .first        (error_base),
-    .second       ('1),
-    .sum          (top_exponent),
-    .sum_plus_one ()
-  );
-
-  always_comb begin
-    if (far_error[GUARD]) begin
-      error_fraction = far_error[GUARD-1:2];
-      error_exponent = error_base;
-    end else if (far_error[GUARD-1]) begin
-      error_fraction = far_error[GUARD-2:1];
-      error_exponent = top_exponent[SCALE_WIDTH-1:0];
-    end else begin
-      error_fraction = error_low_shifted[GUARD-3:0];
-      error_exponent = low_exponent[SCALE_WIDTH-1:0];
-    end
-  end
-
-  // Far error, subnormal: the magnitude scaled to units of the smallest subnormal
-  logic [EXTENDED_WIDTH-1:0] error_extended;
-  logic [EXTENDED_WIDTH-1:0] error_denormal;
-  logic                      error_subnormal;
-
-  assign error_extended  = {far_error, {FRACTION_WIDTH{1'b0}}};
-  assign error_denormal  = error_extended >> denormal_shift;
-  assign error_subnormal = $signed(error_exponent) < $signed(SCALE_WIDTH'(1));
-
+  // Error words. A step whose error is not used builds none of them, since
+  // the kept adder levels would otherwise survive synthesis.
+  logic [WORD-1:0] near_error;
   logic [WORD-1:0] far_error_word;
 
-  always_comb begin
-    if (far_error == '0 || far_overflow) begin
-      far_error_word = '0;
-    end else if (error_subnormal) begin
-      far_error_word = {far_error_sign, {EXPONENT_WIDTH{1'b0}}, error_denormal[FRACTION_WIDTH-1:0]};
-    end else begin
-      far_error_word = {far_error_sign, error_exponent[EXPONENT_WIDTH-1:0], error_fraction};
+  if (ERROR_OUTPUT) begin : g_error
+
+    // Near path error: half a unit in the last place of the larger operand
+    logic [EXPONENT_WIDTH:0]   half_exponent;
+    logic [FRACTION_WIDTH+1:0] half_unit;
+    logic [WORD-2:0]           near_half;
+
+    cre_fp_compound_add #(
+      .WIDTH (EXPONENT_WIDTH)
+    ) u_half_exponent (
+      .first        (larger_effective),
+      .second       (~EXPONENT_WIDTH'(PRECISION)),
+      .sum          (),
+      .sum_plus_one (half_exponent)
+    );
+
+    assign half_unit = (FRACTION_WIDTH + 2)'(1) << larger_effective;
+    assign near_half = (larger_effective > EXPONENT_WIDTH'(PRECISION)) ? {half_exponent[EXPONENT_WIDTH-1:0], {FRACTION_WIDTH{1'b0}}} : {{EXPONENT_WIDTH{1'b0}}, half_unit[FRACTION_WIDTH+1:2]};
+
+    assign near_error = (near_top & near_difference[0]) ? {near_sign ^ near_round_up, near_half} : '0;
+
+    // Far error, normal: the top two bits lead without a shift, else the low
+    // part is shifted to its leading one
+    logic [GUARD-2:0]          error_low_shifted;
+    logic [SCALE_WIDTH:0]      low_exponent;
+    logic [SCALE_WIDTH:0]      top_exponent;
+    logic [FRACTION_WIDTH-1:0] error_fraction;
+    logic [SCALE_WIDTH-1:0]    error_exponent;
+
+    assign error_low_shifted = far_error[GUARD-2:0] << far_error_zeros;
+
+    cre_fp_compound_add #(
+      .WIDTH (SCALE_WIDTH)
+    ) u_low_exponent (
+      .first        (error_low_base),
+      .second       (~SCALE_WIDTH'(far_error_zeros)),
+      .sum          (),
+      .sum_plus_one (low_exponent)
+    );
+
+    cre_fp_compound_add #(
+      .WIDTH (SCALE_WIDTH)
+    ) u_top_exponent (
+      .first        (error_base),
+      .second       ('1),
+      .sum          (top_exponent),
+      .sum_plus_one ()
+    );
+
+    always_comb begin
+      if (far_error[GUARD]) begin
+        error_fraction = far_error[GUARD-1:2];
+        error_exponent = error_base;
+      end else if (far_error[GUARD-1]) begin
+        error_fraction = far_error[GUARD-2:1];
+        error_exponent = top_exponent[SCALE_WIDTH-1:0];
+      end else begin
+        error_fraction = error_low_shifted[GUARD-3:0];
+        error_exponent = low_exponent[SCALE_WIDTH-1:0];
+      end
     end
+
+    // Far error, subnormal: the magnitude scaled to units of the smallest subnormal
+    logic [EXTENDED_WIDTH-1:0] error_extended;
+    logic [EXTENDED_WIDTH-1:0] error_denormal;
+    logic                      error_subnormal;
+
+    assign error_extended  = {far_error, {FRACTION_WIDTH{1'b0}}};
+    assign error_denormal  = error_extended >> denormal_shift;
+    assign error_subnormal = $signed(error_exponent) < $signed(SCALE_WIDTH'(1));
+
+    always_comb begin
+      if (far_error == '0 || far_overflow) begin
+        far_error_word = '0;
+      end else if (error_subnormal) begin
+        far_error_word = {far_error_sign, {EXPONENT_WIDTH{1'b0}}, error_denormal[FRACTION_WIDTH-1:0]};
+      end else begin
+        far_error_word = {far_error_sign, error_exponent[EXPONENT_WIDTH-1:0], error_fraction};
+      end
+    end
+
+  end else begin : g_no_error
+    assign near_error     = '0;
+    assign far_error_word = '0;
   end
 
   // Result selection

@@ -17,8 +17,7 @@ module cre_fp_order #(
   output logic                   bypass,
   output logic                   special,
   output logic                   invalid,
-  output logic [SHIFT_WIDTH-1:0] distance,
-  output logic [SHIFT_WIDTH-1:0] trailing
+  output logic [SHIFT_WIDTH-1:0] distance
 );
 
   // Operand classes
@@ -48,13 +47,14 @@ module cre_fp_order #(
   assign invalid  = first_nan | second_nan | (first_infinite & second_infinite & (first_sign ^ second_sign));
   assign subtract = first_sign ^ second_sign;
 
-  // Exponent order, both distances in parallel
+  // Exponent order. One compound add gives both distances, since the sum
+  // without carry in is the inverse of the reversed difference.
   logic [EXPONENT_WIDTH-1:0] first_effective;
   logic [EXPONENT_WIDTH-1:0] second_effective;
+  logic [EXPONENT_WIDTH+1:0] difference;
+  logic [EXPONENT_WIDTH+1:0] difference_minus_one;
   logic [EXPONENT_WIDTH:0]   first_distance;
   logic [EXPONENT_WIDTH:0]   second_distance;
-  logic [EXPONENT_WIDTH+1:0] first_difference;
-  logic [EXPONENT_WIDTH+1:0] second_difference;
   logic                      first_larger;
   logic [EXPONENT_WIDTH-1:0] exponent_distance;
 
@@ -63,24 +63,15 @@ module cre_fp_order #(
 
   cre_fp_compound_add #(
     .WIDTH (EXPONENT_WIDTH + 1)
-  ) u_first_distance (
+  ) u_distance (
     .first        ({1'b0, first_effective}),
     .second       (~{1'b0, second_effective}),
-    .sum          (),
-    .sum_plus_one (first_difference)
+    .sum          (difference_minus_one),
+    .sum_plus_one (difference)
   );
 
-  cre_fp_compound_add #(
-    .WIDTH (EXPONENT_WIDTH + 1)
-  ) u_second_distance (
-    .first        ({1'b0, second_effective}),
-    .second       (~{1'b0, first_effective}),
-    .sum          (),
-    .sum_plus_one (second_difference)
-  );
-
-  assign first_distance    = first_difference[EXPONENT_WIDTH:0];
-  assign second_distance   = second_difference[EXPONENT_WIDTH:0];
+  assign first_distance    = difference[EXPONENT_WIDTH:0];
+  assign second_distance   = ~difference_minus_one[EXPONENT_WIDTH:0];
   assign first_larger      = ~first_distance[EXPONENT_WIDTH];
   assign exponent_distance = first_larger ? first_distance[EXPONENT_WIDTH-1:0] : second_distance[EXPONENT_WIDTH-1:0];
 
@@ -89,38 +80,5 @@ module cre_fp_order #(
   assign near_path = subtract & (exponent_distance[EXPONENT_WIDTH-1:1] == '0);
   assign bypass    = exponent_distance >= EXPONENT_WIDTH'(PRECISION + 2);
   assign distance  = exponent_distance[SHIFT_WIDTH-1:0];
-
-  // Trailing zeros of the smaller mantissa. A zero mantissa counts one more
-  // than its width, above every aligned distance.
-  logic [PRECISION:0]     first_reversed;
-  logic [PRECISION:0]     second_reversed;
-  logic [SHIFT_WIDTH-1:0] first_trailing;
-  logic [SHIFT_WIDTH-1:0] second_trailing;
-
-  assign first_reversed[0]  = 1'b0;
-  assign second_reversed[0] = 1'b0;
-  assign first_reversed[1]  = first_exponent != '0;
-  assign second_reversed[1] = second_exponent != '0;
-
-  for (genvar bit_index = 2; bit_index <= PRECISION; bit_index++) begin : g_reverse
-    assign first_reversed[bit_index]  = first[FRACTION_WIDTH+1-bit_index];
-    assign second_reversed[bit_index] = second[FRACTION_WIDTH+1-bit_index];
-  end
-
-  cre_fp_lzc #(
-    .WIDTH (PRECISION + 1)
-  ) u_first_trailing (
-    .data  (first_reversed),
-    .count (first_trailing)
-  );
-
-  cre_fp_lzc #(
-    .WIDTH (PRECISION + 1)
-  ) u_second_trailing (
-    .data  (second_reversed),
-    .count (second_trailing)
-  );
-
-  assign trailing = first_larger ? second_trailing : first_trailing;
 
 endmodule

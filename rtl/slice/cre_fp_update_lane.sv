@@ -92,7 +92,8 @@ module cre_fp_update_lane #(
     .ALIGN_STAGE    (FOLD_ALIGN),
     .ADD_STAGE      (FOLD_ADD),
     .ROUND_STAGE    (FOLD_ROUND),
-    .OUTPUT_STAGE   (FOLD_OUTPUT)
+    .OUTPUT_STAGE   (FOLD_OUTPUT),
+    .ERROR_OUTPUT   (1'b0)
   ) u_step_b (
     .clk        (clk),
     .first      (fold_low),

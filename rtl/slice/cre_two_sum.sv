@@ -9,6 +9,7 @@ module cre_two_sum #(
   parameter  bit ADD_STAGE      = 1'b0,
   parameter  bit ROUND_STAGE    = 1'b1,
   parameter  bit OUTPUT_STAGE   = 1'b1,
+  parameter  bit ERROR_OUTPUT   = 1'b1,
   localparam int WORD           = EXPONENT_WIDTH + FRACTION_WIDTH + 1
 ) (
   input  logic            clk,
@@ -41,7 +42,6 @@ module cre_two_sum #(
   typedef struct packed {
     operands_t            operands;
     logic [SHIFT_WIDTH-1:0] distance;
-    logic [SHIFT_WIDTH-1:0] trailing;
   } ordered_t;
 
   typedef struct packed {
@@ -108,8 +108,7 @@ module cre_two_sum #(
     .bypass    (ordered.operands.bypass),
     .special   (ordered.operands.special),
     .invalid   (ordered.operands.invalid),
-    .distance  (ordered.distance),
-    .trailing  (ordered.trailing)
+    .distance  (ordered.distance)
   );
 
   if (ORDER_STAGE) begin : g_order_stage
@@ -136,7 +135,6 @@ module cre_two_sum #(
     .smaller           (ordered_q.operands.smaller),
     .subtract          (ordered_q.operands.subtract),
     .distance          (ordered_q.distance),
-    .trailing          (ordered_q.trailing),
     .far_addend        (aligned.far_addend),
     .far_low           (aligned.far_low),
     .low_zero          (aligned.low_zero),
@@ -255,7 +253,8 @@ module cre_two_sum #(
 
   cre_fp_normalize #(
     .EXPONENT_WIDTH (EXPONENT_WIDTH),
-    .FRACTION_WIDTH (FRACTION_WIDTH)
+    .FRACTION_WIDTH (FRACTION_WIDTH),
+    .ERROR_OUTPUT   (ERROR_OUTPUT)
   ) u_normalize (
     .larger          (rounded_q.operands.larger),
     .smaller         (rounded_q.operands.smaller),
