@@ -133,14 +133,18 @@ module cre_fp_normalize #(
       .sum_plus_one (low_exponent)
     );
 
-    cre_fp_compound_add #(
+    // One less is the inverse of the inverse plus one
+    logic [SCALE_WIDTH:0] inverse_plus;
+
+    cre_fp_increment #(
       .WIDTH (SCALE_WIDTH)
     ) u_top_exponent (
-      .first        (error_base),
-      .second       ('1),
-      .sum          (top_exponent),
-      .sum_plus_one ()
+      .data     (~error_base),
+      .carry_in (1'b1),
+      .result   (inverse_plus)
     );
+
+    assign top_exponent = ~inverse_plus;
 
     always_comb begin
       if (far_error[GUARD]) begin

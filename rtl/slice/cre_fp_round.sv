@@ -93,23 +93,26 @@ module cre_fp_round #(
   logic                      exponent_top;
   logic [EXPONENT_WIDTH-1:0] exponent;
 
-  cre_fp_compound_add #(
+  cre_fp_increment #(
     .WIDTH (EXPONENT_WIDTH)
   ) u_exponent_plus (
-    .first        (larger_effective),
-    .second       ('0),
-    .sum          (),
-    .sum_plus_one (exponent_plus)
+    .data     (larger_effective),
+    .carry_in (1'b1),
+    .result   (exponent_plus)
   );
 
-  cre_fp_compound_add #(
+  // One less is the inverse of the inverse plus one
+  logic [EXPONENT_WIDTH:0] inverse_plus;
+
+  cre_fp_increment #(
     .WIDTH (EXPONENT_WIDTH)
   ) u_exponent_minus (
-    .first        (larger_effective),
-    .second       ('1),
-    .sum          (exponent_minus),
-    .sum_plus_one ()
+    .data     (~larger_effective),
+    .carry_in (1'b1),
+    .result   (inverse_plus)
   );
+
+  assign exponent_minus = ~inverse_plus;
 
   assign exponent_top = larger_effective == EXPONENT_WIDTH'((1 << EXPONENT_WIDTH) - 2);
 
