@@ -133,12 +133,16 @@ Each lane holds one FP64 and two FP32 two-sums with every internal stage
 registered (order, alignment, addition, rounding) and an output register
 after normalization, so a word takes five cycles through the lane. The
 row's description (job, format, half, row, last) travels beside it in a
-shift register of the same depth. The lanes, that shift register and the
-beat assembly stop together while the skid register in front of the
-results port register is full. The skid register is loaded in the cycle
-in which ``res_ready`` stops the port, so the pipeline halts one cycle late
-and no beat is lost or sent twice. The lanes' depth adds to the drain's
-latency only, which no requirement bounds.
+shift register of the same depth. Finished beats enter a two-entry
+results buffer, whose read multiplexer drives ``res_header`` and
+``res_payload``. ``res_ready`` moves only the buffer's read pointer (one
+flop for every 32 output bits), its count and the done flag, so it reaches
+about twenty flops rather than the 544 data flops. The lanes, that shift
+register and the beat assembly stop together while the buffer is full.
+A beat can still leave the assembly in the cycle in which the buffer
+fills, and the second entry takes it, so no beat is lost or sent twice.
+The lanes' depth adds to the drain's latency only, which no requirement
+bounds.
 
 2.4 Credits
 -----------

@@ -44,6 +44,8 @@ module cre_drain
   localparam int OUTSTANDING_WIDTH = $clog2(RETURN_DEPTH + 1);
   localparam int META_POINTER      = $clog2(RETURN_DEPTH);
   localparam int LANE_LAST         = RENORM_LATENCY - 1;
+  localparam int BEAT_WIDTH        = 32 + PAYLOAD_WIDTH;
+  localparam int READ_COPIES       = BEAT_WIDTH / 32;
 
   typedef struct packed {
     logic [JOB_WIDTH-1:0] job;
@@ -97,10 +99,15 @@ module cre_drain
   logic                           emit_valid;
   logic [31:0]                    emit_header;
   logic [PAYLOAD_WIDTH-1:0]       emit_payload;
-  logic                           skid_valid;
-  logic [31:0]                    skid_header;
-  logic [PAYLOAD_WIDTH-1:0]       skid_payload;
-  logic                           port_load;
+  logic [BEAT_WIDTH-1:0]          entry_zero;
+  logic [BEAT_WIDTH-1:0]          entry_one;
+  logic [BEAT_WIDTH-1:0]          beat_out;
+  logic [1:0]                     buffer_count;
+  logic [1:0]                     buffer_next;
+  logic                           buffer_full;
+  logic                           write_pointer;
+  logic [READ_COPIES-1:0]         read_pointer;
+  logic                           pop;
   logic                           last_leaves;
 
   // ---------------------------------------------------------------------------
@@ -185,8 +192,8 @@ module cre_drain
   // ---------------------------------------------------------------------------
 
   // The lanes have no enable, so their clock is gated with the pipeline. A
-  // full skid register stops the whole pipeline, lanes included.
-  assign advance = ~skid_valid;
+  // full results buffer stops the whole pipeline, lanes included.
+  assign advance = ~buffer_full;
 
   cre_clock_gate u_lane_gate (
     .clk         (clk),
@@ -308,55 +315,63 @@ module cre_drain
   end
 
   // ---------------------------------------------------------------------------
-  // Skid and port registers
+  // Results buffer
   // ---------------------------------------------------------------------------
 
-  // res_ready drives only the port register enable and the done flag. The
-  // pipeline behind it stops on the registered skid flag.
-  assign port_load = ~res_valid | res_ready;
-
+  // Two entries, written from the beat assembly and read through a
+  // multiplexer. res_ready moves only the read pointer, the count and the
+  // done flag, so it does not reach the 544 data flops. The read pointer is
+  // kept in one copy for every 32 output bits to keep each copy's load small.
   always_ff @(posedge clk) begin
     if (reset) begin
-      skid_valid <= 1'b0;
-    end else if (skid_valid) begin
-      skid_valid <= ~port_load;
+      buffer_count  <= '0;
+      buffer_full   <= 1'b0;
+      res_valid     <= 1'b0;
+      write_pointer <= 1'b0;
     end else begin
-      skid_valid <= emit_valid & ~port_load;
+      buffer_count  <= buffer_next;
+      buffer_full   <= buffer_next == 2'd2;
+      res_valid     <= buffer_next != 2'd0;
+      write_pointer <= write_pointer ^ emit_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit_valid) begin
-      skid_header  <= emit_header;
-      skid_payload <= emit_payload;
-    end
-  end
+  assign pop         = res_valid & res_ready;
+  assign buffer_next = buffer_count + 2'(emit_valid) - 2'(pop);
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      res_valid <= 1'b0;
-    end else if (port_load) begin
-      res_valid <= skid_valid | emit_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (port_load & (skid_valid | emit_valid)) begin
-      if (skid_valid) begin
-        res_header  <= skid_header;
-        res_payload <= skid_payload;
+  // Each copy toggles on itself, so synthesis keeps the copies apart.
+  for (genvar copy = 0; copy < READ_COPIES; copy++) begin : g_read_pointer
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        read_pointer[copy] <= 1'b0;
       end else begin
-        res_header  <= emit_header;
-        res_payload <= emit_payload;
+        read_pointer[copy] <= read_pointer[copy] ^ pop;
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (emit_valid & ~write_pointer) begin
+      entry_zero <= {emit_header, emit_payload};
+    end
+    if (emit_valid & write_pointer) begin
+      entry_one <= {emit_header, emit_payload};
+    end
+  end
+
+  for (genvar copy = 0; copy < READ_COPIES; copy++) begin : g_read
+    assign beat_out[32*copy+:32] = read_pointer[copy] ? entry_one[32*copy+:32] : entry_zero[32*copy+:32];
+  end
+
+  assign {res_header, res_payload} = beat_out;
+
+  buffer_bound : assert property (@(posedge clk) disable iff (reset) buffer_count <= 2'd2);
 
   // ---------------------------------------------------------------------------
   // Job completion
   // ---------------------------------------------------------------------------
 
-  assign last_leaves = res_valid & res_ready & res_header[16];
+  assign last_leaves = pop & res_header[16];
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -75,7 +75,6 @@ module cre_ingress
   logic [NUM_SLICES-1:0][CREDIT_WIDTH-1:0] credit;
   logic signed [SUM_WIDTH-1:0]           credit_kept [NUM_SLICES];
   logic signed [SUM_WIDTH-1:0]           credit_charged [NUM_SLICES];
-  logic signed [SUM_WIDTH-1:0]           credit_next [NUM_SLICES];
   logic [NUM_SLICES-1:0]                 room_kept;
   logic [NUM_SLICES-1:0]                 room_charged;
   logic [NUM_SLICES-1:0]                 drain_room;
@@ -173,32 +172,34 @@ module cre_ingress
   // Credits
   // ---------------------------------------------------------------------------
 
-  // Both outcomes of the offered beat are prepared from flops, so ctb_valid
-  // only selects between them on its way to the counters and to ctb_ready.
+  // The counter charges a beat one cycle after its acceptance, from the P0
+  // valid flop, so ctb_valid stays out of the counters. The counter therefore
+  // holds one credit too many while a beat waits in P0, which every use below
+  // takes off again. ctb_valid only selects between two outcomes prepared
+  // from flops on its way to ctb_ready.
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_credit
     // The slice already registers its credit return, so it is counted here
     // without a second flop. With one more cycle in the loop, eight credits
     // did not cover updates and drains at full rate.
-    assign credit_kept[slice]    = $signed({2'b00, credit[slice]}) - $signed(SUM_WIDTH'(drain_issue)) + $signed(SUM_WIDTH'(refund[slice])) + $signed(SUM_WIDTH'(credit_return[slice]));
+    assign credit_kept[slice]    = $signed({2'b00, credit[slice]}) - $signed(SUM_WIDTH'(p0_valid)) - $signed(SUM_WIDTH'(drain_issue)) + $signed(SUM_WIDTH'(refund[slice])) + $signed(SUM_WIDTH'(credit_return[slice]));
     assign credit_charged[slice] = credit_kept[slice] - $signed(SUM_WIDTH'(1));
-    assign credit_next[slice]    = accept ? credit_charged[slice] : credit_kept[slice];
 
     // A waiting drain keeps one credit back from the port, so drains are never
     // starved by a saturated contributions port.
     assign room_kept[slice]    = credit_kept[slice] > $signed(SUM_WIDTH'(drain_waiting));
     assign room_charged[slice] = credit_charged[slice] > $signed(SUM_WIDTH'(drain_waiting));
-    assign drain_room[slice]   = credit[slice] > CREDIT_WIDTH'(ctb_ready);
+    assign drain_room[slice]   = credit[slice] > CREDIT_WIDTH'(ctb_ready) + CREDIT_WIDTH'(p0_valid);
 
     always_ff @(posedge clk) begin
       if (reset) begin
         credit[slice] <= CREDIT_WIDTH'(QUEUE_DEPTH);
       end else begin
-        credit[slice] <= credit_next[slice][CREDIT_WIDTH-1:0];
+        credit[slice] <= credit_kept[slice][CREDIT_WIDTH-1:0];
       end
     end
 
-    credit_floor : assert property (@(posedge clk) disable iff (reset) credit_next[slice] >= $signed(SUM_WIDTH'(0)));
-    credit_ceiling : assert property (@(posedge clk) disable iff (reset) credit_next[slice] <= $signed(SUM_WIDTH'(QUEUE_DEPTH)));
+    credit_floor : assert property (@(posedge clk) disable iff (reset) (accept ? credit_charged[slice] : credit_kept[slice]) >= $signed(SUM_WIDTH'(0)));
+    credit_ceiling : assert property (@(posedge clk) disable iff (reset) credit_kept[slice] <= $signed(SUM_WIDTH'(QUEUE_DEPTH)));
   end
 
   assign drain_credit_ok = &drain_room;

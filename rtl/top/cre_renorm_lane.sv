@@ -61,37 +61,36 @@ module cre_renorm_lane #(
     );
   end
 
-  // Format and high word, delayed alongside the two-sums
+  // Non-finite high words pass unchanged with a +0 low word. The pass flags
+  // are decided at the input, so the output multiplexers select from flops.
+  logic [1:0]  half_pass;
+  logic [1:0]  half_pass_q;
   logic        format_q;
   logic [63:0] high_q;
 
+  assign half_pass[0] = format ? (in_high[62:52] == '1) : (in_high[30:23] == '1);
+  assign half_pass[1] = format ? (in_high[62:52] == '1) : (in_high[62:55] == '1);
+
   cre_fp_delay #(
-    .WIDTH (65),
+    .WIDTH (67),
     .DEPTH (SUM_LATENCY)
   ) u_high_delay (
     .clk     (clk),
-    .data    ({format, in_high}),
-    .delayed ({format_q, high_q})
+    .data    ({format, half_pass, in_high}),
+    .delayed ({format_q, half_pass_q, high_q})
   );
 
-  // Non-finite high words pass unchanged with a +0 low word
-  logic       double_pass;
-  logic [1:0] single_pass;
-
-  assign double_pass    = high_q[62:52] == '1;
-  assign single_pass[0] = high_q[30:23] == '1;
-  assign single_pass[1] = high_q[62:55] == '1;
-
   // Output register
+  logic [1:0][31:0] sum_half;
+  logic [1:0][31:0] error_half;
+
+  assign sum_half   = format_q ? double_sum : single_sum;
+  assign error_half = format_q ? double_error : single_error;
+
   always_ff @(posedge clk) begin
-    if (format_q) begin
-      out_high <= double_pass ? high_q : double_sum;
-      out_low  <= double_pass ? '0 : double_error;
-    end else begin
-      out_high[31:0]  <= single_pass[0] ? high_q[31:0] : single_sum[0];
-      out_low[31:0]   <= single_pass[0] ? '0 : single_error[0];
-      out_high[63:32] <= single_pass[1] ? high_q[63:32] : single_sum[1];
-      out_low[63:32]  <= single_pass[1] ? '0 : single_error[1];
+    for (int half = 0; half < 2; half++) begin
+      out_high[32*half+:32] <= half_pass_q[half] ? high_q[32*half+:32] : sum_half[half];
+      out_low[32*half+:32]  <= half_pass_q[half] ? '0 : error_half[half];
     end
   end
 
