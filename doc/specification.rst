@@ -135,9 +135,9 @@ after normalization, so a word takes five cycles through the lane. The
 row's description (job, format, half, row, last) travels beside it in a
 shift register of the same depth. Finished beats enter a two-entry
 results buffer, whose read multiplexer drives ``res_header`` and
-``res_payload``. ``res_ready`` moves only the buffer's read pointer (one
-flop for every 32 output bits), its count and the done flag, so it reaches
-about twenty flops rather than the 544 data flops. The lanes, that shift
+``res_payload``. ``res_ready`` moves only the buffer's read select (a
+one-hot pair of flops for every 16 output bits), its valid and full flags
+and the done flag, so it reaches 71 flops rather than the 544 data flops. The lanes, that shift
 register and the beat assembly stop together while the buffer is full.
 A beat can still leave the assembly in the cycle in which the buffer
 fills, and the second entry takes it, so no beat is lost or sent twice.

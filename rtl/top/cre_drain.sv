@@ -45,7 +45,7 @@ module cre_drain
   localparam int META_POINTER      = $clog2(RETURN_DEPTH);
   localparam int LANE_LAST         = RENORM_LATENCY - 1;
   localparam int BEAT_WIDTH        = 32 + PAYLOAD_WIDTH;
-  localparam int READ_COPIES       = BEAT_WIDTH / 32;
+  localparam int SELECT_GROUPS     = BEAT_WIDTH / 16;
 
   typedef struct packed {
     logic [JOB_WIDTH-1:0] job;
@@ -102,11 +102,10 @@ module cre_drain
   logic [BEAT_WIDTH-1:0]          entry_zero;
   logic [BEAT_WIDTH-1:0]          entry_one;
   logic [BEAT_WIDTH-1:0]          beat_out;
-  logic [1:0]                     buffer_count;
-  logic [1:0]                     buffer_next;
   logic                           buffer_full;
   logic                           write_pointer;
-  logic [READ_COPIES-1:0]         read_pointer;
+  logic [SELECT_GROUPS-1:0]       select_zero;
+  logic [SELECT_GROUPS-1:0]       select_one;
   logic                           pop;
   logic                           last_leaves;
 
@@ -318,35 +317,34 @@ module cre_drain
   // Results buffer
   // ---------------------------------------------------------------------------
 
-  // Two entries, written from the beat assembly and read through a
-  // multiplexer. res_ready moves only the read pointer, the count and the
-  // done flag, so it does not reach the 544 data flops. The read pointer is
-  // kept in one copy for every 32 output bits to keep each copy's load small.
+  // Two entries, written from the beat assembly and read through AND-OR
+  // multiplexers. res_ready moves only the read selects, the valid and full
+  // flags and the done flag, so it does not reach the 544 data flops, and
+  // each next state is prepared from flops for res_ready to pick. The read
+  // select is kept one-hot in one pair of flops for every 16 output bits, so
+  // each flop drives a multiplexer group directly.
+  assign pop = res_valid & res_ready;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      buffer_count  <= '0;
-      buffer_full   <= 1'b0;
       res_valid     <= 1'b0;
+      buffer_full   <= 1'b0;
       write_pointer <= 1'b0;
     end else begin
-      buffer_count  <= buffer_next;
-      buffer_full   <= buffer_next == 2'd2;
-      res_valid     <= buffer_next != 2'd0;
+      res_valid     <= res_ready ? (buffer_full | emit_valid) : (res_valid | emit_valid);
+      buffer_full   <= res_ready ? 1'b0 : (buffer_full | (res_valid & emit_valid));
       write_pointer <= write_pointer ^ emit_valid;
     end
   end
 
-  assign pop         = res_valid & res_ready;
-  assign buffer_next = buffer_count + 2'(emit_valid) - 2'(pop);
-
-  // Each copy toggles on itself, so synthesis keeps the copies apart.
-  for (genvar copy = 0; copy < READ_COPIES; copy++) begin : g_read_pointer
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        read_pointer[copy] <= 1'b0;
-      end else begin
-        read_pointer[copy] <= read_pointer[copy] ^ pop;
-      end
+  // Each flop toggles on itself, so synthesis keeps the copies apart.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select_zero <= '1;
+      select_one  <= '0;
+    end else if (res_ready) begin
+      select_zero <= select_zero ^ {SELECT_GROUPS{res_valid}};
+      select_one  <= select_one ^ {SELECT_GROUPS{res_valid}};
     end
   end
 
@@ -359,13 +357,11 @@ module cre_drain
     end
   end
 
-  for (genvar copy = 0; copy < READ_COPIES; copy++) begin : g_read
-    assign beat_out[32*copy+:32] = read_pointer[copy] ? entry_one[32*copy+:32] : entry_zero[32*copy+:32];
+  for (genvar group = 0; group < SELECT_GROUPS; group++) begin : g_read
+    assign beat_out[16*group+:16] = ({16{select_zero[group]}} & entry_zero[16*group+:16]) | ({16{select_one[group]}} & entry_one[16*group+:16]);
   end
 
   assign {res_header, res_payload} = beat_out;
-
-  buffer_bound : assert property (@(posedge clk) disable iff (reset) buffer_count <= 2'd2);
 
   // ---------------------------------------------------------------------------
   // Job completion
