@@ -44,6 +44,8 @@ module cre_drain
   localparam int OUTSTANDING_WIDTH = $clog2(RETURN_DEPTH + 1);
   localparam int META_POINTER      = $clog2(RETURN_DEPTH);
   localparam int LANE_LAST         = RENORM_LATENCY - 1;
+  localparam int BEAT_WIDTH        = 32 + PAYLOAD_WIDTH;
+  localparam int SELECT_GROUPS     = BEAT_WIDTH / 16;
 
   typedef struct packed {
     logic [JOB_WIDTH-1:0] job;
@@ -97,10 +99,14 @@ module cre_drain
   logic                           emit_valid;
   logic [31:0]                    emit_header;
   logic [PAYLOAD_WIDTH-1:0]       emit_payload;
-  logic                           skid_valid;
-  logic [31:0]                    skid_header;
-  logic [PAYLOAD_WIDTH-1:0]       skid_payload;
-  logic                           port_load;
+  logic [BEAT_WIDTH-1:0]          entry_zero;
+  logic [BEAT_WIDTH-1:0]          entry_one;
+  logic [BEAT_WIDTH-1:0]          beat_out;
+  logic                           buffer_full;
+  logic                           write_pointer;
+  logic [SELECT_GROUPS-1:0]       select_zero;
+  logic [SELECT_GROUPS-1:0]       select_one;
+  logic                           pop;
   logic                           last_leaves;
 
   // ---------------------------------------------------------------------------
@@ -185,8 +191,8 @@ module cre_drain
   // ---------------------------------------------------------------------------
 
   // The lanes have no enable, so their clock is gated with the pipeline. A
-  // full skid register stops the whole pipeline, lanes included.
-  assign advance = ~skid_valid;
+  // full results buffer stops the whole pipeline, lanes included.
+  assign advance = ~buffer_full;
 
   cre_clock_gate u_lane_gate (
     .clk         (clk),
@@ -308,55 +314,60 @@ module cre_drain
   end
 
   // ---------------------------------------------------------------------------
-  // Skid and port registers
+  // Results buffer
   // ---------------------------------------------------------------------------
 
-  // res_ready drives only the port register enable and the done flag. The
-  // pipeline behind it stops on the registered skid flag.
-  assign port_load = ~res_valid | res_ready;
+  // Two entries, written from the beat assembly and read through AND-OR
+  // multiplexers. res_ready moves only the read selects, the valid and full
+  // flags and the done flag, so it does not reach the 544 data flops, and
+  // each next state is prepared from flops for res_ready to pick. The read
+  // select is kept one-hot in one pair of flops for every 16 output bits, so
+  // each flop drives a multiplexer group directly.
+  assign pop = res_valid & res_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      skid_valid <= 1'b0;
-    end else if (skid_valid) begin
-      skid_valid <= ~port_load;
+      res_valid     <= 1'b0;
+      buffer_full   <= 1'b0;
+      write_pointer <= 1'b0;
     end else begin
-      skid_valid <= emit_valid & ~port_load;
+      res_valid     <= res_ready ? (buffer_full | emit_valid) : (res_valid | emit_valid);
+      buffer_full   <= res_ready ? 1'b0 : (buffer_full | (res_valid & emit_valid));
+      write_pointer <= write_pointer ^ emit_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit_valid) begin
-      skid_header  <= emit_header;
-      skid_payload <= emit_payload;
-    end
-  end
-
+  // Each flop toggles on itself, so synthesis keeps the copies apart.
   always_ff @(posedge clk) begin
     if (reset) begin
-      res_valid <= 1'b0;
-    end else if (port_load) begin
-      res_valid <= skid_valid | emit_valid;
+      select_zero <= '1;
+      select_one  <= '0;
+    end else if (res_ready) begin
+      select_zero <= select_zero ^ {SELECT_GROUPS{res_valid}};
+      select_one  <= select_one ^ {SELECT_GROUPS{res_valid}};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (port_load & (skid_valid | emit_valid)) begin
-      if (skid_valid) begin
-        res_header  <= skid_header;
-        res_payload <= skid_payload;
-      end else begin
-        res_header  <= emit_header;
-        res_payload <= emit_payload;
-      end
+    if (emit_valid & ~write_pointer) begin
+      entry_zero <= {emit_header, emit_payload};
+    end
+    if (emit_valid & write_pointer) begin
+      entry_one <= {emit_header, emit_payload};
     end
   end
+
+  for (genvar group = 0; group < SELECT_GROUPS; group++) begin : g_read
+    assign beat_out[16*group+:16] = ({16{select_zero[group]}} & entry_zero[16*group+:16]) | ({16{select_one[group]}} & entry_one[16*group+:16]);
+  end
+
+  assign {res_header, res_payload} = beat_out;
 
   // ---------------------------------------------------------------------------
   // Job completion
   // ---------------------------------------------------------------------------
 
-  assign last_leaves = res_valid & res_ready & res_header[16];
+  assign last_leaves = pop & res_header[16];
 
   always_ff @(posedge clk) begin
     if (reset) begin
