@@ -95,6 +95,13 @@ M7 signed zero                Rows clear to +0, so a sum of -0 contributions  mi
 ============================  ==============================================  ========  ==============================================  ========================
 
 
+The distances in the findings above are those of the plan, with a six-cycle
+adder. The adder has since taken a seventh register (specification, section
+2.2), so each distance is one larger in the design: issue stalls at 1 to 8,
+forwards from the WB register at 9 and from the previous-write register at
+10, and reads the macro from 11. The same holds for C1 to C3 below.
+
+
 2. Second review
 ================
 

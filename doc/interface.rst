@@ -409,7 +409,7 @@ Case                                Outcome
 ==================================  =============================================
 Two updates of one row at any       Both act, in order of acceptance. The
 issue distance                      distance changes only timing. A stream to
-                                    one row sustains one update every 8 cycles.
+                                    one row sustains one update every 9 cycles.
 Two words of one beat               They go to different slices and never meet.
 Drain of a row against an update    Every beat counted before the job finished
 of it                               is in the drained pair. A later job on the
