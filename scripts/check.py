@@ -1,0 +1,67 @@
+# -----------------------------------------------------------------------------
+# check.py  Shared result lines and tool runs
+# -----------------------------------------------------------------------------
+import os
+import shutil
+import subprocess
+import sys
+
+
+class CheckError(Exception):
+    pass
+
+
+def figure(name, value, unit="", limit=""):
+    line = f"FIGURE {name:<32} {value}"
+    if unit:
+        line += f" {unit}"
+    if limit:
+        line += f"  (limit {limit})"
+    print(line, flush=True)
+
+
+def require_file(path, what):
+    if not os.path.isfile(path):
+        raise CheckError(f"{what} missing: {path}")
+    if os.path.getsize(path) == 0:
+        raise CheckError(f"{what} is empty: {path}")
+
+
+def require_tool(name):
+    path = shutil.which(name)
+    if path is None:
+        raise CheckError(f"tool not found on PATH: {name}")
+    return path
+
+
+def run(command, log, timeout, cwd=None):
+    """Runs a tool with its output in log; fails on a time-out or an exit code."""
+    require_tool(command[0])
+    with open(log, "w") as out:
+        try:
+            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT,
+                                    cwd=cwd, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"{command[0]} timed out after {timeout} s (log {log})")
+    if result.returncode != 0:
+        raise CheckError(f"{command[0]} exited with {result.returncode} (log {log})")
+    with open(log) as text:
+        return text.read()
+
+
+def main(name, body):
+    """Runs body(); any error, crash or failed limit ends in one FAIL line."""
+    try:
+        failures = body()
+    except CheckError as error:
+        print(f"{name} FAIL: {error}", flush=True)
+        sys.exit(1)
+    except Exception as error:
+        print(f"{name} FAIL: crash: {type(error).__name__}: {error}", flush=True)
+        sys.exit(1)
+    if failures:
+        for failure in failures:
+            print(f"miss: {failure}")
+        print(f"{name} FAIL: {len(failures)} miss(es)", flush=True)
+        sys.exit(1)
+    print(f"{name} PASS", flush=True)
