@@ -1,14 +1,34 @@
 # -----------------------------------------------------------------------------
 # check.py  Shared result lines and tool runs
 # -----------------------------------------------------------------------------
+import glob
+import json
 import os
 import shutil
 import subprocess
 import sys
 
 
+KIT_MODELS = "platforms/asap7/verilog/stdcell"
+
+
 class CheckError(Exception):
     pass
+
+
+def kit_models(pattern="asap7sc7p5t_*.v"):
+    """The kit's cell models where they lie, with its empty models of taps and fill."""
+    folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), KIT_MODELS)
+    files = sorted(glob.glob(os.path.join(folder, pattern)))
+    if not files:
+        raise CheckError(f"no kit cell model matches {folder}/{pattern}")
+    return files
+
+
+def design_files(path):
+    require_file(path, "design description")
+    with open(path) as handle:
+        return json.load(handle)["files"]
 
 
 def figure(name, value, unit="", limit=""):

@@ -3,7 +3,6 @@
 # scan_shift.py  Shift simulation through every scan chain
 # -----------------------------------------------------------------------------
 import argparse
-import glob
 import os
 import random
 import re
@@ -14,7 +13,6 @@ import check
 import netlist
 from check import CheckError
 
-KIT_MODELS = "platforms/asap7/verilog/stdcell"
 PATTERN_BITS = 256
 PERIOD_NS = 10
 
@@ -141,15 +139,6 @@ def trace(modules, name, start, graphs):
 # -----------------------------------------------------------------------------
 # Simulation files
 # -----------------------------------------------------------------------------
-def kit_files():
-    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    files = sorted(glob.glob(os.path.join(flow_home, KIT_MODELS, "asap7sc7p5t_*.v")))
-    files.append(os.path.join(flow_home, KIT_MODELS, "empty.v"))
-    for path in files:
-        check.require_file(path, "kit cell model")
-    return files
-
-
 def rvt_copy(path, out):
     """The kit has Verilog models of its RVT cells only. The LVT and SLVT cells
     behave alike, so a run-time copy of the netlist names the RVT models."""
@@ -257,7 +246,7 @@ def body(arguments):
     sources = [rvt_copy(path, arguments.out) for path in arguments.netlist]
     image = os.path.join(arguments.out, "scan_shift.vvp")
     check.run(["iverilog", "-g2012", "-o", image, "-s", "scan_shift_tb", bench]
-              + sources + arguments.model + kit_files(),
+              + sources + arguments.model + check.kit_models() + check.kit_models("empty.v"),
               os.path.join(arguments.out, "compile.log"), arguments.timeout)
     log = check.run(["vvp", "-n", image], os.path.join(arguments.out, "simulation.log"),
                     arguments.timeout)

@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# four_state.py  Unknown control outputs after reset, in Icarus
+# -----------------------------------------------------------------------------
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check
+import probe_log
+import scan_shift
+from check import CheckError
+
+BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "probe_tb.sv")
+PHASES = ("alone", "together")
+
+
+def simulate(arguments):
+    """Compiles the RTL, or the given netlists, with the probe bench in Icarus."""
+    package = [path for path in check.design_files(arguments.design) if path.endswith("cre_pkg.sv")]
+    if arguments.netlist:
+        for path in arguments.netlist:
+            check.require_file(path, "netlist")
+        sources = package + [scan_shift.rvt_copy(path, arguments.out) for path in arguments.netlist]
+        sources += [arguments.macro_model] + check.kit_models() + check.kit_models("empty.v")
+        defines = ["-DNETLIST"]
+    else:
+        sources = check.design_files(arguments.design) + check.kit_models("*SEQ*.v")
+        defines = []
+    for path in sources + [BENCH]:
+        check.require_file(path, "source")
+
+    image = os.path.join(arguments.out, "probe.vvp")
+    check.run(["iverilog", "-g2012", "-gsupported-assertions", "-o", image, "-s", "probe_tb"]
+              + defines + sources + [BENCH],
+              os.path.join(arguments.out, "compile.log"), arguments.timeout)
+    return check.run(["vvp", "-n", image], os.path.join(arguments.out, "simulation.log"),
+                     arguments.timeout)
+
+
+def body(arguments):
+    if arguments.log:
+        check.require_file(arguments.log, "simulation output")
+        with open(arguments.log) as handle:
+            text = handle.read()
+    else:
+        os.makedirs(arguments.out, exist_ok=True)
+        text = simulate(arguments)
+    records = probe_log.read(text)
+
+    checked = {line["phase"]: int(line["cycles"]) for line in records.get("CHECKED", [])}
+    failures = []
+    for phase in PHASES:
+        if checked.get(phase, 0) == 0:
+            raise CheckError(f"phase {phase} checked no cycle")
+        unknown = [line for line in records.get("UNKNOWN", []) if line["phase"] == phase]
+        check.figure(f"four_state_{phase}_unknown_outputs", len(unknown), f"of 9, {checked[phase]} cycles")
+        for line in unknown:
+            failures.append(f"after the resets {phase}: {line['output']} unknown in {line['cycles']} "
+                            f"of {checked[phase]} cycles, first at edge {line['first_edge']}")
+    for line in records.get("READY", []):
+        if line["ctb_ready"] != "1":
+            failures.append(f"ctb_ready not high after the resets {line['phase']} ({line['ctb_ready']})")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Four-state reset check of cre_top in Icarus")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--netlist", nargs="*", help="gate netlists in place of the RTL")
+    parser.add_argument("--macro-model", default="rtl/mem/fakeregfile_128x64.sv")
+    parser.add_argument("--out", default="build/scripts/four_state")
+    parser.add_argument("--log", help="judge this simulation output instead of running")
+    parser.add_argument("--timeout", type=int, default=3600)
+    arguments = parser.parse_args()
+    check.main("FOUR STATE", lambda: body(arguments))
+
+
+if __name__ == "__main__":
+    main()
