@@ -17,13 +17,13 @@ PHASES = ("alone", "together")
 
 
 def simulate(arguments):
-    """Compiles the RTL, or the given netlists, with the probe bench in Icarus."""
-    package = [path for path in check.design_files(arguments.design) if path.endswith("cre_pkg.sv")]
+    """Compiles the RTL, or the top's netlist with the slice RTL, with the probe
+    bench in Icarus."""
     if arguments.netlist:
-        for path in arguments.netlist:
-            check.require_file(path, "netlist")
-        sources = package + [scan_shift.rvt_copy(path, arguments.out) for path in arguments.netlist]
-        sources += [arguments.macro_model] + check.kit_models() + check.kit_models("empty.v")
+        check.require_file(arguments.netlist, "netlist")
+        sources = check.design_files(arguments.slice_design)
+        sources += [scan_shift.rvt_copy(arguments.netlist, arguments.out)]
+        sources += check.kit_models() + check.kit_models("empty.v")
         defines = ["-DNETLIST"]
     else:
         sources = check.design_files(arguments.design) + check.kit_models("*SEQ*.v")
@@ -68,8 +68,9 @@ def body(arguments):
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset check of cre_top in Icarus")
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--netlist", nargs="*", help="gate netlists in place of the RTL")
-    parser.add_argument("--macro-model", default="rtl/mem/fakeregfile_128x64.sv")
+    parser.add_argument("--netlist", help="the top's netlist in place of its RTL")
+    parser.add_argument("--slice-design", default="designs/cre_slice.json",
+                        help="the slice RTL that goes with the netlist")
     parser.add_argument("--out", default="build/scripts/four_state")
     parser.add_argument("--log", help="judge this simulation output instead of running")
     parser.add_argument("--timeout", type=int, default=3600)
