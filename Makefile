@@ -57,3 +57,4 @@ unit-test:
 -include mk/model.mk
 -include mk/flow.mk
 -include mk/top.mk
+-include mk/signoff.mk
