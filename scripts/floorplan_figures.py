@@ -32,7 +32,7 @@ def facts_of(path, log):
         elif fields[:1] == ["MASTER"]:
             facts.masters[fields[1]] = (fields[2], int(fields[3]), float(fields[4]))
         elif fields[:1] == ["BLOCK"]:
-            facts.blocks.append((fields[1], fields[2], *[float(value) for value in fields[3:7]]))
+            facts.blocks.append((fields[1].replace("\\", ""), fields[2], *[float(value) for value in fields[3:7]]))
         elif fields and fields != ["FACTS", "DONE"]:
             raise CheckError(f"unparsed line in {path}: {line}")
     if facts.die is None or facts.core is None or not facts.masters:

@@ -40,14 +40,7 @@ def simulate(arguments):
 
 
 def body(arguments):
-    if arguments.log:
-        check.require_file(arguments.log, "simulation output")
-        with open(arguments.log) as handle:
-            text = handle.read()
-    else:
-        os.makedirs(arguments.out, exist_ok=True)
-        text = simulate(arguments)
-    records = probe_log.read(text)
+    records = probe_log.records(arguments, simulate)
 
     checked = {line["phase"]: int(line["cycles"]) for line in records.get("CHECKED", [])}
     failures = []

@@ -35,7 +35,7 @@ def read(odb, log, timeout=1800):
         elif fields[0] == "MASTER":
             facts.masters[fields[1]] = (fields[2], int(fields[3]), float(fields[4]))
         elif fields[0] == "BLOCK":
-            facts.blocks.append((fields[1], fields[2], *[float(value) for value in fields[3:7]]))
+            facts.blocks.append((fields[1].replace("\\", ""), fields[2], *[float(value) for value in fields[3:7]]))
         elif fields[1] == "DONE":
             done = True
         else:

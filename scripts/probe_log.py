@@ -1,8 +1,10 @@
 # -----------------------------------------------------------------------------
 # probe_log.py  Reader of the probe bench's output
 # -----------------------------------------------------------------------------
+import os
 import re
 
+import check
 from check import CheckError
 
 LINE = re.compile(r"^(PLAN|READY|CHECKED|UNKNOWN|LATENCY|RESULTS|ERROR|PROBE DONE)\b(.*)$")
@@ -29,3 +31,13 @@ def read(text):
     for error in records.get("ERROR", []):
         raise CheckError(f"bench error: {error}")
     return records
+
+
+def records(arguments, simulate):
+    """Reads a saved output given by --log, or runs the simulation."""
+    if arguments.log:
+        check.require_file(arguments.log, "simulation output")
+        with open(arguments.log) as handle:
+            return read(handle.read())
+    os.makedirs(arguments.out, exist_ok=True)
+    return read(simulate(arguments))
