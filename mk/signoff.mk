@@ -55,10 +55,12 @@ signoff-scan:
 	$(PYTHON) scripts/scan_shift.py $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) --model $(MACRO_MODEL) \
 	    --out $(SCRIPTS_OUT)/scan_top --timeout 14400
 
-# Icarus cannot elaborate the top's RTL, so the top runs as its synthesized
-# netlist with the slices as their RTL.
+# Icarus 13 stops on the top's RTL (an internal assertion in the drain, enum
+# casts in the TAP) and did not finish eight copies of the slice RTL in 15
+# minutes, so the top runs as its synthesized netlist with the slice netlist.
 signoff-four-state:
-	$(PYTHON) scripts/four_state.py --netlist $(FOUR_STATE_NETLIST) --out $(SCRIPTS_OUT)/four_state
+	$(PYTHON) scripts/four_state.py --netlist $(FOUR_STATE_NETLIST) $(SCAN_SLICE_NETLIST) \
+	    --out $(SCRIPTS_OUT)/four_state
 
 signoff-latency:
 	$(PYTHON) scripts/latency.py --out $(SCRIPTS_OUT)/latency

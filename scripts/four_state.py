@@ -17,12 +17,15 @@ PHASES = ("alone", "together")
 
 
 def simulate(arguments):
-    """Compiles the RTL, or the top's netlist with the slice RTL, with the probe
-    bench in Icarus."""
+    """Compiles the RTL, or the top's netlist with the slice's netlist or RTL,
+    with the probe bench in Icarus."""
     if arguments.netlist:
-        check.require_file(arguments.netlist, "netlist")
-        sources = check.design_files(arguments.slice_design)
-        sources += [scan_shift.rvt_copy(arguments.netlist, arguments.out)]
+        for path in arguments.netlist:
+            check.require_file(path, "netlist")
+        slice_files = check.design_files(arguments.slice_design)
+        if len(arguments.netlist) > 1:
+            slice_files = [path for path in slice_files if path.endswith(("cre_pkg.sv", "fakeregfile_128x64.sv"))]
+        sources = slice_files + [scan_shift.rvt_copy(path, arguments.out) for path in arguments.netlist]
         sources += check.kit_models() + check.kit_models("empty.v")
         defines = ["-DNETLIST"]
     else:
@@ -61,9 +64,10 @@ def body(arguments):
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset check of cre_top in Icarus")
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--netlist", help="the top's netlist in place of its RTL")
+    parser.add_argument("--netlist", nargs="+", help="the top's netlist in place of its RTL, "
+                        "then the slice's (else the slice RTL)")
     parser.add_argument("--slice-design", default="designs/cre_slice.json",
-                        help="the slice RTL that goes with the netlist")
+                        help="the slice RTL that goes with the top's netlist alone")
     parser.add_argument("--out", default="build/scripts/four_state")
     parser.add_argument("--log", help="judge this simulation output instead of running")
     parser.add_argument("--timeout", type=int, default=3600)
