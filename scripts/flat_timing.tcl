@@ -40,10 +40,12 @@ if {$::env(FLAT_TOP_SPEF) ne "none"} {
 read_sdc $::env(FLAT_SDC)
 
 # Results
-set setup_wns [sta::worst_slack_cmd max]
-set setup_tns [sta::total_negative_slack_cmd max]
-set hold_wns  [sta::worst_slack_cmd min]
-set hold_tns  [sta::total_negative_slack_cmd min]
+# Slacks come in seconds and are printed in the libraries' unit (ps)
+puts "FLAT CELLS [llength [get_cells -hierarchical *]]"
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_tns  [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 puts [format "FLAT RESULT corner=%s mode=%s setup_wns=%.2f setup_tns=%.2f hold_wns=%.2f hold_tns=%.2f" \
