@@ -16,6 +16,9 @@ from check import CheckError
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
 LIBRARY = "platforms/asap7/lib/NLDM"
 KIT_CORNERS = {"slow": "SS", "fast": "FF"}
+
+# The releases that the platform's settings name; some groups ship two
+RELEASES = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SIMPLE": "211120", "SEQ": "220123"}
 RESULT = re.compile(r"^FLAT RESULT corner=(\S+) mode=(\S+) setup_wns=(\S+) setup_tns=(\S+) "
                     r"hold_wns=(\S+) hold_tns=(\S+)$")
 
@@ -26,8 +29,8 @@ def libraries(corner, macro_lib):
     kit = KIT_CORNERS[corner]
     files = []
     for flavour in ("RVT", "LVT", "SLVT"):
-        for group in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ"):
-            found = glob.glob(os.path.join(folder, f"asap7sc7p5t_{group}_{flavour}_{kit}_nldm_*.lib*"))
+        for group, release in RELEASES.items():
+            found = glob.glob(os.path.join(folder, f"asap7sc7p5t_{group}_{flavour}_{kit}_nldm_{release}.lib*"))
             if len(found) != 1:
                 raise CheckError(f"{len(found)} kit libraries for {group} {flavour} {kit} in {folder}")
             files += found
