@@ -76,6 +76,12 @@ SPEF.
 3. Not run
 ==========
 
-The scan shift of the top (eight chains of 7,493 and 7,494 flops, traced
-from the stitched top netlist and the slice netlist) was started on the
-stitched placement netlist. The IR map has no sign-off output to read.
+The scan shift of the top was started on the stitched top netlist (from
+``3_1_place_gp_skip_io.odb``) with the slice's placed netlist. The trace found
+eight chains of 7,493 and 7,494 flops (3,169 and 3,170 in slice k, then 1,154
+or 1,155 top flops), which agrees with the flow's own chain report. Icarus
+had shifted at least 3,640 of the 7,750 cycles after 41 minutes, at a falling rate,
+and the run was stopped before any bit reached a scan output, so the top's
+chains are not yet checked. A run of the top takes about two hours.
+
+The IR map has no sign-off output to read, and fails with that reason.
