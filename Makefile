@@ -52,7 +52,7 @@ bench-slice:
 	$(SIGNOFF) run signoff/cre_slice.toml --only lock,design,bench,mutants
 
 unit-test:
-	bash tests/unit/run.sh
+	CRE_UNIT_BUILD=$(CURDIR)/build/unit bash tests/unit/run.sh
 
 -include mk/model.mk
 -include mk/flow.mk
