@@ -33,8 +33,8 @@ beside the alignment shift.
 The top's renormalizer lanes use the same blocks with their error words,
 so they gain every change but the first. The top's synthesis
 (``make top-synth NUM_CORES=1``, the slice a black box) gave 130,943 cells
-and 13,905 um2 on commit bf35f0b (run T-SYN-2) and 122,262 cells and
-13,253 um2 on commit 9b47500 (run T-SYN-3).
+and 13,905 um2 on commit bf35f0b (run T-SYN-6) and 122,262 cells and
+13,253 um2 on commit 9b47500 (run T-SYN-7).
 
 2. Results
 ==========
