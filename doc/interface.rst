@@ -181,7 +181,7 @@ Word i of ``res_payload`` is the high word (half 0) or the low word (half
 1) of slice i's pair for the row, after the renormalization below, with
 the element mapping of section 2.3. FP32 lanes are renormalized separately
 in the same bit positions. Each pair (hi, lo) is returned as
-s = RNE(hi + lo) and e = lo - (s - hi), and a non-finite hi returns
+s = RNE(hi + lo) and e = hi + lo - s, exact, and a non-finite hi returns
 (hi, +0). A row that received no update returns (+0, +0). The arithmetic of
 the accumulation itself is given in the Agena-CRE Specification, section 1.
 

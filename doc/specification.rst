@@ -433,8 +433,9 @@ Pins                                                 Count   Edge
 ``scan_out``
 ===================================================  ======  ================
 
-The centre group puts ``res_ready`` within reach of the 545 enables of the
-results port register, and keeps the results path and the job lookup short.
+The centre group puts ``res_ready`` close to the results buffer's read
+select flops (section 2.3), and keeps the results path and the job lookup
+short.
 At 582 pins in 120 um the pitch is about 0.2 um, which M5 and M7 hold with
 room.
 
@@ -504,8 +505,8 @@ other TAP and scan       ``tck``    5 ns      4.97 ns    half the period
 The 65% budget leaves about 370 ps of the 1,067 ps period inside the top.
 At the contributions port that is the path from the pin to the P0 flops,
 placed under their columns, and from the ``ctb_ready`` flop to its pin.
-At the results port it is the fan-out of ``res_ready`` to 545 enables, the
-reason for the centre group. The AXI4-Lite ports count from ``clk_reg``.
+At the results port it is the path from ``res_ready`` to the buffer's
+read select and next-state flops, the reason for the centre group. The AXI4-Lite ports count from ``clk_reg``.
 The master on ``clk`` launches and samples only at the edges that end a
 cycle in which ``reg_phase`` is high, which gives it the whole ``clk_reg``
 period. ``tdo`` leaves on the falling edge of ``tck`` at 5 ns, and a 5 ns
