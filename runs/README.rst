@@ -7,15 +7,34 @@ name the commit that the tree was based on. Setup figures are at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 32 ps of setup uncertainty.
 
 =========  =====================  ============  ==========  ===========  ==========  ==========  =========  ==============  ===============
-Run        Stage                  Source        WNS (ps)    TNS (ns)     Hold (ps)   Overflow    DRC        Area (um2)      Record
+Run        Stage                  Source        WNS (ps)    TNS (ns)     Hold (ps)   Overflow    DRC        Area or size    Record
 =========  =====================  ============  ==========  ===========  ==========  ==========  =========  ==============  ===============
-S-SYN-1    slice synthesis        a5a3d50 (1)   n/a         n/a          n/a         n/a         n/a        8,574 cells     slice_first.rst
+S-SYN-1    slice synthesis        a5a3d50 (1)   n/a         n/a          n/a         n/a         n/a        69,045 cells    slice_first.rst
 S-PL-1     slice placement        a5a3d50 (1)   -225.6      -68.2        +22.2       not routed  not run    8,498 (60%)     slice_first.rst
 S-CTS-1    slice clock tree       a5a3d50 (1)   -161.8      -52.7        +31.1       not routed  not run    n/a             slice_first.rst
-T-SYN-1    top synthesis          a5a3d50 (1)   n/a         n/a          n/a         n/a         n/a        13,896 cells    top_first.rst
+T-SYN-1    top synthesis          a5a3d50 (1)   n/a         n/a          n/a         n/a         n/a        130,849 cells   top_first.rst
 T-PL-1     top placement          a5a3d50 (1)   -785.7      -519.4       +11.3       not known   not run    669.8 x 241.9   top_place_first.rst
 B-1        RTL bench, 9 runs      a5a3d50 (1)   n/a         n/a          n/a         n/a         n/a        n/a             bench_first.rst
 B-2        RTL bench, 9 runs      249fca6 (2)   n/a         n/a          n/a         n/a         n/a        n/a             bench_first.rst
+S-SYN-2    slice synthesis        bf35f0b       n/a         n/a          n/a         n/a         n/a        79,505 cells    slice_rtl_timing.rst
+S-PL-2     slice placement        bf35f0b       -16.2       -0.04        -8.4        not routed  not run    8,565 (56%)     slice_rtl_timing.rst
+S-SYN-3    slice synthesis        4382b2c       n/a         n/a          n/a         n/a         n/a        80,430 cells    slice_rtl_timing.rst
+S-PL-3     slice placement        4382b2c       +22.6       0            -8.1        not routed  not run    8,626 (56%)     slice_rtl_timing.rst
+S-SYN-4    slice synthesis        3351e29       n/a         n/a          n/a         n/a         n/a        72,556 cells    slice_rtl_area.rst
+S-PL-4     slice placement        3351e29       +46.1       0            -6.1        not routed  not run    8,427 (56%)     slice_rtl_area.rst
+S-SYN-5    slice synthesis        9b47500       n/a         n/a          n/a         n/a         n/a        71,856 cells    slice_rtl_area.rst
+S-PL-5     slice placement        9b47500       +59.8       0            -5.8        not routed  not run    8,472 (56%)     slice_rtl_area.rst
+S-CTS-2    slice clock tree       9b47500       +33.6       0            +9.6        not routed  not run    8,683 (57%)     slice_rtl_area.rst
+T-SYN-2    top synthesis          80f4d37       n/a         n/a          n/a         n/a         n/a        137,519 cells   top_rtl_timing.rst
+T-PL-2     top placement          80f4d37       -217.7      -79.8        +11.4       not routed  not run    n/a             top_rtl_timing.rst
+T-SYN-3    top synthesis          cf3535a       n/a         n/a          n/a         n/a         n/a        137,068 cells   top_rtl_timing.rst
+T-PL-3     top placement          cf3535a       -91.9       -18.5        n/a         not routed  not run    n/a             top_rtl_timing.rst
+T-SYN-4    top synthesis          2b4db32       n/a         n/a          n/a         n/a         n/a        135,687 cells   top_rtl_timing.rst
+T-PL-4     top placement          2b4db32       -297.4      -11.3        +11.4       not routed  not run    n/a             top_rtl_timing.rst
+T-SYN-6    top synthesis          bf35f0b       n/a         n/a          n/a         n/a         n/a        130,943 cells   slice_rtl_area.rst
+T-SYN-7    top synthesis          9b47500       n/a         n/a          n/a         n/a         n/a        122,262 cells   slice_rtl_area.rst
+SO-S-PL-1  slice placement        bf35f0b       n/a         n/a          n/a         not routed  not run    57.05% at fp    signoff_scripts_first.rst
+SO-T-FP-1  top floorplan          bf35f0b       n/a         n/a          n/a         not routed  not run    109,157 cells   signoff_scripts_first.rst
 =========  =====================  ============  ==========  ===========  ==========  ==========  =========  ==============  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
