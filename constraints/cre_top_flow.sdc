@@ -31,18 +31,22 @@ set_timing_derate -late  1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# test_mode, scan_en and the BIST select are left free, so that the layout
-# repairs the scan and memory test paths too. With test_mode free both clk and
-# tck pass the core clock multiplexer. The sign-off modes hold them by case
-# analysis.
+# -----------------------------------------------------------------------------
+# Test mode
+# -----------------------------------------------------------------------------
+# test_mode is held at 0, so that only clk passes the core clock multiplexer.
+# With test_mode free, clk and tck both reached the multiplexer, and the timer
+# checked each as gating the other there, which asked hold repair for 4.8 ns
+# on the clock path that no mode has. scan_en and the BIST select stay free,
+# so the shift and memory test paths are still repaired, under clk on the same
+# tree that tck drives in shift. The sign-off modes set test_mode themselves.
+set_case_analysis 0 [get_ports test_mode]
 
 # -----------------------------------------------------------------------------
 # Test access port and core
 # -----------------------------------------------------------------------------
 # tck never runs while clk runs, and the TAP's controls and the status that it
 # reads are static while the other clock runs. The bound keeps the wires short.
-# With test_mode free, tck also reaches the register clock through the core
-# clock multiplexer, so the bound covers clk_reg as well.
 set core_clocks [get_clocks {clk clk_reg}]
 set_max_delay $period -ignore_clock_latency -from [get_clocks tck] -to $core_clocks
 set_max_delay $period -ignore_clock_latency -from $core_clocks -to [get_clocks tck]
@@ -52,10 +56,6 @@ set_false_path -hold -from $core_clocks -to [get_clocks tck]
 # -----------------------------------------------------------------------------
 # Scan controls
 # -----------------------------------------------------------------------------
-# test_mode is set before any clock runs, and its paths into the core clock
-# multiplexer would otherwise be checked as clock gating.
-set_false_path -from [get_ports test_mode]
-
 # scan_en and scan_in are held while clk runs, so they are timed only against
 # tck, which clocks every scan flop in shift.
 set_false_path -from [get_ports {scan_en scan_in*}] -to [get_clocks {clk clk_reg}]

@@ -62,38 +62,3 @@ slice-check-bad:
 
 slice-clean:
 	rm -rf $(SLICE_BUILD)
-
-# -----------------------------------------------------------------------------
-# Top
-# -----------------------------------------------------------------------------
-TOP_BUILD := $(FLOW_BUILD)/cre_top
-TOP_ORFS   = $(MAKE) -C $(FLOW_HOME) \
-    DESIGN_CONFIG=$(CURDIR)/flow/cre_top/config.mk \
-    WORK_HOME=$(TOP_BUILD) \
-    RESULTS_DIR=$(TOP_BUILD)/results \
-    REPORTS_DIR=$(TOP_BUILD)/reports \
-    LOG_DIR=$(TOP_BUILD)/logs \
-    OBJECTS_DIR=$(TOP_BUILD)/objects \
-    SLICE_VIEWS=$(SLICE_BUILD)/views \
-    NUM_CORES=$(NUM_CORES) \
-    DONT_USE_CELLS='$(FLOW_DONT_USE)'
-
-.PHONY: top-floorplan top-place top-cts top-route top-finish top-clean
-
-top-floorplan:
-	$(TOP_ORFS) floorplan
-
-top-place:
-	$(TOP_ORFS) place
-
-top-cts:
-	$(TOP_ORFS) cts
-
-top-route:
-	$(TOP_ORFS) route
-
-top-finish:
-	$(TOP_ORFS) finish
-
-top-clean:
-	rm -rf $(TOP_BUILD)

@@ -24,7 +24,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
     NUM_CORES=$(NUM_CORES) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: top-synth top-views top-floorplan top-place top-place-report top-bumps
+.PHONY: top-synth top-views top-floorplan top-place top-place-report top-cts top-route top-finish top-bumps top-clean
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -64,7 +64,22 @@ top-place-report:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cre_top/place_report.tcl RUN_LOG_NAME_STEM=place_report
 
 # -----------------------------------------------------------------------------
+# Clock tree, routing and final report
+# -----------------------------------------------------------------------------
+top-cts:
+	$(TOP_FLOW) do-cts
+
+top-route:
+	$(TOP_FLOW) do-route
+
+top-finish:
+	$(TOP_FLOW) do-finish
+
+# -----------------------------------------------------------------------------
 # Power sources
 # -----------------------------------------------------------------------------
 top-bumps:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cre_top/bumps.tcl RUN_LOG_NAME_STEM=bumps
+
+top-clean:
+	rm -rf $(TOP_BUILD)

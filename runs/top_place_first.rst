@@ -35,3 +35,35 @@ these figures.
 
 The picture was drawn by ``flow/common/render_placement.py`` at a scale of 2
 from the layout facts of the placed database.
+
+Second placement with views from the slice clock tree
+=====================================================
+
+Run T-PL-2 placed the same floorplan with slice views written from the
+slice database after its clock tree (``SLICE_VIEW_SOURCE = 4_cts``), so that
+the arcs carry the slice's insertion delay. It was run on an earlier working
+tree whose logs are lost, so no report lines are kept. The figures below are
+those noted from it at the time.
+
+=====================================  ======================
+Figure                                 T-PL-2
+=====================================  ======================
+worst setup slack                      -2,385 ps
+worst hold slack                       -4,792 ps
+global-route overflow, after 5 rounds  1,033,541
+utilization in the two bands           83%
+die                                    669.8 x 241.9 um
+=====================================  ======================
+
+The hold miss is not a path of any mode. With ``test_mode`` free in the
+flow constraints, both ``clk`` and ``tck`` pass the core clock multiplexer,
+and the timer checks each clock as gating the other at the multiplexer. The
+sign-off modes hold ``test_mode`` by case analysis, so they have no such
+check.
+
+The 30 um south band was sized for the plan's 14,500 cells, not for the
+130,849 that the top synthesized to. At 83% the bands leave no room for
+the repair buffers or for the wires of the 512-bit buses that cross them,
+and global routing could not clear the overflow. The next placement holds
+``test_mode`` at 0 in the flow constraints and sizes both bands from the
+synthesized cell area (runs/top_place_second.rst).

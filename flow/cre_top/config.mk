@@ -61,11 +61,12 @@ export SYNTH_HIERARCHICAL     = 0
 # Floorplan
 # -----------------------------------------------------------------------------
 # The die follows from the 4 x 2 slice array, its channels and the two bands
-# of top logic. The channel height is chosen below 12 um so that the north
-# row's M6 straps fall on the same M8 straps as the south row's.
-export ARRAY_CHANNEL      = 12.0
-export WEST_BAND          = 36.0
-export SOUTH_BAND         = 30.0
+# of top logic, which floorplan.tcl sizes from the synthesized cell area. The
+# channel height is chosen below 12 um so that the north row's M6 straps fall
+# on the same M8 straps as the south row's.
+export ARRAY_CHANNEL        = 12.0
+export TOP_BAND_UTILIZATION = 0.40
+export WEST_BAND_MINIMUM    = 20.0
 export STRAP_PITCH        = 5.4
 export BUMP_PITCH         = 50.0
 export BUMP_PAD           = 16.0

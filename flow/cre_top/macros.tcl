@@ -3,7 +3,8 @@
 # -----------------------------------------------------------------------------
 # Slice k sits in column k div 2, slice 2c in the south row and 2c + 1 in the
 # north row, so each column lies above its own 128 bits of the data ports.
-# Both rows are unmirrored, with their pins on the south edge.
+# Both rows are unmirrored, with their pins on the south edge. The band depths
+# come from the floorplan step.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -22,8 +23,10 @@ if {[dict size $slices] != 8} {
 
 set master [[dict get $slices 0] getMaster]
 set width  [expr {double([$master getWidth]) / $dbu}]
-set left   [expr {double([$core xMin]) / $dbu + $::env(WEST_BAND)}]
-set bottom [expr {double([$core yMin]) / $dbu + $::env(SOUTH_BAND)}]
+set west   [[odb::dbDoubleProperty_find $block west_band] getValue]
+set south  [[odb::dbDoubleProperty_find $block south_band] getValue]
+set left   [expr {double([$core xMin]) / $dbu + $west}]
+set bottom [expr {double([$core yMin]) / $dbu + $south}]
 set step_x [expr {$width + $::env(ARRAY_CHANNEL)}]
 
 # The row step is recomputed as the floorplan did, from the slice height.
