@@ -56,7 +56,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # -----------------------------------------------------------------------------
 # scan_en is held low, so the slices' scan inputs, which their views check
 # against clk, capture nothing while clk runs.
-set_false_path -from [get_ports scan_in*] -to [get_clocks clk]
+# They change only in shift, with clk stopped, so they keep a bound of one tck
+# period and no hold check.
+set_max_delay $test_period -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks clk]
+set_false_path -hold -from [get_ports scan_in*] -to [get_clocks clk]
 
 # -----------------------------------------------------------------------------
 # Asynchronous resets
