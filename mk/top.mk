@@ -24,7 +24,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
     NUM_CORES=$(NUM_CORES) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: top-synth top-views top-floorplan top-place top-place-report top-cts top-route top-finish top-bumps top-clean
+.PHONY: top-synth top-views top-floorplan top-place top-place-report top-cts top-clock-report top-route top-finish top-bumps top-clean
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -68,6 +68,9 @@ top-place-report:
 # -----------------------------------------------------------------------------
 top-cts:
 	$(TOP_FLOW) do-cts
+
+top-clock-report:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cre_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
 
 top-route:
 	$(TOP_FLOW) do-route

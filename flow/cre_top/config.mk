@@ -96,10 +96,19 @@ export POST_GLOBAL_PLACE_TCL         = $(COMMON_FLOW)/place_checks.tcl
 # -----------------------------------------------------------------------------
 # Clock tree and timing repair
 # -----------------------------------------------------------------------------
+# The tree starts at the core clock multiplexer and passes the register clock
+# gate. The slices are sinks whose views give their own insertion delay.
+# post_cts.tcl takes the builder's delay buffers out again.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON_FLOW)/post_cts.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 
 # -----------------------------------------------------------------------------
 # Final report

@@ -2,6 +2,7 @@
 # -----------------------------------------------------------------------------
 # place_image.py  Placed top as a PNG picture
 # -----------------------------------------------------------------------------
+import re
 import struct
 import sys
 import zlib
@@ -15,7 +16,9 @@ COLOURS = {
     "control": (148, 0, 211),
     "other":   (150, 150, 150),
     "pin":     (0, 0, 0),
+    "overflow": (255, 0, 0),
 }
+BOX = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)")
 
 
 def chunk(kind, data):
@@ -23,16 +26,22 @@ def chunk(kind, data):
     return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
 
 
-def main(boxes_path, image_path):
+def main(boxes_path, image_path, congestion_path=None):
     with open(boxes_path) as boxes:
         records = [line.split() for line in boxes if line.strip()]
+
+    # Overflowed global-route cells from the congestion report, drawn last
+    if congestion_path:
+        with open(congestion_path) as congestion:
+            for match in BOX.finditer(congestion.read()):
+                records.append(["overflow", *match.groups()])
     die = [float(value) for value in records[0][1:]]
     width = int((die[2] - die[0]) * SCALE) + 1
     height = int((die[3] - die[1]) * SCALE) + 1
     pixels = [bytearray(b"\xff" * (3 * width)) for _ in range(height)]
 
     # Slices first, so that cells and pins stay visible over their edges
-    order = sorted(records[1:], key=lambda record: record[0] != "slice")
+    order = sorted(records[1:], key=lambda record: (record[0] != "slice", record[0] == "overflow"))
     for kind, *values in order:
         x0, y0, x1, y1 = [float(value) for value in values]
         if kind == "pin":
@@ -56,4 +65,4 @@ def main(boxes_path, image_path):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    main(*sys.argv[1:4])

@@ -105,5 +105,6 @@ foreach bterm [$block getBTerms] {
     }
 }
 close $boxes
-exec python3 [file dirname [info script]]/place_image.py $reports/${stage}_boxes.txt $reports/${stage}.png
+exec python3 [file dirname [info script]]/place_image.py $reports/${stage}_boxes.txt $reports/${stage}.png \
+    $reports/${stage}_congestion.rpt
 puts "Picture written to $reports/${stage}.png"
