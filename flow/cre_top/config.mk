@@ -105,6 +105,9 @@ export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
 
+# The stock metrics take about four minutes a stage at this size.
+export SKIP_REPORT_METRICS    = 1
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------

@@ -105,6 +105,10 @@ foreach bterm [$block getBTerms] {
     }
 }
 close $boxes
-exec python3 [file dirname [info script]]/place_image.py $reports/${stage}_boxes.txt $reports/${stage}.png \
-    $reports/${stage}_congestion.rpt
+# The router writes the congestion report only where it leaves overflow.
+set picture [list $reports/${stage}_boxes.txt $reports/${stage}.png]
+if {[file exists $reports/${stage}_congestion.rpt]} {
+    lappend picture $reports/${stage}_congestion.rpt
+}
+exec python3 [file dirname [info script]]/place_image.py {*}$picture
 puts "Picture written to $reports/${stage}.png"

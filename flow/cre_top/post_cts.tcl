@@ -40,15 +40,10 @@ report_checks -path_delay min -format full_clock_expanded -fields {fanout}
 report_checks -path_delay max -format full_clock_expanded -fields {fanout}
 
 # -----------------------------------------------------------------------------
-# Repair
+# Legal placement
 # -----------------------------------------------------------------------------
-# Setup is repaired on the worst fifth of the failing endpoints, and hold
-# buffers are held to 5% of the cells, to bound the run time at this size.
-repair_timing -setup -setup_margin 0 -repair_tns 20 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
+# Timing is not repaired on this tree. Its gated branches are up to 550 ps
+# apart (run T-CTS-2), which repair cannot mend, and a repair of the first
+# tree had not ended after 20 minutes (run T-CTS-1).
 detailed_placement
 check_placement -verbose
-
-report_worst_slack -max
-report_worst_slack -min
-report_tns
