@@ -61,11 +61,12 @@ export SYNTH_HIERARCHICAL     = 0
 # Floorplan
 # -----------------------------------------------------------------------------
 # The die follows from the 4 x 2 slice array, its channels and the two bands
-# of top logic. The channel height is chosen below 12 um so that the north
-# row's M6 straps fall on the same M8 straps as the south row's.
-export ARRAY_CHANNEL      = 12.0
-export WEST_BAND          = 36.0
-export SOUTH_BAND         = 30.0
+# of top logic, which floorplan.tcl sizes from the synthesized cell area. The
+# channel height is chosen below 12 um so that the north row's M6 straps fall
+# on the same M8 straps as the south row's.
+export ARRAY_CHANNEL        = 12.0
+export TOP_BAND_UTILIZATION = 0.40
+export WEST_BAND_MINIMUM    = 20.0
 export STRAP_PITCH        = 5.4
 export BUMP_PITCH         = 50.0
 export BUMP_PAD           = 16.0
@@ -95,10 +96,22 @@ export POST_GLOBAL_PLACE_TCL         = $(COMMON_FLOW)/place_checks.tcl
 # -----------------------------------------------------------------------------
 # Clock tree and timing repair
 # -----------------------------------------------------------------------------
+# The tree starts at the core clock multiplexer and passes the register clock
+# gate. The slices are sinks whose views give their own insertion delay.
+# post_cts.tcl takes the builder's delay buffers out again.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON_FLOW)/post_cts.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
+
+# The stock metrics take about four minutes a stage at this size.
+export SKIP_REPORT_METRICS    = 1
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 
 # -----------------------------------------------------------------------------
 # Final report
