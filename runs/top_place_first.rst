@@ -39,14 +39,14 @@ from the layout facts of the placed database.
 Second placement with views from the slice clock tree
 =====================================================
 
-Run T-PL-2 placed the same floorplan with slice views written from the
+Run T-PL-5 placed the same floorplan with slice views written from the
 slice database after its clock tree (``SLICE_VIEW_SOURCE = 4_cts``), so that
 the arcs carry the slice's insertion delay. It was run on an earlier working
 tree whose logs are lost, so no report lines are kept. The figures below are
 those noted from it at the time.
 
 =====================================  ======================
-Figure                                 T-PL-2
+Figure                                 T-PL-5
 =====================================  ======================
 worst setup slack                      -2,385 ps
 worst hold slack                       -4,792 ps

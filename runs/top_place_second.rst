@@ -2,7 +2,7 @@
 Top: second placement
 ======================
 
-The top was placed again (run T-PL-3) after the pipelined drain lanes were
+The top was placed again (run T-PL-6) after the pipelined drain lanes were
 merged, with bands sized from the synthesized cell area and with
 ``test_mode`` held at 0 in the flow constraints. It read commit 7eef7aa,
 whose working tree differed only in the function and BIST constraints,
@@ -28,11 +28,11 @@ thread count given.
 =========  ========================================  =======  ==========
 Run        Command                                   Threads  Wall time
 =========  ========================================  =======  ==========
-T-SYN-3    ``make top-synth``                        1        4.3 min
-T-FP-3     ``make top-floorplan``                    3        2.2 min
-T-PL-3     ``make top-place``                        4        24.3 min
-T-PL-3     ``make top-place-report``                 1        2.1 min
-T-PL-3     ``make top-bumps``                        1        1 min
+T-SYN-8    ``make top-synth``                        1        4.3 min
+T-FP-6     ``make top-floorplan``                    3        2.2 min
+T-PL-6     ``make top-place``                        4        24.3 min
+T-PL-6     ``make top-place-report``                 1        2.1 min
+T-PL-6     ``make top-bumps``                        1        1 min
 EA-3       ``signoff run ... --early 3_place.odb``   1        8.8 min
 =========  ========================================  =======  ==========
 
@@ -80,7 +80,7 @@ The figures of the two runs are compared below. Timing is at the slow
 corner with ideal clocks.
 
 =====================================  ==============  ==============
-Figure                                 T-PL-2          T-PL-3
+Figure                                 T-PL-5          T-PL-6
 =====================================  ==============  ==============
 worst setup slack                      -2,385 ps       -88.6 ps
 total negative slack                   not kept        -19.8 ns
@@ -91,7 +91,7 @@ die                                    669.8 x 241.9   674.8 x 280.0
 placed cells                           not kept        111,315
 =====================================  ==============  ==============
 
-The hold miss of T-PL-2 is gone with the clock multiplexer's gating check.
+The hold miss of T-PL-5 is gone with the clock multiplexer's gating check.
 The worst setup path is the port budget from ``res_ready`` to the 545
 enables of the results register, timed before the tree. The early
 sign-off run on the placed database (EA-3) passed its placement, sdc,
@@ -135,7 +135,7 @@ depth of its pins' buffers.
 5. Not run or open
 ==================
 
-- T-PL-2 was not repeated, so its figures stand as noted.
+- T-PL-5 was not repeated, so its figures stand as noted.
 - The channel blockage and a smaller west band need a new placement.
 - The placement report runs five rounds of global routing only. The full
   global route of the flow is recorded in runs/top_route_first.rst.

@@ -2,7 +2,7 @@
 Top: first clock tree and global route
 =======================================
 
-The clock tree was built on the placement of run T-PL-3, from
+The clock tree was built on the placement of run T-PL-6, from
 the core clock multiplexer through the register clock gate and the drain's
 lane gate to the top's flops and the eight slice clock pins. The slice
 views were the copy from the slice clock tree named in
