@@ -243,4 +243,109 @@ package cre_tb_pkg;
     endcase
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Steered rows for the adder's rare operand classes
+  // ---------------------------------------------------------------------------
+  // A first value H and small values that stay exact errors of H, so that
+  // step B folds two chosen small values and step C meets ties, carries into
+  // the exponent, cancellation and subnormal errors.
+  function automatic logic [63:0] steered_fraction(int fraction_width);
+    logic [63:0] fraction;
+    logic [63:0] mask;
+    int          trailing;
+    mask     = (64'd1 << fraction_width) - 1;
+    fraction = {$urandom(), $urandom()} & mask;
+    case ($urandom_range(5))
+      0: fraction = 64'd0;
+      1: fraction = mask;
+      2: begin
+        trailing = $urandom_range(fraction_width - 1);
+        fraction = ((fraction >> trailing << trailing) | (64'd1 << trailing)) & mask;
+      end
+      3: fraction = 64'd1 << $urandom_range(fraction_width - 1);
+      default: ;
+    endcase
+    return fraction;
+  endfunction
+
+  function automatic logic [63:0] make_lane(bit fp64, bit sign, int exponent, logic [63:0] fraction);
+    int top;
+    top = fp64 ? 2046 : 254;
+    if (exponent < 0)
+      exponent = 0;
+    if (exponent > top)
+      exponent = top;
+    if (fp64)
+      return {sign, 11'(exponent), fraction[51:0]};
+    return {32'd0, sign, 8'(exponent), fraction[22:0]};
+  endfunction
+
+  function automatic void steered_lane(bit fp64, ref logic [63:0] values[4]);
+    int fraction_width;
+    int precision;
+    int top;
+    int first;
+    fraction_width = fp64 ? 52 : 23;
+    precision      = fraction_width + 1;
+    top            = fp64 ? 2046 : 254;
+    first          = (fp64 ? 1023 : 127) + $urandom_range(40) - 20;
+    if ($urandom_range(3) == 0)
+      first = $urandom_range(top - 1) + 1;
+    if ($urandom_range(7) == 0)
+      first = precision + $urandom_range(8);
+    values[0] = make_lane(fp64, 1'($urandom()), first, steered_fraction(fraction_width));
+    for (int k = 1; k < 4; k++)
+      case ($urandom_range(5))
+        0: values[k] = make_lane(fp64, 1'($urandom()), first - precision, 64'd0);
+        1: values[k] = make_lane(fp64, 1'($urandom()), first - precision - 1, 64'd0);
+        2: values[k] = make_lane(fp64, 1'($urandom()), first - precision - $urandom_range(precision + 4),
+                                 steered_fraction(fraction_width));
+        3: values[k] = make_lane(fp64, 1'($urandom()), first - precision - $urandom_range(4),
+                                 steered_fraction(fraction_width));
+        4: values[k] = make_lane(fp64, 1'($urandom()), first + $urandom_range(4) - 2,
+                                 steered_fraction(fraction_width));
+        default: values[k] = make_lane(fp64, 1'($urandom()), first - precision - 1 - $urandom_range(2),
+                                       steered_fraction(fraction_width));
+      endcase
+  endfunction
+
+  // Four words for one row, both FP32 lanes steered apart
+  function automatic void steered_words(bit fp64, ref logic [63:0] words[4]);
+    logic [63:0] lane0[4];
+    logic [63:0] lane1[4];
+    steered_lane(fp64, lane0);
+    if (!fp64)
+      steered_lane(1'b0, lane1);
+    for (int k = 0; k < 4; k++)
+      words[k] = fp64 ? lane0[k] : {lane1[k][31:0], lane0[k][31:0]};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Directed update sequences, four addends into a cleared row
+  // ---------------------------------------------------------------------------
+  // Each sequence reaches an adder corner that random operands missed: a
+  // sticky bit lost in the alignment of step B, rounding of the low word in
+  // step C, a trailing-zero count of the folded low word, the denormal shift
+  // of a subnormal error, a carry of the rounding into the exponent, the
+  // increment of a subnormal sum, and negation in step C.
+  function automatic void directed_sequences(bit fp64, ref logic [63:0] sequences[$][4]);
+    sequences.delete();
+    if (fp64) begin
+      sequences.push_back('{64'hC008_9FE5_332B_A26B, 64'h3CB0_0000_0000_0000, 64'hBCBF_FFFF_FDFF_FFFF, 64'h400B_6AE4_AFC3_9558});
+      sequences.push_back('{64'hC021_0000_0000_0040, 64'h3CD0_0000_0000_0000, 64'hBCA0_0400_0000_0100, 64'h3C9F_FFFF_FBFF_FFFF});
+      sequences.push_back('{64'hB960_0000_0000_0010, 64'h3960_0000_0000_000F, 64'hB5F1_B583_3E55_4E76, 64'h35F1_B583_3E55_4E79});
+      sequences.push_back('{64'h03C0_0000_0000_0000, 64'h8000_0000_0000_0000, 64'h8050_0000_0000_0000, 64'h8060_0000_0000_0000});
+      sequences.push_back('{64'h8000_1AE5_72E5_1573, 64'h0000_1AE5_72E5_1572, 64'h0020_0000_0000_0100, 64'h8025_86A0_FA0E_368E});
+      sequences.push_back('{64'h0021_5207_B049_9500, 64'h0000_0000_0000_0000, 64'h000E_D0FE_F111_FFEC, 64'h800E_D0FE_F111_FFED});
+      sequences.push_back('{64'h0170_0000_0000_0000, 64'h8000_0000_0002_0000, 64'h8170_0000_0000_0000, 64'h0000_0000_0000_0000});
+    end else begin
+      sequences.push_back('{64'h40E6_466F_BF80_0001, 64'h0037_69CB_B380_0000, 64'h0000_0040_3280_8001, 64'h4120_C216_B280_8000});
+      sequences.push_back('{64'h815A_6770_80CB_D396, 64'h007F_FFDF_007F_FEFF, 64'h807F_FFDF_88A5_539A, 64'h0088_0000_0904_0020});
+      sequences.push_back('{64'hBF10_0000_0E38_F592, 64'h2FD1_D818_81FF_FFFF, 64'hB280_0000_0F31_AB80, 64'hAA35_21DB_0056_BDA9});
+      sequences.push_back('{64'hC77F_FFFF_079B_F480, 64'h3A7F_FFFF_0036_5FAF, 64'h4800_2000_881B_42DE, 64'h3ACD_C499_077F_FFFF});
+      sequences.push_back('{64'hC280_0000_113C_F000, 64'hB680_0000_0480_0000, 64'h363C_2800_0480_8000, 64'hB680_0000_833C_3CA6});
+      sequences.push_back('{64'hBEA1_920A_9D2C_26A0, 64'hB114_7034_1061_B089, 64'hB229_8467_9100_0000, 64'h3F6B_2A36_1100_0000});
+    end
+  endfunction
+
 endpackage

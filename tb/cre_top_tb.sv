@@ -519,6 +519,10 @@ module cre_top_tb;
       case (res_mode)
         0:       res_ready = 1'b1;
         1:       res_ready = ($urandom_range(99) < res_percent);
+        3: begin
+          res_ready = 1'b1;
+          res_mode  = 2;
+        end
         default: res_ready = 1'b0;
       endcase
       #(SAMPLE - DRIVE);
@@ -988,6 +992,73 @@ module cre_top_tb;
       fail($sformatf("IDCODE %s: expected %h, seen %h", when, ID_VALUE, value[31:0]));
   endtask
 
+  // IDCODE read in two halves with a pause between, then the pause states
+  // of both register paths and an instruction loaded through Pause-IR
+  task automatic tap_pause_walk();
+    logic [31:0] value;
+    logic [63:0] shifted;
+    bit          bit_out;
+    tap_reset();
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    for (int k = 0; k < 16; k++) begin
+      tap_cycle(k == 15, 1'b0, bit_out);
+      value[k] = bit_out;
+    end
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    for (int k = 16; k < 32; k++) begin
+      tap_cycle(k == 31, 1'b0, bit_out);
+      value[k] = bit_out;
+    end
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    if (value !== ID_VALUE)
+      fail($sformatf("IDCODE read through Pause-DR: %h", value));
+
+    // Capture-DR straight to Exit1-DR, then Exit2-DR to Update-DR
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+
+    // Capture-IR to Exit1-IR and Pause-IR, then BYPASS shifted in after Exit2-IR
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    for (int k = 0; k < 4; k++)
+      tap_cycle(k == 3, IR_BYPASS[k], bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_dr(3, 64'h5, shifted);
+    if (shifted[2:0] !== 3'b010)
+      fail($sformatf("BYPASS loaded through Pause-IR shifted out %b", shifted[2:0]));
+
+    // IDCODE shifted in, then Pause-IR left through Exit2-IR to Update-IR
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    for (int k = 0; k < 4; k++)
+      tap_cycle(k == 3, IR_IDCODE[k], bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_check_idcode("after IDCODE loaded through Pause-IR");
+  endtask
+
   // ---------------------------------------------------------------------------
   // Start-up
   // ---------------------------------------------------------------------------
@@ -1220,6 +1291,11 @@ module cre_top_tb;
         push_beat(make_header(22, 1'b0, r, 8'hFF), pass[0] ? payload_f32(-40, -20) : payload_f32(10, 30));
     wait_ctb_empty();
     wait_results();
+
+    // Rare operand classes of the adder, directed and steered
+    sequence_job(23, 1'b0, 100);
+    steered_job(24, 1'b0, 128, 96);
+    wait_results();
   endtask
 
   // ===========================================================================
@@ -1372,6 +1448,49 @@ module cre_top_tb;
     wait_ctb_empty();
   endtask
 
+  // Directed sequences, rotated over the words so that every slice takes
+  // every sequence
+  task automatic sequence_job(int job, bit fp64, int base);
+    logic [63:0]  sequences[$][4];
+    logic [511:0] payload;
+    int           rows;
+    directed_sequences(fp64, sequences);
+    rows = sequences.size();
+    open_ok(job, fp64, base, rows, 4 * rows);
+    for (int k = 0; k < 4; k++)
+      for (int r = 0; r < rows; r++) begin
+        for (int i = 0; i < NUM_WORDS; i++)
+          payload[64*i +: 64] = sequences[(r + i) % rows][k];
+        push_beat(make_header(job, fp64, r, 8'hFF), payload);
+      end
+    wait_ctb_empty();
+  endtask
+
+  // Steered random rows, four updates each
+  task automatic steered_job(int job, bit fp64, int base, int rows);
+    logic [63:0]  words[NUM_WORDS][4];
+    logic [511:0] payload[4][$];
+    int           order[$];
+    open_ok(job, fp64, base, rows, 4 * rows);
+    for (int r = 0; r < rows; r++) begin
+      logic [511:0] step_payload[4];
+      for (int i = 0; i < NUM_WORDS; i++)
+        steered_words(fp64, words[i]);
+      for (int k = 0; k < 4; k++) begin
+        for (int i = 0; i < NUM_WORDS; i++)
+          step_payload[k][64*i +: 64] = words[i][k];
+        payload[k].push_back(step_payload[k]);
+      end
+      order.push_back(r);
+    end
+    for (int k = 0; k < 4; k++) begin
+      order.shuffle();
+      foreach (order[n])
+        push_beat(make_header(job, fp64, order[n], 8'hFF), payload[k][order[n]]);
+    end
+    wait_ctb_empty();
+  endtask
+
   task automatic test_special();
     logic [543:0] beats[$];
     res_mode = 0;
@@ -1398,6 +1517,11 @@ module cre_top_tb;
         push_beat(beats[n][543:512], beats[n][511:0]);
     end
     wait_ctb_empty();
+    wait_results();
+
+    // Rare operand classes of the adder, directed and steered
+    sequence_job(7, 1'b1, 100);
+    steered_job(8, 1'b1, 128, 96);
     wait_results();
   endtask
 
@@ -1573,6 +1697,8 @@ module cre_top_tb;
     reg_write(ADDR_JOB_EXPECT, 32'hFFFF_A5C3);
     reg_write(ADDR_JOB_EXPECT, 32'h0000_7E00, 4'b0010);
     reg_check(ADDR_JOB_EXPECT, 32'h0000_7EC3, 32'hFFFF_FFFF, "JOB_EXPECT");
+    reg_write(ADDR_JOB_EXPECT, 32'h0000_1111, 4'b0001);
+    reg_check(ADDR_JOB_EXPECT, 32'h0000_7E11, 32'hFFFF_FFFF, "JOB_EXPECT byte 0");
     reg_write(ADDR_IRQ_ENABLE, 32'h1234_5678);
     reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 4'b1010);
     reg_check(ADDR_IRQ_ENABLE, 32'hFF34_FF78, 32'hFFFF_FFFF, "IRQ_ENABLE");
@@ -1686,6 +1812,53 @@ module cre_top_tb;
     join
     reg_check(ADDR_JOB_EXPECT, 32'h0000_1234, 32'hFFFF_FFFF, "JOB_EXPECT");
     reg_check(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS at end");
+
+    // DONE clear against a new done of the same job, with the last results
+    // beat let go at each clk edge around the clear. A done after the clear
+    // stays set, one before it is cleared, and a done in the clear's own
+    // cycle stays set, so the outcome never goes back from set to clear.
+    begin
+      int  seen_clear = 0;
+      int  seen_set   = 0;
+      bit  previous   = 1'b0;
+      for (int offset = 0; offset < 12; offset++) begin
+        logic [31:0] done;
+        res_mode = 2;
+        open_soon(12, 1'b1, 40, 1, 1);
+        push_beat(make_header(12, 1'b1, 0, 8'hFF), payload_f64(-4, 4));
+        wait_ctb_empty();
+        while (res_valid !== 1'b1)
+          step();
+        res_mode = 3;
+        step(2);
+        while (res_valid !== 1'b1)
+          step();
+        fork
+          reg_write(ADDR_DONE, 32'h0000_1000);
+          begin
+            wait (axi_wvalid === 1'b1);
+            wait (axi_wvalid === 1'b0);
+            step(offset);
+            res_mode = 3;
+          end
+        join
+        wait_results();
+        step(4);
+        reg_read(ADDR_DONE, done);
+        job_done[12] = done[12];
+        if (done[12])
+          seen_set++;
+        else
+          seen_clear++;
+        if (previous && !done[12])
+          fail($sformatf("DONE[12] cleared with the last beat %0d edges after the clear, though set at an earlier edge", offset));
+        previous = done[12];
+      end
+      if (seen_set == 0 || seen_clear == 0)
+        fail($sformatf("DONE clear sweep did not cross the done (%0d set, %0d cleared)", seen_set, seen_clear));
+      res_mode = 0;
+      reg_write(ADDR_DONE, 32'h0000_1000);
+    end
 
     // JOB_OPEN takes its format from byte 1 with only the byte 0 strobe
     reg_write(ADDR_JOB_BASE, {7'd0, 9'd2, 8'd0, 8'd200});
@@ -1824,6 +1997,12 @@ module cre_top_tb;
                        job, delay, response, response_before));
       if (result !== {1'b1, 18'd0, 5'(job), 8'd0})
         fail($sformatf("OPEN_RESULT %h after an open under reset at cycle %0d (acted twice?)", result, delay));
+      if (data[15:8] !== 8'(job * 4) || data[24:16] !== 9'd1)
+        fail($sformatf("JOB_STATUS[%0d] %h after an open under reset at cycle %0d: base or count not as written",
+                       job, data, delay));
+      reg_read(ADDR_JOB_COUNT + 12'(4 * job), data);
+      if (data !== 32'h0001_0000)
+        fail($sformatf("JOB_COUNT[%0d] %h after an open under reset at cycle %0d", job, data, delay));
       model_open(job, 1'b1, job * 4, 1, 1);
       model_open_valid  = 1'b1;
       model_open_result = result;
@@ -1925,6 +2104,28 @@ module cre_top_tb;
     tap_check_idcode("at once after trst_n");
     tap_ir(IR_IDCODE);
     tap_check_idcode("after loading IDCODE");
+
+    // Test reset in the middle of a BYPASS shift. The release passes the
+    // two-flop synchronizer, so the first two tck edges after it still hold
+    // Test-Logic-Reset whatever TMS is, and the access that follows opens
+    // from there.
+    tap_ir(IR_BYPASS);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b0, 1'b1, unused);
+    trst_n = 1'b0;
+    repeat (2)
+      tap_cycle(1'b0, 1'b1, unused);
+    trst_n = 1'b1;
+    tap_cycle(1'b0, 1'b1, unused);
+    if (tdo !== 1'b0)
+      fail("tdo not low in the first tck cycle after trst_n");
+    tap_cycle(1'b1, 1'b1, unused);
+    if (tdo !== 1'b0)
+      fail("tdo not low in the second tck cycle after trst_n");
+    tap_check_idcode("in the third tck cycle after trst_n");
     wait_ctb_empty();
     wait_results();
 
@@ -1937,6 +2138,30 @@ module cre_top_tb;
     check_register_block("after joint reset");
     check_core_cleared("after joint reset");
     check_counters("after joint reset");
+
+    // Both resets while a write response waits for bready: the response is
+    // not given after the release, and the port takes a new access
+    begin
+      bit b_seen = 1'b0;
+      fork
+        axi_write(ADDR_IRQ_ENABLE, 32'h0F0F_0000, 4'hF, response, completed, 0, 40);
+        begin
+          while (axi_bvalid !== 1'b1)
+            step();
+          b_seen = 1'b1;
+          step(2);
+          joint_reset();
+        end
+      join
+      if (!b_seen || completed)
+        fail($sformatf("write response under a joint reset: seen %0d, completed %0d", b_seen, completed));
+      wait_ready();
+      step(8);
+      if (axi_bvalid !== 1'b0)
+        fail("write response given after a joint reset");
+      check_register_block("after a joint reset with a response waiting");
+      check_core_cleared("after a joint reset with a response waiting");
+    end
 
     // Register reset and core reset in each cycle of a register transfer
     for (int delay = 0; delay < 12; delay++)
@@ -1974,7 +2199,7 @@ module cre_top_tb;
   // mbist: March C- started by register with traffic in flight, and by TAP
   // ===========================================================================
   // Two busy reads in a row bound a span in which ctb_ready must stay low
-  task automatic wait_bist_register(string how);
+  task automatic wait_bist_register(string how, logic [31:0] fail_map = 32'd0);
     logic [31:0] data;
     int          polls     = 0;
     bit          seen_busy = 1'b0;
@@ -1997,9 +2222,69 @@ module cre_top_tb;
       fail($sformatf("BIST %s never reported done", how));
     if (!seen_busy)
       fail($sformatf("BIST %s never reported busy", how));
-    if (data[3:1] !== 3'b010)
+    if (data[3:1] !== {fail_map != 32'd0, 2'b10})
       fail($sformatf("STATUS after BIST %s: %h", how, data));
-    reg_check(ADDR_BIST_FAIL, 32'd0, 32'hFFFF_FFFF, {"BIST_FAIL ", how});
+    reg_check(ADDR_BIST_FAIL, fail_map, 32'hFFFF_FFFF, {"BIST_FAIL ", how});
+  endtask
+
+  // STATUS must stay at done for longer than a run, so no start was held back
+  task automatic check_one_run(logic [31:0] expected, string how);
+    repeat (4) begin
+      step(400);
+      reg_check(ADDR_STATUS, expected, 32'hFFFF_FFFF, {"STATUS after one run ", how});
+    end
+  endtask
+
+  task automatic read_mbist_status(output logic [63:0] status);
+    tap_ir(IR_MBIST_STATUS);
+    tap_dr(34, 64'd0, status);
+  endtask
+
+  // Starts during a run are ignored, and a start from both sources at once
+  // gives one run
+  task automatic test_bist_starts();
+    logic [31:0] data;
+    logic [63:0] status;
+    int          polls;
+
+    // A second start by register while the first run is busy
+    reg_write(ADDR_BIST_CONTROL, 32'h1);
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, data);
+      polls++;
+    end while (!data[1] && polls < 50);
+    if (!data[1])
+      fail("BIST never reported busy before the second start");
+    reg_write(ADDR_BIST_CONTROL, 32'h1);
+    wait_bist_register("with a second start during the run");
+    check_one_run(32'h0000_0005, "with a second start by register");
+
+    // A further start after done runs again, from the TAP and the register
+    // port together
+    tap_ir(IR_MBIST_START);
+    fork
+      tap_dr(1, 64'h1, status);
+      reg_write(ADDR_BIST_CONTROL, 32'h1);
+    join
+    tap_dr(1, 64'h0, status);
+    tap_ir(IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      tap_dr(34, 64'd0, status);
+      polls++;
+    end while ((status[1:0] !== 2'b10 || polls < 2) && polls < 200);
+    if (status[33:0] !== 34'b10)
+      fail($sformatf("MBIST_STATUS after a start from both sources: %h", status[33:0]));
+    check_one_run(32'h0000_0005, "from both sources");
+    tap_ir(IR_IDCODE);
+
+    core_reset();
+    wait_ready();
+    reg_check(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after repeated starts and reset");
+    run_simple_job(6, 1'b1, 0, 16);
+    wait_ctb_empty();
+    wait_results();
   endtask
 
   task automatic test_mbist();
@@ -2048,6 +2333,8 @@ module cre_top_tb;
         fail($sformatf("unused instruction shifted out %h", shifted[8:0]));
     end
 
+    tap_pause_walk();
+
     // Start and status through the TAP
     tap_ir(IR_MBIST_START);
     tap_dr(1, 64'h1, status);
@@ -2081,6 +2368,8 @@ module cre_top_tb;
     run_simple_job(5, 1'b0, 200, 16);
     wait_ctb_empty();
     wait_results();
+
+    test_bist_starts();
   endtask
 
   // ===========================================================================
