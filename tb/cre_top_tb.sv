@@ -992,6 +992,13 @@ module cre_top_tb;
       fail($sformatf("IDCODE %s: expected %h, seen %h", when, ID_VALUE, value[31:0]));
   endtask
 
+  // Moves the TAP along a path of TMS values with TDI low
+  task automatic tap_moves(string path);
+    bit unused;
+    foreach (path[k])
+      tap_cycle(path[k] == "1", 1'b0, unused);
+  endtask
+
   // IDCODE read in two halves with a pause between, then the pause states
   // of both register paths and an instruction loaded through Pause-IR
   task automatic tap_pause_walk();
@@ -999,63 +1006,37 @@ module cre_top_tb;
     logic [63:0] shifted;
     bit          bit_out;
     tap_reset();
-    tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_moves("100");
     for (int k = 0; k < 16; k++) begin
       tap_cycle(k == 15, 1'b0, bit_out);
       value[k] = bit_out;
     end
-    tap_cycle(1'b0, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
-    tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_moves("0010");
     for (int k = 16; k < 32; k++) begin
       tap_cycle(k == 31, 1'b0, bit_out);
       value[k] = bit_out;
     end
-    tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_moves("10");
     if (value !== ID_VALUE)
       fail($sformatf("IDCODE read through Pause-DR: %h", value));
 
     // Capture-DR straight to Exit1-DR, then Exit2-DR to Update-DR
-    tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
-    tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
-    tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_moves("1010110");
 
     // Capture-IR to Exit1-IR and Pause-IR, then BYPASS shifted in after Exit2-IR
-    tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
-    tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
-    tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_moves("11010010");
     for (int k = 0; k < 4; k++)
       tap_cycle(k == 3, IR_BYPASS[k], bit_out);
-    tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_moves("10");
     tap_dr(3, 64'h5, shifted);
     if (shifted[2:0] !== 3'b010)
       fail($sformatf("BYPASS loaded through Pause-IR shifted out %b", shifted[2:0]));
 
     // IDCODE shifted in, then Pause-IR left through Exit2-IR to Update-IR
-    tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_moves("1100");
     for (int k = 0; k < 4; k++)
       tap_cycle(k == 3, IR_IDCODE[k], bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
-    tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_moves("0110");
     tap_check_idcode("after IDCODE loaded through Pause-IR");
   endtask
 
