@@ -295,7 +295,7 @@ package cre_tb_pkg;
       first = precision + $urandom_range(8);
     values[0] = make_lane(fp64, 1'($urandom()), first, steered_fraction(fraction_width));
     for (int k = 1; k < 4; k++)
-      case ($urandom_range(5))
+      case ($urandom_range(6))
         0: values[k] = make_lane(fp64, 1'($urandom()), first - precision, 64'd0);
         1: values[k] = make_lane(fp64, 1'($urandom()), first - precision - 1, 64'd0);
         2: values[k] = make_lane(fp64, 1'($urandom()), first - precision - $urandom_range(precision + 4),
@@ -304,6 +304,7 @@ package cre_tb_pkg;
                                  steered_fraction(fraction_width));
         4: values[k] = make_lane(fp64, 1'($urandom()), first + $urandom_range(4) - 2,
                                  steered_fraction(fraction_width));
+        5: values[k] = (values[k-1] ^ (fp64 ? 64'h8000_0000_0000_0000 : 64'h8000_0000)) + 64'($urandom_range(64)) - 64'd32;
         default: values[k] = make_lane(fp64, 1'($urandom()), first - precision - 1 - $urandom_range(2),
                                        steered_fraction(fraction_width));
       endcase
@@ -327,7 +328,8 @@ package cre_tb_pkg;
   // sticky bit lost in the alignment of step B, rounding of the low word in
   // step C, a trailing-zero count of the folded low word, the denormal shift
   // of a subnormal error, a carry of the rounding into the exponent, the
-  // increment of a subnormal sum, and negation in step C.
+  // increment of a subnormal sum, negation in step C, and a near cancellation
+  // of the low word and the error in step B.
   function automatic void directed_sequences(bit fp64, ref logic [63:0] sequences[$][4]);
     sequences.delete();
     if (fp64) begin
@@ -338,6 +340,7 @@ package cre_tb_pkg;
       sequences.push_back('{64'h8000_1AE5_72E5_1573, 64'h0000_1AE5_72E5_1572, 64'h0020_0000_0000_0100, 64'h8025_86A0_FA0E_368E});
       sequences.push_back('{64'h0021_5207_B049_9500, 64'h0000_0000_0000_0000, 64'h000E_D0FE_F111_FFEC, 64'h800E_D0FE_F111_FFED});
       sequences.push_back('{64'h0170_0000_0000_0000, 64'h8000_0000_0002_0000, 64'h8170_0000_0000_0000, 64'h0000_0000_0000_0000});
+      sequences.push_back('{64'h403E_9DE5_58E2_EB09, 64'h3CD0_0000_0000_0000, 64'hBCD0_0000_0000_0014, 64'h3CE0_0000_0000_0000});
     end else begin
       sequences.push_back('{64'h40E6_466F_BF80_0001, 64'h0037_69CB_B380_0000, 64'h0000_0040_3280_8001, 64'h4120_C216_B280_8000});
       sequences.push_back('{64'h815A_6770_80CB_D396, 64'h007F_FFDF_007F_FEFF, 64'h807F_FFDF_88A5_539A, 64'h0088_0000_0904_0020});
