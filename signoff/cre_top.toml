@@ -40,3 +40,24 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched on the placed database"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "cre_clock_mux"
+text   = ["select_test ? clk_test : clk_function"]
+reason = "tck is the core clock only in scan shift, and test_mode must be 0 in functional operation and memory BIST, which are what the bench drives"
+
+[[coverage.exclude]]
+module = "fakeregfile_128x64"
+text   = ["if (wen_in && waddr_in == raddr_in) begin"]
+reason = "the design never reads and writes one row at the same edge (asserted in cre_bank); the model inverts such a read only to make reliance on it fail"
+
+[[coverage.exclude]]
+module = "cre_bist_collar"
+text   = ["end else if (bist_compare && mismatch) begin"]
+reason = "a compare mismatch needs a faulty macro, and the macro model is fault-free while the bench may not reach inside the design to plant a fault"
+
+[[coverage.exclude]]
+module = "cre_mbist_ctrl"
+text   = ["default: begin"]
+reason = "the state register never holds the two unused codes of its three bits; the default arm only returns it to idle"
