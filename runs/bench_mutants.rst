@@ -19,6 +19,7 @@ M-S-1    the same, slice                             99614e9       so-slice
 M-S-2    the same, slice                             d528c02 (2)   so-slice2
 C-T-1    ``--only coverage``, top                    99614e9       cov-top
 C-S-1    ``--only coverage``, slice                  d528c02 (2)   cov-slice
+B-4      ``--only design,bench``, top                d528c02       so-top-head
 C-T-2    ``--only coverage``, top, exclusions        working tree  cov-top2
 C-S-2    ``--only coverage``, slice, exclusions      working tree  cov-slice2
 =======  ==========================================  ============  ===========================
@@ -45,7 +46,9 @@ all modules, caught    27 of 30   28 of 30   19 of 30   28 of 30   26
 control, caught        17 of 20   18 of 20   17 of 20   17 of 20   14
 =====================  =========  =========  =========  =========  ======
 
-Every run passes at both levels in about 10 s together (run B-3:
+Every run passes at both levels in about 10 s together, and again at the
+top on commit d528c02 (run B-4), which the later merge of a run record
+leaves unchanged in RTL and bench (run B-3:
 workload 1.1 s, same_address 2.1 s, mbist 2.4 s, resets 1.8 s, the rest
 under 1 s each). The workload gives 419.1 Gb/s and the same-row interval is
 9 cycles on the merged RTL, against 415.8 Gb/s and 8 cycles before it.
