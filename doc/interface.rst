@@ -387,8 +387,12 @@ Reset          Minimum length    Seen at the ports
                                  ``rst_reg_n`` rises. Contributions, results,
                                  jobs and BIST carry on.
 ``trst_n``     2 ``tck`` cycles  The TAP enters Test-Logic-Reset with IDCODE
-                                 selected. The core, the register port and a
-                                 BIST run carry on.
+                                 selected. The controller stays there for the
+                                 first two ``tck`` rising edges after
+                                 ``trst_n`` rises, whatever ``tms`` holds, so
+                                 an access starts at the third edge. The
+                                 core, the register port and a BIST run
+                                 carry on.
 =============  ================  ==============================================
 
 While both ``rst_n`` and ``rst_reg_n`` are asserted, ``clk_reg`` stops and
