@@ -85,6 +85,13 @@ export POST_GLOBAL_PLACE_TCL         = $(COMMON_FLOW)/place_checks.tcl
 # -----------------------------------------------------------------------------
 # Clock tree and timing repair
 # -----------------------------------------------------------------------------
+# The macros' clock pins are left off the tree and joined to its nearest
+# leaves afterwards, so that the macros and the registers around them are
+# clocked together.
+export PRE_CTS_TCL      = $(COMMON_FLOW)/pre_cts.tcl
+export MACRO_CLOCK_PINS = rclk wclk
+export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L
+
 # Port budgets count from the built tree, so the constraints are read again
 # after it and repair runs in the hook.
 export SKIP_CTS_REPAIR_TIMING = 1
