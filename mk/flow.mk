@@ -9,7 +9,7 @@ NUM_CORES  ?= 8
 # command line. DFFHQx4 has no scan twin, so synthesis must not map to it.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish slice-views slice-check slice-check-bad slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish slice-views slice-sources slice-check slice-check-bad slice-clean
 
 # -----------------------------------------------------------------------------
 # Slice
@@ -43,15 +43,26 @@ slice-route:
 slice-finish:
 	$(SLICE_ORFS) finish
 
-# Views for the top, one session a corner, from the placed database until
-# the slice is routed.
-SLICE_VIEW_SOURCE ?= 3_place
+# Views for the top from the routed database, one session a corner: the LEF
+# abstract, cre_slice_CORNER.lib, .spef and .sdc, the netlist cre_slice.v and
+# the GDS cre_slice.gds.
+SLICE_VIEW_SOURCE ?= 6_final
 
 slice-views:
 	for corner in slow typical fast; do \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	        VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(SLICE_BUILD)/views || exit 1; \
 	done
+ifeq ($(SLICE_VIEW_SOURCE),6_final)
+	cp $(SLICE_BUILD)/results/6_final.gds $(SLICE_BUILD)/views/cre_slice.gds
+endif
+
+# Supply feed points for sign-off's drop analysis, where the top's M7 straps
+# (10.8 um pitch) cross the slice's M6 supply pins.
+slice-sources:
+	LAYOUT_ODB=$(SLICE_BUILD)/results/6_final.odb SOURCES_TOML=signoff/cre_slice_sources.toml \
+	    SOURCE_LAYER=M6 SOURCE_PITCH=10.8 SOURCE_OFFSET=2.0 \
+	    openroad -exit -no_init flow/common/supply_sources.tcl
 
 slice-check: slice-place
 	python3 flow/check_floorplan.py --settings flow/cre_slice/config.mk --odb $(SLICE_BUILD)/results/3_place.odb

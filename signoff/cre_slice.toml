@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # cre_slice.toml  Sign-off configuration of the slice partition
 # -----------------------------------------------------------------------------
-include = "signoff/cre_slice.limits.toml"
+include = ["signoff/cre_slice.limits.toml", "signoff/cre_slice_sources.toml"]
 design  = "designs/cre_slice.json"
 
 [files]
@@ -26,6 +26,13 @@ sdc  = ["constraints/cre_slice_mbist.sdc"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/mem/fakeregfile_128x64.sv"]
+
+# Power and drop
+# The activity is that of the bench's sustained workload. The supply enters at
+# the feed points in the included sources file.
+[power]
+mode     = "func"
+workload = "test=workload,seed=1"
 
 # Scan
 [[inserted]]
