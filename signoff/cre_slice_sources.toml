@@ -2,7 +2,7 @@
 # cre_slice_sources.toml  Supply feed points, written by supply_sources.tcl
 # -----------------------------------------------------------------------------
 # One point every 10.8 um along each M6 supply pin, where the parent's
-# straps cross it. Made by 'make slice-sources' from 3_place.odb.
+# straps cross it. Made by 'make slice-sources' from 5_1_grt.odb.
 [power]
 sources.VDD = [
     ["M6", 3.080, 99.177], ["M6", 13.880, 99.177], ["M6", 24.680, 99.177], ["M6", 35.480, 99.177], ["M6", 46.280, 99.177], ["M6", 57.080, 99.177], ["M6", 67.880, 99.177], ["M6", 78.680, 99.177], ["M6", 89.480, 99.177], ["M6", 100.280, 99.177], ["M6", 111.080, 99.177], ["M6", 121.880, 99.177], ["M6", 132.680, 99.177], ["M6", 143.480, 99.177],
