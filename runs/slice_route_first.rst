@@ -114,7 +114,11 @@ process when the machine's memory ran out:
     Out of memory: Killed process 677 (openroad.bin) total-vm:18442288kB, anon-rss:17681972kB
 
 Detailed routing was started again from the same global routes (run
-S-RT-3, commit f74016c).
+S-RT-3, commit f74016c) at 22:31 UTC. It repeated the counts of S-RT-2
+exactly (25,182 violations after the first iteration, 4,220 after the
+second, 52 minutes in) and was still in its third iteration when this
+record was written, so its end, the GDS and everything after it are not
+recorded here.
 
 4. Sign-off
 ===========
