@@ -35,6 +35,26 @@ T-SYN-6    top synthesis          bf35f0b       n/a         n/a          n/a    
 T-SYN-7    top synthesis          9b47500       n/a         n/a          n/a         n/a         n/a        122,262 cells   slice_rtl_area.rst
 SO-S-PL-1  slice placement        bf35f0b       n/a         n/a          n/a         not routed  not run    57.05% at fp    signoff_scripts_first.rst
 SO-T-FP-1  top floorplan          bf35f0b       n/a         n/a          n/a         not routed  not run    109,157 cells   signoff_scripts_first.rst
+S-SYN-6    slice synthesis        bf35f0b       n/a         n/a          n/a         n/a         n/a        79,505 cells    slice_route_first.rst
+S-PL-6     slice placement        bf35f0b       -16.2       -0.04        n/a (3)     not routed  not run    8,565 (56%)     slice_route_first.rst
+S-CTS-4    slice clock tree       b0b817e       +1.3        0            +10.0       not routed  not run    8,752 (58%)     slice_route_first.rst
+S-RT-1     slice global route     b0b817e       +0.4        0            +10.1       0           not run    8,839 (58%)     slice_route_first.rst
+S-SYN-7    slice synthesis        f74016c       n/a         n/a          n/a         n/a         n/a        80,430 cells    slice_route_first.rst
+S-PL-7     slice placement        f74016c       +22.6       0            n/a (3)     not routed  not run    8,626 (56%)     slice_route_first.rst
+S-CTS-5    slice clock tree       f74016c       +0.5        0            +10.1       not routed  not run    8,819 (57%)     slice_route_first.rst
+S-RT-2     slice global route     f74016c       +0.4        0            +10.0       0           4,220 (4)  8,905 (58%)     slice_route_first.rst
+S-RT-3     slice detail route     f74016c       n/a         n/a          n/a         0           not ended  n/a             slice_route_first.rst
+T-PL-5     top placement          earlier tree  -2,385      n/a          -4,792      1,033,541   not run    669.8 x 241.9   top_place_first.rst
+T-SYN-8    top synthesis          7eef7aa       n/a         n/a          n/a         n/a         n/a        137,519 cells   top_place_second.rst
+T-PL-6     top placement          7eef7aa       -88.6       -19.8        +11.9       40,802 (5)  not run    674.8 x 280.0   top_place_second.rst
+T-CTS-1    top clock tree         0bd9c29       -292.4      n/a          -992.1      not routed  not run    n/a             top_route_first.rst
+T-CTS-2    top clock tree         3092853       -463.1      -290.9       -312.7      not routed  not run    n/a             top_route_first.rst
+T-GR-1     top global route       3092853       n/a         n/a          n/a         139 (30)    not run    n/a             top_route_first.rst
+M-T-1      top mutants            628f44d       n/a         n/a          n/a         n/a         n/a        28/30, 18/20    bench_mutants.rst
+M-S-2      slice mutants          d528c02       n/a         n/a          n/a         n/a         n/a        28/30, 17/20    bench_mutants.rst
+C-T-2      top coverage           d528c02       n/a         n/a          n/a         n/a         n/a        100%, 100%      bench_mutants.rst
+C-S-2      slice coverage         d528c02       n/a         n/a          n/a         n/a         n/a        100%, 100%      bench_mutants.rst
+B-4        RTL bench, 9 runs      d528c02       n/a         n/a          n/a         n/a         n/a        n/a             bench_mutants.rst
 =========  =====================  ============  ==========  ===========  ==========  ==========  =========  ==============  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -54,3 +74,17 @@ The mutant check ran in CI on commit b440dc4 (run CI-b440dc4). At the top
 caught. At the slice level 19 of 30 over all modules were caught, against
 a bar of 26, and the control draw passed. The CI run of commit 6324c92
 repeated both, with the top passing and the slice score open.
+
+(3) Hold at placement is read with ideal clocks before any hold repair, so
+it is not a figure of the design: 40 (S-PL-6) and 57 (S-PL-7) endpoints
+failed there, and the clock tree's repair met hold.
+
+(4) Violations after the second iteration of detailed routing, which the
+out-of-memory killer then ended. S-RT-3 restarted it from the same global
+routes and repeated the counts; it had not finished when this table was
+written.
+
+Overflow in parentheses gives the global router's rounds. T-PL-5 ran on an
+earlier working tree whose logs are lost. The mutant rows give all modules
+and control logic caught, the coverage rows lines and branches after the
+exclusions in the sign-off configurations.

@@ -32,18 +32,18 @@ and hold are repaired at both corners.
     worst slack max 0.53
     worst slack min 10.05
 
-The stages of both passes are compared below. S-SYN-2 and S-PL-2 ran on
-commit bf35f0b, S-CTS-2 and the global route of S-RT-1 on commit b0b817e,
-and the second pass (S-SYN-3 to S-RT-2) on commit f74016c. S-PL-2 gave
-the same figures as the run of that name in the adder's register-plan
-record, and S-PL-4 the same as its S-PL-3. Slack at placement is taken
+The stages of both passes are compared below. S-SYN-6 and S-PL-6 ran on
+commit bf35f0b, S-CTS-4 and the global route of S-RT-1 on commit b0b817e,
+and the second pass (S-SYN-7 to S-RT-2) on commit f74016c. S-PL-6 gave
+the same figures as run S-PL-2 in the adder's register-plan
+record, and S-PL-7 the same as its S-PL-3. Slack at placement is taken
 with ideal clocks, before any hold repair. At the tree and at global
 route it is the repair's last line, read after its detailed placement.
 
 ===================  ================  ================  ================  ================
-Figure               S-PL-2            S-PL-4            S-CTS-2           S-CTS-3
+Figure               S-PL-6            S-PL-7            S-CTS-4           S-CTS-5
 ===================  ================  ================  ================  ================
-Cells at synthesis   79,505 (S-SYN-2)  80,430 (S-SYN-3)
+Cells at synthesis   79,505 (S-SYN-6)  80,430 (S-SYN-7)
 Setup WNS (ps)       -16.2             +22.6             +1.3              +0.5
 Setup TNS (ns)       -0.039            0                 0                 0
 Hold WNS (ps)        40 endpoints      57 endpoints      +10.0             +10.1
@@ -52,8 +52,8 @@ Hold buffers                                             1,062             1,050
 Cell area (um2)      8,565 (56%)       8,626 (56%)       8,752 (58%)       8,819 (57%)
 ===================  ================  ================  ================  ================
 
-Setup before the repair after the tree was -45.6 ps (S-CTS-2, 71
-endpoints) and -0.2 ps (S-CTS-3, one endpoint). The tree of S-CTS-3 has
+Setup before the repair after the tree was -45.6 ps (S-CTS-4, 71
+endpoints) and -0.2 ps (S-CTS-5, one endpoint). The tree of S-CTS-5 has
 677 buffers in five or six levels, with insertion between 198 and 240 ps
 at the slow corner.
 
