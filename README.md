@@ -10,15 +10,17 @@ four 128x64 register-file macros, under a top level, `cre_top`, that holds
 the ingress, the job table, the drain, the AXI4-Lite register port, memory
 BIST and the test access port.
 
-<img src="runs/cre_slice_place.png" width="360" alt="cre_slice after placement">
+<img src="runs/cre_top_place_second.png" width="480" alt="cre_top after placement">
 
-*One slice after placement (run S-PL-1): macros stacked on the west and east
-edges, pins on the south edge.*
+*The top after placement (run T-PL-6): eight slices in a 4 by 2 array over
+the top's south band, with the global router's overflow marked in red.*
 
 The design is **not signed off**. The RTL of both levels, the bench with
 its mutant and coverage checks, the reference model, the Murphi models, the
-constraints and the project's own sign-off scripts are in. The slice meets
-setup and hold through global routing (SLICE_ROUTE_STATUS). The top is
+constraints and the project's own sign-off scripts are in. The slice routes
+globally with no overflow and meets setup (+0.4 ps) and hold at both
+corners on estimated parasitics (run S-RT-2), but its detailed route has
+not finished. The top is
 placed with a clock tree and global-routed with 139 overflow left (run
 T-GR-1), and is not routed in detail. The RTL is not frozen. See the open
 items below and `signoff/pending`.
@@ -74,7 +76,10 @@ Closed:
   timing), each seen to fail on a bad input (`make signoff-scripts-bad`).
 
 Open:
-- SLICE_ROUTE_OPEN
+- Slice: detailed routing was ended by the out-of-memory killer with 4,220
+  violations after its second iteration (S-RT-2), and its restart (S-RT-3)
+  had not finished. No GDS, no views from the routed database and no whole
+  sign-off run yet; the top used views of the slice's clock-tree database.
 - Top: setup -88.6 ps at placement (T-PL-6), from renormalizer lane stages
   whose flops are spread along the south band; the clock tree is not
   balanced (553 ps of skew, T-CTS-2) and timing was not repaired; global
