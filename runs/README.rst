@@ -81,8 +81,8 @@ failed there, and the clock tree's repair met hold.
 
 (4) Violations after the second iteration of detailed routing, which the
 out-of-memory killer then ended. S-RT-3 restarted it from the same global
-routes and repeated the counts; it had not finished when this table was
-written.
+routes and repeated the counts, and ended unfinished in its third
+iteration.
 
 Overflow in parentheses gives the global router's rounds. T-PL-5 ran on an
 earlier working tree whose logs are lost. The mutant rows give all modules

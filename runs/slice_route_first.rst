@@ -116,9 +116,11 @@ process when the machine's memory ran out:
 Detailed routing was started again from the same global routes (run
 S-RT-3, commit f74016c) at 22:31 UTC. It repeated the counts of S-RT-2
 exactly (25,182 violations after the first iteration, 4,220 after the
-second, 52 minutes in) and was still in its third iteration when this
-record was written, so its end, the GDS and everything after it are not
-recorded here.
+second, 52 minutes in). Its process ended in the third iteration, with
+no further line in its log, when the session that had started it ended, so
+the route, the GDS and everything after it were not reached. Detailed
+routing of this slice needs about 18 GB for more than an hour at four
+threads; the next run must have the machine's memory to itself.
 
 4. Sign-off
 ===========

@@ -78,7 +78,7 @@ Closed:
 Open:
 - Slice: detailed routing was ended by the out-of-memory killer with 4,220
   violations after its second iteration (S-RT-2), and its restart (S-RT-3)
-  had not finished. No GDS, no views from the routed database and no whole
+  ended unfinished in its third iteration. No GDS, no views from the routed database and no whole
   sign-off run yet; the top used views of the slice's clock-tree database.
 - Top: setup -88.6 ps at placement (T-PL-6), from renormalizer lane stages
   whose flops are spread along the south band; the clock tree is not
