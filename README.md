@@ -19,10 +19,9 @@ The design is **not signed off**. The RTL of both levels, the bench with
 its mutant and coverage checks, the reference model, the Murphi models, the
 constraints and the project's own sign-off scripts are in. The slice routes
 globally with no overflow and meets setup (+0.4 ps) and hold at both
-corners on estimated parasitics (run S-RT-2), but its detailed route has
-not finished. The top is
-placed with a clock tree and global-routed with 139 overflow left (run
-T-GR-1), and is not routed in detail. The RTL is not frozen. See the open
+corners on estimated parasitics (run S-RT-2), but its detailed route did
+not finish. The top is placed with a clock tree and global-routed with 139
+overflow left (run T-GR-1), and is not routed in detail. The RTL is not frozen. See the open
 items below and `signoff/pending`.
 
 ## Targets
