@@ -27,7 +27,9 @@ items below and `signoff/pending`.
 ## Targets
 
 Figures name the run that made them; runs/README.rst lists every run with
-its commit and record. The bench and mutant figures were repeated by CI.
+its commit and record. CI on commit e69bbbf (run CI-2, 18 minutes) passed
+the bench at both levels with the same throughput and interval, and the
+mutant checks at both levels.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
