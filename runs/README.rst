@@ -55,6 +55,8 @@ M-S-2      slice mutants          d528c02       n/a         n/a          n/a    
 C-T-2      top coverage           d528c02       n/a         n/a          n/a         n/a         n/a        100%, 100%      bench_mutants.rst
 C-S-2      slice coverage         d528c02       n/a         n/a          n/a         n/a         n/a        100%, 100%      bench_mutants.rst
 B-4        RTL bench, 9 runs      d528c02       n/a         n/a          n/a         n/a         n/a        n/a             bench_mutants.rst
+T-SYN-9    top synthesis          f23eee1       n/a         n/a          n/a         n/a         n/a        128,274 cells   top_place_third.rst
+T-PL-7     top placement          f23eee1       +5.2        0            +11.7       50,277 (5)  not run    674.8 x 280.0   top_place_third.rst
 =========  =====================  ============  ==========  ===========  ==========  ==========  =========  ==============  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the

@@ -10,9 +10,9 @@ four 128x64 register-file macros, under a top level, `cre_top`, that holds
 the ingress, the job table, the drain, the AXI4-Lite register port, memory
 BIST and the test access port.
 
-<img src="runs/cre_top_place_second.png" width="480" alt="cre_top after placement">
+<img src="runs/cre_top_place_third.png" width="480" alt="cre_top after placement">
 
-*The top after placement (run T-PL-6): eight slices in a 4 by 2 array over
+*The top after placement (run T-PL-7): eight slices in a 4 by 2 array over
 the top's south band, with the global router's overflow marked in red.*
 
 The design is **not signed off**. The RTL of both levels, the bench with
@@ -33,15 +33,15 @@ mutant checks at both levels.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 937.5 MHz at SS | slice +59.8 ps placed, +33.6 ps after the tree; top -88.6 ps placed, -463.1 ps after an unbalanced tree | S-PL-5, S-CTS-2, T-PL-6, T-CTS-2 |
-| Placed setup slack, both levels | no worse than -53 ps | slice +59.8 ps (met); top -88.6 ps (missed) | S-PL-5, T-PL-6 |
+| Core clock | 937.5 MHz at SS | slice +59.8 ps placed, +33.6 ps after the tree; top +5.2 ps placed, -463.1 ps after an unbalanced tree on the earlier placement | S-PL-5, S-CTS-2, T-PL-7, T-CTS-2 |
+| Placed setup slack, both levels | no worse than -53 ps | slice +59.8 ps, top +5.2 ps (both met) | S-PL-5, T-PL-7 |
 | Hold, both corners | met | slice +9.6 ps after the tree; top -312.7 ps after the tree | S-CTS-2, T-CTS-2 |
 | Throughput, random FP64, fan-in 2 | at least 400 Gb/s | 419.1 Gb/s | B-4 |
 | Same-accumulator update interval | at most 16 cycles | 9 cycles | B-4 |
 | Port to write-back latency | at most 16 cycles | 14 cycles by design (section 2.1 of the specification); 12 measured on the six-cycle adder | SO-LAT-1 |
 | Slice cells | 25,000 (size check counts at most 75,000) | 71,856 at synthesis, 57,837 as the size check counts | S-SYN-5 |
-| Top own cells | 14,500 (size check counts at most 43,500) | 135,687 at synthesis, 109,060 as the size check counts | T-SYN-4 |
-| Total placed cells | about 215,000 | about 700,000 from the two syntheses | S-SYN-5, T-SYN-4 |
+| Top own cells | 14,500 (size check counts at most 43,500) | 128,274 at synthesis (T-SYN-9); 109,060 as the size check counts on the RTL of 3aecda5 | T-SYN-9 |
+| Total placed cells | about 215,000 | about 703,000 from the two syntheses | S-SYN-5, T-SYN-9 |
 | `NUM_SLICES` | 8 (6 only by a reviewed redesign, never 7) | 8 | |
 | SLVT share | at most 35% | slice 16.35% placed, top 27.62% at floorplan | SO-SLVT-1 |
 | Slice outline | 1.5:1 at 54% | 57.05% at floorplan (outline sized before the scan swap), 57% after the tree | SO-FP-1, S-CTS-2 |
@@ -71,7 +71,7 @@ Closed:
 - Python reference model with its tests; Murphi models of the slice
   pipeline and the job lifecycle (`make model`, outside CI).
 - Constraints for `func`, `shift` and `mbist` at both levels.
-- Slice placed setup within 5% of the period (S-PL-5).
+- Placed setup within 5% of the period at both levels (S-PL-5, T-PL-7).
 - The project's own sign-off scripts (scan shift, four-state reset check,
   latency, SLVT share, floorplan figures, IR map at 1.25 times peak, flat
   timing), each seen to fail on a bad input (`make signoff-scripts-bad`).
@@ -81,11 +81,11 @@ Open:
   violations after its second iteration (S-RT-2), and its restart (S-RT-3)
   ended unfinished in its third iteration. No GDS, no views from the routed database and no whole
   sign-off run yet; the top used views of the slice's clock-tree database.
-- Top: setup -88.6 ps at placement (T-PL-6), from renormalizer lane stages
-  whose flops are spread along the south band; the clock tree is not
-  balanced (553 ps of skew, T-CTS-2) and timing was not repaired; global
-  routing leaves 139 overflow (T-GR-1). No detailed route, GDS or whole
-  sign-off run.
+- Top: placed setup is met with 5.2 ps to spare on ideal clocks (T-PL-7),
+  but no tree was built on that placement. The tree of the earlier
+  placement is not balanced (553 ps of skew, T-CTS-2) and timing was not
+  repaired; global routing of that placement leaves 139 overflow (T-GR-1).
+  No detailed route, GDS or whole sign-off run.
 - Cell counts far above the estimates at both levels.
 - The own scripts have run only on placed or synthesized netlists, and
   two of them miss (four-state, floorplan): see `signoff/pending`.
