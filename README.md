@@ -20,8 +20,9 @@ its mutant and coverage checks, the reference model, the Murphi models, the
 constraints and the project's own sign-off scripts are in. The slice routes
 globally with no overflow and meets setup (+0.4 ps) and hold at both
 corners on estimated parasitics (run S-RT-2), but its detailed route did
-not finish. The top is placed with a clock tree and global-routed with 139
-overflow left (run T-GR-1), and is not routed in detail. The RTL is not frozen. See the open
+not finish. The top meets placed setup on the current RTL (run T-PL-7). An
+earlier placement was taken through a clock tree and a global route that
+left 139 overflow (run T-GR-1); the top is not routed in detail. The RTL is not frozen. See the open
 items below and `signoff/pending`.
 
 ## Targets
