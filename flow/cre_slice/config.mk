@@ -78,6 +78,7 @@ export PLACE_DENSITY                 = 0.62
 export SCAN_CHAINS                   = 2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(SLICE_FLOW)/pins.tcl
+export PLACE_PINS_ARGS               = -min_distance 3 -min_distance_in_tracks
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5 M3
 export POST_GLOBAL_PLACE_TCL         = $(COMMON_FLOW)/place_checks.tcl

@@ -11,10 +11,18 @@ eliminate_dead_logic
 # -----------------------------------------------------------------------------
 # Cell and macro area
 # -----------------------------------------------------------------------------
+# Flops that the scan swap after the floorplan replaces are counted at their
+# scan twin's area, so that the outline holds the utilization with scan in.
+set db        [ord::get_db]
+set excluded  [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : "^$"}]
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive vt]
+        && ![regexp $excluded [$inst getName]]} {
+        set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
     set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
