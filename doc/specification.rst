@@ -219,7 +219,9 @@ Clock        Frequency   Period    Source
 ===========  ==========  ========  ============================================
 
 The core clock is ``test_mode ? tck : clk``, selected at the root of the
-core tree. ``clk_reg`` shares that tree, and its rising edges fall on every
+core tree by one AND-OR cell of the kit (``AO22x2``), with the select
+inverted for the ``clk`` input by a kit inverter. Both clocks enter the
+cell on the first input of an AND pair, so their arcs match. ``clk_reg`` shares that tree, and its rising edges fall on every
 second ``clk`` edge. ``reg_phase`` is a flop on ``clk`` that is high in the
 cycle ending on a ``clk_reg`` rising edge. It tells an AXI4-Lite master
 running on ``clk`` which edges the register port samples. Paths between ``clk``

@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// cre_clock_mux.sv  Test clock multiplexer at the core clock root
+// cre_clock_mux.sv  Test clock multiplexer from the cell kit
 // -----------------------------------------------------------------------------
 
 module cre_clock_mux (
@@ -9,6 +9,22 @@ module cre_clock_mux (
   output logic clk_out
 );
 
-  assign clk_out = select_test ? clk_test : clk_function;
+  logic select_function;
+
+  // The kit has no 2:1 multiplexer. Both clocks enter an AND-OR cell through
+  // its first AND input, so the two arcs are alike, and only the static select
+  // passes the inverter.
+  INVx1_ASAP7_75t_R u_select_invert (
+    .Y (select_function),
+    .A (select_test)
+  );
+
+  AO22x2_ASAP7_75t_R u_cell (
+    .Y  (clk_out),
+    .A1 (clk_function),
+    .A2 (select_function),
+    .B1 (clk_test),
+    .B2 (select_test)
+  );
 
 endmodule
