@@ -162,6 +162,9 @@ results buffer, whose read multiplexer drives ``res_header`` and
 one-hot pair of flops for every 16 output bits), its valid and full flags
 and the done flag, so it reaches 71 flops rather than the 544 data flops. The lanes, that shift
 register and the beat assembly stop together while the buffer is full.
+Each lane has four clock gates with that one enable, one for each two-sum
+and one for the delay and output registers, so no gate drives more than
+about 1,300 flops.
 A beat can still leave the assembly in the cycle in which the buffer
 fills, and the second entry takes it, so no beat is lost or sent twice.
 The lanes' depth adds to the drain's latency only, which no requirement

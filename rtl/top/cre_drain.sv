@@ -76,7 +76,6 @@ module cre_drain
 
   // Renormalizer pipeline
   logic                           advance;
-  logic                           lane_clk;
   logic                           second_half;
   logic                           row_ready;
   logic                           fetch;
@@ -190,16 +189,9 @@ module cre_drain
   // Lane feed
   // ---------------------------------------------------------------------------
 
-  // The lanes have no enable, so their clock is gated with the pipeline. A
+  // The lanes have no enable, so their clocks are gated with the pipeline. A
   // full results buffer stops the whole pipeline, lanes included.
   assign advance = ~buffer_full;
-
-  cre_clock_gate u_lane_gate (
-    .clk         (clk),
-    .enable      (advance),
-    .test_enable (test_mode),
-    .gated_clk   (lane_clk)
-  );
 
   assign row_ready = &ret_valid;
   assign fetch     = advance & (second_half | row_ready);
@@ -252,18 +244,21 @@ module cre_drain
 
   for (genvar lane = 0; lane < RENORM_LANES; lane++) begin : g_lane
     cre_renorm_lane #(
+      .CLOCK_GATES  (1'b1),
       .ORDER_STAGE  (RENORM_ORDER_STAGE),
       .ALIGN_STAGE  (RENORM_ALIGN_STAGE),
       .ADD_STAGE    (RENORM_ADD_STAGE),
       .ROUND_STAGE  (RENORM_ROUND_STAGE),
       .OUTPUT_STAGE (RENORM_OUTPUT_STAGE)
     ) u_lane (
-      .clk      (lane_clk),
-      .format   (lane_in_meta.format),
-      .in_high  (lane_in_high[lane]),
-      .in_low   (lane_in_low[lane]),
-      .out_high (lane_out_high[lane]),
-      .out_low  (lane_out_low[lane])
+      .clk         (clk),
+      .enable      (advance),
+      .test_enable (test_mode),
+      .format      (lane_in_meta.format),
+      .in_high     (lane_in_high[lane]),
+      .in_low      (lane_in_low[lane]),
+      .out_high    (lane_out_high[lane]),
+      .out_low     (lane_out_low[lane])
     );
   end
 

@@ -2,6 +2,7 @@
 // cre_renorm_lane.sv  Drain renormalization of one accumulator pair
 // -----------------------------------------------------------------------------
 module cre_renorm_lane #(
+  parameter  bit CLOCK_GATES  = 1'b0,
   parameter  bit ORDER_STAGE  = 1'b0,
   parameter  bit ALIGN_STAGE  = 1'b1,
   parameter  bit ADD_STAGE    = 1'b0,
@@ -10,12 +11,38 @@ module cre_renorm_lane #(
   localparam int SUM_LATENCY  = int'(ORDER_STAGE) + int'(ALIGN_STAGE) + int'(ADD_STAGE) + int'(ROUND_STAGE) + int'(OUTPUT_STAGE)
 ) (
   input  logic        clk,
+  input  logic        enable,
+  input  logic        test_enable,
   input  logic        format,
   input  logic [63:0] in_high,
   input  logic [63:0] in_low,
   output logic [63:0] out_high,
   output logic [63:0] out_low
 );
+
+  // Clock groups
+  localparam int GROUPS = 4;
+
+  logic [GROUPS-1:0] group_clk;
+  logic              double_clk;
+  logic [1:0]        single_clk;
+  logic              output_clk;
+
+  // One gate for each two-sum and one for the delay and output registers keeps
+  // every gate's load under about 1,300 flops, which the clock tree can
+  // balance. Without gates the lane runs on clk, and enable is unused.
+  if (CLOCK_GATES) begin : g_gate
+    cre_clock_gate u_lane_gate [GROUPS-1:0] (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (test_enable),
+      .gated_clk   (group_clk)
+    );
+  end else begin : g_gate
+    assign group_clk = {GROUPS{clk}};
+  end
+
+  assign {output_clk, single_clk, double_clk} = group_clk;
 
   // FP64 lane
   logic [63:0] double_sum;
@@ -30,7 +57,7 @@ module cre_renorm_lane #(
     .ROUND_STAGE    (ROUND_STAGE),
     .OUTPUT_STAGE   (OUTPUT_STAGE)
   ) u_double (
-    .clk        (clk),
+    .clk        (double_clk),
     .first      (in_high),
     .second     (in_low),
     .sum        (double_sum),
@@ -52,7 +79,7 @@ module cre_renorm_lane #(
       .ROUND_STAGE    (ROUND_STAGE),
       .OUTPUT_STAGE   (OUTPUT_STAGE)
     ) u_single (
-      .clk        (clk),
+      .clk        (single_clk[lane]),
       .first      (in_high[32*lane+:32]),
       .second     (in_low[32*lane+:32]),
       .sum        (single_sum[lane]),
@@ -75,7 +102,7 @@ module cre_renorm_lane #(
     .WIDTH (67),
     .DEPTH (SUM_LATENCY)
   ) u_high_delay (
-    .clk     (clk),
+    .clk     (output_clk),
     .data    ({format, half_pass, in_high}),
     .delayed ({format_q, half_pass_q, high_q})
   );
@@ -87,7 +114,7 @@ module cre_renorm_lane #(
   assign sum_half   = format_q ? double_sum : single_sum;
   assign error_half = format_q ? double_error : single_error;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     for (int half = 0; half < 2; half++) begin
       out_high[32*half+:32] <= half_pass_q[half] ? high_q[32*half+:32] : sum_half[half];
       out_low[32*half+:32]  <= half_pass_q[half] ? '0 : error_half[half];
