@@ -401,12 +401,6 @@ of the two resets rises. The register port releases at the second
 ``clk_reg`` edge at which ``clk_reg`` is running and ``rst_reg_n`` is high.
 Its AXI outputs are low from the first assertion until then.
 
-After every reset of ``rst_n`` or ``rst_reg_n``, alone or together, the
-``clk_reg`` divider is cleared at the fifth ``clk`` edge after the later of
-the two rises. This can drop one ``clk_reg`` rising edge, so that one
-``clk_reg`` period lasts three ``clk`` cycles. ``reg_phase`` is low in the
-added cycle, so a master that follows it sees no change.
-
 
 9. Requests that meet
 =====================

@@ -240,19 +240,6 @@ The divider is held clear only while both resets are asserted, so
 its own synchronizer on ``clk``. After a joint reset ``clk_reg`` restarts
 two ``clk`` edges after the first of the two resets is released.
 
-A second synchronizer on ``clk`` follows either reset, and the divider is
-also cleared at the fifth ``clk`` edge after the later of ``rst_n`` and
-``rst_reg_n`` is released. Without it, a reset of one domain alone would
-never set the divider, and from power-on ``clk_reg`` would stay unknown in
-a four-state simulation. The clear lengthens at most one ``clk_reg`` period
-to three ``clk`` cycles, with ``reg_phase`` low in the added cycle, and
-``reg_phase`` and the core's copy of it are cleared with the divider. They
-therefore stay high exactly in the cycles that end on a ``clk_reg`` rising
-edge. Every path between ``clk`` and ``clk_reg`` is timed from one
-``clk_reg`` edge to the next ``clk`` edge or from one ``clk`` edge to the
-next ``clk_reg`` edge, so a longer ``clk_reg`` period only adds slack. The
-constraints hold no multicycle path.
-
 4.2 Resets
 ----------
 

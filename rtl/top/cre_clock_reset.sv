@@ -23,9 +23,6 @@ module cre_clock_reset (
 );
 
   logic       divider_clear;
-  logic       restart_hold;
-  logic [2:0] restart_delay;
-  logic       divider_restart;
   logic       core_reset_async;
   logic       divider_enable;
   logic [2:0] core_delay;
@@ -54,27 +51,8 @@ module cre_clock_reset (
     .reset      (divider_clear)
   );
 
-  // Restart after any reset
-  cre_reset_sync u_restart_sync (
-    .clk        (core_clk),
-    .reset_in_n (rst_n & rst_reg_n),
-    .reset      (restart_hold)
-  );
-
-  // The divider is also cleared at the one clk edge three edges after the
-  // restart synchronizer releases. A reset of one domain alone otherwise never
-  // sets the divider, whose state is unknown from power-on. The clear can only
-  // lengthen one clk_reg period to three clk cycles, and the phase flags are
-  // cleared with it. The first delay flop only resolves the asynchronous
-  // assertion and is used by nothing else.
   always_ff @(posedge core_clk) begin
-    restart_delay <= {restart_delay[1:0], restart_hold};
-  end
-
-  assign divider_restart = restart_delay[2] & ~restart_delay[1];
-
-  always_ff @(posedge core_clk) begin
-    if (divider_clear | divider_restart) begin
+    if (divider_clear) begin
       divider_enable <= 1'b0;
       reg_phase      <= 1'b0;
       core_phase     <= 1'b0;
