@@ -364,9 +364,11 @@ usual throughout.
 8. Resets
 =========
 
-Each reset is asynchronous on assertion and active low. The outcome of
-each reset alone is listed below. The minimum lengths, and the reasons for
-them, are given in the Agena-CRE Specification, section 4.2.
+Each reset is asynchronous on assertion and active low. At power-on
+``rst_n`` and ``rst_reg_n`` must be asserted together, and the outcome of
+each reset alone, listed below, holds after that joint reset. The minimum
+lengths, and the reasons for them, are given in the Agena-CRE
+Specification, section 4.2.
 
 =============  ================  ==============================================
 Reset          Minimum length    Seen at the ports

@@ -262,6 +262,15 @@ Reset          Clock        Minimum length    Clears
                                               register (IDCODE), data registers
 =============  ===========  ================  =================================
 
+At power-on ``rst_n`` and ``rst_reg_n`` must be asserted together, for at
+least 8 ``clk`` cycles. Only that joint reset clears the ``clk_reg``
+divider, which runs on through every later reset of one domain alone, so
+before it ``clk_reg`` has no defined phase. A core reset alone at power-on
+would also release the core while the register block still holds no
+defined state, and the job table and the BIST controller take its
+requests as the core leaves reset. A reset of one domain alone is
+therefore defined only after the joint power-on reset.
+
 A second synchronizer of ``rst_n``, clocked by ``clk_reg``, closes the
 register port's ready outputs as soon as it asserts. The register block
 reopens them from a ``clk_reg`` copy of the core's ready state, so every
