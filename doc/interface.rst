@@ -269,7 +269,8 @@ edge as the read is not seen. The B response of every write is given only
 after the write has acted, so a read accepted at or after the B handshake
 sees it. For JOB_OPEN that means after the open has been decided, and
 OPEN_RESULT then holds its outcome. ``irq`` is a flop on ``clk_reg`` equal to the OR of DONE and
-IRQ_ENABLE bit by bit, and follows them one ``clk_reg`` edge later.
+IRQ_ENABLE bit by bit, and follows them one ``clk_reg`` edge later. It is
+held low while the register reset is asserted (section 8).
 
 5.2 Register map
 ----------------
@@ -383,11 +384,11 @@ Reset          Minimum length    Seen at the ports
                                  port's own registers carry on.
 ``rst_reg_n``  4 ``clk_reg``     JOB_BASE, JOB_EXPECT, IRQ_ENABLE and the AXI
                cycles            channels clear. The AXI ready and valid
-                                 outputs are low from assertion, and ``irq``
-                                 falls at the next ``clk_reg`` edge. The port
-                                 releases two ``clk_reg`` edges after
-                                 ``rst_reg_n`` rises. Contributions, results,
-                                 jobs and BIST carry on.
+                                 outputs and ``irq`` are low from
+                                 assertion. The port releases two
+                                 ``clk_reg`` edges after ``rst_reg_n``
+                                 rises. Contributions, results, jobs and
+                                 BIST carry on.
 ``trst_n``     2 ``tck`` cycles  The TAP enters Test-Logic-Reset with IDCODE
                                  selected. The controller stays there for the
                                  first two ``tck`` rising edges after

@@ -288,7 +288,7 @@ before any stage is released, and no port sees a stale ready state.
 
 The register synchronizer runs on ``clk_reg``, and its asynchronously
 asserted output gates ``axi_awready``, ``axi_wready``, ``axi_arready``,
-``axi_bvalid`` and ``axi_rvalid`` low at once. The minimum of 4
+``axi_bvalid``, ``axi_rvalid`` and ``irq`` low at once. The minimum of 4
 ``clk_reg`` cycles lets a write already being handed to the core domain
 (one ``clk_reg`` cycle) settle into a state in which it has acted once or
 not at all, and leaves at least two ``clk_reg`` edges of synchronous reset

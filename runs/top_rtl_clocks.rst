@@ -9,7 +9,8 @@ multiplexer, which synthesis mapped to a plain gate that timing repair
 cloned (T-CTS-2), is a named kit cell. A clear of the ``clk_reg`` divider
 after every reset, meant to set ``clk_reg`` after a reset of one domain
 alone from power-on (SO-4S-1), was built and measured, and then withdrawn
-in favour of a joint reset at power-on.
+in favour of a joint reset at power-on. Last, ``irq`` is gated by the
+register reset, which removes the unknown ``irq`` after a joint reset.
 
 
 1. Runs
@@ -28,7 +29,14 @@ B-6        b492b0d   bench                                signoff  2.5 min
 M-T-2      b492b0d   mutants, in the run of B-6           signoff  8.0 min
 T-SYN-11   b492b0d   top synthesis                        2        5.0 min
 SO-4S-3    b492b0d   four-state check of T-SYN-11         1        5.5 min
+B-7        (1)       bench                                signoff  3.3 min
+M-T-3      (1)       mutants, in the run of B-7           signoff  9.8 min
+T-SYN-12   (1)       top synthesis                        2        4.0 min
+SO-4S-4    (1)       four-state check of T-SYN-12         1        7.1 min
 =========  ========  ===================================  =======  =========
+
+(1) Working tree of e3c5685 with the ``irq`` gate of section 5, committed
+next with this record.
 
 The commands were these, with the logs and outputs under ``build/``.
 
@@ -45,6 +53,9 @@ The commands were these, with the logs and outputs under ``build/``.
     make signoff-four-state SCAN_SLICE_NETLIST=build/cre_slice_place.v \
         SCRIPTS_OUT=build/scripts3 \
         FOUR_STATE_NETLIST=build/syn11/cre_top/results/1_2_yosys.v            # SO-4S-3
+
+B-7, M-T-3, T-SYN-12 and SO-4S-4 repeat the commands of B-6, T-SYN-11 and
+SO-4S-3 with ``so-top-b7``, ``syn12`` and ``scripts4``.
 
 The slice netlist of SO-4S-2 and SO-4S-3 (``build/cre_slice_place.v``) is
 a copy of the placed netlist that the slice flow wrote for its own early
@@ -147,24 +158,48 @@ them. The probe's phase of resets alone from power-on tests a case that
 the specification excludes, and needs a joint reset before it.
 
 
-5. Results
+5. Interrupt after a joint reset
+================================
+
+SO-4S-3 left ``irq`` unknown for 4 ``clk`` cycles after the joint reset.
+Its flop is on ``clk_reg``, which is stopped while both resets are
+asserted, so its synchronous reset acts only once the clock restarts, and
+from power-on it holds no value until then. ``irq`` is now gated low by
+the register synchronizer's output, which asserts at once, as the AXI
+ready and valid outputs are. Its flop is renamed ``irq_level``, and both
+terms are ``clk_reg`` flops, so the output budget is unchanged in kind.
+``irq`` now falls at the assertion of ``rst_reg_n`` rather than at the
+next ``clk_reg`` edge, and the Interface Specification, section 8, says
+so. SO-4S-4 gave no unknown output after the joint reset.
+
+::
+
+    FIGURE four_state_alone_unknown_outputs 8 of 9, 32 cycles
+    FIGURE four_state_together_unknown_outputs 0 of 9, 725 cycles
+    FOUR STATE FAIL: 9 miss(es)
+
+The nine misses are those of the resets alone from power-on, which the
+specification now excludes.
+
+
+6. Results
 ==========
 
 The figures of the runs are listed below. T-SYN-9 on f23eee1 is the last
 synthesis before these changes, and no top RTL changed between f23eee1
 and 6940e87.
 
-==================================  ==============  ==============  ==============
-Figure                              T-SYN-9         T-SYN-10        T-SYN-11
-==================================  ==============  ==============  ==============
-source                              f23eee1         a0341d4         b492b0d
-cells at synthesis                  128,274         126,700         126,876
-flops                               17,838          17,867          17,862
-largest gated group                 11,600          1,234           1,234
-clock gates                         2               17              17
-==================================  ==============  ==============  ==============
+================================  ============  ============  ============  ============
+Figure                            T-SYN-9       T-SYN-10      T-SYN-11      T-SYN-12
+================================  ============  ============  ============  ============
+source                            f23eee1       a0341d4       b492b0d       (1)
+cells at synthesis                128,274       126,700       126,876       126,530
+flops                             17,838        17,867        17,862        17,862
+largest gated group               11,600        1,234         1,234         1,234
+clock gates                       2             17            17            17
+================================  ============  ============  ============  ============
 
-The 1,400 fewer cells are a different mapping by the logic synthesis of
+The 1,400 to 1,700 fewer cells are a different mapping by the logic synthesis of
 the same logic (886 fewer ``AO21x1`` and 522 more ``AO222x2`` among
 others). The flop counts come from the clock pins of the netlist. The
 lanes hold 24 more flops than before (11,624 against 11,600), six a lane,
@@ -173,17 +208,17 @@ since equal flops under different gates are no longer merged.
 The bench and mutant figures of B-6 and M-T-2 are given below, with those
 of B-4 and M-T-1 before the changes.
 
-==================================  ==============  ==============
-Figure                              B-4, M-T-1      B-6, M-T-2
-==================================  ==============  ==============
-bench runs passed                   9 of 9          9 of 9
-``bench_throughput_gbps``           419.1           419.1
-``bench_same_address_cycles``       9               9
-mutants caught, all modules         28 of 30        28 of 30
-mutants caught, control             18 of 20        18 of 20
-==================================  ==============  ==============
+==============================  ============  ============  ============
+Figure                          B-4, M-T-1    B-6, M-T-2    B-7, M-T-3
+==============================  ============  ============  ============
+bench runs passed               9 of 9        9 of 9        9 of 9
+``bench_throughput_gbps``       419.1         419.1         419.1
+``bench_same_address_cycles``   9             9             9
+mutants caught, all modules     28 of 30      28 of 30      28 of 30
+mutants caught, control         18 of 20      18 of 20      18 of 20
+==============================  ============  ============  ============
 
-The four survivors of M-T-2 are in the slice (a hazard compare bit, a
+The four survivors of M-T-2 and of M-T-3 are in the slice (a hazard compare bit, a
 collar fail bit and two in the slice's row clear) and are of the kinds
 already listed in the bench records. The adder's unit testbench
 (``make unit-test``) passed 311,532 checks with the lane built without
@@ -203,7 +238,7 @@ AXI outputs are. That miss stands after a joint reset from power-on too.
     FOUR STATE FAIL: 10 miss(es)
 
 
-6. Not run
+7. Not run
 ==========
 
 No floorplan, placement or clock tree was built on these netlists, so the

@@ -89,6 +89,7 @@ module cre_reg_block
 
   logic [3:0]           unused_byte_address;
   logic [NUM_JOBS-1:0]  irq_enable;
+  logic                 irq_level;
   logic [NUM_JOBS-1:0]  clear_mask;
 
   // Byte address bits below the word are ignored
@@ -354,10 +355,14 @@ module cre_reg_block
 
   always_ff @(posedge clk_reg) begin
     if (reg_reset) begin
-      irq <= 1'b0;
+      irq_level <= 1'b0;
     end else begin
-      irq <= |(job_done & irq_enable);
+      irq_level <= |(job_done & irq_enable);
     end
   end
+
+  // Gated like the AXI outputs, because clk_reg is stopped during a joint
+  // reset and the flop's own reset acts only once the clock restarts.
+  assign irq = irq_level & ~reg_reset;
 
 endmodule
