@@ -162,6 +162,9 @@ results buffer, whose read multiplexer drives ``res_header`` and
 one-hot pair of flops for every 16 output bits), its valid and full flags
 and the done flag, so it reaches 71 flops rather than the 544 data flops. The lanes, that shift
 register and the beat assembly stop together while the buffer is full.
+Each lane has four clock gates with that one enable, one for each two-sum
+and one for the delay and output registers, so no gate drives more than
+about 1,300 flops.
 A beat can still leave the assembly in the cycle in which the buffer
 fills, and the second entry takes it, so no beat is lost or sent twice.
 The lanes' depth adds to the drain's latency only, which no requirement
@@ -219,7 +222,9 @@ Clock        Frequency   Period    Source
 ===========  ==========  ========  ============================================
 
 The core clock is ``test_mode ? tck : clk``, selected at the root of the
-core tree. ``clk_reg`` shares that tree, and its rising edges fall on every
+core tree by one AND-OR cell of the kit (``AO22x2``), with the select
+inverted for the ``clk`` input by a kit inverter. Both clocks enter the
+cell on the first input of an AND pair, so their arcs match. ``clk_reg`` shares that tree, and its rising edges fall on every
 second ``clk`` edge. ``reg_phase`` is a flop on ``clk`` that is high in the
 cycle ending on a ``clk_reg`` rising edge. It tells an AXI4-Lite master
 running on ``clk`` which edges the register port samples. Paths between ``clk``
@@ -257,6 +262,15 @@ Reset          Clock        Minimum length    Clears
                                               register (IDCODE), data registers
 =============  ===========  ================  =================================
 
+At power-on ``rst_n`` and ``rst_reg_n`` must be asserted together, for at
+least 8 ``clk`` cycles. Only that joint reset clears the ``clk_reg``
+divider, which runs on through every later reset of one domain alone, so
+before it ``clk_reg`` has no defined phase. A core reset alone at power-on
+would also release the core while the register block still holds no
+defined state, and the job table and the BIST controller take its
+requests as the core leaves reset. A reset of one domain alone is
+therefore defined only after the joint power-on reset.
+
 A second synchronizer of ``rst_n``, clocked by ``clk_reg``, closes the
 register port's ready outputs as soon as it asserts. The register block
 reopens them from a ``clk_reg`` copy of the core's ready state, so every
@@ -274,7 +288,7 @@ before any stage is released, and no port sees a stale ready state.
 
 The register synchronizer runs on ``clk_reg``, and its asynchronously
 asserted output gates ``axi_awready``, ``axi_wready``, ``axi_arready``,
-``axi_bvalid`` and ``axi_rvalid`` low at once. The minimum of 4
+``axi_bvalid``, ``axi_rvalid`` and ``irq`` low at once. The minimum of 4
 ``clk_reg`` cycles lets a write already being handed to the core domain
 (one ``clk_reg`` cycle) settle into a state in which it has acted once or
 not at all, and leaves at least two ``clk_reg`` edges of synchronous reset
