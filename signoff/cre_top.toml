@@ -473,11 +473,6 @@ sources.VSS = [
 
 # Coverage exclusions
 [[coverage.exclude]]
-module = "cre_clock_mux"
-text   = ["select_test ? clk_test : clk_function"]
-reason = "tck is the core clock only in scan shift, and test_mode must be 0 in functional operation and memory BIST, which are what the bench drives"
-
-[[coverage.exclude]]
 module = "fakeregfile_128x64"
 text   = ["if (wen_in && waddr_in == raddr_in) begin"]
 reason = "the design never reads and writes one row at the same edge (asserted in cre_bank); the model inverts such a read only to make reliance on it fail"
