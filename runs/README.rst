@@ -57,6 +57,21 @@ C-S-2      slice coverage         d528c02       n/a         n/a          n/a    
 B-4        RTL bench, 9 runs      d528c02       n/a         n/a          n/a         n/a         n/a        n/a             bench_mutants.rst
 T-SYN-9    top synthesis          f23eee1       n/a         n/a          n/a         n/a         n/a        128,274 cells   top_place_third.rst
 T-PL-7     top placement          f23eee1       +5.2        0            +11.7       50,277 (5)  not run    674.8 x 280.0   top_place_third.rst
+T-SYN-10   top synthesis          a0341d4       n/a         n/a          n/a         n/a         n/a        126,700 cells   top_rtl_clocks.rst
+T-SYN-11   top synthesis          b492b0d       n/a         n/a          n/a         n/a         n/a        126,876 cells   top_rtl_clocks.rst
+T-SYN-12   top synthesis          a55ff11       n/a         n/a          n/a         n/a         n/a        126,530 cells   top_rtl_clocks.rst
+B-6        RTL bench, 9 runs      b492b0d       n/a         n/a          n/a         n/a         n/a        n/a             top_rtl_clocks.rst
+B-7        RTL bench, 9 runs      a55ff11       n/a         n/a          n/a         n/a         n/a        n/a             top_rtl_clocks.rst
+M-T-2      top mutants            b492b0d       n/a         n/a          n/a         n/a         n/a        28/30, 18/20    top_rtl_clocks.rst
+M-T-3      top mutants            a55ff11       n/a         n/a          n/a         n/a         n/a        28/30, 18/20    top_rtl_clocks.rst
+S-SYN-10   slice synthesis        6940e87       n/a         n/a          n/a         n/a         n/a        71,856 cells    slice_route_second.rst
+S-PL-10    slice placement        51581b0       +58.8       0            n/a (3)     not routed  not run    8,475 (53%)     slice_route_second.rst
+S-CTS-6    slice clock tree       51581b0       +34.2       0            +10.0       not routed  not run    8,668 (54%)     slice_route_second.rst
+S-RT-4     slice global route     51581b0       +2.6        0            +10.0       0           see S-RT-4  8,768 (54%)     slice_route_second.rst
+C-S-3      slice coverage         51581b0       n/a         n/a          n/a         n/a         n/a        pass            slice_route_second.rst
+M-S-3      slice mutants          51581b0       n/a         n/a          n/a         n/a         n/a        28/30, 17/20    slice_route_second.rst
+C-T-3      top coverage           8390136       n/a         n/a          n/a         n/a         n/a        pass            slice_route_second.rst
+SO-4S-5    four-state, netlists   8390136       n/a         n/a          n/a         n/a         n/a        0 of 9 unknown  slice_route_second.rst
 =========  =====================  ============  ==========  ===========  ==========  ==========  =========  ==============  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the

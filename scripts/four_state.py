@@ -13,7 +13,7 @@ import scan_shift
 from check import CheckError
 
 BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "probe_tb.sv")
-PHASES = ("alone", "together")
+PHASES = ("power_on", "alone", "together")
 
 
 def simulate(arguments):

@@ -266,10 +266,22 @@ module probe_tb;
     $display("PLAN beats=%0d isolated=%0d slices=%0d", BEATS, ISOLATED, NUM_SLICES);
     step(4);
 
-    // Each reset alone, from power-on
-    phase = "alone";
+    // Both resets together from power-on, which the specification requires
+    phase = "power_on";
     tap_reset();
     step(4);
+    rst_n     = 1'b0;
+    rst_reg_n = 1'b0;
+    step(CORE_RESET);
+    rst_n     = 1'b1;
+    rst_reg_n = 1'b1;
+    wait_ready(200);
+    start_check("power_on");
+    step(32);
+    end_check();
+
+    // Each reset alone
+    phase = "alone";
     rst_n = 1'b0;
     step(CORE_RESET);
     rst_n = 1'b1;
