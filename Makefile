@@ -46,10 +46,10 @@ early-top:
 bench: bench-top bench-slice
 
 bench-top:
-	$(SIGNOFF) run signoff/cre_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/cre_top.toml --only lock,design,bench,mutants,coverage
 
 bench-slice:
-	$(SIGNOFF) run signoff/cre_slice.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/cre_slice.toml --only lock,design,bench,mutants,coverage
 
 unit-test:
 	CRE_UNIT_BUILD=$(CURDIR)/build/unit bash tests/unit/run.sh

@@ -7,6 +7,7 @@
     "rtl/common/cre_clock_gate.sv",
     "rtl/common/cre_clock_mux.sv",
     "rtl/common/cre_reset_sync.sv",
+    "rtl/common/cre_reset_seen.sv",
     "rtl/mem/fakeregfile_128x64.sv",
     "rtl/slice/cre_bank.sv",
     "rtl/slice/cre_bist_collar.sv",

@@ -34,6 +34,12 @@ model = ["rtl/mem/fakeregfile_128x64.sv"]
 mode     = "func"
 workload = "test=workload,seed=1"
 
+# Ports without a reader
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice's two chains end at the top, which gates each scan_out with test_mode, and the slice has no clock gate or test logic of its own that reads it"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

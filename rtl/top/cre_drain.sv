@@ -151,7 +151,15 @@ module cre_drain
     end
   end
 
-  return_bound : assert property (@(posedge clk) disable iff (reset) outstanding <= OUTSTANDING_WIDTH'(RETURN_DEPTH));
+  logic reset_applied;
+
+  cre_reset_seen u_reset_seen (
+    .clk   (clk),
+    .reset (reset),
+    .seen  (reset_applied)
+  );
+
+  return_bound : assert property (@(posedge clk) disable iff (reset || !reset_applied) outstanding <= OUTSTANDING_WIDTH'(RETURN_DEPTH));
 
   // ---------------------------------------------------------------------------
   // Row descriptions

@@ -172,6 +172,14 @@ module cre_ingress
   // Credits
   // ---------------------------------------------------------------------------
 
+  logic reset_applied;
+
+  cre_reset_seen u_reset_seen (
+    .clk   (clk),
+    .reset (reset),
+    .seen  (reset_applied)
+  );
+
   // The counter charges a beat one cycle after its acceptance, from the P0
   // valid flop, so ctb_valid stays out of the counters. The counter therefore
   // holds one credit too many while a beat waits in P0, which every use below
@@ -198,8 +206,8 @@ module cre_ingress
       end
     end
 
-    credit_floor : assert property (@(posedge clk) disable iff (reset) (accept ? credit_charged[slice] : credit_kept[slice]) >= $signed(SUM_WIDTH'(0)));
-    credit_ceiling : assert property (@(posedge clk) disable iff (reset) credit_kept[slice] <= $signed(SUM_WIDTH'(QUEUE_DEPTH)));
+    credit_floor : assert property (@(posedge clk) disable iff (reset || !reset_applied) (accept ? credit_charged[slice] : credit_kept[slice]) >= $signed(SUM_WIDTH'(0)));
+    credit_ceiling : assert property (@(posedge clk) disable iff (reset || !reset_applied) credit_kept[slice] <= $signed(SUM_WIDTH'(QUEUE_DEPTH)));
   end
 
   assign drain_credit_ok = &drain_room;

@@ -278,6 +278,14 @@ module cre_job_table
   assign queue_valid = queue_fill != '0;
   assign queue_job   = queue_entry[queue_read];
 
-  queue_bound : assert property (@(posedge clk) disable iff (reset) !(finish_valid && queue_fill == (QUEUE_POINTER + 1)'(NUM_JOBS)));
+  logic reset_applied;
+
+  cre_reset_seen u_reset_seen (
+    .clk   (clk),
+    .reset (reset),
+    .seen  (reset_applied)
+  );
+
+  queue_bound : assert property (@(posedge clk) disable iff (reset || !reset_applied) !(finish_valid && queue_fill == (QUEUE_POINTER + 1)'(NUM_JOBS)));
 
 endmodule
