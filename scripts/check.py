@@ -10,6 +10,10 @@ import sys
 
 
 KIT_MODELS = "platforms/asap7/verilog/stdcell"
+KIT_LIBRARIES = "platforms/asap7/lib/NLDM"
+
+# The releases that the platform's settings name; some groups ship two
+KIT_RELEASES = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SIMPLE": "211120", "SEQ": "220123"}
 
 
 class CheckError(Exception):
@@ -22,6 +26,19 @@ def kit_models(pattern="asap7sc7p5t_*.v"):
     files = sorted(glob.glob(os.path.join(folder, pattern)))
     if not files:
         raise CheckError(f"no kit cell model matches {folder}/{pattern}")
+    return files
+
+
+def kit_libraries(corner, flavours=("RVT", "LVT", "SLVT")):
+    """The kit's Liberty of every cell group at a corner (SS, TT or FF)."""
+    folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), KIT_LIBRARIES)
+    files = []
+    for flavour in flavours:
+        for group, release in KIT_RELEASES.items():
+            found = glob.glob(os.path.join(folder, f"asap7sc7p5t_{group}_{flavour}_{corner}_nldm_{release}.lib*"))
+            if len(found) != 1:
+                raise CheckError(f"{len(found)} kit libraries for {group} {flavour} {corner} in {folder}")
+            files += found
     return files
 
 

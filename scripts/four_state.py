@@ -4,16 +4,28 @@
 # -----------------------------------------------------------------------------
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check
 import probe_log
-import scan_shift
 from check import CheckError
 
 BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "probe_tb.sv")
 PHASES = ("alone", "together")
+
+
+def rvt_copy(path, out):
+    """The kit has Verilog models of its RVT cells only. The LVT and SLVT cells
+    behave alike, so a run-time copy of the netlist names the RVT models."""
+    with open(path) as handle:
+        text = handle.read()
+    text = re.sub(r"\b(\w+_ASAP7_75t_)(L|SL)\b", r"\1R", text)
+    target = os.path.join(out, os.path.basename(path) + ".rvt.v")
+    with open(target, "w") as handle:
+        handle.write(text)
+    return target
 
 
 def simulate(arguments):
@@ -25,7 +37,7 @@ def simulate(arguments):
         slice_files = check.design_files(arguments.slice_design)
         if len(arguments.netlist) > 1:
             slice_files = [path for path in slice_files if path.endswith(("cre_pkg.sv", "fakeregfile_128x64.sv"))]
-        sources = slice_files + [scan_shift.rvt_copy(path, arguments.out) for path in arguments.netlist]
+        sources = slice_files + [rvt_copy(path, arguments.out) for path in arguments.netlist]
         sources += check.kit_models() + check.kit_models("empty.v")
         defines = ["-DNETLIST"]
     else:

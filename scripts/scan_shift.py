@@ -3,10 +3,12 @@
 # scan_shift.py  Shift simulation through every scan chain
 # -----------------------------------------------------------------------------
 import argparse
+import gzip
 import os
 import random
 import re
 import sys
+import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check
@@ -15,6 +17,7 @@ from check import CheckError
 
 PATTERN_BITS = 256
 PERIOD_NS = 10
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
 
 
 # -----------------------------------------------------------------------------
@@ -29,19 +32,27 @@ class Graph:
             self.parent[self.find(left)] = self.find(right)
         self.loads = {}
         self.pin_net = {}
+        self.driver = {}
         for instance, (master, pins) in module.instances.items():
             for pin, nets in pins.items():
                 names = self.pin_bits(master, pin, len(nets))
+                output = self.is_output(master, pin)
                 for name, net in zip(names, nets):
                     net = self.find(net)
                     self.pin_net[(instance, name)] = net
                     self.loads.setdefault(net, []).append((instance, name))
+                    if output:
+                        self.driver[net] = (instance, name)
+        self.input_bits = {}
         self.output_bits = {}
         for port, (direction, names) in module.ports.items():
-            if direction == "output":
-                for name in names:
+            for name in names:
+                if direction == "input":
+                    self.input_bits[self.find(name)] = name
+                elif direction == "output":
                     self.output_bits[self.find(name)] = name
         self.test_mode = self.buffered(module.ports.get("test_mode", ("input", []))[1])
+        self.roots = {}
 
     def find(self, net):
         while net in self.parent and self.parent[net] != net:
@@ -54,6 +65,11 @@ class Graph:
         if width == 1:
             return [pin]
         return [f"{pin}[{index}]" for index in range(width - 1, -1, -1)]
+
+    def is_output(self, master, pin):
+        if master in self.modules:
+            return self.modules[master].ports[pin][0] == "output"
+        return pin in OUTPUT_PINS
 
     def buffered(self, ports):
         nets = {self.find(port) for port in ports}
@@ -68,9 +84,34 @@ class Graph:
                         queue.append(output)
         return nets
 
+    def clock_root(self, net):
+        """The net where a clock pin's tree starts, behind buffers, inverters
+        and clock gates: a port bit, or the output of any other cell."""
+        start = net
+        if start in self.roots:
+            return self.roots[start]
+        seen = set()
+        while net in self.driver and net not in seen:
+            seen.add(net)
+            instance, pin = self.driver[net]
+            master = self.module.instances[instance][0]
+            if re.match(r"(BUF|HB|INV|CKINV)", master):
+                step = "A"
+            elif master.startswith("ICG"):
+                step = "CLK"
+            else:
+                break
+            following = self.pin_net.get((instance, step))
+            if following is None:
+                break
+            net = following
+        self.roots[start] = net
+        return net
+
     def next_stops(self, net):
-        """Scan inputs and scan outputs reached from net through buffers,
-        inverters and the test_mode output gate, with the inversion on the way."""
+        """Scan inputs, lockup latches and scan outputs reached from net through
+        buffers, inverters and the test_mode output gate, with the inversion on
+        the way."""
         stops = []
         seen = {net}
         queue = [(net, 0)]
@@ -85,6 +126,8 @@ class Graph:
                     stops.append(("block", (instance, pin), inverted))
                 elif master.startswith("SDFH") and pin == "SI":
                     stops.append(("flop", instance, inverted))
+                elif pin == "D" and re.match(r"(DLL|DHL)", master):
+                    stops.append(("lockup", instance, inverted))
                 elif pin == "A" and re.match(r"(BUF|HB)", master):
                     hop = (self.pin_net.get((instance, "Y")), inverted)
                 elif pin == "A" and master.startswith("INV"):
@@ -99,58 +142,137 @@ class Graph:
         return stops
 
 
+class Chain:
+    def __init__(self, start):
+        self.start = start
+        self.exit = None
+        self.inversion = 0
+        self.steps = []        # ("flop" or "lockup", clock root), scan_in first
+        self.blocks = []       # (block instance, its scan input) in order
+
+    def flops(self):
+        return sum(1 for kind, _ in self.steps if kind == "flop")
+
+    def lockups(self):
+        return sum(1 for kind, _ in self.steps if kind == "lockup")
+
+    def clock_changes(self):
+        """Pairs of neighbouring flops on different clock roots, and those of
+        them with no lockup latch between."""
+        changes = []
+        previous = None
+        guarded = False
+        for index, (kind, root) in enumerate(self.steps):
+            if kind == "lockup":
+                guarded = True
+                continue
+            if previous is not None and root != previous:
+                changes.append((index, previous, root, guarded))
+            previous = root
+            guarded = False
+        return changes
+
+
 def trace(modules, name, start, graphs):
-    """Follows the chain from input port bit start; returns (output bit, flops, inversion)."""
+    """Follows the chain from input port bit start of module name."""
     if name not in graphs:
         graphs[name] = Graph(modules[name], modules)
     graph = graphs[name]
+    chain = Chain(start)
     net = graph.find(start)
-    flops = 0
-    inversion = 0
     while True:
         stops = graph.next_stops(net)
         if len(stops) != 1:
             found = ", ".join(f"{kind} {target}" for kind, target, _ in stops) or "nothing"
-            raise CheckError(f"{name}: chain from {start} after {flops} flops reaches {found} "
+            raise CheckError(f"{name}: chain from {start} after {chain.flops()} flops reaches {found} "
                              f"from net {net}")
         kind, target, inverted = stops[0]
-        inversion ^= inverted
+        chain.inversion ^= inverted
         if kind == "port":
-            return target, flops, inversion
-        if kind == "flop":
-            flops += 1
-            inversion ^= 1
-            net = graph.pin_net.get((target, "QN"))
+            chain.exit = target
+            return chain
+        if kind in ("flop", "lockup"):
+            root = graph.clock_root(graph.pin_net.get((target, "CLK")))
+            chain.steps.append((kind, root))
+            output = "QN" if kind == "flop" else "Q"
+            chain.inversion ^= 1 if kind == "flop" else 0
+            net = graph.pin_net.get((target, output))
             if net is None:
-                raise CheckError(f"{name}: scan flop {target} has no QN net")
+                raise CheckError(f"{name}: scan element {target} has no {output} net")
             continue
+
+        # A block's chain, with its clock roots seen from this level
         instance, pin = target
         master = modules[name].instances[instance][0]
-        exit_bit, count, inner = trace(modules, master, pin, graphs)
-        flops += count
-        inversion ^= inner
-        net = graph.pin_net.get((instance, exit_bit))
+        inner = trace(modules, master, pin, graphs)
+        inner_graph = graphs[master]
+        mapped = {}
+        for step, root in inner.steps:
+            if root not in mapped:
+                if root in inner_graph.input_bits:
+                    outer = graph.pin_net.get((instance, inner_graph.input_bits[root]))
+                    mapped[root] = graph.clock_root(outer) if outer is not None else f"{instance}/{root}"
+                else:
+                    mapped[root] = f"{instance}/{root}"
+            chain.steps.append((step, mapped[root]))
+        chain.blocks.append((instance, pin))
+        chain.blocks += [(f"{instance}/{block}", block_pin) for block, block_pin in inner.blocks]
+        chain.inversion ^= inner.inversion
+        net = graph.pin_net.get((instance, inner.exit))
         if net is None:
-            raise CheckError(f"{name}: {instance} pin {exit_bit} is not connected")
-        if flops > 10 ** 6:
+            raise CheckError(f"{name}: {instance} pin {inner.exit} is not connected")
+        if len(chain.steps) > 10 ** 6:
             raise CheckError(f"{name}: chain from {start} does not end")
+
+
+# -----------------------------------------------------------------------------
+# Cell models
+# -----------------------------------------------------------------------------
+def read_text(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        return handle.read()
+
+
+def cell_models(out, timeout):
+    """Verilator does not read the kit's UDP models, so Yosys writes the cells
+    from the typical RVT Liberty. It leaves out the clock gates, whose model is
+    written here. LVT and SLVT cells behave alike and get renamed copies."""
+    libraries = check.kit_libraries("TT", ("RVT",))
+    written = os.path.join(out, "cells_from_liberty.v")
+    script = "; ".join(f"read_liberty -ignore_miss_func {path}" for path in libraries)
+    check.run(["yosys", "-q", "-p", f"{script}; write_verilog -noattr {written}"],
+              os.path.join(out, "cells.log"), timeout)
+    text = read_text(written)
+
+    gates = set()
+    for path in libraries:
+        gates.update(re.findall(r"\bcell\s*\(\s*\"?(ICG\w+)\"?\s*\)", read_text(path)))
+    if not gates:
+        raise CheckError("no clock gate cell found in the kit's Liberty")
+    for gate in sorted(gates):
+        if re.search(rf"\bmodule\s+{gate}\b", text):
+            continue
+        # The enable latch is open while CLK is low.
+        text += (f"\nmodule {gate} (GCLK, ENA, SE, CLK);\n"
+                 "  output GCLK;\n"
+                 "  input ENA, SE, CLK;\n"
+                 "  reg enable;\n"
+                 "  always_latch if (!CLK) enable = ENA | SE;\n"
+                 "  assign GCLK = CLK & enable;\n"
+                 "endmodule\n")
+    text += "\n" + "".join(read_text(path) for path in check.kit_models("empty.v"))
+
+    models = os.path.join(out, "cells.v")
+    with open(models, "w") as handle:
+        for flavour in ("R", "L", "SL"):
+            handle.write(re.sub(r"\b(\w+_ASAP7_75t_)R\b", rf"\g<1>{flavour}", text))
+    return models
 
 
 # -----------------------------------------------------------------------------
 # Simulation files
 # -----------------------------------------------------------------------------
-def rvt_copy(path, out):
-    """The kit has Verilog models of its RVT cells only. The LVT and SLVT cells
-    behave alike, so a run-time copy of the netlist names the RVT models."""
-    with open(path) as handle:
-        text = handle.read()
-    text = re.sub(r"\b(\w+_ASAP7_75t_)(L|SL)\b", r"\1R", text)
-    target = os.path.join(out, os.path.basename(path) + ".rvt.v")
-    with open(target, "w") as handle:
-        handle.write(text)
-    return target
-
-
 def write_bench(module, clock, out, total):
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
     connections = []
@@ -198,8 +320,8 @@ def body(arguments):
     os.makedirs(arguments.out, exist_ok=True)
     for path in arguments.netlist + arguments.model:
         check.require_file(path, "netlist or model")
-    check.require_tool("iverilog")
-    check.require_tool("vvp")
+    check.require_tool("yosys")
+    check.require_tool("verilator")
 
     modules = netlist.read(arguments.netlist)
     used = {master for module in modules.values() for master, _ in module.instances.values()}
@@ -218,22 +340,32 @@ def body(arguments):
     # Chains from the netlist
     chains = []
     graphs = {}
+    failures = []
     for start in module.ports["scan_in"][1]:
-        exit_bit, flops, inversion = trace(modules, top, start, graphs)
-        if flops == 0:
+        chain = trace(modules, top, start, graphs)
+        if chain.flops() == 0:
             raise CheckError(f"chain from {start} holds no scan flop")
-        chains.append((start, exit_bit, flops, inversion))
-        print(f"chain {start} -> {exit_bit}: {flops} flops, "
-              f"{'inverting' if inversion else 'not inverting'}", flush=True)
-    exits = [chain[1] for chain in chains]
+        chains.append(chain)
+        changes = chain.clock_changes()
+        bare = [change for change in changes if not change[3]]
+        blocks = ", ".join(f"{instance} {pin}" for instance, pin in chain.blocks) or "no block"
+        print(f"chain {start} -> {chain.exit}: {chain.flops()} flops, {chain.lockups()} lockup latches, "
+              f"{len(changes)} clock changes, {'inverting' if chain.inversion else 'not inverting'}; "
+              f"through {blocks}", flush=True)
+        for index, previous, root, _ in bare[:3]:
+            print(f"  clock change without lockup before element {index}: {previous} -> {root}")
+        if bare:
+            failures.append(f"chain {start}: {len(bare)} of {len(changes)} clock changes have no lockup latch")
+    exits = [chain.exit for chain in chains]
     if len(set(exits)) != len(exits):
         raise CheckError("two chains end on the same scan output")
     check.figure(f"{top}_scan_chains", len(chains))
-    check.figure(f"{top}_scan_flops", sum(chain[2] for chain in chains))
-    check.figure(f"{top}_scan_chain_longest", max(chain[2] for chain in chains), "flops")
+    check.figure(f"{top}_scan_flops", sum(chain.flops() for chain in chains))
+    check.figure(f"{top}_scan_chain_longest", max(chain.flops() for chain in chains), "flops")
+    check.figure(f"{top}_scan_lockups", sum(chain.lockups() for chain in chains))
 
     # Patterns
-    total = max(chain[2] for chain in chains) + PATTERN_BITS
+    total = max(chain.flops() for chain in chains) + PATTERN_BITS
     generator = random.Random(arguments.seed)
     width = len(module.ports["scan_in"][1])
     rows = [[generator.randint(0, 1) for _ in range(width)] for _ in range(total)]
@@ -242,16 +374,24 @@ def body(arguments):
             handle.write("".join(str(bit) for bit in row) + "\n")
 
     # Simulation
+    # Verilator has two states, so every flop starts from a random value, and
+    # a bit that is not shifted shows as wrong rather than unknown.
+    began = time.monotonic()
     bench = write_bench(module, clock, os.path.abspath(arguments.out), total)
-    sources = [rvt_copy(path, arguments.out) for path in arguments.netlist]
-    image = os.path.join(arguments.out, "scan_shift.vvp")
-    check.run(["iverilog", "-g2012", "-o", image, "-s", "scan_shift_tb", bench]
-              + sources + arguments.model + check.kit_models() + check.kit_models("empty.v"),
-              os.path.join(arguments.out, "compile.log"), arguments.timeout)
-    log = check.run(["vvp", "-n", image], os.path.join(arguments.out, "simulation.log"),
-                    arguments.timeout)
+    objects = os.path.join(arguments.out, "obj")
+    check.run(["verilator", "--binary", "--timing", "-j", str(arguments.jobs),
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
+               "--top-module", "scan_shift_tb", "-Mdir", objects, bench]
+              + arguments.netlist + arguments.model + [cell_models(arguments.out, arguments.timeout)],
+              os.path.join(arguments.out, "build.log"), arguments.timeout)
+    built = time.monotonic()
+    log = check.run([os.path.join(objects, "Vscan_shift_tb"), "+verilator+rand+reset+2",
+                     f"+verilator+seed+{arguments.seed}"],
+                    os.path.join(arguments.out, "simulation.log"), arguments.timeout)
     if "shift done" not in log:
         raise CheckError("simulation ended before the last shift")
+    check.figure("scan_build_s", f"{built - began:.0f}", "s")
+    check.figure("scan_simulation_s", f"{time.monotonic() - built:.1f}", "s")
 
     # Comparison
     observed_path = os.path.join(arguments.out, "observed.txt")
@@ -262,23 +402,23 @@ def body(arguments):
     if len(observed) != total or any(len(line) != len(out_bits) for line in observed):
         raise CheckError(f"observed file has {len(observed)} lines of the wrong shape, {total} expected")
     in_bits = module.ports["scan_in"][1]
-    failures = []
-    for start, exit_bit, flops, inversion in chains:
-        column_in = in_bits.index(start)
-        column_out = out_bits.index(exit_bit)
+    for chain in chains:
+        column_in = in_bits.index(chain.start)
+        column_out = out_bits.index(chain.exit)
+        flops = chain.flops()
         wrong = 0
         unknown = 0
         for cycle in range(flops, total):
             seen = observed[cycle][column_out]
-            expected = rows[cycle - flops][column_in] ^ inversion
+            expected = rows[cycle - flops][column_in] ^ chain.inversion
             if seen not in "01":
                 unknown += 1
             elif int(seen) != expected:
                 wrong += 1
         checked = total - flops
-        print(f"chain {start}: {checked} bits checked at {exit_bit}, {wrong} wrong, {unknown} unknown")
+        print(f"chain {chain.start}: {checked} bits checked at {chain.exit}, {wrong} wrong, {unknown} unknown")
         if wrong or unknown:
-            failures.append(f"chain {start}: {wrong} wrong and {unknown} unknown bits of {checked}")
+            failures.append(f"chain {chain.start}: {wrong} wrong and {unknown} unknown bits of {checked}")
     return failures
 
 
@@ -289,6 +429,7 @@ def main():
     parser.add_argument("--top", help="top module (default: the one no other instantiates)")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=3, help="Verilator build threads")
     parser.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()
     check.main("SCAN SHIFT", lambda: body(arguments))
