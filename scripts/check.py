@@ -71,13 +71,13 @@ def require_tool(name):
     return path
 
 
-def run(command, log, timeout, cwd=None):
+def run(command, log, timeout, cwd=None, env=None):
     """Runs a tool with its output in log; fails on a time-out or an exit code."""
     require_tool(command[0])
     with open(log, "w") as out:
         try:
             result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT,
-                                    cwd=cwd, timeout=timeout)
+                                    cwd=cwd, env=env, timeout=timeout)
         except subprocess.TimeoutExpired:
             raise CheckError(f"{command[0]} timed out after {timeout} s (log {log})")
     if result.returncode != 0:
