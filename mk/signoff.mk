@@ -5,8 +5,10 @@ SIGNOFF       ?= signoff
 PYTHON        ?= python3
 SIGNOFF_OUT   ?= build/signoff
 SCRIPTS_OUT   ?= build/scripts
+SIGNOFF_TIMES ?= build/signoff_times.txt
 SLICE_RESULTS ?= build/cre_slice/results
 TOP_RESULTS   ?= build/cre_top/results
+TOP_REPORTS   ?= build/cre_top/reports
 MACRO_MODEL   := rtl/mem/fakeregfile_128x64.sv
 BAD           := tests/cases/signoff
 
@@ -16,69 +18,114 @@ SCAN_TOP_NETLIST   ?= $(SIGNOFF_OUT)/cre_top/layout/final.v
 FOUR_STATE_NETLIST ?= $(TOP_RESULTS)/1_2_yosys.v
 SLICE_LATEST       ?= $(SLICE_RESULTS)/6_final.odb
 TOP_LATEST         ?= $(TOP_RESULTS)/6_final.odb
+FLAT_MANIFEST      ?= scripts/flat_timing.json
 
-.PHONY: signoff signoff-build signoff-run signoff-scripts signoff-scripts-bad signoff-scripts-bad-quick \
-        signoff-scan signoff-four-state signoff-latency signoff-slvt signoff-floorplan signoff-ir signoff-flat
+.PHONY: signoff signoff-build signoff-bumps signoff-run signoff-scripts signoff-scripts-bad signoff-scripts-bad-quick \
+        signoff-scan signoff-scan-slice signoff-scan-top signoff-four-state signoff-latency signoff-slvt \
+        signoff-slvt-slice signoff-slvt-top signoff-floorplan signoff-ir signoff-ir-slice signoff-ir-top signoff-flat
+
+# Runs a command as one stage and appends its verdict, duration and end time
+# to the times file; the stage keeps the command's exit status. make -n runs
+# the lines that call make, so a dry run writes no times.
+ifneq (,$(findstring n,$(firstword -$(MAKEFLAGS))))
+SIGNOFF_TIMES := /dev/null
+endif
+
+timed = mkdir -p $(dir $(SIGNOFF_TIMES)); start=$$(date +%s); $(2); status=$$?; \
+	printf '%-24s %-4s %7d s  %s\n' "$(1)" "$$(test $$status -eq 0 && echo pass || echo fail)" \
+	    $$(($$(date +%s) - start)) "$$(date -u +%Y-%m-%dT%H:%M:%SZ)" >> $(SIGNOFF_TIMES); \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Everything
 # -----------------------------------------------------------------------------
-# Each step runs even when an earlier one fails, and the target fails at the
-# end if any did, so that one run lists every miss.
-signoff: signoff-build
+# The build stops at its first failure. After it, each step runs even when an
+# earlier one fails, and the target fails at the end if any did, so that one
+# run lists every miss.
+signoff:
+	mkdir -p $(dir $(SIGNOFF_TIMES))
+	echo "# make signoff on $$(git rev-parse --short HEAD), started $$(date -u +%Y-%m-%dT%H:%M:%SZ)" >> $(SIGNOFF_TIMES)
+	$(MAKE) signoff-build
 	status=0; \
+	$(MAKE) signoff-bumps || status=1; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) -k signoff-scripts || status=1; \
 	exit $$status
 
+# Slice to GDS, its views from the routed database (one session a corner) and
+# its supply feed points, then the top on those views to GDS.
+BUILD_STAGES := slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish slice-views \
+                slice-sources top-synth top-floorplan top-place top-cts top-route top-finish
+
 signoff-build:
-	$(MAKE) slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish
-	$(MAKE) top-views SLICE_VIEW_SOURCE=6_final
-	$(MAKE) top-synth
-	$(MAKE) top-floorplan
-	$(MAKE) top-place
-	$(MAKE) top-cts top-route top-finish
+	for stage in $(BUILD_STAGES); do \
+	    ($(call timed,$$stage,$(MAKE) $$stage SLICE_VIEW_SOURCE=6_final)) || exit 1; \
+	done
+
+# The bump table in the top's configuration is pasted from the layout, so it
+# is written again from the final database and compared.
+signoff-bumps:
+	$(call timed,top-bumps,REPORT_STAGE=6_final $(MAKE) top-bumps)
+	$(call timed,power-sources,$(PYTHON) scripts/power_sources.py \
+	    --layout $(TOP_REPORTS)/power_sources.toml --config signoff/cre_top.toml)
 
 signoff-run:
 	status=0; \
-	$(SIGNOFF) run signoff/cre_slice.toml || status=1; \
-	$(SIGNOFF) run signoff/cre_top.toml || status=1; \
+	($(call timed,signoff-cre_slice,$(SIGNOFF) run signoff/cre_slice.toml)) || status=1; \
+	($(call timed,signoff-cre_top,$(SIGNOFF) run signoff/cre_top.toml)) || status=1; \
 	exit $$status
 
+# One target a script and level, so that make -k runs each of them. They run
+# one at a time: the top's scan build alone takes 6.5 GB.
+.NOTPARALLEL: signoff-scripts signoff-scan signoff-slvt signoff-ir
 signoff-scripts: signoff-scan signoff-four-state signoff-latency signoff-slvt signoff-floorplan signoff-ir signoff-flat
+
+signoff-scan: signoff-scan-slice signoff-scan-top
+signoff-slvt: signoff-slvt-slice signoff-slvt-top
+signoff-ir: signoff-ir-slice signoff-ir-top
 
 # -----------------------------------------------------------------------------
 # Own scripts
 # -----------------------------------------------------------------------------
-signoff-scan:
-	$(PYTHON) scripts/scan_shift.py $(SCAN_SLICE_NETLIST) --model $(MACRO_MODEL) --out $(SCRIPTS_OUT)/scan_slice
-	$(PYTHON) scripts/scan_shift.py $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) --model $(MACRO_MODEL) \
-	    --out $(SCRIPTS_OUT)/scan_top --timeout 14400
+signoff-scan-slice:
+	$(call timed,scan-slice,$(PYTHON) scripts/scan_shift.py $(SCAN_SLICE_NETLIST) \
+	    --model $(MACRO_MODEL) --out $(SCRIPTS_OUT)/scan_slice)
+
+signoff-scan-top:
+	$(call timed,scan-top,$(PYTHON) scripts/scan_shift.py $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) \
+	    --model $(MACRO_MODEL) --out $(SCRIPTS_OUT)/scan_top)
 
 # Icarus 13 stops on the top's RTL (an internal assertion in the drain, enum
 # casts in the TAP) and did not finish eight copies of the slice RTL in 15
 # minutes, so the top runs as its synthesized netlist with the slice netlist.
 signoff-four-state:
-	$(PYTHON) scripts/four_state.py --netlist $(FOUR_STATE_NETLIST) $(SCAN_SLICE_NETLIST) \
-	    --out $(SCRIPTS_OUT)/four_state
+	$(call timed,four-state,$(PYTHON) scripts/four_state.py --netlist $(FOUR_STATE_NETLIST) $(SCAN_SLICE_NETLIST) \
+	    --out $(SCRIPTS_OUT)/four_state)
 
 signoff-latency:
-	$(PYTHON) scripts/latency.py --out $(SCRIPTS_OUT)/latency
+	$(call timed,latency,$(PYTHON) scripts/latency.py --out $(SCRIPTS_OUT)/latency)
 
-signoff-slvt:
-	$(PYTHON) scripts/slvt_share.py $(SLICE_LATEST) --name cre_slice --out $(SCRIPTS_OUT)/slvt
-	$(PYTHON) scripts/slvt_share.py $(TOP_LATEST) --name cre_top --out $(SCRIPTS_OUT)/slvt
+signoff-slvt-slice:
+	$(call timed,slvt-slice,$(PYTHON) scripts/slvt_share.py $(SLICE_LATEST) --name cre_slice --out $(SCRIPTS_OUT)/slvt)
+
+signoff-slvt-top:
+	$(call timed,slvt-top,$(PYTHON) scripts/slvt_share.py $(TOP_LATEST) --name cre_top --out $(SCRIPTS_OUT)/slvt)
 
 signoff-floorplan:
-	$(PYTHON) scripts/floorplan_figures.py --slice $(SLICE_RESULTS)/2_floorplan.odb \
-	    --slice-latest $(SLICE_LATEST) --top $(TOP_LATEST) --out $(SCRIPTS_OUT)/floorplan
+	$(call timed,floorplan,$(PYTHON) scripts/floorplan_figures.py --slice $(SLICE_RESULTS)/2_floorplan.odb \
+	    --slice-latest $(SLICE_LATEST) --top $(TOP_LATEST) --out $(SCRIPTS_OUT)/floorplan)
 
-signoff-ir:
-	$(PYTHON) scripts/ir_map.py --run $(SIGNOFF_OUT)/cre_slice --name cre_slice --out $(SCRIPTS_OUT)/ir
-	$(PYTHON) scripts/ir_map.py --run $(SIGNOFF_OUT)/cre_top --name cre_top --out $(SCRIPTS_OUT)/ir
+signoff-ir-slice:
+	$(call timed,ir-slice,$(PYTHON) scripts/ir_map.py --run $(SIGNOFF_OUT)/cre_slice --name cre_slice \
+	    --out $(SCRIPTS_OUT)/ir)
+
+signoff-ir-top:
+	$(call timed,ir-top,$(PYTHON) scripts/ir_map.py --run $(SIGNOFF_OUT)/cre_top --name cre_top \
+	    --out $(SCRIPTS_OUT)/ir)
 
 signoff-flat:
-	$(PYTHON) scripts/flat_timing.py --manifest scripts/flat_timing.json --out $(SCRIPTS_OUT)/flat_timing
+	$(call timed,flat-timing,$(PYTHON) scripts/flat_timing.py --manifest $(FLAT_MANIFEST) \
+	    --out $(SCRIPTS_OUT)/flat_timing)
 
 # -----------------------------------------------------------------------------
 # Expected failures on bad inputs
@@ -88,14 +135,17 @@ expect_failure = $(1) > $(SCRIPTS_OUT)/bad/$(2).log 2>&1; \
 	status=$$?; cat $(SCRIPTS_OUT)/bad/$(2).log; \
 	test $$status -ne 0 && grep -q '$(3)' $(SCRIPTS_OUT)/bad/$(2).log
 
-# The two bad logs are judged without a simulation, in under a second.
+# These are judged without a simulation, in under a second each.
 signoff-scripts-bad-quick:
 	mkdir -p $(SCRIPTS_OUT)/bad
 	$(call expect_failure,$(PYTHON) scripts/latency.py --log $(BAD)/latency_bad.log,latency,LATENCY FAIL: 2 miss)
 	$(call expect_failure,$(PYTHON) scripts/four_state.py --log $(BAD)/four_state_bad.log,four_state,FOUR STATE FAIL: 3 miss)
+	$(call expect_failure,$(PYTHON) scripts/power_sources.py --layout $(BAD)/power_sources_bad.toml \
+	    --config signoff/cre_top.toml,power_sources,POWER SOURCES FAIL: 2 miss)
 
 signoff-scripts-bad: signoff-scripts-bad-quick
 	$(call expect_failure,$(PYTHON) scripts/scan_shift.py $(BAD)/scan_shift_bad.v --out $(SCRIPTS_OUT)/bad/scan,scan,SCAN SHIFT FAIL: 1 miss)
+	$(call expect_failure,$(PYTHON) scripts/scan_shift.py $(BAD)/scan_lockup_bad.v --out $(SCRIPTS_OUT)/bad/scan_lockup,scan_lockup,SCAN SHIFT FAIL: 1 miss)
 	$(call expect_failure,$(PYTHON) scripts/slvt_share.py $(BAD)/slvt_bad.v --name slvt_bad --out $(SCRIPTS_OUT)/bad,slvt,SLVT SHARE FAIL: 1 miss)
 	$(call expect_failure,$(PYTHON) scripts/floorplan_figures.py --slice $(BAD)/floorplan_bad_slice.facts \
 	    --top $(BAD)/floorplan_bad_top.facts --out $(SCRIPTS_OUT)/bad,floorplan,FLOORPLAN FAIL: 2 miss)

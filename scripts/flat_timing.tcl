@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# flat_timing.tcl  Setup and hold across both levels, one corner and mode
+# flat_timing.tcl  Setup and hold across both levels in one session
 # -----------------------------------------------------------------------------
 foreach name {FLAT_TOP FLAT_BLOCK FLAT_VIEW FLAT_LIBS FLAT_NETLISTS FLAT_SDC FLAT_TOP_SPEF FLAT_BLOCK_SPEF FLAT_CLOCKS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {

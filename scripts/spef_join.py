@@ -14,6 +14,7 @@ class Spef:
         self.header = []       # lines before the first net
         self.names = {}        # name map index: name
         self.nets = []         # [name, total, {section: [lines]}, first line]
+        self.units = {}
         self.read()
 
     def read(self):
@@ -44,15 +45,14 @@ class Spef:
                         section = None
                     elif section == "names":
                         self.names[words[0]] = words[1]
+                    if words[0] in UNITS:
+                        self.units[words[0]] = " ".join(words[1:])
                     self.header.append(line)
         if not self.nets:
             raise CheckError(f"no net in {self.path}")
 
     def unit(self, key):
-        for line in self.header:
-            if line.split()[0] == key:
-                return " ".join(line.split()[1:])
-        return None
+        return self.units.get(key)
 
     def resolve(self, token):
         """A node, pin or net name with its name map index replaced."""
