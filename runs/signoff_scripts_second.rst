@@ -48,6 +48,7 @@ Run         Command                                          Threads  Wall time 
 SO-SCAN-2   ``scan_shift.py`` on the slice (netlist A)       3        56 s       1.0 GB
 SO-SCAN-2   ``scan_shift.py`` on the top with netlist A      3        4 min 48   6.5 GB
 SO-FLAT-2   ``flat_timing.py --parallel 2 --threads 1``      2        18 min 34  1.2 GB
+SO-FLAT-3   as SO-FLAT-2, clocks propagated                  2        48 min     2.5 GB
 SO-PS-1     ``bumps.tcl`` on T-PL-7, ``power_sources.py``    1        10 s       n/a
 SO-MAKE-1   ``make -k signoff-scripts`` with the inputs      3        43 min     6.5 GB
             above in place of the final files
@@ -190,6 +191,14 @@ Six drivers with loads had no parasitics in every session: the clock nets
 (``clk``, ``tck``, the clock multiplexer's output and the two clock gates'
 outputs), which the placement estimate leaves out. Each session took 38 to
 54 s. The 48 sessions took 18.6 minutes, two at a time on one thread each.
+
+SO-FLAT-3 repeated the run with propagated clocks, as the final run will
+read the constraints, to try that path: the mean clock arrivals and their
+reference pins were found in every session, and each session held at most
+2.5 GB and took 93 to 155 s (48 minutes for the 48, two at a time). Its
+slacks are of no use. The top has no tree yet and the estimate gives its
+clock nets no parasitics, so the core clock reaches its 6,000 sinks through
+one unbuffered net (slow func setup -77.0 ns, hold -76.2 ns).
 
 An earlier form of the run, with all copies flat and propagated clocks,
 was stopped at 8.6 GB (SO-FLAT-2 is the form described above). The memory
