@@ -54,7 +54,7 @@ signoff:
 
 # Slice to GDS, its views from the routed database (one session a corner) and
 # its supply feed points, then the top on those views to GDS.
-BUILD_STAGES := slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish slice-views \
+BUILD_STAGES := slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish slice-eco slice-views \
                 slice-sources top-synth top-floorplan top-place top-cts top-route top-finish
 
 signoff-build:
