@@ -3,7 +3,6 @@
   "files": [
     "rtl/common/cre_pkg.sv",
     "rtl/slice/cre_slice_pkg.sv",
-    "rtl/mem/fakeregfile_128x64.sv",
     "rtl/slice/cre_bank.sv",
     "rtl/slice/cre_bist_collar.sv",
     "rtl/slice/cre_comp_adder.sv",
@@ -41,6 +40,7 @@
   "bench": {
     "top": "cre_top_tb",
     "files": [
+      "rtl/mem/fakeregfile_128x64.sv",
       "rtl/common/cre_bit_sync.sv",
       "rtl/common/cre_clock_gate.sv",
       "rtl/common/cre_clock_mux.sv",
@@ -70,7 +70,9 @@
       "+test=registers +seed=6",
       "+test=backpressure +seed=7",
       "+test=resets +seed=8",
-      "+test=mbist +seed=9"
+      "+test=mbist +seed=9",
+      "+test=mbist_fault +seed=10 +cre_macro_fault=101,17,1,g_slice[5].u_slice.bank1.low_macro",
+      "+test=mbist_fault +seed=11 +cre_macro_fault=0,63,0,g_slice[2].u_slice.bank0.high_macro"
     ],
     "instance": "dut.g_slice[0].u_slice"
   },

@@ -58,14 +58,3 @@ input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
-
-# Coverage exclusions
-[[coverage.exclude]]
-module = "fakeregfile_128x64"
-text   = ["if (wen_in && waddr_in == raddr_in) begin"]
-reason = "the design never reads and writes one row at the same edge (asserted in cre_bank); the model inverts such a read only to make reliance on it fail"
-
-[[coverage.exclude]]
-module = "cre_bist_collar"
-text   = ["end else if (bist_compare && mismatch) begin"]
-reason = "a compare mismatch needs a faulty macro, and the macro model is fault-free while the bench may not reach inside the design to plant a fault"

@@ -473,16 +473,6 @@ sources.VSS = [
 
 # Coverage exclusions
 [[coverage.exclude]]
-module = "fakeregfile_128x64"
-text   = ["if (wen_in && waddr_in == raddr_in) begin"]
-reason = "the design never reads and writes one row at the same edge (asserted in cre_bank); the model inverts such a read only to make reliance on it fail"
-
-[[coverage.exclude]]
-module = "cre_bist_collar"
-text   = ["end else if (bist_compare && mismatch) begin"]
-reason = "a compare mismatch needs a faulty macro, and the macro model is fault-free while the bench may not reach inside the design to plant a fault"
-
-[[coverage.exclude]]
 module = "cre_mbist_ctrl"
 text   = ["default: begin"]
 reason = "the state register never holds the two unused codes of its three bits; the default arm only returns it to idle"

@@ -2354,6 +2354,83 @@ module cre_top_tb;
   endtask
 
   // ===========================================================================
+  // mbist_fault: March C- with a stuck read data bit planted in one macro
+  // ===========================================================================
+  // The macro model takes +cre_macro_fault=ROW,BIT,VALUE,PATH. The bench reads
+  // the same plusarg to place the failing macro in BIST_FAIL (bit 4k+m, with m
+  // 0 to 3 for bank 0 high, bank 0 low, bank 1 high, bank 1 low). With no
+  // plusarg every macro must pass.
+  logic [31:0] fault_map       = 32'd0;
+  int          fault_slice_row = -1;
+
+  task automatic read_planted_fault();
+    string selector;
+    string path;
+    string word;
+    int    row;
+    int    position;
+    int    value;
+    int    slice;
+    int    bank;
+    int    macro;
+    if (!$value$plusargs("cre_macro_fault=%s", selector))
+      return;
+    if ($sscanf(selector, "%d,%d,%d,%s", row, position, value, path) != 4 ||
+        $sscanf(path, "g_slice[%d].u_slice.bank%d.%s", slice, bank, word) != 3 ||
+        slice < 0 || slice >= NUM_WORDS || bank < 0 || bank > 1 ||
+        (word != "high_macro" && word != "low_macro")) begin
+      fail($sformatf("fault selector %s names no macro", selector));
+      return;
+    end
+    macro           = 2 * bank + (word == "low_macro");
+    fault_map       = 32'd1 << (4 * slice + macro);
+    fault_slice_row = 2 * row + bank;
+    $display("planted fault: slice %0d macro %0d, address %0d bit %0d stuck at %0d", slice, macro, row, position, value);
+  endtask
+
+  task automatic check_tap_status(logic [33:0] expected, string when);
+    logic [63:0] status;
+    read_mbist_status(status);
+    if (status[33:0] !== expected)
+      fail($sformatf("MBIST_STATUS %s: %h, expected %h", when, status[33:0], expected));
+    tap_ir(IR_IDCODE);
+  endtask
+
+  task automatic test_mbist_fault();
+    int base;
+    res_mode = 0;
+    read_planted_fault();
+
+    // Traffic keeps clear of the faulty row, whose sums the stuck bit spoils
+    base = (fault_slice_row >= 0 && fault_slice_row < 64) ? 128 : 0;
+    run_simple_job(0, 1'b1, base, 16);
+    wait_ctb_empty();
+    wait_results();
+
+    // First run, started by register
+    reg_check(ADDR_BIST_FAIL, 32'd0, 32'hFFFF_FFFF, "BIST_FAIL before the first run");
+    reg_write(ADDR_BIST_CONTROL, 32'h1);
+    wait_bist_register("with a planted fault", fault_map);
+    tap_reset();
+    check_tap_status({fault_map, 2'b10}, "after the first run");
+
+    // A second run before reset adds to the same fail bit
+    reg_write(ADDR_BIST_CONTROL, 32'h1);
+    wait_bist_register("run again before reset", fault_map);
+    check_tap_status({fault_map, 2'b10}, "after the second run");
+
+    // A core reset clears the fail bits, and traffic runs again
+    core_reset();
+    wait_ready();
+    reg_check(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after BIST and reset");
+    reg_check(ADDR_BIST_FAIL, 32'd0, 32'hFFFF_FFFF, "BIST_FAIL after reset");
+    check_tap_status(34'd0, "after reset");
+    run_simple_job(1, 1'b0, base + 32, 16);
+    wait_ctb_empty();
+    wait_results();
+  endtask
+
+  // ===========================================================================
   // Run selection
   // ===========================================================================
   initial begin
@@ -2369,6 +2446,7 @@ module cre_top_tb;
       "backpressure": test_backpressure();
       "resets":       test_resets();
       "mbist":        test_mbist();
+      "mbist_fault":  test_mbist_fault();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_ctb_empty();

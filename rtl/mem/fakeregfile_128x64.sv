@@ -16,6 +16,54 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
 
+  // Fault injection
+  // The plusarg +cre_macro_fault=ROW,BIT,VALUE,PATH holds bit BIT of row ROW
+  // at VALUE in every read of the instance whose path ends in PATH. Only the
+  // letters and digits of both paths are compared, so that a netlist's
+  // escaped instance names match the RTL's. Without the plusarg no fault is
+  // planted.
+  logic       fault_enable = 1'b0;
+  logic [6:0] fault_row    = 7'd0;
+  logic [5:0] fault_bit    = 6'd0;
+  logic       fault_value  = 1'b0;
+
+  function automatic string letters_and_digits(string text);
+    string kept = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if ((text[i] >= "a" && text[i] <= "z") || (text[i] >= "A" && text[i] <= "Z") || (text[i] >= "0" && text[i] <= "9")) begin
+        kept = {kept, text.substr(i, i)};
+      end
+    end
+    return kept;
+  endfunction
+
+  // The parse variables sit at module scope, because a block that declares
+  // its own would add an unnamed scope to %m.
+  string selector;
+  string path;
+  string own_path;
+  string target;
+  int    row;
+  int    position;
+  int    value;
+
+  initial begin
+    if ($value$plusargs("cre_macro_fault=%s", selector)) begin
+      if ($sscanf(selector, "%d,%d,%d,%s", row, position, value, path) != 4) begin
+        $fatal(1, "cre_macro_fault=%s is not ROW,BIT,VALUE,PATH", selector);
+      end
+      own_path = letters_and_digits($sformatf("%m"));
+      target   = letters_and_digits(path);
+      if (own_path.len() >= target.len() && own_path.substr(own_path.len() - target.len(), own_path.len() - 1) == target) begin
+        fault_enable = 1'b1;
+        fault_row    = 7'(row);
+        fault_bit    = 6'(position);
+        fault_value  = 1'(value);
+        $display("%m: read data bit %0d of row %0d stuck at %0d", position, row, value);
+      end
+    end
+  end
+
   // Read port
   // A write to the row being read at the same edge returns the old row
   // inverted, so that any design relying on it fails in simulation. The check
@@ -26,6 +74,9 @@ module fakeregfile_128x64 (
         rdata_out <= ~memory[raddr_in];
       end else begin
         rdata_out <= memory[raddr_in];
+      end
+      if (fault_enable && raddr_in == fault_row) begin
+        rdata_out[fault_bit] <= fault_value;
       end
     end
   end

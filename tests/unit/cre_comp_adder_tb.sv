@@ -5,6 +5,7 @@ module cre_comp_adder_tb;
 
   localparam int ADDER_LATENCY  = cre_slice_pkg::ADDER_LATENCY;
   localparam int RENORM_LATENCY = 2;
+  localparam int DRAIN_LATENCY  = cre_pkg::RENORM_LATENCY;
   localparam int HISTORY        = 16;
   localparam int ACCUMULATORS   = 8;
   localparam int RANDOM_CYCLES  = 150000;
@@ -22,6 +23,8 @@ module cre_comp_adder_tb;
   logic [63:0] renorm_low;
   logic [63:0] out_high;
   logic [63:0] out_low;
+  logic [63:0] drain_out_high;
+  logic [63:0] drain_out_low;
 
   always #5 clk = ~clk;
 
@@ -42,6 +45,24 @@ module cre_comp_adder_tb;
     .in_low   (renorm_low),
     .out_high (out_high),
     .out_low  (out_low)
+  );
+
+  // The lane as the drain builds it, on an ungated clock
+  cre_renorm_lane #(
+    .ORDER_STAGE  (cre_pkg::RENORM_ORDER_STAGE),
+    .ALIGN_STAGE  (cre_pkg::RENORM_ALIGN_STAGE),
+    .ADD_STAGE    (cre_pkg::RENORM_ADD_STAGE),
+    .ROUND_STAGE  (cre_pkg::RENORM_ROUND_STAGE),
+    .OUTPUT_STAGE (cre_pkg::RENORM_OUTPUT_STAGE)
+  ) u_drain_renorm (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (1'b0),
+    .format      (renorm_format),
+    .in_high     (renorm_high),
+    .in_low      (renorm_low),
+    .out_high    (drain_out_high),
+    .out_low     (drain_out_low)
   );
 
   // ---------------------------------------------------------------------------
@@ -415,6 +436,21 @@ module cre_comp_adder_tb;
   int          cycle     = 0;
   logic [63:0] signature = 64'd0;
 
+  task automatic check_renorm(int depth, logic [63:0] got_high, logic [63:0] got_low);
+    int slot;
+    slot = (cycle - depth) % HISTORY;
+    if (cycle >= depth && renorm_live[slot]) begin
+      if (got_high === renorm_expect_high[slot] && got_low === renorm_expect_low[slot]) begin
+        passed++;
+      end else begin
+        failed++;
+        if (failed <= REPORT_LIMIT) begin
+          $display("FAIL renorm depth %0d fp%0d high %016h low %016h: got %016h %016h expected %016h %016h", depth, renorm_expect_format[slot] ? 64 : 32, renorm_stimulus_high[slot], renorm_stimulus_low[slot], got_high, got_low, renorm_expect_high[slot], renorm_expect_low[slot]);
+        end
+      end
+    end
+  endtask
+
   task automatic check_outputs();
     int slot;
     slot = (cycle - ADDER_LATENCY) % HISTORY;
@@ -428,17 +464,8 @@ module cre_comp_adder_tb;
         end
       end
     end
-    slot = (cycle - RENORM_LATENCY) % HISTORY;
-    if (cycle >= RENORM_LATENCY && renorm_live[slot]) begin
-      if (out_high === renorm_expect_high[slot] && out_low === renorm_expect_low[slot]) begin
-        passed++;
-      end else begin
-        failed++;
-        if (failed <= REPORT_LIMIT) begin
-          $display("FAIL renorm fp%0d high %016h low %016h: got %016h %016h expected %016h %016h", renorm_expect_format[slot] ? 64 : 32, renorm_stimulus_high[slot], renorm_stimulus_low[slot], out_high, out_low, renorm_expect_high[slot], renorm_expect_low[slot]);
-        end
-      end
-    end
+    check_renorm(RENORM_LATENCY, out_high, out_low);
+    check_renorm(DRAIN_LATENCY, drain_out_high, drain_out_low);
   endtask
 
   task automatic apply(bit double, logic [63:0] high_word, logic [63:0] low_word, logic [63:0] addend_word, bit renorm_double, logic [63:0] renorm_high_word, logic [63:0] renorm_low_word);

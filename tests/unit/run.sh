@@ -39,7 +39,7 @@ mkdir -p "$build"
 if [ "$stale" -eq 1 ]; then
   verilator --binary --timing -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
     --top-module cre_comp_adder_tb -Mdir "$build" -o cre_comp_adder_tb \
-    -CFLAGS -O1 -j 0 $sources > "$build/build.log" 2>&1 || { cat "$build/build.log"; echo "0 passed, 1 failed"; exit 1; }
+    -CFLAGS -O1 -j "${CRE_UNIT_JOBS:-0}" $sources > "$build/build.log" 2>&1 || { cat "$build/build.log"; echo "0 passed, 1 failed"; exit 1; }
 fi
 
 status=0
