@@ -45,7 +45,11 @@ def kit_libraries(corner, flavours=("RVT", "LVT", "SLVT")):
 def design_files(path):
     require_file(path, "design description")
     with open(path) as handle:
-        return json.load(handle)["files"]
+        design = json.load(handle)
+
+    # The macro model sits among the bench's files, since it reads a plusarg.
+    models = [name for name in design.get("bench", {}).get("files", []) if name.startswith("rtl/")]
+    return design["files"] + models
 
 
 def figure(name, value, unit="", limit=""):
