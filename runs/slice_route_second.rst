@@ -1,0 +1,139 @@
+=========================
+Slice: second route to GDS
+=========================
+
+The slice was taken again from synthesis to a routed GDS, on the RTL that
+was later frozen, at eight threads with the machine's memory free for
+detailed routing. Two floorplan changes came first (commit 51581b0). Setup
+figures are at the slow corner with 5% OCV and 32 ps of setup uncertainty,
+hold figures the worse of the slow and fast corners with the flow's 10 ps
+hold margin in the repair target.
+
+1. Floorplan
+============
+
+The outline used to be sized from the synthesized cell area before the
+scan swap, which replaces every flop by a larger scan flop. The own
+floorplan script then read 57.05% at the floorplan against the
+specification's 54% (run SO-FP-1). The outline step now counts each flop
+that the swap will replace at its scan twin's area.
+
+::
+
+    Slice cells       7542.5 um2 in 60538 instances
+    Slice macros      1123.6 um2
+    Slice core       155.520 x 103.680 um at 54%
+    Slice die        157.680 x 105.840 um
+    Scan flops swapped in: 6684, flops kept without scan: 0
+
+The top's global route had found the slice's pin groups packed at the
+minimum pitch, up to 129 pins in 10 um. The pins keep their groups and
+order but now stand at least three tracks apart
+(``PLACE_PINS_ARGS``).
+
+2. Placement, clock tree and global route
+=========================================
+
+The stages are compared below with the first pass's last runs (S-CTS-5
+and S-RT-2, commit f74016c, on the adder's earlier register plan).
+
+===================  ================  ================  ================  ================
+Figure               S-CTS-5           S-RT-2 (global)   S-CTS-6           S-RT-4 (global)
+===================  ================  ================  ================  ================
+Cells at synthesis   80,430 (S-SYN-7)                    71,856 (S-SYN-10)
+Setup WNS (ps)       +0.5              +0.4              +34.2             +2.6
+Hold WNS (ps)        +10.1             +10.0             +10.0             +10.0
+Hold buffers         1,050             61 more           1,286             80 more
+Cell area (um2)      8,819 (57%)       8,905 (58%)       8,668 (54%)       8,768 (54%)
+Overflow                               0                                   0
+M2, M3 usage                           58.9%, 43%                          54.4%, 39.7%
+===================  ================  ================  ================  ================
+
+Placement (S-PL-10) met setup with +58.8 ps and no TNS with ideal clocks.
+The tree has 672 buffers. Its setup skew as the report reads it is 68 ps,
+of which 32 ps is the uncertainty.
+
+3. Detailed routing
+===================
+
+Detailed routing (S-RT-4) ran at eight threads with no other large job on
+the machine and ended clean after eight iterations, in 47 minutes and
+20.4 GB. The first pass (S-RT-2) had stood at 4,220 violations after its
+second iteration. The larger outline left M2 and M3 less crowded.
+
+===================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Iteration            0           1           2           3           4           5           6           7
+===================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Violations           24,794      4,007       3,118       87          5           4           4           0
+===================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 343217 um.
+    Elapsed time: 46:49.21[h:]min:sec. CPU time: user 17023.66 sys 641.74 (628%). Peak memory: 20374008KB.
+
+The flow's final report and the whole sign-off run on this database
+(S-SO-1) agreed on setup: -14.1 ps at SS in the func and mbist modes, on
+three endpoints, all from the adder's last stage to bank 0's write-back
+register. The path spends 72 ps on one wire from a placement buffer of
+fanout 61 to the next buffer.
+
+::
+
+    fail setup/func/SS: -0.014056 ns (at least 0), comp_adder.u_double.u_step_c.rounded_q[95]$_DFF_P_/QN
+         to bank0.wb_high[59]$_DFF_P_/D; 3 of 13687 endpoints miss, by 0.02346 ns in all
+
+4. Timing ECO
+=============
+
+The last setup misses were repaired on the routed database by a scripted
+stage (``make slice-eco``, ``flow/common/eco_timing.tcl``), which starts
+from the flow's filled route and writes the route that the final stage
+reads. It builds global routes again, which the routed database does not
+keep and the repair needs for the nets it changes, times every other net
+from extraction, repairs setup with 10 ps of margin and hold with the
+flow's 10 ps, and routes again only the nets whose pins, cells or places
+changed. The first attempt stopped at the repair (RSZ-0074) because no
+global routes had been built.
+
+::
+
+    ECO input
+    worst slack max -13.96
+    worst slack min 6.10
+    [INFO RSZ-0040] Inserted 16 buffers.
+    [INFO RSZ-0051] Resized 6 instances: 0 up, 0 up match, 0 down, 6 VT
+    [INFO RSZ-0032] Inserted 84 hold buffers.
+    ECO nets to route again: 383
+    ECO output
+    worst slack max 13.48
+    worst slack min 8.57
+
+The ECO's detailed route went through six iterations (3,309, 193, 99, 13,
+13 and 0 violations), and the stage took 32 minutes at six threads (run
+S-ECO-1).
+
+5. Stage times
+==============
+
+The stages ran at eight threads, the ECO at six.
+
+===================  ===========
+Stage                Wall time
+===================  ===========
+Synthesis            3 min
+Floorplan            90 s
+Placement            476 s
+Clock tree           123 s
+Global route         340 s
+Detailed route       47 min
+Final stage          244 s
+Timing ECO           32 min
+===================  ===========
+
+6. Sign-off
+===========
+
+7. Not run or not checked
+=========================
