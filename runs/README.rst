@@ -67,11 +67,31 @@ M-T-3      top mutants            a55ff11       n/a         n/a          n/a    
 S-SYN-10   slice synthesis        6940e87       n/a         n/a          n/a         n/a         n/a        71,856 cells    slice_route_second.rst
 S-PL-10    slice placement        51581b0       +58.8       0            n/a (3)     not routed  not run    8,475 (53%)     slice_route_second.rst
 S-CTS-6    slice clock tree       51581b0       +34.2       0            +10.0       not routed  not run    8,668 (54%)     slice_route_second.rst
-S-RT-4     slice global route     51581b0       +2.6        0            +10.0       0           see S-RT-4  8,768 (54%)     slice_route_second.rst
+S-RT-4     slice route            51581b0       +2.6 (5)    0            +10.0       0           0          8,768 (54%)     slice_route_second.rst
 C-S-3      slice coverage         51581b0       n/a         n/a          n/a         n/a         n/a        pass            slice_route_second.rst
 M-S-3      slice mutants          51581b0       n/a         n/a          n/a         n/a         n/a        28/30, 17/20    slice_route_second.rst
 C-T-3      top coverage           8390136       n/a         n/a          n/a         n/a         n/a        pass            slice_route_second.rst
 SO-4S-5    four-state, netlists   8390136       n/a         n/a          n/a         n/a         n/a        0 of 9 unknown  slice_route_second.rst
+S-ECO-1    slice timing ECO       ff2bd7d       +13.5       0            +10.0 (6)   0           0          7,601 (54%)     slice_route_second.rst
+S-SO-1     slice sign-off         417511e       -14.1       -0.023       +7.5        0           0          7,592 (54%)     slice_route_second.rst
+S-SO-2     slice sign-off         417511e (7)   +13.5       0            met         0           6,800      n/a             slice_route_second.rst
+S-SO-3     slice sign-off         87b6c40       +13.5       0            met         0           0          7,601 (54%)     slice_route_second.rst
+S-SO-4     slice sign-off         81ed806       +13.5       0            +9.6        0           0          7,601 (54%)     slice_route_second.rst
+SO-SCAN-3  scan shift, slice      ff2bd7d       n/a         n/a          n/a         n/a         n/a        2 x 3,342 flops slice_route_second.rst
+SO-SLVT-2  SLVT share, slice      ff2bd7d       n/a         n/a          n/a         n/a         n/a        15.47%          slice_route_second.rst
+B-8        RTL bench, 11 runs     dd99f3e       n/a         n/a          n/a         n/a         n/a        n/a             bench_faults.rst
+C-T-4      top coverage           dd99f3e       n/a         n/a          n/a         n/a         n/a        100%, 100%      bench_faults.rst
+M-T-4      top mutants            dd99f3e       n/a         n/a          n/a         n/a         n/a        28/30, 18/20    bench_faults.rst
+C-S-4      slice coverage         dd99f3e       n/a         n/a          n/a         n/a         n/a        100%, 100%      bench_faults.rst
+M-S-4      slice mutants          dd99f3e       n/a         n/a          n/a         n/a         n/a        28/30, 17/20    bench_faults.rst
+U-2        unit bench             dd99f3e       n/a         n/a          n/a         n/a         n/a        467,298 checks  bench_faults.rst
+B-9        RTL bench, 11 runs     2303f16       n/a         n/a          n/a         n/a         n/a        n/a             slice_route_second.rst
+C-T-5      top coverage           2303f16       n/a         n/a          n/a         n/a         n/a        100%, 100%      slice_route_second.rst
+SO-SCAN-2  scan shift, both       5337699       n/a         n/a          n/a         not routed  not run    8 x 8,567 flops signoff_scripts_second.rst
+SO-FLAT-2  flat timing, placed    89e84df       +5.2        0            +0.1        not routed  not run    48 sessions     signoff_scripts_second.rst
+SO-FLAT-3  flat timing, clocks    89e84df       n/a         n/a          n/a         not routed  not run    n/a             signoff_scripts_second.rst
+SO-PS-1    bump table check       c29e980       n/a         n/a          n/a         n/a         n/a        84 bumps        signoff_scripts_second.rst
+SO-MAKE-1  own scripts via make   c29e980       n/a         n/a          n/a         n/a         n/a        10 stages       signoff_scripts_second.rst
 =========  =====================  ============  ==========  ===========  ==========  ==========  =========  ==============  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -100,6 +120,20 @@ failed there, and the clock tree's repair met hold.
 out-of-memory killer then ended. S-RT-3 restarted it from the same global
 routes and repeated the counts, and ended unfinished in its third
 iteration.
+
+(5) Setup and hold at global route, after its repair. The detailed route
+ended with no violation.
+
+(6) The repair's own figure with the changed nets timed from global
+routes. The final stage read +13.5 ps of setup on the extracted database.
+
+(7) A working tree of 417511e with the first ECO, which extracted
+parasitics before routing again. DRC gives the spacing markers that
+followed, since fixed.
+
+``runs/signoff.csv`` holds the main figures of the last recorded sign-off
+run of each level (S-SO-4 for the slice), written by ``signoff run
+--record``.
 
 Overflow in parentheses gives the global router's rounds. T-PL-5 ran on an
 earlier working tree whose logs are lost. The mutant rows give all modules

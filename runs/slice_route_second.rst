@@ -135,5 +135,83 @@ Timing ECO           32 min
 6. Sign-off
 ===========
 
+The whole sign-off run was made four times on the routed slice. S-SO-1
+(commit 417511e) read the route before the ECO, S-SO-2 (a working tree of
+417511e) the first ECO, S-SO-3 (commit 87b6c40) and S-SO-4 (commit 81ed806)
+the ECO of commit ff2bd7d. Apart from rows of the
+pending list that no longer had a miss under them, the runs found the
+following.
+
+===========================  ==============  ==============  ==============  ==============
+Check                        S-SO-1          S-SO-2          S-SO-3          S-SO-4
+===========================  ==============  ==============  ==============  ==============
+slack                        -14.1 ps        met             met             met
+structure                    test_mode       listed          listed          passed
+                             unread
+drc, routing, lvs            passed          6,800 markers   passed          passed
+gatesim                      assertion at    passed          passed          planted-fault
+                             first edges                                     runs (5)
+ir                           0.66%           0.66%           0.66%           0.68% (VSS)
+every other check            passed          passed          passed          passed
+===========================  ==============  ==============  ==============  ==============
+
+S-SO-4 ran on commit 81ed806 with ``--record``, which wrote
+``runs/signoff.csv``. Its verdict:
+
+::
+
+    SIGNOFF FAIL cre_slice (not signed off): 25 passed; failed: gatesim; open: ir;
+    not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its main figures are below.
+
+=================================  ==================
+Figure                             S-SO-4
+=================================  ==================
+setup slack, SS (func, mbist)      +13.5 ps
+hold slack, FF                     +9.6 ps
+clock latency, skew (SS)           231 ps, 36 ps
+power at TT, bench workload        63.1 mW (32.8 mW macros, estimate)
+static IR drop                     4.64 mV VDD, 4.75 mV VSS (0.68%)
+DRC violations, router violations  0, 0
+utilization                        54.4%
+placed cells                       59,612
+=================================  ==================
+
+The structure check of S-SO-1 found ``test_mode`` unread. The slice's
+chains end at the top, which gates each ``scan_out`` with ``test_mode``,
+and the slice has no clock gate or test logic that reads it, so the port is
+listed under ``[[allow]]`` with that reason.
+
+The gate simulations of S-SO-1 stopped at the drain's bound assertion at
+the first edges, in the top's RTL around the slice's netlist. From a random
+start the core reset synchronizer can pulse its output before the real
+reset arrives. The assertions of the top now wait for a reset of four
+cycles or more (``cre_reset_seen``).
+
+S-SO-2 read the first ECO, which had extracted parasitics in the same
+session before routing. Extraction reorders the database's wires, and the
+routed result then had 9 shapes missing from the GDS and about 6,800
+spacing markers (Corner_Spacing, V1.M2.EN.2). The ECO now reads the SPEF
+of a separate session, and S-SO-3 and S-SO-4 found the route clean.
+
+S-SO-4 ran the two new planted-fault BIST runs of the bench on the
+slice's netlists. The macro model did not find the instance named in the
+plusarg, since sign-off's netlist simulation names the macros
+``u_bank1.low_macro`` where the RTL has ``bank1.low_macro``, and BIST
+passed with no fault planted (``STATUS ... 00000005``). The model's
+path match now takes each part of the path in order (run S-GS-1).
+
+The drop is confined to the macros. Standard cells see at most 1.6 mV
+(0.23%). Each macro's estimated 3 mW enters through the vias between its
+M4 supply pins and the M5 straps of the macro grid, and the four macros'
+supply nodes read 4.5 to 4.8 mV. More straps and vias over the macros need
+the grid rebuilt and the slice routed again, which this pass did not do.
+
 7. Not run or not checked
 =========================
+
+- The slice's grid was not rebuilt for the macros' drop.
+- The macro model has no power or timing of its own: power, drop and the
+  paths through the macros are estimates.
+- Antenna rules: the kit has none, and the check is not applicable.

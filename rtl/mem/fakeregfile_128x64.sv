@@ -19,8 +19,10 @@ module fakeregfile_128x64 (
   // Fault injection
   // The plusarg +cre_macro_fault=ROW,BIT,VALUE,PATH holds bit BIT of row ROW
   // at VALUE in every read of the instance whose path ends in PATH. Only the
-  // letters and digits of both paths are compared, so that a netlist's
-  // escaped instance names match the RTL's. Without the plusarg no fault is
+  // letters and digits of both paths are compared, and each dot-separated
+  // part of PATH need only appear in order, with the last at the end, so that
+  // a netlist's escaped and prefixed instance names (u_bank1.low_macro for
+  // bank1.low_macro) match the RTL's. Without the plusarg no fault is
   // planted.
   logic       fault_enable = 1'b0;
   logic [6:0] fault_row    = 7'd0;
@@ -37,12 +39,39 @@ module fakeregfile_128x64 (
     return kept;
   endfunction
 
+  function automatic bit path_matches(string own, string path);
+    string parts[$];
+    string part = "";
+    int    from = 0;
+    int    found;
+    for (int i = 0; i <= path.len(); i++) begin
+      if (i < path.len() && path[i] != ".") begin
+        part = {part, path.substr(i, i)};
+      end else if (part.len() != 0) begin
+        parts.push_back(letters_and_digits(part));
+        part = "";
+      end
+    end
+    if (parts.size() == 0) return 1'b0;
+
+    // Every part but the last in order, the last at the end
+    for (int index = 0; index < parts.size() - 1; index++) begin
+      found = -1;
+      for (int at = from; at + parts[index].len() <= own.len() && found < 0; at++) begin
+        if (own.substr(at, at + parts[index].len() - 1) == parts[index]) found = at;
+      end
+      if (found < 0) return 1'b0;
+      from = found + parts[index].len();
+    end
+    part = parts[parts.size() - 1];
+    return own.len() - part.len() >= from && own.substr(own.len() - part.len(), own.len() - 1) == part;
+  endfunction
+
   // The parse variables sit at module scope, because a block that declares
   // its own would add an unnamed scope to %m.
   string selector;
   string path;
   string own_path;
-  string target;
   int    row;
   int    position;
   int    value;
@@ -53,8 +82,7 @@ module fakeregfile_128x64 (
         $fatal(1, "cre_macro_fault=%s is not ROW,BIT,VALUE,PATH", selector);
       end
       own_path = letters_and_digits($sformatf("%m"));
-      target   = letters_and_digits(path);
-      if (own_path.len() >= target.len() && own_path.substr(own_path.len() - target.len(), own_path.len() - 1) == target) begin
+      if (path_matches(own_path, path)) begin
         fault_enable = 1'b1;
         fault_row    = 7'(row);
         fault_bit    = 6'(position);

@@ -1,0 +1,15 @@
+name,figure,value
+cre_slice,bench_same_address_cycles,9
+cre_slice,bench_throughput_gbps,419.1
+cre_slice,cell_area_um2,7601.22
+cre_slice,core_area_um2,16124.3
+cre_slice,die_area_um2,16688.9
+cre_slice,excepted_endpoints,0
+cre_slice,exceptions,7
+cre_slice,hold_slack_ns,0.009616
+cre_slice,period_ns,1.06667
+cre_slice,power_mw,63.1008
+cre_slice,setup_slack_ns,0.013478
+cre_slice,synth_cells,71852
+cre_slice,timed_endpoints,41480
+cre_slice,wire_length_um,343291
