@@ -21,6 +21,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
     LOG_DIR=$(TOP_BUILD)/logs \
     OBJECTS_DIR=$(TOP_BUILD)/objects \
     SLICE_VIEWS=$(SLICE_VIEWS) \
+    SLICE_GDS=$(SLICE_RESULTS)/6_final.gds \
     NUM_CORES=$(NUM_CORES) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
@@ -69,8 +70,11 @@ top-place-report:
 top-cts:
 	$(TOP_FLOW) do-cts
 
+REPORT_CORNER ?= slow
+
 top-clock-report:
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cre_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cre_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(REPORT_CORNER) \
+	    REPORT_CORNER=$(REPORT_CORNER)
 
 top-route:
 	$(TOP_FLOW) do-route

@@ -47,428 +47,428 @@ reason = "scan flops are swapped in and chains stitched on the placed database"
 # 14 x 6 bumps at 50 um, 42 VDD and 42 VSS, pads of 16 um
 [power]
 sources.VDD = [
-    ["M9", 16.392, 7.995],
-    ["M9", 16.392, 11.495],
-    ["M9", 16.392, 14.995],
-    ["M9", 16.392, 18.495],
-    ["M9", 16.392, 21.995],
-    ["M9", 16.392, 107.995],
-    ["M9", 16.392, 111.495],
-    ["M9", 16.392, 114.995],
-    ["M9", 16.392, 118.495],
-    ["M9", 16.392, 121.995],
-    ["M9", 16.392, 207.995],
-    ["M9", 16.392, 211.495],
-    ["M9", 16.392, 214.995],
-    ["M9", 16.392, 218.495],
-    ["M9", 16.392, 221.995],
-    ["M9", 66.392, 57.995],
-    ["M9", 66.392, 61.495],
-    ["M9", 66.392, 64.995],
-    ["M9", 66.392, 68.495],
-    ["M9", 66.392, 71.995],
-    ["M9", 66.392, 157.995],
-    ["M9", 66.392, 161.495],
-    ["M9", 66.392, 164.995],
-    ["M9", 66.392, 168.495],
-    ["M9", 66.392, 171.995],
-    ["M9", 66.392, 257.995],
-    ["M9", 66.392, 261.495],
-    ["M9", 66.392, 264.995],
-    ["M9", 66.392, 268.495],
-    ["M9", 66.392, 271.995],
-    ["M9", 116.392, 7.995],
-    ["M9", 116.392, 11.495],
-    ["M9", 116.392, 14.995],
-    ["M9", 116.392, 18.495],
-    ["M9", 116.392, 21.995],
-    ["M9", 116.392, 107.995],
-    ["M9", 116.392, 111.495],
-    ["M9", 116.392, 114.995],
-    ["M9", 116.392, 118.495],
-    ["M9", 116.392, 121.995],
-    ["M9", 116.392, 207.995],
-    ["M9", 116.392, 211.495],
-    ["M9", 116.392, 214.995],
-    ["M9", 116.392, 218.495],
-    ["M9", 116.392, 221.995],
-    ["M9", 166.392, 57.995],
-    ["M9", 166.392, 61.495],
-    ["M9", 166.392, 64.995],
-    ["M9", 166.392, 68.495],
-    ["M9", 166.392, 71.995],
-    ["M9", 166.392, 157.995],
-    ["M9", 166.392, 161.495],
-    ["M9", 166.392, 164.995],
-    ["M9", 166.392, 168.495],
-    ["M9", 166.392, 171.995],
-    ["M9", 166.392, 257.995],
-    ["M9", 166.392, 261.495],
-    ["M9", 166.392, 264.995],
-    ["M9", 166.392, 268.495],
-    ["M9", 166.392, 271.995],
-    ["M9", 216.392, 7.995],
-    ["M9", 216.392, 11.495],
-    ["M9", 216.392, 14.995],
-    ["M9", 216.392, 18.495],
-    ["M9", 216.392, 21.995],
-    ["M9", 216.392, 107.995],
-    ["M9", 216.392, 111.495],
-    ["M9", 216.392, 114.995],
-    ["M9", 216.392, 118.495],
-    ["M9", 216.392, 121.995],
-    ["M9", 216.392, 207.995],
-    ["M9", 216.392, 211.495],
-    ["M9", 216.392, 214.995],
-    ["M9", 216.392, 218.495],
-    ["M9", 216.392, 221.995],
-    ["M9", 266.392, 57.995],
-    ["M9", 266.392, 61.495],
-    ["M9", 266.392, 64.995],
-    ["M9", 266.392, 68.495],
-    ["M9", 266.392, 71.995],
-    ["M9", 266.392, 157.995],
-    ["M9", 266.392, 161.495],
-    ["M9", 266.392, 164.995],
-    ["M9", 266.392, 168.495],
-    ["M9", 266.392, 171.995],
-    ["M9", 266.392, 257.995],
-    ["M9", 266.392, 261.495],
-    ["M9", 266.392, 264.995],
-    ["M9", 266.392, 268.495],
-    ["M9", 266.392, 271.995],
-    ["M9", 316.392, 7.995],
-    ["M9", 316.392, 11.495],
-    ["M9", 316.392, 14.995],
-    ["M9", 316.392, 18.495],
-    ["M9", 316.392, 21.995],
-    ["M9", 316.392, 107.995],
-    ["M9", 316.392, 111.495],
-    ["M9", 316.392, 114.995],
-    ["M9", 316.392, 118.495],
-    ["M9", 316.392, 121.995],
-    ["M9", 316.392, 207.995],
-    ["M9", 316.392, 211.495],
-    ["M9", 316.392, 214.995],
-    ["M9", 316.392, 218.495],
-    ["M9", 316.392, 221.995],
-    ["M9", 366.392, 57.995],
-    ["M9", 366.392, 61.495],
-    ["M9", 366.392, 64.995],
-    ["M9", 366.392, 68.495],
-    ["M9", 366.392, 71.995],
-    ["M9", 366.392, 157.995],
-    ["M9", 366.392, 161.495],
-    ["M9", 366.392, 164.995],
-    ["M9", 366.392, 168.495],
-    ["M9", 366.392, 171.995],
-    ["M9", 366.392, 257.995],
-    ["M9", 366.392, 261.495],
-    ["M9", 366.392, 264.995],
-    ["M9", 366.392, 268.495],
-    ["M9", 366.392, 271.995],
-    ["M9", 416.392, 7.995],
-    ["M9", 416.392, 11.495],
-    ["M9", 416.392, 14.995],
-    ["M9", 416.392, 18.495],
-    ["M9", 416.392, 21.995],
-    ["M9", 416.392, 107.995],
-    ["M9", 416.392, 111.495],
-    ["M9", 416.392, 114.995],
-    ["M9", 416.392, 118.495],
-    ["M9", 416.392, 121.995],
-    ["M9", 416.392, 207.995],
-    ["M9", 416.392, 211.495],
-    ["M9", 416.392, 214.995],
-    ["M9", 416.392, 218.495],
-    ["M9", 416.392, 221.995],
-    ["M9", 466.392, 57.995],
-    ["M9", 466.392, 61.495],
-    ["M9", 466.392, 64.995],
-    ["M9", 466.392, 68.495],
-    ["M9", 466.392, 71.995],
-    ["M9", 466.392, 157.995],
-    ["M9", 466.392, 161.495],
-    ["M9", 466.392, 164.995],
-    ["M9", 466.392, 168.495],
-    ["M9", 466.392, 171.995],
-    ["M9", 466.392, 257.995],
-    ["M9", 466.392, 261.495],
-    ["M9", 466.392, 264.995],
-    ["M9", 466.392, 268.495],
-    ["M9", 466.392, 271.995],
-    ["M9", 516.392, 7.995],
-    ["M9", 516.392, 11.495],
-    ["M9", 516.392, 14.995],
-    ["M9", 516.392, 18.495],
-    ["M9", 516.392, 21.995],
-    ["M9", 516.392, 107.995],
-    ["M9", 516.392, 111.495],
-    ["M9", 516.392, 114.995],
-    ["M9", 516.392, 118.495],
-    ["M9", 516.392, 121.995],
-    ["M9", 516.392, 207.995],
-    ["M9", 516.392, 211.495],
-    ["M9", 516.392, 214.995],
-    ["M9", 516.392, 218.495],
-    ["M9", 516.392, 221.995],
-    ["M9", 566.392, 57.995],
-    ["M9", 566.392, 61.495],
-    ["M9", 566.392, 64.995],
-    ["M9", 566.392, 68.495],
-    ["M9", 566.392, 71.995],
-    ["M9", 566.392, 157.995],
-    ["M9", 566.392, 161.495],
-    ["M9", 566.392, 164.995],
-    ["M9", 566.392, 168.495],
-    ["M9", 566.392, 171.995],
-    ["M9", 566.392, 257.995],
-    ["M9", 566.392, 261.495],
-    ["M9", 566.392, 264.995],
-    ["M9", 566.392, 268.495],
-    ["M9", 566.392, 271.995],
-    ["M9", 616.392, 7.995],
-    ["M9", 616.392, 11.495],
-    ["M9", 616.392, 14.995],
-    ["M9", 616.392, 18.495],
-    ["M9", 616.392, 21.995],
-    ["M9", 616.392, 107.995],
-    ["M9", 616.392, 111.495],
-    ["M9", 616.392, 114.995],
-    ["M9", 616.392, 118.495],
-    ["M9", 616.392, 121.995],
-    ["M9", 616.392, 207.995],
-    ["M9", 616.392, 211.495],
-    ["M9", 616.392, 214.995],
-    ["M9", 616.392, 218.495],
-    ["M9", 616.392, 221.995],
-    ["M9", 666.392, 57.995],
-    ["M9", 666.392, 61.495],
-    ["M9", 666.392, 64.995],
-    ["M9", 666.392, 68.495],
-    ["M9", 666.392, 71.995],
-    ["M9", 666.392, 157.995],
-    ["M9", 666.392, 161.495],
-    ["M9", 666.392, 164.995],
-    ["M9", 666.392, 168.495],
-    ["M9", 666.392, 171.995],
-    ["M9", 666.392, 257.995],
-    ["M9", 666.392, 261.495],
-    ["M9", 666.392, 264.995],
-    ["M9", 666.392, 268.495],
-    ["M9", 666.392, 271.995]
+    ["M9", 24.762, 6.780],
+    ["M9", 24.762, 10.280],
+    ["M9", 24.762, 13.780],
+    ["M9", 24.762, 17.280],
+    ["M9", 24.762, 20.780],
+    ["M9", 24.762, 106.780],
+    ["M9", 24.762, 110.280],
+    ["M9", 24.762, 113.780],
+    ["M9", 24.762, 117.280],
+    ["M9", 24.762, 120.780],
+    ["M9", 24.762, 206.780],
+    ["M9", 24.762, 210.280],
+    ["M9", 24.762, 213.780],
+    ["M9", 24.762, 217.280],
+    ["M9", 24.762, 220.780],
+    ["M9", 74.762, 56.780],
+    ["M9", 74.762, 60.280],
+    ["M9", 74.762, 63.780],
+    ["M9", 74.762, 67.280],
+    ["M9", 74.762, 70.780],
+    ["M9", 74.762, 156.780],
+    ["M9", 74.762, 160.280],
+    ["M9", 74.762, 163.780],
+    ["M9", 74.762, 167.280],
+    ["M9", 74.762, 170.780],
+    ["M9", 74.762, 256.780],
+    ["M9", 74.762, 260.280],
+    ["M9", 74.762, 263.780],
+    ["M9", 74.762, 267.280],
+    ["M9", 74.762, 270.780],
+    ["M9", 124.762, 6.780],
+    ["M9", 124.762, 10.280],
+    ["M9", 124.762, 13.780],
+    ["M9", 124.762, 17.280],
+    ["M9", 124.762, 20.780],
+    ["M9", 124.762, 106.780],
+    ["M9", 124.762, 110.280],
+    ["M9", 124.762, 113.780],
+    ["M9", 124.762, 117.280],
+    ["M9", 124.762, 120.780],
+    ["M9", 124.762, 206.780],
+    ["M9", 124.762, 210.280],
+    ["M9", 124.762, 213.780],
+    ["M9", 124.762, 217.280],
+    ["M9", 124.762, 220.780],
+    ["M9", 174.762, 56.780],
+    ["M9", 174.762, 60.280],
+    ["M9", 174.762, 63.780],
+    ["M9", 174.762, 67.280],
+    ["M9", 174.762, 70.780],
+    ["M9", 174.762, 156.780],
+    ["M9", 174.762, 160.280],
+    ["M9", 174.762, 163.780],
+    ["M9", 174.762, 167.280],
+    ["M9", 174.762, 170.780],
+    ["M9", 174.762, 256.780],
+    ["M9", 174.762, 260.280],
+    ["M9", 174.762, 263.780],
+    ["M9", 174.762, 267.280],
+    ["M9", 174.762, 270.780],
+    ["M9", 224.762, 6.780],
+    ["M9", 224.762, 10.280],
+    ["M9", 224.762, 13.780],
+    ["M9", 224.762, 17.280],
+    ["M9", 224.762, 20.780],
+    ["M9", 224.762, 106.780],
+    ["M9", 224.762, 110.280],
+    ["M9", 224.762, 113.780],
+    ["M9", 224.762, 117.280],
+    ["M9", 224.762, 120.780],
+    ["M9", 224.762, 206.780],
+    ["M9", 224.762, 210.280],
+    ["M9", 224.762, 213.780],
+    ["M9", 224.762, 217.280],
+    ["M9", 224.762, 220.780],
+    ["M9", 274.762, 56.780],
+    ["M9", 274.762, 60.280],
+    ["M9", 274.762, 63.780],
+    ["M9", 274.762, 67.280],
+    ["M9", 274.762, 70.780],
+    ["M9", 274.762, 156.780],
+    ["M9", 274.762, 160.280],
+    ["M9", 274.762, 163.780],
+    ["M9", 274.762, 167.280],
+    ["M9", 274.762, 170.780],
+    ["M9", 274.762, 256.780],
+    ["M9", 274.762, 260.280],
+    ["M9", 274.762, 263.780],
+    ["M9", 274.762, 267.280],
+    ["M9", 274.762, 270.780],
+    ["M9", 324.762, 6.780],
+    ["M9", 324.762, 10.280],
+    ["M9", 324.762, 13.780],
+    ["M9", 324.762, 17.280],
+    ["M9", 324.762, 20.780],
+    ["M9", 324.762, 106.780],
+    ["M9", 324.762, 110.280],
+    ["M9", 324.762, 113.780],
+    ["M9", 324.762, 117.280],
+    ["M9", 324.762, 120.780],
+    ["M9", 324.762, 206.780],
+    ["M9", 324.762, 210.280],
+    ["M9", 324.762, 213.780],
+    ["M9", 324.762, 217.280],
+    ["M9", 324.762, 220.780],
+    ["M9", 374.762, 56.780],
+    ["M9", 374.762, 60.280],
+    ["M9", 374.762, 63.780],
+    ["M9", 374.762, 67.280],
+    ["M9", 374.762, 70.780],
+    ["M9", 374.762, 156.780],
+    ["M9", 374.762, 160.280],
+    ["M9", 374.762, 163.780],
+    ["M9", 374.762, 167.280],
+    ["M9", 374.762, 170.780],
+    ["M9", 374.762, 256.780],
+    ["M9", 374.762, 260.280],
+    ["M9", 374.762, 263.780],
+    ["M9", 374.762, 267.280],
+    ["M9", 374.762, 270.780],
+    ["M9", 424.762, 6.780],
+    ["M9", 424.762, 10.280],
+    ["M9", 424.762, 13.780],
+    ["M9", 424.762, 17.280],
+    ["M9", 424.762, 20.780],
+    ["M9", 424.762, 106.780],
+    ["M9", 424.762, 110.280],
+    ["M9", 424.762, 113.780],
+    ["M9", 424.762, 117.280],
+    ["M9", 424.762, 120.780],
+    ["M9", 424.762, 206.780],
+    ["M9", 424.762, 210.280],
+    ["M9", 424.762, 213.780],
+    ["M9", 424.762, 217.280],
+    ["M9", 424.762, 220.780],
+    ["M9", 474.762, 56.780],
+    ["M9", 474.762, 60.280],
+    ["M9", 474.762, 63.780],
+    ["M9", 474.762, 67.280],
+    ["M9", 474.762, 70.780],
+    ["M9", 474.762, 156.780],
+    ["M9", 474.762, 160.280],
+    ["M9", 474.762, 163.780],
+    ["M9", 474.762, 167.280],
+    ["M9", 474.762, 170.780],
+    ["M9", 474.762, 256.780],
+    ["M9", 474.762, 260.280],
+    ["M9", 474.762, 263.780],
+    ["M9", 474.762, 267.280],
+    ["M9", 474.762, 270.780],
+    ["M9", 524.762, 6.780],
+    ["M9", 524.762, 10.280],
+    ["M9", 524.762, 13.780],
+    ["M9", 524.762, 17.280],
+    ["M9", 524.762, 20.780],
+    ["M9", 524.762, 106.780],
+    ["M9", 524.762, 110.280],
+    ["M9", 524.762, 113.780],
+    ["M9", 524.762, 117.280],
+    ["M9", 524.762, 120.780],
+    ["M9", 524.762, 206.780],
+    ["M9", 524.762, 210.280],
+    ["M9", 524.762, 213.780],
+    ["M9", 524.762, 217.280],
+    ["M9", 524.762, 220.780],
+    ["M9", 574.762, 56.780],
+    ["M9", 574.762, 60.280],
+    ["M9", 574.762, 63.780],
+    ["M9", 574.762, 67.280],
+    ["M9", 574.762, 70.780],
+    ["M9", 574.762, 156.780],
+    ["M9", 574.762, 160.280],
+    ["M9", 574.762, 163.780],
+    ["M9", 574.762, 167.280],
+    ["M9", 574.762, 170.780],
+    ["M9", 574.762, 256.780],
+    ["M9", 574.762, 260.280],
+    ["M9", 574.762, 263.780],
+    ["M9", 574.762, 267.280],
+    ["M9", 574.762, 270.780],
+    ["M9", 624.762, 6.780],
+    ["M9", 624.762, 10.280],
+    ["M9", 624.762, 13.780],
+    ["M9", 624.762, 17.280],
+    ["M9", 624.762, 20.780],
+    ["M9", 624.762, 106.780],
+    ["M9", 624.762, 110.280],
+    ["M9", 624.762, 113.780],
+    ["M9", 624.762, 117.280],
+    ["M9", 624.762, 120.780],
+    ["M9", 624.762, 206.780],
+    ["M9", 624.762, 210.280],
+    ["M9", 624.762, 213.780],
+    ["M9", 624.762, 217.280],
+    ["M9", 624.762, 220.780],
+    ["M9", 674.762, 56.780],
+    ["M9", 674.762, 60.280],
+    ["M9", 674.762, 63.780],
+    ["M9", 674.762, 67.280],
+    ["M9", 674.762, 70.780],
+    ["M9", 674.762, 156.780],
+    ["M9", 674.762, 160.280],
+    ["M9", 674.762, 163.780],
+    ["M9", 674.762, 167.280],
+    ["M9", 674.762, 170.780],
+    ["M9", 674.762, 256.780],
+    ["M9", 674.762, 260.280],
+    ["M9", 674.762, 263.780],
+    ["M9", 674.762, 267.280],
+    ["M9", 674.762, 270.780]
 ]
 sources.VSS = [
-    ["M9", 8.392, 57.995],
-    ["M9", 8.392, 61.495],
-    ["M9", 8.392, 64.995],
-    ["M9", 8.392, 68.495],
-    ["M9", 8.392, 71.995],
-    ["M9", 8.392, 157.995],
-    ["M9", 8.392, 161.495],
-    ["M9", 8.392, 164.995],
-    ["M9", 8.392, 168.495],
-    ["M9", 8.392, 171.995],
-    ["M9", 8.392, 257.995],
-    ["M9", 8.392, 261.495],
-    ["M9", 8.392, 264.995],
-    ["M9", 8.392, 268.495],
-    ["M9", 8.392, 271.995],
-    ["M9", 58.392, 7.995],
-    ["M9", 58.392, 11.495],
-    ["M9", 58.392, 14.995],
-    ["M9", 58.392, 18.495],
-    ["M9", 58.392, 21.995],
-    ["M9", 58.392, 107.995],
-    ["M9", 58.392, 111.495],
-    ["M9", 58.392, 114.995],
-    ["M9", 58.392, 118.495],
-    ["M9", 58.392, 121.995],
-    ["M9", 58.392, 207.995],
-    ["M9", 58.392, 211.495],
-    ["M9", 58.392, 214.995],
-    ["M9", 58.392, 218.495],
-    ["M9", 58.392, 221.995],
-    ["M9", 108.392, 57.995],
-    ["M9", 108.392, 61.495],
-    ["M9", 108.392, 64.995],
-    ["M9", 108.392, 68.495],
-    ["M9", 108.392, 71.995],
-    ["M9", 108.392, 157.995],
-    ["M9", 108.392, 161.495],
-    ["M9", 108.392, 164.995],
-    ["M9", 108.392, 168.495],
-    ["M9", 108.392, 171.995],
-    ["M9", 108.392, 257.995],
-    ["M9", 108.392, 261.495],
-    ["M9", 108.392, 264.995],
-    ["M9", 108.392, 268.495],
-    ["M9", 108.392, 271.995],
-    ["M9", 158.392, 7.995],
-    ["M9", 158.392, 11.495],
-    ["M9", 158.392, 14.995],
-    ["M9", 158.392, 18.495],
-    ["M9", 158.392, 21.995],
-    ["M9", 158.392, 107.995],
-    ["M9", 158.392, 111.495],
-    ["M9", 158.392, 114.995],
-    ["M9", 158.392, 118.495],
-    ["M9", 158.392, 121.995],
-    ["M9", 158.392, 207.995],
-    ["M9", 158.392, 211.495],
-    ["M9", 158.392, 214.995],
-    ["M9", 158.392, 218.495],
-    ["M9", 158.392, 221.995],
-    ["M9", 208.392, 57.995],
-    ["M9", 208.392, 61.495],
-    ["M9", 208.392, 64.995],
-    ["M9", 208.392, 68.495],
-    ["M9", 208.392, 71.995],
-    ["M9", 208.392, 157.995],
-    ["M9", 208.392, 161.495],
-    ["M9", 208.392, 164.995],
-    ["M9", 208.392, 168.495],
-    ["M9", 208.392, 171.995],
-    ["M9", 208.392, 257.995],
-    ["M9", 208.392, 261.495],
-    ["M9", 208.392, 264.995],
-    ["M9", 208.392, 268.495],
-    ["M9", 208.392, 271.995],
-    ["M9", 258.392, 7.995],
-    ["M9", 258.392, 11.495],
-    ["M9", 258.392, 14.995],
-    ["M9", 258.392, 18.495],
-    ["M9", 258.392, 21.995],
-    ["M9", 258.392, 107.995],
-    ["M9", 258.392, 111.495],
-    ["M9", 258.392, 114.995],
-    ["M9", 258.392, 118.495],
-    ["M9", 258.392, 121.995],
-    ["M9", 258.392, 207.995],
-    ["M9", 258.392, 211.495],
-    ["M9", 258.392, 214.995],
-    ["M9", 258.392, 218.495],
-    ["M9", 258.392, 221.995],
-    ["M9", 308.392, 57.995],
-    ["M9", 308.392, 61.495],
-    ["M9", 308.392, 64.995],
-    ["M9", 308.392, 68.495],
-    ["M9", 308.392, 71.995],
-    ["M9", 308.392, 157.995],
-    ["M9", 308.392, 161.495],
-    ["M9", 308.392, 164.995],
-    ["M9", 308.392, 168.495],
-    ["M9", 308.392, 171.995],
-    ["M9", 308.392, 257.995],
-    ["M9", 308.392, 261.495],
-    ["M9", 308.392, 264.995],
-    ["M9", 308.392, 268.495],
-    ["M9", 308.392, 271.995],
-    ["M9", 358.392, 7.995],
-    ["M9", 358.392, 11.495],
-    ["M9", 358.392, 14.995],
-    ["M9", 358.392, 18.495],
-    ["M9", 358.392, 21.995],
-    ["M9", 358.392, 107.995],
-    ["M9", 358.392, 111.495],
-    ["M9", 358.392, 114.995],
-    ["M9", 358.392, 118.495],
-    ["M9", 358.392, 121.995],
-    ["M9", 358.392, 207.995],
-    ["M9", 358.392, 211.495],
-    ["M9", 358.392, 214.995],
-    ["M9", 358.392, 218.495],
-    ["M9", 358.392, 221.995],
-    ["M9", 408.392, 57.995],
-    ["M9", 408.392, 61.495],
-    ["M9", 408.392, 64.995],
-    ["M9", 408.392, 68.495],
-    ["M9", 408.392, 71.995],
-    ["M9", 408.392, 157.995],
-    ["M9", 408.392, 161.495],
-    ["M9", 408.392, 164.995],
-    ["M9", 408.392, 168.495],
-    ["M9", 408.392, 171.995],
-    ["M9", 408.392, 257.995],
-    ["M9", 408.392, 261.495],
-    ["M9", 408.392, 264.995],
-    ["M9", 408.392, 268.495],
-    ["M9", 408.392, 271.995],
-    ["M9", 458.392, 7.995],
-    ["M9", 458.392, 11.495],
-    ["M9", 458.392, 14.995],
-    ["M9", 458.392, 18.495],
-    ["M9", 458.392, 21.995],
-    ["M9", 458.392, 107.995],
-    ["M9", 458.392, 111.495],
-    ["M9", 458.392, 114.995],
-    ["M9", 458.392, 118.495],
-    ["M9", 458.392, 121.995],
-    ["M9", 458.392, 207.995],
-    ["M9", 458.392, 211.495],
-    ["M9", 458.392, 214.995],
-    ["M9", 458.392, 218.495],
-    ["M9", 458.392, 221.995],
-    ["M9", 508.392, 57.995],
-    ["M9", 508.392, 61.495],
-    ["M9", 508.392, 64.995],
-    ["M9", 508.392, 68.495],
-    ["M9", 508.392, 71.995],
-    ["M9", 508.392, 157.995],
-    ["M9", 508.392, 161.495],
-    ["M9", 508.392, 164.995],
-    ["M9", 508.392, 168.495],
-    ["M9", 508.392, 171.995],
-    ["M9", 508.392, 257.995],
-    ["M9", 508.392, 261.495],
-    ["M9", 508.392, 264.995],
-    ["M9", 508.392, 268.495],
-    ["M9", 508.392, 271.995],
-    ["M9", 558.392, 7.995],
-    ["M9", 558.392, 11.495],
-    ["M9", 558.392, 14.995],
-    ["M9", 558.392, 18.495],
-    ["M9", 558.392, 21.995],
-    ["M9", 558.392, 107.995],
-    ["M9", 558.392, 111.495],
-    ["M9", 558.392, 114.995],
-    ["M9", 558.392, 118.495],
-    ["M9", 558.392, 121.995],
-    ["M9", 558.392, 207.995],
-    ["M9", 558.392, 211.495],
-    ["M9", 558.392, 214.995],
-    ["M9", 558.392, 218.495],
-    ["M9", 558.392, 221.995],
-    ["M9", 608.392, 57.995],
-    ["M9", 608.392, 61.495],
-    ["M9", 608.392, 64.995],
-    ["M9", 608.392, 68.495],
-    ["M9", 608.392, 71.995],
-    ["M9", 608.392, 157.995],
-    ["M9", 608.392, 161.495],
-    ["M9", 608.392, 164.995],
-    ["M9", 608.392, 168.495],
-    ["M9", 608.392, 171.995],
-    ["M9", 608.392, 257.995],
-    ["M9", 608.392, 261.495],
-    ["M9", 608.392, 264.995],
-    ["M9", 608.392, 268.495],
-    ["M9", 608.392, 271.995],
-    ["M9", 658.392, 7.995],
-    ["M9", 658.392, 11.495],
-    ["M9", 658.392, 14.995],
-    ["M9", 658.392, 18.495],
-    ["M9", 658.392, 21.995],
-    ["M9", 658.392, 107.995],
-    ["M9", 658.392, 111.495],
-    ["M9", 658.392, 114.995],
-    ["M9", 658.392, 118.495],
-    ["M9", 658.392, 121.995],
-    ["M9", 658.392, 207.995],
-    ["M9", 658.392, 211.495],
-    ["M9", 658.392, 214.995],
-    ["M9", 658.392, 218.495],
-    ["M9", 658.392, 221.995]
+    ["M9", 16.762, 56.780],
+    ["M9", 16.762, 60.280],
+    ["M9", 16.762, 63.780],
+    ["M9", 16.762, 67.280],
+    ["M9", 16.762, 70.780],
+    ["M9", 16.762, 156.780],
+    ["M9", 16.762, 160.280],
+    ["M9", 16.762, 163.780],
+    ["M9", 16.762, 167.280],
+    ["M9", 16.762, 170.780],
+    ["M9", 16.762, 256.780],
+    ["M9", 16.762, 260.280],
+    ["M9", 16.762, 263.780],
+    ["M9", 16.762, 267.280],
+    ["M9", 16.762, 270.780],
+    ["M9", 66.762, 6.780],
+    ["M9", 66.762, 10.280],
+    ["M9", 66.762, 13.780],
+    ["M9", 66.762, 17.280],
+    ["M9", 66.762, 20.780],
+    ["M9", 66.762, 106.780],
+    ["M9", 66.762, 110.280],
+    ["M9", 66.762, 113.780],
+    ["M9", 66.762, 117.280],
+    ["M9", 66.762, 120.780],
+    ["M9", 66.762, 206.780],
+    ["M9", 66.762, 210.280],
+    ["M9", 66.762, 213.780],
+    ["M9", 66.762, 217.280],
+    ["M9", 66.762, 220.780],
+    ["M9", 116.762, 56.780],
+    ["M9", 116.762, 60.280],
+    ["M9", 116.762, 63.780],
+    ["M9", 116.762, 67.280],
+    ["M9", 116.762, 70.780],
+    ["M9", 116.762, 156.780],
+    ["M9", 116.762, 160.280],
+    ["M9", 116.762, 163.780],
+    ["M9", 116.762, 167.280],
+    ["M9", 116.762, 170.780],
+    ["M9", 116.762, 256.780],
+    ["M9", 116.762, 260.280],
+    ["M9", 116.762, 263.780],
+    ["M9", 116.762, 267.280],
+    ["M9", 116.762, 270.780],
+    ["M9", 166.762, 6.780],
+    ["M9", 166.762, 10.280],
+    ["M9", 166.762, 13.780],
+    ["M9", 166.762, 17.280],
+    ["M9", 166.762, 20.780],
+    ["M9", 166.762, 106.780],
+    ["M9", 166.762, 110.280],
+    ["M9", 166.762, 113.780],
+    ["M9", 166.762, 117.280],
+    ["M9", 166.762, 120.780],
+    ["M9", 166.762, 206.780],
+    ["M9", 166.762, 210.280],
+    ["M9", 166.762, 213.780],
+    ["M9", 166.762, 217.280],
+    ["M9", 166.762, 220.780],
+    ["M9", 216.762, 56.780],
+    ["M9", 216.762, 60.280],
+    ["M9", 216.762, 63.780],
+    ["M9", 216.762, 67.280],
+    ["M9", 216.762, 70.780],
+    ["M9", 216.762, 156.780],
+    ["M9", 216.762, 160.280],
+    ["M9", 216.762, 163.780],
+    ["M9", 216.762, 167.280],
+    ["M9", 216.762, 170.780],
+    ["M9", 216.762, 256.780],
+    ["M9", 216.762, 260.280],
+    ["M9", 216.762, 263.780],
+    ["M9", 216.762, 267.280],
+    ["M9", 216.762, 270.780],
+    ["M9", 266.762, 6.780],
+    ["M9", 266.762, 10.280],
+    ["M9", 266.762, 13.780],
+    ["M9", 266.762, 17.280],
+    ["M9", 266.762, 20.780],
+    ["M9", 266.762, 106.780],
+    ["M9", 266.762, 110.280],
+    ["M9", 266.762, 113.780],
+    ["M9", 266.762, 117.280],
+    ["M9", 266.762, 120.780],
+    ["M9", 266.762, 206.780],
+    ["M9", 266.762, 210.280],
+    ["M9", 266.762, 213.780],
+    ["M9", 266.762, 217.280],
+    ["M9", 266.762, 220.780],
+    ["M9", 316.762, 56.780],
+    ["M9", 316.762, 60.280],
+    ["M9", 316.762, 63.780],
+    ["M9", 316.762, 67.280],
+    ["M9", 316.762, 70.780],
+    ["M9", 316.762, 156.780],
+    ["M9", 316.762, 160.280],
+    ["M9", 316.762, 163.780],
+    ["M9", 316.762, 167.280],
+    ["M9", 316.762, 170.780],
+    ["M9", 316.762, 256.780],
+    ["M9", 316.762, 260.280],
+    ["M9", 316.762, 263.780],
+    ["M9", 316.762, 267.280],
+    ["M9", 316.762, 270.780],
+    ["M9", 366.762, 6.780],
+    ["M9", 366.762, 10.280],
+    ["M9", 366.762, 13.780],
+    ["M9", 366.762, 17.280],
+    ["M9", 366.762, 20.780],
+    ["M9", 366.762, 106.780],
+    ["M9", 366.762, 110.280],
+    ["M9", 366.762, 113.780],
+    ["M9", 366.762, 117.280],
+    ["M9", 366.762, 120.780],
+    ["M9", 366.762, 206.780],
+    ["M9", 366.762, 210.280],
+    ["M9", 366.762, 213.780],
+    ["M9", 366.762, 217.280],
+    ["M9", 366.762, 220.780],
+    ["M9", 416.762, 56.780],
+    ["M9", 416.762, 60.280],
+    ["M9", 416.762, 63.780],
+    ["M9", 416.762, 67.280],
+    ["M9", 416.762, 70.780],
+    ["M9", 416.762, 156.780],
+    ["M9", 416.762, 160.280],
+    ["M9", 416.762, 163.780],
+    ["M9", 416.762, 167.280],
+    ["M9", 416.762, 170.780],
+    ["M9", 416.762, 256.780],
+    ["M9", 416.762, 260.280],
+    ["M9", 416.762, 263.780],
+    ["M9", 416.762, 267.280],
+    ["M9", 416.762, 270.780],
+    ["M9", 466.762, 6.780],
+    ["M9", 466.762, 10.280],
+    ["M9", 466.762, 13.780],
+    ["M9", 466.762, 17.280],
+    ["M9", 466.762, 20.780],
+    ["M9", 466.762, 106.780],
+    ["M9", 466.762, 110.280],
+    ["M9", 466.762, 113.780],
+    ["M9", 466.762, 117.280],
+    ["M9", 466.762, 120.780],
+    ["M9", 466.762, 206.780],
+    ["M9", 466.762, 210.280],
+    ["M9", 466.762, 213.780],
+    ["M9", 466.762, 217.280],
+    ["M9", 466.762, 220.780],
+    ["M9", 516.762, 56.780],
+    ["M9", 516.762, 60.280],
+    ["M9", 516.762, 63.780],
+    ["M9", 516.762, 67.280],
+    ["M9", 516.762, 70.780],
+    ["M9", 516.762, 156.780],
+    ["M9", 516.762, 160.280],
+    ["M9", 516.762, 163.780],
+    ["M9", 516.762, 167.280],
+    ["M9", 516.762, 170.780],
+    ["M9", 516.762, 256.780],
+    ["M9", 516.762, 260.280],
+    ["M9", 516.762, 263.780],
+    ["M9", 516.762, 267.280],
+    ["M9", 516.762, 270.780],
+    ["M9", 566.762, 6.780],
+    ["M9", 566.762, 10.280],
+    ["M9", 566.762, 13.780],
+    ["M9", 566.762, 17.280],
+    ["M9", 566.762, 20.780],
+    ["M9", 566.762, 106.780],
+    ["M9", 566.762, 110.280],
+    ["M9", 566.762, 113.780],
+    ["M9", 566.762, 117.280],
+    ["M9", 566.762, 120.780],
+    ["M9", 566.762, 206.780],
+    ["M9", 566.762, 210.280],
+    ["M9", 566.762, 213.780],
+    ["M9", 566.762, 217.280],
+    ["M9", 566.762, 220.780],
+    ["M9", 616.762, 56.780],
+    ["M9", 616.762, 60.280],
+    ["M9", 616.762, 63.780],
+    ["M9", 616.762, 67.280],
+    ["M9", 616.762, 70.780],
+    ["M9", 616.762, 156.780],
+    ["M9", 616.762, 160.280],
+    ["M9", 616.762, 163.780],
+    ["M9", 616.762, 167.280],
+    ["M9", 616.762, 170.780],
+    ["M9", 616.762, 256.780],
+    ["M9", 616.762, 260.280],
+    ["M9", 616.762, 263.780],
+    ["M9", 616.762, 267.280],
+    ["M9", 616.762, 270.780],
+    ["M9", 666.762, 6.780],
+    ["M9", 666.762, 10.280],
+    ["M9", 666.762, 13.780],
+    ["M9", 666.762, 17.280],
+    ["M9", 666.762, 20.780],
+    ["M9", 666.762, 106.780],
+    ["M9", 666.762, 110.280],
+    ["M9", 666.762, 113.780],
+    ["M9", 666.762, 117.280],
+    ["M9", 666.762, 120.780],
+    ["M9", 666.762, 206.780],
+    ["M9", 666.762, 210.280],
+    ["M9", 666.762, 213.780],
+    ["M9", 666.762, 217.280],
+    ["M9", 666.762, 220.780]
 ]
 
 # Coverage exclusions

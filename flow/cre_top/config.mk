@@ -7,6 +7,7 @@ PROJECT     := $(abspath $(TOP_FLOW)/../..)
 DESIGN_JSON ?= $(PROJECT)/design.json
 SOURCE_ROOT ?= $(PROJECT)
 SLICE_VIEWS ?= $(PROJECT)/build/cre_slice/views
+SLICE_GDS   ?= $(PROJECT)/build/cre_slice/results/6_final.gds
 MACRO_LIB    = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 export DESIGN_NAME     = cre_top
@@ -44,6 +45,7 @@ export ADDITIONAL_LIBS  = $(MACRO_LIB) $(SLICE_VIEWS)/cre_slice_slow.lib
 export ADDITIONAL_LEFS  = $(SLICE_VIEWS)/cre_slice.lef
 endif
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS  = $(SLICE_GDS)
 
 export HOLD_BUF_CELL         = BUFx2_ASAP7_75t_R
 export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/parasitics.tcl
@@ -96,12 +98,16 @@ export POST_GLOBAL_PLACE_TCL         = $(COMMON_FLOW)/place_checks.tcl
 # -----------------------------------------------------------------------------
 # Clock tree and timing repair
 # -----------------------------------------------------------------------------
-# The tree starts at the core clock multiplexer and passes the register clock
-# gate. The slices are sinks whose views give their own insertion delay.
-# post_cts.tcl takes the builder's delay buffers out again.
+# The tree starts at the core clock multiplexer and passes the register and
+# lane clock gates. The slice clock pins are taken off before the tree and
+# fed after it ahead of the registers by the slices' own insertion delay
+# (clock_balance.tcl).
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CLOCK_DELAY_CELL       = BUFx2_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
+export TOP_FLOW_DIR           = $(TOP_FLOW)
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
 

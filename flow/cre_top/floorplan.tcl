@@ -18,15 +18,22 @@ set pitch   $::env(STRAP_PITCH)
 set channel $::env(ARRAY_CHANNEL)
 
 # The rows are one whole number of strap pitches apart, so the north row's M6
-# straps lie under the same M8 straps as the south row's. The channel is the
-# smallest such gap of at least 6 um, which stays under 12 um.
-set row_step    [expr {ceil(($height + 6.0) / $pitch) * $pitch}]
+# straps lie under the same M8 straps as the south row's. The row channel is
+# the widest such gap within the channel limit, since every net of the north
+# row turns along it to reach its pin.
+set row_step    [expr {floor(($height + $channel) / $pitch) * $pitch}]
 set row_channel [expr {$row_step - $height}]
-if {$row_channel > $channel} {
-    utl::error FLW 931 "Row channel of $row_channel um exceeds $channel um."
+if {$row_channel < 6.0} {
+    utl::error FLW 931 "Row channel of $row_channel um is under 6 um."
 }
 
-set array_width  [expr {4 * $width + 3 * $channel}]
+# Columns step by a multiple of the slice pin grid, so every column channel is
+# the same and within the limit.
+set grid_x         0.432
+set column_step    [expr {floor(($width + $channel) / $grid_x) * $grid_x}]
+set column_channel [expr {$column_step - $width}]
+
+set array_width  [expr {4 * $width + 3 * $column_channel}]
 set array_height [expr {$row_step + $height}]
 
 # -----------------------------------------------------------------------------
@@ -91,9 +98,12 @@ set west_band   [expr {ceil($west_band / $pitch) * $pitch}]
 set core_span   [expr {$west_band + $array_width + 2.0}]
 set south_band  [expr {ceil($south_area / $utilization / $core_span / $pitch) * $pitch}]
 
-# The band depths are kept on the block for the macro placement step.
-odb::dbDoubleProperty_create $block west_band  $west_band
-odb::dbDoubleProperty_create $block south_band $south_band
+# The band depths and array steps are kept on the block for the macro
+# placement step.
+odb::dbDoubleProperty_create $block west_band   $west_band
+odb::dbDoubleProperty_create $block south_band  $south_band
+odb::dbDoubleProperty_create $block column_step $column_step
+odb::dbDoubleProperty_create $block row_step    $row_step
 
 # -----------------------------------------------------------------------------
 # Core and die
@@ -118,5 +128,5 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 puts [format "Top cells     %10.1f um2, %.1f um2 west and %.1f um2 south with scan flops" $total_area $west_area $south_area]
 puts [format "Bands         %10.3f um west, %.3f um south at %.0f%%" $west_band $south_band [expr {100 * $utilization}]]
 puts [format "Slice         %10.3f x %.3f um" $width $height]
-puts [format "Channels      %10.3f um between columns, %.3f um between rows" $channel $row_channel]
+puts [format "Channels      %10.3f um between columns, %.3f um between rows" $column_channel $row_channel]
 puts [format "Top die       %10.3f x %.3f um" $die_width $die_height]

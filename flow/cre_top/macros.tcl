@@ -23,26 +23,49 @@ if {[dict size $slices] != 8} {
 
 set master [[dict get $slices 0] getMaster]
 set width  [expr {double([$master getWidth]) / $dbu}]
-set west   [[odb::dbDoubleProperty_find $block west_band] getValue]
-set south  [[odb::dbDoubleProperty_find $block south_band] getValue]
-set left   [expr {double([$core xMin]) / $dbu + $west}]
-set bottom [expr {double([$core yMin]) / $dbu + $south}]
-set step_x [expr {$width + $::env(ARRAY_CHANNEL)}]
-
-# The row step is recomputed as the floorplan did, from the slice height.
 set height [expr {double([$master getHeight]) / $dbu}]
-set pitch  $::env(STRAP_PITCH)
-set step_y [expr {ceil(($height + 6.0) / $pitch) * $pitch}]
+foreach name {west_band south_band column_step row_step} {
+    set $name [[odb::dbDoubleProperty_find $block $name] getValue]
+}
 
-# Columns start on a common multiple of the site and of the M3 and M5 pitches,
-# so the slice pins stay on the top's tracks. Rows start on the row grid, and
-# the row step is a whole number of rows.
+# The first column starts on a common multiple of the site and of the M3 and
+# M5 pitches, and the column step is one too, so the slice pins stay on the
+# top's tracks. Rows start on the row grid, and the row step is a whole
+# number of rows.
 set grid_x 0.432
 set grid_y 0.270
+set left   [expr {round((double([$core xMin]) / $dbu + $west_band) / $grid_x) * $grid_x}]
+set bottom [expr {round((double([$core yMin]) / $dbu + $south_band) / $grid_y) * $grid_y}]
 dict for {index inst} $slices {
-    set x [expr {round(($left + ($index / 2) * $step_x) / $grid_x) * $grid_x}]
-    set y [expr {round($bottom / $grid_y) * $grid_y + ($index % 2) * $step_y}]
+    set x [expr {$left + ($index / 2) * $column_step}]
+    set y [expr {$bottom + ($index % 2) * $row_step}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
     puts [format "  %-24s %9.3f %9.3f" [$inst getName] $x $y]
 }
+
+# -----------------------------------------------------------------------------
+# Channels kept free of cells
+# -----------------------------------------------------------------------------
+# Every net of the north row turns along the row channel to its pin, and the
+# placer filled that channel with drain cells, which left the router short of
+# horizontal tracks under slice 5 (run T-GR-1). The blockages are soft, so
+# the placer keeps logic out while repair buffers on the nets that cross the
+# slices may still stand there: with hard ones, 127 such buffers found no
+# legal site within reach (DPL-0036, run T-PL-8).
+proc micron_box {block x1 y1 x2 y2} {
+    set dbu [$block getDbUnitsPerMicron]
+    set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    $blockage setSoft
+}
+
+set right [expr {$left + 3 * $column_step + $width}]
+set top   [expr {$bottom + $row_step + $height}]
+micron_box $block $left [expr {$bottom + $height}] $right [expr {$bottom + $row_step}]
+for {set column 0} {$column < 3} {incr column} {
+    set channel_left [expr {$left + $column * $column_step + $width}]
+    micron_box $block $channel_left $bottom [expr {$left + ($column + 1) * $column_step}] $top
+}
+puts [format "Channel blockages: row %.3f um, columns %.3f um" \
+    [expr {$row_step - $height}] [expr {$column_step - $width}]]

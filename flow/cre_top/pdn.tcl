@@ -84,3 +84,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -macro -cells cre_slice -voltage_domains CORE \
     -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# -----------------------------------------------------------------------------
+# Clock multiplexer
+# -----------------------------------------------------------------------------
+# The core clock leaves the test multiplexer through one kit cell, which
+# placement repair once cloned and so split the tree in two (run T-CTS-2).
+# It is kept from repair once its supplies are joined, since global_connect
+# skips a dont_touch cell.
+set clock_loads [[[$block findBTerm clk] getNet] getITerms]
+if {[llength $clock_loads] != 1} {
+    utl::error FLW 930 "The clock port drives [llength $clock_loads] pins, not one multiplexer."
+}
+set clock_root [[lindex $clock_loads 0] getInst]
+$clock_root setDoNotTouch 1
+puts "Clock root [$clock_root getName] ([[$clock_root getMaster] getName]), dont_touch"

@@ -1,0 +1,209 @@
+==========================================
+Top: second clock tree, route and sign-off
+==========================================
+
+The top was taken from a new synthesis through its clock tree, global and
+detailed route on commit 8390136 (one clock gate per lane group, the clock
+multiplexer as one kit cell) with the views of the new slice written from
+its clock-tree database, copied to ``build/slice_views_cts``. Before those
+arrived, the clock tree was worked out on a copy of the T-PL-7 database
+(f23eee1) with the older slice views. The working tree held the flow
+changes that this record's commit adds. Logs are in ``build/cre_top/logs``
+and, for the first part, ``build/cre_top_tpl7/logs``.
+
+
+1. Runs
+=======
+
+The runs are listed below with their wall time at the thread count given.
+
+=========  ================================================  =======  ==========
+Run        Command or step                                   Threads  Wall time
+=========  ================================================  =======  ==========
+T-CTS-3    ``make top-cts`` on T-PL-7, one gate per lane      3        1.7 min
+           cloned, slices taken off, hook that only reports
+T-CTS-4    ``clock_balance.tcl`` on T-CTS-3's tree, five      2 to 3   4 to 9 min
+           versions, the last kept
+T-FP-8     ``make top-floorplan``, hard channel blockages     3        2.5 min
+T-PL-8     ``make top-place`` on T-FP-8                       3        stopped
+T-SYN-13   ``make top-synth``                                 6        3.9 min
+T-FP-9     ``make top-floorplan``                             6        0.6 min
+T-PL-9     ``make top-place`` (steps 3_3 to 3_5 run again)    6        14.5 min
+T-PL-9     ``make top-place-report``                          4        2.5 min
+T-CTS-5    ``make top-cts`` with a hook that only reports,    4, 6     1.7 min,
+           then ``post_cts.tcl`` on that tree                          22.6 min
+T-CTS-5    ``make top-clock-report``, slow and fast           1        1 min each
+=========  ================================================  =======  ==========
+
+
+2. Floorplan
+============
+
+The column step is now a whole multiple of the slice pin grid (0.432 um)
+within the channel limit, so all three column channels are equal. The row
+step stays a whole number of strap pitches, now the largest one within the
+limit. The floorplan step gave these lines:
+
+::
+
+    Clock root    u_clock_reset.u_clock_mux.u_cell (AO22x2_ASAP7_75t_R), dont_touch
+    Bands             21.600 um west, 54.000 um south at 40%
+    Slice            157.680 x 105.840 um
+    Channels          11.664 um between columns, 7.560 um between rows
+    Top die          691.524 x 277.560 um
+
+The overflow of run T-GR-1 lay in the row channel under slice 5, where the
+placer had put drain cells (2,866 in the whole row channel) below a group
+of 129 slice pins in 10 um. The channels between the slices are therefore
+placement blockages. Hard blockages (T-PL-8) left 127 repair buffers
+(``wire*``, ``place*``) on nets crossing the slices without a legal site
+within the legaliser's reach:
+
+::
+
+    [INFO DPL-0034] Detailed placement failed on the following 127 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+They are soft blockages since T-FP-9, which keep the placer's logic out and
+let such buffers stand there. The new slice also spreads its pins along its
+south edge.
+
+Run T-PL-9 first stopped in the placement checks: ``global_connect`` skips a
+dont_touch cell, so the multiplexer, marked in the floorplan step, had no
+supply nets. Its supplies were joined on ``3_2_place_iop.odb`` and steps
+3_3 to 3_5 were run again. The flag is now set at the end of the power grid
+script, after the supplies are joined.
+
+
+3. Placement (T-PL-9)
+=====================
+
+The placement report gives these lines, at the slow corner with ideal
+clocks:
+
+::
+
+    wns max -60.03
+    tns max -1886.49
+    worst slack min 11.61
+    Total          8781316       2275084           25.91%             2 /  6 / 77286
+
+The worst paths are the results-ready fan-out to ``u_drain.select_one`` and
+``select_zero`` (-56 ps) and the register-port reset to its synchronizer
+(-60 ps). The five-round overflow lies on M3 (53,912) and M5 (22,080) over
+the slices, as in T-PL-7.
+
+
+4. Clock tree
+=============
+
+4.1 Tree builder's balance (T-CTS-3)
+------------------------------------
+
+With the slice clock pins off the net and one gate per lane, the builder put
+83 delay buffers into the tree: 35 between the clock port and the
+multiplexer, 8 on the test clock, 31 ahead of the register clock gate and
+2 to 3 ahead of some lane gates. The report at the slow corner gave:
+
+=====================================  ========  =====================
+Branch                                 Sinks     Arrival (ps)
+=====================================  ========  =====================
+multiplexer, ungated                   6,002     682 to 803
+lane gates 0 to 3                      2,899     617 to 745
+register clock gate                    174       1,355 to 1,360
+=====================================  ========  =====================
+
+4.2 Balance script (T-CTS-4)
+----------------------------
+
+``flow/cre_top/clock_balance.tcl``, sourced by ``post_cts.tcl``, does the
+following on the builder's tree:
+
+- It takes out every delay buffer except a chain that feeds one gate alone.
+  The gated branches then lay within 22 ps of the mean register (654 ps)
+  but for the register clock, whose chain it then trims, 26 of 31 buffers,
+  to 675 ps.
+- It feeds the slice pins from a branch of their own: a buffer beside the
+  multiplexer, one at the centre of the array, one under each half and one
+  under each column, which drives the south slice's pin and a buffer beside
+  the north slice's pin.
+- It puts one buffer beside the multiplexer for both trees, and delays the
+  register tree's root with buffers until the latest slice pin is due,
+  that is one slice insertion delay (the mean of the views'
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs) ahead of the
+  mean register.
+- It gives each early slice pin delay cells.
+
+Versions that did not serve are listed below.
+
+=====================================================  =====================
+Version                                                Slice pins (ps)
+=====================================================  =====================
+pins fed from the nearest register-tree net early      1,380 to 1,578
+enough (only the multiplexer and the first two levels
+qualified, up to 333 um away)
+own branch, 5 stages                                   524 south, 608 north
+own branch with repeaters every 60 um                  552 south, 658 north
+register root delayed by ``insert_buffer`` or a chain  diverged (45 buffers)
+on the multiplexer's output
+=====================================================  =====================
+
+The last case showed that the multiplexer, a small cell, was the slow part
+of both trees: one buffer between it and the register tree took the
+registers from 654 to 581 ps and the slice pins from 526 to 405 ps. With
+that buffer first, seven delay buffers, and one to three delay cells a
+slice pin, the pins came within 4 to 12 ps of their due 513 ps on T-PL-7.
+
+4.3 Tree on the new placement (T-CTS-5)
+---------------------------------------
+
+The builder made 1,604 buffers for 17 clock gates and put 54 delay buffers
+in. The balance script gave:
+
+::
+
+    Delay buffers taken out: 29, kept ahead of gates: 25, mean register arrival 559.3 ps
+    Slice tree 193.0 to 253.9 ps from the views, pins due at 335.8 ps
+    Register tree root delayed by 8 buffers, mean register arrival 755.5 ps, slice pins due at 532.1 ps
+
+Repair then ran on both corners:
+
+::
+
+    worst slack max -178.26      (before repair)
+    worst slack min -344.89
+    [INFO RSZ-0051] Resized 505 instances: 203 up, 0 up match, 0 down, 302 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 3711 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 440 hold buffers.
+    worst slack max -99.58
+    worst slack min -275.22
+
+With one corner loaded at a time (``make top-clock-report``) the tree
+reads as below. The hold figure of the repair is the mixed-corner reading
+that the closing notes warn of. The slice pins are given against their due
+time, the mean register less the slice's own tree.
+
+===================================  ================  ================
+Figure                               Slow              Fast
+===================================  ================  ================
+clk latency, min to max              575 to 864 ps     328 to 526 ps
+clk skew (report_clock_skew)         289 ps            197 ps
+ungated registers, mean              758 ps            440 ps
+gated branches, means                695 to 858 ps     not read
+register clock branch, mean          772 ps            438 ps
+slice pins                           537 to 542 ps     306 to 316 ps
+slice pins due                       534 ps            298 ps
+worst setup slack                    -166.0 ps         -5.0 ps
+total negative slack                 -16.6 ns          -0.02 ns
+worst hold slack                     -10.2 ps          -8.9 ps
+===================================  ================  ================
+
+The slices now sit within 8 ps (slow) and 18 ps (fast) of their due time,
+against a spread of 280 ps in run T-CTS-2. The skew that is left is
+inside the register tree: lane 0's gate group 1 (858 ps) and lane 2's
+groups 0 and 2 (799 to 808 ps) end up to 100 ps after the mean, since the
+script shortens late chains but does not delay early branches. The worst
+hold paths are input ports to the ingress's first register
+(``ctb_payload`` to ``u_ingress.p0_payload``).
