@@ -80,7 +80,7 @@ top-route:
 	$(TOP_FLOW) do-route
 
 top-finish:
-	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-finish do-gds
 
 # -----------------------------------------------------------------------------
 # Power sources

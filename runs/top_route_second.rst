@@ -207,3 +207,75 @@ groups 0 and 2 (799 to 808 ps) end up to 100 ps after the mean, since the
 script shortens late chains but does not delay early branches. The worst
 hold paths are input ports to the ingress's first register
 (``ctb_payload`` to ``u_ingress.p0_payload``).
+
+
+5. Global route (T-GR-2)
+========================
+
+Global route ran in the flow's step (``make top-route`` with
+``SKIP_INCREMENTAL_REPAIR=1``, 6 threads) and ended without overflow after
+13 of its 30 rounds, in 15.9 min and 5.2 GB:
+
+::
+
+    M2             1644416        618320           37.60%             0 /  0 /  0
+    M3             2041650        572088           28.02%             0 /  0 /  0
+    M4             1593197        583581           36.63%             0 /  0 /  0
+    M5             1482448        227544           15.35%             0 /  0 /  0
+    M6             1012001        358918           35.47%             0 /  0 /  0
+    M7             1487819         71508            4.81%             0 /  0 /  0
+    Total          9261531       2431959           26.26%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1631085 um
+
+The sums of the overflow in the router's congestion reports are compared
+with run T-GR-1 below. The overflow of the early rounds lies over the
+south row of slices (y = 60 to 160 um), where the abstract leaves no
+horizontal layer, and the router moves it into the channels and the band.
+
+======  ==============  ==============
+Round   T-GR-1          T-GR-2
+======  ==============  ==============
+5       13,351          12,471
+10      14,337          10,025
+13      not given       0
+30      111             not reached
+======  ==============  ==============
+
+The row channel is now 7.56 um, against 10.53 um in T-GR-1, since the new
+slice is 105.84 um tall and the rows stay a whole number of strap pitches
+apart within the 12 um limit. Its overflow went all the same, with the
+slice pins spread along the edge and the channel kept free of cells.
+
+With global-route parasitics (``make top-clock-report REPORT_STAGE=5_1_grt``,
+one corner loaded at a time) the tree is no longer balanced:
+
+==================================  ================  ================
+Figure                              Slow              Fast
+==================================  ================  ================
+clk latency, min to max             607 to 1,198 ps   346 to 826 ps
+clk skew                            591 ps            480 ps
+ungated registers, mean             853 ps            509 ps
+slice pins                          600 to 944 ps     351 to 657 ps
+worst setup slack                   -989.5 ps         -545.1 ps
+worst hold slack                    -132.8 ps         -189.4 ps
+total negative slack                -548.9 ns         -246.4 ns
+==================================  ================  ================
+
+The long legs of the slice branch are the cause. On the placement
+estimate they were M5 wires (``set_wire_rc -clock -layer M5``), but the
+router may take clock nets from M2 upwards, and with its routes the leg
+under half 0 took 261 ps and the leg to the north pin of column 1 258 ps:
+
+::
+
+     2  261.41  531.04 ^ clock_slice_half_0/Y (BUFx12_ASAP7_75t_L)
+     2   98.59  629.64 ^ clock_slice_column_1/Y (BUFx12_ASAP7_75t_L)
+     1  257.92  887.56 ^ clock_slice_north_1/Y (BUFx12_ASAP7_75t_L)
+     1   54.69  942.25 ^ clock_delay_g_slice_3_u_slice_023516/Y (BUFx2_ASAP7_75t_L)
+
+The worst hold path therefore ends at slice 3, whose pin is clocked at
+944 ps against 630 ps due. The register tree's own skew grew in the same
+way (lane 2's gate groups 0 and 2 at 931 to 942 ps). The branch needs its
+long legs on M5 to M7 with a non-default rule, or a repeater under each
+slice, and the balance must be measured on routed clock nets; this was not
+done in the session.
