@@ -74,7 +74,10 @@ export BUMP_PITCH         = 50.0
 export BUMP_PAD           = 16.0
 export PRE_FLOORPLAN_TCL  = $(TOP_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
-export SCAN_EXCLUDE       = _sync
+# The TAP's flops take tck from the port, beside the core tree that the clock
+# multiplexer feeds in shift, so they stay out of the chains rather than
+# cross between the two trees without a lockup latch.
+export SCAN_EXCLUDE       = _sync|^u_tap\.
 
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export MACRO_PLACE_HALO    = 2 2
