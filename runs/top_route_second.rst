@@ -33,6 +33,11 @@ T-PL-9     ``make top-place-report``                          4        2.5 min
 T-CTS-5    ``make top-cts`` with a hook that only reports,    4, 6     1.7 min,
            then ``post_cts.tcl`` on that tree                          22.6 min
 T-CTS-5    ``make top-clock-report``, slow and fast           1        1 min each
+T-GR-2     ``make top-route`` (global route step)             6        15.9 min
+T-RT-1     detailed route, up to 15 iterations                6        stopped
+T-RT-1     detailed route, one iteration                      6        killed
+SO-T-E1    ``signoff run --early`` on ``5_1_grt.odb``         2        9 min
+T-SO-1     ``signoff run`` in two parts (section 7)           2, 3     37 min
 =========  ================================================  =======  ==========
 
 
@@ -279,3 +284,92 @@ way (lane 2's gate groups 0 and 2 at 931 to 942 ps). The branch needs its
 long legs on M5 to M7 with a non-default rule, or a repeater under each
 slice, and the balance must be measured on routed clock nets; this was not
 done in the session.
+
+
+6. Detailed route (T-RT-1)
+==========================
+
+The detailed route started after the slice's route had ended. Its first
+attempt, with up to 15 iterations, was at 80% of its first iteration after
+31 min, with 36,072 violations and 18.7 GB:
+
+::
+
+        Completing 80% with 36072 violations.
+        elapsed time = 00:31:02, memory = 18713.57 (MB).
+
+At that rate the later iterations would have run past the session's end,
+so it was stopped and run again with ``DETAILED_ROUTE_END_ITERATION=1``
+(the first iteration alone) and ``SKIP_ANTENNA_REPAIR_POST_DRT=1``, to reach
+a final database and GDS. The second attempt was ended by the kernel at 90%
+of that iteration, with 40,032 violations, after 49 min and a peak of
+21.0 GB, while other work held most of the machine's memory:
+
+::
+
+        Completing 90% with 40032 violations.
+        elapsed time = 00:42:23, memory = 20089.25 (MB).
+    Command terminated by signal 9
+    Elapsed time: 49:19.46[h:]min:sec. CPU time: user 16225.60 sys 543.80 (566%). Peak memory: 21023672KB.
+
+No routed database was written, so the finish step, the GDS merge with the
+slice's GDS and the routed picture were not reached. The last database is
+``5_1_grt.odb`` of run T-GR-2.
+
+
+7. Sign-off (T-SO-1)
+====================
+
+The sign-off run was made in two parts, the function checks while the top
+was routed, and the rest once the route had failed:
+
+::
+
+    signoff run signoff/cre_top.toml -j 2 --only lock,design,bench,coverage,mutants --out build/so-top-func
+    signoff run signoff/cre_top.toml -j 3 --only size,gatesim,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record --out build/so-top-full
+
+The verdicts are listed below.
+
+==========================================  ========  ===================================================
+Checks                                      Verdict   Figure or cause
+==========================================  ========  ===================================================
+design, bench, coverage, mutants            pass      ``bench_throughput_gbps`` 419.1,
+                                                      ``bench_same_address_cycles`` 9; mutants 1,349 s
+lock                                        n/a       no lock folder
+size                                        open      104,925 cells against 43,500
+gatesim                                     open      synthesized netlist: every run stops on the slice
+                                                      assertion ``one_write_per_bank``
+                                                      (cre_hazard_tracker.sv:168) in ``g_slice[1]``;
+                                                      final netlist missing
+equiv, rtl, structure, crossings,           open      no ``6_final.odb``
+placement, macros, grid, routing, antenna,
+power, ir, drc, lvs, corners, parasitics,
+slack, clocks, electrical, levels
+sdc, constrained, exceptions                error     no ``6_final.odb`` (not on the open list)
+goals                                       error     the second part measured no bench figures
+record                                      error     ``runs/signoff.csv`` has no row for cre_top
+frozen, rebuilt, faults                     n/a       none listed
+==========================================  ========  ===================================================
+
+The constraints were also judged on the global-routed database with
+``signoff run signoff/cre_top.toml --early build/cre_top/results/5_1_grt.odb``
+(ideal clocks, no parasitics): placement (taps on all 115,964 cells), sdc,
+constrained and exceptions passed, with 111,320 timed endpoints and 25
+exceptions covering 472 endpoints.
+
+
+8. Not run or open
+==================
+
+- No detailed route ended, so there is no final database, GDS, routed
+  picture or extracted timing of the top. The final slice views (written
+  at the slice's final step, the LEF equal to the clock-tree one) were
+  not used by any top run.
+- The tree is balanced on placement estimates only. On global-route
+  parasitics its skew is 591 ps (slow), from the slice branch's long legs
+  and the lane gate groups, and timing was not repaired at global route.
+- The gate-level bench on the synthesized netlist fails on a slice
+  assertion, which points at the slice netlist that the run reads and was
+  not followed up.
+- Detailed route of the top needs more memory than was free (over 21 GB
+  in its first iteration at 6 threads) and about 45 min an iteration.
