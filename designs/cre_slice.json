@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/cre_pkg.sv",
     "rtl/slice/cre_slice_pkg.sv",
+    "rtl/common/cre_reset_seen.sv",
     "rtl/slice/cre_bank.sv",
     "rtl/slice/cre_bist_collar.sv",
     "rtl/slice/cre_comp_adder.sv",

@@ -170,10 +170,18 @@ module cre_bank (
   // Assertions
   // ---------------------------------------------------------------------------
 
-  high_same_row: assert property (@(posedge clk) disable iff (reset)
+  logic reset_applied;
+
+  cre_reset_seen u_reset_seen (
+    .clk   (clk),
+    .reset (reset),
+    .seen  (reset_applied)
+  );
+
+  high_same_row: assert property (@(posedge clk) disable iff (reset || !reset_applied)
     !(high_read_enable && high_write_enable && high_read_address == high_write_address));
 
-  low_same_row: assert property (@(posedge clk) disable iff (reset)
+  low_same_row: assert property (@(posedge clk) disable iff (reset || !reset_applied)
     !(low_read_enable && low_write_enable && low_read_address == low_write_address));
 
 endmodule

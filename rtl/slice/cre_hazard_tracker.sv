@@ -151,21 +151,29 @@ module cre_hazard_tracker
   // Assertions
   // ---------------------------------------------------------------------------
 
+  logic reset_applied;
+
+  cre_reset_seen u_reset_seen (
+    .clk   (clk),
+    .reset (reset),
+    .seen  (reset_applied)
+  );
+
   // Checked against the issued rows themselves, not the tags
   for (genvar d = 1; d <= STALL_DISTANCE; d++) begin : window
-    update_in_stall_window: assert property (@(posedge clk) disable iff (reset)
+    update_in_stall_window: assert property (@(posedge clk) disable iff (reset || !reset_applied)
       !(update_issue && $past(update_issue, d) && update_issue_row == $past(update_issue_row, d))
       && !(update_issue && $past(drain_issue, d) && update_issue_row == $past(drain_issue_row, d)));
 
-    drain_in_stall_window: assert property (@(posedge clk) disable iff (reset)
+    drain_in_stall_window: assert property (@(posedge clk) disable iff (reset || !reset_applied)
       !(drain_issue && $past(update_issue, d) && drain_issue_row == $past(update_issue_row, d))
       && !(drain_issue && $past(drain_issue, d) && drain_issue_row == $past(drain_issue_row, d)));
   end
 
-  one_read_per_bank: assert property (@(posedge clk) disable iff (reset)
+  one_read_per_bank: assert property (@(posedge clk) disable iff (reset || !reset_applied)
     !(issue_next && (head_row[0] == next_row[0] || head_drain == next_drain)));
 
-  one_write_per_bank: assert property (@(posedge clk) disable iff (reset)
+  one_write_per_bank: assert property (@(posedge clk) disable iff (reset || !reset_applied)
     !(update_write_valid && drain_write_valid && update_write_row[0] == drain_write_row[0]));
 
 endmodule

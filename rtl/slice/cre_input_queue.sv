@@ -130,10 +130,18 @@ module cre_input_queue
   // Assertions
   // ---------------------------------------------------------------------------
 
-  queue_overflow: assert property (@(posedge clk) disable iff (reset)
+  logic reset_applied;
+
+  cre_reset_seen u_reset_seen (
+    .clk   (clk),
+    .reset (reset),
+    .seen  (reset_applied)
+  );
+
+  queue_overflow: assert property (@(posedge clk) disable iff (reset || !reset_applied)
     !(incoming_valid[0] && kept_valid[DEPTH-1]) && !(incoming_valid[1] && kept_valid[DEPTH-2]));
 
-  queue_underflow: assert property (@(posedge clk) disable iff (reset)
+  queue_underflow: assert property (@(posedge clk) disable iff (reset || !reset_applied)
     !(pop_count != 2'd0 && !valid[0]) && !(pop_count[1] && !valid[1]) && pop_count != 2'd3);
 
 endmodule

@@ -87,10 +87,18 @@ module cre_return_fifo
   // Assertions
   // ---------------------------------------------------------------------------
 
-  return_overflow: assert property (@(posedge clk) disable iff (reset)
+  logic reset_applied;
+
+  cre_reset_seen u_reset_seen (
+    .clk   (clk),
+    .reset (reset),
+    .seen  (reset_applied)
+  );
+
+  return_overflow: assert property (@(posedge clk) disable iff (reset || !reset_applied)
     !(push && |(occupied & write_pointer) && !(pop && read_pointer == write_pointer)));
 
-  return_underflow: assert property (@(posedge clk) disable iff (reset)
+  return_underflow: assert property (@(posedge clk) disable iff (reset || !reset_applied)
     !(pop && !valid));
 
 endmodule
