@@ -13,6 +13,10 @@ verification. This document gives the function, the pipeline, the clocks
 and resets, the test modes, the floorplan and the power grid, with the
 sizes and margins from which they follow.
 
+The RTL is frozen. From freeze on, a change to the design is made as an
+ECO on the frozen database, and the slice and die outlines of section 8
+are goals.
+
 
 1. Function
 ===========
@@ -381,16 +385,21 @@ a ``tck`` output budget. Shift runs at 100 MHz.
 ---------
 
 The slice outline is a 1.5:1 rectangle at 54% utilization of cells and
-macros, with every pin on its south long edge. Its size is derived below
-and is set again from the first synthesis.
+macros, with every pin on its south long edge. The plan's first estimate
+assumed 25,000 cells. The outline below is derived from the synthesized
+netlist of the frozen RTL (run S-SYN-10), with each flop counted at the area
+of the scan flop that replaces it. It is held as a goal from RTL freeze on.
 
 =====================================  ==============================
 Quantity                               Value
 =====================================  ==============================
-standard cells (estimate)              25,000 x 0.12 um2 = 3,000 um2
-macros                                 4 x 8.36 x 33.6 um = 1,124 um2
-outline area at 54%                    4,124 / 0.54 = 7,637 um2
-outline at 1.5:1                       107.0 um x 71.4 um
+standard cells, scan flops included    60,534 cells, 7,542.5 um2
+macros                                 4 x 8.36 x 33.6 um = 1,123.6 um2
+core area at 54%                       8,666.1 / 0.54 = 16,048 um2
+core at 1.5:1, whole rows and sites    155.520 um x 103.680 um
+core area                              16,124 um2 (53.7%)
+die, 1.08 um margin                    157.680 um x 105.840 um
+die area                               16,689 um2
 =====================================  ==============================
 
 Bank 0 is stacked (high word above low word) against the west edge and
@@ -403,8 +412,9 @@ paths lie between the banks, and the input queue and return FIFO near the
 south pins.
 
 The slice has 242 signal pins (update 74, drain 9, return 130, BIST 17,
-clock, reset, status, credit and scan 12). On 107 um of edge that is one
-pin per 0.44 um, placed on M5 and M3.
+clock, reset, status, credit and scan 12). They are placed on M5 and M3,
+in groups by interface, at least three routing tracks apart, so that the
+top's routes can reach each group.
 
 8.2 Top
 -------
@@ -425,6 +435,24 @@ array height                        2 x 71.4 + 12 = 155 um
 west band                           36 um (register block, TAP, BIST, clocks)
 south band                          30 um (ingress, job table, drain, ports)
 die                                 about 500 um x 185 um
+==================================  ============================================
+
+The outline derived from the frozen RTL (run T-FP-9) is held as a goal from
+RTL freeze on. The bands are sized from the synthesized netlist at 40% of
+their area, the channels are whole multiples of the slice pin grid and of
+the strap pitch within the 12 um limit, and the slices have the outline of
+section 8.1.
+
+==================================  ============================================
+Quantity                            Value
+==================================  ============================================
+slice outline                       157.680 um x 105.840 um
+channels between columns            11.664 um
+channel between rows                7.560 um
+west band                           21.600 um
+south band                          54.000 um
+die                                 691.524 um x 277.560 um
+die area                            191,939 um2
 ==================================  ============================================
 
 The south band's depth is set by wiring rather than area. The return buses

@@ -92,6 +92,27 @@ SO-FLAT-2  flat timing, placed    89e84df       +5.2        0            +0.1   
 SO-FLAT-3  flat timing, clocks    89e84df       n/a         n/a          n/a         not routed  not run    n/a             signoff_scripts_second.rst
 SO-PS-1    bump table check       c29e980       n/a         n/a          n/a         n/a         n/a        84 bumps        signoff_scripts_second.rst
 SO-MAKE-1  own scripts via make   c29e980       n/a         n/a          n/a         n/a         n/a        10 stages       signoff_scripts_second.rst
+T-SYN-13   top synthesis          8390136       n/a         n/a          n/a         n/a         n/a        126,530 cells   top_route_second.rst
+T-FP-9     top floorplan          8390136       n/a         n/a          n/a         n/a         n/a        691.5 x 277.6   top_route_second.rst
+T-PL-9     top placement          8390136       -60.0       -1.89        +11.6       77,286 (5)  not run    691.5 x 277.6   top_route_second.rst
+T-CTS-5    top clock tree         8390136       -166.0      -16.6        -10.2       not routed  not run    n/a             top_route_second.rst
+T-GR-2     top global route       8390136       -989.5 (8)  -548.9       -132.8      0 (13)      not run    n/a             top_route_second.rst
+T-RT-1     top detail route       8390136       n/a         n/a          n/a         0           40,032 (9) n/a             top_route_second.rst
+T-SO-1     top sign-off, part     8390136       n/a         n/a          n/a         0           not run    104,925 cells   top_route_second.rst
+T-FP-10    top floorplan          ff1002d       n/a         n/a          n/a         n/a         n/a        691.5 x 277.6   slice_route_second.rst
+S-GS-1     slice gate simulation  ab3d91a       n/a         n/a          n/a         n/a         n/a        22 of 22        slice_route_second.rst
+B-10       RTL bench, 11 runs     ab3d91a       n/a         n/a          n/a         n/a         n/a        n/a             slice_route_second.rst
+SO-IR-1    IR map, slice          ab3d91a       n/a         n/a          n/a         n/a         n/a        0.85% at 1.25x  slice_route_second.rst
+SO-4S-6    four-state, routed     ff1002d       n/a         n/a          n/a         n/a         n/a        vvp crashed     slice_route_second.rst
+SO-4S-10   four-state, routed     5d65f48 (11)  n/a         n/a          n/a         n/a         n/a        0 of 9 unknown  slice_route_second.rst
+B-12       RTL bench, 11 runs     5d65f48 (11)  n/a         n/a          n/a         n/a         n/a        n/a             slice_route_second.rst
+S-GS-2     slice gate simulation  5d65f48 (11)  n/a         n/a          n/a         n/a         n/a        22 of 22        slice_route_second.rst
+CI-4       CI, clean clone        ff1002d       n/a         n/a          n/a         n/a         n/a        passed, 21.6 m  slice_route_second.rst
+T-GS-1     top gate simulation    5d65f48 (10)  n/a         n/a          n/a         n/a         n/a        11 of 11 synth  slice_route_second.rst
+B-11       slice bench            5d65f48 (10)  n/a         n/a          n/a         n/a         n/a        n/a             slice_route_second.rst
+C-S-5      slice coverage         5d65f48 (10)  n/a         n/a          n/a         n/a         n/a        100%, 100%      slice_route_second.rst
+M-S-5      slice mutants          5d65f48 (10)  n/a         n/a          n/a         n/a         n/a        28/30, 17/20    slice_route_second.rst
+S-RTL-1    slice netlist vs RTL   5d65f48 (10)  n/a         n/a          n/a         n/a         n/a        6 of 6          slice_route_second.rst
 =========  =====================  ============  ==========  ===========  ==========  ==========  =========  ==============  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -130,6 +151,16 @@ routes. The final stage read +13.5 ps of setup on the extracted database.
 (7) A working tree of 417511e with the first ECO, which extracted
 parasitics before routing again. DRC gives the spacing markers that
 followed, since fixed.
+
+(8) On global-route parasitics, without repair at that stage.
+
+(9) Violations at 90% of the first iteration, when the kernel ended the
+process for memory (21.0 GB at six threads).
+
+(10) The working tree that was committed as 5d65f48.
+
+(11) 5d65f48 with the macro model's path match rewritten for Icarus, as
+committed next.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run

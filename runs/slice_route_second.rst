@@ -208,6 +208,26 @@ M4 supply pins and the M5 straps of the macro grid, and the four macros'
 supply nodes read 4.5 to 4.8 mV. More straps and vias over the macros need
 the grid rebuilt and the slice routed again, which this pass did not do.
 
+The same change was then made to the slice's assertions, whose RTL runs
+inside the top's gate simulation: the top's synthesized netlist passed its
+eleven runs (T-GS-1), the slice's bench, coverage and mutants passed
+(B-11, C-S-5, M-S-5), and the rtl check found the routed slice equal to the
+frozen RTL (S-RTL-1, six of six items). A fifth whole run (S-SO-5) was
+stopped, since the RTL files changed while it read them and its rtl
+check compared a mixture.
+
+The own scripts read the routed slice as follows: both chains of 3,342
+flops shift clean (SO-SCAN-3), SLVT 15.47% (SO-SLVT-2), the drop map at
+1.25 times peak 5.80 mV on VDD and 5.93 mV on VSS (SO-IR-1, picture
+``cre_slice_ir_vdd.png``). The four-state probe first stopped with a segmentation fault of Icarus's
+vvp (SO-4S-6 to SO-4S-9), with any slice netlist, once the macro model had
+gained its fault hook: vvp fails on a queue of strings in the model's path
+match, even with no plusarg. The match now takes the path's parts one at a
+time. The probe then passed with the routed slice and the top's synthesis
+of ff1002d: no control output unknown after the joint power-on reset, each
+reset alone or both together (SO-4S-10). The slice's gate simulation
+(S-GS-2) and the bench (B-12) passed again with the changed model.
+
 7. Not run or not checked
 =========================
 

@@ -39,32 +39,32 @@ module fakeregfile_128x64 (
     return kept;
   endfunction
 
+  // Icarus stops on a queue of strings, so the parts are taken one at a time.
   function automatic bit path_matches(string own, string path);
-    string parts[$];
     string part = "";
     int    from = 0;
     int    found;
-    for (int i = 0; i <= path.len(); i++) begin
-      if (i < path.len() && path[i] != ".") begin
+    bit    last;
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] != ".") begin
         part = {part, path.substr(i, i)};
-      end else if (part.len() != 0) begin
-        parts.push_back(letters_and_digits(part));
+      end
+      last = (i == path.len() - 1);
+      if ((path[i] == "." || last) && part.len() != 0) begin
+        part = letters_and_digits(part);
+        if (last) begin
+          return own.len() - part.len() >= from && own.substr(own.len() - part.len(), own.len() - 1) == part;
+        end
+        found = -1;
+        for (int at = from; at + part.len() <= own.len() && found < 0; at++) begin
+          if (own.substr(at, at + part.len() - 1) == part) found = at;
+        end
+        if (found < 0) return 1'b0;
+        from = found + part.len();
         part = "";
       end
     end
-    if (parts.size() == 0) return 1'b0;
-
-    // Every part but the last in order, the last at the end
-    for (int index = 0; index < parts.size() - 1; index++) begin
-      found = -1;
-      for (int at = from; at + parts[index].len() <= own.len() && found < 0; at++) begin
-        if (own.substr(at, at + parts[index].len() - 1) == parts[index]) found = at;
-      end
-      if (found < 0) return 1'b0;
-      from = found + parts[index].len();
-    end
-    part = parts[parts.size() - 1];
-    return own.len() - part.len() >= from && own.substr(own.len() - part.len(), own.len() - 1) == part;
+    return 1'b0;
   endfunction
 
   // The parse variables sit at module scope, because a block that declares

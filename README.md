@@ -10,47 +10,47 @@ four 128x64 register-file macros, under a top level, `cre_top`, that holds
 the ingress, the job table, the drain, the AXI4-Lite register port, memory
 BIST and the test access port.
 
-<img src="runs/cre_top_place_third.png" width="480" alt="cre_top after placement">
+<img src="runs/cre_slice_route.png" width="480" alt="cre_slice after routing">
 
-*The top after placement (run T-PL-7): eight slices in a 4 by 2 array over
-the top's south band, with the global router's overflow marked in red.*
+*The slice after routing and its timing ECO (runs S-RT-4, S-ECO-1): the
+four register-file macros stacked in pairs against the west and east
+edges, the pins along the south edge.*
 
-The design is **not signed off**. The RTL of both levels, the bench with
-its mutant and coverage checks, the reference model, the Murphi models, the
-constraints and the project's own sign-off scripts are in. The slice routes
-globally with no overflow and meets setup (+0.4 ps) and hold at both
-corners on estimated parasitics (run S-RT-2), but its detailed route did
-not finish. The top meets placed setup on the current RTL (run T-PL-7). An
-earlier placement was taken through a clock tree and a global route that
-left 139 overflow (run T-GR-1); the top is not routed in detail. The RTL is not frozen. See the open
-items below and `signoff/pending`.
+The design is **not signed off**. The RTL is frozen. The slice is routed to
+a GDS with no violation and passes every sign-off check but static IR drop,
+which reaches 0.68% at its four macros against 0.45% (run S-SO-4). The top
+is placed, has a clock tree balanced to the slices' insertion delay on
+placement estimates, and routes globally without overflow (run T-GR-2),
+but its timing on global routes is far off (-989.5 ps), and its detailed
+route was ended by the kernel for memory in its first iteration (T-RT-1),
+so it has no GDS and no whole sign-off run. See the open items below and
+`signoff/pending`.
 
 ## Targets
 
 Figures name the run that made them; runs/README.rst lists every run with
-its commit and record. CI on commit e69bbbf (run CI-2, 18 minutes) passed
-the bench at both levels with the same throughput and interval, and the
-mutant checks at both levels.
+its commit and record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 937.5 MHz at SS | slice +59.8 ps placed, +33.6 ps after the tree; top +5.2 ps placed, -463.1 ps after an unbalanced tree on the earlier placement | S-PL-5, S-CTS-2, T-PL-7, T-CTS-2 |
-| Placed setup slack, both levels | no worse than -53 ps | slice +59.8 ps, top +5.2 ps (both met) | S-PL-5, T-PL-7 |
-| Hold, both corners | met | slice +9.6 ps after the tree; top -312.7 ps after the tree | S-CTS-2, T-CTS-2 |
-| Throughput, random FP64, fan-in 2 | at least 400 Gb/s | 419.1 Gb/s | B-4 |
-| Same-accumulator update interval | at most 16 cycles | 9 cycles | B-4 |
-| Port to write-back latency | at most 16 cycles | 14 cycles by design (section 2.1 of the specification); 12 measured on the six-cycle adder | SO-LAT-1 |
-| Slice cells | 25,000 (size check counts at most 75,000) | 71,856 at synthesis, 57,837 as the size check counts | S-SYN-5 |
-| Top own cells | 14,500 (size check counts at most 43,500) | 128,274 at synthesis (T-SYN-9); 109,060 as the size check counts on the RTL of 3aecda5 | T-SYN-9 |
-| Total placed cells | about 215,000 | about 703,000 from the two syntheses | S-SYN-5, T-SYN-9 |
+| Core clock, slice | 937.5 MHz at SS | +13.5 ps setup at SS after routing and the timing ECO, every mode | S-SO-4 |
+| Core clock, top | 937.5 MHz at SS | -60.0 ps placed; -166.0 ps after the tree; -989.5 ps on global routes | T-PL-9, T-CTS-5, T-GR-2 |
+| Placed setup slack, both levels | no worse than -53 ps | slice +58.8 ps (met), top -60.0 ps (missed by 7 ps) | S-PL-10, T-PL-9 |
+| Hold, both corners | met | slice +9.6 ps at FF (S-SO-4); top -10.2 ps slow, -8.9 ps fast after the tree, -189.4 ps on global routes | S-SO-4, T-CTS-5, T-GR-2 |
+| Throughput, random FP64, fan-in 2 | at least 400 Gb/s | 419.1 Gb/s | B-9 |
+| Same-accumulator update interval | at most 16 cycles | 9 cycles | B-9 |
+| Port to write-back latency | at most 16 cycles | 14 cycles by design (section 2.1 of the specification); 13 measured | SO-MAKE-1 |
+| Slice cells | 25,000 (size check counts at most 75,000) | 71,856 at synthesis; the size check passes | S-SYN-10, S-SO-4 |
+| Top own cells | 14,500 (size check counts at most 43,500) | 126,530 at synthesis; 109,060 as the size check counts on the RTL of 3aecda5 | T-SYN-12 |
+| Total placed cells | about 215,000 | about 700,000 from the two syntheses | S-SYN-10, T-SYN-12 |
 | `NUM_SLICES` | 8 (6 only by a reviewed redesign, never 7) | 8 | |
-| SLVT share | at most 35% | slice 16.35% placed, top 27.62% at floorplan | SO-SLVT-1 |
-| Slice outline | 1.5:1 at 54% | 57.05% at floorplan (outline sized before the scan swap), 57% after the tree | SO-FP-1, S-CTS-2 |
-| Channels between slices | at most 12 um | 12.204 um in the middle column | SO-FP-1 |
-| Mutants, top | 85% of all, 70% of control | 28 of 30, 18 of 20 | M-T-1 |
-| Mutants, slice | 85% of all, 70% of control | 28 of 30, 17 of 20 | M-S-2 |
-| Coverage, lines and branches | 90% | 100% at both levels after four exclusions with reasons | C-T-2, C-S-2 |
-| Static IR drop | 0.45% slice, 1.7% top | not run | |
+| SLVT share | at most 35% | slice 15.47% routed; top 11.21% placed | SO-SLVT-2, SO-MAKE-1 |
+| Slice outline | 1.5:1 at 54% | 155.520 x 103.680 um core at 53.7% (scan flops counted), 54% placed | S-PL-10 |
+| Channels between slices | at most 12 um | 11.664 um between columns, 7.560 um between rows | T-FP-9 |
+| Mutants, top | 85% of all, 70% of control | 28 of 30, 18 of 20 | M-T-4 |
+| Mutants, slice | 85% of all, 70% of control | 28 of 30, 17 of 20 | M-S-4, S-SO-4 |
+| Coverage, lines and branches | 90% | 100% at both levels after one exclusion with its reason | C-T-5, S-SO-4 |
+| Static IR drop | 0.45% slice, 1.7% top | slice 0.66% VDD, 0.68% VSS at its macros (cells 0.23%), 0.85% at 1.25 times peak; top not run | S-SO-4, SO-IR-1 |
 
 The slice exceeds 28,600 cells, which by the plan's sizing rule would point
 to six slices. Six slices need a reviewed redesign of steering and
@@ -61,93 +61,129 @@ datapath has not been built.
 
 ## Status
 
+The RTL was frozen on commit 5d65f48, after the changes that the layout
+and script runs of this pass called for: one clock gate per lane group and
+the clock multiplexer as a kit cell (top clock tree), a joint reset at
+power-on (four-state check), and assertions that wait for a full reset
+(gate simulation from random starts). The last of these touched only
+assertions, so the slice's layout (synthesis on 6940e87's RTL, flow of
+ff2bd7d) still matches the frozen RTL (S-RTL-1). CI on commit ff1002d
+(run CI-4, clean clone, empty HOME) passed in 21.6 minutes. The macro
+model, which is among the bench's files, changed after the freeze so that
+Icarus can run it.
+
 Closed:
-- Specification, interface and review table (doc/).
+- Specification, interface and review table (doc/), with the slice and die
+  outlines held as goals from freeze on (specification, section 8).
 - RTL of both levels at full size, with the project's own model of
-  `fakeregfile_128x64`. The adder takes seven cycles (latency 14, same-row
-  interval 9).
-- Self-checking top-level bench with nine runs, all passing; unit bench of
-  the compensated adder; mutant bars met at both levels (M-T-1, M-S-2);
-  coverage 100% after exclusions (C-T-2, C-S-2).
+  `fakeregfile_128x64`, which can plant a stuck bit for the BIST test.
+- Self-checking top-level bench with eleven runs, all passing on RTL and,
+  at the slice level, on the slice's synthesized and final netlists
+  (S-SO-4); unit bench of the compensated adder and of the renormalizer
+  lane at depths 2 and 5; mutant bars met at both levels; coverage 100%
+  after one exclusion. CI runs the bench, mutants and coverage.
 - Python reference model with its tests; Murphi models of the slice
   pipeline and the job lifecycle (`make model`, outside CI).
 - Constraints for `func`, `shift` and `mbist` at both levels.
-- Placed setup within 5% of the period at both levels (S-PL-5, T-PL-7).
-- The project's own sign-off scripts (scan shift, four-state reset check,
-  latency, SLVT share, floorplan figures, IR map at 1.25 times peak, flat
-  timing), each seen to fail on a bad input (`make signoff-scripts-bad`).
+- Slice: floorplan at 54% with scan counted, placement, clock tree with the
+  macros on the register tree, global and detailed route with no violation
+  (S-RT-4), a scripted timing ECO on the routed database (`make slice-eco`,
+  S-ECO-1), GDS, views for the top one corner a session, and a whole
+  sign-off run in which every check but IR drop passes (S-SO-4).
+- The project's own scripts under `make signoff`, each seen to fail on a
+  bad input (`make signoff-scripts-bad`). On the final slice: scan shift
+  through both chains (SO-SCAN-3), SLVT share (SO-SLVT-2). Four-state:
+  no control output unknown after the joint power-on reset, each reset
+  alone and both together (SO-4S-10, synthesized top with the routed
+  slice). IR map at 1.25 times peak on the slice (SO-IR-1).
 
 Open:
-- Slice: detailed routing was ended by the out-of-memory killer with 4,220
-  violations after its second iteration (S-RT-2), and its restart (S-RT-3)
-  ended unfinished in its third iteration. No GDS, no views from the routed database and no whole
-  sign-off run yet; the top used views of the slice's clock-tree database.
-- Top: placed setup is met with 5.2 ps to spare on ideal clocks (T-PL-7),
-  but no tree was built on that placement. The tree of the earlier
-  placement is not balanced (553 ps of skew, T-CTS-2) and timing was not
-  repaired; global routing of that placement leaves 139 overflow (T-GR-1).
-  No detailed route, GDS or whole sign-off run.
+- Slice IR drop (0.66% on VDD, 0.68% on VSS, against 0.45%), all at the
+  macros' supply nodes.
+  The fix is more vias and straps between the macros' M4 pins and the M6
+  supply, which needs the slice's grid rebuilt and the slice routed again.
+- Top: placed with setup at -60.0 ps on ideal clocks (T-PL-9), clock tree
+  with the slices on a branch of their own within 8 ps (slow) and 18 ps
+  (fast) of their due arrival but 289 ps of skew among the registers
+  (T-CTS-5: setup -166.0 ps, hold -10.2 ps), global route without overflow
+  (T-GR-2). On global-route parasitics the slices' branch, balanced on an
+  M5 estimate, takes about 260 ps a leg and setup falls to -989.5 ps; its
+  long legs must be held to M5 to M7. The detailed route needs more than
+  21 GB at six threads and about 45 minutes an iteration, and was ended by
+  the kernel at 40,032 violations. The function checks of the top's
+  sign-off pass (T-SO-1, B-10); every layout check waits for a routed
+  database.
+- Top scan: chain 4 passes between the core tree and the TAP's `tck` flops
+  22 times with no lockup latch (SO-SCAN-2). The TAP's flops must leave the
+  scan swap or get lockup latches; the top's layout of this pass predates
+  that fix.
+- `make signoff` has not run end to end; its stages ran one by one in this
+  pass, and its build, sign-off and script steps were checked with
+  `make -n signoff`.
+- Flat timing has run only on placed netlists with estimated parasitics
+  (SO-FLAT-2); the IR map waits for the top's drop output.
 - Cell counts far above the estimates at both levels.
-- The own scripts have run only on placed or synthesized netlists, and
-  two of them miss (four-state, floorplan): see `signoff/pending`.
-- RTL freeze is not declared.
 
 ## Known weaknesses
 
 These were found by the bench, the models, the scripts or by reading, and
 are not yet mended:
-- BIST never sees a failing macro: the macro model is fault-free and the
-  sign-off bench may not reach inside the design to plant a fault. The
-  collar's mismatch branch is excluded from coverage for that reason.
+- BIST is tested against a failing macro: the macro model plants a stuck
+  read-data bit from a plusarg, and two bench runs check that STATUS,
+  BIST_FAIL and MBIST_STATUS name the failing macro (B-8). The slice's
+  sign-off ran them on its netlists (S-SO-4); the top's netlist has not
+  run them. The collar fail bit stuck at 0 in a macro without a planted
+  fault survives the mutant draw (M-T-4).
 - DROPPED wrapping needs 2^32 beats and is not run. The exact cycle in
   which a DONE clear acts is not specified, so the bench checks only that
   a done bit never returns from set to clear.
 - The bench runs `tck` and `clk` together in its TAP steps, although a
   tester takes them in turn.
-- In a four-state simulation of the netlist, each reset alone from power-on
-  leaves the `clk_reg` divider unknown, and with it 8 of 9 control outputs;
-  after the joint reset `irq` is unknown for 4 `clk` cycles (SO-4S-1).
-  Icarus cannot compile the top's RTL, so the check runs on netlists.
-- The BIST select path is free in the `mbist` constraints, but its slack in
-  that mode has not been read on a routed database.
+- A reset of one domain alone from power-on leaves the `clk_reg` divider
+  unknown in a four-state simulation, so the specification requires both
+  resets together at power-on (section 4.2). Icarus cannot compile the
+  top's RTL, so the four-state check runs on netlists.
+- The BIST select path is free in the `mbist` constraints; its slack was
+  read on the routed slice (S-SO-4) but not on a routed top.
 - The Murphi models are cut down to 2 rows a bank, 4 operations and 2 jobs
   (Murphi Model Findings, sections 2.3 and 3.3). The slice model takes 348 s
   on one thread, over the five-minute bound, and 126 s on three.
-- The unit bench checks the renormalizer lane at depth 2 only; the drain
-  uses depth 5.
-- The top's clock multiplexer is a plain cell that placement repair cloned
-  (T-CTS-2), and the lane clock gate drives 11,632 flops in one branch.
+- The slice's timing views read fast-corner hold at +0.08 ps in a session
+  of their own; flat timing inside the top may read it a few ps worse.
+- Macro power (3 mW each) and hence the slice's IR drop are estimates: the
+  macro model has no power data.
 
 ## Mutants
 
-On the current RTL the top catches 28 of 30 mutants over all modules and 18
-of 20 in control logic (M-T-1), and the slice 28 of 30 and 17 of 20 (M-S-2).
+On the frozen RTL the top catches 28 of 30 mutants over all modules and 18
+of 20 in control logic (M-T-4), and the slice 28 of 30 and 17 of 20 (M-S-4).
 Both meet the bars. The survivors left are listed with the reason no port
-shows them in runs/bench_mutants.rst, section 3: a stall-window compare bit
-that only adds stalls, the collar fail bit (no faulty macro), one slice's
-`init_done` rising a cycle early behind the top's AND of all eight, reads
-that nothing uses, the fold constant of a non-finite sum, and a return FIFO
-reset that a longer reset covers.
+shows them in runs/bench_mutants.rst, section 3, and runs/bench_faults.rst:
+a stall-window compare bit that only adds stalls, the collar fail bit of a
+macro without a planted fault, one slice's `init_done` rising a cycle early
+behind the top's AND of all eight, reads that nothing uses, the fold
+constant of a non-finite sum, and the lost reset of the slice's BIST
+select, which the controller holds low through a core reset.
 
 ## Tools
 
 The project needs, as installed on the build machine: the `signoff`
 command (version 1.6d), which is the project's sign-off; OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`); Yosys with
-read_slang; Verilator 5.046; Icarus Verilog 13 for the four-state and scan
-shift scripts; KLayout for the layout pictures; Python 3.11 with pytest;
+read_slang; Verilator 5.046, also for the latency and scan shift scripts;
+Icarus Verilog 13 for the four-state script; KLayout for the layout pictures; Python 3.11 with pytest;
 rumur (Debian) for `make model`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite: reference model tests, adder unit bench, the bench and its mutants through `signoff run --only lock,design,bench,mutants` at both levels, slice placement with the floorplan check (and its failing bad input), and `signoff run --early` at both levels |
+| `make test` | the CI suite: reference model tests, unit bench, the bench with its mutants and coverage through `signoff run --only lock,design,bench,mutants,coverage` at both levels, slice placement with the floorplan check (and its failing bad input), and `signoff run --early` at both levels |
 | `make model` | the Murphi models and their mutants |
 | `make slice-place`, `make slice-cts` | the slice flow to a stage |
 | `make top-synth` | the top's synthesis with the slice as a black box |
 | `make top-floorplan`, `make top-place`, `make top-cts`, `make top-route` | the top flow to a stage, from the slice views in build/cre_slice/views |
-| `make slice-route`, `make slice-finish`, `make slice-views` | the slice to its GDS, and its views for the top, one corner a session |
+| `make slice-route`, `make slice-finish`, `make slice-eco`, `make slice-views` | the slice to its GDS, the timing ECO on its routed database (which runs the final stage again), and its views for the top, one corner a session |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own scripts; it takes hours and runs outside CI |
 | `make signoff-scripts-bad` | each own script on its bad input, which must fail |
 
