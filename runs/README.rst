@@ -108,6 +108,8 @@ SO-4S-10   four-state, routed     5d65f48 (11)  n/a         n/a          n/a    
 B-12       RTL bench, 11 runs     5d65f48 (11)  n/a         n/a          n/a         n/a         n/a        n/a             slice_route_second.rst
 S-GS-2     slice gate simulation  5d65f48 (11)  n/a         n/a          n/a         n/a         n/a        22 of 22        slice_route_second.rst
 CI-4       CI, clean clone        ff1002d       n/a         n/a          n/a         n/a         n/a        passed, 21.6 m  slice_route_second.rst
+S-SO-6     slice sign-off         e946cb7       +13.5       0            +9.6        0           0          7,601 (54%)     slice_route_second.rst
+CI-5       CI, clean clone        e946cb7       n/a         n/a          n/a         n/a         n/a        passed, 18.9 m  slice_route_second.rst
 T-GS-1     top gate simulation    5d65f48 (10)  n/a         n/a          n/a         n/a         n/a        11 of 11 synth  slice_route_second.rst
 B-11       slice bench            5d65f48 (10)  n/a         n/a          n/a         n/a         n/a        n/a             slice_route_second.rst
 C-S-5      slice coverage         5d65f48 (10)  n/a         n/a          n/a         n/a         n/a        100%, 100%      slice_route_second.rst

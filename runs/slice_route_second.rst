@@ -228,6 +228,14 @@ of ff1002d: no control output unknown after the joint power-on reset, each
 reset alone or both together (SO-4S-10). The slice's gate simulation
 (S-GS-2) and the bench (B-12) passed again with the changed model.
 
+The last whole run, S-SO-6 on commit e946cb7, with ``--record``, left
+only the drop open:
+
+::
+
+    SIGNOFF OPEN cre_slice (not signed off): 26 passed; open: ir;
+    not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
 7. Not run or not checked
 =========================
 

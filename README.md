@@ -18,7 +18,8 @@ edges, the pins along the south edge.*
 
 The design is **not signed off**. The RTL is frozen. The slice is routed to
 a GDS with no violation and passes every sign-off check but static IR drop,
-which reaches 0.68% at its four macros against 0.45% (run S-SO-4). The top
+which reaches 0.68% at its four macros against 0.45% (run S-SO-6, SIGNOFF
+OPEN on commit e946cb7). The top
 is placed, has a clock tree balanced to the slices' insertion delay on
 placement estimates, and routes globally without overflow (run T-GR-2),
 but its timing on global routes is far off (-989.5 ps), and its detailed
@@ -33,24 +34,24 @@ its commit and record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 937.5 MHz at SS | +13.5 ps setup at SS after routing and the timing ECO, every mode | S-SO-4 |
+| Core clock, slice | 937.5 MHz at SS | +13.5 ps setup at SS after routing and the timing ECO, every mode | S-SO-6 |
 | Core clock, top | 937.5 MHz at SS | -60.0 ps placed; -166.0 ps after the tree; -989.5 ps on global routes | T-PL-9, T-CTS-5, T-GR-2 |
 | Placed setup slack, both levels | no worse than -53 ps | slice +58.8 ps (met), top -60.0 ps (missed by 7 ps) | S-PL-10, T-PL-9 |
-| Hold, both corners | met | slice +9.6 ps at FF (S-SO-4); top -10.2 ps slow, -8.9 ps fast after the tree, -189.4 ps on global routes | S-SO-4, T-CTS-5, T-GR-2 |
+| Hold, both corners | met | slice +9.6 ps at FF (S-SO-6); top -10.2 ps slow, -8.9 ps fast after the tree, -189.4 ps on global routes | S-SO-6, T-CTS-5, T-GR-2 |
 | Throughput, random FP64, fan-in 2 | at least 400 Gb/s | 419.1 Gb/s | B-9 |
 | Same-accumulator update interval | at most 16 cycles | 9 cycles | B-9 |
 | Port to write-back latency | at most 16 cycles | 14 cycles by design (section 2.1 of the specification); 13 measured | SO-MAKE-1 |
-| Slice cells | 25,000 (size check counts at most 75,000) | 71,856 at synthesis; the size check passes | S-SYN-10, S-SO-4 |
-| Top own cells | 14,500 (size check counts at most 43,500) | 126,530 at synthesis; 109,060 as the size check counts on the RTL of 3aecda5 | T-SYN-12 |
+| Slice cells | 25,000 (size check counts at most 75,000) | 71,856 at synthesis; the size check passes | S-SYN-10, S-SO-6 |
+| Top own cells | 14,500 (size check counts at most 43,500) | 126,530 at synthesis; 104,925 as the size check counts | T-SYN-13, T-SO-1 |
 | Total placed cells | about 215,000 | about 700,000 from the two syntheses | S-SYN-10, T-SYN-12 |
 | `NUM_SLICES` | 8 (6 only by a reviewed redesign, never 7) | 8 | |
 | SLVT share | at most 35% | slice 15.47% routed; top 11.21% placed | SO-SLVT-2, SO-MAKE-1 |
 | Slice outline | 1.5:1 at 54% | 155.520 x 103.680 um core at 53.7% (scan flops counted), 54% placed | S-PL-10 |
 | Channels between slices | at most 12 um | 11.664 um between columns, 7.560 um between rows | T-FP-9 |
 | Mutants, top | 85% of all, 70% of control | 28 of 30, 18 of 20 | M-T-4 |
-| Mutants, slice | 85% of all, 70% of control | 28 of 30, 17 of 20 | M-S-4, S-SO-4 |
-| Coverage, lines and branches | 90% | 100% at both levels after one exclusion with its reason | C-T-5, S-SO-4 |
-| Static IR drop | 0.45% slice, 1.7% top | slice 0.66% VDD, 0.68% VSS at its macros (cells 0.23%), 0.85% at 1.25 times peak; top not run | S-SO-4, SO-IR-1 |
+| Mutants, slice | 85% of all, 70% of control | 28 of 30, 17 of 20 | M-S-5, S-SO-6 |
+| Coverage, lines and branches | 90% | 100% at both levels after one exclusion with its reason | C-T-5, S-SO-6 |
+| Static IR drop | 0.45% slice, 1.7% top | slice 0.66% VDD, 0.68% VSS at its macros (cells 0.23%), 0.85% at 1.25 times peak; top not run | S-SO-6, SO-IR-1 |
 
 The slice exceeds 28,600 cells, which by the plan's sizing rule would point
 to six slices. Six slices need a reviewed redesign of steering and
@@ -67,8 +68,9 @@ the clock multiplexer as a kit cell (top clock tree), a joint reset at
 power-on (four-state check), and assertions that wait for a full reset
 (gate simulation from random starts). The last of these touched only
 assertions, so the slice's layout (synthesis on 6940e87's RTL, flow of
-ff2bd7d) still matches the frozen RTL (S-RTL-1). CI on commit ff1002d
-(run CI-4, clean clone, empty HOME) passed in 21.6 minutes. The macro
+ff2bd7d) still matches the frozen RTL (S-RTL-1). CI on commit e946cb7
+(run CI-5, clean clone, empty HOME) passed in 18.9 minutes, as it did on
+ff1002d (CI-4, 21.6 minutes). The macro
 model, which is among the bench's files, changed after the freeze so that
 Icarus can run it.
 
@@ -79,7 +81,7 @@ Closed:
   `fakeregfile_128x64`, which can plant a stuck bit for the BIST test.
 - Self-checking top-level bench with eleven runs, all passing on RTL and,
   at the slice level, on the slice's synthesized and final netlists
-  (S-SO-4); unit bench of the compensated adder and of the renormalizer
+  (S-SO-6); unit bench of the compensated adder and of the renormalizer
   lane at depths 2 and 5; mutant bars met at both levels; coverage 100%
   after one exclusion. CI runs the bench, mutants and coverage.
 - Python reference model with its tests; Murphi models of the slice
@@ -89,7 +91,7 @@ Closed:
   macros on the register tree, global and detailed route with no violation
   (S-RT-4), a scripted timing ECO on the routed database (`make slice-eco`,
   S-ECO-1), GDS, views for the top one corner a session, and a whole
-  sign-off run in which every check but IR drop passes (S-SO-4).
+  sign-off run in which every check but IR drop passes (S-SO-6).
 - The project's own scripts under `make signoff`, each seen to fail on a
   bad input (`make signoff-scripts-bad`). On the final slice: scan shift
   through both chains (SO-SCAN-3), SLVT share (SO-SLVT-2). Four-state:
@@ -113,15 +115,15 @@ Open:
   the kernel at 40,032 violations. The function checks of the top's
   sign-off pass (T-SO-1, B-10); every layout check waits for a routed
   database.
-- Top scan: chain 4 passes between the core tree and the TAP's `tck` flops
-  22 times with no lockup latch (SO-SCAN-2). The TAP's flops must leave the
-  scan swap or get lockup latches; the top's layout of this pass predates
-  that fix.
+- Top scan: on the placed top, chain 4 passed between the core tree and
+  the TAP's `tck` flops 22 times with no lockup latch (SO-SCAN-2). The
+  TAP's flops are kept out of the chains since commit ff1002d (T-FP-10),
+  but no placed or routed top has that change yet.
 - `make signoff` has not run end to end; its stages ran one by one in this
   pass, and its build, sign-off and script steps were checked with
   `make -n signoff`.
 - Flat timing has run only on placed netlists with estimated parasitics
-  (SO-FLAT-2); the IR map waits for the top's drop output.
+  (SO-FLAT-2); the IR map of the top waits for its drop output.
 - Cell counts far above the estimates at both levels.
 
 ## Known weaknesses
@@ -130,9 +132,9 @@ These were found by the bench, the models, the scripts or by reading, and
 are not yet mended:
 - BIST is tested against a failing macro: the macro model plants a stuck
   read-data bit from a plusarg, and two bench runs check that STATUS,
-  BIST_FAIL and MBIST_STATUS name the failing macro (B-8). The slice's
-  sign-off ran them on its netlists (S-SO-4); the top's netlist has not
-  run them. The collar fail bit stuck at 0 in a macro without a planted
+  BIST_FAIL and MBIST_STATUS name the failing macro (B-8). They pass on
+  the slice's netlists (S-GS-2) and on the top's synthesized netlist
+  (T-GS-1), not yet on a routed top. The collar fail bit stuck at 0 in a macro without a planted
   fault survives the mutant draw (M-T-4).
 - DROPPED wrapping needs 2^32 beats and is not run. The exact cycle in
   which a DONE clear acts is not specified, so the bench checks only that
@@ -144,7 +146,7 @@ are not yet mended:
   resets together at power-on (section 4.2). Icarus cannot compile the
   top's RTL, so the four-state check runs on netlists.
 - The BIST select path is free in the `mbist` constraints; its slack was
-  read on the routed slice (S-SO-4) but not on a routed top.
+  read on the routed slice (S-SO-6) but not on a routed top.
 - The Murphi models are cut down to 2 rows a bank, 4 operations and 2 jobs
   (Murphi Model Findings, sections 2.3 and 3.3). The slice model takes 348 s
   on one thread, over the five-minute bound, and 126 s on three.
