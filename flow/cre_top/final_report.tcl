@@ -5,3 +5,6 @@
 # of the final report (PSM-0021). The values are the extraction rules'.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Netlist names
+source [file join $::env(TOP_FLOW_DIR) .. common net_names.tcl]
