@@ -51,7 +51,9 @@ slice-grid:
 
 # Timing repair on the routed database. It starts from the route with the
 # macro straps, so it can run again, and writes the route that the final stage
-# reads.
+# reads. The final steps are called without the flow's file dependencies,
+# which rebuild placement, clock tree and route (and lose the ECO) whenever an
+# earlier stage's file is newer than the route.
 SLICE_ECO_SETUP_MARGIN ?= 10
 
 slice-eco: slice-grid
@@ -60,7 +62,7 @@ slice-eco: slice-grid
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_INPUT=5_3_grid.odb ECO_SPEF=5_4_eco_input.spef ECO_OUTPUT=5_route.odb \
 	    ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN)
-	$(SLICE_ORFS) finish
+	$(SLICE_ORFS) do-finish do-gds
 
 # Views for the top from the routed database, one session a corner: the LEF
 # abstract, cre_slice_CORNER.lib, .spef and .sdc, the netlist cre_slice.v and
