@@ -115,6 +115,23 @@ B-11       slice bench            5d65f48 (10)  n/a         n/a          n/a    
 C-S-5      slice coverage         5d65f48 (10)  n/a         n/a          n/a         n/a         n/a        100%, 100%      slice_route_second.rst
 M-S-5      slice mutants          5d65f48 (10)  n/a         n/a          n/a         n/a         n/a        28/30, 17/20    slice_route_second.rst
 S-RTL-1    slice netlist vs RTL   5d65f48 (10)  n/a         n/a          n/a         n/a         n/a        6 of 6          slice_route_second.rst
+T-PL-10    top placement          4976c6d (12)  -72.6       -6.77        +12.1       110,446 (5) not run    691.5 x 277.6   top_route_third.rst
+T-CTS-6    top clock tree         4976c6d (12)  -62.7       -2.96        -39.6       not routed  not run    n/a             top_route_third.rst
+T-GR-3     top global route       4976c6d (12)  n/a         n/a          n/a         stopped     not run    n/a             top_route_third.rst
+T-GR-4     top global route       4976c6d (12)  n/a         n/a          n/a         stopped     not run    n/a             top_route_third.rst
+SO-SCAN-4  scan shift, top        4976c6d (12)  n/a         n/a          n/a         not routed  not run    8 x 8,908 flops top_route_third.rst
+S-IR-1     slice IR trial         e946cb7       n/a         n/a          n/a         n/a         n/a        4.64/4.74 mV    slice_ir.rst
+S-IR-9     slice IR trial         ae5d42e       n/a         n/a          n/a         n/a         n/a        2.50/2.58 mV    slice_ir.rst
+S-ECO-2    slice grid + ECO       ae5d42e       +13.5       0            +10.0       0           0          7,601 (54%)     slice_ir.rst
+S-SO-7     slice sign-off         525fa80       +13.5       0            +9.5        0           0          7,601 (54%)     slice_ir.rst
+T-RT-2     top detailed route     887a589 (13)  n/a         n/a          n/a         0           0          149,758 (79%)   top_signoff_first.rst
+T-SO-3     top sign-off           b2396c2       -888.7      -460.1       -448.0      0           pass (14)  1.0492e+05      top_signoff_first.rst
+T-SO-4     top drc only           b2396c2       n/a         n/a          n/a         n/a         pass (14)  n/a             top_signoff_first.rst
+T-SO-5     top structure,         (15)          n/a         n/a          n/a         n/a         n/a        pass            top_signoff_first.rst
+           crossings
+IR-T-1     top IR trial           b2396c2       n/a         n/a          n/a         n/a         n/a        4.55/4.64%      top_signoff_first.rst
+SO-SCAN-5  scan shift, top        b2396c2       n/a         n/a          n/a         0           n/a        8 x 8,916 flops top_signoff_first.rst
+SO-FLAT-4  flat timing            b2396c2       -888.7      n/a          -448.0      n/a         n/a        n/a             top_signoff_first.rst
 =========  =====================  ============  ==========  ===========  ==========  ==========  =========  ==============  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -163,6 +180,18 @@ process for memory (21.0 GB at six threads).
 
 (11) 5d65f48 with the macro model's path match rewritten for Icarus, as
 committed next.
+
+(12) A working tree of 4976c6d with trial clock scripts that the flow
+did not adopt.
+
+(13) The global-routed database of T-GR-2 (flow of 887a589), routed on
+b2396c2's tree, whose final step renames nets that clash with an
+instance.
+
+(14) The drc check samples 392 of the die's 1,960 windows.
+
+(15) b2396c2 with the constant-output, unread-input and crossing entries
+of the top's configuration, as committed next.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run

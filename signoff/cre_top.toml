@@ -471,6 +471,56 @@ sources.VSS = [
     ["M9", 666.762, 220.780]
 ]
 
+# Constant outputs and unread inputs
+[[allow]]
+what   = "constant_output"
+names  = ["res_header[17]", "res_header[18]", "res_header[19]", "res_header[20]", "res_header[21]", "res_header[22]", "res_header[23]", "res_header[24]", "res_header[25]", "res_header[26]", "res_header[27]", "res_header[28]", "res_header[29]", "res_header[30]", "res_header[31]", "axi_bresp[0]", "axi_rresp[0]"]
+reason = "results header bits 31 to 17 are zero by the interface (results header table); the register port answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is one aligned 32-bit word, so the two byte-offset bits of each AXI4-Lite address are not decoded"
+
+# Crossings
+# The specification (clocks and resets) makes the signals between the TAP and
+# the core static test controls, and passes the MBIST start request through a
+# two-flop synchronizer into the core domain.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.mbist_start"]
+reason = "the TAP's MBIST start request enters the core domain through the two-flop synchronizer u_tap_start_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["trst_n"]
+to     = ["u_clock_reset.u_tap_sync.stage"]
+reason = "the TAP reset is released through its own synchronizer on tck"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_reg_n"]
+to     = ["u_clock_reset.u_divider_sync.stage", "u_clock_reset.u_register_sync.stage"]
+reason = "the register-port reset is released through synchronizers on clk, one of which clears the clk_reg divider with rst_n"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clock_reset.u_core_register_sync.stage", "u_clock_reset.u_core_sync.stage", "u_clock_reset.u_divider_sync.stage"]
+reason = "the core reset is released through synchronizers on clk"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_mbist.busy", "u_mbist.done", "u_mbist.fail_map"]
+to     = ["u_tap.dr_shift"]
+reason = "MBIST_STATUS is captured on tck only after the run, while clk is stopped (tck never runs while clk runs); the mbist bench runs read it"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["g_slice[*].u_slice.scan_in"]
+reason = "outside shift, scan_in reaches only scan multiplexers that scan_en holds on their functional input; in shift it is timed against tck"
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "cre_mbist_ctrl"

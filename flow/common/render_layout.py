@@ -23,10 +23,15 @@ def main(gds_path, layers_path, picture_path, width=720):
         layer.current().visible = len(words) > 4 and words[3] in shown and words[4] == "drawing"
         layer.next()
 
-    box = view.box()
+    # The picture takes the die's proportions, not the view's.
+    layout = view.cellview(0).layout()
+    box = view.cellview(0).cell.dbbox()
+    width = int(width)
     height = int(width * box.height() / box.width())
+    view.resize(width, height)
+    view.zoom_box(box)
     view.save_image(picture_path, width, height)
 
 
 if __name__ == "__main__":
-    main(*sys.argv[1:4])
+    main(*sys.argv[1:5])
