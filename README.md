@@ -17,15 +17,19 @@ four register-file macros stacked in pairs against the west and east
 edges, the pins along the south edge.*
 
 The design is **not signed off**. The RTL is frozen. The slice is routed to
-a GDS with no violation and passes every sign-off check but static IR drop,
-which reaches 0.68% at its four macros against 0.45% (run S-SO-6, SIGNOFF
-OPEN on commit e946cb7). The top
-is placed, has a clock tree balanced to the slices' insertion delay on
-placement estimates, and routes globally without overflow (run T-GR-2),
-but its timing on global routes is far off (-989.5 ps), and its detailed
-route was ended by the kernel for memory in its first iteration (T-RT-1),
-so it has no GDS and no whole sign-off run. See the open items below and
-`signoff/pending`.
+a GDS with no violation and, with denser straps over its macros, passes
+every sign-off check (run S-SO-7 on commit 525fa80; its static drop is
+0.36% on VDD and 0.37% on VSS). The top is routed in detail with no
+violation (run T-RT-2) and has a GDS with the slices merged and a whole
+sign-off run (T-SO-3 on commit b2396c2, SIGNOFF FAIL): 21 checks pass,
+drc among them; setup (-888.7 ps), hold, clock skew and slew, the
+unbuffered `test_mode` net and static drop (9.12% against 1.7%) miss,
+each with its cause in `signoff/pending` and runs/top_signoff_first.rst.
+
+<img src="runs/cre_top_route.png" width="720" alt="cre_top after routing">
+
+*The top after routing (run T-RT-2): the eight slices in two rows, the
+top logic in the south band.*
 
 ## Targets
 
@@ -35,9 +39,9 @@ its commit and record.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 937.5 MHz at SS | +13.5 ps setup at SS after routing and the timing ECO, every mode | S-SO-6 |
-| Core clock, top | 937.5 MHz at SS | -60.0 ps placed; -166.0 ps after the tree; -989.5 ps on global routes | T-PL-9, T-CTS-5, T-GR-2 |
+| Core clock, top | 937.5 MHz at SS | -888.7 ps routed (slice branch legs of 270 and 254 ps, one 613 ps wire); -60.0 ps placed | T-SO-3, T-PL-9 |
 | Placed setup slack, both levels | no worse than -53 ps | slice +58.8 ps (met), top -60.0 ps (missed by 7 ps) | S-PL-10, T-PL-9 |
-| Hold, both corners | met | slice +9.6 ps at FF (S-SO-6); top -10.2 ps slow, -8.9 ps fast after the tree, -189.4 ps on global routes | S-SO-6, T-CTS-5, T-GR-2 |
+| Hold, both corners | met | slice +9.5 ps at FF (S-SO-7); top -448 ps in func and -772 ps in shift at SS, routed, from TAP flops still in the chains | S-SO-7, T-SO-3 |
 | Throughput, random FP64, fan-in 2 | at least 400 Gb/s | 419.1 Gb/s | B-9 |
 | Same-accumulator update interval | at most 16 cycles | 9 cycles | B-9 |
 | Port to write-back latency | at most 16 cycles | 14 cycles by design (section 2.1 of the specification); 13 measured | SO-MAKE-1 |
@@ -45,13 +49,13 @@ its commit and record.
 | Top own cells | 14,500 (size check counts at most 43,500) | 126,530 at synthesis; 104,925 as the size check counts | T-SYN-13, T-SO-1 |
 | Total placed cells | about 215,000 | about 700,000 from the two syntheses | S-SYN-10, T-SYN-12 |
 | `NUM_SLICES` | 8 (6 only by a reviewed redesign, never 7) | 8 | |
-| SLVT share | at most 35% | slice 15.47% routed; top 11.21% placed | SO-SLVT-2, SO-MAKE-1 |
+| SLVT share | at most 35% | slice 15.47% routed; top 11.12% routed | SO-SLVT-2, SO-SLVT-3 |
 | Slice outline | 1.5:1 at 54% | 155.520 x 103.680 um core at 53.7% (scan flops counted), 54% placed | S-PL-10 |
 | Channels between slices | at most 12 um | 11.664 um between columns, 7.560 um between rows | T-FP-9 |
 | Mutants, top | 85% of all, 70% of control | 28 of 30, 18 of 20 | M-T-4 |
 | Mutants, slice | 85% of all, 70% of control | 28 of 30, 17 of 20 | M-S-5, S-SO-6 |
 | Coverage, lines and branches | 90% | 100% at both levels after one exclusion with its reason | C-T-5, S-SO-6 |
-| Static IR drop | 0.45% slice, 1.7% top | slice 0.66% VDD, 0.68% VSS at its macros (cells 0.23%), 0.85% at 1.25 times peak; top not run | S-SO-6, SO-IR-1 |
+| Static IR drop | 0.45% slice, 1.7% top | slice 0.36% VDD, 0.37% VSS with straps over the macros, 0.46% at 1.25 times peak; top 9.12% VDD, 9.62% VSS (4.55% with M8 widened on a copy, IR-T-1) | S-SO-7, T-SO-3 |
 
 The slice exceeds 28,600 cells, which by the plan's sizing rule would point
 to six slices. Six slices need a reviewed redesign of steering and
@@ -90,8 +94,17 @@ Closed:
 - Slice: floorplan at 54% with scan counted, placement, clock tree with the
   macros on the register tree, global and detailed route with no violation
   (S-RT-4), a scripted timing ECO on the routed database (`make slice-eco`,
-  S-ECO-1), GDS, views for the top one corner a session, and a whole
-  sign-off run in which every check but IR drop passes (S-SO-6).
+  S-ECO-1), GDS, views for the top one corner a session, and a grid stage
+  on the routed database that adds straps over the macros (`make
+  slice-grid`, S-ECO-2). Its whole sign-off run passes every check
+  (S-SO-7); the run's verdict read FAIL only because the slice's IR row
+  was still in `signoff/pending`, which is now removed.
+- Top: detailed route with no violation in five iterations (T-RT-2), GDS
+  with the slices merged, and a whole sign-off run (T-SO-3) in which
+  design, bench, coverage, mutants, gate simulation, equivalence, RTL
+  match, placement, grid, macros, routing, drc (T-SO-4 too), lvs, power,
+  corners, parasitics, sdc, constrained and exceptions pass; structure
+  and crossings pass with the entries added after it (T-SO-5).
 - The project's own scripts under `make signoff`, each seen to fail on a
   bad input (`make signoff-scripts-bad`). On the final slice: scan shift
   through both chains (SO-SCAN-3), SLVT share (SO-SLVT-2). Four-state:
@@ -100,31 +113,30 @@ Closed:
   slice). IR map at 1.25 times peak on the slice (SO-IR-1).
 
 Open:
-- Slice IR drop (0.66% on VDD, 0.68% on VSS, against 0.45%), all at the
-  macros' supply nodes.
-  The fix is more vias and straps between the macros' M4 pins and the M6
-  supply, which needs the slice's grid rebuilt and the slice routed again.
-- Top: placed with setup at -60.0 ps on ideal clocks (T-PL-9), clock tree
-  with the slices on a branch of their own within 8 ps (slow) and 18 ps
-  (fast) of their due arrival but 289 ps of skew among the registers
-  (T-CTS-5: setup -166.0 ps, hold -10.2 ps), global route without overflow
-  (T-GR-2). On global-route parasitics the slices' branch, balanced on an
-  M5 estimate, takes about 260 ps a leg and setup falls to -989.5 ps; its
-  long legs must be held to M5 to M7. The detailed route needs more than
-  21 GB at six threads and about 45 minutes an iteration, and was ended by
-  the kernel at 40,032 violations. The function checks of the top's
-  sign-off pass (T-SO-1, B-10); every layout check waits for a routed
-  database.
-- Top scan: on the placed top, chain 4 passed between the core tree and
-  the TAP's `tck` flops 22 times with no lockup latch (SO-SCAN-2). The
-  TAP's flops are kept out of the chains since commit ff1002d (T-FP-10),
-  but no placed or routed top has that change yet.
-- `make signoff` has not run end to end; its stages ran one by one in this
-  pass, and its build, sign-off and script steps were checked with
-  `make -n signoff`.
-- Flat timing has run only on placed netlists with estimated parasitics
-  (SO-FLAT-2); the IR map of the top waits for its drop output.
-- Cell counts far above the estimates at both levels.
+- Top timing on the routed database (T-SO-3, SO-FLAT-4): setup -888.7 ps
+  at SS, from the slices' clock branch (balanced on an M5 estimate, its
+  legs routed on M2 to M4 at 254 to 270 ps each) and long repeater wires
+  in the drain; hold -448 ps (func) and -772 ps (shift) from the TAP's
+  flops in the scan chains; port-register skew 119 ps against 53.3 ps.
+  A new branch with short legs was tried (T-CTS-6: -62.7 ps after the
+  tree) but its global routes did not converge (T-GR-3, T-GR-4), so the
+  flow keeps the old one (runs/top_route_third.rst).
+- Top static drop 9.12% on VDD and 9.62% on VSS against 1.7% (T-SO-3):
+  the M8 straps are too thin; widened on a copy of the database they gave
+  4.55% (IR-T-1). The grid from M7 up needs rebuilding and the top routing
+  again.
+- `test_mode` drives 35 clock-gate SE pins unbuffered (slew 10.05 ns,
+  1,146 pins over): the flow holds it by case analysis, so repair skips
+  it.
+- The routed top predates two flow changes: the TAP's flops out of the
+  chains (scan shift on the routed top: chains 6 and 7 change clock 16 and
+  38 times with no lockup latch, SO-SCAN-5; the placed top without them
+  passes, SO-SCAN-4) and the renaming of nets that share an instance's
+  name. It was checked with the slice of S-SO-6, not the one with the
+  macro straps.
+- `make signoff` has not run end to end; its stages ran one by one, and
+  its order was checked with `make -n signoff`.
+- Cell counts far above the estimates at both levels (size rows).
 
 ## Known weaknesses
 
@@ -152,8 +164,9 @@ are not yet mended:
   on one thread, over the five-minute bound, and 126 s on three.
 - The slice's timing views read fast-corner hold at +0.08 ps in a session
   of their own; flat timing inside the top may read it a few ps worse.
-- Macro power (3 mW each) and hence the slice's IR drop are estimates: the
-  macro model has no power data.
+- Macro power is an estimate. Sign-off counts each macro at the kit
+  Liberty's 5.2 mW plus the specification's 3 mW (8.2 mW), so the slice's
+  drop figures are on the safe side of the specification's count.
 
 ## Mutants
 
@@ -185,7 +198,7 @@ rumur (Debian) for `make model`.
 | `make slice-place`, `make slice-cts` | the slice flow to a stage |
 | `make top-synth` | the top's synthesis with the slice as a black box |
 | `make top-floorplan`, `make top-place`, `make top-cts`, `make top-route` | the top flow to a stage, from the slice views in build/cre_slice/views |
-| `make slice-route`, `make slice-finish`, `make slice-eco`, `make slice-views` | the slice to its GDS, the timing ECO on its routed database (which runs the final stage again), and its views for the top, one corner a session |
+| `make slice-route`, `make slice-finish`, `make slice-grid`, `make slice-eco`, `make slice-views` | the slice to its GDS, the straps over the macros and the timing ECO on its routed database (which runs the final stage again), and its views for the top, one corner a session |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own scripts; it takes hours and runs outside CI |
 | `make signoff-scripts-bad` | each own script on its bad input, which must fail |
 
