@@ -25,23 +25,27 @@ SLICE_ORFS   = $(MAKE) -C $(FLOW_HOME) \
     NUM_CORES=$(NUM_CORES) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
+# The steps run without ORFS's own file dependencies, which go by dates: in a
+# fresh checkout every source is newer than a kept build folder, and a later
+# step would rebuild the whole slice. Which steps run is decided by content
+# (scripts/stage.py, make signoff-build).
 slice-synth:
-	$(SLICE_ORFS) synth
+	$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 slice-floorplan:
-	$(SLICE_ORFS) floorplan
+	$(SLICE_ORFS) do-floorplan
 
 slice-place:
-	$(SLICE_ORFS) place
+	$(SLICE_ORFS) do-place
 
 slice-cts:
-	$(SLICE_ORFS) cts
+	$(SLICE_ORFS) do-cts
 
 slice-route:
-	$(SLICE_ORFS) route
+	$(SLICE_ORFS) do-route
 
 slice-finish:
-	$(SLICE_ORFS) finish
+	$(SLICE_ORFS) do-finish do-gds
 
 # Denser supply straps over the macros on the flow's filled route, and the
 # signal nets they cross routed again.

@@ -53,13 +53,24 @@ signoff:
 	exit $$status
 
 # Slice to GDS, its views from the routed database (one session a corner) and
-# its supply feed points, then the top on those views to GDS.
-BUILD_STAGES := slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish slice-eco slice-views \
+# its supply feed points, then the top on those views to GDS. Each stage runs
+# only when its key has changed (scripts/stage.py): the content of its input
+# paths, its command, the thread count, the tools' versions and the key of the
+# stage before it. A stage that is reused is listed in the times file as such.
+BUILD_STAGES := slice-synth slice-floorplan slice-place slice-cts slice-route slice-grid slice-eco slice-views \
                 slice-sources top-synth top-floorplan top-place top-cts top-route top-finish
+STAGE_STAMPS       ?= $(FLOW_BUILD)/stages
+SLICE_STAGE_INPUTS := rtl designs/cre_slice.json constraints/cre_slice_flow.sdc flow/cre_slice flow/common \
+                      mk/flow.mk $(FLOW_HOME)/scripts
+TOP_STAGE_INPUTS   := rtl design.json constraints/cre_top_flow.sdc flow/cre_top flow/common mk/top.mk \
+                      $(FLOW_HOME)/scripts
 
 signoff-build:
-	for stage in $(BUILD_STAGES); do \
-	    ($(call timed,$$stage,$(MAKE) $$stage SLICE_VIEW_SOURCE=6_final)) || exit 1; \
+	previous=; for stage in $(BUILD_STAGES); do \
+	    case $$stage in slice-*) inputs="$(SLICE_STAGE_INPUTS)";; *) inputs="$(TOP_STAGE_INPUTS)";; esac; \
+	    ($(call timed,$$stage,NUM_CORES=$(NUM_CORES) $(PYTHON) scripts/stage.py --stamps $(STAGE_STAMPS) --name $$stage \
+	        --after "$$previous" --inputs $$inputs -- $(MAKE) $$stage SLICE_VIEW_SOURCE=6_final)) || exit 1; \
+	    previous=$$stage; \
 	done
 
 # The bump table in the top's configuration is pasted from the layout, so it
