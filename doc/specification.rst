@@ -493,14 +493,25 @@ Level  Layers       Use
 slice  M1, M2       rails on the cell rows
 slice  M5, M6       straps, M5 joined to the macros' M4 power straps.
                     The M6 straps are the slice's power pins.
-top    M8           straps directly above the slice M6 straps, joined by
+top    M7           straps at 10.8 um across the die, joined to the slice
+                    M6 pins where they cross them, and one pair more on
+                    each column of slices beside its centre line
+top    M8           two pairs of 1.25 um straps in each 5.4 um, one pair
+                    directly above each pair of slice M6 pins, joined by
                     via stacks through M7
-top    M9           straps across the die, under the bump columns
+top    M9           pairs of 2 um straps at 4.2 um across the die
 =====  ===========  ====================================================
 
 Bumps form an array at 50 um pitch over the whole die, alternating VDD and
-VSS, about 40 in all. Each bump is given to signoff as the points where its
-pad meets the M9 straps.
+VSS, 84 in all (14 x 6), with pads of 25 um, half the pitch. Each bump is
+given to signoff as the points where its pad meets the M9 straps of its
+net.
+
+M8 and M9 carry no signals, so they are dense meshes with straps just
+under the kit's 2 um width limit: the current from a bump to a slice
+runs sideways through them for up to 25 um. Signoff's drop analysis draws
+each slice's whole current from its pins at the slice's centre line, hence
+the extra M7 pair there.
 
 The static drop limit is 3% of 0.63 V (18.9 mV) at 1.25 times the peak
 workload's power, summed over both levels. Drop is linear in current, so at

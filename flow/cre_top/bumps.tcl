@@ -39,6 +39,9 @@ set rows    [expr {int(($height - $pad) / $pitch) + 1}]
 set first_x [expr {$left + ($width - ($columns - 1) * $pitch) / 2}]
 set first_y [expr {$bottom + ($height - ($rows - 1) * $pitch) / 2}]
 
+# Points every 3.5 um along each strap, at least 1 um inside the pad's edge
+set step    3.5
+set steps   [expr {int(($pad / 2 - 1) / $step)}]
 set points  [dict create VDD {} VSS {}]
 set bumps   [dict create VDD 0 VSS 0]
 set missing 0
@@ -51,8 +54,8 @@ for {set column 0} {$column < $columns} {incr column} {
         foreach strap [dict get $straps $net] {
             lassign $strap strap_x strap_bottom strap_top
             if {abs($strap_x - $x) > $pad / 2} continue
-            foreach step {-7 -3.5 0 3.5 7} {
-                set point_y [expr {$y + $step}]
+            for {set index -$steps} {$index <= $steps} {incr index} {
+                set point_y [expr {$y + $index * $step}]
                 if {$point_y < $strap_bottom || $point_y > $strap_top} continue
                 dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]
                 set found 1

@@ -257,9 +257,9 @@ foreach half {0 1} {
         lassign [dict get $columns $column 0] south_pin x y
         lassign [dict get $columns $column 1] north_pin north_x north_y
         set column_buffer [clock_stage $half_buffer clock_slice_column_$column $x [expr {$y - 3.0}]]
-        $south_pin connect [output_net $column_buffer clock_slice_column_$column]
+        $south_pin connect [output_net $column_buffer clock_slice_column_${column}_out]
         set north [clock_stage $column_buffer clock_slice_north_$column $north_x [expr {$north_y - 2.0}]]
-        $north_pin connect [output_net $north clock_slice_north_$column]
+        $north_pin connect [output_net $north clock_slice_north_${column}_out]
         lappend feeds $south_pin $column_buffer $north_pin $north
     }
 }
@@ -292,7 +292,7 @@ foreach iterm [$root_net getITerms] {
     }
 }
 set root_buffer [clock_stage $root clock_root_buffer {*}[location $root]]
-set root_buffer_net [output_net $root_buffer clock_root_buffer]
+set root_buffer_net [output_net $root_buffer clock_root_buffer_out]
 set tree_pins {}
 foreach iterm $root_loads {
     $iterm disconnect
@@ -311,7 +311,7 @@ while {$late > 5.0 && $count < 20} {
     set cells [expr {$step > 0 ? max(1, int(ceil($late / $step))) : 1}]
     for {set index 0} {$index < $cells} {incr index} {
         set delay [clock_stage $root_buffer clock_register_delay_$count {*}[location $root]]
-        set net   [output_net $delay clock_register_delay_$count]
+        set net   [output_net $delay clock_register_delay_${count}_out]
         foreach iterm $tree_pins {
             $iterm disconnect
             $iterm connect $net

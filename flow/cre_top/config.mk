@@ -69,9 +69,12 @@ export SYNTH_HIERARCHICAL     = 0
 export ARRAY_CHANNEL        = 12.0
 export TOP_BAND_UTILIZATION = 0.40
 export WEST_BAND_MINIMUM    = 20.0
+# Bumps at 50 um pitch (the specification) with pads of half the pitch, as
+# is usual for such an array; sign-off takes each bump as the points where
+# its pad meets the M9 straps of its net (bumps.tcl).
 export STRAP_PITCH        = 5.4
 export BUMP_PITCH         = 50.0
-export BUMP_PAD           = 16.0
+export BUMP_PAD           = 25.0
 export PRE_FLOORPLAN_TCL  = $(TOP_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 # The TAP's flops take tck from the port, beside the core tree that the clock
@@ -97,6 +100,10 @@ export PRE_IO_PLACEMENT_TCL          = $(TOP_FLOW)/pins.tcl
 export IO_PLACER_H                   = M4 M6
 export IO_PLACER_V                   = M5 M7
 export POST_GLOBAL_PLACE_TCL         = $(COMMON_FLOW)/place_checks.tcl
+# The flow SDC's case analysis on test_mode keeps the resizer off its net and
+# the scan outputs; the resize step lifts it (test_mode.tcl).
+export PRE_RESIZE_TCL                = $(TOP_FLOW)/test_mode.tcl
+export POST_RESIZE_TCL               = $(TOP_FLOW)/test_mode_after.tcl
 
 # -----------------------------------------------------------------------------
 # Clock tree and timing repair
@@ -121,6 +128,12 @@ export SKIP_REPORT_METRICS    = 1
 # Routing
 # -----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+# Repair on global-route parasitics is left out, as in every global route of
+# the top so far (runs T-GR-1 to T-GR-4, T-GR-2 the one routed in detail):
+# on routed legs the slices' branch is up to 300 ps late, and repair against
+# such a clock would buffer paths that a balanced tree does not need. The
+# clock must be balanced on routed legs first.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # -----------------------------------------------------------------------------
 # Final report

@@ -1,0 +1,7 @@
+# -----------------------------------------------------------------------------
+# test_mode_after.tcl  Clock multiplexer kept from repair again (POST_RESIZE_TCL)
+# -----------------------------------------------------------------------------
+# test_mode.tcl freed the multiplexer for the resize step, so that repair
+# could buffer the test_mode net into its select pin. It must still be one
+# cell that drives the whole core tree.
+source [file join $::env(TOP_FLOW_DIR) clock_root.tcl]
