@@ -65,10 +65,20 @@ SLICE_STAGE_INPUTS := rtl designs/cre_slice.json constraints/cre_slice_flow.sdc 
 TOP_STAGE_INPUTS   := rtl design.json constraints/cre_top_flow.sdc flow/cre_top flow/common mk/top.mk \
                       $(FLOW_HOME)/scripts
 
+# Thread counts are pinned, since a run repeats exactly only at the same
+# count: 10 for the slice, 12 for the top, whose detailed route is the
+# longest step. The stage's make takes NUM_CORES from the environment, so
+# NUM_CORES must not be given on make's command line here.
+SLICE_CORES ?= 10
+TOP_CORES   ?= 12
+
 signoff-build:
 	previous=; for stage in $(BUILD_STAGES); do \
-	    case $$stage in slice-*) inputs="$(SLICE_STAGE_INPUTS)";; *) inputs="$(TOP_STAGE_INPUTS)";; esac; \
-	    ($(call timed,$$stage,NUM_CORES=$(NUM_CORES) $(PYTHON) scripts/stage.py --stamps $(STAGE_STAMPS) --name $$stage \
+	    case $$stage in \
+	        slice-*) inputs="$(SLICE_STAGE_INPUTS)"; cores=$(SLICE_CORES);; \
+	        *)       inputs="$(TOP_STAGE_INPUTS)";   cores=$(TOP_CORES);; \
+	    esac; \
+	    ($(call timed,$$stage,NUM_CORES=$$cores $(PYTHON) scripts/stage.py --stamps $(STAGE_STAMPS) --name $$stage \
 	        --after "$$previous" --inputs $$inputs -- $(MAKE) $$stage SLICE_VIEW_SOURCE=6_final)) || exit 1; \
 	    previous=$$stage; \
 	done

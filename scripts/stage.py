@@ -16,6 +16,9 @@ whose stages were made from the same content.
     stage.py --stamps DIR --name NAME --after PREV --inputs PATH... -- COMMAND...
     stage.py --stamps DIR --key NAME --after PREV --inputs PATH... -- COMMAND...   (prints the key)
 
+Under make -n the stage's command runs as make runs it (it only prints),
+and no stamp is written or removed.
+
 Exit status: the command's, 0 when reused, 1 on an input error (a missing
 input path or a previous stage without a stamp).
 """
@@ -70,6 +73,8 @@ def stage_key(args):
     if args.after:
         stamp = os.path.join(args.stamps, args.after + ".json")
         if not os.path.exists(stamp):
+            if dry_run():
+                return "none: the stage before has no stamp"
             sys.exit(f"stage: the stage before {args.name}, {args.after}, has no stamp")
         with open(stamp) as handle:
             add("after", json.load(handle)["key"])
@@ -78,6 +83,13 @@ def stage_key(args):
             with open(name, "rb") as handle:
                 add("file " + name, handle.read())
     return digest.hexdigest()
+
+
+def dry_run():
+    """True under make -n, which still runs the lines that call make."""
+    flags = os.environ.get("MAKEFLAGS", "")
+    first = ("-" + flags).split()[0] if flags.strip() else "-"
+    return "n" in first and "=" not in first
 
 
 def commit(inputs):
@@ -111,8 +123,14 @@ def main():
         print(key)
         return 0
 
-    os.makedirs(args.stamps, exist_ok=True)
     stamp = os.path.join(args.stamps, args.name + ".json")
+    if dry_run():
+        # make -n: show the stage's commands, and neither write nor remove a
+        # stamp, since nothing was built.
+        state = "reused" if os.path.exists(stamp) and json.load(open(stamp)).get("key") == key else "run"
+        print(f"stage {args.name}: would be {state} (key {key[:12]}); dry run, no stamp written", flush=True)
+        return subprocess.run(args.command).returncode if state == "run" else 0
+    os.makedirs(args.stamps, exist_ok=True)
     if os.path.exists(stamp):
         with open(stamp) as handle:
             old = json.load(handle)
