@@ -128,6 +128,9 @@ export SKIP_REPORT_METRICS    = 1
 # Routing
 # -----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+# As in the detailed route that ended clean in five iterations (run T-RT-2).
+export DETAILED_ROUTE_END_ITERATION = 30
+export MAX_REPAIR_ANTENNAS_ITER_DRT  = 2
 # Repair on global-route parasitics is left out, as in every global route of
 # the top so far (runs T-GR-1 to T-GR-4, T-GR-2 the one routed in detail):
 # on routed legs the slices' branch is up to 300 ps late, and repair against
