@@ -6,133 +6,147 @@ Every run that decided something is listed below. Runs on a working tree
 name the commit that the tree was based on. Setup figures are at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 32 ps of setup uncertainty.
 
-=========  =====================  ============  ==========  ===========  ==========  ==========  =========  ==============  ===============
-Run        Stage                  Source        WNS (ps)    TNS (ns)     Hold (ps)   Overflow    DRC        Area or size    Record
-=========  =====================  ============  ==========  ===========  ==========  ==========  =========  ==============  ===============
-S-SYN-1    slice synthesis        a5a3d50 (1)   n/a         n/a          n/a         n/a         n/a        69,045 cells    slice_first.rst
-S-PL-1     slice placement        a5a3d50 (1)   -225.6      -68.2        +22.2       not routed  not run    8,498 (60%)     slice_first.rst
-S-CTS-1    slice clock tree       a5a3d50 (1)   -161.8      -52.7        +31.1       not routed  not run    n/a             slice_first.rst
-T-SYN-1    top synthesis          a5a3d50 (1)   n/a         n/a          n/a         n/a         n/a        130,849 cells   top_first.rst
-T-PL-1     top placement          a5a3d50 (1)   -785.7      -519.4       +11.3       not known   not run    669.8 x 241.9   top_place_first.rst
-B-1        RTL bench, 9 runs      a5a3d50 (1)   n/a         n/a          n/a         n/a         n/a        n/a             bench_first.rst
-B-2        RTL bench, 9 runs      249fca6 (2)   n/a         n/a          n/a         n/a         n/a        n/a             bench_first.rst
-S-SYN-2    slice synthesis        bf35f0b       n/a         n/a          n/a         n/a         n/a        79,505 cells    slice_rtl_timing.rst
-S-PL-2     slice placement        bf35f0b       -16.2       -0.04        -8.4        not routed  not run    8,565 (56%)     slice_rtl_timing.rst
-S-SYN-3    slice synthesis        4382b2c       n/a         n/a          n/a         n/a         n/a        80,430 cells    slice_rtl_timing.rst
-S-PL-3     slice placement        4382b2c       +22.6       0            -8.1        not routed  not run    8,626 (56%)     slice_rtl_timing.rst
-S-SYN-4    slice synthesis        3351e29       n/a         n/a          n/a         n/a         n/a        72,556 cells    slice_rtl_area.rst
-S-PL-4     slice placement        3351e29       +46.1       0            -6.1        not routed  not run    8,427 (56%)     slice_rtl_area.rst
-S-SYN-5    slice synthesis        9b47500       n/a         n/a          n/a         n/a         n/a        71,856 cells    slice_rtl_area.rst
-S-PL-5     slice placement        9b47500       +59.8       0            -5.8        not routed  not run    8,472 (56%)     slice_rtl_area.rst
-S-CTS-2    slice clock tree       9b47500       +33.6       0            +9.6        not routed  not run    8,683 (57%)     slice_rtl_area.rst
-T-SYN-2    top synthesis          80f4d37       n/a         n/a          n/a         n/a         n/a        137,519 cells   top_rtl_timing.rst
-T-PL-2     top placement          80f4d37       -217.7      -79.8        +11.4       not routed  not run    n/a             top_rtl_timing.rst
-T-SYN-3    top synthesis          cf3535a       n/a         n/a          n/a         n/a         n/a        137,068 cells   top_rtl_timing.rst
-T-PL-3     top placement          cf3535a       -91.9       -18.5        n/a         not routed  not run    n/a             top_rtl_timing.rst
-T-SYN-4    top synthesis          2b4db32       n/a         n/a          n/a         n/a         n/a        135,687 cells   top_rtl_timing.rst
-T-PL-4     top placement          2b4db32       -297.4      -11.3        +11.4       not routed  not run    n/a             top_rtl_timing.rst
-T-SYN-6    top synthesis          bf35f0b       n/a         n/a          n/a         n/a         n/a        130,943 cells   slice_rtl_area.rst
-T-SYN-7    top synthesis          9b47500       n/a         n/a          n/a         n/a         n/a        122,262 cells   slice_rtl_area.rst
-SO-S-PL-1  slice placement        bf35f0b       n/a         n/a          n/a         not routed  not run    57.05% at fp    signoff_scripts_first.rst
-SO-T-FP-1  top floorplan          bf35f0b       n/a         n/a          n/a         not routed  not run    109,157 cells   signoff_scripts_first.rst
-S-SYN-6    slice synthesis        bf35f0b       n/a         n/a          n/a         n/a         n/a        79,505 cells    slice_route_first.rst
-S-PL-6     slice placement        bf35f0b       -16.2       -0.04        n/a (3)     not routed  not run    8,565 (56%)     slice_route_first.rst
-S-CTS-4    slice clock tree       b0b817e       +1.3        0            +10.0       not routed  not run    8,752 (58%)     slice_route_first.rst
-S-RT-1     slice global route     b0b817e       +0.4        0            +10.1       0           not run    8,839 (58%)     slice_route_first.rst
-S-SYN-7    slice synthesis        f74016c       n/a         n/a          n/a         n/a         n/a        80,430 cells    slice_route_first.rst
-S-PL-7     slice placement        f74016c       +22.6       0            n/a (3)     not routed  not run    8,626 (56%)     slice_route_first.rst
-S-CTS-5    slice clock tree       f74016c       +0.5        0            +10.1       not routed  not run    8,819 (57%)     slice_route_first.rst
-S-RT-2     slice global route     f74016c       +0.4        0            +10.0       0           4,220 (4)  8,905 (58%)     slice_route_first.rst
-S-RT-3     slice detail route     f74016c       n/a         n/a          n/a         0           not ended  n/a             slice_route_first.rst
-T-PL-5     top placement          earlier tree  -2,385      n/a          -4,792      1,033,541   not run    669.8 x 241.9   top_place_first.rst
-T-SYN-8    top synthesis          7eef7aa       n/a         n/a          n/a         n/a         n/a        137,519 cells   top_place_second.rst
-T-PL-6     top placement          7eef7aa       -88.6       -19.8        +11.9       40,802 (5)  not run    674.8 x 280.0   top_place_second.rst
-T-CTS-1    top clock tree         0bd9c29       -292.4      n/a          -992.1      not routed  not run    n/a             top_route_first.rst
-T-CTS-2    top clock tree         3092853       -463.1      -290.9       -312.7      not routed  not run    n/a             top_route_first.rst
-T-GR-1     top global route       3092853       n/a         n/a          n/a         139 (30)    not run    n/a             top_route_first.rst
-M-T-1      top mutants            628f44d       n/a         n/a          n/a         n/a         n/a        28/30, 18/20    bench_mutants.rst
-M-S-2      slice mutants          d528c02       n/a         n/a          n/a         n/a         n/a        28/30, 17/20    bench_mutants.rst
-C-T-2      top coverage           d528c02       n/a         n/a          n/a         n/a         n/a        100%, 100%      bench_mutants.rst
-C-S-2      slice coverage         d528c02       n/a         n/a          n/a         n/a         n/a        100%, 100%      bench_mutants.rst
-B-4        RTL bench, 9 runs      d528c02       n/a         n/a          n/a         n/a         n/a        n/a             bench_mutants.rst
-T-SYN-9    top synthesis          f23eee1       n/a         n/a          n/a         n/a         n/a        128,274 cells   top_place_third.rst
-T-PL-7     top placement          f23eee1       +5.2        0            +11.7       50,277 (5)  not run    674.8 x 280.0   top_place_third.rst
-T-SYN-10   top synthesis          a0341d4       n/a         n/a          n/a         n/a         n/a        126,700 cells   top_rtl_clocks.rst
-T-SYN-11   top synthesis          b492b0d       n/a         n/a          n/a         n/a         n/a        126,876 cells   top_rtl_clocks.rst
-T-SYN-12   top synthesis          a55ff11       n/a         n/a          n/a         n/a         n/a        126,530 cells   top_rtl_clocks.rst
-B-6        RTL bench, 9 runs      b492b0d       n/a         n/a          n/a         n/a         n/a        n/a             top_rtl_clocks.rst
-B-7        RTL bench, 9 runs      a55ff11       n/a         n/a          n/a         n/a         n/a        n/a             top_rtl_clocks.rst
-M-T-2      top mutants            b492b0d       n/a         n/a          n/a         n/a         n/a        28/30, 18/20    top_rtl_clocks.rst
-M-T-3      top mutants            a55ff11       n/a         n/a          n/a         n/a         n/a        28/30, 18/20    top_rtl_clocks.rst
-S-SYN-10   slice synthesis        6940e87       n/a         n/a          n/a         n/a         n/a        71,856 cells    slice_route_second.rst
-S-PL-10    slice placement        51581b0       +58.8       0            n/a (3)     not routed  not run    8,475 (53%)     slice_route_second.rst
-S-CTS-6    slice clock tree       51581b0       +34.2       0            +10.0       not routed  not run    8,668 (54%)     slice_route_second.rst
-S-RT-4     slice route            51581b0       +2.6 (5)    0            +10.0       0           0          8,768 (54%)     slice_route_second.rst
-C-S-3      slice coverage         51581b0       n/a         n/a          n/a         n/a         n/a        pass            slice_route_second.rst
-M-S-3      slice mutants          51581b0       n/a         n/a          n/a         n/a         n/a        28/30, 17/20    slice_route_second.rst
-C-T-3      top coverage           8390136       n/a         n/a          n/a         n/a         n/a        pass            slice_route_second.rst
-SO-4S-5    four-state, netlists   8390136       n/a         n/a          n/a         n/a         n/a        0 of 9 unknown  slice_route_second.rst
-S-ECO-1    slice timing ECO       ff2bd7d       +13.5       0            +10.0 (6)   0           0          7,601 (54%)     slice_route_second.rst
-S-SO-1     slice sign-off         417511e       -14.1       -0.023       +7.5        0           0          7,592 (54%)     slice_route_second.rst
-S-SO-2     slice sign-off         417511e (7)   +13.5       0            met         0           6,800      n/a             slice_route_second.rst
-S-SO-3     slice sign-off         87b6c40       +13.5       0            met         0           0          7,601 (54%)     slice_route_second.rst
-S-SO-4     slice sign-off         81ed806       +13.5       0            +9.6        0           0          7,601 (54%)     slice_route_second.rst
-SO-SCAN-3  scan shift, slice      ff2bd7d       n/a         n/a          n/a         n/a         n/a        2 x 3,342 flops slice_route_second.rst
-SO-SLVT-2  SLVT share, slice      ff2bd7d       n/a         n/a          n/a         n/a         n/a        15.47%          slice_route_second.rst
-B-8        RTL bench, 11 runs     dd99f3e       n/a         n/a          n/a         n/a         n/a        n/a             bench_faults.rst
-C-T-4      top coverage           dd99f3e       n/a         n/a          n/a         n/a         n/a        100%, 100%      bench_faults.rst
-M-T-4      top mutants            dd99f3e       n/a         n/a          n/a         n/a         n/a        28/30, 18/20    bench_faults.rst
-C-S-4      slice coverage         dd99f3e       n/a         n/a          n/a         n/a         n/a        100%, 100%      bench_faults.rst
-M-S-4      slice mutants          dd99f3e       n/a         n/a          n/a         n/a         n/a        28/30, 17/20    bench_faults.rst
-U-2        unit bench             dd99f3e       n/a         n/a          n/a         n/a         n/a        467,298 checks  bench_faults.rst
-B-9        RTL bench, 11 runs     2303f16       n/a         n/a          n/a         n/a         n/a        n/a             slice_route_second.rst
-C-T-5      top coverage           2303f16       n/a         n/a          n/a         n/a         n/a        100%, 100%      slice_route_second.rst
-SO-SCAN-2  scan shift, both       5337699       n/a         n/a          n/a         not routed  not run    8 x 8,567 flops signoff_scripts_second.rst
-SO-FLAT-2  flat timing, placed    89e84df       +5.2        0            +0.1        not routed  not run    48 sessions     signoff_scripts_second.rst
-SO-FLAT-3  flat timing, clocks    89e84df       n/a         n/a          n/a         not routed  not run    n/a             signoff_scripts_second.rst
-SO-PS-1    bump table check       c29e980       n/a         n/a          n/a         n/a         n/a        84 bumps        signoff_scripts_second.rst
-SO-MAKE-1  own scripts via make   c29e980       n/a         n/a          n/a         n/a         n/a        10 stages       signoff_scripts_second.rst
-T-SYN-13   top synthesis          8390136       n/a         n/a          n/a         n/a         n/a        126,530 cells   top_route_second.rst
-T-FP-9     top floorplan          8390136       n/a         n/a          n/a         n/a         n/a        691.5 x 277.6   top_route_second.rst
-T-PL-9     top placement          8390136       -60.0       -1.89        +11.6       77,286 (5)  not run    691.5 x 277.6   top_route_second.rst
-T-CTS-5    top clock tree         8390136       -166.0      -16.6        -10.2       not routed  not run    n/a             top_route_second.rst
-T-GR-2     top global route       8390136       -989.5 (8)  -548.9       -132.8      0 (13)      not run    n/a             top_route_second.rst
-T-RT-1     top detail route       8390136       n/a         n/a          n/a         0           40,032 (9) n/a             top_route_second.rst
-T-SO-1     top sign-off, part     8390136       n/a         n/a          n/a         0           not run    104,925 cells   top_route_second.rst
-T-FP-10    top floorplan          ff1002d       n/a         n/a          n/a         n/a         n/a        691.5 x 277.6   slice_route_second.rst
-S-GS-1     slice gate simulation  ab3d91a       n/a         n/a          n/a         n/a         n/a        22 of 22        slice_route_second.rst
-B-10       RTL bench, 11 runs     ab3d91a       n/a         n/a          n/a         n/a         n/a        n/a             slice_route_second.rst
-SO-IR-1    IR map, slice          ab3d91a       n/a         n/a          n/a         n/a         n/a        0.85% at 1.25x  slice_route_second.rst
-SO-4S-6    four-state, routed     ff1002d       n/a         n/a          n/a         n/a         n/a        vvp crashed     slice_route_second.rst
-SO-4S-10   four-state, routed     5d65f48 (11)  n/a         n/a          n/a         n/a         n/a        0 of 9 unknown  slice_route_second.rst
-B-12       RTL bench, 11 runs     5d65f48 (11)  n/a         n/a          n/a         n/a         n/a        n/a             slice_route_second.rst
-S-GS-2     slice gate simulation  5d65f48 (11)  n/a         n/a          n/a         n/a         n/a        22 of 22        slice_route_second.rst
-CI-4       CI, clean clone        ff1002d       n/a         n/a          n/a         n/a         n/a        passed, 21.6 m  slice_route_second.rst
-S-SO-6     slice sign-off         e946cb7       +13.5       0            +9.6        0           0          7,601 (54%)     slice_route_second.rst
-CI-5       CI, clean clone        e946cb7       n/a         n/a          n/a         n/a         n/a        passed, 18.9 m  slice_route_second.rst
-T-GS-1     top gate simulation    5d65f48 (10)  n/a         n/a          n/a         n/a         n/a        11 of 11 synth  slice_route_second.rst
-B-11       slice bench            5d65f48 (10)  n/a         n/a          n/a         n/a         n/a        n/a             slice_route_second.rst
-C-S-5      slice coverage         5d65f48 (10)  n/a         n/a          n/a         n/a         n/a        100%, 100%      slice_route_second.rst
-M-S-5      slice mutants          5d65f48 (10)  n/a         n/a          n/a         n/a         n/a        28/30, 17/20    slice_route_second.rst
-S-RTL-1    slice netlist vs RTL   5d65f48 (10)  n/a         n/a          n/a         n/a         n/a        6 of 6          slice_route_second.rst
-T-PL-10    top placement          4976c6d (12)  -72.6       -6.77        +12.1       110,446 (5) not run    691.5 x 277.6   top_route_third.rst
-T-CTS-6    top clock tree         4976c6d (12)  -62.7       -2.96        -39.6       not routed  not run    n/a             top_route_third.rst
-T-GR-3     top global route       4976c6d (12)  n/a         n/a          n/a         stopped     not run    n/a             top_route_third.rst
-T-GR-4     top global route       4976c6d (12)  n/a         n/a          n/a         stopped     not run    n/a             top_route_third.rst
-SO-SCAN-4  scan shift, top        4976c6d (12)  n/a         n/a          n/a         not routed  not run    8 x 8,908 flops top_route_third.rst
-S-IR-1     slice IR trial         e946cb7       n/a         n/a          n/a         n/a         n/a        4.64/4.74 mV    slice_ir.rst
-S-IR-9     slice IR trial         ae5d42e       n/a         n/a          n/a         n/a         n/a        2.50/2.58 mV    slice_ir.rst
-S-ECO-2    slice grid + ECO       ae5d42e       +13.5       0            +10.0       0           0          7,601 (54%)     slice_ir.rst
-S-SO-7     slice sign-off         525fa80       +13.5       0            +9.5        0           0          7,601 (54%)     slice_ir.rst
-T-RT-2     top detailed route     887a589 (13)  n/a         n/a          n/a         0           0          149,758 (79%)   top_signoff_first.rst
-T-SO-3     top sign-off           b2396c2       -888.7      -460.1       -448.0      0           pass (14)  1.0492e+05      top_signoff_first.rst
-T-SO-4     top drc only           b2396c2       n/a         n/a          n/a         n/a         pass (14)  n/a             top_signoff_first.rst
-T-SO-5     top structure,         (15)          n/a         n/a          n/a         n/a         n/a        pass            top_signoff_first.rst
+=========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
+Run        Stage                  Source        WNS (ps)    TNS (ns)     Hold (ps)   Overflow     DRC         Area or size      Record
+=========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
+S-SYN-1    slice synthesis        a5a3d50 (1)   n/a         n/a          n/a         n/a          n/a         69,045 cells      slice_first.rst
+S-PL-1     slice placement        a5a3d50 (1)   -225.6      -68.2        +22.2       not routed   not run     8,498 (60%)       slice_first.rst
+S-CTS-1    slice clock tree       a5a3d50 (1)   -161.8      -52.7        +31.1       not routed   not run     n/a               slice_first.rst
+T-SYN-1    top synthesis          a5a3d50 (1)   n/a         n/a          n/a         n/a          n/a         130,849 cells     top_first.rst
+T-PL-1     top placement          a5a3d50 (1)   -785.7      -519.4       +11.3       not known    not run     669.8 x 241.9     top_place_first.rst
+B-1        RTL bench, 9 runs      a5a3d50 (1)   n/a         n/a          n/a         n/a          n/a         n/a               bench_first.rst
+B-2        RTL bench, 9 runs      249fca6 (2)   n/a         n/a          n/a         n/a          n/a         n/a               bench_first.rst
+S-SYN-2    slice synthesis        bf35f0b       n/a         n/a          n/a         n/a          n/a         79,505 cells      slice_rtl_timing.rst
+S-PL-2     slice placement        bf35f0b       -16.2       -0.04        -8.4        not routed   not run     8,565 (56%)       slice_rtl_timing.rst
+S-SYN-3    slice synthesis        4382b2c       n/a         n/a          n/a         n/a          n/a         80,430 cells      slice_rtl_timing.rst
+S-PL-3     slice placement        4382b2c       +22.6       0            -8.1        not routed   not run     8,626 (56%)       slice_rtl_timing.rst
+S-SYN-4    slice synthesis        3351e29       n/a         n/a          n/a         n/a          n/a         72,556 cells      slice_rtl_area.rst
+S-PL-4     slice placement        3351e29       +46.1       0            -6.1        not routed   not run     8,427 (56%)       slice_rtl_area.rst
+S-SYN-5    slice synthesis        9b47500       n/a         n/a          n/a         n/a          n/a         71,856 cells      slice_rtl_area.rst
+S-PL-5     slice placement        9b47500       +59.8       0            -5.8        not routed   not run     8,472 (56%)       slice_rtl_area.rst
+S-CTS-2    slice clock tree       9b47500       +33.6       0            +9.6        not routed   not run     8,683 (57%)       slice_rtl_area.rst
+T-SYN-2    top synthesis          80f4d37       n/a         n/a          n/a         n/a          n/a         137,519 cells     top_rtl_timing.rst
+T-PL-2     top placement          80f4d37       -217.7      -79.8        +11.4       not routed   not run     n/a               top_rtl_timing.rst
+T-SYN-3    top synthesis          cf3535a       n/a         n/a          n/a         n/a          n/a         137,068 cells     top_rtl_timing.rst
+T-PL-3     top placement          cf3535a       -91.9       -18.5        n/a         not routed   not run     n/a               top_rtl_timing.rst
+T-SYN-4    top synthesis          2b4db32       n/a         n/a          n/a         n/a          n/a         135,687 cells     top_rtl_timing.rst
+T-PL-4     top placement          2b4db32       -297.4      -11.3        +11.4       not routed   not run     n/a               top_rtl_timing.rst
+T-SYN-6    top synthesis          bf35f0b       n/a         n/a          n/a         n/a          n/a         130,943 cells     slice_rtl_area.rst
+T-SYN-7    top synthesis          9b47500       n/a         n/a          n/a         n/a          n/a         122,262 cells     slice_rtl_area.rst
+SO-S-PL-1  slice placement        bf35f0b       n/a         n/a          n/a         not routed   not run     57.05% at fp      signoff_scripts_first.rst
+SO-T-FP-1  top floorplan          bf35f0b       n/a         n/a          n/a         not routed   not run     109,157 cells     signoff_scripts_first.rst
+S-SYN-6    slice synthesis        bf35f0b       n/a         n/a          n/a         n/a          n/a         79,505 cells      slice_route_first.rst
+S-PL-6     slice placement        bf35f0b       -16.2       -0.04        n/a (3)     not routed   not run     8,565 (56%)       slice_route_first.rst
+S-CTS-4    slice clock tree       b0b817e       +1.3        0            +10.0       not routed   not run     8,752 (58%)       slice_route_first.rst
+S-RT-1     slice global route     b0b817e       +0.4        0            +10.1       0            not run     8,839 (58%)       slice_route_first.rst
+S-SYN-7    slice synthesis        f74016c       n/a         n/a          n/a         n/a          n/a         80,430 cells      slice_route_first.rst
+S-PL-7     slice placement        f74016c       +22.6       0            n/a (3)     not routed   not run     8,626 (56%)       slice_route_first.rst
+S-CTS-5    slice clock tree       f74016c       +0.5        0            +10.1       not routed   not run     8,819 (57%)       slice_route_first.rst
+S-RT-2     slice global route     f74016c       +0.4        0            +10.0       0            4,220 (4)   8,905 (58%)       slice_route_first.rst
+S-RT-3     slice detail route     f74016c       n/a         n/a          n/a         0            not ended   n/a               slice_route_first.rst
+T-PL-5     top placement          earlier tree  -2,385      n/a          -4,792      1,033,541    not run     669.8 x 241.9     top_place_first.rst
+T-SYN-8    top synthesis          7eef7aa       n/a         n/a          n/a         n/a          n/a         137,519 cells     top_place_second.rst
+T-PL-6     top placement          7eef7aa       -88.6       -19.8        +11.9       40,802 (5)   not run     674.8 x 280.0     top_place_second.rst
+T-CTS-1    top clock tree         0bd9c29       -292.4      n/a          -992.1      not routed   not run     n/a               top_route_first.rst
+T-CTS-2    top clock tree         3092853       -463.1      -290.9       -312.7      not routed   not run     n/a               top_route_first.rst
+T-GR-1     top global route       3092853       n/a         n/a          n/a         139 (30)     not run     n/a               top_route_first.rst
+M-T-1      top mutants            628f44d       n/a         n/a          n/a         n/a          n/a         28/30, 18/20      bench_mutants.rst
+M-S-2      slice mutants          d528c02       n/a         n/a          n/a         n/a          n/a         28/30, 17/20      bench_mutants.rst
+C-T-2      top coverage           d528c02       n/a         n/a          n/a         n/a          n/a         100%, 100%        bench_mutants.rst
+C-S-2      slice coverage         d528c02       n/a         n/a          n/a         n/a          n/a         100%, 100%        bench_mutants.rst
+B-4        RTL bench, 9 runs      d528c02       n/a         n/a          n/a         n/a          n/a         n/a               bench_mutants.rst
+T-SYN-9    top synthesis          f23eee1       n/a         n/a          n/a         n/a          n/a         128,274 cells     top_place_third.rst
+T-PL-7     top placement          f23eee1       +5.2        0            +11.7       50,277 (5)   not run     674.8 x 280.0     top_place_third.rst
+T-SYN-10   top synthesis          a0341d4       n/a         n/a          n/a         n/a          n/a         126,700 cells     top_rtl_clocks.rst
+T-SYN-11   top synthesis          b492b0d       n/a         n/a          n/a         n/a          n/a         126,876 cells     top_rtl_clocks.rst
+T-SYN-12   top synthesis          a55ff11       n/a         n/a          n/a         n/a          n/a         126,530 cells     top_rtl_clocks.rst
+B-6        RTL bench, 9 runs      b492b0d       n/a         n/a          n/a         n/a          n/a         n/a               top_rtl_clocks.rst
+B-7        RTL bench, 9 runs      a55ff11       n/a         n/a          n/a         n/a          n/a         n/a               top_rtl_clocks.rst
+M-T-2      top mutants            b492b0d       n/a         n/a          n/a         n/a          n/a         28/30, 18/20      top_rtl_clocks.rst
+M-T-3      top mutants            a55ff11       n/a         n/a          n/a         n/a          n/a         28/30, 18/20      top_rtl_clocks.rst
+S-SYN-10   slice synthesis        6940e87       n/a         n/a          n/a         n/a          n/a         71,856 cells      slice_route_second.rst
+S-PL-10    slice placement        51581b0       +58.8       0            n/a (3)     not routed   not run     8,475 (53%)       slice_route_second.rst
+S-CTS-6    slice clock tree       51581b0       +34.2       0            +10.0       not routed   not run     8,668 (54%)       slice_route_second.rst
+S-RT-4     slice route            51581b0       +2.6 (5)    0            +10.0       0            0           8,768 (54%)       slice_route_second.rst
+C-S-3      slice coverage         51581b0       n/a         n/a          n/a         n/a          n/a         pass              slice_route_second.rst
+M-S-3      slice mutants          51581b0       n/a         n/a          n/a         n/a          n/a         28/30, 17/20      slice_route_second.rst
+C-T-3      top coverage           8390136       n/a         n/a          n/a         n/a          n/a         pass              slice_route_second.rst
+SO-4S-5    four-state, netlists   8390136       n/a         n/a          n/a         n/a          n/a         0 of 9 unknown    slice_route_second.rst
+S-ECO-1    slice timing ECO       ff2bd7d       +13.5       0            +10.0 (6)   0            0           7,601 (54%)       slice_route_second.rst
+S-SO-1     slice sign-off         417511e       -14.1       -0.023       +7.5        0            0           7,592 (54%)       slice_route_second.rst
+S-SO-2     slice sign-off         417511e (7)   +13.5       0            met         0            6,800       n/a               slice_route_second.rst
+S-SO-3     slice sign-off         87b6c40       +13.5       0            met         0            0           7,601 (54%)       slice_route_second.rst
+S-SO-4     slice sign-off         81ed806       +13.5       0            +9.6        0            0           7,601 (54%)       slice_route_second.rst
+SO-SCAN-3  scan shift, slice      ff2bd7d       n/a         n/a          n/a         n/a          n/a         2 x 3,342 flops   slice_route_second.rst
+SO-SLVT-2  SLVT share, slice      ff2bd7d       n/a         n/a          n/a         n/a          n/a         15.47%            slice_route_second.rst
+B-8        RTL bench, 11 runs     dd99f3e       n/a         n/a          n/a         n/a          n/a         n/a               bench_faults.rst
+C-T-4      top coverage           dd99f3e       n/a         n/a          n/a         n/a          n/a         100%, 100%        bench_faults.rst
+M-T-4      top mutants            dd99f3e       n/a         n/a          n/a         n/a          n/a         28/30, 18/20      bench_faults.rst
+C-S-4      slice coverage         dd99f3e       n/a         n/a          n/a         n/a          n/a         100%, 100%        bench_faults.rst
+M-S-4      slice mutants          dd99f3e       n/a         n/a          n/a         n/a          n/a         28/30, 17/20      bench_faults.rst
+U-2        unit bench             dd99f3e       n/a         n/a          n/a         n/a          n/a         467,298 checks    bench_faults.rst
+B-9        RTL bench, 11 runs     2303f16       n/a         n/a          n/a         n/a          n/a         n/a               slice_route_second.rst
+C-T-5      top coverage           2303f16       n/a         n/a          n/a         n/a          n/a         100%, 100%        slice_route_second.rst
+SO-SCAN-2  scan shift, both       5337699       n/a         n/a          n/a         not routed   not run     8 x 8,567 flops   signoff_scripts_second.rst
+SO-FLAT-2  flat timing, placed    89e84df       +5.2        0            +0.1        not routed   not run     48 sessions       signoff_scripts_second.rst
+SO-FLAT-3  flat timing, clocks    89e84df       n/a         n/a          n/a         not routed   not run     n/a               signoff_scripts_second.rst
+SO-PS-1    bump table check       c29e980       n/a         n/a          n/a         n/a          n/a         84 bumps          signoff_scripts_second.rst
+SO-MAKE-1  own scripts via make   c29e980       n/a         n/a          n/a         n/a          n/a         10 stages         signoff_scripts_second.rst
+T-SYN-13   top synthesis          8390136       n/a         n/a          n/a         n/a          n/a         126,530 cells     top_route_second.rst
+T-FP-9     top floorplan          8390136       n/a         n/a          n/a         n/a          n/a         691.5 x 277.6     top_route_second.rst
+T-PL-9     top placement          8390136       -60.0       -1.89        +11.6       77,286 (5)   not run     691.5 x 277.6     top_route_second.rst
+T-CTS-5    top clock tree         8390136       -166.0      -16.6        -10.2       not routed   not run     n/a               top_route_second.rst
+T-GR-2     top global route       8390136       -989.5 (8)  -548.9       -132.8      0 (13)       not run     n/a               top_route_second.rst
+T-RT-1     top detail route       8390136       n/a         n/a          n/a         0            40,032 (9)  n/a               top_route_second.rst
+T-SO-1     top sign-off, part     8390136       n/a         n/a          n/a         0            not run     104,925 cells     top_route_second.rst
+T-FP-10    top floorplan          ff1002d       n/a         n/a          n/a         n/a          n/a         691.5 x 277.6     slice_route_second.rst
+S-GS-1     slice gate simulation  ab3d91a       n/a         n/a          n/a         n/a          n/a         22 of 22          slice_route_second.rst
+B-10       RTL bench, 11 runs     ab3d91a       n/a         n/a          n/a         n/a          n/a         n/a               slice_route_second.rst
+SO-IR-1    IR map, slice          ab3d91a       n/a         n/a          n/a         n/a          n/a         0.85% at 1.25x    slice_route_second.rst
+SO-4S-6    four-state, routed     ff1002d       n/a         n/a          n/a         n/a          n/a         vvp crashed       slice_route_second.rst
+SO-4S-10   four-state, routed     5d65f48 (11)  n/a         n/a          n/a         n/a          n/a         0 of 9 unknown    slice_route_second.rst
+B-12       RTL bench, 11 runs     5d65f48 (11)  n/a         n/a          n/a         n/a          n/a         n/a               slice_route_second.rst
+S-GS-2     slice gate simulation  5d65f48 (11)  n/a         n/a          n/a         n/a          n/a         22 of 22          slice_route_second.rst
+CI-4       CI, clean clone        ff1002d       n/a         n/a          n/a         n/a          n/a         passed, 21.6 m    slice_route_second.rst
+S-SO-6     slice sign-off         e946cb7       +13.5       0            +9.6        0            0           7,601 (54%)       slice_route_second.rst
+CI-5       CI, clean clone        e946cb7       n/a         n/a          n/a         n/a          n/a         passed, 18.9 m    slice_route_second.rst
+T-GS-1     top gate simulation    5d65f48 (10)  n/a         n/a          n/a         n/a          n/a         11 of 11 synth    slice_route_second.rst
+B-11       slice bench            5d65f48 (10)  n/a         n/a          n/a         n/a          n/a         n/a               slice_route_second.rst
+C-S-5      slice coverage         5d65f48 (10)  n/a         n/a          n/a         n/a          n/a         100%, 100%        slice_route_second.rst
+M-S-5      slice mutants          5d65f48 (10)  n/a         n/a          n/a         n/a          n/a         28/30, 17/20      slice_route_second.rst
+S-RTL-1    slice netlist vs RTL   5d65f48 (10)  n/a         n/a          n/a         n/a          n/a         6 of 6            slice_route_second.rst
+T-PL-10    top placement          4976c6d (12)  -72.6       -6.77        +12.1       110,446 (5)  not run     691.5 x 277.6     top_route_third.rst
+T-CTS-6    top clock tree         4976c6d (12)  -62.7       -2.96        -39.6       not routed   not run     n/a               top_route_third.rst
+T-GR-3     top global route       4976c6d (12)  n/a         n/a          n/a         stopped      not run     n/a               top_route_third.rst
+T-GR-4     top global route       4976c6d (12)  n/a         n/a          n/a         stopped      not run     n/a               top_route_third.rst
+SO-SCAN-4  scan shift, top        4976c6d (12)  n/a         n/a          n/a         not routed   not run     8 x 8,908 flops   top_route_third.rst
+S-IR-1     slice IR trial         e946cb7       n/a         n/a          n/a         n/a          n/a         4.64/4.74 mV      slice_ir.rst
+S-IR-9     slice IR trial         ae5d42e       n/a         n/a          n/a         n/a          n/a         2.50/2.58 mV      slice_ir.rst
+S-ECO-2    slice grid + ECO       ae5d42e       +13.5       0            +10.0       0            0           7,601 (54%)       slice_ir.rst
+S-SO-7     slice sign-off         525fa80       +13.5       0            +9.5        0            0           7,601 (54%)       slice_ir.rst
+T-RT-2     top detailed route     887a589 (13)  n/a         n/a          n/a         0            0           149,758 (79%)     top_signoff_first.rst
+T-SO-3     top sign-off           b2396c2       -888.7      -460.1       -448.0      0            pass (14)   1.0492e+05        top_signoff_first.rst
+T-SO-4     top drc only           b2396c2       n/a         n/a          n/a         n/a          pass (14)   n/a               top_signoff_first.rst
+T-SO-5     top structure,         (15)          n/a         n/a          n/a         n/a          n/a         pass              top_signoff_first.rst
            crossings
-IR-T-1     top IR trial           b2396c2       n/a         n/a          n/a         n/a         n/a        4.55/4.64%      top_signoff_first.rst
-SO-SCAN-5  scan shift, top        b2396c2       n/a         n/a          n/a         0           n/a        8 x 8,916 flops top_signoff_first.rst
-SO-FLAT-4  flat timing            b2396c2       -888.7      n/a          -448.0      n/a         n/a        n/a             top_signoff_first.rst
-=========  =====================  ============  ==========  ===========  ==========  ==========  =========  ==============  ===============
+IR-T-1     top IR trial           b2396c2       n/a         n/a          n/a         n/a          n/a         4.55/4.64%        top_signoff_first.rst
+SO-SCAN-5  scan shift, top        b2396c2       n/a         n/a          n/a         0            n/a         8 x 8,916 flops   top_signoff_first.rst
+SO-FLAT-4  flat timing            b2396c2       -888.7      n/a          -448.0      n/a          n/a         n/a               top_signoff_first.rst
+IR-T-2     top IR trial           8390136 (16)  n/a         n/a          n/a         n/a          n/a         9.09% VDD         top_grid_rebuild.rst
+IR-T-8     top IR trial           77b69f7 (16)  n/a         n/a          n/a         n/a          n/a         1.59/1.01%        top_grid_rebuild.rst
+TM-1       test_mode repair       8390136 (17)  n/a         n/a          n/a         not routed   not run     24 buffers        top_grid_rebuild.rst
+CI-8       CI, clean clone        77b69f7       n/a         n/a          n/a         n/a          n/a         passed, 26.6 m    top_grid_rebuild.rst
+S-SYN-11   slice synthesis        04ce80b       n/a         n/a          n/a         n/a          n/a         72,289 cells      top_grid_rebuild.rst
+S-CTS-11   slice clock tree       04ce80b       +31.2       0            +10.0       not routed   not run     n/a               top_grid_rebuild.rst
+S-RT-11    slice route            04ce80b       n/a         n/a          n/a         0            0           n/a               top_grid_rebuild.rst
+S-ECO-3    slice grid + ECO       04ce80b       +14.9       0            +5.1        0            0           8,826 (54%)       top_grid_rebuild.rst
+S-SO-8     slice sign-off         b25c67f       +14.9       0            +7.0        0            0           72,289 cells      top_grid_rebuild.rst
+T-SYN-14   top synthesis          b25c67f       n/a         n/a          n/a         n/a          n/a         126,481 cells     top_grid_rebuild.rst
+T-FP-11    top floorplan          b25c67f       n/a         n/a          n/a         n/a          n/a         693.3 x 277.8     top_grid_rebuild.rst
+T-CTS-7    top clock tree         b25c67f       -57.5       -1.12        -281.9      not routed   not run     n/a               top_grid_rebuild.rst
+T-GR-5     top global route       b25c67f       n/a         n/a          n/a         stopped      not run     n/a               top_grid_rebuild.rst
+CTS-T-1    slice tree trial       b25c67f (18)  +31.2       0            +10.0       not routed   not run     n/a               top_grid_rebuild.rst
+=========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
 adder was still changing. These figures are of no committed state. Later
@@ -192,6 +206,15 @@ instance.
 
 (15) b2396c2 with the constant-output, unread-input and crossing entries
 of the top's configuration, as committed next.
+
+(16) Trial estimates outside the flow, with the slices' power alone, on
+the floorplan database of run T-FP-9 and the grid of the commit named;
+IR-T-3 to IR-T-8's variants are listed in the record.
+
+(17) The hooks of commit 77b69f7 on run T-PL-9's global placement.
+
+(18) With the post-tree step that gives each macro clock pin a buffer of
+its own, on S-PL-11's placement.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run

@@ -16,15 +16,19 @@ BIST and the test access port.
 four register-file macros stacked in pairs against the west and east
 edges, the pins along the south edge.*
 
-The design is **not signed off**. The RTL is frozen. The slice is routed to
-a GDS with no violation and, with denser straps over its macros, passes
-every sign-off check (run S-SO-7 on commit 525fa80; its static drop is
-0.36% on VDD and 0.37% on VSS). The top is routed in detail with no
-violation (run T-RT-2) and has a GDS with the slices merged and a whole
-sign-off run (T-SO-3 on commit b2396c2, SIGNOFF FAIL): 21 checks pass,
-drc among them; setup (-888.7 ps), hold, clock skew and slew, the
-unbuffered `test_mode` net and static drop (9.12% against 1.7%) miss,
-each with its cause in `signoff/pending` and runs/top_signoff_first.rst.
+The design is **not signed off**. The RTL is frozen. The slice was built
+again from the committed files through the keyed build stages of `make
+signoff` (section Use), routed to a GDS with no violation (runs S-SYN-11 to
+S-ECO-3 on commit 04ce80b), and its whole sign-off run on that build is
+S-SO-8 (see Status). The top's grid from M7 up was rebuilt for static drop
+(a trial estimate falls from 9.09% to 1.59%, runs/top_grid_rebuild.rst),
+its `test_mode` and scan-output ports now get buffers, and it is being
+built again on the new slice through the same stages (runs T-FP-11 on).
+The last whole top sign-off run is T-SO-3 (commit b2396c2, SIGNOFF FAIL,
+on the older grid and slice): 21 checks pass, drc among them; setup
+(-888.7 ps), hold, clock skew and slew, the unbuffered `test_mode` net and
+static drop (9.12% against 1.7%) miss, each with its cause in
+`signoff/pending` and runs/top_signoff_first.rst.
 
 <img src="runs/cre_top_route.png" width="720" alt="cre_top after routing">
 
@@ -38,14 +42,14 @@ its commit and record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 937.5 MHz at SS | +13.5 ps setup at SS after routing and the timing ECO, every mode | S-SO-6 |
+| Core clock, slice | 937.5 MHz at SS | +14.9 ps setup at SS, every mode, on the slice of the keyed build; +13.5 ps on the earlier slice | S-SO-8, S-SO-7 |
 | Core clock, top | 937.5 MHz at SS | -888.7 ps routed (slice branch legs of 270 and 254 ps, one 613 ps wire); -60.0 ps placed | T-SO-3, T-PL-9 |
 | Placed setup slack, both levels | no worse than -53 ps | slice +58.8 ps (met), top -60.0 ps (missed by 7 ps) | S-PL-10, T-PL-9 |
-| Hold, both corners | met | slice +9.5 ps at FF (S-SO-7); top -448 ps in func and -772 ps in shift at SS, routed, from TAP flops still in the chains | S-SO-7, T-SO-3 |
+| Hold, both corners | met | slice +7.0 ps at FF (S-SO-8); top -448 ps in func and -772 ps in shift at SS, routed, from TAP flops still in the chains | S-SO-8, T-SO-3 |
 | Throughput, random FP64, fan-in 2 | at least 400 Gb/s | 419.1 Gb/s | B-9 |
 | Same-accumulator update interval | at most 16 cycles | 9 cycles | B-9 |
 | Port to write-back latency | at most 16 cycles | 14 cycles by design (section 2.1 of the specification); 13 measured | SO-MAKE-1 |
-| Slice cells | 25,000 (size check counts at most 75,000) | 71,856 at synthesis; the size check passes | S-SYN-10, S-SO-6 |
+| Slice cells | 25,000 (size check counts at most 75,000) | 72,289 at synthesis of the frozen RTL; the size check passes | S-SYN-11, S-SO-8 |
 | Top own cells | 14,500 (size check counts at most 43,500) | 126,530 at synthesis; 104,925 as the size check counts | T-SYN-13, T-SO-1 |
 | Total placed cells | about 215,000 | about 700,000 from the two syntheses | S-SYN-10, T-SYN-12 |
 | `NUM_SLICES` | 8 (6 only by a reviewed redesign, never 7) | 8 | |
@@ -53,9 +57,9 @@ its commit and record.
 | Slice outline | 1.5:1 at 54% | 155.520 x 103.680 um core at 53.7% (scan flops counted), 54% placed | S-PL-10 |
 | Channels between slices | at most 12 um | 11.664 um between columns, 7.560 um between rows | T-FP-9 |
 | Mutants, top | 85% of all, 70% of control | 28 of 30, 18 of 20 | M-T-4 |
-| Mutants, slice | 85% of all, 70% of control | 28 of 30, 17 of 20 | M-S-5, S-SO-6 |
-| Coverage, lines and branches | 90% | 100% at both levels after one exclusion with its reason | C-T-5, S-SO-6 |
-| Static IR drop | 0.45% slice, 1.7% top | slice 0.36% VDD, 0.37% VSS with straps over the macros, 0.46% at 1.25 times peak; top 9.12% VDD, 9.62% VSS (4.55% with M8 widened on a copy, IR-T-1) | S-SO-7, T-SO-3 |
+| Mutants, slice | 85% of all, 70% of control | 28 of 30, 17 of 20 (93.3%, 85.0%) | M-S-5, S-SO-8 |
+| Coverage, lines and branches | 90% | 100% at both levels after one exclusion with its reason | C-T-5, S-SO-8 |
+| Static IR drop | 0.45% slice, 1.7% top | slice 0.35% and 0.36% (S-SO-8); top 9.12% VDD, 9.62% VSS on the last routed top (T-SO-3); the rebuilt grid 1.59% and 1.01% in a trial estimate with the slices' power alone, not a sign-off figure (IR-T-8) | S-SO-8, T-SO-3, IR-T-8 |
 
 The slice exceeds 28,600 cells, which by the plan's sizing rule would point
 to six slices. Six slices need a reviewed redesign of steering and
@@ -72,11 +76,20 @@ the clock multiplexer as a kit cell (top clock tree), a joint reset at
 power-on (four-state check), and assertions that wait for a full reset
 (gate simulation from random starts). The last of these touched only
 assertions, so the slice's layout (synthesis on 6940e87's RTL, flow of
-ff2bd7d) still matches the frozen RTL (S-RTL-1). CI on commit e946cb7
-(run CI-5, clean clone, empty HOME) passed in 18.9 minutes, as it did on
-ff1002d (CI-4, 21.6 minutes). The macro
-model, which is among the bench's files, changed after the freeze so that
-Icarus can run it.
+ff2bd7d) still matches the frozen RTL (S-RTL-1); the slice built again
+through the keyed stages reads the frozen RTL itself (S-SYN-11). CI on
+commit 77b69f7 (run CI-8, clean clone, empty HOME) passed in 26.6 minutes
+beside a slice route. The macro model, which is among the bench's files,
+changed after the freeze so that Icarus can run it.
+
+The last pass (runs/top_grid_rebuild.rst) built the slice again from the
+committed files through the keyed stages of `make signoff-build` (commit
+04ce80b, 2.1 h at 10 threads) and signed it off in full (S-SO-8 on
+b25c67f: 25 checks pass, clock slew on 8 pins and signal slew on 4 pins
+fail, both with flow fixes committed and tried). It rebuilt the top's grid
+from M7 up, buffered `test_mode` and the scan outputs, and ran the top's
+stages on that slice to the clock tree (T-CTS-7); the top's global route
+did not converge (T-GR-5), so there is no routed top of the new grid.
 
 Closed:
 - Specification, interface and review table (doc/), with the slice and die
@@ -113,29 +126,41 @@ Closed:
   slice). IR map at 1.25 times peak on the slice (SO-IR-1).
 
 Open:
-- Top timing on the routed database (T-SO-3, SO-FLAT-4): setup -888.7 ps
-  at SS, from the slices' clock branch (balanced on an M5 estimate, its
-  legs routed on M2 to M4 at 254 to 270 ps each) and long repeater wires
-  in the drain; hold -448 ps (func) and -772 ps (shift) from the TAP's
-  flops in the scan chains; port-register skew 119 ps against 53.3 ps.
-  A new branch with short legs was tried (T-CTS-6: -62.7 ps after the
-  tree) but its global routes did not converge (T-GR-3, T-GR-4), so the
-  flow keeps the old one (runs/top_route_third.rst).
-- Top static drop 9.12% on VDD and 9.62% on VSS against 1.7% (T-SO-3):
-  the M8 straps are too thin; widened on a copy of the database they gave
-  4.55% (IR-T-1). The grid from M7 up needs rebuilding and the top routing
-  again.
-- `test_mode` drives 35 clock-gate SE pins unbuffered (slew 10.05 ns,
-  1,146 pins over): the flow holds it by case analysis, so repair skips
-  it.
-- The routed top predates two flow changes: the TAP's flops out of the
-  chains (scan shift on the routed top: chains 6 and 7 change clock 16 and
-  38 times with no lockup latch, SO-SCAN-5; the placed top without them
-  passes, SO-SCAN-4) and the renaming of nets that share an instance's
-  name. It was checked with the slice of S-SO-6, not the one with the
-  macro straps.
-- `make signoff` has not run end to end; its stages ran one by one, and
-  its order was checked with `make -n signoff`.
+- A full `make signoff` has not run. Its build stages are now keyed by
+  content, so it can run over two sessions on one commit: the slice's
+  stages (2.1 h) and the top's (about 3 h) in the first, reused in the
+  second, which signs off both levels side by side and runs the scripts.
+  The slice fixes below change every stage's key, so the next build starts
+  from the slice's synthesis.
+- Top global route with the new grid and the new slice does not converge
+  (T-GR-5: 145 overflow at round 25 of 30, in the south band over the
+  drain, then a second series after the router dropped a clock net's
+  non-default rule). Its clock tree put in 1,209 hold buffers, against 440
+  in T-CTS-5. A trial with the clock rules taken off and a lower capacity
+  reduction on M2 to M6 (T-GR-6) was worse at round 10. The cause is not
+  settled; section 6 of the record lists the figures.
+- Top timing on the last routed database (T-SO-3, SO-FLAT-4): setup
+  -888.7 ps at SS, from the slices' clock branch (balanced on an M5
+  estimate, its legs routed on M2 to M4 at 254 to 270 ps each) and long
+  repeater wires in the drain; hold -448 ps (func) and -772 ps (shift)
+  from the TAP's flops in the scan chains; port-register skew 119 ps
+  against 53.3 ps. On the new build the tree ends -57.5 ps setup and
+  -281.9 ps hold with both corners loaded (T-CTS-7).
+- Top static drop: 9.12% on VDD and 9.62% on VSS against 1.7% on the last
+  routed top (T-SO-3). The rebuilt grid reads 1.59% and 1.01% in a trial
+  estimate with the slices' power alone (IR-T-8), 0.11 points under the
+  limit before the standard cells' current; it has no sign-off figure.
+- `test_mode` and the scan outputs: buffered in the new flow (T-PL-11: 9
+  port buffers, 18 repair buffers in 3 nets); the last routed top still
+  has the 10.05 ns slew, and no routed top of the new flow exists.
+- Slice of the keyed build (S-SO-8): clock slew 75.0 ps against 60 ps at TT
+  on 8 registers of the leaf that also carried a macro's clock pins, and
+  slew 0.343 ns against 0.32 ns at SS on 4 pins. The post-tree step now
+  gives each macro clock pin a buffer of its own (CTS-T-1), and the timing
+  ECO runs `repair_design` first (ECO-T-1); neither is yet signed off.
+- The routed top predates the TAP's flops out of the chains (SO-SCAN-5:
+  chains 6 and 7 change clock with no lockup latch; the placed top without
+  them passes, SO-SCAN-4).
 - Cell counts far above the estimates at both levels (size rows).
 
 ## Known weaknesses
@@ -199,7 +224,8 @@ rumur (Debian) for `make model`.
 | `make top-synth` | the top's synthesis with the slice as a black box |
 | `make top-floorplan`, `make top-place`, `make top-cts`, `make top-route` | the top flow to a stage, from the slice views in build/cre_slice/views |
 | `make slice-route`, `make slice-finish`, `make slice-grid`, `make slice-eco`, `make slice-views` | the slice to its GDS, the straps over the macros and the timing ECO on its routed database (which runs the final stage again), and its views for the top, one corner a session |
-| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own scripts; it takes hours and runs outside CI |
+| `make signoff` | both levels to GDS (`make signoff-build`), `signoff run` on each side by side, and the project's own scripts; it takes hours and runs outside CI |
+| `make signoff-build` | the build stages alone, slice then top; each runs only when its key has changed (`scripts/stage.py`: content of its inputs, command, thread count, tool versions, the stage before), and its stamp in build/stages/ names the commit and wall time it was built on; `make -n signoff-build` lists which stages would run |
 | `make signoff-scripts-bad` | each own script on its bad input, which must fail |
 
 CI (`.ci/run`) calls `make test`.
