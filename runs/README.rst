@@ -146,6 +146,8 @@ T-FP-11    top floorplan          b25c67f       n/a         n/a          n/a    
 T-CTS-7    top clock tree         b25c67f       -57.5       -1.12        -281.9      not routed   not run     n/a               top_grid_rebuild.rst
 T-GR-5     top global route       b25c67f       n/a         n/a          n/a         stopped      not run     n/a               top_grid_rebuild.rst
 CTS-T-1    slice tree trial       b25c67f (18)  +31.2       0            +10.0       not routed   not run     n/a               top_grid_rebuild.rst
+ECO-T-1    slice ECO trial        b25c67f (19)  +10.3       0            +10.0       0            0           n/a               top_grid_rebuild.rst
+T-GR-6     top global route       b25c67f (20)  n/a         n/a          n/a         stopped      not run     n/a               top_grid_rebuild.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -215,6 +217,11 @@ IR-T-3 to IR-T-8's variants are listed in the record.
 
 (18) With the post-tree step that gives each macro clock pin a buffer of
 its own, on S-PL-11's placement.
+
+(19) With ``repair_design`` ahead of timing repair, on S-ECO-3's input.
+
+(20) On T-CTS-7's database with the clock nets' non-default rules taken
+off and 0.4 capacity reduction on M2 to M6.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run

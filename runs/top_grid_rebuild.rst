@@ -32,9 +32,9 @@ TM-1       ``do-3_4_place_resized`` with the test_mode hooks on     2        1.3
 CI-8       ``.ci/run`` in a clean clone of 77b69f7, empty HOME      15       26.6 min
 S-SO-8     ``signoff run signoff/cre_slice.toml -j 3 --record``     3        49 min
 CTS-T-1    ``do-cts`` on S-PL-11's placement, macro clock buffers   4        3 min
-ECO-T-1    slice timing ECO with ``repair_design``, on S-ECO-3's    6        see 7
+ECO-T-1    slice timing ECO with ``repair_design``, on S-ECO-3's    6        27 min
            input
-T-GR-6     ``do-5_1_grt`` on T-CTS-7's database, clock rules off,   8        see 7
+T-GR-6     ``do-5_1_grt`` on T-CTS-7's database, clock rules off,   8        stopped
            0.4 on M2 to M6
 =========  =======================================================  =======  ==========
 
@@ -274,3 +274,64 @@ The figures are overflow sums of the congestion reports. The suspects
 are the hold buffers, nearly three times as many as in T-CTS-5 and most
 of them in the south band, and the clock nets' non-default rules, whose
 removal by the router restarts the rounds.
+
+
+7. Trials of the next fixes
+===========================
+
+ECO-T-1 ran the slice's timing ECO with ``repair_design`` first on a copy
+of S-ECO-3's input (``5_3_grid.odb`` and its extraction), at 6 threads
+beside the top's global route, in 27 min:
+
+::
+
+    [INFO RSZ-0034] Found 5 slew violations.
+    [INFO RSZ-0038] Inserted 8 buffers in 5 nets.
+    [INFO RSZ-0032] Inserted 86 hold buffers.
+    ECO nets to route again: 373
+    [INFO DRT-0199]   Number of violations = 0.
+    worst slack max 10.34
+    worst slack min 10.01
+
+Its output was not extracted and signed off, so the four slews are
+repaired on the ECO's own estimate only.
+
+CTS-T-1 ran the slice's clock tree step with the new post-tree step on
+S-PL-11's placement: each of the eight macro clock pins got a buffer
+beside the leaf driver nearest to it (``clkbuf_leaf_140_clk`` for
+``bank0.high_macro``), fed from that driver's input, and the tree's repair
+ended at +31.15 ps setup and +10.01 ps hold, as in S-CTS-11. The slice was
+not routed again with it.
+
+T-GR-6 ran the top's global route on T-CTS-7's database with every
+non-default rule taken off (52 clock nets) and a capacity reduction of
+0.4 instead of 0.5 on M2 to M6. It was worse than T-GR-5 at every report
+and was stopped at round 18:
+
+=======  ============  ============
+Round    T-GR-5        T-GR-6
+=======  ============  ============
+5        10,863        31,018
+10       10,670        29,702
+15       731           18,726
+=======  ============  ============
+
+
+8. Not run or open
+==================
+
+- No top of the new grid is routed, so the grid's static drop, the
+  buffered ``test_mode`` net and the scan chains without the TAP have no
+  sign-off figure on a routed top.
+- The global route's failure to converge after T-CTS-7 is not settled;
+  the hold buffers of the tree's repair (1,209) are the first suspect,
+  since T-GR-2, which converged at round 13, followed a tree with 440.
+- The slice fixes of section 5 (macro clock buffers, ``repair_design`` in
+  the ECO) were tried stage by stage, not built through and signed off.
+- ``make signoff`` has not run end to end. The slice's stages of commit
+  04ce80b are stamped in the build folder, but the fixes of section 5
+  change their keys, so the next ``make signoff-build`` builds both levels
+  again (about 2.1 h for the slice and 3 h for the top at 10 and 12
+  threads), and ``make signoff`` after it reuses them.
+- The times file lists a reused stage as passed with the second or so
+  that the key took; the stage's own time is in its stamp.

@@ -66,6 +66,10 @@ global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
+# Slew and capacitance first: extraction can raise a slew above the
+# placement estimate, which timing repair leaves alone (4 pins at 0.343 ns
+# against 0.32 ns at SS, run S-SO-8).
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
