@@ -324,8 +324,13 @@ Round    T-GR-5        T-GR-6
   buffered ``test_mode`` net and the scan chains without the TAP have no
   sign-off figure on a routed top.
 - The global route's failure to converge after T-CTS-7 is not settled;
-  the hold buffers of the tree's repair (1,209) are the first suspect,
-  since T-GR-2, which converged at round 13, followed a tree with 440.
+  the hold buffers are the first suspect. T-CTS-7's database holds 8,038
+  cells named ``hold*`` (the repair's own count: 1,209 in its last pass),
+  7,858 of them in the south band (y under 50 um), against 4,259 in
+  T-CTS-5's, after which T-GR-2 converged at round 13. The slice's
+  fast-corner view gives its inputs the same hold times as before (101
+  arcs, largest 97.3 ps against 97.3 ps), so the new slice view is not
+  the cause; which endpoints took the extra buffers was not read.
 - The slice fixes of section 5 (macro clock buffers, ``repair_design`` in
   the ECO) were tried stage by stage, not built through and signed off.
 - ``make signoff`` has not run end to end. The slice's stages of commit

@@ -135,8 +135,8 @@ Open:
 - Top global route with the new grid and the new slice does not converge
   (T-GR-5: 145 overflow at round 25 of 30, in the south band over the
   drain, then a second series after the router dropped a clock net's
-  non-default rule). Its clock tree put in 1,209 hold buffers, against 440
-  in T-CTS-5. A trial with the clock rules taken off and a lower capacity
+  non-default rule). Its database holds 8,038 hold buffers, 7,858 of them
+  in the south band, against 4,259 after T-CTS-5. A trial with the clock rules taken off and a lower capacity
   reduction on M2 to M6 (T-GR-6) was worse at round 10. The cause is not
   settled; section 6 of the record lists the figures.
 - Top timing on the last routed database (T-SO-3, SO-FLAT-4): setup
