@@ -148,6 +148,7 @@ T-GR-5     top global route       b25c67f       n/a         n/a          n/a    
 CTS-T-1    slice tree trial       b25c67f (18)  +31.2       0            +10.0       not routed   not run     n/a               top_grid_rebuild.rst
 ECO-T-1    slice ECO trial        b25c67f (19)  +10.3       0            +10.0       0            0           n/a               top_grid_rebuild.rst
 T-GR-6     top global route       b25c67f (20)  n/a         n/a          n/a         stopped      not run     n/a               top_grid_rebuild.rst
+CI-9       CI, clean clone        9969369       n/a         n/a          n/a         n/a          n/a         passed, 22.9 m    top_grid_rebuild.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the

@@ -30,6 +30,7 @@ IR-T-8     trial, the grid as committed (77b69f7), pads of 25 um,   1        4 m
 TM-1       ``do-3_4_place_resized`` with the test_mode hooks on     2        1.3 min
            T-PL-9's global placement (8390136's database)
 CI-8       ``.ci/run`` in a clean clone of 77b69f7, empty HOME      15       26.6 min
+CI-9       ``.ci/run`` in a clean clone of 9969369, empty HOME      15       22.9 min
 S-SO-8     ``signoff run signoff/cre_slice.toml -j 3 --record``     3        49 min
 CTS-T-1    ``do-cts`` on S-PL-11's placement, macro clock buffers   4        3 min
 ECO-T-1    slice timing ECO with ``repair_design``, on S-ECO-3's    6        27 min

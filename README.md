@@ -78,8 +78,8 @@ power-on (four-state check), and assertions that wait for a full reset
 assertions, so the slice's layout (synthesis on 6940e87's RTL, flow of
 ff2bd7d) still matches the frozen RTL (S-RTL-1); the slice built again
 through the keyed stages reads the frozen RTL itself (S-SYN-11). CI on
-commit 77b69f7 (run CI-8, clean clone, empty HOME) passed in 26.6 minutes
-beside a slice route. The macro model, which is among the bench's files,
+commit 9969369 (run CI-9, clean clone, empty HOME) passed in 22.9 minutes
+beside a slice build; later commits change only records and this file. The macro model, which is among the bench's files,
 changed after the freeze so that Icarus can run it.
 
 The last pass (runs/top_grid_rebuild.rst) built the slice again from the
@@ -131,7 +131,9 @@ Open:
   stages (2.1 h) and the top's (about 3 h) in the first, reused in the
   second, which signs off both levels side by side and runs the scripts.
   The slice fixes below change every stage's key, so the next build starts
-  from the slice's synthesis.
+  from the slice's synthesis. A keyed build of the slice on commit 9969369
+  was started at the end of the last session; the stamps in build/stages
+  say which of its stages finished, and no figure here comes from it.
 - Top global route with the new grid and the new slice does not converge
   (T-GR-5: 145 overflow at round 25 of 30, in the south band over the
   drain, then a second series after the router dropped a clock net's
