@@ -18,17 +18,20 @@ edges, the pins along the south edge.*
 
 The design is **not signed off**. The RTL is frozen. The slice was built
 again from the committed files through the keyed build stages of `make
-signoff` (section Use), routed to a GDS with no violation (runs S-SYN-11 to
-S-ECO-3 on commit 04ce80b), and its whole sign-off run on that build is
-S-SO-8 (see Status). The top's grid from M7 up was rebuilt for static drop
-(a trial estimate falls from 9.09% to 1.59%, runs/top_grid_rebuild.rst),
-its `test_mode` and scan-output ports now get buffers, and it is being
-built again on the new slice through the same stages (runs T-FP-11 on).
-The last whole top sign-off run is T-SO-3 (commit b2396c2, SIGNOFF FAIL,
-on the older grid and slice): 21 checks pass, drc among them; setup
-(-888.7 ps), hold, clock skew and slew, the unbuffered `test_mode` net and
-static drop (9.12% against 1.7%) miss, each with its cause in
-`signoff/pending` and runs/top_signoff_first.rst.
+signoff` (runs S-SYN-11 to S-ECO-3 on commit 04ce80b), routed to a GDS with
+no violation, and signed off in full (S-SO-8): 25 checks pass, clock and
+signal slew on 12 pins fail, with fixes committed and tried stage by stage
+(CTS-T-1, ECO-T-1). The top's grid from M7 up was rebuilt for static drop
+(a trial estimate falls from 9.09% to 1.59%, IR-T-8), and its `test_mode`
+and scan-output ports now get buffers; built on the new slice, the top
+reached its clock tree (T-CTS-7) but its global route did not converge
+(T-GR-5), so no top of the new grid is routed. The last whole top sign-off
+run is T-SO-3 (commit b2396c2, SIGNOFF FAIL, on the older grid and slice):
+21 checks pass, drc among them; setup (-888.7 ps), hold, clock skew and
+slew, the unbuffered `test_mode` net and static drop (9.12% against 1.7%)
+miss, each with its cause in `signoff/pending` and
+runs/top_signoff_first.rst. Records of the last pass are in
+runs/top_grid_rebuild.rst.
 
 <img src="runs/cre_top_route.png" width="720" alt="cre_top after routing">
 
