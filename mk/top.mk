@@ -67,8 +67,18 @@ top-place-report:
 # -----------------------------------------------------------------------------
 # Clock tree, routing and final report
 # -----------------------------------------------------------------------------
+# The tree and its balance, then timing repair one corner a session
+# (repair_corner.tcl): setup and hold at the slow corner, hold at the fast
+# one, and setup at the slow corner again for what the fast hold buffers cost.
 top-cts:
-	$(TOP_FLOW) do-cts
+	$(TOP_FLOW) do-4_1_cts
+	$(TOP_FLOW) CORNERS=slow REPAIR_STEPS='setup hold' run RUN_SCRIPT=$(CURDIR)/flow/cre_top/repair_corner.tcl \
+	    RUN_LOG_NAME_STEM=4_2_repair_slow
+	$(TOP_FLOW) CORNERS=fast REPAIR_STEPS=hold run RUN_SCRIPT=$(CURDIR)/flow/cre_top/repair_corner.tcl \
+	    RUN_LOG_NAME_STEM=4_3_repair_fast
+	$(TOP_FLOW) CORNERS=slow REPAIR_STEPS=setup run RUN_SCRIPT=$(CURDIR)/flow/cre_top/repair_corner.tcl \
+	    RUN_LOG_NAME_STEM=4_4_repair_slow
+	$(TOP_FLOW) do-4_cts
 
 REPORT_CORNER ?= slow
 

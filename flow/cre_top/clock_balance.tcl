@@ -201,15 +201,18 @@ proc ::output_net {inst name} {
 }
 
 # A buffer at x y driven by another, with repeaters on a leg of more than
-# 200 um, horizontal leg first. Repeaters every 60 um made the pins later
-# (552 to 658 ps against 524 to 608 ps, run T-CTS-4), since a stage costs
-# more than the wire it saves.
+# 100 um, horizontal leg first. Repeaters every 60 um made the pins later
+# on placement estimates (552 to 658 ps against 524 to 608 ps, run T-CTS-4),
+# but once routed, stages of up to 200 um took 250 to 270 ps each at SS in
+# sign-off (run T-SO-3: nets of 220 to 340 um, a third of them on M2 to M4),
+# so that the slices were clocked up to 400 ps after the estimate. A wire's
+# delay grows with the square of its length, so legs are now cut at 100 um.
 proc ::clock_stage {driver name x y} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
     lassign [location $driver] x0 y0
     set length [expr {abs($x - $x0) + abs($y - $y0)}]
-    set count  [expr {max(1, int(ceil($length / 200.0)))}]
+    set count  [expr {max(1, int(ceil($length / 100.0)))}]
     for {set index 1} {$index <= $count} {incr index} {
         set along [expr {$length * $index / $count}]
         if {$along <= abs($x - $x0)} {

@@ -6,3 +6,10 @@
 # 25% reduction left too few tracks there (run T-PL-6), so M7 keeps its whole
 # capacity. Elsewhere the top uses under 3% of M7.
 set_global_routing_layer_adjustment M7 0.0
+
+# The lower layers keep 85% of their tracks for the global route instead of
+# the platform's 75%. At 75% the router left 111 to 145 overflow in the south
+# band over the drain after 25 rounds, then took a clock net's non-default
+# rule off and started over (runs T-GR-5 and T-GR-7); at 85% it ended with
+# no overflow after 13 rounds (run T-GR-8).
+set_global_routing_layer_adjustment M2-M6 0.15
