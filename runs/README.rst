@@ -149,6 +149,17 @@ CTS-T-1    slice tree trial       b25c67f (18)  +31.2       0            +10.0  
 ECO-T-1    slice ECO trial        b25c67f (19)  +10.3       0            +10.0       0            0           n/a               top_grid_rebuild.rst
 T-GR-6     top global route       b25c67f (20)  n/a         n/a          n/a         stopped      not run     n/a               top_grid_rebuild.rst
 CI-9       CI, clean clone        9969369       n/a         n/a          n/a         n/a          n/a         passed, 22.9 m    top_grid_rebuild.rst
+HT-1       top timing, 1 corner   b25c67f (21)  -29.6       -0.30        -25.7       not routed   not run     n/a               top_corner_repair.rst
+T-CTS-8    top clock tree trial   ef72dd0 (22)  -58.2       -1.40        +0.8        not routed   not run     n/a               top_corner_repair.rst
+T-GR-7     top global route       ef72dd0 (22)  n/a         n/a          n/a         stopped      not run     n/a               top_corner_repair.rst
+T-CTS-9    top clock tree trial   ef72dd0 (23)  -58.2       -1.40        +0.8        not routed   not run     7,457 hold cells  top_corner_repair.rst
+T-GR-8     top global route       ef72dd0 (23)  -528.2      -248.4       -201.6      0 (13)       not run     n/a               top_corner_repair.rst
+T-GR-9     top global route       ef72dd0 (24)  n/a         n/a          n/a         stopped      not run     n/a               top_corner_repair.rst
+S-SYN-12   slice synthesis        9969369       n/a         n/a          n/a         n/a          n/a         72,293 cells      top_corner_repair.rst
+S-CTS-12   slice clock tree       12e0065       +29.2       0            +10.0       not routed   not run     8,722 (54%)       top_corner_repair.rst
+S-RT-12    slice route            89cbe31       n/a         n/a          n/a         0            0           n/a               top_corner_repair.rst
+S-ECO-4    slice grid + ECO       89cbe31       +12.9       0            +10.0       0            0           8,802 (54%)       top_corner_repair.rst
+S-SO-9     slice sign-off         ef72dd0       +9.2        0            +0.5        0            0           72,289 cells      top_corner_repair.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -223,6 +234,19 @@ its own, on S-PL-11's placement.
 
 (20) On T-CTS-7's database with the clock nets' non-default rules taken
 off and 0.4 capacity reduction on M2 to M6.
+
+(21) T-CTS-7's database read one corner a session; worst of the two
+corners (setup at slow, hold at fast).
+
+(22) The flow of ef72dd0 (repair one corner a session) on T-PL-11's
+placement, in a trial folder; WNS and hold at slow after the last
+session, hold at fast +0.76 ps.
+
+(23) As (22) with the slice branch cut into 100 um legs, which is the
+committed flow; T-GR-8 adds 0.15 capacity reduction on M2 to M6, and its
+figures are read one corner a session on global-route parasitics (GJ-1).
+
+(24) As T-GR-8 with the clock nets' non-default rules taken off.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run

@@ -29,7 +29,19 @@ GJ-1       T-GR-8's database read one corner a session on            1        4 
            global-route parasitics
 S-RT-12    slice stages route to views, ``make signoff-build``       10       1.7 h
            (commit 89cbe31, slice inputs of 9969369)
-S-SO-9     ``signoff run signoff/cre_slice.toml -j 3 --record``     3        see 7
+S-SO-9     ``signoff run signoff/cre_slice.toml -j 3 --out          3        56 min
+           build/so-slice-b9 --record`` on ef72dd0
+T-FP-12    top stages of ``make signoff-build`` on ef72dd0, to the   12       see 7
+to T-RT-3  detailed route
+GJ-2       T-GR-10's database at slow on global-route parasitics    1        4 min
+T-CTS-11   ``make top-cts`` in a trial folder, north row fed along   4        31 min
+           the channel (working tree on ef72dd0)
+T-GR-11    ``do-5_1_grt`` on T-CTS-11                               2        35 min
+GJ-3       T-GR-11's database one corner a session                  1        4 min
+T-GR-12    as T-GR-11 with setup repair on global-route             2        see 8
+           parasitics (``POST_GLOBAL_ROUTE_TCL``)
+CI-10      ``.ci/run`` in a clean clone of 4322575, empty HOME,     4        see 9
+           on 4 cores beside the top's detailed route
 =========  =======================================================  =======  ==========
 
 
@@ -191,7 +203,7 @@ Run        Figures                                                   Wall time
 S-SYN-12   72,293 cells, 9,053.8 um2                                 171 s
 S-PL-12    53% after detailed placement                              559 s
 S-CTS-12   +29.22 ps setup, +10.01 ps hold; 8 macro clock pins on    139 s
-           buffers of their own (``macro_clock_buffer_0`` to ``_7``)
+           buffers of their own (``macro_clock_buffer_0`` to 7)
 S-RT-12    global route no overflow, detailed route 0 violations     2,305 s
            (33.6 min)
 S-GRID-2   straps over the macros (slice-grid)                       1,063 s
@@ -235,3 +247,79 @@ Both rows were taken out of ``signoff/pending``. The hold margin left at
 the fast corner is 0.54 ps, from ``bist_expect`` paths and the like; the
 flow's own hold margin was 10 ps, so the extraction and the one-corner
 reading of sign-off take about 10 ps from it.
+
+
+7. The top built on the new slice (T-FP-12 to T-RT-3)
+=====================================================
+
+``make signoff-build`` ran the top's stages on commit ef72dd0 at 12
+threads, after reusing every slice stage. ``top-synth`` took 1 s: its make
+target is the netlist file itself, which was newer than its inputs, so
+ORFS did not synthesize again; the netlist is T-SYN-14's, whose inputs
+(RTL, ``design.json``, the flow SDC and ``config.mk``) have not changed
+since commit b25c67f. In a clean checkout the target synthesizes; that
+the stage can pass on a file's date is a weakness of the keyed build,
+listed in the README.
+
+=========  ========================================================  ===========
+Run        Figures                                                   Wall time
+=========  ========================================================  ===========
+T-FP-12    die 693.252 x 277.830 um, as T-FP-11                      102 s
+T-PL-12    repair_design: 277 slew and 1 capacitance violations,     769 s
+           434 buffers in 242 nets; 149,551 um2
+T-CTS-10   slice tree 178.7 to 216.4 ps from the new views, pins     1,949 s
+           due at 514.1 ps, register tree held back by 10 buffers;
+           repair one corner a session: slow -273.03 / -98.29 ps
+           (613 setup and 1,676 hold endpoints, 3,339 hold
+           buffers), fast hold -32.51 ps (3,601 endpoints, 4,930
+           hold buffers), slow setup again: -79.83 / +11.68 ps,
+           51 setup endpoints, TNS -1.63 ns
+T-GR-10    no overflow at round 13 of 30, 1,506,826 um, 12.3 min     see T-RT-3
+T-RT-3     detailed route, see below
+=========  ========================================================  ===========
+
+At slow the input ports of the contribution and results interfaces ask
+for about 100 ps of hold: their delays count from a register chosen
+near the mean arrival (``at_mean_arrival``), which the early derate
+clocks 5% sooner, against an ingress register that the late derate
+clocks 5% later, and the common path earns no credit. Each of the 512
+payload bits then gets about five hold buffers. The new slice's views
+give a shorter slice tree (178.7 to 216.4 ps against 184.0 to 249.7 ps),
+so the slices' pins are due later and the register tree is held back by
+ten buffers instead of eight.
+
+GJ-2 read T-GR-10 at slow on global-route parasitics: setup -523.16 ps
+(756 endpoints), hold -82.06 ps (265 endpoints), slice pins at 560.7 to
+822.3 ps against 514.1 ps due, the north row again the latest (664 to
+822 ps).
+
+
+8. The north row fed along the channel (T-CTS-11, T-GR-11, GJ-3)
+================================================================
+
+The trial's clock balance (working tree on ef72dd0, T-PL-11's placement
+and the older slice views) feeds the north row from a branch of its own:
+from the clock root's buffer through the gap between the two middle
+columns up into the channel between the rows, and along the channel to
+each north pin, in legs of at most 100 um. The south row keeps the
+branch through the south band. The tree held the register tree back by
+7 buffers (T-CTS-9: 8), and the global route converged at round 13.
+
+GJ-3 read it on global-route parasitics:
+
+=======  ===========  ===========  ====================  ====================
+Corner   Setup        Hold         North pins            South pins
+=======  ===========  ===========  ====================  ====================
+slow     -312.66 ps   -64.83 ps    502 to 523 ps         545 to 623 ps
+fast     -25.23 ps    -88.80 ps    285 to 312 ps         324 to 394 ps
+=======  ===========  ===========  ====================  ====================
+
+The pins were due at 471.7 ps at slow. The north row is now within 30 to
+51 ps of due, the south row still 73 to 151 ps late, on legs that wind
+through the south band. The worst setup path is no longer a clock leg:
+slice 1's ``credit_return[1]`` leaves in the channel and reaches the
+ingress through placement buffers, one of which (``place22870``, a
+BUFx3) takes 470.5 ps on a net that the route takes round the south
+slice. Placement repair buffers a net by its straight length, and the
+flow's repair at global route is skipped, since it would repair hold with
+both corners loaded.

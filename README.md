@@ -17,21 +17,24 @@ four register-file macros stacked in pairs against the west and east
 edges, the pins along the south edge.*
 
 The design is **not signed off**. The RTL is frozen. The slice was built
-again from the committed files through the keyed build stages of `make
-signoff` (runs S-SYN-11 to S-ECO-3 on commit 04ce80b), routed to a GDS with
-no violation, and signed off in full (S-SO-8): 25 checks pass, clock and
-signal slew on 12 pins fail, with fixes committed and tried stage by stage
-(CTS-T-1, ECO-T-1). The top's grid from M7 up was rebuilt for static drop
-(a trial estimate falls from 9.09% to 1.59%, IR-T-8), and its `test_mode`
-and scan-output ports now get buffers; built on the new slice, the top
-reached its clock tree (T-CTS-7) but its global route did not converge
-(T-GR-5), so no top of the new grid is routed. The last whole top sign-off
-run is T-SO-3 (commit b2396c2, SIGNOFF FAIL, on the older grid and slice):
-21 checks pass, drc among them; setup (-888.7 ps), hold, clock skew and
-slew, the unbuffered `test_mode` net and static drop (9.12% against 1.7%)
-miss, each with its cause in `signoff/pending` and
-runs/top_signoff_first.rst. Records of the last pass are in
-runs/top_grid_rebuild.rst.
+again through the keyed build stages of `make signoff` with the fixes for
+its clock and signal slew (runs S-SYN-12 to S-ECO-4, slice inputs of
+commit 9969369) and signed off in full (S-SO-9): every check that applies
+passes (setup +9.2 ps, hold +0.5 ps, drop 0.36%, drc, lvs, mutants 93.3%
+and 85%, coverage 100%); the run read FAIL only because the two rows it
+had cleared were still in `signoff/pending`, which are now removed. At
+the top, repair after the clock tree now runs one corner a session, since
+with both corners loaded the generated register clock mixed their
+latencies (T-CTS-7: -281.9 ps of hold that no corner has), and the global
+route keeps 85% of M2 to M6 and converges (T-GR-8, T-GR-10: no overflow
+at round 13). The top of this build was in detailed route when this was
+written (T-RT-3: 14,991 violations after its third pass). The slices' clock branch, balanced on
+placement estimates, is 50 to 310 ps late on global routes (GJ-1, GJ-2),
+the cause of the top's setup miss; feeding the north row along the
+channel between the rows took the worst setup on global routes from
+-528 to -313 ps in a trial (GJ-3), which is not yet in the flow. The last
+whole top sign-off run is T-SO-3 (commit b2396c2, SIGNOFF FAIL, older grid
+and slice). Records: runs/top_corner_repair.rst, runs/top_grid_rebuild.rst.
 
 <img src="runs/cre_top_route.png" width="720" alt="cre_top after routing">
 
@@ -45,14 +48,14 @@ its commit and record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 937.5 MHz at SS | +14.9 ps setup at SS, every mode, on the slice of the keyed build; +13.5 ps on the earlier slice | S-SO-8, S-SO-7 |
+| Core clock, slice | 937.5 MHz at SS | +9.2 ps setup at SS, every mode, on the slice of commit 9969369; +14.9 ps on the slice of 04ce80b | S-SO-9, S-SO-8 |
 | Core clock, top | 937.5 MHz at SS | -888.7 ps routed (slice branch legs of 270 and 254 ps, one 613 ps wire); -60.0 ps placed | T-SO-3, T-PL-9 |
 | Placed setup slack, both levels | no worse than -53 ps | slice +58.8 ps (met), top -60.0 ps (missed by 7 ps) | S-PL-10, T-PL-9 |
-| Hold, both corners | met | slice +7.0 ps at FF (S-SO-8); top -448 ps in func and -772 ps in shift at SS, routed, from TAP flops still in the chains | S-SO-8, T-SO-3 |
+| Hold, both corners | met | slice +0.5 ps at FF (S-SO-9); top -448 ps in func and -772 ps in shift at SS, routed, from TAP flops still in the chains (T-SO-3) | S-SO-9, T-SO-3 |
 | Throughput, random FP64, fan-in 2 | at least 400 Gb/s | 419.1 Gb/s | B-9 |
 | Same-accumulator update interval | at most 16 cycles | 9 cycles | B-9 |
 | Port to write-back latency | at most 16 cycles | 14 cycles by design (section 2.1 of the specification); 13 measured | SO-MAKE-1 |
-| Slice cells | 25,000 (size check counts at most 75,000) | 72,289 at synthesis of the frozen RTL; the size check passes | S-SYN-11, S-SO-8 |
+| Slice cells | 25,000 (size check counts at most 75,000) | 72,293 at the flow's synthesis of the frozen RTL, 72,289 at sign-off's; the size check passes | S-SYN-12, S-SO-9 |
 | Top own cells | 14,500 (size check counts at most 43,500) | 126,530 at synthesis; 104,925 as the size check counts | T-SYN-13, T-SO-1 |
 | Total placed cells | about 215,000 | about 700,000 from the two syntheses | S-SYN-10, T-SYN-12 |
 | `NUM_SLICES` | 8 (6 only by a reviewed redesign, never 7) | 8 | |
@@ -60,9 +63,9 @@ its commit and record.
 | Slice outline | 1.5:1 at 54% | 155.520 x 103.680 um core at 53.7% (scan flops counted), 54% placed | S-PL-10 |
 | Channels between slices | at most 12 um | 11.664 um between columns, 7.560 um between rows | T-FP-9 |
 | Mutants, top | 85% of all, 70% of control | 28 of 30, 18 of 20 | M-T-4 |
-| Mutants, slice | 85% of all, 70% of control | 28 of 30, 17 of 20 (93.3%, 85.0%) | M-S-5, S-SO-8 |
-| Coverage, lines and branches | 90% | 100% at both levels after one exclusion with its reason | C-T-5, S-SO-8 |
-| Static IR drop | 0.45% slice, 1.7% top | slice 0.35% and 0.36% (S-SO-8); top 9.12% VDD, 9.62% VSS on the last routed top (T-SO-3); the rebuilt grid 1.59% and 1.01% in a trial estimate with the slices' power alone, not a sign-off figure (IR-T-8) | S-SO-8, T-SO-3, IR-T-8 |
+| Mutants, slice | 85% of all, 70% of control | 28 of 30, 17 of 20 (93.3%, 85.0%) | M-S-5, S-SO-9 |
+| Coverage, lines and branches | 90% | 100% at both levels after one exclusion with its reason | C-T-5, S-SO-9 |
+| Static IR drop | 0.45% slice, 1.7% top | slice 0.349% and 0.355% (S-SO-9); top 9.12% VDD, 9.62% VSS on the last routed top (T-SO-3); the rebuilt grid 1.59% and 1.01% in a trial estimate with the slices' power alone, not a sign-off figure (IR-T-8) | S-SO-9, T-SO-3, IR-T-8 |
 
 The slice exceeds 28,600 cells, which by the plan's sizing rule would point
 to six slices. Six slices need a reviewed redesign of steering and
@@ -85,14 +88,16 @@ commit 9969369 (run CI-9, clean clone, empty HOME) passed in 22.9 minutes
 beside a slice build; later commits change only records and this file. The macro model, which is among the bench's files,
 changed after the freeze so that Icarus can run it.
 
-The last pass (runs/top_grid_rebuild.rst) built the slice again from the
-committed files through the keyed stages of `make signoff-build` (commit
-04ce80b, 2.1 h at 10 threads) and signed it off in full (S-SO-8 on
-b25c67f: 25 checks pass, clock slew on 8 pins and signal slew on 4 pins
-fail, both with flow fixes committed and tried). It rebuilt the top's grid
-from M7 up, buffered `test_mode` and the scan outputs, and ran the top's
-stages on that slice to the clock tree (T-CTS-7); the top's global route
-did not converge (T-GR-5), so there is no routed top of the new grid.
+The last pass (runs/top_corner_repair.rst) built the slice with the fixes
+for its slews through the keyed stages and signed it off (S-SO-9: every
+check that applies passes), found why the top's global route did not
+converge and why its tree's repair read -281.9 ps of hold, and built the
+top on the new slice through the keyed stages (T-FP-12 to T-RT-3, commit
+ef72dd0). Its detailed route converges more slowly than T-RT-2 (76,130,
+17,938 and 14,991 violations after passes 0 to 2, against 62,308, 11,787
+and 9,395), so the top has no routed database, GDS or sign-off run of
+the new grid yet. CI on commit 4322575 (run CI-10, clean clone, empty
+HOME, 4 cores beside the detailed route) passed in 36.7 minutes.
 
 Closed:
 - Specification, interface and review table (doc/), with the slice and die
@@ -129,43 +134,36 @@ Closed:
   slice). IR map at 1.25 times peak on the slice (SO-IR-1).
 
 Open:
-- A full `make signoff` has not run. Its build stages are now keyed by
-  content, so it can run over two sessions on one commit: the slice's
-  stages (2.1 h) and the top's (about 3 h) in the first, reused in the
-  second, which signs off both levels side by side and runs the scripts.
-  The slice fixes below change every stage's key, so the next build starts
-  from the slice's synthesis. A keyed build of the slice on commit 9969369
-  was started at the end of the last session; the stamps in build/stages
-  say which of its stages finished, and no figure here comes from it.
-- Top global route with the new grid and the new slice does not converge
-  (T-GR-5: 145 overflow at round 25 of 30, in the south band over the
-  drain, then a second series after the router dropped a clock net's
-  non-default rule). Its database holds 8,038 hold buffers, 7,858 of them
-  in the south band, against 4,259 after T-CTS-5. A trial with the clock rules taken off and a lower capacity
-  reduction on M2 to M6 (T-GR-6) was worse at round 10. The cause is not
-  settled; section 6 of the record lists the figures.
-- Top timing on the last routed database (T-SO-3, SO-FLAT-4): setup
-  -888.7 ps at SS, from the slices' clock branch (balanced on an M5
-  estimate, its legs routed on M2 to M4 at 254 to 270 ps each) and long
-  repeater wires in the drain; hold -448 ps (func) and -772 ps (shift)
-  from the TAP's flops in the scan chains; port-register skew 119 ps
-  against 53.3 ps. On the new build the tree ends -57.5 ps setup and
-  -281.9 ps hold with both corners loaded (T-CTS-7).
-- Top static drop: 9.12% on VDD and 9.62% on VSS against 1.7% on the last
-  routed top (T-SO-3). The rebuilt grid reads 1.59% and 1.01% in a trial
-  estimate with the slices' power alone (IR-T-8), 0.11 points under the
-  limit before the standard cells' current; it has no sign-off figure.
-- `test_mode` and the scan outputs: buffered in the new flow (T-PL-11: 9
-  port buffers, 18 repair buffers in 3 nets); the last routed top still
-  has the 10.05 ns slew, and no routed top of the new flow exists.
-- Slice of the keyed build (S-SO-8): clock slew 75.0 ps against 60 ps at TT
-  on 8 registers of the leaf that also carried a macro's clock pins, and
-  slew 0.343 ns against 0.32 ns at SS on 4 pins. The post-tree step now
-  gives each macro clock pin a buffer of its own (CTS-T-1), and the timing
-  ECO runs `repair_design` first (ECO-T-1); neither is yet signed off.
-- The routed top predates the TAP's flops out of the chains (SO-SCAN-5:
-  chains 6 and 7 change clock with no lockup latch; the placed top without
-  them passes, SO-SCAN-4).
+- A full `make signoff` has not run end to end. Both levels' build
+  stages are now stamped (slice: commits 9969369 to 89cbe31, top:
+  ef72dd0), so the next `make signoff` reuses them as long as their
+  inputs are unchanged and signs both levels off with the scripts. The
+  flow changes for the next top build (below) change the top's keys, so
+  the top's stages run again then (about 3 h); the slice's are reused.
+- Top setup: the slices' clock branch is balanced on placement estimates
+  and its global routes are longer, most of all to the north row, whose
+  legs the router takes round the south slices through the gaps between
+  columns (GJ-1, GJ-2: pins 47 to 308 ps after due, setup -523 ps on
+  global routes). Fed along the channel between the rows, the north pins
+  came within 30 to 51 ps (trial GJ-3, setup -313 ps); that change and a
+  setup repair on global-route parasitics (trial T-GR-12) are not yet in
+  the flow. The south row's legs still wind through the south band (73
+  to 151 ps late). Long nets between the north row and the south band are
+  buffered by their straight length (one took 470 ps behind a BUFx3).
+- Top sign-off of the new grid, slice and flow: not run; the figures of
+  T-SO-3 (older grid and slice) stand in `signoff/pending`.
+- Top hold buffers: 8,269 inserted by the tree's repair (T-CTS-10), most
+  for the contribution ports, whose 0 ps minimum input delay counts from a
+  register clocked 5% early by the derate against ingress registers
+  clocked 5% late, and for scan inputs behind the drain's lane gates,
+  whose branches end about 100 ps after the ungated registers.
+- Top static drop: 9.12% on VDD and 9.62% on VSS against 1.7% on the
+  last routed top (T-SO-3); the rebuilt grid reads 1.59% and 1.01% in a
+  trial estimate with the slices' power alone (IR-T-8).
+- The last signed-off top (T-SO-3) predates the TAP's flops out of the
+  chains (SO-SCAN-5: chains 6 and 7 change clock with no lockup latch; the
+  placed top without them passes, SO-SCAN-4), the `test_mode` buffers and
+  the new grid.
 - Cell counts far above the estimates at both levels (size rows).
 
 ## Known weaknesses
@@ -192,8 +190,15 @@ are not yet mended:
 - The Murphi models are cut down to 2 rows a bank, 4 operations and 2 jobs
   (Murphi Model Findings, sections 2.3 and 3.3). The slice model takes 348 s
   on one thread, over the five-minute bound, and 126 s on three.
-- The slice's timing views read fast-corner hold at +0.08 ps in a session
-  of their own; flat timing inside the top may read it a few ps worse.
+- The slice's timing views read fast-corner hold at -5.16 ps in a session
+  of their own (from the view SDC without input drivers), and sign-off
+  reads +0.54 ps at FF (S-SO-9): the slice keeps almost no hold margin,
+  and flat timing inside the top may read it a few ps worse.
+- The top's synthesis stage of `make signoff-build` calls a make target
+  that is the netlist file, so in a build folder whose netlist is newer
+  than its inputs it passes without synthesizing (T-SYN-14's netlist
+  served the top of ef72dd0, whose synthesis inputs were unchanged). A
+  clean checkout synthesizes; the key does not see the file's date.
 - Macro power is an estimate. Sign-off counts each macro at the kit
   Liberty's 5.2 mW plus the specification's 3 mW (8.2 mW), so the slice's
   drop figures are on the safe side of the specification's count.
