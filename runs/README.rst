@@ -160,6 +160,15 @@ S-CTS-12   slice clock tree       12e0065       +29.2       0            +10.0  
 S-RT-12    slice route            89cbe31       n/a         n/a          n/a         0            0           n/a               top_corner_repair.rst
 S-ECO-4    slice grid + ECO       89cbe31       +12.9       0            +10.0       0            0           8,802 (54%)       top_corner_repair.rst
 S-SO-9     slice sign-off         ef72dd0       +9.2        0            +0.5        0            0           72,289 cells      top_corner_repair.rst
+T-FP-12    top floorplan          ef72dd0       n/a         n/a          n/a         n/a          n/a         693.3 x 277.8     top_corner_repair.rst
+T-PL-12    top placement          ef72dd0       n/a         n/a          n/a         not routed   not run     149,551 um2       top_corner_repair.rst
+T-CTS-10   top clock tree         ef72dd0       -79.8       -1.63        +11.7       not routed   not run     8,269 hold buf.   top_corner_repair.rst
+T-GR-10    top global route       ef72dd0       -523.2      -179.8       -82.1       0 (13)       not run     n/a               top_corner_repair.rst
+T-CTS-11   top clock tree trial   ef72dd0 (25)  n/a         n/a          n/a         not routed   not run     n/a               top_corner_repair.rst
+T-GR-11    top global route       ef72dd0 (25)  -312.7      -121.6       -88.8       0 (13)       not run     n/a               top_corner_repair.rst
+T-GR-12    top global route       ef72dd0 (26)  n/a         n/a          n/a         stopped      not run     n/a               top_corner_repair.rst
+T-RT-3     top detailed route     ef72dd0       n/a         n/a          n/a         0            killed (OOM) n/a               top_corner_repair.rst
+CI-10      CI, clean clone        4322575       n/a         n/a          n/a         n/a          n/a         passed, 36.7 m    top_corner_repair.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -247,6 +256,14 @@ committed flow; T-GR-8 adds 0.15 capacity reduction on M2 to M6, and its
 figures are read one corner a session on global-route parasitics (GJ-1).
 
 (24) As T-GR-8 with the clock nets' non-default rules taken off.
+
+(25) Working tree on ef72dd0 whose clock balance feeds the north row
+along the channel between the rows, on T-PL-11's placement; T-GR-11's
+figures are read one corner a session on global-route parasitics (GJ-3),
+hold at fast. T-GR-10's are GJ-2's, at slow.
+
+(26) As T-GR-11 with setup repair on global-route parasitics; stopped
+when the top's detailed route ran out of memory beside it.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run

@@ -323,3 +323,31 @@ BUFx3) takes 470.5 ps on a net that the route takes round the south
 slice. Placement repair buffers a net by its straight length, and the
 flow's repair at global route is skipped, since it would repair hold with
 both corners loaded.
+
+
+9. The detailed route stopped by lack of memory, CI
+===================================================
+
+T-RT-3 ran ORFS's ``do-route`` at 12 threads. Its passes ended with
+76,130, 17,938 and 14,991 violations (T-RT-2: 62,308, 11,787 and 9,395),
+and its fourth pass was at 90% with 3,499 when the kernel's
+out-of-memory killer ended it after 1 h 48 min, at a peak of 28.0 GB:
+
+::
+
+    Completing 90% with 3499 violations.
+    elapsed time = 00:15:35, memory = 24118.45 (MB).
+    Command terminated by signal 9
+    Elapsed time: 1:48:19[h:]min:sec. ... Peak memory: 28024808KB.
+
+Beside it ran the trial global route T-GR-12 (5.5 GB) and, from 00:44, a
+second sign-off run of the slice (S-SO-10). Running them beside the top's
+detailed route, which needs about 24 to 28 GB, was the error. T-GR-12 was
+stopped in its setup repair (1,191 endpoints, started at -312.66 ps) and
+gave no figure; the sign-off run's processes were given the highest OOM
+score, and the top's route stage was started again alone as T-RT-4
+(``make signoff-build``, which reused every stage before it).
+
+CI-10 ran ``.ci/run`` in a clean clone of 4322575 with an empty HOME,
+pinned to 4 cores beside the detailed route, and passed in 2,199 s
+(36.7 min).

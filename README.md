@@ -27,8 +27,10 @@ the top, repair after the clock tree now runs one corner a session, since
 with both corners loaded the generated register clock mixed their
 latencies (T-CTS-7: -281.9 ps of hold that no corner has), and the global
 route keeps 85% of M2 to M6 and converges (T-GR-8, T-GR-10: no overflow
-at round 13). The top of this build was in detailed route when this was
-written (T-RT-3: 14,991 violations after its third pass). The slices' clock branch, balanced on
+at round 13). The top's detailed route of this build (T-RT-3) was ended
+by the out-of-memory killer in its fourth pass (3,499 violations at 90%),
+when a slice sign-off run and a trial were started beside it; it was
+started again alone (T-RT-4), so no top of the new grid is routed yet. The slices' clock branch, balanced on
 placement estimates, is 50 to 310 ps late on global routes (GJ-1, GJ-2),
 the cause of the top's setup miss; feeding the north row along the
 channel between the rows took the worst setup on global routes from
@@ -93,10 +95,12 @@ for its slews through the keyed stages and signed it off (S-SO-9: every
 check that applies passes), found why the top's global route did not
 converge and why its tree's repair read -281.9 ps of hold, and built the
 top on the new slice through the keyed stages (T-FP-12 to T-RT-3, commit
-ef72dd0). Its detailed route converges more slowly than T-RT-2 (76,130,
+ef72dd0). Its detailed route converged more slowly than T-RT-2 (76,130,
 17,938 and 14,991 violations after passes 0 to 2, against 62,308, 11,787
-and 9,395), so the top has no routed database, GDS or sign-off run of
-the new grid yet. CI on commit 4322575 (run CI-10, clean clone, empty
+and 9,395) and was killed for lack of memory in its fourth pass, since
+other runs had been started beside it (section 9 of the record); it runs
+again as T-RT-4, and the top has no routed database, GDS or sign-off run
+of the new grid yet. CI on commit 4322575 (run CI-10, clean clone, empty
 HOME, 4 cores beside the detailed route) passed in 36.7 minutes.
 
 Closed:
