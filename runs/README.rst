@@ -167,7 +167,7 @@ T-GR-10    top global route       ef72dd0       -523.2      -179.8       -82.1  
 T-CTS-11   top clock tree trial   ef72dd0 (25)  n/a         n/a          n/a         not routed   not run     n/a               top_corner_repair.rst
 T-GR-11    top global route       ef72dd0 (25)  -312.7      -121.6       -88.8       0 (13)       not run     n/a               top_corner_repair.rst
 T-GR-12    top global route       ef72dd0 (26)  n/a         n/a          n/a         stopped      not run     n/a               top_corner_repair.rst
-T-RT-3     top detailed route     ef72dd0       n/a         n/a          n/a         0            killed (OOM) n/a               top_corner_repair.rst
+T-RT-3     top detailed route     ef72dd0       n/a         n/a          n/a         0            killed      n/a               top_corner_repair.rst
 CI-10      CI, clean clone        4322575       n/a         n/a          n/a         n/a          n/a         passed, 36.7 m    top_corner_repair.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
