@@ -160,6 +160,7 @@ S-CTS-12   slice clock tree       12e0065       +29.2       0            +10.0  
 S-RT-12    slice route            89cbe31       n/a         n/a          n/a         0            0           n/a               top_corner_repair.rst
 S-ECO-4    slice grid + ECO       89cbe31       +12.9       0            +10.0       0            0           8,802 (54%)       top_corner_repair.rst
 S-SO-9     slice sign-off         ef72dd0       +9.2        0            +0.5        0            0           72,289 cells      top_corner_repair.rst
+S-SO-10    slice sign-off, PASS   4322575       +9.2        0            +0.5        0            0           72,289 cells      top_corner_repair.rst
 T-FP-12    top floorplan          ef72dd0       n/a         n/a          n/a         n/a          n/a         693.3 x 277.8     top_corner_repair.rst
 T-PL-12    top placement          ef72dd0       n/a         n/a          n/a         not routed   not run     149,551 um2       top_corner_repair.rst
 T-CTS-10   top clock tree         ef72dd0       -79.8       -1.63        +11.7       not routed   not run     8,269 hold buf.   top_corner_repair.rst

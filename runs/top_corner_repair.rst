@@ -40,6 +40,8 @@ T-GR-11    ``do-5_1_grt`` on T-CTS-11                               2        35 
 GJ-3       T-GR-11's database one corner a session                  1        4 min
 T-GR-12    as T-GR-11 with setup repair on global-route             2        see 8
            parasitics (``POST_GLOBAL_ROUTE_TCL``)
+S-SO-10    ``signoff run signoff/cre_slice.toml -j 3 --out          3        54 min
+           build/so-slice-b10 --record`` on 4322575
 CI-10      ``.ci/run`` in a clean clone of 4322575, empty HOME,     4        see 9
            on 4 cores beside the top's detailed route
 =========  =======================================================  =======  ==========
@@ -351,3 +353,20 @@ score, and the top's route stage was started again alone as T-RT-4
 CI-10 ran ``.ci/run`` in a clean clone of 4322575 with an empty HOME,
 pinned to 4 cores beside the detailed route, and passed in 2,199 s
 (36.7 min).
+
+
+10. The slice signed off (S-SO-10)
+==================================
+
+With the two rows out of ``signoff/pending``, the whole sign-off run of
+the same slice database (``signoff run signoff/cre_slice.toml -j 3 --out
+build/so-slice-b10 --record``, commit 4322575, 54 min, beside the top's
+global route and detailed route) ended in a pass:
+
+::
+
+    SIGNOFF PASS cre_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures equal S-SO-9's (setup +9.164 ps, hold +0.535 ps, drop
+0.355%, clock slew 17.64 ps, 0 drc and router violations, mutants 93.3%
+and 85%, 63.14 mW), so ``runs/signoff.csv`` did not change.

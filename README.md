@@ -16,13 +16,15 @@ BIST and the test access port.
 four register-file macros stacked in pairs against the west and east
 edges, the pins along the south edge.*
 
-The design is **not signed off**. The RTL is frozen. The slice was built
-again through the keyed build stages of `make signoff` with the fixes for
-its clock and signal slew (runs S-SYN-12 to S-ECO-4, slice inputs of
-commit 9969369) and signed off in full (S-SO-9): every check that applies
-passes (setup +9.2 ps, hold +0.5 ps, drop 0.36%, drc, lvs, mutants 93.3%
-and 85%, coverage 100%); the run read FAIL only because the two rows it
-had cleared were still in `signoff/pending`, which are now removed. At
+The design is **not signed off**: the slice is, the top is not. The RTL
+is frozen. The slice was built again through the keyed build stages of
+`make signoff` with the fixes for its clock and signal slew (runs
+S-SYN-12 to S-ECO-4, slice inputs of commit 9969369) and its whole
+sign-off run ends in **SIGNOFF PASS** (S-SO-10, commit 4322575: 27 checks
+pass, setup +9.2 ps, hold +0.5 ps, drop 0.36%, drc, lvs, mutants 93.3% and
+85%, coverage 100%); the run before it (S-SO-9) passed the same checks
+but read FAIL because two rows it had cleared were still in
+`signoff/pending`. At
 the top, repair after the clock tree now runs one corner a session, since
 with both corners loaded the generated register clock mixed their
 latencies (T-CTS-7: -281.9 ps of hold that no corner has), and the global
@@ -50,10 +52,10 @@ its commit and record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 937.5 MHz at SS | +9.2 ps setup at SS, every mode, on the slice of commit 9969369; +14.9 ps on the slice of 04ce80b | S-SO-9, S-SO-8 |
+| Core clock, slice | 937.5 MHz at SS | +9.2 ps setup at SS, every mode, SIGNOFF PASS, on the slice of commit 9969369; +14.9 ps on the slice of 04ce80b | S-SO-10, S-SO-8 |
 | Core clock, top | 937.5 MHz at SS | -888.7 ps routed (slice branch legs of 270 and 254 ps, one 613 ps wire); -60.0 ps placed | T-SO-3, T-PL-9 |
 | Placed setup slack, both levels | no worse than -53 ps | slice +58.8 ps (met), top -60.0 ps (missed by 7 ps) | S-PL-10, T-PL-9 |
-| Hold, both corners | met | slice +0.5 ps at FF (S-SO-9); top -448 ps in func and -772 ps in shift at SS, routed, from TAP flops still in the chains (T-SO-3) | S-SO-9, T-SO-3 |
+| Hold, both corners | met | slice +0.5 ps at FF (S-SO-10); top -448 ps in func and -772 ps in shift at SS, routed, from TAP flops still in the chains (T-SO-3) | S-SO-10, T-SO-3 |
 | Throughput, random FP64, fan-in 2 | at least 400 Gb/s | 419.1 Gb/s | B-9 |
 | Same-accumulator update interval | at most 16 cycles | 9 cycles | B-9 |
 | Port to write-back latency | at most 16 cycles | 14 cycles by design (section 2.1 of the specification); 13 measured | SO-MAKE-1 |
@@ -91,8 +93,8 @@ beside a slice build; later commits change only records and this file. The macro
 changed after the freeze so that Icarus can run it.
 
 The last pass (runs/top_corner_repair.rst) built the slice with the fixes
-for its slews through the keyed stages and signed it off (S-SO-9: every
-check that applies passes), found why the top's global route did not
+for its slews through the keyed stages and signed it off (S-SO-10,
+SIGNOFF PASS; `signoff run signoff/cre_slice.toml -j 3`, 54 min), found why the top's global route did not
 converge and why its tree's repair read -281.9 ps of hold, and built the
 top on the new slice through the keyed stages (T-FP-12 to T-RT-3, commit
 ef72dd0). Its detailed route converged more slowly than T-RT-2 (76,130,
@@ -121,9 +123,10 @@ Closed:
   (S-RT-4), a scripted timing ECO on the routed database (`make slice-eco`,
   S-ECO-1), GDS, views for the top one corner a session, and a grid stage
   on the routed database that adds straps over the macros (`make
-  slice-grid`, S-ECO-2). Its whole sign-off run passes every check
-  (S-SO-7); the run's verdict read FAIL only because the slice's IR row
-  was still in `signoff/pending`, which is now removed.
+  slice-grid`, S-ECO-2), each macro clock pin on a buffer of its own and
+  `repair_design` in the ECO. Built through the keyed stages from commit
+  9969369's slice inputs, its whole sign-off run ends in SIGNOFF PASS
+  (S-SO-10, commit 4322575).
 - Top: detailed route with no violation in five iterations (T-RT-2), GDS
   with the slices merged, and a whole sign-off run (T-SO-3) in which
   design, bench, coverage, mutants, gate simulation, equivalence, RTL
