@@ -87,10 +87,9 @@ power-on (four-state check), and assertions that wait for a full reset
 (gate simulation from random starts). The last of these touched only
 assertions, so the slice's layout (synthesis on 6940e87's RTL, flow of
 ff2bd7d) still matches the frozen RTL (S-RTL-1); the slice built again
-through the keyed stages reads the frozen RTL itself (S-SYN-11). CI on
-commit 9969369 (run CI-9, clean clone, empty HOME) passed in 22.9 minutes
-beside a slice build; later commits change only records and this file. The macro model, which is among the bench's files,
-changed after the freeze so that Icarus can run it.
+through the keyed stages reads the frozen RTL itself (S-SYN-11, S-SYN-12).
+The macro model, which is among the bench's files, changed after the
+freeze so that Icarus can run it.
 
 The last pass (runs/top_corner_repair.rst) built the slice with the fixes
 for its slews through the keyed stages and signed it off (S-SO-10,
@@ -103,7 +102,8 @@ and 9,395) and was killed for lack of memory in its fourth pass, since
 other runs had been started beside it (section 9 of the record); it runs
 again as T-RT-4, and the top has no routed database, GDS or sign-off run
 of the new grid yet. CI on commit 4322575 (run CI-10, clean clone, empty
-HOME, 4 cores beside the detailed route) passed in 36.7 minutes.
+HOME, 4 cores beside the detailed route) passed in 36.7 minutes; later
+commits change only records, this file and the reasons of pending rows.
 
 Closed:
 - Specification, interface and review table (doc/), with the slice and die
