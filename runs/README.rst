@@ -169,6 +169,7 @@ T-CTS-11   top clock tree trial   ef72dd0 (25)  n/a         n/a          n/a    
 T-GR-11    top global route       ef72dd0 (25)  -312.7      -121.6       -88.8       0 (13)       not run     n/a               top_corner_repair.rst
 T-GR-12    top global route       ef72dd0 (26)  n/a         n/a          n/a         stopped      not run     n/a               top_corner_repair.rst
 T-RT-3     top detailed route     ef72dd0       n/a         n/a          n/a         0            killed      n/a               top_corner_repair.rst
+T-RT-4     top detailed route     32393f7 (27)  n/a         n/a          n/a         0            0           1,310,841 um      top_corner_repair.rst
 CI-10      CI, clean clone        4322575       n/a         n/a          n/a         n/a          n/a         passed, 36.7 m    top_corner_repair.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
@@ -265,6 +266,9 @@ hold at fast. T-GR-10's are GJ-2's, at slow.
 
 (26) As T-GR-11 with setup repair on global-route parasitics; stopped
 when the top's detailed route ran out of memory beside it.
+
+(27) The route stage run again alone; the flow files of 32393f7 are
+those of ef72dd0.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run

@@ -370,3 +370,32 @@ global route and detailed route) ended in a pass:
 Its figures equal S-SO-9's (setup +9.164 ps, hold +0.535 ps, drop
 0.355%, clock slew 17.64 ps, 0 drc and router violations, mutants 93.3%
 and 85%, 63.14 mW), so ``runs/signoff.csv`` did not change.
+
+
+11. The top routed in detail (T-RT-4)
+=====================================
+
+T-RT-4, the top's route stage of ``make signoff-build`` started again
+alone (global route as T-GR-10, 1,506,826 um, no overflow at round 13),
+ended with no violation after ten passes, in 2 h 10 min at 12 threads and
+a peak of 27.8 GB; the antenna check found no net and no pin violation.
+Its stamp names commit 32393f7, whose flow files are those of ef72dd0.
+
+=====  ===========
+Pass   Violations
+=====  ===========
+0      76,130
+1      17,938
+2      14,991
+3      1,248
+4      177
+5      49
+6      28
+7      19
+8      19
+9      0
+=====  ===========
+
+The finish stage (fill, final report, GDS with the slices merged) was
+running when this was written; the routed top has no picture, GDS check
+or sign-off run yet.

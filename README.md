@@ -31,8 +31,10 @@ latencies (T-CTS-7: -281.9 ps of hold that no corner has), and the global
 route keeps 85% of M2 to M6 and converges (T-GR-8, T-GR-10: no overflow
 at round 13). The top's detailed route of this build (T-RT-3) was ended
 by the out-of-memory killer in its fourth pass (3,499 violations at 90%),
-when a slice sign-off run and a trial were started beside it; it was
-started again alone (T-RT-4), so no top of the new grid is routed yet. The slices' clock branch, balanced on
+when a slice sign-off run and a trial were started beside it; started
+again alone, it ended with no violation after ten passes (T-RT-4, 2 h 10
+min at 12 threads, 27.8 GB). The top's finish step, GDS and sign-off of
+the new grid have not run to the end yet. The slices' clock branch, balanced on
 placement estimates, is 50 to 310 ps late on global routes (GJ-1, GJ-2),
 the cause of the top's setup miss; feeding the north row along the
 channel between the rows took the worst setup on global routes from
@@ -99,9 +101,9 @@ top on the new slice through the keyed stages (T-FP-12 to T-RT-3, commit
 ef72dd0). Its detailed route converged more slowly than T-RT-2 (76,130,
 17,938 and 14,991 violations after passes 0 to 2, against 62,308, 11,787
 and 9,395) and was killed for lack of memory in its fourth pass, since
-other runs had been started beside it (section 9 of the record); it runs
-again as T-RT-4, and the top has no routed database, GDS or sign-off run
-of the new grid yet. CI on commit 4322575 (run CI-10, clean clone, empty
+other runs had been started beside it (section 9 of the record); run
+again alone it routed with no violation (T-RT-4), and the top of the new
+grid has no GDS or sign-off run yet. CI on commit 4322575 (run CI-10, clean clone, empty
 HOME, 4 cores beside the detailed route) passed in 36.7 minutes; later
 commits change only records, this file and the reasons of pending rows.
 
@@ -157,8 +159,10 @@ Open:
   the flow. The south row's legs still wind through the south band (73
   to 151 ps late). Long nets between the north row and the south band are
   buffered by their straight length (one took 470 ps behind a BUFx3).
-- Top sign-off of the new grid, slice and flow: not run; the figures of
-  T-SO-3 (older grid and slice) stand in `signoff/pending`.
+- Top sign-off of the new grid, slice and flow: not run (the top is routed
+  with no violation, T-RT-4; its finish step was running at the end of
+  the last session); the figures of T-SO-3 (older grid and slice) stand
+  in `signoff/pending`.
 - Top hold buffers: 8,269 inserted by the tree's repair (T-CTS-10), most
   for the contribution ports, whose 0 ps minimum input delay counts from a
   register clocked 5% early by the derate against ingress registers
