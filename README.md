@@ -33,12 +33,13 @@ at round 13). The top's detailed route of this build (T-RT-3) was ended
 by the out-of-memory killer in its fourth pass (3,499 violations at 90%),
 when a slice sign-off run and a trial were started beside it; started
 again alone, it ended with no violation after ten passes (T-RT-4, 2 h 10
-min at 12 threads, 27.8 GB). The top's finish step, GDS and sign-off of
-the new grid have not run to the end yet. The slices' clock branch, balanced on
+min at 12 threads, 27.8 GB), and the finish step wrote its GDS (753 s);
+the top of the new grid has no sign-off run yet. The slices' clock branch, balanced on
 placement estimates, is 50 to 310 ps late on global routes (GJ-1, GJ-2),
 the cause of the top's setup miss; feeding the north row along the
 channel between the rows took the worst setup on global routes from
--528 to -313 ps in a trial (GJ-3), which is not yet in the flow. The last
+-528 to -313 ps in a trial (GJ-3); it is in the flow from commit eb8128f
+on, after the routed top of this build, and not yet built through. The last
 whole top sign-off run is T-SO-3 (commit b2396c2, SIGNOFF FAIL, older grid
 and slice). Records: runs/top_corner_repair.rst, runs/top_grid_rebuild.rst.
 
@@ -102,8 +103,8 @@ ef72dd0). Its detailed route converged more slowly than T-RT-2 (76,130,
 17,938 and 14,991 violations after passes 0 to 2, against 62,308, 11,787
 and 9,395) and was killed for lack of memory in its fourth pass, since
 other runs had been started beside it (section 9 of the record); run
-again alone it routed with no violation (T-RT-4), and the top of the new
-grid has no GDS or sign-off run yet. CI on commit 4322575 (run CI-10, clean clone, empty
+again alone it routed with no violation (T-RT-4) and its GDS was
+written; the top of the new grid has no sign-off run yet. CI on commit 4322575 (run CI-10, clean clone, empty
 HOME, 4 cores beside the detailed route) passed in 36.7 minutes; later
 commits change only records, this file and the reasons of pending rows.
 
@@ -154,14 +155,14 @@ Open:
   legs the router takes round the south slices through the gaps between
   columns (GJ-1, GJ-2: pins 47 to 308 ps after due, setup -523 ps on
   global routes). Fed along the channel between the rows, the north pins
-  came within 30 to 51 ps (trial GJ-3, setup -313 ps); that change and a
-  setup repair on global-route parasitics (trial T-GR-12) are not yet in
-  the flow. The south row's legs still wind through the south band (73
+  came within 30 to 51 ps (trial GJ-3, setup -313 ps); that change is in
+  the flow from eb8128f on but not built through, and a setup repair on
+  global-route parasitics (trial T-GR-12, no figure) is not in the flow. The south row's legs still wind through the south band (73
   to 151 ps late). Long nets between the north row and the south band are
   buffered by their straight length (one took 470 ps behind a BUFx3).
 - Top sign-off of the new grid, slice and flow: not run (the top is routed
-  with no violation, T-RT-4; its finish step was running at the end of
-  the last session); the figures of T-SO-3 (older grid and slice) stand
+  with no violation, T-RT-4, and its finish step wrote the GDS with the
+  slices merged in 753 s); the figures of T-SO-3 (older grid and slice) stand
   in `signoff/pending`.
 - Top hold buffers: 8,269 inserted by the tree's repair (T-CTS-10), most
   for the contribution ports, whose 0 ps minimum input delay counts from a
