@@ -265,7 +265,9 @@ figures are read one corner a session on global-route parasitics (GJ-3),
 hold at fast. T-GR-10's are GJ-2's, at slow.
 
 (26) As T-GR-11 with setup repair on global-route parasitics; stopped
-when the top's detailed route ran out of memory beside it.
+when the top's detailed route ran out of memory beside it, and run again:
+the repair took 82 min and the incremental route then failed with
+congestion (GRT-0116).
 
 (27) The route stage run again alone; the flow files of 32393f7 are
 those of ef72dd0.

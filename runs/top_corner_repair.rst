@@ -399,3 +399,17 @@ Pass   Violations
 The finish stage (fill, final report, GDS with the slices merged) was
 running when this was written; the routed top has no picture, GDS check
 or sign-off run yet.
+
+
+12. Setup repair at global route (T-GR-12)
+==========================================
+
+T-GR-12 was run again alone beside T-RT-4: the trial's hook ran
+``repair_timing -setup`` on global-route parasitics inside the global
+route's session (both corners loaded) and routed the changed nets with
+``global_route -end_incremental``. The repair took 4,896 s at 2 threads
+(1,191 endpoints from -312.66 ps; 47 buffers inserted, 45 removed, 925
+cells resized, 554 of them to another Vt) and did not repair every
+endpoint (RSZ-0062); the incremental route then ended with congestion
+(GRT-0116) and the step failed, so no slack after the repair was read.
+The hook is not in the flow.

@@ -157,7 +157,8 @@ Open:
   global routes). Fed along the channel between the rows, the north pins
   came within 30 to 51 ps (trial GJ-3, setup -313 ps); that change is in
   the flow from eb8128f on but not built through, and a setup repair on
-  global-route parasitics (trial T-GR-12, no figure) is not in the flow. The south row's legs still wind through the south band (73
+  global-route parasitics (trial T-GR-12: 82 min, then the incremental
+  route failed with congestion) is not in the flow. The south row's legs still wind through the south band (73
   to 151 ps late). Long nets between the north row and the south band are
   buffered by their straight length (one took 470 ps behind a BUFx3).
 - Top sign-off of the new grid, slice and flow: not run (the top is routed
