@@ -43,10 +43,10 @@ on, after the routed top of this build, and not yet built through. The last
 whole top sign-off run is T-SO-3 (commit b2396c2, SIGNOFF FAIL, older grid
 and slice). Records: runs/top_corner_repair.rst, runs/top_grid_rebuild.rst.
 
-<img src="runs/cre_top_route.png" width="720" alt="cre_top after routing">
+<img src="runs/cre_top_route_fourth.png" width="720" alt="cre_top after routing">
 
-*The top after routing (run T-RT-2): the eight slices in two rows, the
-top logic in the south band.*
+*The top after routing on the new grid and slice (run T-RT-4, M2 to M6):
+the eight slices in two rows, the top logic in the south band.*
 
 ## Targets
 
