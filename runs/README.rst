@@ -171,6 +171,30 @@ T-GR-12    top global route       ef72dd0 (26)  n/a         n/a          n/a    
 T-RT-3     top detailed route     ef72dd0       n/a         n/a          n/a         0            killed      n/a               top_corner_repair.rst
 T-RT-4     top detailed route     32393f7 (27)  n/a         n/a          n/a         0            0           1,310,841 um      top_corner_repair.rst
 CI-10      CI, clean clone        4322575       n/a         n/a          n/a         n/a          n/a         passed, 36.7 m    top_corner_repair.rst
+MS-0       make signoff, stopped  a3709b8       n/a         n/a          n/a         n/a          n/a         2 bump misses     top_signoff_second.rst
+MS-1       make signoff           4a5bbf5       -519.5      -166.5       -655.6      0            0           172 min           top_signoff_second.rst
+S-SO-11    slice sign-off, PASS   4a5bbf5       +9.2        0            +0.5        0            0           72,289 cells      top_signoff_second.rst
+T-SO-6     top sign-off (MS-1)    4a5bbf5       -519.5      -166.5       -655.6      0            0           1.0509e+05        top_signoff_second.rst
+T-SO-8     top levels check       4a5bbf5       n/a         n/a          n/a         n/a          n/a         levels pass       top_signoff_second.rst
+T-SO-7     top sign-off, alone    4a5bbf5       -519.5      -166.5       -655.6      0            0           1.0509e+05        top_signoff_second.rst
+SO-SCAN-6  scan shift, slice      4a5bbf5       n/a         n/a          n/a         n/a          n/a         2 x 3,342 flops   top_signoff_second.rst
+SO-SCAN-7  scan shift, top        4a5bbf5       n/a         n/a          n/a         n/a          n/a         8 x 8,908 flops   top_signoff_second.rst
+SO-4S-11   four-state, netlists   4a5bbf5       n/a         n/a          n/a         n/a          n/a         0 of 9 unknown    top_signoff_second.rst
+SO-LAT-1   latency                4a5bbf5       n/a         n/a          n/a         n/a          n/a         build failed      top_signoff_second.rst
+SO-LAT-2   latency                0bf9403       n/a         n/a          n/a         n/a          n/a         13 cycles         top_signoff_second.rst
+SO-SLVT-4  SLVT share, both       4a5bbf5       n/a         n/a          n/a         n/a          n/a         15.21%, 10.94%    top_signoff_second.rst
+SO-FP-3    floorplan figures      4a5bbf5       n/a         n/a          n/a         n/a          n/a         7.290-11.664 um   top_signoff_second.rst
+SO-IR-2    IR map, both           4a5bbf5       n/a         n/a          n/a         n/a          n/a         0.444%, 0.659%    top_signoff_second.rst
+SO-IR-3    IR map, top            4a5bbf5       n/a         n/a          n/a         n/a          n/a         1.260%, 1.290%    top_signoff_second.rst
+SO-FLAT-5  flat timing            4a5bbf5       -521.1      n/a          -655.6      n/a          n/a         48 sessions       top_signoff_second.rst
+GJ-4       top GR repair trial    4a5bbf5 (28)  -273.2      -104.3       -64.8       0            not run     667 buffers       top_signoff_second.rst
+GH-1       top GR hold, fast      4a5bbf5 (29)  +60.8       0            +7.9        0            not run     4,785 buffers     top_signoff_second.rst
+GH-2       top GR hold, slow      4a5bbf5 (29)  -273.2      -109.5       +20.7       0            not run     0 buffers         top_signoff_second.rst
+TT-1       TAP clock trial        4a5bbf5 (30)  n/a         n/a          n/a         not routed   not run     31 buffers        top_signoff_second.rst
+T-SYN-15   top synthesis          d397acb       n/a         n/a          n/a         n/a          n/a         126,489 cells     top_signoff_second.rst
+T-FP-13    top floorplan          d397acb       n/a         n/a          n/a         not routed   not run     n/a               top_signoff_second.rst
+T-PL-13    top placement          d397acb       n/a         n/a          n/a         not routed   not run     n/a               top_signoff_second.rst
+T-CTS-12   top clock tree         d397acb       -38.1       -0.45        +10.1       not routed   not run     n/a               top_signoff_second.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -271,6 +295,17 @@ congestion (GRT-0116).
 
 (27) The route stage run again alone; the flow files of 32393f7 are
 those of ef72dd0.
+
+(28) Working tree on 4a5bbf5 with route_repair.tcl (commit 5de4b20) in
+the global route of T-GR-11's tree, which fed the north row along the
+channel; figures read one corner a session on global-route parasitics,
+setup and hold at slow (fast: setup +73.8 ps, hold -88.8 ps).
+
+(29) route_hold.tcl (commit 9d70aaf) on GJ-4's database, one corner a
+session: GH-1 at fast (figures at fast), then GH-2 at slow.
+
+(30) tap_balance.tcl (commit 05d8e27) on T-CTS-10's tree, one session at
+slow; no repair or route after it.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run

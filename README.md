@@ -17,36 +17,33 @@ four register-file macros stacked in pairs against the west and east
 edges, the pins along the south edge.*
 
 The design is **not signed off**: the slice is, the top is not. The RTL
-is frozen. The slice was built again through the keyed build stages of
-`make signoff` with the fixes for its clock and signal slew (runs
-S-SYN-12 to S-ECO-4, slice inputs of commit 9969369) and its whole
-sign-off run ends in **SIGNOFF PASS** (S-SO-10, commit 4322575: 27 checks
-pass, setup +9.2 ps, hold +0.5 ps, drop 0.36%, drc, lvs, mutants 93.3% and
-85%, coverage 100%); the run before it (S-SO-9) passed the same checks
-but read FAIL because two rows it had cleared were still in
-`signoff/pending`. At
-the top, repair after the clock tree now runs one corner a session, since
-with both corners loaded the generated register clock mixed their
-latencies (T-CTS-7: -281.9 ps of hold that no corner has), and the global
-route keeps 85% of M2 to M6 and converges (T-GR-8, T-GR-10: no overflow
-at round 13). The top's detailed route of this build (T-RT-3) was ended
-by the out-of-memory killer in its fourth pass (3,499 violations at 90%),
-when a slice sign-off run and a trial were started beside it; started
-again alone, it ended with no violation after ten passes (T-RT-4, 2 h 10
-min at 12 threads, 27.8 GB), and the finish step wrote its GDS (753 s);
-the top of the new grid has no sign-off run yet. The slices' clock branch, balanced on
-placement estimates, is 50 to 310 ps late on global routes (GJ-1, GJ-2),
-the cause of the top's setup miss; feeding the north row along the
-channel between the rows took the worst setup on global routes from
--528 to -313 ps in a trial (GJ-3); it is in the flow from commit eb8128f
-on, after the routed top of this build, and not yet built through. The last
-whole top sign-off run is T-SO-3 (commit b2396c2, SIGNOFF FAIL, older grid
-and slice). Records: runs/top_corner_repair.rst, runs/top_grid_rebuild.rst.
+is frozen. `make signoff` has run end to end on commit 4a5bbf5 (run MS-1,
+2026-12-25): every build stage of both levels was reused from its stamp,
+and `signoff run` and the project's own scripts ran on the results. The
+slice's run ends in **SIGNOFF PASS** (S-SO-11: 27 checks, setup +9.2 ps,
+hold +0.5 ps, drop 0.36%); the top's in SIGNOFF FAIL with setup -519.5 ps
+at SS, hold -80 ps in func and -656 ps in shift, clock skew and slew,
+signal slew on 1,176 pins and its cell count open (T-SO-6, and T-SO-7, the
+same files signed off again after the slice's run so that the top counts
+the slices' power: drop 1.01% on VDD and 1.03% on VSS against 1.7%, drc
+and lvs clean). Every miss is in `signoff/pending` with its figure and
+cause; record: runs/top_signoff_second.rst. The causes of the top's
+setup and hold misses were found on global routes, and the fixes (the
+north row's clock fed along the channel, slew and hold repair on global
+routes one corner a session, the TAP's clock delayed to the core's in
+shift) are in the flow from commit 05d8e27 on, tried on trial databases
+(GJ-3, GJ-4, GH-1, GH-2, TT-1) but not yet built through to a routed top.
 
 <img src="runs/cre_top_route_fourth.png" width="720" alt="cre_top after routing">
 
 *The top after routing on the new grid and slice (run T-RT-4, M2 to M6):
 the eight slices in two rows, the top logic in the south band.*
+
+<img src="runs/cre_top_ir_vdd.png" width="560" alt="cre_top static drop on VDD at 1.25 times peak">
+
+*The top's static drop on VDD at 1.25 times peak power (run SO-IR-3, drawn
+by scripts/ir_map.py from sign-off run T-SO-7): 8.82 mV worst, at the
+slices' supply points, where sign-off draws each slice's current.*
 
 ## Targets
 
@@ -55,24 +52,24 @@ its commit and record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 937.5 MHz at SS | +9.2 ps setup at SS, every mode, SIGNOFF PASS, on the slice of commit 9969369; +14.9 ps on the slice of 04ce80b | S-SO-10, S-SO-8 |
-| Core clock, top | 937.5 MHz at SS | -888.7 ps routed (slice branch legs of 270 and 254 ps, one 613 ps wire); -60.0 ps placed | T-SO-3, T-PL-9 |
+| Core clock, slice | 937.5 MHz at SS | +9.2 ps setup at SS, every mode, SIGNOFF PASS, on the slice of commit 9969369 (make signoff on 4a5bbf5) | S-SO-11, S-SO-10 |
+| Core clock, top | 937.5 MHz at SS | -519.5 ps routed (802 endpoints; the slice clock branch's north leg and long nets round the slices); -38.1 ps after the tree of the next build, not routed | T-SO-7, T-CTS-12 |
 | Placed setup slack, both levels | no worse than -53 ps | slice +58.8 ps (met), top -60.0 ps (missed by 7 ps) | S-PL-10, T-PL-9 |
-| Hold, both corners | met | slice +0.5 ps at FF (S-SO-10); top -448 ps in func and -772 ps in shift at SS, routed, from TAP flops still in the chains (T-SO-3) | S-SO-10, T-SO-3 |
+| Hold, both corners | met | slice +0.5 ps at FF (S-SO-11); top -80.0 ps in func at FF (714 endpoints), -655.6 ps in shift at SS from the TAP into its synchronizer (T-SO-7) | S-SO-11, T-SO-7 |
 | Throughput, random FP64, fan-in 2 | at least 400 Gb/s | 419.1 Gb/s | B-9 |
 | Same-accumulator update interval | at most 16 cycles | 9 cycles | B-9 |
-| Port to write-back latency | at most 16 cycles | 14 cycles by design (section 2.1 of the specification); 13 measured | SO-MAKE-1 |
+| Port to write-back latency | at most 16 cycles | 14 cycles by design (section 2.1 of the specification); 13 measured on the frozen RTL (make signoff's own run failed to build, SO-LAT-1) | SO-LAT-2 |
 | Slice cells | 25,000 (size check counts at most 75,000) | 72,293 at the flow's synthesis of the frozen RTL, 72,289 at sign-off's; the size check passes | S-SYN-12, S-SO-9 |
-| Top own cells | 14,500 (size check counts at most 43,500) | 126,530 at synthesis; 104,925 as the size check counts | T-SYN-13, T-SO-1 |
+| Top own cells | 14,500 (size check counts at most 43,500) | 126,481 at synthesis; 1.0509e+05 as the size check counts | T-SO-7 |
 | Total placed cells | about 215,000 | about 700,000 from the two syntheses | S-SYN-10, T-SYN-12 |
 | `NUM_SLICES` | 8 (6 only by a reviewed redesign, never 7) | 8 | |
-| SLVT share | at most 35% | slice 15.47% routed; top 11.12% routed | SO-SLVT-2, SO-SLVT-3 |
+| SLVT share | at most 35% | slice 15.21% routed; top 10.94% routed | SO-SLVT-4 |
 | Slice outline | 1.5:1 at 54% | 155.520 x 103.680 um core at 53.7% (scan flops counted), 54% placed | S-PL-10 |
-| Channels between slices | at most 12 um | 11.664 um between columns, 7.560 um between rows | T-FP-9 |
+| Channels between slices | at most 12 um | 7.290 to 11.664 um on the routed top | SO-FP-3 |
 | Mutants, top | 85% of all, 70% of control | 28 of 30, 18 of 20 | M-T-4 |
 | Mutants, slice | 85% of all, 70% of control | 28 of 30, 17 of 20 (93.3%, 85.0%) | M-S-5, S-SO-9 |
 | Coverage, lines and branches | 90% | 100% at both levels after one exclusion with its reason | C-T-5, S-SO-9 |
-| Static IR drop | 0.45% slice, 1.7% top | slice 0.349% and 0.355% (S-SO-9); top 9.12% VDD, 9.62% VSS on the last routed top (T-SO-3); the rebuilt grid 1.59% and 1.01% in a trial estimate with the slices' power alone, not a sign-off figure (IR-T-8) | S-SO-9, T-SO-3, IR-T-8 |
+| Static IR drop | 0.45% slice, 1.7% top | slice 0.355% (S-SO-11); top 1.01% on VDD and 1.03% on VSS with each slice at its own run's 63.14 mW, on the rebuilt grid (T-SO-7) | S-SO-11, T-SO-7 |
 
 The slice exceeds 28,600 cells, which by the plan's sizing rule would point
 to six slices. Six slices need a reviewed redesign of steering and
@@ -94,19 +91,24 @@ through the keyed stages reads the frozen RTL itself (S-SYN-11, S-SYN-12).
 The macro model, which is among the bench's files, changed after the
 freeze so that Icarus can run it.
 
-The last pass (runs/top_corner_repair.rst) built the slice with the fixes
-for its slews through the keyed stages and signed it off (S-SO-10,
-SIGNOFF PASS; `signoff run signoff/cre_slice.toml -j 3`, 54 min), found why the top's global route did not
-converge and why its tree's repair read -281.9 ps of hold, and built the
-top on the new slice through the keyed stages (T-FP-12 to T-RT-3, commit
-ef72dd0). Its detailed route converged more slowly than T-RT-2 (76,130,
-17,938 and 14,991 violations after passes 0 to 2, against 62,308, 11,787
-and 9,395) and was killed for lack of memory in its fourth pass, since
-other runs had been started beside it (section 9 of the record); run
-again alone it routed with no violation (T-RT-4) and its GDS was
-written; the top of the new grid has no sign-off run yet. CI on commit 4322575 (run CI-10, clean clone, empty
-HOME, 4 cores beside the detailed route) passed in 36.7 minutes; later
-commits change only records, this file and the reasons of pending rows.
+This pass (runs/top_signoff_second.rst) ran `make signoff` end to end on
+commit 4a5bbf5 (MS-1, started 2026-12-25 04:20 UTC): the 15 build stages
+were reused from their stamps (a clean build to GDS took about 2.5 h for
+the slice and 4 h for the top, runs S-SYN-12 to T-RT-4), then the bump
+table check, `signoff run` on both levels side by side (slice 32.6 min,
+top 68.5 min) and the own scripts (about 1.9 h, most of it flat timing).
+The slice signs off (S-SO-11). The top's run beside the slice's found no
+run of the slice's own for its levels check and so counted no slice
+power; the top was signed off again alone after it (T-SO-7), which gives
+its power (578 mW) and drop, and `make signoff` now signs the slice off
+first. The latency script failed to build in MS-1, since the RTL's clock
+multiplexer is made of kit cells whose models it did not read; fixed, it
+measures 13 cycles (SO-LAT-2). The top was then built again through the
+keyed stages with the fixes of the top's setup, hold, slew and tck skew
+(build of commit d397acb's content); its synthesis, floorplan, placement
+and tree (T-SYN-15 to T-CTS-12: -38.1 ps setup and +10.1 ps hold at
+placement estimates after the tree) were done when this was written, and
+its route had not started.
 
 Closed:
 - Specification, interface and review table (doc/), with the slice and die
@@ -144,39 +146,32 @@ Closed:
   slice). IR map at 1.25 times peak on the slice (SO-IR-1).
 
 Open:
-- A full `make signoff` has not run end to end. Both levels' build
-  stages are now stamped (slice: commits 9969369 to 89cbe31, top:
-  ef72dd0), so the next `make signoff` reuses them as long as their
-  inputs are unchanged and signs both levels off with the scripts. The
-  flow changes for the next top build (below) change the top's keys, so
-  the top's stages run again then (about 3 h); the slice's are reused.
-- Top setup: the slices' clock branch is balanced on placement estimates
-  and its global routes are longer, most of all to the north row, whose
-  legs the router takes round the south slices through the gaps between
-  columns (GJ-1, GJ-2: pins 47 to 308 ps after due, setup -523 ps on
-  global routes). Fed along the channel between the rows, the north pins
-  came within 30 to 51 ps (trial GJ-3, setup -313 ps); that change is in
-  the flow from eb8128f on but not built through, and a setup repair on
-  global-route parasitics (trial T-GR-12: 82 min, then the incremental
-  route failed with congestion) is not in the flow. The south row's legs still wind through the south band (73
-  to 151 ps late). Long nets between the north row and the south band are
-  buffered by their straight length (one took 470 ps behind a BUFx3).
-- Top sign-off of the new grid, slice and flow: not run (the top is routed
-  with no violation, T-RT-4, and its finish step wrote the GDS with the
-  slices merged in 753 s); the figures of T-SO-3 (older grid and slice) stand
-  in `signoff/pending`.
-- Top hold buffers: 8,269 inserted by the tree's repair (T-CTS-10), most
-  for the contribution ports, whose 0 ps minimum input delay counts from a
-  register clocked 5% early by the derate against ingress registers
-  clocked 5% late, and for scan inputs behind the drain's lane gates,
-  whose branches end about 100 ps after the ungated registers.
-- Top static drop: 9.12% on VDD and 9.62% on VSS against 1.7% on the
-  last routed top (T-SO-3); the rebuilt grid reads 1.59% and 1.01% in a
-  trial estimate with the slices' power alone (IR-T-8).
-- The last signed-off top (T-SO-3) predates the TAP's flops out of the
-  chains (SO-SCAN-5: chains 6 and 7 change clock with no lockup latch; the
-  placed top without them passes, SO-SCAN-4), the `test_mode` buffers and
-  the new grid.
+- The top does not sign off (T-SO-7 on the routed top of T-RT-4): setup
+  -519.5 ps at SS on 802 endpoints, from the slices' clock branch, whose
+  north leg is balanced on placement estimates and routed longer, and
+  from long nets between the slice rows and the south band, buffered on
+  their straight length while the router takes them round the slices.
+  The next build feeds the north row along the channel (trial GJ-3: -528
+  -> -313 ps on global routes) and repairs slew and load on global routes
+  (GJ-4: -273 ps); the remaining setup is not yet understood in full.
+- Top hold: -80 ps in func (714 endpoints at FF) on the drain lanes' scan
+  inputs behind gated branches that end later on the routes than on the
+  estimates the tree's repair used; -656 ps in shift from the TAP into
+  its synchronizer, since in shift the core takes `tck` through the
+  multiplexer and the register tree's delay. The next build repairs hold
+  on global routes one corner a session (GH-1, GH-2: none left) and
+  delays the TAP's branch (TT-1).
+- Top clocks: `clk` port-register skew 53.43 ps against 53.33 ps (one
+  register), clock slew 67.1 ps against 60 ps on three lane registers at
+  TT, `tck` port skew 694 ps against 500 ps in shift (the TAP again).
+- Top electrical: slew over 320 ps on 1,176 pins (worst 1.245 ns) and
+  capacitance on two buffers, on the same long nets.
+- Top hold buffers: about 7,000 inserted by the tree's repair in the next
+  build (T-CTS-12), most for the contribution ports, whose 0 ps minimum
+  input delay counts from a register clocked 5% early by the derate, and
+  for the lanes' scan inputs; GH-1 added 4,785 on global routes.
+- The flat timing across both levels (SO-FLAT-5) fails with the same
+  paths as sign-off.
 - Cell counts far above the estimates at both levels (size rows).
 
 ## Known weaknesses
@@ -207,11 +202,11 @@ are not yet mended:
   of their own (from the view SDC without input drivers), and sign-off
   reads +0.54 ps at FF (S-SO-9): the slice keeps almost no hold margin,
   and flat timing inside the top may read it a few ps worse.
-- The top's synthesis stage of `make signoff-build` calls a make target
-  that is the netlist file, so in a build folder whose netlist is newer
-  than its inputs it passes without synthesizing (T-SYN-14's netlist
-  served the top of ef72dd0, whose synthesis inputs were unchanged). A
-  clean checkout synthesizes; the key does not see the file's date.
+- The routed top that MS-1 signed off took its netlist from T-SYN-14,
+  since the top's synthesis stage then called a make target that is the
+  netlist file and passed on its date (the synthesis inputs were those of
+  ef72dd0, so the netlist matched them). From commit 5de4b20 the stage
+  runs ORFS's do- targets and always synthesizes (T-SYN-15, 208 s).
 - Macro power is an estimate. Sign-off counts each macro at the kit
   Liberty's 5.2 mW plus the specification's 3 mW (8.2 mW), so the slice's
   drop figures are on the safe side of the specification's count.
@@ -247,7 +242,7 @@ rumur (Debian) for `make model`.
 | `make top-synth` | the top's synthesis with the slice as a black box |
 | `make top-floorplan`, `make top-place`, `make top-cts`, `make top-route` | the top flow to a stage, from the slice views in build/cre_slice/views |
 | `make slice-route`, `make slice-finish`, `make slice-grid`, `make slice-eco`, `make slice-views` | the slice to its GDS, the straps over the macros and the timing ECO on its routed database (which runs the final stage again), and its views for the top, one corner a session |
-| `make signoff` | both levels to GDS (`make signoff-build`), `signoff run` on each side by side, and the project's own scripts; it takes hours and runs outside CI |
+| `make signoff` | both levels to GDS (`make signoff-build`), `signoff run` on the slice and then on the top, and the project's own scripts; it takes hours and runs outside CI (MS-1: 2 h 52 min with every build stage reused) |
 | `make signoff-build` | the build stages alone, slice then top; each runs only when its key has changed (`scripts/stage.py`: content of its inputs, command, thread count, tool versions, the stage before), and its stamp in build/stages/ names the commit and wall time it was built on; `make -n signoff-build` lists which stages would run |
 | `make signoff-scripts-bad` | each own script on its bad input, which must fail |
 
