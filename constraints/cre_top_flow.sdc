@@ -80,6 +80,14 @@ set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # -----------------------------------------------------------------------------
+# Transition limit
+# -----------------------------------------------------------------------------
+# The kit's cells carry a 320 ps limit on their pins, the slice's views none,
+# so repair left a net into a slice input at 736 ps on global routes (run
+# GJ-4, slice 7's drn_row[6]). Every pin gets the kit's limit.
+set_max_transition 320 [current_design]
+
+# -----------------------------------------------------------------------------
 # Contributions, results and register phase
 # -----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl

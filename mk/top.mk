@@ -31,9 +31,10 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
 # Synthesis
 # -----------------------------------------------------------------------------
 # The slice is a black box here, so the netlist and its cell count do not wait
-# for the slice views.
+# for the slice views. The steps are named as do- targets, which always run,
+# so that the stage does not pass on the netlist file's date.
 top-synth:
-	$(TOP_FLOW) TOP_SYNTH_ONLY=1 $(TOP_BUILD)/results/1_2_yosys.v
+	$(TOP_FLOW) TOP_SYNTH_ONLY=1 do-yosys-canonicalize do-yosys
 
 # -----------------------------------------------------------------------------
 # Slice views

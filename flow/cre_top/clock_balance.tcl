@@ -234,6 +234,7 @@ proc ::clock_stage {driver name x y} {
 }
 
 set columns {}
+set outlines {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "cre_slice"} continue
     regexp {g_slice\\?\[(\d+)\\?\]} [$inst getName] -> index
@@ -241,6 +242,9 @@ foreach inst [$block getInsts] {
     set box [$pin getBBox]
     dict set columns [expr {$index / 2}] [expr {$index % 2}] \
         [list $pin [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [$box yMin]]]
+    set outline [$inst getBBox]
+    dict set outlines [expr {$index / 2}] [expr {$index % 2}] \
+        [list [micron [$outline xMin]] [micron [$outline yMin]] [micron [$outline xMax]] [micron [$outline yMax]]]
 }
 
 set start [clock_stage $root clock_slice_root {*}[location $root]]
@@ -250,6 +254,20 @@ dict for {column rows} $columns {
 }
 set south [lindex [dict get $columns 0 0] 2]
 set trunk [clock_stage $start clock_slice_trunk $centre [expr {$south - 4.0}]]
+
+# The north row is fed from the channel between the rows, which a branch of
+# its own reaches through the gap between the middle columns. A leg from a
+# south column's buffer straight up to the north pin, over the south slice
+# where the top has only M7, was routed round through the nearest gap
+# instead (255 um against 111 um, 165 ps at SS in run GJ-1), which the
+# placement estimate did not see.
+lassign [dict get $outlines 1 0] - - gap_left south_top
+lassign [dict get $outlines 2 0] gap_right
+lassign [dict get $outlines 1 1] - north_bottom
+set gap_x     [expr {($gap_left + $gap_right) / 2}]
+set channel_y [expr {($south_top + $north_bottom) / 2}]
+set riser   [clock_stage $start clock_slice_riser $gap_x [expr {$south - 4.0}]]
+set channel [clock_stage $riser clock_slice_channel $gap_x $channel_y]
 
 set feeds {}
 foreach half {0 1} {
@@ -261,7 +279,7 @@ foreach half {0 1} {
         lassign [dict get $columns $column 1] north_pin north_x north_y
         set column_buffer [clock_stage $half_buffer clock_slice_column_$column $x [expr {$y - 3.0}]]
         $south_pin connect [output_net $column_buffer clock_slice_column_${column}_out]
-        set north [clock_stage $column_buffer clock_slice_north_$column $north_x [expr {$north_y - 2.0}]]
+        set north [clock_stage $channel clock_slice_north_$column $north_x [expr {$north_y - 2.0}]]
         $north_pin connect [output_net $north clock_slice_north_${column}_out]
         lappend feeds $south_pin $column_buffer $north_pin $north
     }

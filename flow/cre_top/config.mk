@@ -127,15 +127,16 @@ export SKIP_REPORT_METRICS    = 1
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_repair.tcl
 # As in the detailed route that ended clean in five iterations (run T-RT-2).
 export DETAILED_ROUTE_END_ITERATION = 30
 export MAX_REPAIR_ANTENNAS_ITER_DRT  = 2
-# Repair on global-route parasitics is left out, as in every global route of
-# the top so far (runs T-GR-1 to T-GR-4, T-GR-2 the one routed in detail):
-# on routed legs the slices' branch is up to 300 ps late, and repair against
-# such a clock would buffer paths that a balanced tree does not need. The
-# clock must be balanced on routed legs first.
+# The flow's own repair on global-route parasitics is left out: its timing
+# repair would repair hold with both corners loaded, where the register clock
+# mixes their latencies (runs T-CTS-7, HT-1), and on routed legs the slices'
+# branch is still late. route_repair.tcl repairs slew and capacitance alone
+# on the global routes (run GJ-4: 667 buffers, setup -313 -> -273 ps at slow).
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # -----------------------------------------------------------------------------

@@ -1,0 +1,22 @@
+# -----------------------------------------------------------------------------
+# route_repair.tcl  Slew and capacitance repair on global-route parasitics
+# -----------------------------------------------------------------------------
+# Placement repair buffers a net by its straight length. Between the slice
+# rows and the south band the routes go round the slices through the gaps
+# between the columns, and one such net, 73 fF behind a BUFx3, took 470 ps
+# on global-route parasitics (run GJ-3: slice 1's credit_return into the
+# ingress). Its slew and load are over the limits there, so repair_design on
+# the routes buffers it. The flow's own repair at global route stays off
+# (SKIP_INCREMENTAL_REPAIR), since its timing repair would repair hold with
+# both corners loaded, where the register clock mixes their latencies (runs
+# T-CTS-7, HT-1); repair_design touches no hold path. The nets it changes
+# are routed again, and the guides written again for the detailed route.
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/route_repair_before.rpt
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair.rpt
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/route_repair_after.rpt
+write_guides $::env(RESULTS_DIR)/route.guide
