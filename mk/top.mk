@@ -87,8 +87,13 @@ top-clock-report:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cre_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(REPORT_CORNER) \
 	    REPORT_CORNER=$(REPORT_CORNER)
 
+# Global route, then hold repair on its parasitics one corner a session
+# (route_hold.tcl), then the detailed route.
 top-route:
-	$(TOP_FLOW) do-route
+	$(TOP_FLOW) do-5_1_grt
+	$(TOP_FLOW) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/cre_top/route_hold.tcl RUN_LOG_NAME_STEM=5_1_hold_fast
+	$(TOP_FLOW) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/cre_top/route_hold.tcl RUN_LOG_NAME_STEM=5_1_hold_slow
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-finish:
 	$(TOP_FLOW) do-finish do-gds

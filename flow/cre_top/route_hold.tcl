@@ -1,0 +1,50 @@
+# -----------------------------------------------------------------------------
+# route_hold.tcl  Hold repair on global-route parasitics, one corner a session
+# -----------------------------------------------------------------------------
+# Hold repaired after the tree on placement estimates is missed again on the
+# global routes, where the gated branches and the port paths are longer
+# (run GJ-4: -64.8 ps at slow on 393 endpoints, -88.8 ps at fast on 1,049).
+# The session is started with CORNERS set to one corner, as for the repair
+# after the tree (repair_corner.tcl), since with both corners loaded the
+# register clock mixes their latencies (run T-CTS-7). The nets it changes are
+# routed again, and the database 5_1_grt.odb is read and written in place.
+source $::env(SCRIPTS_DIR)/load.tcl
+if {[llength $::env(CORNERS)] != 1} {
+    utl::error FLW 971 "route_hold.tcl wants one corner, not '$::env(CORNERS)'."
+}
+load_design 5_1_grt.odb 5_1_grt.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+# As after the tree, the port budgets count from the mean arrival of the
+# propagated clocks, so the constraints are read again once they are.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+puts "Hold repair on global routes at corner $::env(CORNERS)"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "hold violating endpoints: [sta::endpoint_violation_count min]"
+puts "setup violating endpoints: [sta::endpoint_violation_count max]"
+
+global_route -start_incremental
+repair_timing_helper -hold
+detailed_placement
+global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_$::env(CORNERS).rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "hold violating endpoints: [sta::endpoint_violation_count min]"
+puts "setup violating endpoints: [sta::endpoint_violation_count max]"
+report_checks -path_delay min -format full_clock_expanded -fields {fanout cap slew}
+
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
