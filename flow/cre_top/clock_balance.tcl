@@ -377,3 +377,10 @@ foreach {pin feed} $feeds {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# TAP clock
+# -----------------------------------------------------------------------------
+source [file join $::env(TOP_FLOW_DIR) tap_balance.tcl]
+detailed_placement
+estimate_parasitics -placement
