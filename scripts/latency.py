@@ -13,6 +13,9 @@ from check import CheckError
 
 LIMIT_CYCLES = 16
 BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "probe_tb.sv")
+# The RTL instantiates kit cells: the clock gates and flops (SEQ) and the core
+# clock multiplexer, an inverter and an AO22 (INVBUF, AO).
+KIT_CELLS = ("*SEQ*.v", "*INVBUF*.v", "*_AO_*.v")
 
 
 def simulate(arguments):
@@ -23,7 +26,8 @@ def simulate(arguments):
         check.require_file(path, "source")
     check.run(["verilator", "--binary", "--timing", "-j", str(arguments.jobs),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "probe_tb",
-               "-Mdir", objects] + sources + [BENCH] + check.kit_models("*SEQ*.v"),
+               "-Mdir", objects] + sources + [BENCH]
+              + [path for pattern in KIT_CELLS for path in check.kit_models(pattern)],
               os.path.join(arguments.out, "build.log"), arguments.timeout)
     return check.run([os.path.join(objects, "Vprobe_tb")],
                      os.path.join(arguments.out, "simulation.log"), arguments.timeout)
