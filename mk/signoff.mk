@@ -90,16 +90,18 @@ signoff-bumps:
 	$(call timed,power-sources,$(PYTHON) scripts/power_sources.py \
 	    --layout $(TOP_REPORTS)/power_sources.toml --config signoff/cre_top.toml)
 
-# The two levels are signed off side by side: the slice at 4 cores, the top,
-# whose drc is most of its run, at 10.
-SIGNOFF_SLICE_JOBS ?= 4
-SIGNOFF_TOP_JOBS   ?= 10
+# The slice is signed off first, then the top: the top's levels check reads
+# the slice's own run, and a slice run beside the top's had emptied its folder
+# when the top read it (make signoff on 4a5bbf5: levels open; the same check
+# after the slice's run: pass). Both run even if the first fails.
+SIGNOFF_SLICE_JOBS ?= 12
+SIGNOFF_TOP_JOBS   ?= 12
 
 signoff-run:
-	($(call timed,signoff-cre_slice,$(SIGNOFF) run signoff/cre_slice.toml -j $(SIGNOFF_SLICE_JOBS) --record)) & slice=$$!; \
-	($(call timed,signoff-cre_top,$(SIGNOFF) run signoff/cre_top.toml -j $(SIGNOFF_TOP_JOBS) --record)); top=$$?; \
-	wait $$slice; slice=$$?; \
-	test $$slice -eq 0 -a $$top -eq 0
+	status=0; \
+	($(call timed,signoff-cre_slice,$(SIGNOFF) run signoff/cre_slice.toml -j $(SIGNOFF_SLICE_JOBS) --record)) || status=1; \
+	($(call timed,signoff-cre_top,$(SIGNOFF) run signoff/cre_top.toml -j $(SIGNOFF_TOP_JOBS) --record)) || status=1; \
+	exit $$status
 
 # One target a script and level, so that make -k runs each of them. They run
 # one at a time: the top's scan build alone takes 6.5 GB.
