@@ -174,6 +174,26 @@ holds test_mode at 0, so no repair saw that path. Of the 258 shift
 misses at SS the rest are the lanes' scan inputs, as in func, and the
 register port's inputs, which shift times against ``tck``.
 
+The worst hold path of each mode, from ``timing/MODE/CORNER/hold.rpt``
+(launch clock pin, data arrival, capture clock pin and required time):
+
+========  ==================================================  ==========  ==========  =========
+Mode      Path                                                Launch and  Capture     Slack
+                                                              arrival     and         (ps)
+                                                              (ps)        required
+                                                                          (ps)
+========  ==================================================  ==========  ==========  =========
+func FF   ``lane_in_high[197]`` to ``g_lane[3]`` delay stage  373, 439    531, 519    -80.0
+          ``stage[0][5]/D``
+shift SS  ``u_tap.mbist_start`` to ``u_tap_start_sync``       167, 288    927, 944    -655.6
+          ``stage[0]/D``
+mbist SS  ``hold_upper[235]`` to ``g_lane[3].out_low[43]``     623, 685    793, 762    -77.2
+          ``/SI``
+========  ==================================================  ==========  ==========  =========
+
+In each, the capturing register is clocked 100 to 760 ps after the
+launching one.
+
 4.3 Clocks
 ----------
 
@@ -205,7 +225,16 @@ current. T-SO-6, which counted no slice power, read 0.53%. The map at 1.25
 times peak (SO-IR-3) is ``runs/cre_top_ir_vdd.png``, drawn by
 ``scripts/ir_map.py`` from T-SO-7's report.
 
-4.6 Size
+4.6 Route
+---------
+
+The routed database is T-RT-4's: global route without overflow after 13
+rounds (T-GR-10), detailed route with no violation after ten passes, and
+in sign-off 1,310,842 um of wire (M2 270k, M3 337k, M4 365k, M5 111k, M6
+206k, M7 23k um) and 1,498,678 vias; the routing check passes (0 router
+violations, every net connected).
+
+4.7 Size
 --------
 
 1.0509e+05 cells as the size check counts them (buffers and ties aside)
