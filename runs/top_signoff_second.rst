@@ -159,6 +159,15 @@ Both halves are the causes that GJ-1 to GJ-3 found on global routes: the
 branch balanced on placement estimates, and long nets buffered by their
 straight length where the route goes round the slices.
 
+Of the 802 endpoints that miss at SS (``sta.tsv``), 546 start at slice
+outputs: 525 at slice 1's (worst -519.5 ps), 12 at slice 3's (-369.4
+ps), 5 at slice 5's, 3 at slice 7's and 1 at slice 0's, nearly all into
+the drain's lane inputs. Slice 1 is the north slice of column 0, whose
+leg is the one with the 179 ps repeater. The rest are the contribution
+ports into the ingress (85 from ``ctb_payload``, 13 from ``ctb_header``),
+``res_ready`` and ``buffer_full`` into the drain (51 and 63), and the
+drain's result outputs (31).
+
 4.2 Hold
 --------
 
