@@ -165,7 +165,8 @@ ps), 5 at slice 5's, 3 at slice 7's and 1 at slice 0's, nearly all into
 the drain's lane inputs. Slice 1 is the north slice of column 0, whose
 leg is the one with the 179 ps repeater. The rest are the contribution
 ports into the ingress (85 from ``ctb_payload``, 13 from ``ctb_header``),
-``res_ready`` and ``buffer_full`` into the drain (51 and 63), and the
+``res_ready`` (52) and ``buffer_full`` (63, three of them into slice
+inputs), and the
 drain's result outputs (31).
 
 4.2 Hold
