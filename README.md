@@ -132,18 +132,25 @@ Closed:
   `repair_design` in the ECO. Built through the keyed stages from commit
   9969369's slice inputs, its whole sign-off run ends in SIGNOFF PASS
   (S-SO-10, commit 4322575).
-- Top: detailed route with no violation in five iterations (T-RT-2), GDS
-  with the slices merged, and a whole sign-off run (T-SO-3) in which
-  design, bench, coverage, mutants, gate simulation, equivalence, RTL
-  match, placement, grid, macros, routing, drc (T-SO-4 too), lvs, power,
-  corners, parasitics, sdc, constrained and exceptions pass; structure
-  and crossings pass with the entries added after it (T-SO-5).
+- `make signoff` end to end on a committed state (MS-1, commit 4a5bbf5):
+  both levels' build stages, the bump table check, a whole sign-off run
+  of each level and the own scripts. Slice: SIGNOFF PASS (S-SO-11).
+- Top: placed, its tree built, globally routed without overflow and
+  routed with no violation on the rebuilt grid (T-FP-12 to T-RT-4), GDS
+  with the slices merged, and whole sign-off runs (T-SO-6 in make
+  signoff, T-SO-7 after the slice's run) in which lock, design, bench,
+  coverage, mutants, gate simulation, equivalence, RTL match, structure,
+  crossings, placement, grid, macros, routing, drc, lvs, power, corners,
+  parasitics, ir (1.01% and 1.03% against 1.7%), levels, sdc, constrained,
+  exceptions and goals pass.
 - The project's own scripts under `make signoff`, each seen to fail on a
-  bad input (`make signoff-scripts-bad`). On the final slice: scan shift
-  through both chains (SO-SCAN-3), SLVT share (SO-SLVT-2). Four-state:
-  no control output unknown after the joint power-on reset, each reset
-  alone and both together (SO-4S-10, synthesized top with the routed
-  slice). IR map at 1.25 times peak on the slice (SO-IR-1).
+  bad input (`make signoff-scripts-bad`). On the final files of MS-1: scan
+  shift through both slice chains and all eight top chains (SO-SCAN-6,
+  SO-SCAN-7), SLVT share of both levels (SO-SLVT-4), floorplan figures
+  (SO-FP-3), four-state with no control output unknown after the joint
+  power-on reset, each reset alone and both together (SO-4S-11), IR maps
+  at 1.25 times peak (SO-IR-2 for the slice, SO-IR-3 for the top on
+  T-SO-7); the latency script measures 13 cycles once fixed (SO-LAT-2).
 
 Open:
 - The top does not sign off (T-SO-7 on the routed top of T-RT-4): setup
