@@ -195,6 +195,9 @@ T-SYN-15   top synthesis          d397acb       n/a         n/a          n/a    
 T-FP-13    top floorplan          d397acb       n/a         n/a          n/a         not routed   not run     n/a               top_signoff_second.rst
 T-PL-13    top placement          d397acb       n/a         n/a          n/a         not routed   not run     n/a               top_signoff_second.rst
 T-CTS-12   top clock tree         d397acb       -38.1       -0.45        +10.1       not routed   not run     n/a               top_signoff_second.rst
+T-GR-13    top GR and repairs     d397acb (31)  -244.9      -24.2        +5.2        0            not run     4,942 buffers     top_signoff_second.rst
+T-RT-5     top detailed route     d397acb       n/a         n/a          n/a         n/a          running     n/a               top_signoff_second.rst
+CI-11      CI, clean clone        4d6efd5       n/a         n/a          n/a         n/a          n/a         passed, 28.6 m    top_signoff_second.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -306,6 +309,10 @@ session: GH-1 at fast (figures at fast), then GH-2 at slow.
 
 (30) tap_balance.tcl (commit 05d8e27) on T-CTS-10's tree, one session at
 slow; no repair or route after it.
+
+(31) Global route, route_repair.tcl and route_hold.tcl at fast and then
+slow, each session on global-route parasitics: setup at slow, hold at
+fast (+10.6 ps at slow); 941 repair and 4,001 hold buffers.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run

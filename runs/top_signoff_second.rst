@@ -40,6 +40,9 @@ SO-FP-3    floorplan figures (MS-1)                              1        11 s
 SO-IR-2    IR map, slice and top, on S-SO-11 and T-SO-6 (MS-1)   1        5 s
 SO-IR-3    IR map, top, on T-SO-7                                1        3 s
 SO-FLAT-5  flat timing (MS-1)                                    2 x 2    89 min
+CI-11      ``.ci/run`` in a clean clone of 4d6efd5, empty HOME,  4        28.6 min
+           on 4 cores beside the build's global and detailed
+           route
 =========  ====================================================  =======  ==========
 
 
@@ -326,6 +329,42 @@ ORFS's do- targets (5de4b20), so it no longer passes on the netlist
 file's date.
 
 
+6.1 The build so far
+--------------------
+
+The build runs ``make signoff-build`` in a folder of its own with the
+slice's stamped stages copied in (reused) and the top's stages run anew
+on the content of commit d397acb, which equals that of main from
+4d6efd5 on. Its figures so far, from the stage logs:
+
+=========  ============================================================
+Run        Figure
+=========  ============================================================
+T-SYN-15   126,489 cells, 14,882 um2 (the slice a black box), 208 s
+T-FP-13    106 s
+T-PL-13    1,147 s
+T-CTS-12   TAP branch delayed by 28 buffers (mean 191 -> 848 ps against
+           845 ps); register tree root delayed by 5 buffers; repair one
+           corner a session: 2,858 hold buffers at slow and 4,124 at
+           fast; setup -38.1 ps (31 endpoints), hold +10.1 ps at
+           placement estimates; 1,834 s
+T-GR-13    global route without overflow (423 s), then route_repair.tcl:
+           596 slew misses before, 17 after (the slices' test_mode
+           pins, which the flow holds by case analysis, and the clock
+           multiplexer's pins, which repair does not touch), 941
+           buffers in 462 nets, 1,139 s; route_hold.tcl at fast: 1,119
+           endpoints at -81.6 ps -> none (+5.2 ps), 3,989 buffers; at
+           slow: 12 buffers, hold +10.6 ps, setup -244.9 ps (655
+           endpoints, -24.2 ns)
+T-RT-5     detailed route, started at 08:10 UTC; 36,291 violations at
+           50% of pass 0
+=========  ============================================================
+
+On global routes the new build's setup (-244.9 ps, -24.2 ns over 655
+endpoints) compares with -523 ps (GJ-2) for the tree that was routed and
+signed off in MS-1.
+
+
 7. Not run or open
 ==================
 
@@ -334,5 +373,5 @@ file's date.
   known and the fixes of section 6 are not yet built through.
 - MS-1's top figures of power, drop and levels are those of a run that
   counted no slice power (T-SO-6); T-SO-7 gives them.
-- The build of section 6 had reached its clock tree when this was
-  written; it is not routed.
+- The build of section 6 was in its detailed route when this was
+  written; it has no routed database, GDS or sign-off run yet.

@@ -105,10 +105,16 @@ first. The latency script failed to build in MS-1, since the RTL's clock
 multiplexer is made of kit cells whose models it did not read; fixed, it
 measures 13 cycles (SO-LAT-2). The top was then built again through the
 keyed stages with the fixes of the top's setup, hold, slew and tck skew
-(build of commit d397acb's content); its synthesis, floorplan, placement
-and tree (T-SYN-15 to T-CTS-12: -38.1 ps setup and +10.1 ps hold at
-placement estimates after the tree) were done when this was written, and
-its route had not started.
+(build of commit d397acb's content, which main carries from 4d6efd5 on):
+after the tree -38.1 ps setup and +10.1 ps hold at placement estimates
+(T-CTS-12); on global routes, after slew repair (596 slew misses to 17)
+and hold repair one corner a session (4,001 buffers), -244.9 ps setup at
+slow over 655 endpoints (-24.2 ns) and no hold miss at either corner
+(T-GR-13), against -523 ps on the global routes of the top that MS-1
+signed off. Its detailed route (T-RT-5) was running when this was
+written. CI on commit 4d6efd5 (CI-11, clean clone, empty HOME, 4 cores
+beside the build) passed in 28.6 minutes; later commits change records
+and this file only.
 
 Closed:
 - Specification, interface and review table (doc/), with the slice and die
