@@ -349,9 +349,10 @@ T-CTS-12   TAP branch delayed by 28 buffers (mean 191 -> 848 ps against
            fast; setup -38.1 ps (31 endpoints), hold +10.1 ps at
            placement estimates; 1,834 s
 T-GR-13    global route without overflow (423 s), then route_repair.tcl:
-           596 slew misses before, 17 after (the slices' test_mode
-           pins, which the flow holds by case analysis, and the clock
-           multiplexer's pins, which repair does not touch), 941
+           596 slew misses before, 17 after (the worst on test_mode's
+           net to the slices and to the clock multiplexer's select
+           pins, up to 883 ps, which the flow holds by case analysis
+           so that repair leaves them), 941
            buffers in 462 nets, 1,139 s; route_hold.tcl at fast: 1,119
            endpoints at -81.6 ps -> none (+5.2 ps), 3,989 buffers; at
            slow: 12 buffers, hold +10.6 ps, setup -244.9 ps (655
