@@ -376,3 +376,7 @@ signed off in MS-1.
   counted no slice power (T-SO-6); T-SO-7 gives them.
 - The build of section 6 was in its detailed route when this was
   written; it has no routed database, GDS or sign-off run yet.
+- In that build, test_mode's net reads up to 883 ps of slew on global
+  routes at the slices' pins and the clock multiplexer's select; repair
+  on global routes leaves it, since the flow's SDC holds it by case
+  analysis (the resize step lifts that for placement repair only).

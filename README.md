@@ -185,6 +185,10 @@ Open:
   for the lanes' scan inputs; GH-1 added 4,785 on global routes.
 - The flat timing across both levels (SO-FLAT-5) fails with the same
   paths as sign-off.
+- In the build under way, test_mode's net reads up to 883 ps of slew on
+  global routes at the slices' pins and the clock multiplexer's select,
+  which the global-route repair leaves since the flow's SDC holds the net
+  by case analysis (T-GR-13).
 - Cell counts far above the estimates at both levels (size rows).
 
 ## Known weaknesses
