@@ -357,8 +357,10 @@ T-GR-13    global route without overflow (423 s), then route_repair.tcl:
            endpoints at -81.6 ps -> none (+5.2 ps), 3,989 buffers; at
            slow: 12 buffers, hold +10.6 ps, setup -244.9 ps (655
            endpoints, -24.2 ns)
-T-RT-5     detailed route, started at 08:10 UTC; 36,291 violations at
-           50% of pass 0
+T-RT-5     detailed route, started at 08:10 UTC: 82,291 violations
+           after pass 0, 21,208 after pass 1, 17,120 after pass 2 and
+           5,178 at 90% of pass 3 at 09:52 (T-RT-4: 76,130, 17,938,
+           14,991 and 1,248 after pass 3); 26.7 GB at most so far
 =========  ============================================================
 
 On global routes the new build's setup (-244.9 ps, -24.2 ns over 655

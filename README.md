@@ -112,7 +112,8 @@ and hold repair one corner a session (4,001 buffers), -244.9 ps setup at
 slow over 655 endpoints (-24.2 ns) and no hold miss at either corner
 (T-GR-13), against -523 ps on the global routes of the top that MS-1
 signed off. Its detailed route (T-RT-5) was running when this was
-written. CI on commit 4d6efd5 (CI-11, clean clone, empty HOME, 4 cores
+written (17,120 violations after its third pass, 5,178 late in the
+fourth, more than T-RT-4's 14,991 and 1,248). CI on commit 4d6efd5 (CI-11, clean clone, empty HOME, 4 cores
 beside the build) passed in 28.6 minutes; later commits change records
 and this file only.
 
