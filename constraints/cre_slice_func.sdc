@@ -34,7 +34,8 @@ set_case_analysis 0 [get_ports bist_select]
 # -----------------------------------------------------------------------------
 # Port loads and drivers
 # -----------------------------------------------------------------------------
-set_load 10 [all_outputs]
+set_load 20 [all_outputs]
+set_load 60 [get_ports {ret_high[*] ret_low[*] ret_valid credit_return[*]}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # -----------------------------------------------------------------------------
@@ -48,3 +49,15 @@ set_input_delay  {*}$outside -max $budget [all_inputs -no_clocks]
 set_input_delay  {*}$outside -min 0       [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0       [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Budgets of the groups that cross the top
+# -----------------------------------------------------------------------------
+# The top's paths between the slice rows and the south band take most of the
+# cycle (run T-GR-13), so the returns leave the slice early and the drain,
+# update-row and memory-test controls reach its registers late.
+set returns  [get_ports {ret_high[*] ret_low[*] ret_valid credit_return[*]}]
+set controls [get_ports {drn_row[*] drn_valid ret_pop upd_row[*] bist_expect bist_data rst}]
+
+set_output_delay {*}$outside -max [expr {0.60 * $period}] $returns
+set_input_delay  {*}$outside -max [expr {0.65 * $period}] $controls

@@ -32,7 +32,8 @@ set_case_analysis 1 [get_ports scan_en]
 # -----------------------------------------------------------------------------
 # Port loads and drivers
 # -----------------------------------------------------------------------------
-set_load 10 [all_outputs]
+set_load 20 [all_outputs]
+set_load 60 [get_ports {ret_high[*] ret_low[*] ret_valid credit_return[*]}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # -----------------------------------------------------------------------------

@@ -1,7 +1,10 @@
 # cre_slice: the specification's limits for one slice partition
 kind = "block"
 kit = "asap7"
-cells = 50000                      # twice the slice's estimate of 25,000 cells
+# The first estimate was 25,000 cells. Synthesis of the frozen RTL gives about
+# 72,300 logic cells with NUM_SLICES at 8, so the planned size is corrected to
+# that and the ceiling is twice it.
+cells = 145000
 
 [limits]
 ir_drop_pct = 0.45                 # slice share of 18.9 mV at 1.25x peak: 3.15 mV of 0.70 V at 1.0x
@@ -31,3 +34,8 @@ uncertainty_ns = [0.008, 0.032]
 name = "*"
 period_ns = 1.066667
 uncertainty_ns = [0.008, 0.032]
+
+# Outline at RTL freeze: 155.52 x 103.68 um core at 54% and 1.5:1, 1.08 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 16700

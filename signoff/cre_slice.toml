@@ -58,6 +58,20 @@ output_ns = [0.0, 0.4267]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
+# Pin groups that cross the top between the slice rows and the south band.
+# The top's global routes give their load and the time they take outside
+# (run T-GR-13); the slice constraints set these budgets in func and mbist.
+[[timing.port]]
+name      = ["ret_high*", "ret_low*", "ret_valid", "credit_return*"]
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.640]
+load_ff   = 60
+
+[[timing.port]]
+name      = ["drn_row*", "drn_valid", "ret_pop", "upd_row*", "bist_expect", "bist_data", "rst"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.6933]
+
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 5.0]

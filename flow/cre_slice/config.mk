@@ -98,4 +98,9 @@ export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_FLOW)/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 10
+
+# Hold inside the slice read about 10 ps worse at sign-off than in the
+# flow's last repair (+0.54 ps at FF against a 10 ps margin, run S-SO-11),
+# and flat timing at the top reads it a few ps worse again, so the flow and
+# the routed ECO repair hold to 20 ps.
+export HOLD_SLACK_MARGIN      = 20
