@@ -60,8 +60,10 @@ signoff:
 BUILD_STAGES := slice-synth slice-floorplan slice-place slice-cts slice-route slice-grid slice-eco slice-views \
                 slice-sources top-synth top-floorplan top-place top-cts top-route top-finish
 STAGE_STAMPS       ?= $(FLOW_BUILD)/stages
-SLICE_STAGE_INPUTS := rtl designs/cre_slice.json constraints/cre_slice_flow.sdc flow/cre_slice flow/common \
-                      mk/flow.mk $(FLOW_HOME)/scripts
+# The slice's stages read its own RTL folders, so that a change to the top's
+# RTL alone leaves the slice built.
+SLICE_STAGE_INPUTS := rtl/common rtl/slice rtl/mem designs/cre_slice.json constraints/cre_slice_flow.sdc \
+                      flow/cre_slice flow/common mk/flow.mk $(FLOW_HOME)/scripts
 TOP_STAGE_INPUTS   := rtl design.json constraints/cre_top_flow.sdc flow/cre_top flow/common mk/top.mk \
                       $(FLOW_HOME)/scripts
 
