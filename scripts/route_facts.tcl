@@ -63,7 +63,8 @@ set groups {ret_high ret_low ret_valid credit_return idle init_done bist_fail sc
             upd_data upd_row upd_valid upd_format drn_row drn_valid ret_pop
             bist_address bist_data bist_write bist_read bist_expect bist_compare bist_select
             scan_in scan_en test_mode rst}
-set channel [open $out/slice_pins_$corner.rpt w]
+set slice_report $out/slice_pins_$corner.rpt
+close [open $slice_report w]
 foreach row {0 1} {
     foreach group $groups {
         set pins {}
@@ -73,13 +74,14 @@ foreach row {0 1} {
         }
         if {![llength $pins]} continue
         foreach kind {max min} {
+            set channel [open $slice_report a]
             puts $channel "=== row $row group $group $kind"
-            puts $channel [report_checks -path_delay $kind -through $pins -format full_clock_expanded \
-                -fields {cap slew fanout} -digits 1]
+            close $channel
+            report_checks -path_delay $kind -through $pins -format full_clock_expanded \
+                -fields {cap slew fanout} -digits 1 >> $slice_report
         }
     }
 }
-close $channel
 
 # -----------------------------------------------------------------------------
 # Clock arrival by sink group
@@ -183,4 +185,172 @@ foreach inst [$block getInsts] {
 }
 close $wires
 close $summary
+
+# -----------------------------------------------------------------------------
+# Hold buffers by cause
+# -----------------------------------------------------------------------------
+# Each hold buffer is followed through buffers to the pins it serves, and
+# counted by the kind of the first of them: a scan input, a data input of a
+# register, a slice pin, a macro or an output port.
+proc load_kinds {net} {
+    set kinds {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin    [[$iterm getMTerm] getName]
+            if {[string match BUF* $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+                continue
+            }
+            if {$master eq "cre_slice"} {
+                lappend kinds "slice pin [regsub {\[.*} $pin {}]"
+            } elseif {[string match SDF* $master] && $pin eq "SI"} {
+                lappend kinds "scan input [lindex [split [$inst getName] .] 0]"
+            } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+                lappend kinds "register data [lindex [split [$inst getName] .] 0]"
+            } else {
+                set name [$inst getName]
+                lappend kinds "logic [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : {at the top level}}]"
+            }
+        }
+        if {[llength [$net getBTerms]]} {
+            lappend kinds "output port"
+        }
+    }
+    return [lsort -unique $kinds]
+}
+
+set causes [dict create]
+set total 0
+foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal] && ![string match hold* [[$iterm getInst] getName]]} {
+            set driver [[$iterm getInst] getName]
+        }
+    }
+    if {[llength [$input getBTerms]]} {
+        set driver "port [[lindex [$input getBTerms] 0] getName]"
+    }
+    # Count each buffer once, by the first load kind it serves
+    set kinds [load_kinds [[$inst findITerm Y] getNet]]
+    set kind [expr {[llength $kinds] ? [lindex $kinds 0] : "none"}]
+    if {[string match "port *" $driver]} {
+        set kind "from input port: $kind"
+    }
+    dict incr causes $kind
+    incr total
+}
+set channel [open $out/hold_buffers_$corner.txt w]
+puts $channel "hold buffers: $total"
+foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $causes] {
+    puts $channel [format "%6d  %s" $count $kind]
+}
+close $channel
+
+# -----------------------------------------------------------------------------
+# North row's nets, followed through buffers
+# -----------------------------------------------------------------------------
+# Each net chain between a north-row pin and the first cell that is not a
+# buffer: whether any of its nets crosses a south-row slice on M7, and the
+# chain's guide length.
+proc guide_facts {net south} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set length 0.0
+    set over 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set length [expr {$length + max([$box dx], [$box dy]) / double($units)}]
+        if {[[$guide getLayer] getName] ne "M7"} continue
+        foreach other $south {
+            if {[$box xMax] > [$other xMin] && [$box xMin] < [$other xMax] &&
+                [$box yMax] > [$other yMin] && [$box yMin] < [$other yMax]} {
+                set over 1
+            }
+        }
+    }
+    return [list $length $over]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set south {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "cre_slice"} continue
+    regexp {g_slice\\?\[(\d+)\\?\]} [$inst getName] -> index
+    if {$index % 2 == 0} {
+        lappend south [$inst getBBox]
+    }
+}
+
+set chains [open $out/north_chains_$corner.csv w]
+puts $chains "slice,pin,direction,nets,buffers,length_um,crosses_on_m7"
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "cre_slice"} continue
+    regexp {g_slice\\?\[(\d+)\\?\]} [$inst getName] -> index
+    if {$index % 2 == 0} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set pin [[$iterm getMTerm] getName]
+        if {$pin in {clk}} continue
+        set length 0.0
+        set over 0
+        set nets 0
+        set buffers 0
+        if {[$iterm isOutputSignal]} {
+            set direction out
+            while {$net ne "NULL" && $nets < 40} {
+                lassign [guide_facts $net $south] piece crossed
+                set length [expr {$length + $piece}]
+                set over [expr {$over || $crossed}]
+                incr nets
+                set next NULL
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && [llength [$net getITerms]] == 2 &&
+                        [string match BUF* [[[$load getInst] getMaster] getName]]} {
+                        set next [[[$load getInst] findITerm Y] getNet]
+                        incr buffers
+                    }
+                }
+                set net $next
+            }
+        } else {
+            set direction in
+            while {$net ne "NULL" && $nets < 40} {
+                lassign [guide_facts $net $south] piece crossed
+                set length [expr {$length + $piece}]
+                set over [expr {$over || $crossed}]
+                incr nets
+                set driver [net_driver $net]
+                set net NULL
+                if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                    set net [[[$driver getInst] findITerm A] getNet]
+                    incr buffers
+                }
+            }
+        }
+        puts $chains [join [list $index $pin $direction $nets $buffers [format %.1f $length] $over] ,]
+    }
+}
+close $chains
 puts "Facts written to $out"

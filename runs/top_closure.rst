@@ -1,0 +1,185 @@
+=======================================
+Top closure: causes read on global routes
+=======================================
+
+The top's global route of the build of commit d397acb's content (T-GR-13:
+setup -244.9 ps at SS over 655 endpoints, -24.2 ns, no hold miss) was read
+once more by ``scripts/route_facts.tcl`` (run RF-1, one corner a session on
+global-route parasitics, commit 317846f's script on the database of the
+build folder). This record gives what it found for each class of miss, the
+changes that followed and the trials that judged them on global routes.
+
+1. Worst paths
+==============
+
+The worst setup paths at SS all run between the south band and the north
+row of slices (RF-1):
+
+=====================================================  ==========  ===========
+Path                                                   Slack (ps)  Row
+=====================================================  ==========  ===========
+``u_ingress.drn_row[7]`` to slice 7 ``drn_row[7]``     -244.9      north
+``u_ingress.drn_row[0]`` to slice 7                    -231.6      north
+slice 1 ``ret_low[29]`` to ``u_drain.lane_in_low[93]`` -187.1      north
+``u_drain.buffer_full`` to slice 1 ``ret_pop``         -185.1      north
+slice 0 ``ret_low`` to ``u_drain.lane_in_low[24]``     -184.6      south
+=====================================================  ==========  ===========
+
+Of the 655 endpoints that miss, 528 are drain registers (the lanes' return
+inputs), 52 ingress registers, 44 ``res_payload`` outputs and 25 slice pins.
+The path from slice 1's return is typical. The slice's output leaves 642 ps
+after its clock pin, and the top then takes 661 ps through eight buffers:
+
+.. code-block:: text
+
+     1    7.20   37.54  642.00 1152.10 v g_slice[1].u_slice/ret_low[29] (cre_slice)
+     1   20.67   27.95   36.03 1188.12 v place22657/Y (BUFx6f_ASAP7_75t_L)
+     1    9.14   38.50  101.20 1289.32 v place22656/Y (BUFx3_ASAP7_75t_L)
+     1   24.59   18.28   50.20 1339.53 v wire32146/Y (BUFx16f_ASAP7_75t_R)
+     1   24.42   30.56  134.20 1473.72 v wire32145/Y (BUFx16f_ASAP7_75t_R)
+     1   21.14   25.71   87.09 1560.81 v wire32144/Y (BUFx16f_ASAP7_75t_R)
+     1   18.38   66.39   92.96 1653.77 v place22655/Y (BUFx3_ASAP7_75t_L)
+     1   17.70   89.73   81.94 1735.71 v place22654/Y (BUFx2_ASAP7_75t_L)
+     1    1.16   24.08   77.57 1813.28 v _166029_/Y (AO222x2_ASAP7_75t_SL)
+
+The north row's worst input path, ``drn_row[7]`` into slice 7, carries
+three hold buffers (95 ps) and six placement buffers ahead of the slice pin,
+whose view asks 113 ps of setup.
+
+2. North row routed round the south row
+=======================================
+
+Each net chain from a north-row pin to the first cell that is not a buffer
+was followed through its buffers, and counted as crossing when one of its
+nets has an M7 guide over a south-row slice (RF-1):
+
+==============  ======  ===============  ==========  ================  ============
+Bus             Chains  Crossing on M7   Round       Mean length (um)  Mean buffers
+==============  ======  ===============  ==========  ================  ============
+return          524     18               506         417               3.5
+update          296     23               273         238               1.4
+drain control   40      1                39          732               5.1
+BIST            68      4                64          574               4.3
+==============  ======  ===============  ==========  ================  ============
+
+The cause is where the buffers stand, not the router's layer costs. Repair
+puts a buffer on the straight line of its net, often over a slice, and the
+legalizer takes it to the nearest free site, which is mostly in a gap
+between two columns: 780 placement and repair buffers stood in the three
+inner gaps and 692 in the row channel. A net into a buffer in a gap can
+reach it only through the channel and down the gap, since over a slice the
+top has M7 alone, which runs north and south. Slice 1's return above runs
+from the channel at x = 120 um down the gap at x = 189 um to y = 116 um,
+back up to the channel, east to x = 304 um, down the next gap and into the
+band, about 1,100 um of guides for 340 um across and 130 um down. M7 keeps
+its full capacity in the global route (no adjustment), and the top's M7
+supply pairs (two 0.544 um straps every 10.8 um, ``pdn.tcl``) take about an
+eighth of its width, so neither the layer costs nor the supply pairs are
+what holds these nets off M7. Pin access in the 7.3 um row channel was not
+examined on its own.
+
+The flow now moves every movable cell that stands over a slice row or in a
+gap straight up or down to the row channel, the band or the strip above the
+north row, whichever is nearest, before each legalization
+(``flow/cre_top/clear_gaps.tcl``), so that the chain's nets cross the
+slices on M7.
+
+3. Slice outputs and budgets
+============================
+
+The slice's flow constraints gave every pin 40% of the period outside and a
+10 fF load. Its returns therefore left the slice late and weakly driven
+(642 ps after the clock pin for ``ret_low[29]``, 666 ps and 291 ps of slew
+for ``ret_high[50]`` on the routed top of T-SO-7). The top's worst path
+through each group, south and north row, was (RF-1, slack in ps):
+
+================  =========  =========  ========================================
+Group             South      North      Slice view (SS)
+================  =========  =========  ========================================
+``ret_low``       -184.6     -187.1     clock to output up to 812 ps in the table
+``ret_high``      -106.1     -88.8      up to 838 ps
+``ret_valid``     -65.4      -30.1      up to 640 ps
+``credit_return`` -66.7      -13.3      up to 619 ps
+``drn_row``       +4.3       -244.9     setup 131 ps at the pin
+``ret_pop``       +10.6      -185.1     setup 104 ps
+``upd_row``       +123.7     -45.5      setup 149 ps
+``bist_expect``   +95.3      -146.1     setup -118 ps
+``bist_data``     +289.7     -48.8      setup -94 ps
+``rst``           +216.0     -45.1      setup -66 ps
+================  =========  =========  ========================================
+
+The slice's constraints now carry the top's figures by pin group as a
+partition budget (``signoff/cre_slice.toml``, ``[[timing.port]]``, and the
+slice SDCs of every mode): the returns (``ret_high``, ``ret_low``,
+``ret_valid``, ``credit_return``) a 60 fF load and 60% of the period
+outside, the drain, update-row and memory-test controls and the slice reset
+65% outside, the other outputs a 20 fF load. The layout constraints ask 2%
+of the period more than sign-off. The slice also repairs hold to 20 ps in
+its flow and its routed ECO, against 10 ps before, for S-SO-11's +0.54 ps at
+FF.
+
+4. Clock depth
+==============
+
+Clock arrival at SS on global routes by sink group (RF-1, ps from the clock
+edge at the port; slices at their clock pins, ahead of their own tree of
+200 to 236 ps):
+
+==================  ======  =======  =======  =======
+Group               Sinks   Minimum  Mean     Maximum
+==================  ======  =======  =======  =======
+drain               14,096  498.1    717.4    843.3
+ingress             1,125   667.2    691.6    728.8
+job table           2,324   665.4    698.2    717.1
+register block      170     726.4    730.1    733.4
+BIST controller     69      667.5    682.0    714.8
+TAP                 60      876.0    879.2    881.7
+south row (pins)    4       534.7    572.9    623.2
+north row (pins)    4       476.0    486.8    510.1
+==================  ======  =======  =======  =======
+
+Every group shares only the port, the clock multiplexer and the root buffer
+(139 ps). The register tree then passes five delay buffers (123 ps), which
+wait for the slices' branch, and eleven levels of the builder's tree
+(430 ps); the slices' branch takes 90 ps for each 100 um leg, since its
+nets ran on M2 to M4 (the platform's clock layers start at M4). With 5%
+derates on about 580 ps of unshared tree on each side, a path between a
+slice and the bands pays about 58 ps, and the contribution ports' 0 ps
+minimum input delay asks its capture flops for about 70 ps of hold, which
+the hold buffers of section 6 supply.
+
+5. test_mode slew
+=================
+
+On global routes ``test_mode`` reached 883 ps of slew at slice 3's pin, 615
+ps at the clock multiplexer's select and 580 ps at slice 5's (RF-1), since
+the flow SDC holds it by case analysis and the resizer skips a constant
+net. The global-route repair (``route_repair.tcl``) now lifts the case
+analysis and frees the multiplexer for its ``repair_design``, as the
+placement's resize step already did.
+
+6. Hold buffers by cause
+========================
+
+Each hold buffer was followed through buffers to the first pin it serves
+(RF-1, 11,847 buffers):
+
+======  ================================================================
+Count   First pin served
+======  ================================================================
+5,371   scan inputs of drain registers
+1,909   data inputs of ingress registers (contribution capture)
+519     the same, the buffer driven by the input port itself
+344     scan inputs of ingress registers
+340     slice ``upd_data`` pins
+259     data inputs of drain registers
+246     scan inputs of job-table registers
+96      scan inputs of register-block registers
+======  ================================================================
+
+The scan links were threaded by location alone, so that about half of them
+join two gated branches of the drain, whose skew the links then carry. The
+top's scan flops are now threaded by clock branch first and by location
+within each (``flow/cre_top/scan_stitch.tcl``). The contribution capture
+flops stay at their pins; their buffers follow from the clock depth of
+section 4.
