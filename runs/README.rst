@@ -196,8 +196,10 @@ T-FP-13    top floorplan          d397acb       n/a         n/a          n/a    
 T-PL-13    top placement          d397acb       n/a         n/a          n/a         not routed   not run     n/a               top_signoff_second.rst
 T-CTS-12   top clock tree         d397acb       -38.1       -0.45        +10.1       not routed   not run     n/a               top_signoff_second.rst
 T-GR-13    top GR and repairs     d397acb (31)  -244.9      -24.2        +5.2        0            not run     4,942 buffers     top_signoff_second.rst
-T-RT-5     top detailed route     d397acb       n/a         n/a          n/a         n/a          running     n/a               top_signoff_second.rst
+T-RT-5     top detailed route     d397acb (32)  n/a         n/a          n/a         n/a          stopped     n/a               top_signoff_second.rst
 CI-11      CI, clean clone        4d6efd5       n/a         n/a          n/a         n/a          n/a         passed, 28.6 m    top_signoff_second.rst
+RF-1       facts of T-GR-13       317846f (33)  -244.9      -24.2        +10.6       0            not run     11,847 hold bufs  top_closure.rst
+SO-SIZE-1  size, new lock         aaa5c07       n/a         n/a          n/a         n/a          n/a         126,480 cells     top_closure.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -313,6 +315,14 @@ slow; no repair or route after it.
 (31) Global route, route_repair.tcl and route_hold.tcl at fast and then
 slow, each session on global-route parasitics: setup at slow, hold at
 fast (+10.6 ps at slow); 941 repair and 4,001 hold buffers.
+
+(32) Stopped with the session after 15 passes (48 violations left after
+pass 14); it left no routed database, so the build's top-route stage has no
+stamp.
+
+(33) scripts/route_facts.tcl of that commit on T-GR-13's database, one corner
+a session on global-route parasitics; figures at slow (fast: setup +69.2 ps,
+hold +5.2 ps).
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run

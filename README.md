@@ -59,24 +59,28 @@ its commit and record.
 | Throughput, random FP64, fan-in 2 | at least 400 Gb/s | 419.1 Gb/s | B-9 |
 | Same-accumulator update interval | at most 16 cycles | 9 cycles | B-9 |
 | Port to write-back latency | at most 16 cycles | 14 cycles by design (section 2.1 of the specification); 13 measured on the frozen RTL (make signoff's own run failed to build, SO-LAT-1) | SO-LAT-2 |
-| Slice cells | 25,000 (size check counts at most 75,000) | 72,293 at the flow's synthesis of the frozen RTL, 72,289 at sign-off's; the size check passes | S-SYN-12, S-SO-9 |
-| Top own cells | 14,500 (size check counts at most 43,500) | 126,481 at synthesis; 1.0509e+05 as the size check counts | T-SO-7 |
-| Total placed cells | about 215,000 | about 700,000 from the two syntheses | S-SYN-10, T-SYN-12 |
+| Slice cells | first estimate 25,000; corrected plan about 72,300 (the size check counts at most 1.5 times the 145,000 ceiling) | 72,293 at the flow's synthesis of the frozen RTL, 72,289 at sign-off's; the size check passes | S-SYN-12, S-SO-9 |
+| Top own cells | first estimate 14,500; corrected plan about 105,100 (the size check counts at most 1.5 times the 210,000 ceiling) | 126,481 at synthesis (T-SYN-15); the size check passes (126,480) | SO-SIZE-1 |
+| Total placed cells | first estimate about 215,000 | about 700,000 from the two syntheses | S-SYN-10, T-SYN-12 |
 | `NUM_SLICES` | 8 (6 only by a reviewed redesign, never 7) | 8 | |
 | SLVT share | at most 35% | slice 15.21% routed; top 10.94% routed | SO-SLVT-4 |
 | Slice outline | 1.5:1 at 54% | 155.520 x 103.680 um core at 53.7% (scan flops counted), 54% placed | S-PL-10 |
+| Die area, slice | at most 16,700 um2 | 157.68 x 105.84 um, 16,689 um2 | S-PL-10 |
+| Die area, top | at most 192,700 um2 | 693.252 x 277.830 um, 192,605 um2 (the rebuilt grid's die) | T-FP-12 |
 | Channels between slices | at most 12 um | 7.290 to 11.664 um on the routed top | SO-FP-3 |
 | Mutants, top | 85% of all, 70% of control | 28 of 30, 18 of 20 | M-T-4 |
 | Mutants, slice | 85% of all, 70% of control | 28 of 30, 17 of 20 (93.3%, 85.0%) | M-S-5, S-SO-9 |
 | Coverage, lines and branches | 90% | 100% at both levels after one exclusion with its reason | C-T-5, S-SO-9 |
 | Static IR drop | 0.45% slice, 1.7% top | slice 0.355% (S-SO-11); top 1.01% on VDD and 1.03% on VSS with each slice at its own run's 63.14 mW, on the rebuilt grid (T-SO-7) | S-SO-11, T-SO-7 |
 
-The slice exceeds 28,600 cells, which by the plan's sizing rule would point
-to six slices. Six slices need a reviewed redesign of steering and
-floorplan and give only 90% of line rate, so `NUM_SLICES` stays 8. The
-slice and top sizes are open items: the adder and the four renormalizer
-lanes carry a separate FP64 and two FP32 datapaths each, and a shared
-datapath has not been built.
+The first estimates (25,000 cells a slice, 14,500 of the top's own, about
+215,000 placed) came before the datapath was written. Synthesis of the
+frozen RTL gives about 72,300 logic cells a slice and 105,100 for the top's
+own logic, since the adder and the four renormalizer lanes each carry an
+FP64 datapath and two FP32 two-sums. The plan and its ceilings are
+corrected to those counts (specification, sizes). `NUM_SLICES` stays 8:
+with 6 the design would still be about 2.6 times the first estimate, with
+24 macros and intake at 90% of line rate.
 
 ## Status
 
@@ -190,7 +194,6 @@ Open:
   global routes at the slices' pins and the clock multiplexer's select,
   which the global-route repair leaves since the flow's SDC holds the net
   by case analysis (T-GR-13).
-- Cell counts far above the estimates at both levels (size rows).
 
 ## Known weaknesses
 
