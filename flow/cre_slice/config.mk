@@ -59,6 +59,7 @@ export SYNTH_HIERARCHICAL     = 0
 export FLOORPLAN_UTILIZATION = 0.54
 export FLOORPLAN_ASPECT      = 1.5
 export FLOORPLAN_MARGIN      = 1.08
+export DIE_AREA_GOAL         = 16700
 export PRE_FLOORPLAN_TCL     = $(SLICE_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(COMMON_FLOW)/scan_swap.tcl
 

@@ -48,7 +48,17 @@ set margin      $::env(FLOORPLAN_MARGIN)
 
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_height * $aspect / $site_width) * $site_width}]
+set core_width  [expr {ceil($core_height * $aspect / $site_width - 1e-6) * $site_width}]
+
+# The die must stay within the specification's die-area goal, the outline at
+# RTL freeze. The frozen RTL's synthesis rounded the core up by one row and
+# one site column past it (16,777 um2 against 16,700, run S-SO-11), so the
+# core gives up rows until the die fits, a few tenths of a point above the
+# target utilization.
+while {($core_width + 2 * $margin) * ($core_height + 2 * $margin) > $::env(DIE_AREA_GOAL)} {
+    set core_height [expr {$core_height - $row_height}]
+    set core_width  [expr {ceil($core_height * $aspect / $site_width - 1e-6) * $site_width}]
+}
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
@@ -58,5 +68,6 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 
 puts [format "Slice cells   %10.1f um2 in %d instances" $cell_area [llength [$block getInsts]]]
 puts [format "Slice macros  %10.1f um2" $macro_area]
-puts [format "Slice core    %10.3f x %.3f um at %.0f%%" $core_width $core_height [expr {100 * $utilization}]]
+puts [format "Slice core    %10.3f x %.3f um at %.1f%%" $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "Slice die     %10.3f x %.3f um" $die_width $die_height]
