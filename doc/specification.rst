@@ -386,21 +386,31 @@ a ``tck`` output budget. Shift runs at 100 MHz.
 
 The slice outline is a 1.5:1 rectangle at 54% utilization of cells and
 macros, with every pin on its south long edge. The plan's first estimate
-assumed 25,000 cells. The outline below is derived from the synthesized
-netlist of the frozen RTL (run S-SYN-10), with each flop counted at the area
-of the scan flop that replaces it. It is held as a goal from RTL freeze on.
+assumed 25,000 cells. The outline is derived from the synthesized netlist,
+with each flop counted at the area of the scan flop that replaces it. The
+goal was set from the netlist of run S-SYN-10 and is held from RTL freeze
+on. The slice that signs off (S-SO-11) was synthesized from the frozen RTL
+through the keyed stages (S-SYN-12) and floorplanned by the same rule. Both
+derivations are listed below.
 
-=====================================  ==============================
-Quantity                               Value
-=====================================  ==============================
-standard cells, scan flops included    60,534 cells, 7,542.5 um2
-macros                                 4 x 8.36 x 33.6 um = 1,123.6 um2
-core area at 54%                       8,666.1 / 0.54 = 16,048 um2
-core at 1.5:1, whole rows and sites    155.520 um x 103.680 um
-core area                              16,124 um2 (53.7%)
-die, 1.08 um margin                    157.680 um x 105.840 um
-die area                               16,689 um2
-=====================================  ==============================
+=====================================  ===========================  ===========================
+Quantity                               Goal (S-SYN-10)              Built (S-SYN-12)
+=====================================  ===========================  ===========================
+standard cells, scan flops included    60,534 cells, 7,542.5 um2    60,922 cells, 7,597.5 um2
+macros                                 4 x 8.36 x 33.6 um           4 x 8.36 x 33.6 um
+                                       = 1,123.6 um2                = 1,123.6 um2
+core area at 54%                       8,666.1 / 0.54 = 16,048 um2  8,721.1 / 0.54 = 16,150 um2
+core at 1.5:1, whole rows and sites    155.520 um x 103.680 um      155.952 um x 103.950 um
+core area                              16,124 um2 (53.7%)           16,211 um2 (53.8%)
+die, 1.08 um margin                    157.680 um x 105.840 um      158.112 um x 106.110 um
+die area                               16,689 um2                   16,777 um2
+=====================================  ===========================  ===========================
+
+The locked goal on the slice's die area is 16,700 um2. The built slice is
+one row taller and eight sites wider, and its 16,777 um2 exceeds the goal
+by 77 um2 (0.5%). S-SO-11 ran under limits that held no area goal, so no
+sign-off run has judged it yet. The top's die in section 8.2 follows from
+the built slice.
 
 Bank 0 is stacked (high word above low word) against the west edge and
 mirrored so that its pins face east. Bank 1 is stacked against the east
@@ -437,28 +447,44 @@ south band                          30 um (ingress, job table, drain, ports)
 die                                 about 500 um x 185 um
 ==================================  ============================================
 
-The outline derived from the frozen RTL (run T-FP-9) is held as a goal from
-RTL freeze on. The bands are sized from the synthesized netlist at 40% of
-their area, the channels are whole multiples of the slice pin grid and of
-the strap pitch within the 12 um limit, and the slices have the outline of
-section 8.1.
+The outline derived from the frozen RTL is held as a goal from RTL freeze
+on. The bands are sized from the synthesized netlist at 40% of their area,
+and the slices have the built outline of section 8.1. The row step is a
+whole number of strap pitches (21 x 5.4 um = 113.4 um), so that the north
+row's M6 supply pins lie under the same M8 straps as the south row's. The
+column step is a whole number of slice pin grids (393 x 0.432 um =
+169.776 um). Both channels are the widest such gaps within the 12 um
+limit. The figures below are those of the rebuilt grid (runs T-FP-11 and
+T-FP-12, the floorplan of the routed top T-RT-4).
 
 ==================================  ============================================
 Quantity                            Value
 ==================================  ============================================
-slice outline                       157.680 um x 105.840 um
+slice outline                       158.112 um x 106.110 um
 channels between columns            11.664 um
-channel between rows                7.560 um
+channel between rows                7.290 um
+array                               4 x 158.112 + 3 x 11.664 = 667.440 um wide,
+                                    113.400 + 106.110 = 219.510 um high
 west band                           21.600 um
 south band                          54.000 um
-die                                 691.524 um x 277.560 um
-die area                            191,939 um2
+core, whole rows and sites          691.092 um x 275.670 um
+die, 1.08 um margin                 693.252 um x 277.830 um
+die area                            192,606 um2
 ==================================  ============================================
 
-The south band's depth is set by wiring rather than area. The return buses
-of the columns converge on the drain at the centre. Up to 512 bits cross
-the band on each side of it, which needs about 28 um of M4 and M6 at half
-their tracks.
+The locked goal on the die area is 192,700 um2. The die is set by the
+slices and channels across and by the south band in height, so it changes
+with the slice outline and the top's cell area. The build under way
+floorplans the same die (T-FP-13).
+
+The west band's own cells (593 um2 with scan flops) would fit in a few um,
+so it is given 20 um for the buffers and first flops of its 132 pins,
+rounded up to whole strap pitches. The south band's cells (14,459 um2 with
+scan flops) need 52.3 um under the 691 um core span at 40%, rounded up to
+54 um. The return buses of the columns converge on the drain at the
+centre. Up to 512 bits cross the band on each side of it, which needs
+about 28 um of M4 and M6 at half their tracks, so the band holds that
+wiring as well.
 
 The port pins are grouped as follows.
 
@@ -590,18 +616,50 @@ The paths expected to need it are the RD stage (macro clock-to-output of
 the port paths of section 10.1. Hold buffers and the ``tck`` logic use RVT.
 
 
-12. Slice count
-===============
+12. Sizes and slice count
+=========================
 
-``NUM_SLICES`` is 8. The estimates are 25,000 cells per slice and 14,500
-for the top's own logic, about 215,000 placed in all. The top's listed
-units (about 4,400 flops and four renormalizer lanes) are likely to need
-about 25,000, and the measured count is reported against the estimate.
-Six slices would bring the total nearer 215,000 only if a slice exceeded
-about 28,600 cells. Six need a new steering and a 3 by 2 floorplan and
-reach only 360 Gb/s (90% of line rate). That change would go through its
-own review. Seven is excluded. One slice would take two words of every
-beat, its credits would drift by one every seven beats until its queue
+``NUM_SLICES`` is 8. The plan's first estimates were 25,000 cells for a
+slice and 14,500 for the top's own logic, about 215,000 placed in all,
+with locked ceilings of twice those (50,000 and 29,000). The top's listed
+units were expected to need about 25,000. Synthesis of the frozen RTL gives
+nearly three times the slice's estimate and over seven times the top's,
+about 700,000 cells in all, so the planned sizes are corrected to the
+synthesized counts. Those counts are listed below. Logic cells are the
+synthesized cells without buffers and ties, as the size check counts them.
+
+==============  ===========  ===========  ==========  =================
+Level           Synthesized  Logic cells  Placed      Run
+==============  ===========  ===========  ==========  =================
+slice           72,289       58,179       59,482      S-SO-11
+top, own logic  126,481      105,087      119,844     T-SO-7
+all levels      704,793      570,519      595,700     S-SO-11, T-SO-7
+==============  ===========  ===========  ==========  =================
+
+The corrected plan is 72,300 cells for a slice (its synthesized count) and
+105,100 for the top's own logic (its logic count). The locked ceilings are
+twice those, 145,000 and 210,000.
+
+The size lies in the arithmetic. The compensated adder of every slice
+carries a separate FP64 datapath and two FP32 datapaths through each of its
+three steps, and each of the drain's four renormalizer lanes holds one FP64
+and two FP32 two-sums (section 2.3). Every stage of each datapath is
+registered for 937.5 MHz. Logic that was built twice or never read was
+taken out of the adder and the lanes before freeze (runs S-SYN-4 and
+S-SYN-5, 80,430 to 71,856 slice cells), and the area script of ABC saved
+under 1% of the top (run T-SYN-5, 134,576 cells against 135,687). A
+datapath shared between the formats (one FP64 lane or two FP32 lanes in one
+adder) is the known way to recover area, and it has not been built.
+
+The plan chose six slices if they came nearer 215,000 than eight, which
+happens once a slice exceeds about 28,600 cells. At the synthesized size
+six slices would still place about 560,000 cells (6 x 72,289 + 126,481),
+2.6 times the estimate, with 24 macros instead of 32 and intake at
+360 Gb/s (90% of line rate). They would also need a new steering and a 3
+by 2 floorplan, through their own review. The slice count cannot bring the
+design near its estimate, so it stays at 8 and the sizes are corrected
+instead. Seven is excluded. One slice would take two words of every beat,
+its credits would drift by one every seven beats until its queue
 overflowed, the columns would no longer lie over their port bits, and the
 rate would fall to about 378 Gb/s.
 
@@ -609,24 +667,34 @@ rate would fall to about 378 Gb/s.
 13. Measured results
 ====================
 
-The figures below are filled in from the runs of the flow and the
-testbench.
+The figures below come from the runs named. Where the corrected plan
+differs from the first estimate, the estimate is given in parentheses.
 
-==================================  ===============  ===============  ==============
-Figure                              Limit            Planned          Measured
-==================================  ===============  ===============  ==============
-slice cells                         50,000           25,000           to be measured
-top cells of its own                29,000           14,500           to be measured
-placed cells in all                                  215,000          to be measured
-slice outline                                        107 x 71 um      to be measured
-die                                                  500 x 185 um     to be measured
-port to write-back latency          16 cycles        14 cycles        to be measured
-same-row interval                   16 cycles        9 cycles         to be measured
-throughput, workload run            400 Gb/s (min)   480 Gb/s (peak)  to be measured
-setup slack, every mode and corner  0 ps (min)                        to be measured
-hold slack, every mode and corner   0 ps (min)                        to be measured
-static drop, slice at 0.70 V        0.45%                             to be measured
-static drop, top at 0.70 V          1.7%                              to be measured
-SLVT share of cells, slice          35%                               to be measured
-SLVT share of cells, top            35%                               to be measured
-==================================  ===============  ===============  ==============
+==================================  ==============  ================  ======================  =========
+Figure                              Limit or goal   Planned           Measured                Run
+==================================  ==============  ================  ======================  =========
+slice cells                         145,000         72,300 (25,000)   72,289                  S-SO-11
+top cells of its own                210,000         105,100 (14,500)  105,087 logic, 126,481  T-SO-7
+                                                                      synthesized
+placed cells in all                                 (215,000)         595,700                 S-SO-11,
+                                                                                              T-SO-7
+slice die area                      16,700 um2      16,689 um2        16,777 um2 (158.112 x   S-SO-11
+                                                    (107 x 71 um)     106.110 um), over
+die area                            192,700 um2     192,606 um2       192,606 um2 (693.252 x  T-SO-7
+                                                    (500 x 185 um)    277.830 um)
+port to write-back latency          16 cycles       14 cycles         13 cycles               SO-LAT-2
+same-row interval                   16 cycles       9 cycles          9 cycles                B-9
+throughput, workload run            400 Gb/s (min)  480 Gb/s (peak)   419.1 Gb/s              B-9
+setup slack, every mode and corner  0 ps (min)                        slice +9.2 ps, top      S-SO-11,
+                                                                      -519.5 ps               T-SO-7
+hold slack, every mode and corner   0 ps (min)                        slice +0.5 ps, top      S-SO-11,
+                                                                      -655.6 ps               T-SO-7
+static drop, slice at 0.70 V        0.45%                             0.355%                  S-SO-11
+static drop, top at 0.70 V          1.7%                              1.01% VDD, 1.03% VSS    T-SO-7
+SLVT share of cells, slice          35%                               15.21%                  SO-SLVT-4
+SLVT share of cells, top            35%                               10.94%                  SO-SLVT-4
+==================================  ==============  ================  ======================  =========
+
+The top's figures are those of its last routed database (T-RT-4). The top
+is being built again (T-SYN-15 to T-RT-5), and its timing, drop and cell
+counts will come from that build's sign-off run.
