@@ -1,0 +1,490 @@
+============================
+Agena-CRE Integration Notes
+============================
+
+Agena-CRE is delivered as one hard block, ``cre_top``, which holds eight
+copies of the hardened slice ``cre_slice`` and the shared logic. It is
+built in ASAP7 for 937.5 MHz at the SS corner (0.63 V, 100 C). The ports
+and registers are specified in the Agena-CRE Interface Specification, and
+the design behind them in the Agena-CRE Specification.
+
+The top is not signed off (section 9). Its figures below come from the last
+routed top (run T-RT-4) and its sign-off run T-SO-7, and the slice's from
+the slice's sign-off run S-SO-11. The top is being built again (runs
+T-SYN-15 to T-RT-5), so its timing, clock, power and drop figures will be
+replaced by those of that build's sign-off run. Its floorplan has the same
+die (T-FP-13), and its pin groups, bumps and grid come from the same
+scripts, though the placer may move single pins within their groups.
+
+
+1. Outline and placement
+========================
+
+1.1 Outline
+-----------
+
+The block's outline is listed below (T-RT-4, judged in T-SO-7). The origin
+is the lower left corner of the die, and the block is placed unrotated and
+unmirrored (R0), because its pin sides and its bump array are fixed to
+that orientation.
+
+=========================  =============================================
+Quantity                   Value
+=========================  =============================================
+die                        693.252 um x 277.830 um, 192,606 um2
+core                       691.092 um x 275.670 um, 1.08 um inside the die
+slices                     4 columns of 2, at x = 22.896, 192.672,
+                           362.448 and 532.224 um, y = 55.080 um (south
+                           row) and 168.480 um (north row), each
+                           158.112 um x 106.110 um, R0
+standard cell rows         0.270 um, site 0.054 um
+=========================  =============================================
+
+The layers are used as listed below. M8 and M9 are covered by the supply
+meshes (section 2), so no route of the chip can cross the block.
+
+=====  ========================================================
+Layer  Use inside the block
+=====  ========================================================
+M1     rails, cell pins
+M2     rails, signals
+M3     signals (slice and top)
+M4     signals, macro pins and supply, west-edge pins
+M5     signals, supply straps at 2.7 um, south-edge pins
+M6     signals, supply straps at 5.4 um (the slices' supply
+       pins), west-edge pins
+M7     top signals, supply straps at 10.8 um, south-edge pins
+M8     supply mesh only
+M9     supply mesh only, the block's supply pins
+=====  ========================================================
+
+1.2 Pins
+--------
+
+The 1,226 signal pins lie on the south and west edges in the groups below,
+placed by the flow's pin script on T-RT-4. Spans are those of the pin
+centres along the edge. The exact position of every pin is in that
+build's DEF (``build/cre_top/results/6_final.def``, written by ``make
+top-finish``).
+
+=================  =====  =====  ========================  ======
+Group              Count  Edge   Span (um)                 Layers
+=================  =====  =====  ========================  ======
+column 0 data      128    south  x = 22.956 to 86.544      M5, M7
+column 1 data      128    south  x = 192.684 to 242.700    M5, M7
+column 2 data      128    south  x = 362.508 to 416.556    M5, M7
+column 3 data      128    south  x = 532.236 to 594.960    M5, M7
+centre             582    south  x = 286.668 to 406.572    M5, M7
+register port      104    west   y = 27.152 to 45.804      M4, M6
+unused address     4      west   y = 276.684 to 276.972    M4
+unused response    1      west   y = 116.556               M4
+test               23     west   y = 52.620 to 54.732      M4
+=================  =====  =====  ========================  ======
+
+Column c data is ``ctb_payload[128c+127:128c]``. The centre group holds
+``res_payload``, ``res_header``, ``res_valid``, ``res_ready``,
+``ctb_header``, ``ctb_valid``, ``ctb_ready``, ``clk`` and ``rst_n``. The
+register port group holds the ``axi_*`` pins with ``irq``, ``reg_phase``
+and ``rst_reg_n``, apart from ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]``,
+which the block ignores, and ``axi_rresp[0]``, which is always 0. The test
+group holds, from south to north, ``scan_en``, ``scan_in[7:0]``,
+``scan_out[7:0]``, ``tck``, ``tdi``, ``tdo``, ``test_mode``, ``tms`` and
+``trst_n``.
+
+Each contribution column lies under its own column of slices. The centre
+group lies within 60 um of the die's centre line (x = 346.626 um), so that
+``res_ready`` reaches the results buffer's select flops in time. The
+pin shapes are 0.024 um x 0.084 um on M5, 0.032 um x 0.069 um on M7,
+0.084 um x 0.024 um on M4 and 0.069 um x 0.032 um on M6, each touching the
+die edge.
+
+
+2. Bumps and supply
+===================
+
+2.1 Bump array
+--------------
+
+The block is supplied from a flip-chip bump array over the whole die, with
+VDD and VSS alternating along rows and columns. Sign-off takes each bump
+as ideal points on the M9 straps of its net under the bump's pad, so the
+chip's bump array must lie on the positions below. The figures are those
+that the bump script writes for T-RT-4's die and that sign-off read in
+T-SO-7.
+
+=========================  ===============================================
+Quantity                   Value
+=========================  ===============================================
+pitch                      50 um in both directions
+array                      14 columns x 6 rows, 84 bumps
+nets                       42 VDD, 42 VSS
+first bump centre          x = 21.626 um, y = 13.915 um, VDD
+bump centres               x = 21.626 + 50 i, y = 13.915 + 50 j
+                           (i = 0 to 13, j = 0 to 5)
+net of bump (i, j)         VDD where i + j is even, VSS where it is odd
+pad                        25 um square
+sign-off points            1,743 on each net, every 3.5 um along the M9
+                           straps under each pad
+=========================  ===============================================
+
+2.2 Supply pins and grid
+------------------------
+
+The block's supply pins are its M9 straps, 164 for VDD and 165 for VSS,
+each 2 um wide and 275.688 um long, in pairs at a 4.2 um pitch (T-RT-4's
+DEF). The grid is listed below, from the grid scripts of both levels.
+
+=====  =====  ====================================================  ===========
+Level  Layer  Straps                                                Direction
+=====  =====  ====================================================  ===========
+slice  M1     rails of 0.018 um on every cell row                   horizontal
+slice  M2     rails of 0.018 um on every cell row                   horizontal
+slice  M5     0.120 um at 2.7 um, joined to the macros' M4 supply   vertical
+              straps
+slice  M6     0.288 um at 5.4 um, VSS and VDD 0.384 um apart, the   horizontal
+              slice's supply pins
+top    M1,    rails of 0.018 um at 0.54 um outside the slices       horizontal
+       M2
+top    M5     0.120 um at 2.7 um                                    vertical
+top    M6     0.288 um at 5.4 um, in line with the slices' pins     horizontal
+top    M7     0.544 um at 10.8 um, and one more pair on each slice  vertical
+              column's centre line
+top    M8     two pairs of 1.25 um straps in each 5.4 um, one pair  horizontal
+              over each pair of slice M6 pins
+top    M9     pairs of 2 um straps at 4.2 um                        vertical
+=====  =====  ====================================================  ===========
+
+2.3 Static drop
+---------------
+
+The static drop limit is 3% of 0.63 V (18.9 mV) at 1.25 times the peak
+workload's power, from the bumps to the cells, summed over both levels.
+Sign-off computes power and drop at the typical corner and states the drop
+as a share of its 0.70 V. The limit counts from the bumps, which sign-off
+takes as ideal sources, so the drop in the package and the bumps is not
+included. The figures are listed below. They rest on the estimated macro
+power of section 7.
+
+=====  ===========  ==============  ===================  =================
+Level  Limit        At 1.0x peak    At 1.25x peak        Runs
+=====  ===========  ==============  ===================  =================
+slice  0.45%        0.355%          0.435% VDD,          S-SO-11, SO-IR-2
+                    (2.49 mV)       0.444% VSS
+top    1.7%         1.01% VDD,      1.260% VDD (8.82     T-SO-7, SO-IR-3
+                    1.03% VSS       mV), 1.290% VSS
+                    (7.22 mV)       (9.03 mV)
+=====  ===========  ==============  ===================  =================
+
+The worst VSS drops of the two levels add to 12.1 mV at 1.25 times peak
+against the 18.9 mV limit. The top's worst nodes are the slices' supply
+points, where sign-off draws each slice's whole current.
+
+
+3. Clocks
+=========
+
+3.1 Sources
+-----------
+
+The block takes two clocks at its ports and makes a third, as listed below.
+No clock is asynchronous to another. The constraints carry 32 ps of setup
+and 8 ps of hold uncertainty on every clock, which must cover the jitter of
+the chip's sources.
+
+===========  ==========  ========  ===================================================
+Clock        Frequency   Source    Use
+===========  ==========  ========  ===================================================
+``clk``      937.5 MHz   port      core, slices and macros, through the clock
+                                   multiplexer
+``clk_reg``  468.75 MHz  inside    register port, a clock gate on ``clk`` passing
+                                   every second pulse
+``tck``      100 MHz     port      TAP in every mode, every scan flop in shift
+===========  ==========  ========  ===================================================
+
+The core clock is ``test_mode ? tck : clk``, selected by one AND-OR cell
+of the kit at the root of the core tree. The cell has no glitch
+protection, so ``test_mode`` must change only while both clocks are
+stopped. ``tck`` never runs while ``clk`` runs. In the system ``tck`` is
+held, and on a tester the two clocks are taken in turn.
+
+``clk_reg`` is not a port. Its rising edges fall on every second ``clk``
+edge, and ``reg_phase`` (a flop on ``clk``) is high in the ``clk`` cycle
+that ends on a ``clk_reg`` rising edge. An AXI4-Lite master on ``clk``
+launches its outputs and completes handshakes only at the ``clk`` edges
+that end a cycle in which ``reg_phase`` is high. ``clk_reg`` stops, and
+``reg_phase`` is low, only while ``rst_n`` and ``rst_reg_n`` are both
+asserted (section 4).
+
+3.2 Insertion delay
+-------------------
+
+The insertion delays are the mean arrivals of each clock at the registers
+it reaches, from its port, as T-SO-7 measured them on T-RT-4. They will
+change with the build under way, whose tree delays the TAP's branch and the
+register tree's root (run T-CTS-12).
+
+=================================  ========  ========  ========
+Clock at the registers             SS (ps)   TT (ps)   FF (ps)
+=================================  ========  ========  ========
+``clk`` in ``func`` and ``mbist``  693       515       415
+``clk_reg``                        710       526       421
+``tck`` (TAP) in ``func``          184       139       115
+``tck`` in ``shift``               875       663       544
+=================================  ========  ========  ========
+
+The slices' clock pins are reached at about 707 ps at SS (slice 1 in
+T-SO-7's worst setup path), and the slice's own tree adds 232 ps at SS
+(S-SO-11). The port budgets of section 5 count from the clock as it
+reaches the block's registers, so the chip must clock its registers at the
+ports in step with the block's, 693 ps after the edge at the ``clk`` pin
+at SS in T-SO-7.
+
+
+4. Resets
+=========
+
+Each reset is asynchronous on assertion, active low, and released through a
+two-flop synchronizer in its own domain. The minimum lengths are counted in
+cycles of the running clock. The resets, their minimum lengths and what
+each does alone are listed below. The outcome of a reset against a transfer
+in flight is given in the Agena-CRE Interface Specification, section 9.
+
+=============  ================  ===========================================
+Reset          Minimum length    Effect alone
+=============  ================  ===========================================
+``rst_n``      8 ``clk``         Core state clears: job table, DONE, ERROR,
+               cycles            DROPPED, OPEN_RESULT, BIST state and fail
+                                 bits, credits, ingress, drain and results
+                                 port, and every slice, which then clears
+                                 its 256 rows in 128 cycles. The AXI ready
+                                 outputs fall at assertion and
+                                 ``ctb_ready`` within three ``clk`` edges,
+                                 and they stay low until the rows are
+                                 clear, within 160 ``clk`` cycles of
+                                 release. ``res_valid`` falls within six
+                                 ``clk`` edges, and a beat offered is
+                                 lost. ``irq`` falls.
+                                 ``clk_reg``, ``reg_phase`` and the
+                                 register port's own registers carry on.
+``rst_reg_n``  4 ``clk_reg``     JOB_BASE, JOB_EXPECT, IRQ_ENABLE and the
+               cycles (8         AXI channels clear. The AXI ready and
+               ``clk`` cycles)   valid outputs and ``irq`` are low from
+                                 assertion, and the port releases two
+                                 ``clk_reg`` edges after ``rst_reg_n``
+                                 rises. Contributions, results, jobs and
+                                 BIST carry on.
+``trst_n``     2 ``tck``         The TAP enters Test-Logic-Reset with
+               cycles            IDCODE selected, and stays there for the
+                                 first two ``tck`` rising edges after
+                                 ``trst_n`` rises. The core, the register
+                                 port and a running BIST carry on.
+=============  ================  ===========================================
+
+The order of the resets is as follows.
+
+- At power-on ``rst_n`` and ``rst_reg_n`` must be asserted together for at
+  least 8 ``clk`` cycles. Only this joint reset clears the ``clk_reg``
+  divider, which restarts two ``clk`` edges after the first of the two
+  resets rises. A reset of one domain alone is defined only after it.
+- After the joint reset, each reset may be asserted alone at any time, in
+  any order.
+- ``trst_n`` is independent of the others. Since a TAP reset alone touches
+  nothing outside the TAP, it may be held low outside test.
+- A core reset must follow every memory BIST run before contributions are
+  sent again (section 6.3).
+
+
+5. Port timing budgets
+======================
+
+The budgets are the delays outside the block, from the constraints of
+each mode. Every external delay counts from the clock's edge at the
+block's registers (a register at the mean clock arrival, section 3.2),
+and every minimum external delay is 0 ps. The inside figure is what the
+period leaves after the budget and the 32 ps of uncertainty.
+
+=====================  ===========  =======  ========  ===============================
+Ports                  Clock        Outside  Inside    Note
+=====================  ===========  =======  ========  ===============================
+``ctb_*``, ``res_*``   ``clk``      693 ps   342 ps    in and out, 65% of the period
+``reg_phase``          ``clk``      693 ps   342 ps    out
+``axi_*``, ``irq``     ``clk_reg``  960 ps   1,141 ps  in and out, 45% of 2,133 ps
+``tdo``                ``tck``      2.5 ns   2.47 ns   launched on the falling edge
+other TAP and scan     ``tck``      5 ns     4.97 ns   in and out
+resets                 none                            one ``clk`` period (10 ns in
+                                                       ``shift``) from the port to its
+                                                       synchronizer
+=====================  ===========  =======  ========  ===============================
+
+Inputs are timed as driven by a ``BUFx2_ASAP7_75t_R`` and outputs with a
+load of 10 fF. ``test_mode`` and ``scan_en`` are held at 0 in ``func`` and
+``mbist``, so their budgets apply in ``shift`` only. The routed top does
+not yet meet the budgets of the contributions port and of ``res_ready``
+(section 9).
+
+
+6. Test
+=======
+
+6.1 Test access port
+--------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that resets
+to IDCODE and captures 4'b0001. Data registers shift least significant bit
+first, and ``tdo`` changes on the falling edge of ``tck``. The
+instructions are listed below.
+
+=======  ==============  ======  ==============================================
+Code     Instruction     Length  Data register
+=======  ==============  ======  ==============================================
+4'b0001  IDCODE          32      captures 32'h1C4E_0001
+4'b1111  BYPASS          1       captures 0
+4'b1000  MBIST_START     1       Update-DR with 1 requests a BIST run
+4'b1001  MBIST_STATUS    34      captures [0] busy, [1] done, [33:2] fail map
+other    BYPASS          1       captures 0
+=======  ==============  ======  ==============================================
+
+6.2 Scan
+--------
+
+Scan is entered with ``test_mode`` and ``scan_en`` at 1, and every scan
+flop then shifts on ``tck`` at up to 100 MHz. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]`` through both chains of slice k and then
+through one eighth of the top's own flops. The TAP's flops and the
+synchronizers are outside the chains. Each ``scan_out`` is 0 unless
+``test_mode`` is 1. The chain lengths are listed below.
+
+================  =================================  =========
+Chains            Flops                              Run
+================  =================================  =========
+slice, 2 chains   3,342 each, 6,684 in all           SO-SCAN-6
+top, 8 chains     71,262 in all, the longest 8,908   SO-SCAN-7
+================  =================================  =========
+
+A full load of the longest chain takes 8,908 ``tck`` cycles (89.1 us at
+100 MHz). Both runs shifted patterns through every chain of the final netlists
+that S-SO-11 and T-SO-7 signed off (``make signoff``, run MS-1). The
+constraints time shift only (``scan_en`` held at 1), so capture through the
+functional paths at 100 MHz is not timed.
+
+6.3 Memory BIST
+---------------
+
+One controller runs March C- on all 32 macros in parallel, about 1,300
+``clk`` cycles once it has taken the macros. A run is started in either
+of two ways.
+
+- From the register port: write 1 to BIST_CONTROL bit 0 with ``wstrb[0]``
+  set, then read STATUS until bit 2 (done) is set. Bit 3 gives a fail of
+  any macro and BIST_FAIL bit 4k + m the failing macro m of slice k.
+- From the TAP on a tester, with the clocks taken in turn: with ``clk``
+  stopped, load MBIST_START and pass Update-DR with 1. Stop ``tck`` and run
+  ``clk`` for the test, about 1,300 cycles once the start has crossed its
+  two-flop synchronizer and every slice is idle. Stop ``clk`` and read
+  MBIST_STATUS. If bit 1 (done) is not yet set, run ``clk`` again.
+
+After the start, ``ctb_ready`` falls and the drain issues no further
+operation. Beats already accepted complete, and rows already issued by the
+drain are still returned on the results port, so ``res_ready`` must take
+them before the test can begin. Once every slice is idle the controller
+raises the macro select, waits 4 cycles, and runs the test. It overwrites
+every row, so ``ctb_ready`` and the drain stay stopped until a core reset,
+which also clears the fail bits. Register accesses are served throughout.
+
+Both bench runs of BIST (``mbist`` and ``mbist_fault``, the latter with a
+stuck bit planted in one macro) pass in gate simulation of the routed
+top's final netlist, from four start states each (T-SO-7).
+
+
+7. Power
+========
+
+The power figures are computed at the typical corner (0.70 V) with the
+activity of the bench's workload run, random-address FP64 updates in
+every slice at full rate (5,459.5 ns). Each macro is counted at about
+8.2 mW (32.78 mW for the four of a slice, S-SO-11), the kit Liberty's
+figure plus the estimated 3 mW a macro of the Agena-CRE Specification,
+section 3, since the macro models carry no power. Every figure below
+therefore rests on that estimate.
+
+==========================  ===========  =========
+Part                        Power (mW)   Run
+==========================  ===========  =========
+one slice                   63.14        S-SO-11
+of which its four macros    32.78        S-SO-11
+of which its clock tree     7.03         S-SO-11
+eight slices                505.11       T-SO-7
+top's own logic             72.57        T-SO-7
+of which its clock tree     18.95        T-SO-7
+block                       577.68       T-SO-7
+block at 1.25x peak         722.1        from T-SO-7
+==========================  ===========  =========
+
+The top's own figure will change with the build under way, which adds
+hold and repair buffers (runs T-CTS-12, T-GR-13).
+
+
+8. Hand-off files
+=================
+
+``make top-finish`` writes the routed top's database, GDS (with the
+slices merged), DEF and netlist. The slice has an abstract, Liberty views
+of three corners, a netlist and parasitics (``make slice-views``). An
+abstract and timing views of the top are not written yet.
+
+
+9. Known limitations
+====================
+
+The block is not signed off. The slice signs off (S-SO-11), and the top's
+last run ends in SIGNOFF FAIL (T-SO-7 on T-RT-4). The open misses of the
+top are listed below with the figures of that run. The fixes for the
+causes found so far are in the build under way, which has no routed
+result yet, and the remaining setup miss is not yet understood in full.
+
+- Setup: -519.5 ps at SS on 802 endpoints, from the slices' clock branch,
+  whose north leg was balanced on placement estimates and routed longer,
+  and from long nets between the slice rows and the south band, buffered
+  on their straight length while the router takes them round the slices.
+  Among them are 85 endpoints from ``ctb_payload``, 13 from
+  ``ctb_header`` and 52 from ``res_ready``, so those ports do not yet meet
+  their budgets. On global routes the build under way reads -244.9 ps
+  (T-GR-13).
+- Hold: -80 ps in ``func`` (714 endpoints at FF) on the drain lanes' scan
+  inputs, and -656 ps in ``shift`` from the TAP into its synchronizer,
+  since in shift the core takes ``tck`` through the multiplexer and the
+  register tree's delay.
+- Clocks: ``clk`` port-register skew 53.43 ps against 53.33 ps (one
+  register), clock slew 67.1 ps against 60 ps on three lane registers at
+  TT, ``tck`` port skew 694 ps against 500 ps in ``shift``.
+- Electrical: slew over 320 ps on 1,176 pins (worst 1.245 ns) and
+  capacitance over the limit on two buffers, on the same long nets.
+- Flat timing across both levels (SO-FLAT-5) fails with the same paths.
+- In the build under way, ``test_mode``'s net reads up to 883 ps of slew
+  on global routes at the slices' pins and the clock multiplexer's select
+  (T-GR-13), which the repair on global routes leaves because the flow's
+  constraints hold the net by case analysis.
+- Hold buffers: the tree's repair in the build under way inserted about
+  7,000 (T-CTS-12), most for the contribution ports, whose 0 ps minimum
+  input delay counts from a register clocked 5% early by the derate, and
+  for the lanes' scan inputs.
+- Size: T-SO-7 counted 1.0509e+05 logic cells against the 43,500 that the
+  size check allowed under the first ceiling. The ceilings were corrected
+  to 145,000 for a slice and 210,000 for the top (Agena-CRE Specification,
+  section 12), and no sign-off run has been made under them yet.
+- Die area: the built slice's 16,777 um2 exceeds its goal of 16,700 um2
+  by 77 um2 (Agena-CRE Specification, section 8.1). The top's 192,606 um2
+  is within its goal of 192,700 um2. No sign-off run has judged either
+  goal yet.
+
+The following also bear on integration.
+
+- The power and drop figures rest on the estimated macro power (section
+  7).
+- The slice keeps almost no hold margin: +0.5 ps at FF (S-SO-11), and its
+  fast timing view reads -5.16 ps in a session of its own.
+- The BIST select is timed only in ``mbist``, whose worst paths in T-SO-7
+  are those of ``func``. The select's own slack has not been read on a
+  routed top.
+- The bench runs ``tck`` and ``clk`` together in its TAP steps, although a
+  tester takes them in turn.
