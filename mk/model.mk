@@ -7,8 +7,11 @@ MODEL_BUILD    ?= /var/cache/cre/model
 MURPHI_MODELS  := slice_pipeline job_lifecycle
 MURPHI_MUTANTS := 1 2 3 4
 MURPHI_TIMEOUT := 300
+MURPHI_THREADS ?= 1
 RUMUR          ?= rumur
-RUMUR_FLAGS    := --deadlock-detection stuck --quiet
+# The time limit holds for one verifier thread, since rumur otherwise takes
+# every core of the machine that generates the verifier.
+RUMUR_FLAGS    := --deadlock-detection stuck --quiet --threads $(MURPHI_THREADS)
 MURPHI_CC      := cc -O2 -mcx16
 
 .PHONY: model model-test model-tools

@@ -19,8 +19,11 @@ const
   MUTATION:       0;
 
 type
-  Bank:   0..1;
-  Index:  0..1;
+  -- Banks, and rows within a bank, are interchangeable, so they are
+  -- scalarsets and rumur keeps one state of every renaming, a quarter of the
+  -- states.
+  Bank:   scalarset(2);
+  Index:  scalarset(2);
   Age:    1..WB_AGE;
   Value:  0..POISON;
   Kind:   enum { UPDATE, DRAIN };
@@ -138,13 +141,8 @@ begin
   op.busy := false;
 end;
 
-procedure push_entry(k: Kind; row: 0..3);
-var
-  b: Bank;
-  i: Index;
+procedure push_entry(k: Kind; b: Bank; i: Index);
 begin
-  b := row % 2;
-  i := row / 2;
   queue[queue_count].kind := k;
   queue[queue_count].bank := b;
   queue[queue_count].index := i;
@@ -189,15 +187,7 @@ end;
 -- One clock cycle
 -- -----------------------------------------------------------------------------
 
--- Row 4 means no push. Both pushes of one cycle enter behind the queue's
--- current entries, the update first.
-ruleset update_row: 0..4; drain_row: 0..4; pop: boolean do
-rule "cycle"
-  left >= (update_row != 4 ? 1 : 0) + (drain_row != 4 ? 1 : 0)
-  & (drain_row = 4 | outstanding < RETURN_DEPTH)
-  & queue_count + (update_row != 4 ? 1 : 0) + (drain_row != 4 ? 1 : 0) <= QUEUE_DEPTH
-  & (!pop | return_count > 0)
-==>
+procedure advance(pop: boolean);
 var
   issued:    0..2;
   operand:   Value;
@@ -297,6 +287,8 @@ begin
       else
         read_data[b] := memory[b][fresh[b].index];
       end;
+    else
+      undefine read_data[b];
     end;
 
     if pipe[b][WB_AGE].busy then
@@ -341,22 +333,46 @@ begin
     return_count := return_count - 1;
     outstanding := outstanding - 1;
   end;
-
-  -- Queue push from P1
-  if update_row != 4 then
-    push_entry(UPDATE, update_row);
-  end;
-  if drain_row != 4 then
-    push_entry(DRAIN, drain_row);
-  end;
-
-  if !reads[0] then
-    undefine read_data[0];
-  end;
-  if !reads[1] then
-    undefine read_data[1];
-  end;
 end;
+
+-- -----------------------------------------------------------------------------
+-- Cycle with its pushes from P1
+-- -----------------------------------------------------------------------------
+
+function allowed(updates: 0..1; drains: 0..1; pop: boolean): boolean;
+begin
+  return left >= updates + drains
+         & (drains = 0 | outstanding < RETURN_DEPTH)
+         & queue_count + updates + drains <= QUEUE_DEPTH
+         & (!pop | return_count > 0);
+end;
+
+-- Both pushes of one cycle enter behind the queue's current entries, the
+-- update first.
+ruleset pop: boolean do
+  rule "cycle" allowed(0, 0, pop) ==>
+  begin
+    advance(pop);
+  end;
+
+  ruleset kind: Kind; bank: Bank; index: Index do
+    rule "cycle with one push"
+      allowed((kind = UPDATE ? 1 : 0), (kind = DRAIN ? 1 : 0), pop)
+    ==>
+    begin
+      advance(pop);
+      push_entry(kind, bank, index);
+    end;
+  end;
+
+  ruleset update_bank: Bank; update_index: Index; drain_bank: Bank; drain_index: Index do
+    rule "cycle with an update and a drain" allowed(1, 1, pop) ==>
+    begin
+      advance(pop);
+      push_entry(UPDATE, update_bank, update_index);
+      push_entry(DRAIN, drain_bank, drain_index);
+    end;
+  end;
 end;
 
 -- -----------------------------------------------------------------------------

@@ -198,6 +198,8 @@ T-CTS-12   top clock tree         d397acb       -38.1       -0.45        +10.1  
 T-GR-13    top GR and repairs     d397acb (31)  -244.9      -24.2        +5.2        0            not run     4,942 buffers     top_signoff_second.rst
 T-RT-5     top detailed route     d397acb       n/a         n/a          n/a         n/a          running     n/a               top_signoff_second.rst
 CI-11      CI, clean clone        4d6efd5       n/a         n/a          n/a         n/a          n/a         passed, 28.6 m    top_signoff_second.rst
+MM-1       Murphi, one thread     e234d2f       n/a         n/a          n/a         n/a          n/a         5,050,119, 346 s  model_slice_symmetry.rst
+MM-2       make model             37d5a71 (32)  n/a         n/a          n/a         n/a          n/a         1,262,556, 107 s  model_slice_symmetry.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -313,6 +315,11 @@ slow; no repair or route after it.
 (31) Global route, route_repair.tcl and route_hold.tcl at fast and then
 slow, each session on global-route parasitics: setup at slow, hold at
 fast (+10.6 ps at slow); 941 repair and 4,001 hold buffers.
+
+(32) The model and make file of the next commit on 37d5a71: the slice
+model's banks and rows as scalarsets, every verifier on one thread; states
+and time of the slice model, whose mutants and the job model are in the
+record.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run
