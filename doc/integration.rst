@@ -215,7 +215,25 @@ that end a cycle in which ``reg_phase`` is high. ``clk_reg`` stops, and
 ``reg_phase`` is low, only while ``rst_n`` and ``rst_reg_n`` are both
 asserted (section 4).
 
-3.2 Insertion delay
+3.2 Modes
+---------
+
+The block runs in one of three modes at a time, set at its pins as listed
+below. Each is timed with its own constraints.
+
+=========  ==================  ==================  ================================
+Mode       ``test_mode``       ``scan_en``         Clocks running
+=========  ==================  ==================  ================================
+``func``   0                   0                   ``clk`` (and ``clk_reg``)
+``mbist``  0                   0                   ``clk`` (and ``clk_reg``), a BIST
+                                                   run in progress
+``shift``  1                   1                   ``tck`` only
+=========  ==================  ==================  ================================
+
+The TAP runs on ``tck`` in every mode. A change between ``func`` and
+``shift`` is made with both clocks stopped (section 3.1).
+
+3.3 Insertion delay
 -------------------
 
 The insertion delays are the mean arrivals of each clock at the registers
@@ -299,7 +317,7 @@ The order of the resets is as follows.
 
 The budgets are the delays outside the block, from the constraints of
 each mode. Every external delay counts from the clock's edge at the
-block's registers (a register at the mean clock arrival, section 3.2),
+block's registers (a register at the mean clock arrival, section 3.3),
 and every minimum external delay is 0 ps. The inside figure is what the
 period leaves after the budget and the 32 ps of uncertainty.
 
