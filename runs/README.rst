@@ -200,6 +200,8 @@ T-RT-5     top detailed route     d397acb (32)  n/a         n/a          n/a    
 CI-11      CI, clean clone        4d6efd5       n/a         n/a          n/a         n/a          n/a         passed, 28.6 m    top_signoff_second.rst
 RF-1       facts of T-GR-13       317846f (33)  -244.9      -24.2        +10.6       0            not run     11,847 hold bufs  top_closure.rst
 SO-SIZE-1  size, new lock         aaa5c07       n/a         n/a          n/a         n/a          n/a         126,480 cells     top_closure.rst
+MM-1       Murphi, one thread     e234d2f       n/a         n/a          n/a         n/a          n/a         5,050,119, 346 s  model_slice_symmetry.rst
+MM-2       make model             37d5a71 (34)  n/a         n/a          n/a         n/a          n/a         1,262,556, 107 s  model_slice_symmetry.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -323,6 +325,11 @@ stamp.
 (33) scripts/route_facts.tcl of that commit on T-GR-13's database, one corner
 a session on global-route parasitics; figures at slow (fast: setup +69.2 ps,
 hold +5.2 ps).
+
+(34) The model and make file of the next commit on 37d5a71: the slice
+model's banks and rows as scalarsets, every verifier on one thread; states
+and time of the slice model, whose mutants and the job model are in the
+record.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run
