@@ -406,11 +406,12 @@ die, 1.08 um margin                    157.680 um x 105.840 um      158.112 um x
 die area                               16,689 um2                   16,777 um2
 =====================================  ===========================  ===========================
 
-The locked goal on the slice's die area is 16,700 um2. The built slice is
-one row taller and eight sites wider, and its 16,777 um2 exceeds the goal
-by 77 um2 (0.5%). S-SO-11 ran under limits that held no area goal, so no
-sign-off run has judged it yet. The top's die in section 8.2 follows from
-the built slice.
+The goal on the slice's die area is 16,700 um2. The slice of S-SO-11 is
+one row taller and one site column wider, and its 16,777 um2 exceeds the
+goal by 77 um2 (0.5%). From commit 0f6ea05 on, the floorplan gives up rows
+until the die fits the goal, so the slice is again 155.520 um x 103.680 um
+in its core (157.680 um x 105.840 um die, 16,689 um2) at about 54.3% with
+the frozen RTL's cells. The top's die in section 8.2 follows from it.
 
 Bank 0 is stacked (high word above low word) against the west edge and
 mirrored so that its pins face east. Bank 1 is stacked against the east
@@ -449,28 +450,33 @@ die                                 about 500 um x 185 um
 
 The outline derived from the frozen RTL is held as a goal from RTL freeze
 on. The bands are sized from the synthesized netlist at 40% of their area,
-and the slices have the built outline of section 8.1. The row step is a
+and the slices have the outline of section 8.1. The row step is a
 whole number of strap pitches (21 x 5.4 um = 113.4 um), so that the north
 row's M6 supply pins lie under the same M8 straps as the south row's. The
-column step is a whole number of slice pin grids (393 x 0.432 um =
-169.776 um). Both channels are the widest such gaps within the 12 um
-limit. The figures below are those of the rebuilt grid (runs T-FP-11 and
-T-FP-12, the floorplan of the routed top T-RT-4).
+column step is a whole number of slice pin grids (392 x 0.432 um =
+169.344 um for the slice at its goal). Both channels are the widest such gaps within the 12 um
+limit. The table gives the die for the slice at its goal outline, which
+the slice floorplan holds from commit 0f6ea05 on, beside the die of the
+rebuilt grid's runs (T-FP-11 and T-FP-12, the floorplan of the routed top
+T-RT-4), which were laid out with the larger slice of S-SO-11. Both lie
+within the top's die-area goal of 192,700 um2.
 
-==================================  ============================================
-Quantity                            Value
-==================================  ============================================
-slice outline                       158.112 um x 106.110 um
-channels between columns            11.664 um
-channel between rows                7.290 um
-array                               4 x 158.112 + 3 x 11.664 = 667.440 um wide,
-                                    113.400 + 106.110 = 219.510 um high
-west band                           21.600 um
-south band                          54.000 um
-core, whole rows and sites          691.092 um x 275.670 um
-die, 1.08 um margin                 693.252 um x 277.830 um
-die area                            192,606 um2
-==================================  ============================================
+==================================  ==============================  ==============================
+Quantity                            Slice at its goal               Runs T-FP-12 to T-RT-4
+==================================  ==============================  ==============================
+slice outline                       157.680 um x 105.840 um         158.112 um x 106.110 um
+channels between columns            11.664 um (392 pin grids)       11.664 um (393 pin grids)
+channel between rows                7.560 um                        7.290 um
+array                               665.712 um x 219.240 um         667.440 um x 219.510 um
+west band                           21.600 um                       21.600 um
+south band                          54.000 um                       54.000 um
+core, whole rows and sites          689.364 um x 275.400 um         691.092 um x 275.670 um
+die, 1.08 um margin                 691.524 um x 277.560 um         693.252 um x 277.830 um
+die area                            191,939 um2                     192,606 um2
+==================================  ==============================  ==============================
+
+The first column is computed by the floorplan's rule from the goal outline
+and has not been built yet.
 
 The locked goal on the die area is 192,700 um2. The die is set by the
 slices and channels across and by the south band in height, so it changes
