@@ -202,9 +202,11 @@ are not yet mended:
 - BIST is tested against a failing macro: the macro model plants a stuck
   read-data bit from a plusarg, and two bench runs check that STATUS,
   BIST_FAIL and MBIST_STATUS name the failing macro (B-8). They pass on
-  the slice's netlists (S-GS-2) and on the top's synthesized netlist
-  (T-GS-1), not yet on a routed top. The collar fail bit stuck at 0 in a macro without a planted
-  fault survives the mutant draw (M-T-4).
+  the slice's netlists (S-GS-2), on the top's synthesized netlist (T-GS-1)
+  and, in sign-off's gate simulation, on the final netlist of the routed
+  top T-RT-4 from four start states each (T-SO-7). The collar fail bit
+  stuck at 0 in a macro without a planted fault survives the mutant draw
+  (M-T-4).
 - DROPPED wrapping needs 2^32 beats and is not run. The exact cycle in
   which a DONE clear acts is not specified, so the bench checks only that
   a done bit never returns from set to clear.
@@ -217,8 +219,10 @@ are not yet mended:
 - The BIST select path is free in the `mbist` constraints; its slack was
   read on the routed slice (S-SO-6) but not on a routed top.
 - The Murphi models are cut down to 2 rows a bank, 4 operations and 2 jobs
-  (Murphi Model Findings, sections 2.3 and 3.3). The slice model takes 348 s
-  on one thread, over the five-minute bound, and 126 s on three.
+  (Murphi Model Findings, sections 2.3 and 3.3). With banks and rows as
+  scalarsets the slice model takes 107 s on one thread and the job model
+  153 s (MM-2; 346 s before, MM-1); the five-minute bound was measured on
+  this machine only.
 - The slice's timing views read fast-corner hold at -5.16 ps in a session
   of their own (from the view SDC without input drivers), and sign-off
   reads +0.54 ps at FF (S-SO-9): the slice keeps almost no hold margin,
