@@ -65,8 +65,8 @@ its commit and record.
 | `NUM_SLICES` | 8 (6 only by a reviewed redesign, never 7) | 8 | |
 | SLVT share | at most 35% | slice 15.21% routed; top 10.94% routed | SO-SLVT-4 |
 | Slice outline | 1.5:1 at 54% | 155.520 x 103.680 um core at 53.7% (scan flops counted), 54% placed | S-PL-10 |
-| Die area, slice | at most 16,700 um2 | 157.68 x 105.84 um, 16,689 um2 | S-PL-10 |
-| Die area, top | at most 192,700 um2 | 693.252 x 277.830 um, 192,605 um2 (the rebuilt grid's die) | T-FP-12 |
+| Die area, slice | at most 16,700 um2 | 157.680 x 105.840 um, 16,689 um2, at 54.1% with the frozen RTL (the signed-off slice of S-SO-11 is 158.112 x 106.110 um, 16,777 um2) | S-PL-11 (floorplan) |
+| Die area, top | at most 192,700 um2 | 693.252 x 277.830 um, 192,606 um2 (the rebuilt grid's die, with the larger slice); 691.524 x 277.560 um by the floorplan's rule with the slice at its goal, not built yet | T-FP-12 |
 | Channels between slices | at most 12 um | 7.290 to 11.664 um on the routed top | SO-FP-3 |
 | Mutants, top | 85% of all, 70% of control | 28 of 30, 18 of 20 | M-T-4 |
 | Mutants, slice | 85% of all, 70% of control | 28 of 30, 17 of 20 (93.3%, 85.0%) | M-S-5, S-SO-9 |
