@@ -172,6 +172,8 @@ signoff-scripts-bad-quick:
 	$(call expect_failure,$(PYTHON) scripts/four_state.py --log $(BAD)/four_state_bad.log,four_state,FOUR STATE FAIL: 3 miss)
 	$(call expect_failure,$(PYTHON) scripts/power_sources.py --layout $(BAD)/power_sources_bad.toml \
 	    --config signoff/cre_top.toml,power_sources,POWER SOURCES FAIL: 2 miss)
+	$(call expect_failure,$(PYTHON) scripts/route_gate.py --facts $(BAD)/route_gate_bad \
+	    --route-log $(BAD)/route_gate_bad/5_1_grt.log,route_gate,ROUTE GATE FAIL: 2 miss)
 
 signoff-scripts-bad: signoff-scripts-bad-quick
 	$(call expect_failure,$(PYTHON) scripts/scan_shift.py $(BAD)/scan_shift_bad.v --out $(SCRIPTS_OUT)/bad/scan,scan,SCAN SHIFT FAIL: 1 miss)
