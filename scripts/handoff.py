@@ -276,9 +276,15 @@ def manifest(arguments):
     if sha256(final_gds) != slice_gds["sha256"]:
         failures.append(f"cre_slice.gds differs from the slice's final GDS {final_gds}")
 
+    # A folder that fails its checks is left without a manifest.
+    target = os.path.join(arguments.out, "manifest.json")
+    if os.path.exists(target):
+        os.remove(target)
+    if failures:
+        return failures
     document = {"written": datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%dT%H:%M:%SZ"),
                 "writer": "scripts/handoff.py", "files": files}
-    write_json(os.path.join(arguments.out, "manifest.json"), document)
+    write_json(target, document)
     check.figure("handoff_files", len(files))
     check.figure("handoff_bytes", sum(record["bytes"] for record in files))
     return failures
