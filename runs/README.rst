@@ -198,6 +198,10 @@ T-CTS-12   top clock tree         d397acb       -38.1       -0.45        +10.1  
 T-GR-13    top GR and repairs     d397acb (31)  -244.9      -24.2        +5.2        0            not run     4,942 buffers     top_signoff_second.rst
 T-RT-5     top detailed route     d397acb       n/a         n/a          n/a         n/a          running     n/a               top_signoff_second.rst
 CI-11      CI, clean clone        4d6efd5       n/a         n/a          n/a         n/a          n/a         passed, 28.6 m    top_signoff_second.rst
+HO-1       hand-off views         6072740 (32)  -519.5      n/a          n/a         n/a          n/a         1.56 GB, 814 s    handoff.rst
+HO-2       hand-off bad Liberty   6072740       n/a         n/a          n/a         n/a          n/a         fails as meant    handoff.rst
+HO-3       hand-off changed view  008813f       n/a         n/a          n/a         n/a          n/a         fails as meant    handoff.rst
+GD-1       grid description       008813f (32)  n/a         n/a          n/a         n/a          n/a         41 strap sets     handoff.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -313,6 +317,10 @@ slow; no repair or route after it.
 (31) Global route, route_repair.tcl and route_hold.tcl at fast and then
 slow, each session on global-route parasitics: setup at slow, hold at
 fast (+10.6 ps at slow); 941 repair and 4,001 hold buffers.
+
+(32) On the slice of S-ECO-4 and the routed top of T-RT-4, given as make
+variables; HO-1's WNS is the top's slow timing model session on its own
+extracted parasitics.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run

@@ -1,0 +1,210 @@
+=======================================
+Hand-off views and the grid description
+=======================================
+
+The hand-off folder holds, for the slice and the top, the GDS, the LEF
+abstract, Liberty timing models and SPEF at the slow, typical and fast
+corners, the final netlist with and without supply pins, and the
+constraints of the three modes, with a manifest of names, sizes, checksums
+and sources. It was written by ``make handoff`` from the slice of run
+S-ECO-4 and the routed top of run T-RT-4, which is not signed off (T-SO-7).
+The per-layer grid description, doc/grid_description.rst, was generated
+from the same two databases. Outputs and logs are in /var/cache/cre/ho.
+
+
+1. Runs
+=======
+
+The runs below were made on the commits named, with the inputs given as
+make variables: the slice's results and views of /var/cache/cre/b9, the
+slice views that the top was built with and the top's results of
+/var/cache/cre/b8, and the stage stamps of each.
+
+=====  ==========================================================  =======  =======  =========
+Run    Command                                                     Commit   Threads  Wall time
+=====  ==========================================================  =======  =======  =========
+HO-1   ``make handoff`` (five steps, below)                        6072740  3        814 s
+HO-2   ``make handoff-bad``, the truncated Liberty                 6072740  3        1 s
+HO-3   ``make handoff-manifest`` with one byte-changed view in     008813f  1        3 s
+       place of those the top was built with
+GD-1   ``make grid-description``                                   008813f  1        9 s
+=====  ==========================================================  =======  =======  =========
+
+The steps of HO-1 took the times below, from its times file.
+
+=====================  =======  =========  ================================================
+Step                   Verdict  Wall time  Work
+=====================  =======  =========  ================================================
+handoff-collect        pass     1 s        slice views, both GDS and the mode SDCs copied
+handoff-slice-netlist  pass     7 s        slice netlist with supply pins
+handoff-top-views      pass     590 s      three top sessions, one a corner
+handoff-readback       pass     213 s      six OpenROAD sessions and KLayout
+handoff-manifest       pass     3 s        checksums and sources
+=====================  =======  =========  ================================================
+
+A first try of HO-3 on commit 6072740 left a manifest.json behind
+although it failed, so the manifest step now removes the file on a failure
+(commit 008813f). HO-3 was made again on that commit, and the manifest
+step was then run again on HO-1's folder with HO-1's inputs, which passed.
+
+
+2. Views
+========
+
+The folder holds the files below (1,559,916,639 bytes in all). The slice's
+files are copies, the top's GDS is the final stage's, and the rest of the
+top's was written from its final database.
+
+======================  ===========  =================================================
+File                    Bytes        Source
+======================  ===========  =================================================
+cre_slice.gds           90,034,262   slice views, equal to results/6_final.gds
+cre_slice.lef           38,495       slice views
+cre_slice_CORNER.lib    211,322 to   slice views, one a corner
+                        211,979
+cre_slice.v             12,290,528   slice views
+cre_slice_pg.v          15,920,966   written from the slice's 6_final.odb
+cre_slice_CORNER.spef   105,280,763  slice views, one a corner
+cre_top.gds             304,424,556  top results/6_final.gds
+cre_top.lef             207,925      written from 6_final.odb, slow session
+cre_top_CORNER.lib      910,081 to   written from 6_final.odb, one session a corner
+                        914,003
+cre_top.v               27,856,700   written from 6_final.odb, slow session
+cre_top_pg.v            36,486,782   written from 6_final.odb, slow session
+cre_top_CORNER.spef     251,141,021  extracted from 6_final.odb, one a corner
+cre_*_MODE.sdc          2,206 to     constraints of commit 6072740
+                        5,861
+======================  ===========  =================================================
+
+Every slice view equals by checksum the file of the same name in the slice
+views that the top was built with (/var/cache/cre/b8/cre_slice/views), and
+the slice's GDS view equals its final GDS. HO-3 shows the check failing:
+
+.. code-block:: text
+
+   miss: cre_slice.lef differs from the view the top was built with, /var/cache/cre/ho/changed_views/cre_slice.lef
+   HANDOFF MANIFEST FAIL: 1 miss(es)
+
+The top's SPEF is extracted as the flow's final report does it, with M8 and
+M9 given their resistance by the top's final report hook. Past its date
+line, the slow SPEF equals the final stage's 6_final.spef byte for byte.
+The kit has one extraction rule set, so the three SPEF files of each level
+hold the same parasitics and differ only in their date line.
+
+The top's timing models were written from the flow constraints without
+their ``set_driving_cell`` lines, read after the parasitics so that the port
+budgets count from the extracted tree. Each session's own report shows the
+open timing of the routed top, which the models carry:
+
+.. code-block:: text
+
+   slow     worst slack max -519.47   worst slack min -482.73
+   typical  worst slack max -262.65   worst slack min -375.06
+   fast     worst slack max -110.59   worst slack min -320.55
+
+The slow setup figure is sign-off's -519.5 ps (T-SO-7). The hold figures
+come from the flow constraints, which time the TAP's paths under ``clk`` as
+well, and are not sign-off figures.
+
+
+3. Read-back
+============
+
+Each view was read once by a tool that uses it. For each level one
+OpenROAD session reads the three Liberty models and the abstract, one
+links the netlist against the kit's LEF and slow Liberty (the top against
+the handed-off slice abstract and model) and reads each SPEF onto it, and
+one links the netlist with supply pins against the LEF masters alone.
+KLayout reads both GDS files. The lines below are from HO-1's log.
+
+.. code-block:: text
+
+   READBACK cre_slice.lef pass size 158.112 x 106.11 um, 242 signal pins
+   READBACK cre_slice.v pass 136395 instances, 242 ports
+   READBACK cre_slice_slow.spef pass 478 unannotated drivers, none with a load; 0 partially annotated
+   READBACK cre_slice_pg.v pass 136395 instances, 244 ports, 0 supply terminals unconnected
+   READBACK cre_top_slow.lib pass cell cre_top, 1228 pins, 1636 timing arc sets
+   READBACK cre_top.lef pass size 693.252 x 277.83 um, 1226 signal pins
+   READBACK cre_top.v pass 329622 instances, 1226 ports
+   READBACK cre_top_slow.spef pass 1232 unannotated drivers, none with a load; 0 partially annotated
+   READBACK cre_top_pg.v pass 329622 instances, 1228 ports, 0 supply terminals unconnected
+   READBACK cre_top.gds pass top cell cre_top, 49 layers, box (0.0, 0.0, 693.252, 277.83) um, LEF (0.0, 0.0, 693.252, 277.83) um
+   HANDOFF VERDICTS PASS
+
+All 20 views passed. The pins of the abstract, the ports of both netlists
+and the pins of the three models agree at each level. No unannotated
+driver has a load. In the slice they are the tree's 475 dummy loads, two
+tie cells and the unused ``test_mode`` input. HO-2 shows the Liberty read-back
+failing on a slow slice model cut inside a timing group
+(tests/cases/handoff/cre_slice_slow_truncated.lib):
+
+.. code-block:: text
+
+   [ERROR STA-0164] .../cre_slice_slow_truncated.lib line 124, syntax error
+   READBACK cre_slice_slow_truncated.lib fail read_liberty: STA-0164 (not read)
+   [ERROR FLW-0961] Read-back failed: cre_slice_slow_truncated.lib
+   make: *** [mk/handoff.mk:119: handoff-bad] Error 2
+
+In a trial before HO-1 the slice netlist with supply pins was linked
+through the slow Liberty, which left the four macros' VDD and VSS
+unconnected, since the
+kit's macro model has no supply pins (STA-0201). That netlist is therefore
+linked against the LEF masters alone.
+
+
+4. What was not checked
+=======================
+
+- The mode SDCs are copied as committed and were not read onto the
+  hand-off netlists. They source the sign-off command's sdc.tcl
+  (/opt/signoff), which an integrator must have to read them.
+- The timing models hold VDD and VSS as ordinary inputs without
+  ``pg_pin`` groups, and the read-back sets them aside. They model the
+  ``func`` constraints of the flow only.
+- The GDS read-back checks the top cell, the layer count and the outline
+  against the abstract, not the shapes. DRC and LVS of the same GDS files
+  are sign-off's (S-SO-11, T-SO-7).
+- The netlists were not compared with the sign-off netlists, and the
+  netlists with supply pins were not checked against the layout.
+- Only the Liberty read-back and the checksum check were seen to fail on
+  a bad input (HO-2, HO-3). The checksum check has no bad case under
+  tests/cases, since it needs the whole views folder.
+- The views are those of the routed top of T-RT-4, which does not sign
+  off. The top being built now will need ``make handoff`` again on its
+  own results.
+
+
+5. Grid description
+===================
+
+GD-1 wrote doc/grid_description.rst from
+/var/cache/cre/b9/cre_slice/results/6_final.odb (S-ECO-4) and
+/var/cache/cre/b8/cre_top/results/6_final.odb (T-RT-4). Straps, vias and
+pins are read from the supply nets' shapes. The bump array is laid by the
+flow's own bumps.tcl on the top's final database, whose table GD-1 wrote
+again byte for byte equal to the final stage's power_sources.toml. The
+figures below were cross-checked against the settings of the grid scripts.
+
+==============================  =======================  ====================================  =====
+Figure                          Database                 Setting                               Agree
+==============================  =======================  ====================================  =====
+Slice M5 width, pitch           0.120, 2.700 um          pdn.tcl: 0.120, pitch 2.7             yes
+Slice M5 offsets VSS, VDD       0.300, 0.492 um          offset 0.300, spacing 0.072           yes
+Slice M6 width, pitch           0.288, 5.400 um          0.288, pitch 5.4                      yes
+Slice M6 offsets VSS, VDD       0.513, 0.897 um          offset 0.513, spacing 0.096           yes
+Slice M5 over macros            0.900 um pitch           macro_straps.tcl: 0.900               yes
+Slice M6 over macros            offset 3.213 um          half the pin pitch past the pins      yes
+Rails M1, M2                    0.018 um, 0.540 um       0.018, pitch 0.54                     yes
+Top M7 width, offsets           0.544, 2.000, 2.640 um   0.544, offset 2.000, spacing 0.096    yes
+Top M7 column pairs             169.776 um pitch         slice column pitch                    yes
+Top M8 width                    1.250 um, 2.700 pitch    half of 5.4, less 0.1 spacing         yes
+Top M9 width, pitch, offset     2.000, 4.200, 1.000 um   2.0, 4.2, offset 1.000                yes
+Top cut pitch V6, V7, V8        0.078, 0.078, 0.114 um   -cut_pitch 0.078, 0.078, 0.114        yes
+Bumps                           14 x 6, 42 VDD, 42 VSS   50 um pitch, 25 um pads (config.mk)   yes
+==============================  =======================  ====================================  =====
+
+The slice's VSS has two more M5 straps over the macros than its VDD, the
+straps that macro_straps.tcl adds near each macro's centre line where no
+strap of that net lies within 0.2 um. The offsets of the top's M6 and M8
+follow from the slices' pins and were checked only against each other
+(VDD lies one width and one spacing above VSS).
