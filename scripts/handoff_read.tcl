@@ -199,7 +199,9 @@ foreach path [env_list READ_SPEF] {
         set pin [get_pins -quiet $name]
         set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
         if {$net eq "" || $net eq "NULL"} continue
-        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                       [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        if {[llength $loads]} {
             incr loaded
         }
     }
@@ -211,7 +213,7 @@ foreach path [env_list READ_SPEF] {
     if {$loaded} {
         lappend problems "$loaded unannotated drivers with loads"
     }
-    verdict $path $problems "$unannotated unannotated drivers, none with a load; $partial partially annotated"
+    verdict $path $problems "$unannotated unannotated drivers, $loaded of them with a load; $partial partially annotated"
 }
 
 # -----------------------------------------------------------------------------
