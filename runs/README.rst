@@ -198,9 +198,10 @@ T-CTS-12   top clock tree         d397acb       -38.1       -0.45        +10.1  
 T-GR-13    top GR and repairs     d397acb (31)  -244.9      -24.2        +5.2        0            not run     4,942 buffers     top_signoff_second.rst
 T-RT-5     top detailed route     d397acb       n/a         n/a          n/a         n/a          running     n/a               top_signoff_second.rst
 CI-11      CI, clean clone        4d6efd5       n/a         n/a          n/a         n/a          n/a         passed, 28.6 m    top_signoff_second.rst
-HO-1       hand-off views         6072740 (32)  -519.5      n/a          n/a         n/a          n/a         1.56 GB, 814 s    handoff.rst
-HO-2       hand-off bad Liberty   6072740       n/a         n/a          n/a         n/a          n/a         fails as meant    handoff.rst
+HO-1       hand-off views         8e3fd4f (32)  -519.5      n/a          n/a         n/a          n/a         1.56 GB, 839 s    handoff.rst
+HO-2       hand-off bad Liberty   8e3fd4f       n/a         n/a          n/a         n/a          n/a         fails as meant    handoff.rst
 HO-3       hand-off changed view  008813f       n/a         n/a          n/a         n/a          n/a         fails as meant    handoff.rst
+HO-4       hand-off cut SPEF      8e3fd4f       n/a         n/a          n/a         n/a          n/a         fails as meant    handoff.rst
 GD-1       grid description       008813f (32)  n/a         n/a          n/a         n/a          n/a         41 strap sets     handoff.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 

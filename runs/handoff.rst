@@ -8,8 +8,8 @@ corners, the final netlist with and without supply pins, and the
 constraints of the three modes, with a manifest of names, sizes, checksums
 and sources. It was written by ``make handoff`` from the slice of run
 S-ECO-4 and the routed top of run T-RT-4, which is not signed off (T-SO-7).
-The per-layer grid description, doc/grid_description.rst, was generated
-from the same two databases. Outputs and logs are in /var/cache/cre/ho.
+The Power Grid Description (doc/grid_description.rst) was generated from
+the same two databases. Outputs and logs are in /var/cache/cre/ho.
 
 
 1. Runs
@@ -23,10 +23,12 @@ slice views that the top was built with and the top's results of
 =====  ==========================================================  =======  =======  =========
 Run    Command                                                     Commit   Threads  Wall time
 =====  ==========================================================  =======  =======  =========
-HO-1   ``make handoff`` (five steps, below)                        6072740  3        814 s
-HO-2   ``make handoff-bad``, the truncated Liberty                 6072740  3        1 s
+HO-1   ``make handoff`` (five steps, below)                        8e3fd4f  3        839 s
+HO-2   ``make handoff-bad``, the truncated Liberty                 8e3fd4f  3        1 s
 HO-3   ``make handoff-manifest`` with one byte-changed view in     008813f  1        3 s
        place of those the top was built with
+HO-4   the netlist and SPEF read-back of ``make handoff`` on a     8e3fd4f  3        22 s
+       slice SPEF cut after 19,999 of its 59,363 nets
 GD-1   ``make grid-description``                                   008813f  1        9 s
 =====  ==========================================================  =======  =======  =========
 
@@ -37,15 +39,16 @@ Step                   Verdict  Wall time  Work
 =====================  =======  =========  ================================================
 handoff-collect        pass     1 s        slice views, both GDS and the mode SDCs copied
 handoff-slice-netlist  pass     7 s        slice netlist with supply pins
-handoff-top-views      pass     590 s      three top sessions, one a corner
-handoff-readback       pass     213 s      six OpenROAD sessions and KLayout
-handoff-manifest       pass     3 s        checksums and sources
+handoff-top-views      pass     604 s      three top sessions, one a corner
+handoff-readback       pass     223 s      six OpenROAD sessions and KLayout
+handoff-manifest       pass     4 s        checksums and sources
 =====================  =======  =========  ================================================
 
 A first try of HO-3 on commit 6072740 left a manifest.json behind
 although it failed, so the manifest step now removes the file on a failure
-(commit 008813f). HO-3 was made again on that commit, and the manifest
-step was then run again on HO-1's folder with HO-1's inputs, which passed.
+(commit 008813f), on which HO-3 was made again. HO-1 was then made again
+from an empty folder on commit 8e3fd4f, whose figures are given here; its
+first run on 6072740 gave the same checksums but for the SPEF date lines.
 
 
 2. Views
@@ -72,7 +75,7 @@ cre_top_CORNER.lib      910,081 to   written from 6_final.odb, one session a cor
 cre_top.v               27,856,700   written from 6_final.odb, slow session
 cre_top_pg.v            36,486,782   written from 6_final.odb, slow session
 cre_top_CORNER.spef     251,141,021  extracted from 6_final.odb, one a corner
-cre_*_MODE.sdc          2,206 to     constraints of commit 6072740
+cre_*_MODE.sdc          2,206 to     constraints of commit 8e3fd4f
                         5,861
 ======================  ===========  =================================================
 
@@ -121,12 +124,12 @@ KLayout reads both GDS files. The lines below are from HO-1's log.
 
    READBACK cre_slice.lef pass size 158.112 x 106.11 um, 242 signal pins
    READBACK cre_slice.v pass 136395 instances, 242 ports
-   READBACK cre_slice_slow.spef pass 478 unannotated drivers, none with a load; 0 partially annotated
+   READBACK cre_slice_slow.spef pass 478 unannotated drivers, 0 of them with a load; 0 partially annotated
    READBACK cre_slice_pg.v pass 136395 instances, 244 ports, 0 supply terminals unconnected
    READBACK cre_top_slow.lib pass cell cre_top, 1228 pins, 1636 timing arc sets
    READBACK cre_top.lef pass size 693.252 x 277.83 um, 1226 signal pins
    READBACK cre_top.v pass 329622 instances, 1226 ports
-   READBACK cre_top_slow.spef pass 1232 unannotated drivers, none with a load; 0 partially annotated
+   READBACK cre_top_slow.spef pass 1232 unannotated drivers, 0 of them with a load; 0 partially annotated
    READBACK cre_top_pg.v pass 329622 instances, 1228 ports, 0 supply terminals unconnected
    READBACK cre_top.gds pass top cell cre_top, 49 layers, box (0.0, 0.0, 693.252, 277.83) um, LEF (0.0, 0.0, 693.252, 277.83) um
    HANDOFF VERDICTS PASS
@@ -144,6 +147,14 @@ failing on a slow slice model cut inside a timing group
    READBACK cre_slice_slow_truncated.lib fail read_liberty: STA-0164 (not read)
    [ERROR FLW-0961] Read-back failed: cre_slice_slow_truncated.lib
    make: *** [mk/handoff.mk:119: handoff-bad] Error 2
+
+HO-4 read a slow slice SPEF cut after 19,999 of its 59,363 nets onto the
+slice netlist, with the same script and settings as the read-back step.
+It parsed, and the annotation check failed it:
+
+.. code-block:: text
+
+   READBACK cre_slice_slow.spef fail 39364 unannotated drivers with loads (39842 unannotated drivers, 39364 of them with a load; 0 partially annotated)
 
 In a trial before HO-1 the slice netlist with supply pins was linked
 through the slow Liberty, which left the four macros' VDD and VSS
@@ -166,9 +177,11 @@ linked against the LEF masters alone.
   are sign-off's (S-SO-11, T-SO-7).
 - The netlists were not compared with the sign-off netlists, and the
   netlists with supply pins were not checked against the layout.
-- Only the Liberty read-back and the checksum check were seen to fail on
-  a bad input (HO-2, HO-3). The checksum check has no bad case under
-  tests/cases, since it needs the whole views folder.
+- Only the Liberty and SPEF read-backs and the checksum check were seen
+  to fail on a bad input (HO-2, HO-4, HO-3). The SPEF and checksum cases
+  are not under tests/cases and have no make target, since they need the
+  slice's views. The LEF, netlist and GDS read-backs were not seen to
+  fail, nor was the count of timer warnings in the read-back logs.
 - The views are those of the routed top of T-RT-4, which does not sign
   off. The top being built now will need ``make handoff`` again on its
   own results.
