@@ -90,15 +90,19 @@ def mode(values):
 # -----------------------------------------------------------------------------
 def lattices(centres):
     """Splits strap centres into sets at one pitch each: the commonest gap
-    first, on the residue that most centres share, then what is left."""
+    first, on the grid that most centres share, then what is left."""
     centres = sorted(centres)
     if len(centres) < MIN_PITCHED:
         return [(centres, None)]
     pitch = mode(round(b - a, 3) for a, b in zip(centres, centres[1:]))
-    residue = mode(round((centre - centres[0]) % pitch, 3) % round(pitch, 3) for centre in centres)
-    on = [centre for centre in centres
-          if min(abs((centre - centres[0] - residue) % pitch), pitch - abs((centre - centres[0] - residue) % pitch)) < 0.002]
-    rest = [centre for centre in centres if centre not in on]
+    origin = centres[0] + mode(round((centre - centres[0]) % pitch, 3) % round(pitch, 3) for centre in centres)
+
+    def on_grid(centre):
+        step = (centre - origin) % pitch
+        return min(step, pitch - step) < 0.002
+
+    on = [centre for centre in centres if on_grid(centre)]
+    rest = [centre for centre in centres if not on_grid(centre)]
     if len(on) < MIN_PITCHED:
         return [(centres, None)]
     return [(on, pitch)] + (lattices(rest) if rest else [])

@@ -81,7 +81,7 @@ def collect(arguments):
     os.makedirs(arguments.out, exist_ok=True)
     copied = 0
     for entry in plan(arguments):
-        if entry["source"] is None or (arguments.level and entry["level"] != arguments.level):
+        if entry["source"] is None:
             continue
         check.require_file(entry["source"], entry["kind"])
         shutil.copyfile(entry["source"], os.path.join(arguments.out, entry["name"]))
@@ -305,7 +305,6 @@ def main():
     parser.add_argument("step", choices=("collect", "model-sdc", "gds", "verdicts", "manifest"))
     parser.add_argument("--out", required=True, help="hand-off folder, or the SDC written by model-sdc")
     parser.add_argument("--work", default="build/handoff_work", help="logs and read-back results")
-    parser.add_argument("--level", choices=LEVELS, help="collect one level only")
     parser.add_argument("--slice-views", default="build/cre_slice/views")
     parser.add_argument("--slice-results", default="build/cre_slice/results")
     parser.add_argument("--top-results", default="build/cre_top/results")
