@@ -202,7 +202,7 @@ HO-1       hand-off views         8e3fd4f (32)  -519.5      n/a          n/a    
 HO-2       hand-off bad Liberty   8e3fd4f       n/a         n/a          n/a         n/a          n/a         fails as meant    handoff.rst
 HO-3       hand-off changed view  008813f       n/a         n/a          n/a         n/a          n/a         fails as meant    handoff.rst
 HO-4       hand-off cut SPEF      8e3fd4f       n/a         n/a          n/a         n/a          n/a         fails as meant    handoff.rst
-GD-1       grid description       008813f (32)  n/a         n/a          n/a         n/a          n/a         41 strap sets     handoff.rst
+GD-1       grid description       ebc2787 (32)  n/a         n/a          n/a         n/a          n/a         41 strap sets     handoff.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the

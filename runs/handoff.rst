@@ -29,7 +29,7 @@ HO-3   ``make handoff-manifest`` with one byte-changed view in     008813f  1   
        place of those the top was built with
 HO-4   the netlist and SPEF read-back of ``make handoff`` on a     8e3fd4f  3        22 s
        slice SPEF cut after 19,999 of its 59,363 nets
-GD-1   ``make grid-description``                                   008813f  1        9 s
+GD-1   ``make grid-description``                                   ebc2787  1        9 s
 =====  ==========================================================  =======  =======  =========
 
 The steps of HO-1 took the times below, from its times file.
@@ -106,8 +106,7 @@ open timing of the routed top, which the models carry:
    fast     worst slack max -110.59   worst slack min -320.55
 
 The slow setup figure is sign-off's -519.5 ps (T-SO-7). The hold figures
-come from the flow constraints, which time the TAP's paths under ``clk`` as
-well, and are not sign-off figures.
+come from the flow constraints alone and are not sign-off figures.
 
 
 3. Read-back
@@ -158,9 +157,8 @@ It parsed, and the annotation check failed it:
 
 In a trial before HO-1 the slice netlist with supply pins was linked
 through the slow Liberty, which left the four macros' VDD and VSS
-unconnected, since the
-kit's macro model has no supply pins (STA-0201). That netlist is therefore
-linked against the LEF masters alone.
+unconnected, since the kit's macro model has no supply pins (STA-0201).
+That netlist is therefore linked against the LEF masters alone.
 
 
 4. What was not checked
@@ -210,7 +208,9 @@ Slice M6 over macros            offset 3.213 um          half the pin pitch past
 Rails M1, M2                    0.018 um, 0.540 um       0.018, pitch 0.54                     yes
 Top M7 width, offsets           0.544, 2.000, 2.640 um   0.544, offset 2.000, spacing 0.096    yes
 Top M7 column pairs             169.776 um pitch         slice column pitch                    yes
-Top M8 width                    1.250 um, 2.700 pitch    half of 5.4, less 0.1 spacing         yes
+Top M6 offsets VSS, VDD         1.593, 1.977 um          on the slice pins (1.593 in a slice)  yes
+Top M8 width, pitch             1.250, 2.700 um          pitch 5.4 / 2, width 2.7 / 2 - 0.1    yes
+Top M8 offset VSS               1.110 um                 pair gap midway between slice pins    yes
 Top M9 width, pitch, offset     2.000, 4.200, 1.000 um   2.0, 4.2, offset 1.000                yes
 Top cut pitch V6, V7, V8        0.078, 0.078, 0.114 um   -cut_pitch 0.078, 0.078, 0.114        yes
 Bumps                           14 x 6, 42 VDD, 42 VSS   50 um pitch, 25 um pads (config.mk)   yes
@@ -218,6 +218,7 @@ Bumps                           14 x 6, 42 VDD, 42 VSS   50 um pitch, 25 um pads
 
 The slice's VSS has two more M5 straps over the macros than its VDD, the
 straps that macro_straps.tcl adds near each macro's centre line where no
-strap of that net lies within 0.2 um. The offsets of the top's M6 and M8
-follow from the slices' pins and were checked only against each other
-(VDD lies one width and one spacing above VSS).
+strap of that net lies within 0.2 um. The top's M6 and M8 offsets were
+worked out from the lowest slice pins (slice origin at y 55.080 um) as the
+top's pdn.tcl computes them. The via counts, the rails' cuts at the macros
+and the bump map were not cross-checked.
