@@ -202,6 +202,11 @@ RF-1       facts of T-GR-13       317846f (33)  -244.9      -24.2        +10.6  
 SO-SIZE-1  size, new lock         aaa5c07       n/a         n/a          n/a         n/a          n/a         126,480 cells     top_closure.rst
 MM-1       Murphi, one thread     e234d2f       n/a         n/a          n/a         n/a          n/a         5,050,119, 346 s  model_slice_symmetry.rst
 MM-2       make model             37d5a71 (34)  n/a         n/a          n/a         n/a          n/a         1,262,556, 107 s  model_slice_symmetry.rst
+HO-1       hand-off views         8e3fd4f (35)  -519.5      n/a          n/a         n/a          n/a         1.56 GB, 839 s    handoff.rst
+HO-2       hand-off bad Liberty   8e3fd4f       n/a         n/a          n/a         n/a          n/a         fails as meant    handoff.rst
+HO-3       hand-off changed view  008813f       n/a         n/a          n/a         n/a          n/a         fails as meant    handoff.rst
+HO-4       hand-off cut SPEF      8e3fd4f       n/a         n/a          n/a         n/a          n/a         fails as meant    handoff.rst
+GD-1       grid description       ebc2787 (35)  n/a         n/a          n/a         n/a          n/a         41 strap sets     handoff.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -330,6 +335,10 @@ hold +5.2 ps).
 model's banks and rows as scalarsets, every verifier on one thread; states
 and time of the slice model, whose mutants and the job model are in the
 record.
+
+(35) On the slice of S-ECO-4 and the routed top of T-RT-4, given as make
+variables; HO-1's WNS is the top's slow timing model session on its own
+extracted parasitics.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run
