@@ -270,5 +270,8 @@ rumur (Debian) for `make model`.
 | `make signoff` | both levels to GDS (`make signoff-build`), `signoff run` on the slice and then on the top, and the project's own scripts; it takes hours and runs outside CI (MS-1: 2 h 52 min with every build stage reused) |
 | `make signoff-build` | the build stages alone, slice then top; each runs only when its key has changed (`scripts/stage.py`: content of its inputs, command, thread count, tool versions, the stage before), and its stamp in build/stages/ names the commit and wall time it was built on; `make -n signoff-build` lists which stages would run |
 | `make signoff-scripts-bad` | each own script on its bad input, which must fail |
+| `make handoff` | both levels' hand-off views (GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists with and without supply pins, the mode SDCs) in build/handoff with a manifest of checksums, each view read back by OpenROAD or KLayout; inputs as `HANDOFF_*` make variables (HO-1: 14 min) |
+| `make handoff-bad` | the hand-off's read-back on a truncated Liberty, which must fail (HO-2) |
+| `make grid-description` | doc/grid_description.rst, the per-layer grid of both levels read from their routed databases (GD-1) |
 
 CI (`.ci/run`) calls `make test`.
