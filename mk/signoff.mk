@@ -61,10 +61,13 @@ BUILD_STAGES := slice-synth slice-floorplan slice-place slice-cts slice-route sl
                 slice-sources top-synth top-floorplan top-place top-cts top-route top-finish
 STAGE_STAMPS       ?= $(FLOW_BUILD)/stages
 # The slice's stages read its own RTL folders, so that a change to the top's
-# RTL alone leaves the slice built.
-SLICE_STAGE_INPUTS := rtl/common rtl/slice rtl/mem designs/cre_slice.json constraints/cre_slice_flow.sdc \
+# RTL alone leaves the slice built. Of each design description they read the
+# part that the flow uses (scripts/flow_sources.py), since the slice's bench
+# lists the top's RTL too.
+FLOW_SOURCES       := $(STAGE_STAMPS)/sources
+SLICE_STAGE_INPUTS := rtl/common rtl/slice rtl/mem $(FLOW_SOURCES)/cre_slice.json constraints/cre_slice_flow.sdc \
                       flow/cre_slice flow/common mk/flow.mk $(FLOW_HOME)/scripts
-TOP_STAGE_INPUTS   := rtl design.json constraints/cre_top_flow.sdc flow/cre_top flow/common mk/top.mk \
+TOP_STAGE_INPUTS   := rtl $(FLOW_SOURCES)/cre_top.json constraints/cre_top_flow.sdc flow/cre_top flow/common mk/top.mk \
                       $(FLOW_HOME)/scripts
 
 # Thread counts are pinned, since a run repeats exactly only at the same
@@ -75,6 +78,9 @@ SLICE_CORES ?= 10
 TOP_CORES   ?= 12
 
 signoff-build:
+	mkdir -p $(FLOW_SOURCES) && \
+	$(PYTHON) scripts/flow_sources.py designs/cre_slice.json $(FLOW_SOURCES)/cre_slice.json && \
+	$(PYTHON) scripts/flow_sources.py design.json $(FLOW_SOURCES)/cre_top.json && \
 	previous=; for stage in $(BUILD_STAGES); do \
 	    case $$stage in \
 	        slice-*) inputs="$(SLICE_STAGE_INPUTS)"; cores=$(SLICE_CORES);; \
