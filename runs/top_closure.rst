@@ -183,3 +183,46 @@ top's scan flops are now threaded by clock branch first and by location
 within each (``flow/cre_top/scan_stitch.tcl``). The contribution capture
 flops stay at their pins; their buffers follow from the clock depth of
 section 4.
+
+7. Trials on global routes
+==========================
+
+Each trial ran placement (or the tree) to the global route with its hold
+repairs, on the slice views of the signed-off slice (S-SO-11), and was read
+by ``route_facts.tcl`` one corner a session. Figures at slow unless named;
+``route_gate.py`` judged each.
+
+=====  ==========================================================  ==========  ==========  ==========  =============  ==========
+Run    Change from T-GR-13's flow                                  WNS (ps)    TNS (ns)    Endpoints   Hold buffers   Gate misses
+=====  ==========================================================  ==========  ==========  ==========  =============  ==========
+RF-1   none (T-GR-13)                                              -244.9      -24.2       655         11,847         setup, 18 slews
+GK-1   cells off the slice rows, clock nets on M5 to M7,            -232.6      -20.3       668         11,666         setup, hold -6.9 ps
+       test_mode repaired on global routes                                                                           at fast, 35 slews
+GK-2   GK-1 and the top's scan flops threaded by clock branch      -228.9      -55.7       1,123       7,245          setup, 27 slews
+GK-3   GK-2's placement, clock wires estimated on M6               -278.3      -50.5       1,059       7,034          setup, 31 slews
+=====  ==========================================================  ==========  ==========  ==========  =============  ==========
+
+Moving the cells off the slice rows took the legalizer's largest move from
+53.5 um to 3.2 um (GK-1, placement), and the buffers that had stood in the
+gaps now stand in the channel and the band. The chains still cross the
+south row on M7 no more often than before (22 of 524 returns). Read on
+slice 1's return, the global router now runs the net from a channel
+buffer along the channel on M2 and down the next gap on M3, though the
+same length over the slice on M7 is free: with the gaps open, it takes the
+lower layers. Clock nets on M5 to M7 made the global-route hold repair at
+fast small (480 buffers against 3,989 in T-GR-13), since the tree's routes
+now match the estimates that it was balanced on.
+
+Threading the scan flops by clock branch cut the drain's scan-input hold
+buffers from 5,307 to 669 (GK-2). The total fell by 38%, but the ingress's
+contribution capture flops took 3,513 (from 2,002): in that placement the
+tree reached them up to 190 ps after the mean register, against which the
+ports' budgets count, and one path carries nine hold buffers (270 ps)
+ahead of its capture flop, which then misses setup by 47.5 ps (GK-2, path
+to ``u_ingress.p0_payload[114]``). The capture registers' clock arrival
+against the mean is therefore the cause of both their hold buffers and
+their setup misses, and of the port-register skew that sign-off judges.
+
+Estimating the clock wires on M6 (GK-3) made the tree no shallower (mean
+register arrival 687.5 ps against 680.7 ps, five delay buffers against six
+at the root) and spread it wider, so it is not kept.
