@@ -216,8 +216,9 @@ now match the estimates that it was balanced on.
 Threading the scan flops by clock branch cut the drain's scan-input hold
 buffers from 5,307 to 669 (GK-2). The total fell by 38%, but the ingress's
 contribution capture flops took 3,513 (from 2,002): in that placement the
-tree reached them up to 190 ps after the mean register, against which the
-ports' budgets count, and one path carries nine hold buffers (270 ps)
+tree reached the ingress's registers at 687.6 to 916.7 ps, up to about
+230 ps after the drain's mean of 676.0 ps, while the ports' budgets count
+from the mean register, and one path carries nine hold buffers (270 ps)
 ahead of its capture flop, which then misses setup by 47.5 ps (GK-2, path
 to ``u_ingress.p0_payload[114]``). The capture registers' clock arrival
 against the mean is therefore the cause of both their hold buffers and
