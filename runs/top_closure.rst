@@ -227,3 +227,9 @@ their setup misses, and of the port-register skew that sign-off judges.
 Estimating the clock wires on M6 (GK-3) made the tree no shallower (mean
 register arrival 687.5 ps against 680.7 ps, five delay buffers against six
 at the root) and spread it wider, so it is not kept.
+
+The tree builder's level balancing across clock gates (``-balance_levels``,
+GK-5, on GK-1's placement) built the same tree: 17 delay buffers taken out,
+a mean register arrival of 546.1 ps ahead of the root delay and six root
+delay buffers, as in GK-1. The run was stopped after the tree and the
+option is not kept.
