@@ -58,3 +58,4 @@ unit-test:
 -include mk/flow.mk
 -include mk/top.mk
 -include mk/signoff.mk
+-include mk/bist.mk

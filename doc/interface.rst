@@ -268,7 +268,11 @@ whose strobe is set. A read returns the register as it stood at the
 edge as the read is not seen. The B response of every write is given only
 after the write has acted, so a read accepted at or after the B handshake
 sees it. For JOB_OPEN that means after the open has been decided, and
-OPEN_RESULT then holds its outcome. ``irq`` is a flop on ``clk_reg`` equal to the OR of DONE and
+OPEN_RESULT then holds its outcome. For DONE it means that the bits clear
+at the second ``clk_reg`` edge after the later of the AW and W handshakes,
+which is the first edge at which the B handshake can complete, so a read
+whose AR handshake is at an earlier edge returns them as they stood before
+the write. ``irq`` is a flop on ``clk_reg`` equal to the OR of DONE and
 IRQ_ENABLE bit by bit, and follows them one ``clk_reg`` edge later. It is
 held low while the register reset is asserted (section 8).
 

@@ -151,6 +151,9 @@ module cre_top_tb;
   int          errors    = 0;
   longint      cycle     = 0;
 
+  // A tester stops clk, at its low level, while tck runs
+  bit          clk_stopped = 1'b0;
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 40)
@@ -173,7 +176,11 @@ module cre_top_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($urandom(seed));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk || !clk_stopped)
+        clk = ~clk;
+    end
   end
 
   initial begin
@@ -1041,6 +1048,40 @@ module cre_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Clocks taken in turn
+  // ---------------------------------------------------------------------------
+  // While clocks_in_turn is set, no tck edge may come within a clk period of
+  // a clk edge, nor a clk edge within a tck period of a tck edge.
+  bit      clocks_in_turn = 1'b0;
+  realtime last_clk_edge  = -1000.0;
+  realtime last_tck_edge  = -1000.0;
+
+  always @(posedge clk) begin
+    if (clocks_in_turn && $realtime - last_tck_edge < 2.0 * TCK_HALF)
+      fail("clk edge within a tck period of a tck edge while the clocks are taken in turn");
+    last_clk_edge = $realtime;
+  end
+
+  always @(posedge tck) begin
+    if (clocks_in_turn && $realtime - last_clk_edge < period_ns)
+      fail("tck edge within a clk period of a clk edge while the clocks are taken in turn");
+    last_tck_edge = $realtime;
+  end
+
+  // Stops clk low after its next falling edge, then waits a tck period. The
+  // plusarg clk_free keeps clk running, a bad input for the check above.
+  task automatic stop_clk();
+    @(posedge clk);
+    clk_stopped = !$test$plusargs("clk_free");
+    #(period_ns + 2.0 * TCK_HALF);
+  endtask
+
+  task automatic start_clk();
+    #(2.0 * TCK_HALF);
+    clk_stopped = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Start-up
   // ---------------------------------------------------------------------------
   task automatic power_on();
@@ -1641,6 +1682,87 @@ module cre_top_tb;
       fail($sformatf("irq %s: expected %b, seen %b", when, expected, irq));
   endtask
 
+  // A DONE write whose AW and W handshakes share clk_reg edge 0 clears its
+  // bits at edge 2, the first edge at which its B handshake can complete
+  // (Interface Specification, section 5.1). A DONE read with its AR handshake
+  // at edge read_edge returns the bit set when read_edge is below 2, and irq
+  // falls after edge 3. The plusarg done_clear_edge moves the expected edge.
+  task automatic done_clear_case(int job, int read_edge);
+    int          clear_edge = 2;
+    bit          aw_done    = 1'b0;
+    bit          ar_done    = 1'b0;
+    int          b_edge     = -1;
+    int          r_edge     = -1;
+    bit          fire_write;
+    bit          fire_ar;
+    bit          fire_b;
+    bit          fire_r;
+    logic [31:0] data;
+    logic        irq_before;
+    void'($value$plusargs("done_clear_edge=%d", clear_edge));
+    axi_acquire();
+    reg_edge();
+    axi_awaddr  = ADDR_DONE;
+    axi_awvalid = 1'b1;
+    axi_wdata   = 32'd1 << job;
+    axi_wstrb   = 4'hF;
+    axi_wvalid  = 1'b1;
+    axi_bready  = 1'b1;
+    axi_araddr  = ADDR_DONE;
+    axi_rready  = 1'b1;
+
+    // The port's outputs come from clk_reg flops, so the values seen just
+    // after an edge are those that the next edge samples.
+    for (int edge_index = 0; edge_index < 8; edge_index++) begin
+      axi_arvalid = !ar_done && edge_index >= read_edge;
+      fire_write  = axi_awvalid && axi_awready === 1'b1 && axi_wvalid && axi_wready === 1'b1;
+      fire_ar     = axi_arvalid && axi_arready === 1'b1;
+      fire_b      = aw_done && axi_bvalid === 1'b1;
+      fire_r      = ar_done && axi_rvalid === 1'b1;
+      data        = axi_rdata;
+      irq_before  = irq;
+      if (edge_index == 0 && !fire_write)
+        fail("DONE clear case: the port did not take AW and W at the first edge");
+      if (irq_before !== (edge_index <= clear_edge + 1))
+        fail($sformatf("DONE clear of job %0d: irq %b before clk_reg edge %0d, expected %b", job, irq_before,
+                       edge_index, edge_index <= clear_edge + 1));
+      reg_edge();
+      if (fire_write) begin
+        aw_done     = 1'b1;
+        axi_awvalid = 1'b0;
+        axi_wvalid  = 1'b0;
+        axi_wait_b  = 1'b1;
+      end
+      if (fire_ar) begin
+        ar_done     = 1'b1;
+        axi_arvalid = 1'b0;
+        axi_wait_r  = 1'b1;
+      end
+      if (fire_b && b_edge < 0) begin
+        b_edge      = edge_index;
+        axi_bready  = 1'b0;
+        axi_wait_b  = 1'b0;
+      end
+      if (fire_r && r_edge < 0) begin
+        r_edge      = edge_index;
+        axi_rready  = 1'b0;
+        axi_wait_r  = 1'b0;
+        if (data[job] !== (read_edge < clear_edge))
+          fail($sformatf("DONE read with AR at clk_reg edge %0d of a clear of job %0d: bit %b, expected %b",
+                         read_edge, job, data[job], read_edge < clear_edge));
+      end
+    end
+    axi_arvalid = 1'b0;
+    axi_bready  = 1'b0;
+    axi_rready  = 1'b0;
+    if (b_edge != clear_edge)
+      fail($sformatf("DONE clear of job %0d: B handshake at clk_reg edge %0d, expected %0d", job, b_edge, clear_edge));
+    if (r_edge < 0)
+      fail($sformatf("DONE read with AR at clk_reg edge %0d got no response", read_edge));
+    job_done[job] = 1'b0;
+    axi_lock = 1'b0;
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [1:0]  response;
@@ -1840,6 +1962,23 @@ module cre_top_tb;
       res_mode = 0;
       reg_write(ADDR_DONE, 32'h0000_1000);
     end
+
+    // The clk_reg edge at which a DONE clear acts, seen by reads accepted at
+    // each edge from the write's handshake on and by irq
+    for (int k = 0; k < 4; k++) begin
+      open_ok(20 + k, 1'b1, 120 + k, 1, 1);
+      push_beat(make_header(20 + k, 1'b1, 0, 8'hFF), payload_f64(-4, 4));
+    end
+    wait_ctb_empty();
+    wait_results();
+    for (int k = 0; k < 4; k++) begin
+      reg_write(ADDR_IRQ_ENABLE, 32'd1 << (20 + k));
+      check_irq($sformatf("before the timed DONE clear of job %0d", 20 + k));
+      done_clear_case(20 + k, k);
+      check_irq($sformatf("after the timed DONE clear of job %0d", 20 + k));
+    end
+    reg_write(ADDR_IRQ_ENABLE, 32'd0);
+    reg_check(ADDR_DONE, done_mask(), 32'hFFFF_FFFF, "DONE after the timed clears");
 
     // JOB_OPEN takes its format from byte 1 with only the byte 0 strobe
     reg_write(ADDR_JOB_BASE, {7'd0, 9'd2, 8'd0, 8'd200});
@@ -2221,6 +2360,44 @@ module cre_top_tb;
     tap_dr(34, 64'd0, status);
   endtask
 
+  // A tester's run: tck loads MBIST_START with clk stopped, then clk runs
+  // alone for a span and tck reads MBIST_STATUS with clk stopped, until the
+  // run is done or the clk budget (plusarg bist_clk_budget) is spent. A run
+  // takes about 1,300 clk cycles, so the first read must find it busy.
+  localparam int BIST_SPAN = 256;
+
+  task automatic bist_by_tap_in_turns(logic [31:0] expected_map, string how);
+    logic [63:0] status;
+    int          budget = 4096;
+    int          spans  = 0;
+    void'($value$plusargs("bist_clk_budget=%d", budget));
+    stop_clk();
+    clocks_in_turn = 1'b1;
+    tap_reset();
+    tap_ir(IR_MBIST_START);
+    tap_dr(1, 64'h1, status);
+    tap_ir(IR_MBIST_STATUS);
+    do begin
+      start_clk();
+      step(BIST_SPAN);
+      stop_clk();
+      tap_dr(34, 64'd0, status);
+      spans++;
+      if (spans == 1 && status[1:0] !== 2'b01)
+        fail($sformatf("MBIST_STATUS %s after %0d clk cycles: %h, expected busy", how, BIST_SPAN, status[33:0]));
+    end while (status[1] !== 1'b1 && spans * BIST_SPAN < budget);
+    if (status[1:0] !== 2'b10)
+      fail($sformatf("BIST %s not done within %0d clk cycles: MBIST_STATUS %h", how, spans * BIST_SPAN, status[33:0]));
+    else if (status[33:2] !== expected_map)
+      fail($sformatf("MBIST_STATUS %s: fail map %h, expected %h", how, status[33:2], expected_map));
+    $display("BIST %s: done within %0d clk cycles, MBIST_STATUS %h", how, spans * BIST_SPAN, status[33:0]);
+    tap_ir(IR_MBIST_START);
+    tap_dr(1, 64'h0, status);
+    tap_ir(IR_IDCODE);
+    start_clk();
+    clocks_in_turn = 1'b0;
+  endtask
+
   // Starts during a run are ignored, and a start from both sources at once
   // gives one run
   task automatic test_bist_starts();
@@ -2351,6 +2528,16 @@ module cre_top_tb;
     wait_results();
 
     test_bist_starts();
+
+    // A tester's run through the TAP, then traffic again after a core reset
+    bist_by_tap_in_turns(32'd0, "by TAP in turns");
+    reg_check(ADDR_STATUS, 32'h5, 32'hFFFF_FFFF, "STATUS after BIST by TAP in turns");
+    reg_check(ADDR_BIST_FAIL, 32'd0, 32'hFFFF_FFFF, "BIST_FAIL after BIST by TAP in turns");
+    core_reset();
+    wait_ready();
+    run_simple_job(7, 1'b1, 96, 16);
+    wait_ctb_empty();
+    wait_results();
   endtask
 
   // ===========================================================================
@@ -2419,6 +2606,10 @@ module cre_top_tb;
     wait_bist_register("run again before reset", fault_map);
     check_tap_status({fault_map, 2'b10}, "after the second run");
 
+    // A third run, by TAP with the clocks in turn
+    bist_by_tap_in_turns(fault_map, "by TAP in turns with a planted fault");
+    reg_check(ADDR_BIST_FAIL, fault_map, 32'hFFFF_FFFF, "BIST_FAIL after the third run");
+
     // A core reset clears the fail bits, and traffic runs again
     core_reset();
     wait_ready();
@@ -2431,23 +2622,86 @@ module cre_top_tb;
   endtask
 
   // ===========================================================================
+  // mbist_register, mbist_tap: one March C- run from one source, with the
+  // planted fault if any, short enough for the final netlists
+  // ===========================================================================
+  // The line starting MBIST RESULT gives both views of the fail map.
+  task automatic report_bist(string source, logic [31:0] fail_register, logic [33:0] tap_status);
+    $display("MBIST RESULT source=%s planted=%08h BIST_FAIL=%08h MBIST_STATUS=%09h", source, fault_map,
+             fail_register, tap_status);
+  endtask
+
+  task automatic check_bist_cleared(string how);
+    core_reset();
+    wait_ready();
+    reg_check(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, {"STATUS after reset, ", how});
+    reg_check(ADDR_BIST_FAIL, 32'd0, 32'hFFFF_FFFF, {"BIST_FAIL after reset, ", how});
+  endtask
+
+  task automatic test_mbist_register();
+    logic [31:0] data;
+    logic [63:0] status;
+    read_planted_fault();
+    reg_check(ADDR_BIST_FAIL, 32'd0, 32'hFFFF_FFFF, "BIST_FAIL before the run");
+    reg_write(ADDR_BIST_CONTROL, 32'h1);
+    wait_bist_register("by register", fault_map);
+    reg_read(ADDR_BIST_FAIL, data);
+
+    // MBIST_STATUS read as a tester would, with clk stopped
+    stop_clk();
+    clocks_in_turn = 1'b1;
+    tap_reset();
+    read_mbist_status(status);
+    tap_ir(IR_IDCODE);
+    start_clk();
+    clocks_in_turn = 1'b0;
+    if (status[33:0] !== {fault_map, 2'b10})
+      fail($sformatf("MBIST_STATUS after BIST by register: %h, expected %h", status[33:0], {fault_map, 2'b10}));
+    report_bist("register", data, status[33:0]);
+    check_bist_cleared("by register");
+  endtask
+
+  task automatic test_mbist_tap();
+    logic [31:0] data;
+    logic [63:0] status;
+    read_planted_fault();
+    bist_by_tap_in_turns(fault_map, "by TAP in turns");
+    reg_check(ADDR_STATUS, {28'd0, fault_map != 32'd0, 3'b101}, 32'hFFFF_FFFF, "STATUS after BIST by TAP");
+    reg_read(ADDR_BIST_FAIL, data);
+    if (data !== fault_map)
+      fail($sformatf("BIST_FAIL after BIST by TAP: %h, expected %h", data, fault_map));
+
+    // The TAP view again, with clk stopped
+    stop_clk();
+    clocks_in_turn = 1'b1;
+    read_mbist_status(status);
+    tap_ir(IR_IDCODE);
+    start_clk();
+    clocks_in_turn = 1'b0;
+    report_bist("tap", data, status[33:0]);
+    check_bist_cleared("by TAP");
+  endtask
+
+  // ===========================================================================
   // Run selection
   // ===========================================================================
   initial begin
     #(0.001);
     power_on();
     case (test_name)
-      "workload":     test_workload();
-      "same_address": test_same_address();
-      "fp32":         test_fp32();
-      "special":      test_special();
-      "lifecycle":    test_lifecycle();
-      "registers":    test_registers();
-      "backpressure": test_backpressure();
-      "resets":       test_resets();
-      "mbist":        test_mbist();
-      "mbist_fault":  test_mbist_fault();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":       test_workload();
+      "same_address":   test_same_address();
+      "fp32":           test_fp32();
+      "special":        test_special();
+      "lifecycle":      test_lifecycle();
+      "registers":      test_registers();
+      "backpressure":   test_backpressure();
+      "resets":         test_resets();
+      "mbist":          test_mbist();
+      "mbist_fault":    test_mbist_fault();
+      "mbist_register": test_mbist_register();
+      "mbist_tap":      test_mbist_tap();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
     wait_ctb_empty();
     wait_results();
