@@ -148,12 +148,43 @@ def sources(arguments, level):
         netlists.insert(0, rvt_copy(arguments.top_netlist, arguments.out))
         rtl = []
     else:
-        # The top's RTL around the slice's netlist
-        rtl = [path for path in design["files"] if not path.startswith("rtl/slice/")]
+        # The top's RTL around the slice's netlist, without the RTL of the
+        # modules that the netlist holds
+        replaced = set()
+        for path in netlists:
+            with open(path) as handle:
+                replaced.update(re.findall(r"^\s*module\s+(\w+)", handle.read(), flags=re.M))
+        rtl = []
+        for path in design["files"]:
+            check.require_file(path, "source")
+            with open(path) as handle:
+                if not replaced & set(re.findall(r"^\s*module\s+(\w+)", handle.read(), flags=re.M)):
+                    rtl.append(path)
     files = rtl + netlists + bench + check.kit_models() + check.kit_models("empty.v")
     for path in files:
         check.require_file(path, "source")
     return files
+
+
+def compile_slow(objects, prefix, min_bytes=20 * 1024 ** 2):
+    """The bench's initial processes come out as one coroutine file of about
+    70 MB, which gcc takes over half an hour to optimize. It runs once, so it
+    moves to the classes that Verilator compiles without optimization."""
+    path = os.path.join(objects, prefix + "_classes.mk")
+    check.require_file(path, "Verilator class list")
+    with open(path) as handle:
+        text = handle.read()
+    moved = []
+    for name in sorted(os.listdir(objects)):
+        stem = name[:-len(".cpp")]
+        if name.endswith(".cpp") and os.path.getsize(os.path.join(objects, name)) >= min_bytes \
+                and f"  {stem} \\\n" in text:
+            text = text.replace(f"  {stem} \\\n", "", 1)
+            text = text.replace("VM_CLASSES_SLOW += \\\n", f"VM_CLASSES_SLOW += \\\n  {stem} \\\n", 1)
+            moved.append(stem)
+    with open(path, "w") as handle:
+        handle.write(text)
+    return moved
 
 
 def build(arguments, level, folder):
@@ -168,9 +199,12 @@ def build(arguments, level, folder):
                "--top-module", BENCH_TOP, "--prefix", "Vbench", "-o", "bench", "-Mdir", objects]
     steps = (("verilate", command + sources(arguments, level)),
              ("compile", ["make", "-s", "-C", objects, "-f", "Vbench.mk", "-j", str(arguments.jobs),
-                          "OPT_FAST=-O1", "OPT_SLOW=-O1", "OPT_GLOBAL=-O1"]))
+                          "OPT_FAST=-O1", "OPT_GLOBAL=-O1"]))
     for step, step_command in steps:
         began = time.monotonic()
+        if step == "compile":
+            for stem in compile_slow(objects, "Vbench"):
+                print(f"compiled without optimization: {stem}.cpp", flush=True)
         check.run(step_command, os.path.join(folder, step + ".log"), arguments.timeout)
         memory = resource.getrusage(resource.RUSAGE_CHILDREN).ru_maxrss / 1024 ** 2
         figures[step] = (time.monotonic() - began, memory)
