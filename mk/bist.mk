@@ -47,14 +47,17 @@ bist-final-bad:
 # last line.
 BENCH_RTL_OUT := $(BIST_OUT)/bench_rtl
 
+# The runs are short, and gcc needs over half an hour to optimize the bench's
+# coroutine file, so nothing is optimized.
+
 bench-rtl-build:
 	mkdir -p $(BENCH_RTL_OUT)
 	verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	    --output-groups $(BIST_JOBS) --output-split-cfuncs 1000 --top-module cre_top_tb --prefix Vbench -o bench \
+	    --top-module cre_top_tb --prefix Vbench -o bench \
 	    -Mdir $(BENCH_RTL_OUT)/obj \
 	    $$($(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
 	    $$(ls $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) > $(BENCH_RTL_OUT)/build.log 2>&1
-	$(MAKE) -s -C $(BENCH_RTL_OUT)/obj -f Vbench.mk -j $(BIST_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	$(MAKE) -s -C $(BENCH_RTL_OUT)/obj -f Vbench.mk -j $(BIST_JOBS) OPT_FAST=-O0 OPT_GLOBAL=-O0 \
 	    > $(BENCH_RTL_OUT)/compile.log 2>&1
 
 bench-checks-bad: bench-rtl-build

@@ -7,7 +7,6 @@ import concurrent.futures
 import json
 import os
 import re
-import resource
 import sys
 import time
 
@@ -28,6 +27,10 @@ FAULTS = (
     (7, 0, "high", 42, 0, 0),
 )
 SOURCES = ("register", "tap")
+# Runs a command and prints the peak memory of its largest process
+PEAK_MEMORY = ("import resource, subprocess, sys; status = subprocess.run(sys.argv[1:]).returncode; "
+               "print('PEAK KB', resource.getrusage(resource.RUSAGE_CHILDREN).ru_maxrss, flush=True); "
+               "sys.exit(status)")
 RESULT = re.compile(r"^MBIST RESULT source=(\w+) planted=([0-9a-fA-F]{8}) BIST_FAIL=([0-9a-fA-Fx]{8}) "
                     r"MBIST_STATUS=([0-9a-fA-Fx]{9})\s*$")
 
@@ -205,9 +208,12 @@ def build(arguments, level, folder):
         if step == "compile":
             for stem in compile_slow(objects, "Vbench"):
                 print(f"compiled without optimization: {stem}.cpp", flush=True)
-        check.run(step_command, os.path.join(folder, step + ".log"), arguments.timeout)
-        memory = resource.getrusage(resource.RUSAGE_CHILDREN).ru_maxrss / 1024 ** 2
-        figures[step] = (time.monotonic() - began, memory)
+        log = check.run([sys.executable, "-c", PEAK_MEMORY] + step_command, os.path.join(folder, step + ".log"),
+                        arguments.timeout)
+        peak = re.findall(r"^PEAK KB (\d+)$", log, flags=re.M)
+        if not peak:
+            raise CheckError(f"no peak memory line in the {step} log")
+        figures[step] = (time.monotonic() - began, int(peak[-1]) / 1024 ** 2)
     binary = os.path.join(objects, "bench")
     check.require_file(binary, "simulation binary")
     return binary, figures
@@ -242,7 +248,7 @@ def body(arguments):
         binary, figures = build(arguments, level, folder)
         for step, (seconds, memory) in figures.items():
             check.figure(f"bist_{level}_{step}_s", f"{seconds:.0f}", "s")
-            check.figure(f"bist_{level}_{step}_peak_gb", f"{memory:.1f}", "GB (largest process so far)")
+            check.figure(f"bist_{level}_{step}_peak_gib", f"{memory:.1f}", "GiB, largest process")
 
         runs = plan(level)
         with concurrent.futures.ThreadPoolExecutor(arguments.parallel) as pool:
