@@ -2631,6 +2631,17 @@ module cre_top_tb;
              fail_register, tap_status);
   endtask
 
+  // MBIST_STATUS read as a tester reads it, with clk stopped
+  task automatic read_mbist_status_in_turn(output logic [63:0] status);
+    stop_clk();
+    clocks_in_turn = 1'b1;
+    tap_reset();
+    read_mbist_status(status);
+    tap_ir(IR_IDCODE);
+    start_clk();
+    clocks_in_turn = 1'b0;
+  endtask
+
   task automatic check_bist_cleared(string how);
     core_reset();
     wait_ready();
@@ -2646,15 +2657,7 @@ module cre_top_tb;
     reg_write(ADDR_BIST_CONTROL, 32'h1);
     wait_bist_register("by register", fault_map);
     reg_read(ADDR_BIST_FAIL, data);
-
-    // MBIST_STATUS read as a tester would, with clk stopped
-    stop_clk();
-    clocks_in_turn = 1'b1;
-    tap_reset();
-    read_mbist_status(status);
-    tap_ir(IR_IDCODE);
-    start_clk();
-    clocks_in_turn = 1'b0;
+    read_mbist_status_in_turn(status);
     if (status[33:0] !== {fault_map, 2'b10})
       fail($sformatf("MBIST_STATUS after BIST by register: %h, expected %h", status[33:0], {fault_map, 2'b10}));
     report_bist("register", data, status[33:0]);
@@ -2670,14 +2673,7 @@ module cre_top_tb;
     reg_read(ADDR_BIST_FAIL, data);
     if (data !== fault_map)
       fail($sformatf("BIST_FAIL after BIST by TAP: %h, expected %h", data, fault_map));
-
-    // The TAP view again, with clk stopped
-    stop_clk();
-    clocks_in_turn = 1'b1;
-    read_mbist_status(status);
-    tap_ir(IR_IDCODE);
-    start_clk();
-    clocks_in_turn = 1'b0;
+    read_mbist_status_in_turn(status);
     report_bist("tap", data, status[33:0]);
     check_bist_cleared("by TAP");
   endtask
