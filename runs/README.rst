@@ -198,6 +198,35 @@ T-CTS-12   top clock tree         d397acb       -38.1       -0.45        +10.1  
 T-GR-13    top GR and repairs     d397acb (31)  -244.9      -24.2        +5.2        0            not run     4,942 buffers     top_signoff_second.rst
 T-RT-5     top detailed route     d397acb       n/a         n/a          n/a         n/a          running     n/a               top_signoff_second.rst
 CI-11      CI, clean clone        4d6efd5       n/a         n/a          n/a         n/a          n/a         passed, 28.6 m    top_signoff_second.rst
+BF-1       BIST top, register     a66d6ad (32)  n/a         n/a          n/a         n/a          n/a         pass, clean       bist_final.rst
+BF-2       BIST top, TAP          a66d6ad (32)  n/a         n/a          n/a         n/a          n/a         pass, clean       bist_final.rst
+BF-3       BIST top, register     a66d6ad (32)  n/a         n/a          n/a         n/a          n/a         pass, s0 b1 high  bist_final.rst
+BF-4       BIST top, TAP          a66d6ad (32)  n/a         n/a          n/a         n/a          n/a         pass, s0 b1 high  bist_final.rst
+BF-5       BIST top, register     a66d6ad (32)  n/a         n/a          n/a         n/a          n/a         pass, s3 b0 low   bist_final.rst
+BF-6       BIST top, TAP          a66d6ad (32)  n/a         n/a          n/a         n/a          n/a         pass, s3 b0 low   bist_final.rst
+BF-7       BIST top, register     a66d6ad (32)  n/a         n/a          n/a         n/a          n/a         pass, s6 b1 low   bist_final.rst
+BF-8       BIST top, TAP          a66d6ad (32)  n/a         n/a          n/a         n/a          n/a         pass, s6 b1 low   bist_final.rst
+BF-9       BIST top, register     a66d6ad (32)  n/a         n/a          n/a         n/a          n/a         pass, s7 b0 high  bist_final.rst
+BF-10      BIST top, TAP          a66d6ad (32)  n/a         n/a          n/a         n/a          n/a         pass, s7 b0 high  bist_final.rst
+BF-11      BIST slice, register   a66d6ad (32)  n/a         n/a          n/a         n/a          n/a         pass, clean       bist_final.rst
+BF-12      BIST slice, TAP        a66d6ad (32)  n/a         n/a          n/a         n/a          n/a         pass, clean       bist_final.rst
+BF-13      BIST slice, register   a66d6ad (32)  n/a         n/a          n/a         n/a          n/a         pass, s0 b1 high  bist_final.rst
+BF-14      BIST slice, TAP        a66d6ad (32)  n/a         n/a          n/a         n/a          n/a         pass, s0 b1 high  bist_final.rst
+BF-15      BIST slice, register   a66d6ad (32)  n/a         n/a          n/a         n/a          n/a         pass, s3 b0 low   bist_final.rst
+BF-16      BIST slice, TAP        a66d6ad (32)  n/a         n/a          n/a         n/a          n/a         pass, s3 b0 low   bist_final.rst
+BF-17      BIST slice, register   a66d6ad (32)  n/a         n/a          n/a         n/a          n/a         pass, s6 b1 low   bist_final.rst
+BF-18      BIST slice, TAP        a66d6ad (32)  n/a         n/a          n/a         n/a          n/a         pass, s6 b1 low   bist_final.rst
+BF-19      BIST slice, register   a66d6ad (32)  n/a         n/a          n/a         n/a          n/a         pass, s7 b0 high  bist_final.rst
+BF-20      BIST slice, TAP        a66d6ad (32)  n/a         n/a          n/a         n/a          n/a         pass, s7 b0 high  bist_final.rst
+BF-21      RTL bench, top         e234d2f (33)  n/a         n/a          n/a         n/a          n/a         13 of 15          bist_final.rst
+BF-22      RTL bench, top         c3571e5       n/a         n/a          n/a         n/a          n/a         15 of 15          bist_final.rst
+BF-23      RTL bench, slice       c3571e5       n/a         n/a          n/a         n/a          n/a         14 of 14          bist_final.rst
+BF-24      bench bad inputs       c3571e5       n/a         n/a          n/a         n/a          n/a         3 of 3 fail       bist_final.rst
+BF-25      BIST script bad input  c3571e5       n/a         n/a          n/a         n/a          n/a         fails, 3 misses   bist_final.rst
+BF-26      BIST top build trial   e234d2f       n/a         n/a          n/a         n/a          n/a         stopped, 27 GB    bist_final.rst
+BF-27      slice mutants, cover   c3571e5       n/a         n/a          n/a         n/a          n/a         28/30, 17/20      bist_final.rst
+BF-28      top mutants, cover     c3571e5       n/a         n/a          n/a         n/a          n/a         28/30, 18/20      bist_final.rst
+BF-29      BIST top, make target  49d6cfa (32)  n/a         n/a          n/a         n/a          n/a         10 of 10 pass     bist_final.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -313,6 +342,15 @@ slow; no repair or route after it.
 (31) Global route, route_repair.tcl and route_hold.tcl at fast and then
 slow, each session on global-route parasitics: setup at slow, hold at
 fast (+10.6 ps at slow); 941 repair and 4,001 hold buffers.
+
+(32) On the final netlists of T-RT-4 (top) and of the slice that S-SO-11
+signed off; level "top" has both netlists, level "slice" the top's RTL
+around the slice's netlist. The size column gives the result and the
+planted fault (slice, bank, word).
+
+(33) Working tree on e234d2f with the first form of the bench change, in
+a copy beside ``../shared/lock``; the fault is in the record. BF-22 to
+BF-24 ran the same way on the content of c3571e5.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run
