@@ -27,6 +27,7 @@ FAULTS = (
     (7, 0, "high", 42, 0, 0),
 )
 SOURCES = ("register", "tap")
+
 # Runs a command and prints the peak memory of its largest process
 PEAK_MEMORY = ("import resource, subprocess, sys; status = subprocess.run(sys.argv[1:]).returncode; "
                "print('PEAK KB', resource.getrusage(resource.RUSAGE_CHILDREN).ru_maxrss, flush=True); "
