@@ -59,3 +59,4 @@ unit-test:
 -include mk/top.mk
 -include mk/signoff.mk
 -include mk/handoff.mk
+-include mk/bist.mk

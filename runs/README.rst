@@ -207,6 +207,35 @@ HO-2       hand-off bad Liberty   8e3fd4f       n/a         n/a          n/a    
 HO-3       hand-off changed view  008813f       n/a         n/a          n/a         n/a          n/a         fails as meant    handoff.rst
 HO-4       hand-off cut SPEF      8e3fd4f       n/a         n/a          n/a         n/a          n/a         fails as meant    handoff.rst
 GD-1       grid description       ebc2787 (35)  n/a         n/a          n/a         n/a          n/a         41 strap sets     handoff.rst
+BF-1       BIST top, register     a66d6ad (36)  n/a         n/a          n/a         n/a          n/a         pass, clean       bist_final.rst
+BF-2       BIST top, TAP          a66d6ad (36)  n/a         n/a          n/a         n/a          n/a         pass, clean       bist_final.rst
+BF-3       BIST top, register     a66d6ad (36)  n/a         n/a          n/a         n/a          n/a         pass, s0 b1 high  bist_final.rst
+BF-4       BIST top, TAP          a66d6ad (36)  n/a         n/a          n/a         n/a          n/a         pass, s0 b1 high  bist_final.rst
+BF-5       BIST top, register     a66d6ad (36)  n/a         n/a          n/a         n/a          n/a         pass, s3 b0 low   bist_final.rst
+BF-6       BIST top, TAP          a66d6ad (36)  n/a         n/a          n/a         n/a          n/a         pass, s3 b0 low   bist_final.rst
+BF-7       BIST top, register     a66d6ad (36)  n/a         n/a          n/a         n/a          n/a         pass, s6 b1 low   bist_final.rst
+BF-8       BIST top, TAP          a66d6ad (36)  n/a         n/a          n/a         n/a          n/a         pass, s6 b1 low   bist_final.rst
+BF-9       BIST top, register     a66d6ad (36)  n/a         n/a          n/a         n/a          n/a         pass, s7 b0 high  bist_final.rst
+BF-10      BIST top, TAP          a66d6ad (36)  n/a         n/a          n/a         n/a          n/a         pass, s7 b0 high  bist_final.rst
+BF-11      BIST slice, register   a66d6ad (36)  n/a         n/a          n/a         n/a          n/a         pass, clean       bist_final.rst
+BF-12      BIST slice, TAP        a66d6ad (36)  n/a         n/a          n/a         n/a          n/a         pass, clean       bist_final.rst
+BF-13      BIST slice, register   a66d6ad (36)  n/a         n/a          n/a         n/a          n/a         pass, s0 b1 high  bist_final.rst
+BF-14      BIST slice, TAP        a66d6ad (36)  n/a         n/a          n/a         n/a          n/a         pass, s0 b1 high  bist_final.rst
+BF-15      BIST slice, register   a66d6ad (36)  n/a         n/a          n/a         n/a          n/a         pass, s3 b0 low   bist_final.rst
+BF-16      BIST slice, TAP        a66d6ad (36)  n/a         n/a          n/a         n/a          n/a         pass, s3 b0 low   bist_final.rst
+BF-17      BIST slice, register   a66d6ad (36)  n/a         n/a          n/a         n/a          n/a         pass, s6 b1 low   bist_final.rst
+BF-18      BIST slice, TAP        a66d6ad (36)  n/a         n/a          n/a         n/a          n/a         pass, s6 b1 low   bist_final.rst
+BF-19      BIST slice, register   a66d6ad (36)  n/a         n/a          n/a         n/a          n/a         pass, s7 b0 high  bist_final.rst
+BF-20      BIST slice, TAP        a66d6ad (36)  n/a         n/a          n/a         n/a          n/a         pass, s7 b0 high  bist_final.rst
+BF-21      RTL bench, top         e234d2f (37)  n/a         n/a          n/a         n/a          n/a         13 of 15          bist_final.rst
+BF-22      RTL bench, top         c3571e5       n/a         n/a          n/a         n/a          n/a         15 of 15          bist_final.rst
+BF-23      RTL bench, slice       c3571e5       n/a         n/a          n/a         n/a          n/a         14 of 14          bist_final.rst
+BF-24      bench bad inputs       c3571e5       n/a         n/a          n/a         n/a          n/a         3 of 3 fail       bist_final.rst
+BF-25      BIST script bad input  c3571e5       n/a         n/a          n/a         n/a          n/a         fails, 3 misses   bist_final.rst
+BF-26      BIST top build trial   e234d2f       n/a         n/a          n/a         n/a          n/a         stopped, 27 GB    bist_final.rst
+BF-27      slice mutants, cover   c3571e5       n/a         n/a          n/a         n/a          n/a         28/30, 17/20      bist_final.rst
+BF-28      top mutants, cover     c3571e5       n/a         n/a          n/a         n/a          n/a         28/30, 18/20      bist_final.rst
+BF-29      BIST top, make target  49d6cfa (36)  n/a         n/a          n/a         n/a          n/a         10 of 10 pass     bist_final.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -339,6 +368,15 @@ record.
 (35) On the slice of S-ECO-4 and the routed top of T-RT-4, given as make
 variables; HO-1's WNS is the top's slow timing model session on its own
 extracted parasitics.
+
+(36) On the final netlists of T-RT-4 (top) and of the slice that S-SO-11
+signed off; level "top" has both netlists, level "slice" the top's RTL
+around the slice's netlist. The size column gives the result and the
+planted fault (slice, bank, word).
+
+(37) Working tree on e234d2f with the first form of the bench change, in
+a copy beside ``../shared/lock``; the fault is in the record. BF-22 to
+BF-24 ran the same way on the content of c3571e5.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run
