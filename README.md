@@ -199,19 +199,13 @@ Open:
 
 These were found by the bench, the models, the scripts or by reading, and
 are not yet mended:
-- BIST is tested against a failing macro: the macro model plants a stuck
-  read-data bit from a plusarg, and two bench runs check that STATUS,
-  BIST_FAIL and MBIST_STATUS name the failing macro (B-8). They pass on
-  the slice's netlists (S-GS-2), on the top's synthesized netlist (T-GS-1)
-  and, in sign-off's gate simulation, on the final netlist of the routed
-  top T-RT-4 from four start states each (T-SO-7). The collar fail bit
+- BIST names the failing macro, not the row or bit. The collar fail bit
   stuck at 0 in a macro without a planted fault survives the mutant draw
-  (M-T-4).
-- DROPPED wrapping needs 2^32 beats and is not run. The exact cycle in
-  which a DONE clear acts is not specified, so the bench checks only that
-  a done bit never returns from set to clear.
-- The bench runs `tck` and `clk` together in its TAP steps, although a
-  tester takes them in turn.
+  (M-T-4, BF-28).
+- DROPPED wrapping needs 2^32 beats and is not run.
+- If a tester leaves MBIST_START at 1 and writes 1 again with `clk`
+  stopped, no BIST run starts, since the core acts on a rising start; the
+  interface does not say so and no run tests it.
 - A reset of one domain alone from power-on leaves the `clk_reg` divider
   unknown in a four-state simulation, so the specification requires both
   resets together at power-on (section 4.2). Icarus cannot compile the
@@ -270,6 +264,8 @@ rumur (Debian) for `make model`.
 | `make signoff` | both levels to GDS (`make signoff-build`), `signoff run` on the slice and then on the top, and the project's own scripts; it takes hours and runs outside CI (MS-1: 2 h 52 min with every build stage reused) |
 | `make signoff-build` | the build stages alone, slice then top; each runs only when its key has changed (`scripts/stage.py`: content of its inputs, command, thread count, tool versions, the stage before), and its stamp in build/stages/ names the commit and wall time it was built on; `make -n signoff-build` lists which stages would run |
 | `make signoff-scripts-bad` | each own script on its bad input, which must fail |
+| `make bist-final` | memory BIST on the final netlists of both levels: a clean run and four planted faults in different slices, banks and words, each from the register port and from the TAP with `tck` and `clk` taken in turn (BF-1 to BF-20) |
+| `make bist-final-bad`, `make bench-checks-bad` | the BIST script and the bench's new checks on bad inputs, which must fail (BF-24, BF-25) |
 | `make handoff` | both levels' hand-off views (GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists with and without supply pins, the mode SDCs) in build/handoff with a manifest of checksums, each view read back by OpenROAD or KLayout; inputs as `HANDOFF_*` make variables (HO-1: 14 min) |
 | `make handoff-bad` | the hand-off's read-back on a truncated Liberty, which must fail (HO-2) |
 | `make grid-description` | doc/grid_description.rst, the per-layer grid of both levels read from their routed databases (GD-1) |
