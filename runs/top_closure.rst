@@ -233,3 +233,13 @@ GK-5, on GK-1's placement) built the same tree: 17 delay buffers taken out,
 a mean register arrival of 546.1 ps ahead of the root delay and six root
 delay buffers, as in GK-1. The run was stopped after the tree and the
 option is not kept.
+
+Cutting every lower layer of the three inner gaps to a fifth of its
+capacity over their whole height (GK-4, on GK-1's tree, with slew and load
+repaired again after the hold repair) left the global route with overflow
+after its 30 extra rounds, and the route stopped (GRT-0116). The last
+congestion report holds only horizontal overflows of one track, all where
+the row channel crosses a gap (for example 191.52 to 192.09 um across,
+162.45 to 163.02 um up): the cut had also taken the channel's own tracks
+there. The next trial (GK-6) cuts only M3 and M5, and only beside the
+slice rows.
