@@ -25,7 +25,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
     NUM_CORES=$(NUM_CORES) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: top-synth top-views top-floorplan top-place top-place-report top-cts top-clock-report top-route top-finish top-bumps top-clean
+.PHONY: top-synth top-views top-floorplan top-place top-place-report top-cts top-clock-report top-global-route top-route top-finish top-bumps top-clean
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -88,12 +88,15 @@ top-clock-report:
 	    REPORT_CORNER=$(REPORT_CORNER)
 
 # Global route, then hold repair on its parasitics one corner a session
-# (route_hold.tcl), then the detailed route.
-top-route:
+# (route_hold.tcl), then the detailed route. Ideas are judged on the global
+# route alone (top-global-route).
+top-route: top-global-route
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-global-route:
 	$(TOP_FLOW) do-5_1_grt
 	$(TOP_FLOW) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/cre_top/route_hold.tcl RUN_LOG_NAME_STEM=5_1_hold_fast
 	$(TOP_FLOW) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/cre_top/route_hold.tcl RUN_LOG_NAME_STEM=5_1_hold_slow
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-finish:
 	$(TOP_FLOW) do-finish do-gds

@@ -2,6 +2,7 @@
 # clock_balance.tcl  Gated branches trimmed, slices fed to their latency
 # -----------------------------------------------------------------------------
 set block  [ord::get_db_block]
+source [file join $::env(TOP_FLOW_DIR) clear_gaps.tcl]
 set buffer [lindex $::env(CTS_BUF_LIST) 0]
 
 proc ::sta_pin {iterm} {
@@ -284,6 +285,7 @@ foreach half {0 1} {
         lappend feeds $south_pin $column_buffer $north_pin $north
     }
 }
+clear_gaps
 detailed_placement
 estimate_parasitics -placement
 
@@ -375,6 +377,7 @@ foreach {pin feed} $feeds {
     puts [format "  %-24s %2d delay cells, arrival %7.1f ps, due %7.1f ps" \
         [[$pin getInst] getName] $count [clock_arrival $pin] $target]
 }
+clear_gaps
 detailed_placement
 estimate_parasitics -placement
 

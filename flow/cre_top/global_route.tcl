@@ -13,3 +13,8 @@ set_global_routing_layer_adjustment M7 0.0
 # rule off and started over (runs T-GR-5 and T-GR-7); at 85% it ended with
 # no overflow after 13 rounds (run T-GR-8).
 set_global_routing_layer_adjustment M2-M6 0.15
+
+# The clock nets take M5 to M7, at 12 to 19 ohm/um against M4's 20: on M4
+# and below the slices' branch took 60 to 90 ps for each 100 um leg at SS
+# (run T-GR-13).
+set_routing_layers -clock M5-M7

@@ -8,6 +8,7 @@
 # (run T-CTS-7). REPAIR_STEPS names what this session repairs: setup, hold or
 # both. The database 4_1_cts.odb is read and written in place.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join $::env(TOP_FLOW_DIR) clear_gaps.tcl]
 if {[llength $::env(CORNERS)] != 1} {
     utl::error FLW 961 "repair_corner.tcl wants one corner, not '$::env(CORNERS)'."
 }
@@ -38,6 +39,7 @@ foreach step $::env(REPAIR_STEPS) {
         default { utl::error FLW 962 "Unknown repair step '$step'." }
     }
 }
+clear_gaps
 detailed_placement
 check_placement -verbose
 

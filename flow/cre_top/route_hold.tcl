@@ -9,6 +9,7 @@
 # register clock mixes their latencies (run T-CTS-7). The nets it changes are
 # routed again, and the database 5_1_grt.odb is read and written in place.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join $::env(TOP_FLOW_DIR) clear_gaps.tcl]
 if {[llength $::env(CORNERS)] != 1} {
     utl::error FLW 971 "route_hold.tcl wants one corner, not '$::env(CORNERS)'."
 }
@@ -34,6 +35,7 @@ puts "setup violating endpoints: [sta::endpoint_violation_count max]"
 
 global_route -start_incremental
 repair_timing_helper -hold
+clear_gaps
 detailed_placement
 global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_$::env(CORNERS).rpt

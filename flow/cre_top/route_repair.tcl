@@ -11,10 +11,24 @@
 # both corners loaded, where the register clock mixes their latencies (runs
 # T-CTS-7, HT-1); repair_design touches no hold path. The nets it changes
 # are routed again, and the guides written again for the detailed route.
+source [file join $::env(TOP_FLOW_DIR) clear_gaps.tcl]
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/route_repair_before.rpt
+
+# test_mode is static in every mode but must meet the slew limit all the
+# same; its net reached 883 ps at slice 3's pin on global routes (run
+# T-GR-13), since the flow SDC holds it by case analysis and the resizer
+# skips a constant net. As at placement (test_mode.tcl), the case analysis
+# is lifted and the clock multiplexer freed for this repair alone.
+unset_case_analysis [get_ports test_mode]
+set clock_root [[lindex [[[ord::get_db_block] findBTerm clk] getNet] getITerms] 0] getInst]
+$clock_root setDoNotTouch 0
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
+source [file join $::env(TOP_FLOW_DIR) clock_root.tcl]
+
 global_route -start_incremental
+clear_gaps
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair.rpt
 estimate_parasitics -global_routing

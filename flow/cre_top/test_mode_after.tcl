@@ -5,3 +5,7 @@
 # could buffer the test_mode net into its select pin. It must still be one
 # cell that drives the whole core tree.
 source [file join $::env(TOP_FLOW_DIR) clock_root.tcl]
+
+# Buffers of the resize step off the slice rows, ahead of legalization
+source [file join $::env(TOP_FLOW_DIR) clear_gaps.tcl]
+clear_gaps
