@@ -21,7 +21,7 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/r
 # skips a constant net. As at placement (test_mode.tcl), the case analysis
 # is lifted and the clock multiplexer freed for this repair alone.
 unset_case_analysis [get_ports test_mode]
-set clock_root [[lindex [[[ord::get_db_block] findBTerm clk] getNet] getITerms] 0] getInst]
+set clock_root [[lindex [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] 0] getInst]
 $clock_root setDoNotTouch 0
 repair_design_helper
 set_case_analysis 0 [get_ports test_mode]
