@@ -35,6 +35,11 @@ puts "setup violating endpoints: [sta::endpoint_violation_count max]"
 
 global_route -start_incremental
 repair_timing_helper -hold
+
+# Hold buffers and the moves of legalization leave a few slews over the
+# limit (run GK-1: 24 pins at slow after the last session), which the
+# route gate refuses, so slew and load are repaired once more.
+repair_design_helper
 clear_gaps
 detailed_placement
 global_route -end_incremental \
