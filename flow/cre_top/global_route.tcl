@@ -21,28 +21,32 @@ set_routing_layers -clock M5-M7
 
 # Through the gaps between the slice columns, the north row's nets ran down
 # M3 beside the slices rather than across them on M7 (run GK-1: 22 of 524
-# return chains crossed the south row). Each gap keeps a fifth of its lower
-# layers' capacity, for the nets that end in it and the clock's riser.
+# return chains crossed the south row). Beside each slice row, each gap keeps
+# a fifth of its vertical layers' capacity, for the nets that end in it and
+# the clock's riser. Where the row channel crosses a gap, the channel keeps
+# its tracks: with the whole gap cut, its horizontal runs overflowed there
+# (run GK-4).
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set columns {}
-set bottom 1e12
-set top    -1e12
+set rows {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "cre_slice"} continue
     set box [$inst getBBox]
     dict set columns [$box xMin] [$box xMax]
-    set bottom [expr {min($bottom, [$box yMin])}]
-    set top    [expr {max($top, [$box yMax])}]
+    dict set rows [$box yMin] [$box yMax]
 }
 set edges [lsort -integer [dict keys $columns]]
 for {set index 1} {$index < [llength $edges]} {incr index} {
     set left  [dict get $columns [lindex $edges [expr {$index - 1}]]]
     set right [lindex $edges $index]
-    set region [lmap value [list $left $bottom $right $top] {expr {double($value) / $units}}]
-    foreach layer {M2 M3 M4 M5 M6} {
-        set_global_routing_region_adjustment $region -layer $layer -adjustment 0.8
+    dict for {bottom top} $rows {
+        set region [lmap value [list $left $bottom $right $top] {expr {double($value) / $units}}]
+        foreach layer {M3 M5} {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment 0.8
+        }
+        puts [format "Gap %.3f to %.3f um, %.3f to %.3f um: M3 and M5 at a fifth of their capacity" \
+            {*}[lmap position {0 2 1 3} {lindex $region $position}]]
     }
-    puts [format "Gap %.3f to %.3f um: lower layers at a fifth of their capacity" \
-        [lindex $region 0] [lindex $region 2]]
 }
+
