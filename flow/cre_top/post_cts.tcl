@@ -11,6 +11,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(TOP_FLOW_DIR)/clock_balance.tcl
+source $::env(TOP_FLOW_DIR)/scan_restitch.tcl
 
 # The port budgets count from the mean arrival of the finished tree.
 read_sdc $::env(FLOW_SDC)
