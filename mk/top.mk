@@ -25,7 +25,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
     NUM_CORES=$(NUM_CORES) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: top-synth top-views top-floorplan top-place top-place-report top-cts top-clock-report top-global-route top-route top-finish top-bumps top-clean
+.PHONY: top-synth top-views top-floorplan top-place top-place-report top-cts top-clock-report top-global-route top-route-gate top-route top-finish top-bumps top-clean
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -89,9 +89,29 @@ top-clock-report:
 
 # Global route, then hold repair on its parasitics one corner a session
 # (route_hold.tcl), then the detailed route. Ideas are judged on the global
-# route alone (top-global-route).
-top-route: top-global-route
+# route alone (top-global-route). The detailed route starts only from a
+# global route that the gate passes (scripts/route_gate.py): no overflow,
+# setup within 20 ps of met and no hold, slew, capacitance or fanout miss
+# at either corner, since T-RT-5 spent four hours routing a top that
+# missed setup by 245 ps. ROUTE_GATE=0 routes all the same, for a hand-off
+# from the best database.
+ROUTE_GATE ?= 1
+
+top-route:
+	$(MAKE) top-global-route
+	$(MAKE) top-route-gate
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-route-gate:
+	for corner in slow fast; do \
+	    $(TOP_FLOW) CORNERS=$$corner FACTS_DIR=$(TOP_BUILD)/facts/$$corner run \
+	        RUN_SCRIPT=$(CURDIR)/scripts/route_facts.tcl RUN_LOG_NAME_STEM=facts_$$corner || exit 1; \
+	done
+	python3 scripts/route_gate.py --facts $(TOP_BUILD)/facts --route-log $(TOP_BUILD)/logs/5_1_grt.log \
+	    --congestion $(TOP_BUILD)/reports/congestion_post_hold_fast.rpt \
+	    $(TOP_BUILD)/reports/congestion_post_hold_slow.rpt \
+	    $(TOP_BUILD)/reports/congestion_post_route_repair.rpt \
+	    || test "$(ROUTE_GATE)" = 0
 
 top-global-route:
 	$(TOP_FLOW) do-5_1_grt
