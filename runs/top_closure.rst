@@ -243,3 +243,67 @@ the row channel crosses a gap (for example 191.52 to 192.09 um across,
 162.45 to 163.02 um up): the cut had also taken the channel's own tracks
 there. The next trial (GK-6) cuts only M3 and M5, and only beside the
 slice rows.
+
+GK-6 cut only M3 and M5 of the gaps beside the slice rows and repaired slew
+and load again after the hold repair. The kernel stopped it for memory in
+its global-route repair, beside the slice's grid stage, and it has no
+figures. GK-7 ran the same flow with the top's scan flops threaded again by
+clock leaf once the tree was built (``scan_restitch.tcl``), from GK-1's
+placement:
+
+========================================  ==========  ==========
+Figure at slow, global routes             GK-1        GK-7
+========================================  ==========  ==========
+setup WNS                                 -232.6 ps   -272.0 ps
+setup TNS                                 -20.3 ns    -50.2 ns
+setup endpoints                           668         715
+hold buffers in all                       11,666      7,644
+of them on the drain's scan inputs        5,307       1,328
+hold buffers of the tree's repair         7,147       3,828
+slew or load violations, slow and fast    24, 11      6, 4
+return chains crossing on M7              22 of 524   64 of 524
+M7 use in the global route                2.27%       6.54%
+========================================  ==========  ==========
+
+The cut gaps send three times as many return chains across the south row
+on M7, with no overflow, but setup read worse: slice 1's ``ret_high[16]``
+now passes two buffers of about 200 ps each (``wire28804``, ``place22966``)
+on its way to ``u_drain.lane_in_high[80]`` (-272.0 ps). Which of the two
+changes costs the setup was not separated, since GK-6 was lost. Threading
+by leaf after the tree halves the hold buffers of the tree's repair and cuts
+the drain's scan-input buffers by three quarters without moving any cell,
+and the repair after the hold repair leaves a tenth of the slews. The flow
+keeps these two and not the gap cut (commit 5f97566); the route gate
+judges the next build's global route before its detailed route.
+
+8. Where the top stands
+=======================
+
+No trial comes near the route gate: the best global route (GK-1) misses
+setup by 232.6 ps at slow, on the returns into the drain lanes and on the
+drain and update controls into the north row. The slice built with the
+top's budgets (runs/slice_budgets.rst) leaves its returns about 250 ps
+earlier, which these trials, built on the earlier slice's views, do not
+yet show. The north row's staging registers are written and reviewed on
+the RTL but are not in the design yet (section 9).
+
+9. Staging registers for the north row
+======================================
+
+With setup still 232.6 ps short on global routes after the changes above,
+staging registers for the north row's buses were written in the top's RTL
+(a stage for each north slice on the update and drain bus, the credit
+return, the return pop and data, the BIST controls and fail bits and the
+slice reset, with three hold entries, eleven credits for north slices and
+a three-entry return buffer beside the drain). On the RTL the top bench
+passes 15 of 15 runs (419.2 Gb/s), the slice bench 14 of 14, coverage
+stays at 100% and the mutant bars are met (28 of 30, 19 of 20), the
+latency script gives 13 cycles in the south row and 14 in the north, and
+``make model`` passes (runs RS-1 to RS-11). A reviewer with no part in the
+change read it against the requirements and the specification and found
+no function fault, but two medium findings (the row channel holds about
+470 um2 of rows a column against 254 um2 of stage logic before scan and
+repair, and no bench run resets the core or starts BIST while a stage
+holds bundles) and three low ones. The change is therefore not in the
+design: its placement has to be decided and its reset case added before
+it is built and judged on a global route.
