@@ -236,6 +236,19 @@ BF-26      BIST top build trial   e234d2f       n/a         n/a          n/a    
 BF-27      slice mutants, cover   c3571e5       n/a         n/a          n/a         n/a          n/a         28/30, 17/20      bist_final.rst
 BF-28      top mutants, cover     c3571e5       n/a         n/a          n/a         n/a          n/a         28/30, 18/20      bist_final.rst
 BF-29      BIST top, make target  49d6cfa (36)  n/a         n/a          n/a         n/a          n/a         10 of 10 pass     bist_final.rst
+GK-1       top GR trial           317846f (38)  -232.6      -20.3        +11.0       0            not run     11,666 hold bufs  top_closure.rst
+GK-2       top GR trial           317846f (38)  -228.9      -55.7        +11.8       0            not run     7,245 hold bufs   top_closure.rst
+GK-3       top GR trial           317846f (38)  -278.3      -50.5        +16.7       0            not run     7,034 hold bufs   top_closure.rst
+GK-4       top GR trial           317846f (38)  n/a         n/a          n/a         1 a gcell    not run     GRT-0116          top_closure.rst
+GK-5       top CTS trial          317846f (38)  n/a         n/a          n/a         not routed   not run     stopped           top_closure.rst
+GK-6       top GR trial           317846f (38)  n/a         n/a          n/a         n/a          not run     killed, memory    top_closure.rst
+GK-7       top GR trial           317846f (38)  -272.0      -50.2        +13.2       0            not run     7,644 hold bufs   top_closure.rst
+S-SYN-13   slice synthesis        0f6ea05       n/a         n/a          n/a         n/a          n/a         72,289 cells      slice_budgets.rst
+S-PL-11    slice placement        0f6ea05       n/a         n/a          n/a         not routed   not run     16,689 um2 die    slice_budgets.rst
+S-CTS-13   slice clock tree       0f6ea05       +2.6        0            +20.0       not routed   not run     n/a               slice_budgets.rst
+S-RT-13    slice detailed route   0f6ea05       n/a         n/a          n/a         0            0           3,761 s           slice_budgets.rst
+S-ECO-5    slice ECO              6943dde (39)  +1.9        0            +20.0       0            0           2,577 nets        slice_budgets.rst
+S-SO-12    slice sign-off         6943dde (39)  +12.3       0            +16.0       0            0           28 pass, record   slice_budgets.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -377,6 +390,17 @@ planted fault (slice, bank, word).
 (37) Working tree on e234d2f with the first form of the bench change, in
 a copy beside ``../shared/lock``; the fault is in the record. BF-22 to
 BF-24 ran the same way on the content of c3571e5.
+
+(38) Working trees on that commit with the flow changes named in the
+record, on the slice views of S-SO-11 and the top's synthesis and
+floorplan of T-GR-13's build; figures read by route_facts.tcl one corner a
+session, setup at slow and hold at slow (GK-1's hold at fast -6.9 ps on
+two endpoints).
+
+(39) The slice stages of 0f6ea05 (stamped S-SYN-13 to S-RT-13 and the grid
+stage), then the ECO, final stage and views run again outside the stage
+stamps with the ECO script of 6943dde; signed off from main on the same
+files.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run

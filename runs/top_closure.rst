@@ -299,7 +299,8 @@ a three-entry return buffer beside the drain). On the RTL the top bench
 passes 15 of 15 runs (419.2 Gb/s), the slice bench 14 of 14, coverage
 stays at 100% and the mutant bars are met (28 of 30, 19 of 20), the
 latency script gives 13 cycles in the south row and 14 in the north, and
-``make model`` passes (runs RS-1 to RS-11). A reviewer with no part in the
+``make model`` passes (runs RS-1 to RS-11, recorded with the change on the
+branch ``stage``). A reviewer with no part in the
 change read it against the requirements and the specification and found
 no function fault, but two medium findings (the row channel holds about
 470 um2 of rows a column against 254 um2 of stage logic before scan and
