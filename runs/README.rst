@@ -239,7 +239,7 @@ BF-29      BIST top, make target  49d6cfa (36)  n/a         n/a          n/a    
 GK-1       top GR trial           317846f (38)  -232.6      -20.3        +11.0       0            not run     11,666 hold bufs  top_closure.rst
 GK-2       top GR trial           317846f (38)  -228.9      -55.7        +11.8       0            not run     7,245 hold bufs   top_closure.rst
 GK-3       top GR trial           317846f (38)  -278.3      -50.5        +16.7       0            not run     7,034 hold bufs   top_closure.rst
-GK-4       top GR trial           317846f (38)  n/a         n/a          n/a         1 a gcell    not run     GRT-0116          top_closure.rst
+GK-4       top GR trial           317846f (38)  n/a         n/a          n/a         overflow     not run     GRT-0116          top_closure.rst
 GK-5       top CTS trial          317846f (38)  n/a         n/a          n/a         not routed   not run     stopped           top_closure.rst
 GK-6       top GR trial           317846f (38)  n/a         n/a          n/a         n/a          not run     killed, memory    top_closure.rst
 GK-7       top GR trial           317846f (38)  -272.0      -50.2        +13.2       0            not run     7,644 hold bufs   top_closure.rst
