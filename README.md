@@ -16,23 +16,20 @@ BIST and the test access port.
 four register-file macros stacked in pairs against the west and east
 edges, the pins along the south edge.*
 
-The design is **not signed off**: the slice is, the top is not. The RTL
-is frozen. `make signoff` has run end to end on commit 4a5bbf5 (run MS-1,
-2026-12-25): every build stage of both levels was reused from its stamp,
-and `signoff run` and the project's own scripts ran on the results. The
-slice's run ends in **SIGNOFF PASS** (S-SO-11: 27 checks, setup +9.2 ps,
-hold +0.5 ps, drop 0.36%); the top's in SIGNOFF FAIL with setup -519.5 ps
-at SS, hold -80 ps in func and -656 ps in shift, clock skew and slew,
-signal slew on 1,176 pins and its cell count open (T-SO-6, and T-SO-7, the
-same files signed off again after the slice's run so that the top counts
-the slices' power: drop 1.01% on VDD and 1.03% on VSS against 1.7%, drc
-and lvs clean). Every miss is in `signoff/pending` with its figure and
-cause; record: runs/top_signoff_second.rst. The causes of the top's
-setup and hold misses were found on global routes, and the fixes (the
-north row's clock fed along the channel, slew and hold repair on global
-routes one corner a session, the TAP's clock delayed to the core's in
-shift) are in the flow from commit 05d8e27 on, tried on trial databases
-(GJ-3, GJ-4, GH-1, GH-2, TT-1) but not yet built through to a routed top.
+The design is **not signed off**. The slice passes every sign-off check
+under the current locked limits except the run-record comparison, which
+moved with this pass's intended changes (S-SO-12 on the slice rebuilt with
+the top's port budgets: setup +12.3 ps, hold +16.0 ps at FF, drop 0.37%,
+die 16,689 um2 within its 16,700 um2 goal; its recording run is S-SO-13).
+The top does not sign off: its last whole run (T-SO-7, on the routed top
+of T-RT-4 and commit 4a5bbf5) missed setup by 519.5 ps at SS, hold in
+func and shift, clock skew and slew and signal slew, while drc, lvs, ir
+(1.01% and 1.03% against 1.7%) and levels passed. It has not been routed
+again: the best global route of this pass reads -232.6 ps at SS (GK-1, on
+the earlier slice's views), and the flow now refuses to start the
+detailed route until the global route passes a gate (setup within 20 ps,
+no hold, slew or load miss). Every miss is in `signoff/pending` with its
+figure and cause; records: runs/top_closure.rst, runs/slice_budgets.rst.
 
 <img src="runs/cre_top_route_fourth.png" width="720" alt="cre_top after routing">
 
@@ -52,10 +49,10 @@ its commit and record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 937.5 MHz at SS | +9.2 ps setup at SS, every mode, SIGNOFF PASS, on the slice of commit 9969369 (make signoff on 4a5bbf5) | S-SO-11, S-SO-10 |
-| Core clock, top | 937.5 MHz at SS | -519.5 ps routed (802 endpoints; the slice clock branch's north leg and long nets round the slices); -38.1 ps after the tree of the next build, not routed | T-SO-7, T-CTS-12 |
+| Core clock, slice | 937.5 MHz at SS | +12.3 ps setup at SS, every mode, with the top's port budgets (every check passes but the run record); +9.2 ps and SIGNOFF PASS on the earlier slice | S-SO-12, S-SO-11 |
+| Core clock, top | 937.5 MHz at SS | -519.5 ps routed (802 endpoints); -232.6 ps on the global routes of this pass's best flow, not routed (the north row's nets run round the south row) | T-SO-7, GK-1 |
 | Placed setup slack, both levels | no worse than -53 ps | slice +58.8 ps (met), top -60.0 ps (missed by 7 ps) | S-PL-10, T-PL-9 |
-| Hold, both corners | met | slice +0.5 ps at FF (S-SO-11); top -80.0 ps in func at FF (714 endpoints), -655.6 ps in shift at SS from the TAP into its synchronizer (T-SO-7) | S-SO-11, T-SO-7 |
+| Hold, both corners | met | slice +16.0 ps at FF (S-SO-12, against +0.5 ps in S-SO-11); top -80.0 ps in func at FF (714 endpoints), -655.6 ps in shift at SS from the TAP into its synchronizer (T-SO-7) | S-SO-12, T-SO-7 |
 | Throughput, random FP64, fan-in 2 | at least 400 Gb/s | 419.1 Gb/s | B-9 |
 | Same-accumulator update interval | at most 16 cycles | 9 cycles | B-9 |
 | Port to write-back latency | at most 16 cycles | 14 cycles by design (section 2.1 of the specification); 13 measured on the frozen RTL (make signoff's own run failed to build, SO-LAT-1) | SO-LAT-2 |
@@ -71,7 +68,7 @@ its commit and record.
 | Mutants, top | 85% of all, 70% of control | 28 of 30, 18 of 20 | M-T-4 |
 | Mutants, slice | 85% of all, 70% of control | 28 of 30, 17 of 20 (93.3%, 85.0%) | M-S-5, S-SO-9 |
 | Coverage, lines and branches | 90% | 100% at both levels after one exclusion with its reason | C-T-5, S-SO-9 |
-| Static IR drop | 0.45% slice, 1.7% top | slice 0.355% (S-SO-11); top 1.01% on VDD and 1.03% on VSS with each slice at its own run's 63.14 mW, on the rebuilt grid (T-SO-7) | S-SO-11, T-SO-7 |
+| Static IR drop | 0.45% slice, 1.7% top | slice 0.37% (S-SO-12); top 1.01% on VDD and 1.03% on VSS with each slice at its own run's 63.14 mW, on the rebuilt grid (T-SO-7) | S-SO-12, T-SO-7 |
 
 The first estimates (25,000 cells a slice, 14,500 of the top's own, about
 215,000 placed) came before the datapath was written. Synthesis of the
@@ -84,116 +81,108 @@ with 6 the design would still be about 2.6 times the first estimate, with
 
 ## Status
 
-The RTL was frozen on commit 5d65f48, after the changes that the layout
-and script runs of this pass called for: one clock gate per lane group and
-the clock multiplexer as a kit cell (top clock tree), a joint reset at
-power-on (four-state check), and assertions that wait for a full reset
-(gate simulation from random starts). The last of these touched only
-assertions, so the slice's layout (synthesis on 6940e87's RTL, flow of
-ff2bd7d) still matches the frozen RTL (S-RTL-1); the slice built again
-through the keyed stages reads the frozen RTL itself (S-SYN-11, S-SYN-12).
-The macro model, which is among the bench's files, changed after the
-freeze so that Icarus can run it.
+The RTL was frozen on commit 5d65f48 and is unchanged in this pass.
+`make signoff` ran end to end on commit 4a5bbf5 (MS-1): the slice signed
+off (S-SO-11), the top did not (T-SO-7); records
+runs/top_signoff_second.rst and earlier.
 
-This pass (runs/top_signoff_second.rst) ran `make signoff` end to end on
-commit 4a5bbf5 (MS-1, started 2026-12-25 04:20 UTC): the 15 build stages
-were reused from their stamps (a clean build to GDS took about 2.5 h for
-the slice and 4 h for the top, runs S-SYN-12 to T-RT-4), then the bump
-table check, `signoff run` on both levels side by side (slice 32.6 min,
-top 68.5 min) and the own scripts (about 1.9 h, most of it flat timing).
-The slice signs off (S-SO-11). The top's run beside the slice's found no
-run of the slice's own for its levels check and so counted no slice
-power; the top was signed off again alone after it (T-SO-7), which gives
-its power (578 mW) and drop, and `make signoff` now signs the slice off
-first. The latency script failed to build in MS-1, since the RTL's clock
-multiplexer is made of kit cells whose models it did not read; fixed, it
-measures 13 cycles (SO-LAT-2). The top was then built again through the
-keyed stages with the fixes of the top's setup, hold, slew and tck skew
-(build of commit d397acb's content, which main carries from 4d6efd5 on):
-after the tree -38.1 ps setup and +10.1 ps hold at placement estimates
-(T-CTS-12); on global routes, after slew repair (596 slew misses to 17)
-and hold repair one corner a session (4,001 buffers), -244.9 ps setup at
-slow over 655 endpoints (-24.2 ns) and no hold miss at either corner
-(T-GR-13), against -523 ps on the global routes of the top that MS-1
-signed off. Its detailed route (T-RT-5) was running when this was
-written (17,120 violations after its third pass, 5,178 late in the
-fourth, more than T-RT-4's 14,991 and 1,248). CI on commit 4d6efd5 (CI-11, clean clone, empty HOME, 4 cores
-beside the build) passed in 28.6 minutes; later commits change records
-and this file only.
+This pass (runs/top_closure.rst, runs/slice_budgets.rst) worked on the
+top's closure under locked limits that now carry the cell ceilings of the
+frozen RTL's counts and die-area goals for both levels:
+- The top's global route of the previous build (T-GR-13) was read by a new
+  script, `scripts/route_facts.tcl` (RF-1): worst paths, clock arrival by
+  sink group, the north row's net chains and their M7 use (18 of 524
+  return chains cross the south row), and hold buffers by the first pin
+  they serve (11,847, 5,371 of them on the drain's scan inputs).
+- The slice was rebuilt with the top's port budgets by pin group (a 60 fF
+  load and 60% of the period outside for the returns, 65% for the drain,
+  update-row and memory-test controls), 20 ps of hold margin and an
+  outline held within the die-area goal (S-SYN-13 to S-ECO-5), and signed
+  off under the new limits (S-SO-12: 28 checks pass, setup +12.3 ps, hold
+  +16.0 ps at FF; only the run-record comparison failed, since its
+  figures moved with the change, and S-SO-13 records them). The slice's
+  routed ECO now recovers from a pin that loses its access point
+  (DRT-1231), which stopped its first attempt.
+- The top's flow moves cells off the slice rows before each legalization,
+  routes its clock nets on M5 to M7, repairs `test_mode`'s slew on global
+  routes with its case analysis lifted, repairs slew once more after the
+  hold repair, and threads the top's scan flops again by clock leaf once
+  the tree is built; a route gate (`scripts/route_gate.py`) stops the
+  detailed route of a global route that misses setup by more than 20 ps
+  or has any hold, slew or load miss. Judged on global routes on the
+  earlier slice's views (GK-1 to GK-7): setup -232.6 ps at best (GK-1),
+  hold buffers from 11,847 to 7,644 and slew or load misses at slow from
+  18 to 6 (GK-7); a cut
+  of the gaps' vertical tracks sent three times as many returns across on
+  M7 but read worse setup and is not kept.
+- Staging registers for the north row were written in the top's RTL,
+  passed the benches, mutants, coverage, latency and models, and were
+  read by a reviewer with no part in them; two medium findings (room in
+  the row channel, a reset case with held bundles) keep them out of the
+  design for now (runs/top_closure.rst, section 9).
+- Hand-off and release work: `make handoff` with every view read back
+  (HO-1, on T-RT-4), the per-layer grid description (GD-1), memory BIST on
+  the final netlists of both levels from the register port and from the
+  TAP with the clocks taken in turn (`make bist-final`, BF-1 to BF-20), the
+  DONE clear's edge in the interface and the bench, integration notes
+  (doc/integration.rst), and the slice's Murphi model under five minutes
+  on one thread (MM-2).
+
+The build stages now hash only the part of each design description that
+the flow reads, so a bench list no longer rebuilds the layout.
 
 Closed:
-- Specification, interface and review table (doc/), with the slice and die
-  outlines held as goals from freeze on (specification, section 8).
+- Specification, interface, integration notes and review table (doc/),
+  with the corrected sizes and the slice and die outlines held as goals.
 - RTL of both levels at full size, with the project's own model of
   `fakeregfile_128x64`, which can plant a stuck bit for the BIST test.
-- Self-checking top-level bench with eleven runs, all passing on RTL and,
-  at the slice level, on the slice's synthesized and final netlists
-  (S-SO-6); unit bench of the compensated adder and of the renormalizer
-  lane at depths 2 and 5; mutant bars met at both levels; coverage 100%
-  after one exclusion. CI runs the bench, mutants and coverage.
+- Self-checking top-level bench, all runs passing on RTL and at the slice
+  level on the slice's netlists; clocks taken in turn in the BIST runs and
+  the DONE clear's edge checked; unit benches; mutant bars met at both
+  levels; coverage 100% after one exclusion. CI runs the bench, mutants
+  and coverage.
 - Python reference model with its tests; Murphi models of the slice
-  pipeline and the job lifecycle (`make model`, outside CI).
-- Constraints for `func`, `shift` and `mbist` at both levels.
-- Slice: floorplan at 54% with scan counted, placement, clock tree with the
-  macros on the register tree, global and detailed route with no violation
-  (S-RT-4), a scripted timing ECO on the routed database (`make slice-eco`,
-  S-ECO-1), GDS, views for the top one corner a session, and a grid stage
-  on the routed database that adds straps over the macros (`make
-  slice-grid`, S-ECO-2), each macro clock pin on a buffer of its own and
-  `repair_design` in the ECO. Built through the keyed stages from commit
-  9969369's slice inputs, its whole sign-off run ends in SIGNOFF PASS
-  (S-SO-10, commit 4322575).
-- `make signoff` end to end on a committed state (MS-1, commit 4a5bbf5):
-  both levels' build stages, the bump table check, a whole sign-off run
-  of each level and the own scripts. Slice: SIGNOFF PASS (S-SO-11).
-- Top: placed, its tree built, globally routed without overflow and
-  routed with no violation on the rebuilt grid (T-FP-12 to T-RT-4), GDS
-  with the slices merged, and whole sign-off runs (T-SO-6 in make
-  signoff, T-SO-7 after the slice's run) in which lock, design, bench,
-  coverage, mutants, gate simulation, equivalence, RTL match, structure,
-  crossings, placement, grid, macros, routing, drc, lvs, power, corners,
-  parasitics, ir (1.01% and 1.03% against 1.7%), levels, sdc, constrained,
-  exceptions and goals pass.
+  pipeline and the job lifecycle (`make model`, outside CI), each under
+  five minutes on one thread.
+- Constraints for `func`, `shift` and `mbist` at both levels, with the
+  slice's port budgets by pin group.
+- Slice: built through the keyed stages to GDS with its routed ECO and
+  grid stage, its views for the top one corner a session; every sign-off
+  check but the run record passes under the current limits (S-SO-12).
+- `make signoff` end to end on a committed state (MS-1, commit 4a5bbf5).
+- Top: placed, its tree built, routed with no violation on the rebuilt
+  grid (T-RT-4), GDS with the slices merged, and whole sign-off runs
+  (T-SO-6, T-SO-7) in which drc, lvs, ir, levels and most other checks
+  pass.
+- Memory BIST on the final netlists (BF-1 to BF-20), the hand-off views
+  (HO-1) and the grid description (GD-1), each on the last routed top.
 - The project's own scripts under `make signoff`, each seen to fail on a
-  bad input (`make signoff-scripts-bad`). On the final files of MS-1: scan
-  shift through both slice chains and all eight top chains (SO-SCAN-6,
-  SO-SCAN-7), SLVT share of both levels (SO-SLVT-4), floorplan figures
-  (SO-FP-3), four-state with no control output unknown after the joint
-  power-on reset, each reset alone and both together (SO-4S-11), IR maps
-  at 1.25 times peak (SO-IR-2 for the slice, SO-IR-3 for the top on
-  T-SO-7); the latency script measures 13 cycles once fixed (SO-LAT-2).
+  bad input (`make signoff-scripts-bad`, now with the route gate's case).
 
 Open:
-- The top does not sign off (T-SO-7 on the routed top of T-RT-4): setup
-  -519.5 ps at SS on 802 endpoints, from the slices' clock branch, whose
-  north leg is balanced on placement estimates and routed longer, and
-  from long nets between the slice rows and the south band, buffered on
-  their straight length while the router takes them round the slices.
-  The next build feeds the north row along the channel (trial GJ-3: -528
-  -> -313 ps on global routes) and repairs slew and load on global routes
-  (GJ-4: -273 ps); the remaining setup is not yet understood in full.
-- Top hold: -80 ps in func (714 endpoints at FF) on the drain lanes' scan
-  inputs behind gated branches that end later on the routes than on the
-  estimates the tree's repair used; -656 ps in shift from the TAP into
-  its synchronizer, since in shift the core takes `tck` through the
-  multiplexer and the register tree's delay. The next build repairs hold
-  on global routes one corner a session (GH-1, GH-2: none left) and
-  delays the TAP's branch (TT-1).
-- Top clocks: `clk` port-register skew 53.43 ps against 53.33 ps (one
-  register), clock slew 67.1 ps against 60 ps on three lane registers at
-  TT, `tck` port skew 694 ps against 500 ps in shift (the TAP again).
-- Top electrical: slew over 320 ps on 1,176 pins (worst 1.245 ns) and
-  capacitance on two buffers, on the same long nets.
-- Top hold buffers: about 7,000 inserted by the tree's repair in the next
-  build (T-CTS-12), most for the contribution ports, whose 0 ps minimum
-  input delay counts from a register clocked 5% early by the derate, and
-  for the lanes' scan inputs; GH-1 added 4,785 on global routes.
+- The top does not sign off. Its last routed database (T-RT-4) misses
+  setup by 519.5 ps, hold by 80 ps in func and 655.6 ps in shift, port
+  skew, clock slew and signal slew (T-SO-7). This pass's flow has not
+  been built through to a routed top: its best global route misses setup
+  by 232.6 ps on the returns into the drain lanes and on the drain and
+  update controls into the north row (GK-1), on the earlier slice's
+  views; the rebuilt slice's earlier returns have not yet been seen at the
+  top.
+- The north row's nets still run round the south row through the column
+  gaps, which the global router prefers while they are open; cutting the
+  gaps' vertical tracks made them cross but read worse setup (GK-7).
+- The clock tree is still deep: the registers are reached at about 720 ps
+  and the slices' pins at about 490 to 565 ps, sharing only the first
+  139 ps (GK-1). Estimating the clock wires on M6 and the tree builder's
+  level balancing did not make it shallower (GK-3, GK-5).
+- Staging registers for the north row wait on their placement in the row
+  channel and a reset case with held bundles (review findings R1 and R4).
 - The flat timing across both levels (SO-FLAT-5) fails with the same
-  paths as sign-off.
-- In the build under way, test_mode's net reads up to 883 ps of slew on
-  global routes at the slices' pins and the clock multiplexer's select,
-  which the global-route repair leaves since the flow's SDC holds the net
-  by case analysis (T-GR-13).
+  paths as sign-off, and the latency row stays until `make signoff` runs
+  the fixed script.
+- No release has been made: the release commit's `make signoff` from a
+  clean checkout and the release notes wait on a top that signs off or on
+  the best routed top of the next build.
 
 ## Known weaknesses
 
@@ -217,10 +206,9 @@ are not yet mended:
   scalarsets the slice model takes 107 s on one thread and the job model
   153 s (MM-2; 346 s before, MM-1); the five-minute bound was measured on
   this machine only.
-- The slice's timing views read fast-corner hold at -5.16 ps in a session
-  of their own (from the view SDC without input drivers), and sign-off
-  reads +0.54 ps at FF (S-SO-9): the slice keeps almost no hold margin,
-  and flat timing inside the top may read it a few ps worse.
+- The slice's hold margin at FF rose from +0.54 ps (S-SO-11) to +16.0 ps
+  (S-SO-12); its views of the rebuilt slice have not yet been read at the
+  top or in flat timing.
 - The routed top that MS-1 signed off took its netlist from T-SYN-14,
   since the top's synthesis stage then called a make target that is the
   netlist file and passed on its date (the synthesis inputs were those of
@@ -229,6 +217,19 @@ are not yet mended:
 - Macro power is an estimate. Sign-off counts each macro at the kit
   Liberty's 5.2 mW plus the specification's 3 mW (8.2 mW), so the slice's
   drop figures are on the safe side of the specification's count.
+- A beat offered in the cycle after a BIST start is accepted and its
+  update is then taken by the collar and never lands, against the
+  interface's promise that accepted beats complete (found by reading and
+  a scratch simulation during the staging review; present in the frozen
+  RTL). A core reset follows BIST in any case.
+- The hand-off's three SPEF files of each level are equal apart from
+  their date line (the kit has one extraction rule set); the mode SDCs
+  source the sign-off command's `sdc.tcl`; the top's timing models carry
+  the supplies as plain input pins; the GDS read-back checks the top
+  cell, layer count and outline only, and the LEF, netlist and GDS
+  read-backs have not been seen to fail on a bad input.
+- The shared scan-link code of `scan_stitch.tcl` and `scan_restitch.tcl`
+  is written twice, since the first is among the slice's build inputs.
 
 ## Mutants
 
