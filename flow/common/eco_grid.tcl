@@ -130,7 +130,8 @@ append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$route_args
+source [file join [file dirname [info script]] route_retry.tcl]
+route_with_retry $route_args
 
 # -----------------------------------------------------------------------------
 # Result
