@@ -75,3 +75,23 @@ The hold slack at FF meets the aim of +10 ps. The figures of both runs are
 at the slice's pins against its own budgets; how far the earlier returns
 take the top's paths is measured only once the top is built on this
 slice's views, which has not been done in this pass.
+
+3. The next build of the same slice
+===================================
+
+The same slice inputs were built again through the stages under the stage
+keys of commit 6943dde (build of main's keys, for the next top). Its grid
+stage's detailed route stopped with the same router error on another pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin return_fifo.storage_high\[0\]\[171\]$_DFFE_PP_/SE does not have access point
+   Error: eco_grid.tcl, 133 DRT-1231
+
+Both routed-database scripts now call one procedure that clears the named
+pins' nets and routes again (``flow/common/route_retry.tcl``, commit
+f6614a3). Since the slice's stages hash ``flow/common``, that build was
+started again from synthesis on f6614a3; it had not ended when this was
+written. The two builds of the same inputs were not the same at the grid
+stage (the first passed it), so a build of this slice repeats exactly
+only as far as its routed database.
