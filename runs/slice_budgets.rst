@@ -92,6 +92,5 @@ Both routed-database scripts now call one procedure that clears the named
 pins' nets and routes again (``flow/common/route_retry.tcl``, commit
 f6614a3). Since the slice's stages hash ``flow/common``, that build was
 started again from synthesis on f6614a3; it had not ended when this was
-written. The two builds of the same inputs were not the same at the grid
-stage (the first passed it), so a build of this slice repeats exactly
-only as far as its routed database.
+written. The first build had passed the grid stage with the same inputs;
+whether the two builds' routed databases were equal was not checked.
