@@ -249,6 +249,7 @@ S-CTS-13   slice clock tree       0f6ea05       +2.6        0            +20.0  
 S-RT-13    slice detailed route   0f6ea05       n/a         n/a          n/a         0            0           3,761 s           slice_budgets.rst
 S-ECO-5    slice ECO              6943dde (39)  +1.9        0            +20.0       0            0           2,577 nets        slice_budgets.rst
 S-SO-12    slice sign-off         6943dde (39)  +12.3       0            +16.0       0            0           28 pass, record   slice_budgets.rst
+S-SO-13    slice sign-off         6943dde (39)  +12.3       0            +16.0       0            0           SIGNOFF PASS      slice_budgets.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the

@@ -57,8 +57,9 @@ ir and gate simulation, and failed only ``record``: the cell area (7,972.3
 against 7,625.5 um2) and wire length (344,130 against 335,300 um) differ
 by more than 2% from the figures recorded for S-SO-4, since the budgets
 and the hold margin add drivers and hold buffers. The same files were then
-signed off again with ``--record`` (S-SO-13), which writes this run's
-figures to ``runs/signoff.csv``.
+signed off again with ``--record``, which writes the run's figures to
+``runs/signoff.csv`` (S-SO-13, 23 min on 6 jobs): **SIGNOFF PASS**, 28
+checks, with the same slack, drop and area figures.
 
 ========================  ============  ============
 Figure                    S-SO-11       S-SO-12

@@ -16,11 +16,12 @@ BIST and the test access port.
 four register-file macros stacked in pairs against the west and east
 edges, the pins along the south edge.*
 
-The design is **not signed off**. The slice passes every sign-off check
-under the current locked limits except the run-record comparison, which
-moved with this pass's intended changes (S-SO-12 on the slice rebuilt with
-the top's port budgets: setup +12.3 ps, hold +16.0 ps at FF, drop 0.37%,
-die 16,689 um2 within its 16,700 um2 goal; its recording run is S-SO-13).
+The design is **not signed off**: the slice is, the top is not. The
+slice, rebuilt with the top's port budgets, ends in **SIGNOFF PASS** under
+the current locked limits (S-SO-13, 28 checks: setup +12.3 ps, hold
++16.0 ps at FF, drop 0.37%, die 16,689 um2 within its 16,700 um2 goal;
+the run before it, S-SO-12, failed only the run-record comparison, whose
+figures moved with the change, and S-SO-13 recorded them).
 The top does not sign off: its last whole run (T-SO-7, on the routed top
 of T-RT-4 and commit 4a5bbf5) missed setup by 519.5 ps at SS, hold in
 func and shift, clock skew and slew and signal slew, while drc, lvs, ir
@@ -49,7 +50,7 @@ its commit and record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 937.5 MHz at SS | +12.3 ps setup at SS, every mode, with the top's port budgets (every check passes but the run record); +9.2 ps and SIGNOFF PASS on the earlier slice | S-SO-12, S-SO-11 |
+| Core clock, slice | 937.5 MHz at SS | +12.3 ps setup at SS, every mode, with the top's port budgets, SIGNOFF PASS | S-SO-13, S-SO-12 |
 | Core clock, top | 937.5 MHz at SS | -519.5 ps routed (802 endpoints); -232.6 ps on the global routes of this pass's best flow, not routed (the north row's nets run round the south row) | T-SO-7, GK-1 |
 | Placed setup slack, both levels | no worse than -53 ps | slice +58.8 ps (met), top -60.0 ps (missed by 7 ps) | S-PL-10, T-PL-9 |
 | Hold, both corners | met | slice +16.0 ps at FF (S-SO-12, against +0.5 ps in S-SO-11); top -80.0 ps in func at FF (714 endpoints), -655.6 ps in shift at SS from the TAP into its synchronizer (T-SO-7) | S-SO-12, T-SO-7 |
@@ -98,9 +99,9 @@ frozen RTL's counts and die-area goals for both levels:
   load and 60% of the period outside for the returns, 65% for the drain,
   update-row and memory-test controls), 20 ps of hold margin and an
   outline held within the die-area goal (S-SYN-13 to S-ECO-5), and signed
-  off under the new limits (S-SO-12: 28 checks pass, setup +12.3 ps, hold
-  +16.0 ps at FF; only the run-record comparison failed, since its
-  figures moved with the change, and S-SO-13 records them). The slice's
+  off under the new limits: SIGNOFF PASS (S-SO-13: setup +12.3 ps, hold
+  +16.0 ps at FF; S-SO-12 before it failed only the run-record
+  comparison, since its figures moved with the change). The slice's
   routed ECO now recovers from a pin that loses its access point
   (DRT-1231), which stopped its first attempt.
 - The top's flow moves cells off the slice rows before each legalization,
@@ -147,8 +148,8 @@ Closed:
 - Constraints for `func`, `shift` and `mbist` at both levels, with the
   slice's port budgets by pin group.
 - Slice: built through the keyed stages to GDS with its routed ECO and
-  grid stage, its views for the top one corner a session; every sign-off
-  check but the run record passes under the current limits (S-SO-12).
+  grid stage, its views for the top one corner a session; SIGNOFF PASS
+  under the current limits (S-SO-13).
 - `make signoff` end to end on a committed state (MS-1, commit 4a5bbf5).
 - Top: placed, its tree built, routed with no violation on the rebuilt
   grid (T-RT-4), GDS with the slices merged, and whole sign-off runs
