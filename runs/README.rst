@@ -250,6 +250,7 @@ S-RT-13    slice detailed route   0f6ea05       n/a         n/a          n/a    
 S-ECO-5    slice ECO              6943dde (39)  +1.9        0            +20.0       0            0           2,577 nets        slice_budgets.rst
 S-SO-12    slice sign-off         6943dde (39)  +12.3       0            +16.0       0            0           28 pass, record   slice_budgets.rst
 S-SO-13    slice sign-off         6943dde (39)  +12.3       0            +16.0       0            0           SIGNOFF PASS      slice_budgets.rst
+CI-13      CI, clean clone        f6614a3       n/a         n/a          n/a         n/a          n/a         passed, 21.5 m    slice_budgets.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the

@@ -130,7 +130,9 @@ frozen RTL's counts and die-area goals for both levels:
   on one thread (MM-2).
 
 The build stages now hash only the part of each design description that
-the flow reads, so a bench list no longer rebuilds the layout.
+the flow reads, so a bench list no longer rebuilds the layout. CI on a
+clean clone of commit f6614a3 with an empty HOME (CI-13) passed in 21.5
+minutes; later commits change records and this file only.
 
 Closed:
 - Specification, interface, integration notes and review table (doc/),
