@@ -51,6 +51,7 @@
       "rtl/top/cre_ingress.sv",
       "rtl/top/cre_job_table.sv",
       "rtl/top/cre_mbist_ctrl.sv",
+      "rtl/top/cre_north_stage.sv",
       "rtl/top/cre_reg_block.sv",
       "rtl/top/cre_renorm_lane.sv",
       "rtl/top/cre_tap.sv",

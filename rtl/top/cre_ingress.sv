@@ -4,7 +4,10 @@
 
 module cre_ingress
   import cre_pkg::*;
-(
+#(
+  parameter logic [NUM_SLICES-1:0] STAGED     = '0,
+  parameter int                    HOLD_DEPTH = 0
+) (
   input  logic                                   clk,
   input  logic                                   reset,
   input  logic                                   reset_early,
@@ -188,7 +191,10 @@ module cre_ingress
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_credit
     // The slice already registers its credit return, so it is counted here
     // without a second flop. With one more cycle in the loop, eight credits
-    // did not cover updates and drains at full rate.
+    // did not cover updates and drains at full rate. A staged slice's loop is
+    // two cycles longer, so it also gets the credits of its stage's holds.
+    localparam int CREDITS = QUEUE_DEPTH + (STAGED[slice] ? HOLD_DEPTH : 0);
+
     assign credit_kept[slice]    = $signed({2'b00, credit[slice]}) - $signed(SUM_WIDTH'(p0_valid)) - $signed(SUM_WIDTH'(drain_issue)) + $signed(SUM_WIDTH'(refund[slice])) + $signed(SUM_WIDTH'(credit_return[slice]));
     assign credit_charged[slice] = credit_kept[slice] - $signed(SUM_WIDTH'(1));
 
@@ -200,14 +206,14 @@ module cre_ingress
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        credit[slice] <= CREDIT_WIDTH'(QUEUE_DEPTH);
+        credit[slice] <= CREDIT_WIDTH'(CREDITS);
       end else begin
         credit[slice] <= credit_kept[slice][CREDIT_WIDTH-1:0];
       end
     end
 
     credit_floor : assert property (@(posedge clk) disable iff (reset || !reset_applied) (accept ? credit_charged[slice] : credit_kept[slice]) >= $signed(SUM_WIDTH'(0)));
-    credit_ceiling : assert property (@(posedge clk) disable iff (reset || !reset_applied) credit_kept[slice] <= $signed(SUM_WIDTH'(QUEUE_DEPTH)));
+    credit_ceiling : assert property (@(posedge clk) disable iff (reset || !reset_applied) credit_kept[slice] <= $signed(SUM_WIDTH'(CREDITS)));
   end
 
   assign drain_credit_ok = &drain_room;

@@ -50,7 +50,7 @@ module cre_mbist_ctrl
   bist_state_t  state;
   logic         tap_level;
   logic         start;
-  logic [1:0]   quiet;
+  logic [2:0]   quiet;
   logic [3:0]   wait_count;
   logic [2:0]   element;
   logic [6:0]   address;
@@ -74,13 +74,14 @@ module cre_mbist_ctrl
 
   assign start = (core_phase & start_register) | (start_tap & ~tap_level);
 
-  // Idle flags from the slices lag their pipelines, so quiet must hold for two
-  // cycles in a row.
+  // Idle flags from the slices lag their pipelines by two cycles. An operation
+  // also spends a cycle in a north stage, after the ingress and before its
+  // slice can flag it, so quiet must hold for three cycles in a row.
   always_ff @(posedge clk) begin
     if (reset) begin
-      quiet <= 2'b00;
+      quiet <= 3'b000;
     end else begin
-      quiet <= {quiet[0], slices_idle & top_quiet & core_ready};
+      quiet <= {quiet[1:0], slices_idle & top_quiet & core_ready};
     end
   end
 
