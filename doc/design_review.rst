@@ -178,7 +178,8 @@ C8 renormalization unseen     Every pair that a slice can store is already    mi
 ==========================================
 
 The first synthesis, placement and workload run of the implementation gave
-the findings below. I1 is fixed, and the others stay open.
+the findings I1 to I3, and the global routes of the top gave I4. I1 and I4
+are fixed, and the others stay open.
 
 ============================  ==============================================  ========  ==============================================  ========================
 Finding                       Failing case                                    Severity  Fix, or reason for none                         Covered by
@@ -197,4 +198,12 @@ I2 adder size                 Three separate datapaths (FP64 and two FP32     se
 I3 slice setup at placement   The fold and write-back paths miss by 226 ps    serious   Open. Shared datapath and a rebalanced B and C  slice placement run
                               at SS after placement, against the 53 ps                  step split.
                               allowed at this stage.
+
+I4 north row setup            On the top's global routes (run T-GR-13) the    serious   Fixed in the top's RTL. A stage in the channel  workload, backpressure,
+                              nets between the south band and the north row,            registers every bus of a north slice, with      resets, mbist,
+                              which cross the south row where no buffer can             three hold entries for a credit loop two        mbist_fault, latency
+                              sit, miss setup at SS: drn_row into slice 7               cycles longer and a three-entry return buffer   script; a routed top
+                              by 245 ps, buffer_full into slice 1's ret_pop             at the drain for the pop across a register.     is still to come
+                              by 185 ps, slice 1's ret_low into the drain by            Port to write-back 14 cycles in the north
+                              187 ps, bist_expect into slice 7 by 146 ps.               row, 13 in the south row.
 ============================  ==============================================  ========  ==============================================  ========================

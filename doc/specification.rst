@@ -15,7 +15,9 @@ sizes and margins from which they follow.
 
 The RTL is frozen. From freeze on, a change to the design is made as an
 ECO on the frozen database, and the slice and die outlines of section 8
-are goals.
+are goals. The one change to the top's RTL after freeze is the north row's
+staging (section 2.5), which the top's setup on global routes called for.
+It leaves the slice's RTL as it was.
 
 
 1. Function
@@ -68,48 +70,57 @@ non-finite high word as (high, +0).
 ---------------------------
 
 The top registers the port (P0), looks up the job and stages each word at
-its slice column (P1). The slice queues the word (Q), issues it (IS), reads
-the bank (RD), runs the three adder steps and writes back (WB). Only issue
-stalls, and the write-back slot of every operation is fixed when it issues.
-The stages are listed below, with the cycle in which each holds an
-operation whose beat was accepted at the edge ending cycle 0.
+its slice column (P1). The buses of a north slice pass one more register
+(N) in the channel between the rows (section 2.5). The slice writes the
+word into its input queue at its boundary, issues it from the queue head
+(IS), reads the bank (RD), runs the three adder steps and writes back
+(WB). Only issue stalls, and the write-back slot of every operation is
+fixed when it issues. The stages are listed below, with the cycle in which
+each holds an operation whose beat was accepted at the edge ending cycle 0
+and which finds its slice queue empty.
 
-=====  ======  =====  =========================================================
-Stage  Cycles  Cycle  Work
-=====  ======  =====  =========================================================
-P0     1       1      contributions port register at the south edge
-P1     1       2      job lookup and checks, row, staging register at the column
-Q      1       3      slice input queue, written at the slice boundary
-IS     1       4      hazard compare, read address to both macros of the bank
-RD     1       5      macro data (218 ps), forward multiplexer, operand register
-A      3       6-8    two-sum of high word and contribution
-B      2       9-10   error folded into the low word
-C      3       11-13  fast two-sum of the new pair
-WB     1       14     write register, macro write at the edge ending cycle 14
-=====  ======  =====  =========================================================
+=====  ======  =====  =====  ==================================================
+Stage  Cycles  South  North  Work
+=====  ======  =====  =====  ==================================================
+P0     1       1      1      contributions port register at the south edge
+P1     1       2      2      job lookup and checks, row, staging register at
+                             the column
+N      1              3      north stage register in the row channel
+IS     1       3      4      queue head, hazard compare, read address to both
+                             macros of the bank
+RD     1       4      5      macro data (218 ps), forward multiplexer, operand
+                             register
+A      3       5-7    6-8    two-sum of high word and contribution
+B      2       8-9    9-10   error folded into the low word
+C      3       10-12  11-13  fast two-sum of the new pair
+WB     1       13     14     write register, macro write at the edge ending
+                             the cycle
+=====  ======  =====  =====  ==================================================
 
-The port-to-write-back latency is therefore 14 cycles against the required
-16. The two spare cycles are the only room for a further stage, and each
-one spent also lengthens the same-row interval.
+The port-to-write-back latency is therefore 13 cycles in the south row and
+14 in the north row, against the required 16. The north stage lies outside
+the slice, so it leaves the same-row interval of section 2.2 unchanged. The
+two spare cycles are the only room for a further stage, and each one spent
+inside the slice also lengthens the same-row interval.
 
 The adder holds seven registers between the operand register and the WB
 register. Each step is built from five blocks (operand order, alignment,
 add, rounding, normalization), and no cycle holds more than two of them.
 Where a step ends in the middle of a cycle, the next one starts in the same
-cycle. The register plan is given below.
+cycle. The register plan is given below, in the cycles of the south row.
 
 =====  ==========================================================
 Cycle  Blocks
 =====  ==========================================================
-6      A order, A align
-7      A add, A round
-8      A normalize, B order (with the low word cleared for a
+5      A order, A align
+6      A add, A round
+7      A normalize, B order (with the low word cleared for a
        non-finite sum)
-9      B align, B add
-10     B round, B normalize
-11     C order, C align
-12     C add, C round
-13     C normalize, format select, WB register of both banks
+8      B align, B add
+9      B round, B normalize
+10     C order, C align
+11     C add, C round
+12     C normalize, format select, WB register of both banks
 =====  ==========================================================
 
 The last adder cycle holds one block only, because its result runs to the
@@ -150,10 +161,11 @@ operation needs no adder, so issue sends the queue head together with the
 entry behind it when one is an update and the other a drain operation,
 their rows are in different banks and both are free of hazards. A drain
 operation with no update beside it issues alone. Each bank still sees at
-most one read and one write per cycle. The top pops all eight return FIFOs
-together and tracks their space by counting drain operations sent minus
-pops. A pop every second cycle keeps pace with the results port, which
-takes one row in two beats.
+most one read and one write per cycle. The top pops the return FIFOs of
+the south row and the return buffers of the north row (section 2.5)
+together, and tracks the space of the slices' return FIFOs by counting
+drain operations sent minus pops. A pop every second cycle keeps pace with
+the results port, which takes one row in two beats.
 
 The top renormalizes each popped row in four lanes, four words a cycle.
 Each lane holds one FP64 and two FP32 two-sums with every internal stage
@@ -177,16 +189,121 @@ bounds.
 2.4 Credits
 -----------
 
-Each slice queue holds 8 entries, and the ingress keeps 8 credits per
-slice. An accepted beat takes one credit in every slice at P0, and P1 gives
-back the credits of the words it does not send (disabled words and dropped
-beats). A drain operation takes one credit in every slice. A slice returns
-one credit for each entry leaving its queue, up to two per cycle.
-``ctb_ready`` is a flop that is set when every slice will still hold a
-credit after the beat accepted in the current cycle. The header therefore
-reaches only registers, and the P0 payload flops capture every cycle with
-no enable.
+Each slice queue holds 8 entries. The ingress keeps 8 credits for each
+south slice, and 11 for each north slice, whose stage holds up to three
+bundles more (section 2.5). An accepted beat takes one credit in every
+slice at P0, and P1 gives back the credits of the words it does not send
+(disabled words and dropped beats). A drain operation takes one credit in
+every slice. A slice returns one credit for each entry leaving its queue,
+up to two per cycle, and a north stage passes them on through one
+register. ``ctb_ready`` is a flop that is set when every slice will still
+hold a credit after the beat accepted in the current cycle. The header
+therefore reaches only registers, and the P0 payload flops capture every
+cycle with no enable.
 
+A credit is taken at the edge that accepts a beat and can serve another
+beat after a loop that is listed below, for an operation that finds its
+queue empty.
+
+==========================================  =====  =====
+Step                                        South  North
+==========================================  =====  =====
+P0, P1                                      2      2
+north stage                                        1
+queue head, issue, queue entry freed        1      1
+slice credit register                       1      1
+north stage credit register                        1
+``ctb_ready`` register                      1      1
+loop                                        5      7
+==========================================  =====  =====
+
+At 400 Gb/s with jobs of fan-in 2, a slice takes 1.25 operations a cycle
+(0.83 updates and 0.42 drain operations), so the loop alone holds 6.25
+credits in the south row and 8.75 in the north row. Of 8 and 11 credits
+that leaves 1.75 and 2.25 for operations that wait in a queue behind a
+same-row stall. With 8 credits a north slice could take only 8/7 = 1.14
+operations a cycle, less than the port needs, and with 10 it would keep
+less room for stalls than a south slice. The queue depth therefore stays 8
+and the slice is unchanged, and the three extra credits are held by the
+stage, which alone can tell when the queue is full.
+
+2.5 North row staging
+---------------------
+
+The north row's pins face the channel between the rows, and its nets to the
+bands cross the south row, where the top can place no buffer. Each north
+slice therefore has a stage in the channel beside its pins, instance
+``g_column[c].u_north_stage`` for slice 2c + 1, and every bus between that
+slice and the bands passes one of its registers. A net from the bands ends
+at a stage flop rather than at a slice pin, and a slice output drives only
+the short wire to the stage. The data and control flops of each stage and
+buffer, and the cycles that they add, are listed below. Their counters and
+pointers add 15 flops in the stage and 10 in the buffer, about 900 flops a
+column in all.
+
+================================================  =========  ======  ======
+Bus                                               Direction  Flops   Cycles
+================================================  =========  ======  ======
+``upd_valid``, ``upd_format``, ``upd_row``,       to slice   83      1
+``upd_data``, ``drn_valid``, ``drn_row``
+hold entries of the update bus                               249
+``credit_return``                                 to top     2       1
+``ret_pop``                                       to slice   1
+``ret_valid``, ``ret_high``, ``ret_low``          to top     129     3
+return buffer at the drain                                   384
+``bist_select``, ``bist_write``, ``bist_read``,   to slice   13      1
+``bist_address``, ``bist_data``,
+``bist_compare``, ``bist_expect``
+``bist_fail``                                     to top     4       1
+``rst``                                           to slice   1       1
+================================================  =========  ======  ======
+
+Only the north row is staged. The south row faces the south band and is
+wired to it as before, so its latency and its credit loop stay as they
+were. Staging it as well would give every slice the same latency, but no
+control depends on that: the credits are counted per slice, the drain waits
+for the heads of all eight slices, and each slice runs the BIST sequence on
+its own copy of the controls. A south stage would add as many flops again
+for no timing gain.
+
+The update bus is staged in bundles, each holding the update and the drain
+operation that the ingress sends in one cycle, so a drain operation still
+enters the queue behind an update of the same cycle and after every
+earlier one. The stage counts the free entries of the slice queue itself,
+8 after reset, less the operations that it sends and plus the credits
+that the slice returns, and it sends a bundle only when all of its
+operations fit. A bundle that does not fit waits in one of three hold
+entries, and later bundles wait behind it, so the order is kept. The hold
+entries fill only while the queue is full. Otherwise a bundle reaches the
+slice pins one cycle after P1. The ingress's 11 credits cover every
+operation between its P0 and the stage's credit register, so the hold
+entries and the stage's input never carry more than 3 operations beyond
+the queue entries that the stage counts as free. A bundle is kept back
+only when fewer entries are free than it has operations, so at most one
+is free, and the hold entries then carry at most 4 operations, two of them
+in the first bundle if one entry is free. At most three bundles are
+therefore held.
+
+The stage pops the slice's return FIFO from a flop and captures the FIFO's
+head in the cycle of the pop. It sees whether the FIFO still holds a pair
+only in the cycle after a pop, so it pops at most every second cycle, which
+is the rate at which the drain takes rows. Each captured pair goes to a
+return buffer of three entries at the drain (``g_column[c].u_return_buffer``),
+which shows the drain the same head, valid flag and pop as a slice's
+return FIFO. The stage pops only while it holds a credit for a free entry
+of that buffer. Each pop of the drain frees one entry of every buffer and
+returns the credit through one flop. A credit is spent when the stage
+decides a pop and can be spent again five cycles later (pop, capture,
+buffer write, drain pop, credit register), so three entries sustain a pop
+every second cycle. Every pair is popped once from the slice, written once
+into the buffer and popped once by the drain, so none is lost or
+repeated. The drain's count of drain operations sent minus pops still
+bounds the pairs in the slice's FIFO, the stage and the buffer together,
+so the slice's FIFO of 8 never overflows.
+
+The BIST controls and the reset pass one register each, so a north slice
+sees every control one cycle after a south slice, and the controls keep
+their spacing. Its fail bits return through one register (section 6).
 
 3. Memories
 ===========
@@ -259,6 +376,7 @@ Reset          Clock        Minimum length    Clears
 ``rst_n``      ``clk``      8 ``clk`` cycles  job table, DONE, ERROR, DROPPED,
                                               OPEN_RESULT, BIST state, credits,
                                               ingress, drain, results port,
+                                              north stages, return buffers,
                                               slices (then the 256-row clear)
 ``rst_reg_n``  ``clk_reg``  4 ``clk_reg``     JOB_BASE, JOB_EXPECT, IRQ_ENABLE,
                             cycles (8 clk)    AXI channel state, ``irq``
@@ -281,14 +399,20 @@ reopens them from a ``clk_reg`` copy of the core's ready state, so every
 term of a ready output is a ``clk_reg`` flop. Two ``clk`` edges after the
 core synchronizer asserts, an early copy clears ``ctb_ready``, and the
 core's own reset flop asserts one ``clk_reg`` cycle (two ``clk`` edges)
-after the early copy. The slices take the reset
+after the early copy. The south slices take the reset
 through a column flop and their own input flop, six edges after the
 synchronizer asserts, and their ``init_done`` is low one edge after that.
-The ready outputs and ``ctb_ready`` stay low until the core is out of
-reset and every slice has finished its clear. Holding ``rst_n`` for 8
-cycles keeps the synchronizer output asserted for at least nine edges, so
-every stage of this pipeline, ``init_done`` included, has taken the reset
-before any stage is released, and no port sees a stale ready state.
+A north slice takes it through its stage's reset flop as well, which
+clears the stage at the seventh edge, and the slice's input flop asserts
+at the seventh edge and its ``init_done`` is low at the eighth. The return
+buffers take the core's own reset. The ready outputs and ``ctb_ready`` stay
+low until the core is out of reset and every slice has finished its clear.
+Holding ``rst_n`` for 8 cycles keeps the synchronizer output asserted for
+at least nine edges, so every stage of this pipeline, a north slice's
+``init_done`` included, has taken the reset before any stage is released,
+and no port sees a stale ready state. A stage is released two edges after
+the return buffer of its column, and holds its outputs to that buffer low
+until then, so the buffer never takes a pair from before the reset.
 
 The register synchronizer runs on ``clk_reg``, and its asynchronously
 asserted output gates ``axi_awready``, ``axi_wready``, ``axi_arready``,
@@ -332,10 +456,12 @@ Mode       Clocks                              Case analysis       BIST select
 The BIST select is left free in ``mbist`` because holding it there as well
 would leave its own paths, and the collar multiplexers' BIST inputs,
 untimed in every mode. The select leaves a flop in the controller and is
-registered again at each slice boundary. The controller waits 4 cycles
-after raising it before the first macro access, to let the slice register
-and the collar multiplexers settle, with two cycles to spare, before any
-macro enable is asserted.
+registered again at each slice boundary, and for a north slice in its
+stage as well. The controller waits 4 cycles after raising it before the
+first macro access, to let the slice register and the collar multiplexers
+settle, with two cycles to spare, before any macro enable is asserted. The
+stage delays the select and every other BIST control by the same cycle,
+so a north slice keeps the same spare cycles.
 
 In ``shift`` the core clock multiplexer selects ``tck``, and ``test_mode``
 opens the ``clk_reg`` clock gate. Every scan flop then shifts on ``tck``. The
@@ -362,6 +488,16 @@ every slice is idle and every drain operation already issued has been
 returned, and then raises the select. The test overwrites the
 accumulators, so ``ctb_ready`` and the drain stay stopped after the run
 until a core reset, which also clears the fail bits.
+
+The slices' idle flags reach the controller two cycles after the state
+that they describe, and an operation spends one cycle in a north stage
+after it has left the ingress and before its slice can flag it. The
+controller therefore waits until the slices are idle, the ingress is empty,
+the drain has nothing outstanding and the core is ready in three
+consecutive cycles. After the last read it stays in its flush state for 8
+cycles. Counted from the edge that loads that read into the controller's
+output flop, a north slice's fail bit reaches BIST_FAIL at the sixth edge
+and a south slice's at the fourth, and busy and done change at the ninth.
 
 
 7. Scan
@@ -459,6 +595,17 @@ The south band's depth is set by wiring rather than area. The return buses
 of the columns converge on the drain at the centre. Up to 512 bits cross
 the band on each side of it, which needs about 28 um of M4 and M6 at half
 their tracks.
+
+The staging flops of the north row (section 2.5) are placed by instance
+name. Each stage, ``g_column[c].u_north_stage``, goes in the channel
+between the rows under the pins of slice 2c + 1, and each return buffer,
+``g_column[c].u_return_buffer``, in the south band beside the drain, so
+that the buses of section 2.5 cross the south row from one flop to another.
+The top registers the slices' ``idle`` and ``init_done`` flags as they
+arrive (``idle_seen``, ``init_done_seen``), and the flops of the north
+slices can be placed in the channel in the same way. A stage holds about
+500 flops, some 150 um2 at 0.29 um2 each before its multiplexers, in a
+channel of 157.68 um by 7.56 um (1,192 um2) per column.
 
 The port pins are grouped as follows.
 
@@ -568,16 +715,18 @@ budget would leave nothing. A budget of 2.5 ns leaves 2.5 ns inside.
 10.2 Slice ports
 ----------------
 
-Every slice input is driven by a top flop (a P1 staging flop, the reset
-and BIST flops, or the drain), and every slice output is captured by a top
-flop. No path runs through the top from one slice pin to another. The slice
-is therefore constrained with 40% of the period (427 ps) outside on every
-input and output, which leaves it 608 ps for its clock insertion delay and
-the logic to its first or from its last flop. The top's 427 ps covers a
-staging flop placed next to the pins, or the route from the column to the
-drain at the centre, together with the skew between the top's tree and
-the slice's own. In ``shift`` the same ports are timed on the 10 ns ``tck``
-period at 50%.
+Every slice input is driven by a top flop (a P1 staging flop, the reset and
+BIST flops or the drain in the south row, a stage flop in the north row),
+and every slice output is captured by a top flop. No path runs through the
+top from one slice pin to another. The slice is therefore constrained with
+40% of the period (427 ps) outside on every input and output, which leaves
+it 608 ps for its clock insertion delay and the logic to its first or from
+its last flop. The top's 427 ps covers the route between the south row and
+the south band, or between a north slice and its stage in the channel,
+together with the skew between the top's tree and the slice's own. The nets
+between a north stage and the bands run from flop to flop with the whole
+period. In ``shift`` the same ports are timed on the 10 ns ``tck`` period
+at 50%.
 
 
 11. Threshold-voltage plan
@@ -620,7 +769,7 @@ top cells of its own                29,000           14,500           to be meas
 placed cells in all                                  215,000          to be measured
 slice outline                                        107 x 71 um      to be measured
 die                                                  500 x 185 um     to be measured
-port to write-back latency          16 cycles        14 cycles        to be measured
+port to write-back latency          16 cycles        14 cycles        14 cycles
 same-row interval                   16 cycles        9 cycles         to be measured
 throughput, workload run            400 Gb/s (min)   480 Gb/s (peak)  to be measured
 setup slack, every mode and corner  0 ps (min)                        to be measured
