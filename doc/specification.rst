@@ -223,9 +223,12 @@ credits in the south row and 8.75 in the north row. Of 8 and 11 credits
 that leaves 1.75 and 2.25 for operations that wait in a queue behind a
 same-row stall. With 8 credits a north slice could take only 8/7 = 1.14
 operations a cycle, less than the port needs, and with 10 it would keep
-less room for stalls than a south slice. The queue depth therefore stays 8
-and the slice is unchanged, and the three extra credits are held by the
-stage, which alone can tell when the queue is full.
+less room for stalls than a south slice. The workload run measures 346.2
+Gb/s with 8 credits for a north slice, 402.3 with 10 and 419.2 with 11
+(runs RS-4, RS-6 and RS-3), against 419.1 before the stage (RS-1). The
+queue depth therefore stays 8 and the slice is unchanged, and the three
+extra credits are held by the stage, which alone can tell when the queue
+is full.
 
 2.5 North row staging
 ---------------------
@@ -274,8 +277,9 @@ earlier one. The stage counts the free entries of the slice queue itself,
 that the slice returns, and it sends a bundle only when all of its
 operations fit. A bundle that does not fit waits in one of three hold
 entries, and later bundles wait behind it, so the order is kept. The hold
-entries fill only while the queue is full. Otherwise a bundle reaches the
-slice pins one cycle after P1. The ingress's 11 credits cover every
+entries fill only while the queue is full as the stage counts it, a cycle
+behind the slice. Otherwise a bundle reaches the slice pins one cycle after
+P1. The ingress's 11 credits cover every
 operation between its P0 and the stage's credit register, so the hold
 entries and the stage's input never carry more than 3 operations beyond
 the queue entries that the stage counts as free. A bundle is kept back
@@ -295,7 +299,8 @@ of that buffer. Each pop of the drain frees one entry of every buffer and
 returns the credit through one flop. A credit is spent when the stage
 decides a pop and can be spent again five cycles later (pop, capture,
 buffer write, drain pop, credit register), so three entries sustain a pop
-every second cycle. Every pair is popped once from the slice, written once
+every second cycle. With two the drain falls behind, and the workload run
+drops to 347.9 Gb/s (run RS-5). Every pair is popped once from the slice, written once
 into the buffer and popped once by the drain, so none is lost or
 repeated. The drain's count of drain operations sent minus pops still
 bounds the pairs in the slice's FIFO, the stage and the buffer together,
@@ -769,9 +774,9 @@ top cells of its own                29,000           14,500           to be meas
 placed cells in all                                  215,000          to be measured
 slice outline                                        107 x 71 um      to be measured
 die                                                  500 x 185 um     to be measured
-port to write-back latency          16 cycles        14 cycles        14 cycles
-same-row interval                   16 cycles        9 cycles         to be measured
-throughput, workload run            400 Gb/s (min)   480 Gb/s (peak)  to be measured
+port to write-back latency          16 cycles        14 cycles        14 (RS-7)
+same-row interval                   16 cycles        9 cycles         9 (RS-3)
+throughput, workload run            400 Gb/s (min)   480 Gb/s (peak)  419.2 (RS-3)
 setup slack, every mode and corner  0 ps (min)                        to be measured
 hold slack, every mode and corner   0 ps (min)                        to be measured
 static drop, slice at 0.70 V        0.45%                             to be measured
