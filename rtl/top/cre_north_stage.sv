@@ -129,8 +129,8 @@ module cre_north_stage
   assign candidate       = holding ? held_head : arriving;
   assign candidate_count = {1'b0, candidate.update} + {1'b0, candidate.drain};
 
-  // The slice queue's free entries count its returns from the registered copy
-  // that also goes to the ingress, so the decision starts from flops only.
+  // Free queue entries take the slice's returns from the registered copy that
+  // also goes to the ingress, so no slice output reaches the send decision.
   assign queue_room = queue_credit + CREDIT_WIDTH'(credit_return);
   assign send       = CREDIT_WIDTH'(candidate_count) <= queue_room;
   assign push       = (arriving_count != 2'd0) & (holding | ~send);
