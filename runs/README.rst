@@ -198,6 +198,15 @@ T-CTS-12   top clock tree         d397acb       -38.1       -0.45        +10.1  
 T-GR-13    top GR and repairs     d397acb (31)  -244.9      -24.2        +5.2        0            not run     4,942 buffers     top_signoff_second.rst
 T-RT-5     top detailed route     d397acb       n/a         n/a          n/a         n/a          running     n/a               top_signoff_second.rst
 CI-11      CI, clean clone        4d6efd5       n/a         n/a          n/a         n/a          n/a         passed, 28.6 m    top_signoff_second.rst
+RS-1       top bench              67fe274       n/a         n/a          n/a         n/a          n/a         419.1 Gb/s        north_stage.rst
+RS-2       top bench              (32)          n/a         n/a          n/a         n/a          n/a         419.2 Gb/s        north_stage.rst
+RS-3       top bench, mutants     cd6faf9       n/a         n/a          n/a         n/a          n/a         28/30, 19/20      north_stage.rst
+RS-4       top bench, 8 credits   (33)          n/a         n/a          n/a         n/a          n/a         346.2 Gb/s        north_stage.rst
+RS-5       top bench, 2 entries   (33)          n/a         n/a          n/a         n/a          n/a         347.9 Gb/s        north_stage.rst
+RS-6       top bench, 10 credits  (33)          n/a         n/a          n/a         n/a          n/a         402.3 Gb/s        north_stage.rst
+RS-7       latency                cd6faf9       n/a         n/a          n/a         n/a          n/a         13, 14 cycles     north_stage.rst
+RS-8       Murphi models          cd6faf9       n/a         n/a          n/a         n/a          n/a         pass              north_stage.rst
+RS-9       slice bench, mutants   cd6faf9       n/a         n/a          n/a         n/a          n/a         28/30, 17/20      north_stage.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -313,6 +322,13 @@ slow; no repair or route after it.
 (31) Global route, route_repair.tcl and route_hold.tcl at fast and then
 slow, each session on global-route parasitics: setup at slow, hold at
 fast (+10.6 ps at slow); 941 repair and 4,001 hold buffers.
+
+(32) A working tree of 67fe274 with the north row's stage, in which the
+return buffer was a module of its own, replaced by the slice's return FIFO
+module before cd6faf9.
+
+(33) cd6faf9 with the credits of a north slice or the return buffer's
+depth changed in a copy of the tree.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run
