@@ -207,6 +207,8 @@ RS-6       top bench, 10 credits  (33)          n/a         n/a          n/a    
 RS-7       latency                cd6faf9       n/a         n/a          n/a         n/a          n/a         13, 14 cycles     north_stage.rst
 RS-8       Murphi models          cd6faf9       n/a         n/a          n/a         n/a          n/a         pass              north_stage.rst
 RS-9       slice bench, mutants   cd6faf9       n/a         n/a          n/a         n/a          n/a         28/30, 17/20      north_stage.rst
+RS-10      top synthesis          cdb405d       n/a         n/a          n/a         n/a          n/a         140,121 cells     north_stage.rst
+RS-11      top early sign-off     cdb405d       n/a         n/a          n/a         n/a          n/a         pass              north_stage.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the

@@ -101,6 +101,8 @@ RS-6     (2)           top bench, 10 credits for a north slice        1        4
 RS-7     cd6faf9       latency script (``scripts/latency.py``)        1        3 min
 RS-8     cd6faf9       ``make model``                                 4        3 min
 RS-9     cd6faf9       slice bench, coverage, mutants                 4        8.5 min
+RS-10    cdb405d       top synthesis, ``make NUM_CORES=2 top-synth``  2        3.7 min
+RS-11    cdb405d       top early sign-off on RS-10's netlist          4        8 min
 =======  ============  =============================================  =======  =========
 
 (1) A working tree of 67fe274 with the stage, in which the return buffer
@@ -199,6 +201,19 @@ on the frozen RTL (M-S-5):
     PASS  bench        14 of 14 items passed, 395 s
     PASS  mutants      2 of 2 items passed, 505 s
 
+The top's synthesis as CI runs it (RS-10, slice a black box) gives
+140,121 cells and 16,984 um2 against 126,489 and 14,882 um2 for T-SYN-15,
+with 21,374 flops against 17,851 (3,523 more). Its early sign-off run
+(RS-11, ``make early-top``) passes sdc, constrained and exceptions, once as
+CI runs it and once with the slice views of the current build linked in,
+which also judges the slice pins' endpoints:
+
+::
+
+    PASS  constrained  26 of 26 items passed, 229 s
+    PASS  exceptions   3 of 3 items passed, 229 s
+    PASS  sdc          30 of 30 items passed, 230 s
+
 ========================================  ============  ============
 Figure                                    Before        After
 ========================================  ============  ============
@@ -208,6 +223,7 @@ port to write-back, south row             13 cycles     13 cycles
 port to write-back, north row             13 cycles     14 cycles
 slice queue depth                         8             8
 flops added (yosys on the stage alone)                  501 a stage
+top cells at synthesis                    126,489       140,121
 ========================================  ============  ============
 
 
@@ -220,8 +236,9 @@ flops added (yosys on the stage alone)                  501 a stage
   beside the drain, by instance name, which the flow does not do yet.
 - The slice's stage key changes as well, because its design list names the
   new file for its bench, although the slice's RTL is the same.
-- CI's top synthesis and early sign-off, gate simulation, the four-state
-  check, scan shift and flat timing were not run on this RTL.
+- Gate simulation, the four-state check, scan shift and flat timing were
+  not run on this RTL. The top's cell count, already over its size bar,
+  grows by 13,632 cells.
 - The return buffer takes its storage enable from the stage's valid flop
   through an AND with its write pointer, so that net reaches 128 enables
   after its route across the south row.
