@@ -178,8 +178,10 @@ C8 renormalization unseen     Every pair that a slice can store is already    mi
 ==========================================
 
 The first synthesis, placement and workload run of the implementation gave
-the findings I1 to I3, and the global routes of the top gave I4. I1 and I4
-are fixed, and the others stay open.
+the findings I1 to I3, and the global routes of the top gave I4. I1 is
+fixed, and the others stay open. The change for I4 was read against the
+requirements and the specification by a reviewer who had no part in it,
+whose findings are R1 to R5 below.
 
 ============================  ==============================================  ========  ==============================================  ========================
 Finding                       Failing case                                    Severity  Fix, or reason for none                         Covered by
@@ -199,11 +201,40 @@ I3 slice setup at placement   The fold and write-back paths miss by 226 ps    se
                               at SS after placement, against the 53 ps                  step split.
                               allowed at this stage.
 
-I4 north row setup            On the top's global routes (run T-GR-13) the    serious   Fixed in the top's RTL. A stage in the channel  workload, backpressure,
-                              nets between the south band and the north row,            registers every bus of a north slice, with      resets, mbist,
-                              which cross the south row where no buffer can             three hold entries for a credit loop two        mbist_fault, latency
-                              sit, miss setup at SS: drn_row into slice 7               cycles longer and a three-entry return buffer   script; a routed top
-                              by 245 ps, buffer_full into slice 1's ret_pop             at the drain for the pop across a register.     is still to come
+I4 north row setup            On the top's global routes (run T-GR-13) the    serious   Open. In the top's RTL, a stage for each north  workload, backpressure,
+                              nets between the south band and the north row,            slice registers every bus, with three hold      resets, mbist,
+                              which cross the south row where no buffer can             entries for a credit loop two cycles longer     mbist_fault, latency
+                              sit, miss setup at SS: drn_row into slice 7               and a three-entry return buffer at the drain    script; a routed top
+                              by 245 ps, buffer_full into slice 1's ret_pop             for the pop across a register. No layout has    is still to come
                               by 185 ps, slice 1's ret_low into the drain by            Port to write-back 14 cycles in the north
                               187 ps, bist_expect into slice 7 by 146 ps.               row, 13 in the south row.
+============================  ==============================================  ========  ==============================================  ========================
+
+The review of the change for I4 gave these findings.
+
+============================  ==============================================  ========  ==============================================  ========================
+Finding                       Failing case                                    Severity  Fix, or reason for none                         Covered by
+============================  ==============================================  ========  ==============================================  ========================
+R1 channel capacity           The row channel holds 11 rows of 158.1 um        medium    Open. Decide which registers stand in the       a global route of the
+                              (2.97 um, 470 um2 a column) once the rows                 channel (those facing the slice pins) and       staged top
+                              within 2 um of each slice are cut, while one              which in the south band, before a layout run.
+                              stage maps to 1,404 cells, 254 um2 and 497
+                              flops before scan, hold and repair buffers.
+
+R2 return credit loop         The return credit comes back six cycles after   low       Open. The specification gives six cycles and    workload
+                              the stage's pop decision, not five: three                 names three entries as the minimum.
+                              entries give 0.5 pops a cycle, the drain's
+                              own maximum, with no margin.
+
+R3 beat after a BIST start    A beat offered in the cycle after start is      low       Open. Close the port a cycle earlier or clear   a bench sweep of the
+                              accepted, and its update is taken by the                  the quiet count at start (present before the    beat's offset from
+                              collar and never lands (present before the                stage, not made worse by it).                   the start
+                              stage). A core reset follows BIST in any case.
+
+R4 reset with held bundles    No bench run resets the core or starts BIST     medium    Open. A reset case and a BIST start during an   a bench run to add
+                              while a stage holds bundles; only fp32 fills              FP32 stream to a north slice, with the credit
+                              the hold entries (up to 3).                               and queue checks after release.
+
+R5 I4 called fixed            The table called I4 fixed before any layout     low       Fixed here: I4 is open until a routed top.      this table
+                              of the staged RTL.
 ============================  ==============================================  ========  ==============================================  ========================
