@@ -251,6 +251,17 @@ S-ECO-5    slice ECO              6943dde (39)  +1.9        0            +20.0  
 S-SO-12    slice sign-off         6943dde (39)  +12.3       0            +16.0       0            0           28 pass, record   slice_budgets.rst
 S-SO-13    slice sign-off         6943dde (39)  +12.3       0            +16.0       0            0           SIGNOFF PASS      slice_budgets.rst
 CI-13      CI, clean clone        f6614a3       n/a         n/a          n/a         n/a          n/a         passed, 21.5 m    slice_budgets.rst
+RS-1       top bench              67fe274       n/a         n/a          n/a         n/a          n/a         419.1 Gb/s        north_stage.rst
+RS-2       top bench              (40)          n/a         n/a          n/a         n/a          n/a         419.2 Gb/s        north_stage.rst
+RS-3       top bench, mutants     cd6faf9       n/a         n/a          n/a         n/a          n/a         28/30, 19/20      north_stage.rst
+RS-4       top bench, 8 credits   (41)          n/a         n/a          n/a         n/a          n/a         346.2 Gb/s        north_stage.rst
+RS-5       top bench, 2 entries   (41)          n/a         n/a          n/a         n/a          n/a         347.9 Gb/s        north_stage.rst
+RS-6       top bench, 10 credits  (41)          n/a         n/a          n/a         n/a          n/a         402.3 Gb/s        north_stage.rst
+RS-7       latency                cd6faf9       n/a         n/a          n/a         n/a          n/a         13, 14 cycles     north_stage.rst
+RS-8       Murphi models          cd6faf9       n/a         n/a          n/a         n/a          n/a         pass              north_stage.rst
+RS-9       slice bench, mutants   cd6faf9       n/a         n/a          n/a         n/a          n/a         28/30, 17/20      north_stage.rst
+RS-10      top synthesis          cdb405d       n/a         n/a          n/a         n/a          n/a         140,121 cells     north_stage.rst
+RS-11      top early sign-off     cdb405d       n/a         n/a          n/a         n/a          n/a         pass              north_stage.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -403,6 +414,13 @@ two endpoints).
 stage), then the ECO, final stage and views run again outside the stage
 stamps with the ECO script of 6943dde; signed off from main on the same
 files.
+
+(40) A working tree of 67fe274 with the north row's stage, in which the
+return buffer was a module of its own, replaced by the slice's return FIFO
+module before cd6faf9.
+
+(41) cd6faf9 with the credits of a north slice or the return buffer's
+depth changed in a copy of the tree.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run
