@@ -60,3 +60,4 @@ unit-test:
 -include mk/signoff.mk
 -include mk/handoff.mk
 -include mk/bist.mk
+-include mk/eco.mk
