@@ -633,16 +633,19 @@ centre. Up to 512 bits cross the band on each side of it, which needs
 about 28 um of M4 and M6 at half their tracks, so the band holds that
 wiring as well.
 
-The staging flops of the north row (section 2.5) are placed by instance
-name. Each stage, ``g_column[c].u_north_stage``, goes in the channel
-between the rows under the pins of slice 2c + 1, and each return buffer,
-``g_column[c].u_return_buffer``, in the south band beside the drain, so
-that the buses of section 2.5 cross the south row from one flop to another.
-The top registers the slices' ``idle`` and ``init_done`` flags as they
-arrive (``idle_seen``, ``init_done_seen``), and the flops of the north
-slices can be placed in the channel in the same way. A stage holds about
-500 flops, some 150 um2 at 0.29 um2 each before its multiplexers, in a
-channel of 157.68 um by 7.56 um (1,192 um2) per column.
+The staging flops of the north row (section 2.5) that face a north slice's
+pins stand in the channel between the rows, so that the buses of section
+2.5 cross the south row from one flop to another. They are the flops that
+drive the slice's inputs (with the inverter behind each, since the scan
+flop has only an inverted output) and those whose data input a slice
+output drives directly, about 220 flops and 90 inverters a slice, which
+includes the ``idle_seen`` and ``init_done_seen`` flags. Before the full
+global placement they are packed into the channel's rows under their pins
+and locked, and the placer then places the rest of each stage and the
+return buffers around them. The channel keeps 11 rows of 157.68 um a
+column (about 470 um2) once the rows within 2 um of each slice are cut,
+against some 150 um2 of such flops and inverters. The stage's hold entries
+and send logic are not placed by rule.
 
 The port pins are grouped as follows.
 

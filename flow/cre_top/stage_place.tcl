@@ -16,6 +16,18 @@ proc ::stage_flop_master {master} {
     return [expr {[string match SDFH* $master] || [string match DFF* $master]}]
 }
 
+proc ::stage_driver {net} {
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return NULL
+}
+
 proc ::place_stage_flops {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -52,14 +64,23 @@ proc ::place_stage_flops {} {
     foreach slice $slices {
         if {[[$slice getBBox] yMin] != $north_bottom} continue
         foreach iterm [$slice getITerms] {
-            if {![$iterm isSignal]} continue
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
             set found {}
             if {[$iterm isInputSignal]} {
-                foreach other [$net getITerms] {
-                    if {[$other isOutputSignal] && [::stage_flop_master [[[$other getInst] getMaster] getName]]} {
-                        lappend found [$other getInst]
+                set driver [::stage_driver $net]
+                if {$driver ne "NULL" && [::stage_flop_master [[$driver getMaster] getName]]} {
+                    lappend found $driver
+                } elseif {$driver ne "NULL" && [regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+                    # SDFH has only QN, so a flop reaches the pin through an
+                    # inverter, which goes with it.
+                    foreach pin [$driver getITerms] {
+                        if {[$pin isInputSignal]} {
+                            set flop [::stage_driver [$pin getNet]]
+                            if {$flop ne "NULL" && [::stage_flop_master [[$flop getMaster] getName]]} {
+                                lappend found $driver $flop
+                            }
+                        }
                     }
                 }
             } elseif {[$iterm isOutputSignal]} {
@@ -121,7 +142,7 @@ proc ::place_stage_flops {} {
         set worst [expr {max($worst, abs($best_x - $target))}]
         incr moved
     }
-    puts [format "North slice pin flops locked in the row channel: %d, largest offset from the pin %.2f um" \
+    puts [format "North slice pin flops and inverters locked in the row channel: %d, largest offset from the pin %.2f um" \
         $moved [expr {double($worst) / $dbu}]]
 }
 
