@@ -633,19 +633,21 @@ centre. Up to 512 bits cross the band on each side of it, which needs
 about 28 um of M4 and M6 at half their tracks, so the band holds that
 wiring as well.
 
-The staging flops of the north row (section 2.5) that face a north slice's
-pins stand in the channel between the rows, so that the buses of section
-2.5 cross the south row from one flop to another. They are the flops that
-drive the slice's inputs (with the inverter behind each, since the scan
-flop has only an inverted output) and those whose data input a slice
-output drives directly, about 220 flops and 90 inverters a slice, which
-includes the ``idle_seen`` and ``init_done_seen`` flags. Before the full
-global placement they are packed into the channel's rows under their pins
-and locked, and the placer then places the rest of each stage and the
-return buffers around them. The channel keeps 11 rows of 157.68 um a
-column (about 470 um2) once the rows within 2 um of each slice are cut,
-against some 150 um2 of such flops and inverters. The stage's hold entries
-and send logic are not placed by rule.
+The staging flops of the north row (section 2.5) that drive a north
+slice's inputs stand in the channel between the rows, so that the wire of
+each such bus across the south row ends at a flop. They are about 90 flops
+a slice, each with the inverter behind it, since the scan flop has only an
+inverted output. Before the full global placement they are packed into the
+channel's rows under their pins and locked, and the placer then places the
+rest of each stage and the return buffers around them. The channel keeps
+11 rows of 157.68 um a column (about 470 um2) once the rows within 2 um of
+each slice are cut, against about 40 um2 of such cells.
+
+The flops that a north slice's outputs drive are left to the placer, since
+the slice's output budget (60% of the period outside the slice) covers a
+flop on either side of the south row. Locked in the channel as well, the
+credit return's flop took the stage's send decision with it, and the hold
+entries' enables then crossed the south row (run ST-1).
 
 The port pins are grouped as follows.
 

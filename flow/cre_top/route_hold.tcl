@@ -16,6 +16,13 @@ if {[llength $::env(CORNERS)] != 1} {
 load_design 5_1_grt.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The incremental route keeps the first route's layer settings only if they
+# are given again. Without them it routed the clock nets that legalization
+# touched on M2 and M3 through the column gaps, and a branch into the row
+# channel reached its leaf buffers with 722 ps of slew (run ST-1: hold
+# -94.7 ps at fast; -35.1 ps with the whole route run again under them).
+source [file join $::env(TOP_FLOW_DIR) global_route.tcl]
+
 # As after the tree, the port budgets count from the mean arrival of the
 # propagated clocks, so the constraints are read again once they are.
 set ::clock_tree_built 1

@@ -1,17 +1,19 @@
 # -----------------------------------------------------------------------------
 # stage_place.tcl  North row's pin flops placed in the row channel
 # -----------------------------------------------------------------------------
-# Each bus of a north slice is registered by the slice's stage, whose flops
-# must stand in the row channel at the slice's pins, so that the wire across
-# the south row runs from one flop to another (specification, sections 2.5
-# and 8.2). The placer would put many of them in the south band, where most
-# of their other pins are. This step, after the placement without pins,
-# finds the flops by connectivity rather than by name: a flop whose output
-# drives a north slice's input, or whose data input a north slice's output
-# drives directly. It packs them into the channel's rows under their pins
-# and locks them, so that the full global placement places the rest of the
-# stage around them. place_release.tcl unlocks them after it, for repair and
-# legalization.
+# Each bus of a north slice is registered by the slice's stage. The flops
+# that drive a north slice's inputs stand in the row channel at the slice's
+# pins, so that the wire across the south row ends at a flop (specification,
+# section 8.2). This step, after the placement without pins, finds them by
+# connectivity rather than by name, packs them into the channel's rows under
+# their pins and locks them, so that the full global placement places the
+# rest of the stage around them. place_release.tcl unlocks them after it,
+# for repair and legalization.
+#
+# The flops that a slice's outputs drive are left to the placer. Locked in
+# the channel as well, the credit return's flop took the stage's send
+# decision with it, and its enables crossed the south row to the hold
+# entries in the band (run ST-1: -264.8 ps at slow).
 proc ::stage_flop_master {master} {
     return [expr {[string match SDFH* $master] || [string match DFF* $master]}]
 }
@@ -59,36 +61,27 @@ proc ::place_stage_flops {} {
     }
     set site [[[lindex [$block getRows] 0] getSite] getWidth]
 
-    # Flops facing the north slices' pins, with the pin's x as their target.
+    # Flops that drive the north slices' inputs, with the pin's x as target.
     set targets {}
     foreach slice $slices {
         if {[[$slice getBBox] yMin] != $north_bottom} continue
         foreach iterm [$slice getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            set found {}
-            if {[$iterm isInputSignal]} {
-                set driver [::stage_driver $net]
-                if {$driver ne "NULL" && [::stage_flop_master [[$driver getMaster] getName]]} {
-                    lappend found $driver
-                } elseif {$driver ne "NULL" && [regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
-                    # SDFH has only QN, so a flop reaches the pin through an
-                    # inverter, which goes with it.
-                    foreach pin [$driver getITerms] {
-                        if {[$pin isInputSignal]} {
-                            set flop [::stage_driver [$pin getNet]]
-                            if {$flop ne "NULL" && [::stage_flop_master [[$flop getMaster] getName]]} {
-                                lappend found $driver $flop
-                            }
+            if {![$iterm isInputSignal]} continue
+            set found  {}
+            set driver [::stage_driver $net]
+            if {$driver ne "NULL" && [::stage_flop_master [[$driver getMaster] getName]]} {
+                lappend found $driver
+            } elseif {$driver ne "NULL" && [regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+                # SDFH has only QN, so a flop reaches the pin through an
+                # inverter, which goes with it.
+                foreach pin [$driver getITerms] {
+                    if {[$pin isInputSignal]} {
+                        set flop [::stage_driver [$pin getNet]]
+                        if {$flop ne "NULL" && [::stage_flop_master [[$flop getMaster] getName]]} {
+                            lappend found $driver $flop
                         }
-                    }
-                }
-            } elseif {[$iterm isOutputSignal]} {
-                foreach other [$net getITerms] {
-                    if {[$other getMTerm] eq "NULL"} continue
-                    if {[[$other getMTerm] getName] ne "D"} continue
-                    if {[::stage_flop_master [[[$other getInst] getMaster] getName]]} {
-                        lappend found [$other getInst]
                     }
                 }
             }
@@ -142,7 +135,7 @@ proc ::place_stage_flops {} {
         set worst [expr {max($worst, abs($best_x - $target))}]
         incr moved
     }
-    puts [format "North slice pin flops and inverters locked in the row channel: %d, largest offset from the pin %.2f um" \
+    puts [format "Flops and inverters at north slice inputs locked in the row channel: %d, largest offset from the pin %.2f um" \
         $moved [expr {double($worst) / $dbu}]]
 }
 
