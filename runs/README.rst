@@ -262,6 +262,7 @@ RS-8       Murphi models          cd6faf9       n/a         n/a          n/a    
 RS-9       slice bench, mutants   cd6faf9       n/a         n/a          n/a         n/a          n/a         28/30, 17/20      north_stage.rst
 RS-10      top synthesis          cdb405d       n/a         n/a          n/a         n/a          n/a         140,121 cells     north_stage.rst
 RS-11      top early sign-off     cdb405d       n/a         n/a          n/a         n/a          n/a         pass              north_stage.rst
+ST-1       top GR trial           ec6e692 (42)  -264.8      -112.7       +11.2       0            not run     8,850 hold bufs   top_closure.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -421,6 +422,10 @@ module before cd6faf9.
 
 (41) cd6faf9 with the credits of a north slice or the return buffer's
 depth changed in a copy of the tree.
+
+(42) On the slice of S-ECO-5 (its views as the slice build wrote them), at
+five threads; facts by route_facts.tcl one corner a session; hold at slow
+(at fast -94.7 ps on 104 endpoints).
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run

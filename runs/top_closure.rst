@@ -1,6 +1,6 @@
-=======================================
+=========================================
 Top closure: causes read on global routes
-=======================================
+=========================================
 
 The top's global route of the build of commit d397acb's content (T-GR-13:
 setup -244.9 ps at SS over 655 endpoints, -24.2 ns, no hold miss) was read
@@ -308,3 +308,61 @@ repair, and no bench run resets the core or starts BIST while a stage
 holds bundles) and three low ones. The change is therefore not in the
 design: its placement has to be decided and its reset case added before
 it is built and judged on a global route.
+
+
+10. North row staging on global routes
+======================================
+
+The staging registers were merged into the design after the reset case of
+review finding R4 was written (runs RS-12 on, runs/north_stage.rst). The
+first layout of the staged top (ST-1) ran on the slice of S-ECO-5, with
+every flop that faces a north slice's pins locked in the row channel under
+its pin before the full global placement: the flops that drive the slice's
+inputs, with their inverters, and those that its outputs drive directly
+(1,236 cells). After the tree and its repair the top met setup at slow
+(+0.22 ps, hold +11.5 ps), against -38.1 ps for the unstaged top at the
+same point (T-CTS-12). The global route then read:
+
+==========================================  ==============
+Figure on global routes                     ST-1
+==========================================  ==============
+overflow                                    0
+setup WNS at slow                           -264.8 ps
+setup TNS at slow                           -112.7 ns
+setup endpoints at slow                     1,219
+hold WNS at fast                            -94.7 ps (104)
+slew, load or fanout misses, slow and fast  33, 26
+hold buffers in all                         8,850
+M7 use                                      2.10%
+==========================================  ==============
+
+Two causes account for it, read on the paths of route_facts.tcl.
+
+1. 993 of the setup endpoints are the stage's hold entries. Their write
+   enables come from the send decision, whose input is the flop that
+   captures the slice's credit return. Locked in the channel, that flop
+   pulled the send logic with it, and the enables crossed the south row
+   to the entries in the band::
+
+     g_column[1].u_north_stage.credit_return[1]$_DFF_P_/CLK    829.54
+     wire32614/Y (BUFx16f_ASAP7_75t_R)                 185.79  1162.74
+     _200199_/Y (NOR2x2_ASAP7_75t_SL)                   61.07  1740.42
+     g_column[1].u_north_stage.held[0][105]$_DFFE_PP_/D        1962.55
+     slack (VIOLATED)                                          -264.82
+
+2. The same launch clock is 136 ps later than the capture clock. The row
+   channel's leaf buffers hang from branch buffers in the south band, and
+   the hold sessions' incremental route, which did not set the clock
+   layers again, had routed those branches on M2 and M3 through a column
+   gap: ``clknet_6_31_0_core_clk_regs`` reached its six leaf buffers with
+   722 ps of slew, and each leaf took 164 to 292 ps. The hold misses at
+   fast are the capture flops in the channel behind such leaves
+   (``ret_low[7]`` -94.9 ps). The whole route run again with the clock
+   layers set put that net on M5 and M6 and left hold at -35.1 ps on 44
+   endpoints.
+
+The build that follows keeps the lock only for the flops that drive the
+north slices' inputs, leaves the capture flops to the placer (the slice's
+output budget, 60% of the period outside it, covers a flop on either side
+of the south row), and has route_hold.tcl set the route's layers again
+(commit e4d3aff). A trial with no lock at all (ST-2) runs beside it.
