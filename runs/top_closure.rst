@@ -15,15 +15,15 @@ changes that followed and the trials that judged them on global routes.
 The worst setup paths at SS all run between the south band and the north
 row of slices (RF-1):
 
-=====================================================  ==========  ===========
-Path                                                   Slack (ps)  Row
-=====================================================  ==========  ===========
-``u_ingress.drn_row[7]`` to slice 7 ``drn_row[7]``     -244.9      north
-``u_ingress.drn_row[0]`` to slice 7                    -231.6      north
-slice 1 ``ret_low[29]`` to ``u_drain.lane_in_low[93]`` -187.1      north
-``u_drain.buffer_full`` to slice 1 ``ret_pop``         -185.1      north
-slice 0 ``ret_low`` to ``u_drain.lane_in_low[24]``     -184.6      south
-=====================================================  ==========  ===========
+======================================================  ==========  ===========
+Path                                                    Slack (ps)  Row
+======================================================  ==========  ===========
+``u_ingress.drn_row[7]`` to slice 7 ``drn_row[7]``      -244.9      north
+``u_ingress.drn_row[0]`` to slice 7                     -231.6      north
+slice 1 ``ret_low[29]`` to ``u_drain.lane_in_low[93]``  -187.1      north
+``u_drain.buffer_full`` to slice 1 ``ret_pop``          -185.1      north
+slice 0 ``ret_low`` to ``u_drain.lane_in_low[24]``      -184.6      south
+======================================================  ==========  ===========
 
 Of the 655 endpoints that miss, 528 are drain registers (the lanes' return
 inputs), 52 ingress registers, 44 ``res_payload`` outputs and 25 slice pins.
@@ -93,20 +93,20 @@ The slice's flow constraints gave every pin 40% of the period outside and a
 for ``ret_high[50]`` on the routed top of T-SO-7). The top's worst path
 through each group, south and north row, was (RF-1, slack in ps):
 
-================  =========  =========  ========================================
-Group             South      North      Slice view (SS)
-================  =========  =========  ========================================
-``ret_low``       -184.6     -187.1     clock to output up to 812 ps in the table
-``ret_high``      -106.1     -88.8      up to 838 ps
-``ret_valid``     -65.4      -30.1      up to 640 ps
-``credit_return`` -66.7      -13.3      up to 619 ps
-``drn_row``       +4.3       -244.9     setup 131 ps at the pin
-``ret_pop``       +10.6      -185.1     setup 104 ps
-``upd_row``       +123.7     -45.5      setup 149 ps
-``bist_expect``   +95.3      -146.1     setup -118 ps
-``bist_data``     +289.7     -48.8      setup -94 ps
-``rst``           +216.0     -45.1      setup -66 ps
-================  =========  =========  ========================================
+=================  =========  =========  ========================================
+Group              South      North      Slice view (SS)
+=================  =========  =========  ========================================
+``ret_low``        -184.6     -187.1     clock to output up to 812 ps in the table
+``ret_high``       -106.1     -88.8      up to 838 ps
+``ret_valid``      -65.4      -30.1      up to 640 ps
+``credit_return``  -66.7      -13.3      up to 619 ps
+``drn_row``        +4.3       -244.9     setup 131 ps at the pin
+``ret_pop``        +10.6      -185.1     setup 104 ps
+``upd_row``        +123.7     -45.5      setup 149 ps
+``bist_expect``    +95.3      -146.1     setup -118 ps
+``bist_data``      +289.7     -48.8      setup -94 ps
+``rst``            +216.0     -45.1      setup -66 ps
+=================  =========  =========  ========================================
 
 The slice's constraints now carry the top's figures by pin group as a
 partition budget (``signoff/cre_slice.toml``, ``[[timing.port]]``, and the
@@ -196,8 +196,8 @@ by ``route_facts.tcl`` one corner a session. Figures at slow unless named;
 Run    Change from T-GR-13's flow                                  WNS (ps)    TNS (ns)    Endpoints   Hold buffers   Gate misses
 =====  ==========================================================  ==========  ==========  ==========  =============  ==========
 RF-1   none (T-GR-13)                                              -244.9      -24.2       655         11,847         setup, 18 slews
-GK-1   cells off the slice rows, clock nets on M5 to M7,            -232.6      -20.3       668         11,666         setup, hold -6.9 ps
-       test_mode repaired on global routes                                                                           at fast, 35 slews
+GK-1   cells off the slice rows, clock nets on M5 to M7,           -232.6      -20.3       668         11,666         setup, hold -6.9 ps
+       test_mode repaired on global routes                                                                            at fast, 35 slews
 GK-2   GK-1 and the top's scan flops threaded by clock branch      -228.9      -55.7       1,123       7,245          setup, 27 slews
 GK-3   GK-2's placement, clock wires estimated on M6               -278.3      -50.5       1,059       7,034          setup, 31 slews
 =====  ==========================================================  ==========  ==========  ==========  =============  ==========
