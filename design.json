@@ -91,7 +91,8 @@
       "+test=resets +seed=8",
       "+test=mbist +seed=9",
       "+test=mbist_fault +seed=10 +cre_macro_fault=101,17,1,g_slice[5].u_slice.bank1.low_macro",
-      "+test=mbist_fault +seed=11 +cre_macro_fault=0,63,0,g_slice[2].u_slice.bank0.high_macro"
+      "+test=mbist_fault +seed=11 +cre_macro_fault=0,63,0,g_slice[2].u_slice.bank0.high_macro",
+      "+test=stage_reset +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -446,6 +446,7 @@ module cre_top_tb;
   longint       ctb_first_accept  = -1;
   longint       ctb_last_accept   = -1;
   bit           ctb_ready_seen_low = 1'b0;
+  int           ctb_ready_low_run  = 0;
   longint       ctb_idle_count    = 0;
   longint       ctb_stall_count   = 0;
   longint       ctb_idle_at_accept  = 0;
@@ -475,6 +476,7 @@ module cre_top_tb;
       #(SAMPLE - DRIVE);
       if (rst_n && ctb_ready === 1'b0)
         ctb_ready_seen_low = 1'b1;
+      ctb_ready_low_run = (rst_n && ctb_ready === 1'b0) ? ctb_ready_low_run + 1 : 0;
       if (!ctb_valid)
         ctb_idle_count++;
       else if (ctb_ready !== 1'b1)
@@ -2679,6 +2681,154 @@ module cre_top_tb;
   endtask
 
   // ===========================================================================
+  // stage_reset: core reset and BIST start while a north stage holds bundles
+  // ===========================================================================
+  localparam int NORTH_CREDITS = 11;
+  localparam int QUEUE_DEPTH   = 8;
+  localparam int ROW_INTERVAL  = 9;
+  localparam int STREAM_BEATS  = 200;
+  localparam int CREDIT_BEATS  = 24;
+
+  // With beats for one north slice alone and ctb_ready sampled low in three
+  // cycles running, P0 and P1 are empty and the ingress holds none of the
+  // slice's 11 credits. The queue as the stage counts it takes 8 operations,
+  // and with same-row issues 9 cycles apart at most one credit is on its way
+  // back, so at least two bundles wait in hold entries.
+  function automatic int held_at_least();
+    return (ctb_ready_low_run >= 3) ? NORTH_CREDITS - QUEUE_DEPTH - 1 : 0;
+  endfunction
+
+  function automatic logic [7:0] north_enable(int column);
+    return 8'd1 << (2 * column + 1);
+  endfunction
+
+  // FP32 beats to one row of one north slice, more than are sent
+  task automatic start_north_stream(int job, int column, int base);
+    open_ok(job, 1'b0, base, 1, STREAM_BEATS);
+    for (int k = 0; k < STREAM_BEATS; k++)
+      push_beat(make_header(job, 1'b0, 0, north_enable(column)), payload_f32(-12, 12));
+  endtask
+
+  // Runs the stream until the stage holds bundles and the beats come at the
+  // same-row interval
+  task automatic fill_north_stage(longint first_accepts, string when);
+    int waited = 0;
+    while ((ctb_accepts < first_accepts + 2 * NORTH_CREDITS || held_at_least() < 2) && waited < 2000) begin
+      step();
+      waited++;
+    end
+    if (held_at_least() < 2)
+      fail($sformatf("stage never held two bundles %s (%0d beats accepted, ctb_ready low for %0d cycles)",
+                     when, ctb_accepts - first_accepts, ctb_ready_low_run));
+  endtask
+
+  // A same-row stream to a north slice from empty queues: 11 credits, and the
+  // first beat's credit is back after the 7-cycle loop, so 12 beats are
+  // accepted back to back and the rest at the same-row interval. The job then
+  // finishes and drains, and its sum is checked.
+  task automatic check_north_credits(int job, int column, int base, string when);
+    longint accepted[$];
+    longint previous;
+    longint start;
+    open_ok(job, 1'b0, base, 1, CREDIT_BEATS);
+    for (int k = 0; k < CREDIT_BEATS; k++)
+      push_beat(make_header(job, 1'b0, 0, north_enable(column)), payload_f32(-12, 12));
+    previous = ctb_accepts;
+    start    = cycle;
+    while (ctb_queue.size() != 0 && accepted.size() < CREDIT_BEATS) begin
+      step();
+      if (ctb_accepts != previous)
+        accepted.push_back(ctb_last_accept);
+      previous = ctb_accepts;
+      if (cycle > start + 40 * CREDIT_BEATS)
+        break;
+    end
+    if (accepted.size() != CREDIT_BEATS) begin
+      fail($sformatf("north slice %0d %s: %0d of %0d beats accepted", 2 * column + 1, when, accepted.size(), CREDIT_BEATS));
+      return;
+    end
+    for (int k = 1; k <= NORTH_CREDITS; k++)
+      if (accepted[k] != accepted[k - 1] + 1)
+        fail($sformatf("north slice %0d %s: beat %0d accepted %0d cycles after beat %0d, within its credits",
+                       2 * column + 1, when, k, accepted[k] - accepted[k - 1], k - 1));
+    if (accepted[NORTH_CREDITS + 1] == accepted[NORTH_CREDITS] + 1)
+      fail($sformatf("north slice %0d %s: more than %0d beats back to back", 2 * column + 1, when, NORTH_CREDITS + 1));
+    for (int k = NORTH_CREDITS + 3; k < CREDIT_BEATS; k++)
+      if (accepted[k] != accepted[k - 1] + ROW_INTERVAL)
+        fail($sformatf("north slice %0d %s: beat %0d accepted %0d cycles after beat %0d, not at the same-row interval",
+                       2 * column + 1, when, k, accepted[k] - accepted[k - 1], k - 1));
+    wait_results();
+  endtask
+
+  // Ordinary jobs over every slice after the event
+  task automatic stage_workload(int first_job, string when);
+    run_simple_job(first_job, 1'b1, 0, 32);
+    run_simple_job(first_job + 1, 1'b0, 128, 16);
+    wait_ctb_empty();
+    wait_results();
+    step(10);
+    reg_check(ADDR_DONE, done_mask(), 32'hFFFF_FFFF, {"DONE ", when});
+    reg_check(ADDR_ERROR, 32'd0, 32'hFFFF_FFFF, {"ERROR ", when});
+    reg_check(ADDR_DROPPED, 32'd0, 32'hFFFF_FFFF, {"DROPPED ", when});
+  endtask
+
+  task automatic test_stage_reset();
+    int     column;
+    longint first_accepts;
+    longint call_cycle;
+    longint accepts_at_start;
+    longint ready_count;
+    res_mode = 0;
+    column   = $urandom_range(3);
+    check_north_credits(0, column, 10, "after power-on");
+
+    // Case A: core reset of the minimum length with bundles held
+    first_accepts = ctb_accepts;
+    start_north_stream(1, column, 20);
+    fill_north_stage(first_accepts, "before the core reset");
+    $display("stage_reset: core reset at cycle %0d, slice %0d, at least %0d bundles held, %0d beats accepted",
+             cycle, 2 * column + 1, held_at_least(), ctb_accepts - first_accepts);
+    core_reset();
+    wait_ready();
+    check_core_cleared("after a core reset with held bundles");
+    check_north_credits(2, column, 30, "after a core reset with held bundles");
+    stage_workload(3, "after a core reset with held bundles");
+
+    // Case B: BIST start by register with bundles held. The start acts
+    // between the W and B handshakes, so ctb_ready must stay low from two
+    // cycles before the write until its response.
+    column        = (column + 1 + $urandom_range(2)) % 4;
+    first_accepts = ctb_accepts;
+    start_north_stream(5, column, 40);
+    fill_north_stage(first_accepts, "before the BIST start");
+    call_cycle = cycle;
+    while (ctb_ready_low_run != 1 && cycle < call_cycle + 4 * ROW_INTERVAL)
+      step();
+    call_cycle = cycle;
+    reg_write(ADDR_BIST_CONTROL, 32'h1);
+    if (ctb_ready_low_run < cycle - call_cycle + 1)
+      fail($sformatf("ctb_ready rose during the BIST start (low for %0d cycles, write took %0d)",
+                     ctb_ready_low_run, cycle - call_cycle));
+    $display("stage_reset: BIST start written in cycles %0d to %0d, slice %0d, at least %0d bundles held, %0d beats accepted",
+             call_cycle, cycle, 2 * column + 1, NORTH_CREDITS - QUEUE_DEPTH - 1, ctb_accepts - first_accepts);
+    accepts_at_start = ctb_accepts;
+    wait_bist_register("with held bundles");
+    ready_count = ready_high_count;
+    step(100);
+    if (ready_high_count != ready_count)
+      fail("ctb_ready rose after BIST before a core reset");
+    if (ctb_accepts != accepts_at_start)
+      fail($sformatf("%0d beats accepted after the BIST start", ctb_accepts - accepts_at_start));
+    if (res_valid === 1'b1)
+      fail("results offered after BIST with no finished job");
+    core_reset();
+    wait_ready();
+    check_core_cleared("after BIST with held bundles and a core reset");
+    check_north_credits(6, column, 50, "after BIST with held bundles and a core reset");
+    stage_workload(7, "after BIST with held bundles and a core reset");
+  endtask
+
+  // ===========================================================================
   // Run selection
   // ===========================================================================
   initial begin
@@ -2697,6 +2847,7 @@ module cre_top_tb;
       "mbist_fault":    test_mbist_fault();
       "mbist_register": test_mbist_register();
       "mbist_tap":      test_mbist_tap();
+      "stage_reset":    test_stage_reset();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     wait_ctb_empty();
