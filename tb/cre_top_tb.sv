@@ -252,6 +252,8 @@ module cre_top_tb;
       r_pending      = axi_rvalid && !axi_rready;
       r_pending_data = {axi_rresp, axi_rdata};
     end
+    if (reg_phase && axi_wvalid && axi_wready === 1'b1)
+      axi_w_cycle = cycle;
     if (!rst_reg_n) begin
       b_pending = 1'b0;
       r_pending = 1'b0;
@@ -447,6 +449,7 @@ module cre_top_tb;
   longint       ctb_last_accept   = -1;
   bit           ctb_ready_seen_low = 1'b0;
   int           ctb_ready_low_run  = 0;
+  longint       axi_w_cycle        = 0;
   longint       ctb_idle_count    = 0;
   longint       ctb_stall_count   = 0;
   longint       ctb_idle_at_accept  = 0;
@@ -2796,21 +2799,22 @@ module cre_top_tb;
 
     // Case B: BIST start by register with bundles held. The start acts
     // between the W and B handshakes, so ctb_ready must stay low from two
-    // cycles before the write until its response.
+    // cycles before the W handshake until the response. The write starts
+    // just after a beat is accepted, when ctb_ready stays low longest.
     column        = (column + 1 + $urandom_range(2)) % 4;
     first_accepts = ctb_accepts;
     start_north_stream(5, column, 40);
     fill_north_stage(first_accepts, "before the BIST start");
     call_cycle = cycle;
-    while (ctb_ready_low_run != 1 && cycle < call_cycle + 4 * ROW_INTERVAL)
+    while (ctb_ready_low_run != 0 && cycle < call_cycle + 4 * ROW_INTERVAL)
       step();
     call_cycle = cycle;
     reg_write(ADDR_BIST_CONTROL, 32'h1);
-    if (ctb_ready_low_run < cycle - call_cycle + 1)
-      fail($sformatf("ctb_ready rose during the BIST start (low for %0d cycles, write took %0d)",
-                     ctb_ready_low_run, cycle - call_cycle));
-    $display("stage_reset: BIST start written in cycles %0d to %0d, slice %0d, at least %0d bundles held, %0d beats accepted",
-             call_cycle, cycle, 2 * column + 1, NORTH_CREDITS - QUEUE_DEPTH - 1, ctb_accepts - first_accepts);
+    if (ctb_ready_low_run < cycle - axi_w_cycle + 3)
+      fail($sformatf("ctb_ready rose during the BIST start (low for %0d cycles, W handshake in cycle %0d, response by %0d)",
+                     ctb_ready_low_run, axi_w_cycle, cycle));
+    $display("stage_reset: BIST start written in cycles %0d to %0d (W in %0d), slice %0d, at least %0d bundles held, %0d beats accepted",
+             call_cycle, cycle, axi_w_cycle, 2 * column + 1, NORTH_CREDITS - QUEUE_DEPTH - 1, ctb_accepts - first_accepts);
     accepts_at_start = ctb_accepts;
     wait_bist_register("with held bundles");
     ready_count = ready_high_count;
