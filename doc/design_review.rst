@@ -231,9 +231,12 @@ R3 beat after a BIST start    A beat offered in the cycle after start is      lo
                               collar and never lands (present before the                stage, not made worse by it).                   the start
                               stage). A core reset follows BIST in any case.
 
-R4 reset with held bundles    No bench run resets the core or starts BIST     medium    Open. A reset case and a BIST start during an   a bench run to add
-                              while a stage holds bundles; only fp32 fills              FP32 stream to a north slice, with the credit
-                              the hold entries (up to 3).                               and queue checks after release.
+R4 reset with held bundles    No bench run resets the core or starts BIST     medium    Fixed by the bench run stage_reset (RS-12),     stage_reset
+                              while a stage holds bundles; only fp32 fills              which passes: a core reset and a BIST start
+                              the hold entries (up to 3).                               with at least two bundles held, then credits,
+                                                                                        sums and jobs checked. Its held count is
+                                                                                        inferred from the ports, not yet compared with
+                                                                                        the hold flags or seen to fail on a bad input.
 
 R5 I4 called fixed            The table called I4 fixed before any layout     low       Fixed here: I4 is open until a routed top.      this table
                               of the staged RTL.

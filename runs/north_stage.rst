@@ -244,3 +244,48 @@ top cells at synthesis                    126,489       140,121
   after its route across the south row.
 - The interface specification is unchanged: the latency is not a port
   figure, and ``ctb_ready`` still rises within 160 cycles of a reset.
+
+
+6. Reset and BIST with held bundles
+===================================
+
+No bench run reset the core or started BIST while a stage held bundles
+(review finding R4). The bench's run ``stage_reset`` does both. It sends
+an FP32 stream to one row of one north slice, with only that slice's word
+enabled, so the slice issues one update every 9 cycles and the ingress
+runs out of that slice's 11 credits. The bench does not reach inside the
+design, so the hold entries are judged from the ports. When ``ctb_ready``
+has been low for three sampled cycles, P0 and P1 are empty and all 11
+operations are past P1. The queue as the stage counts it takes 8, and at
+most one credit is on its way back, so at least two bundles are held. A
+run that never reaches that state fails.
+
+Case A asserts ``rst_n`` for its minimum of 8 cycles in that state. Case
+B writes BIST_CONTROL just after a beat is accepted, and ``ctb_ready``
+must stay low from two cycles before the W handshake until the response,
+since the start acts between them. After each, the bench checks the
+cleared registers, repeats a same-row stream from empty queues (12 beats
+back to back, 11 credits and the first beat's credit back after the
+7-cycle loop, then one every 9 cycles, the same as after power-on), drains
+it against the model, and runs an FP64 and an FP32 job over every slice.
+Case B also checks that BIST ends with no fail bit and that no beat is
+accepted and ``ctb_ready`` stays low until the core reset.
+
+The run RS-12 (``signoff run signoff/cre_top.toml --only
+lock,design,bench -j 1``, 217 s) passed every run of the bench:
+
+::
+
+    PASS  bench        16 of 16 items passed, 217 s
+    stage_reset: core reset at cycle 586, slice 3, at least 2 bundles held, 22 beats accepted
+    stage_reset: BIST start written in cycles 1556 to 1563 (W in 1559), slice 7, at least 2 bundles held, 23 beats accepted
+
+The run before it, on 39fd548, failed case B only, since the write was
+started one cycle later and its response came in the cycle after a credit
+returned ("ctb_ready rose during the BIST start"). Case A passed there too.
+
+Not checked: the inferred count of held bundles was not compared with the
+stages' hold flags, and the run was not seen to fail on a bad input (a
+skipped reset), because a scratch build for both did not finish in time.
+The slice's design description keeps its own list of runs and does not
+run ``stage_reset``.
