@@ -231,12 +231,17 @@ R3 beat after a BIST start    A beat offered in the cycle after start is      lo
                               collar and never lands (present before the                stage, not made worse by it).                   the start
                               stage). A core reset follows BIST in any case.
 
-R4 reset with held bundles    No bench run resets the core or starts BIST     medium    Fixed by the bench run stage_reset (RS-12),     stage_reset
-                              while a stage holds bundles; only fp32 fills              which passes: a core reset and a BIST start
-                              the hold entries (up to 3).                               with at least two bundles held, then credits,
-                                                                                        sums and jobs checked. Its held count is
-                                                                                        inferred from the ports, not yet compared with
-                                                                                        the hold flags or seen to fail on a bad input.
+R4 reset with held bundles    No bench run resets the core or starts BIST     medium    Fixed by the bench run stage_reset (RS-12),     stage_reset; RS-13 to
+                              while a stage holds bundles; only fp32 fills              which passes: a core reset and a BIST start     RS-16 with the probe
+                              the hold entries (up to 3).                               with bundles held, then credits, sums and jobs  patch in tests/cases
+                                                                                        checked. The stage's hold flags, probed in
+                                                                                        RS-13, show 3 held where the bench infers at
+                                                                                        least 2, and 2 when the stage's reset acts.
+                                                                                        The run fails on a skipped reset (RS-14) and
+                                                                                        on a stream too short to fill the stage
+                                                                                        (RS-16). Open: a stream to a south slice
+                                                                                        looks the same at the ports, so case A passes
+                                                                                        with none held (RS-15).
 
 R5 I4 called fixed            The table called I4 fixed before any layout     low       Fixed here: I4 is open until a routed top.      this table
                               of the staged RTL.

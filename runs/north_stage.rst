@@ -284,8 +284,94 @@ The run before it, on 39fd548, failed case B only, since the write was
 started one cycle later and its response came in the cycle after a credit
 returned ("ctb_ready rose during the BIST start"). Case A passed there too.
 
-Not checked: the inferred count of held bundles was not compared with the
-stages' hold flags, and the run was not seen to fail on a bad input (a
-skipped reset), because a scratch build for both did not finish in time.
+The inferred count was then compared with the stages' hold flags, and the
+run was given bad inputs, in a copy of the tree at a7ce9f7 with the probe
+patch of ``tests/cases/bench`` applied. The patch reads
+``g_column[c].u_north_stage.held_valid`` through the hierarchy and prints
+the number of set bits in the cycle where the bench decides that bundles
+are held, in each cycle of the BIST write, and whenever a stage's own reset
+register changes. It adds two bad inputs. With ``+bad_skip_reset`` case A
+leaves ``rst_n`` high while the bench clears its model and queue as for a
+reset. With ``+bad_no_hold`` the filling streams of both cases go to the
+south slice of the column (``=south``) or are cut to the 8 beats that the
+slice queue takes (``=short``). The copy is built and run as follows:
+
+::
+
+    patch -p1 < tests/cases/bench/stage_reset_probe.patch
+    make bench-rtl-build BIST_OUT=OUT BIST_JOBS=3
+    OUT/bench_rtl/obj/bench +test=stage_reset +seed=12 +period_ns=1.06667 [+bad_skip_reset | +bad_no_hold=south | +bad_no_hold=short]
+
+The runs and their results are listed below.
+
+=======  ======================================  ========================
+Run      Plusargs beyond the clean run           Result
+=======  ======================================  ========================
+RS-13    none                                    BENCH PASS
+RS-14    ``+bad_skip_reset``                     BENCH FAIL (407 errors)
+RS-15    ``+bad_no_hold=south``                  BENCH FAIL (1 error)
+RS-16    ``+bad_no_hold=short``                  BENCH FAIL (3 errors)
+=======  ======================================  ========================
+
+RS-13 repeats RS-12 cycle for cycle, with the same slices, cycles and beat
+counts. The held counts are listed below against the bench's inference.
+
+===================================  =====  =====  ====  ==================
+Point                                Cycle  Slice  Held  Bench infers
+===================================  =====  =====  ====  ==================
+Case A, reset decided                586    3      3     at least 2
+Case A, the stage's reset acts       593    3      2     (0 from cycle 594)
+Case B, BIST start decided           1550   7      3     at least 2
+Case B, W handshake                  1559   7      3
+Case B, B response                   1563   7      3     at least 2
+Case B, end of the probe's trace     1568   7      2
+Case B, core reset after BIST        3086   7      0
+===================================  =====  =====  ====  ==================
+
+In case A ``rst_n`` falls in cycle 587 and reaches the stage's reset
+register in cycle 593. In between, one bundle leaves the hold entries for
+the slice queue, so the stage's reset clears exactly the two bundles that
+the bench infers, and the bound is tight there. In case B the hold entries
+stay full through the register write. BIST then waits for quiet slices, so
+the bundles are issued before it runs and none is held at the core reset
+that follows (the cycles from 1569 to 3085 were not traced).
+
+::
+
+    PROBE cycle 586: core reset decided, slice 3, 3 held, bench infers at least 2
+    PROBE cycle 593: stage of slice 3 reset 1, 2 held
+    PROBE cycle 594: slice 3, 0 held, stage reset 1, rst_n 0, ctb_ready 0 (low 0), W in 467
+    PROBE cycle 1563: BIST start written, slice 7, 3 held, bench infers at least 2
+
+RS-14 fails at the first register check after the skipped reset, and
+RS-16 where no bundle is held:
+
+::
+
+    ERROR test=stage_reset time=658.275 ns cycle=617: register DONE after a core reset with held bundles (020): expected 00000000, seen 00000001 (mask ffffffff)
+    ERROR test=stage_reset time=675.331 ns cycle=633: register OPEN_RESULT after a core reset with held bundles (01c): expected 00000000, seen 80000100 (mask ffffffff)
+    ERROR test=stage_reset time=2649.553 ns cycle=2485: stage never held two bundles before the core reset (8 beats accepted, ctb_ready low for 0 cycles)
+
+RS-15 shows a weakness of the run. A south slice has 8 credits and runs
+out of them as well, so ``ctb_ready`` is low for three cycles and the bench
+infers two held bundles where the probe counts none. Case A then passes in
+full. The run fails only in case B, on a beat accepted in cycle 1616, the
+cycle after the BIST write's response, because a credit of the south slice
+came back before the start closed the port. That is the case of finding R3
+of the stage's review in the design review, section 4 (a beat after a BIST
+start), not a check of the hold entries:
+
+::
+
+    PROBE cycle 611: core reset decided, slice 3, 0 held, bench infers at least 2
+    PROBE cycle 1616: slice 7, 0 held, stage reset 0, rst_n 1, ctb_ready 1 (low 0), W in 1611
+    ERROR test=stage_reset time=3312.605 ns cycle=3107: 1 beats accepted after the BIST start
+
+The held state therefore rests on the stream's word enable naming a north
+slice, which the bench sets but does not check against the design. The
+committed bench was not changed. The copy was built twice, with the
+commands above and with the sign-off build's Verilator options and the
+kit's cell models, and both builds printed the same lines in all four runs.
+
 The slice's design description keeps its own list of runs and does not
 run ``stage_reset``.
