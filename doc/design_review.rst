@@ -203,11 +203,14 @@ I3 slice setup at placement   The fold and write-back paths miss by 226 ps    se
 
 I4 north row setup            On the top's global routes (run T-GR-13) the    serious   Open. In the top's RTL, a stage for each north  workload, backpressure,
                               nets between the south band and the north row,            slice registers every bus, with three hold      resets, mbist,
-                              which cross the south row where no buffer can             entries for a credit loop two cycles longer     mbist_fault, latency
-                              sit, miss setup at SS: drn_row into slice 7               and a three-entry return buffer at the drain    script; a routed top
-                              by 245 ps, buffer_full into slice 1's ret_pop             for the pop across a register. No layout has    is still to come
-                              by 185 ps, slice 1's ret_low into the drain by            Port to write-back 14 cycles in the north
-                              187 ps, bist_expect into slice 7 by 146 ps.               row, 13 in the south row.
+                              which cross the south row where no buffer can             entries for a credit loop two cycles longer     mbist_fault,
+                              sit, miss setup at SS: drn_row into slice 7               and a three-entry return buffer at the drain    stage_reset, latency
+                              by 245 ps, buffer_full into slice 1's ret_pop             for the pop across a register. Port to          script; top global
+                              by 185 ps, slice 1's ret_low into the drain by            write-back 14 cycles in the north row, 13 in    routes (ST-1 on)
+                              187 ps, bist_expect into slice 7 by 146 ps.               the south row. The first staged global route
+                                                                                        (ST-1) missed by 264.8 ps through its own
+                                                                                        placement (finding R1), and no staged top has
+                                                                                        been routed.
 ============================  ==============================================  ========  ==============================================  ========================
 
 The review of the change for I4 gave these findings.
@@ -215,11 +218,16 @@ The review of the change for I4 gave these findings.
 ============================  ==============================================  ========  ==============================================  ========================
 Finding                       Failing case                                    Severity  Fix, or reason for none                         Covered by
 ============================  ==============================================  ========  ==============================================  ========================
-R1 channel capacity           The row channel holds 11 rows of 158.1 um        medium    Open. Decide which registers stand in the       a global route of the
-                              (2.97 um, 470 um2 a column) once the rows                 channel (those facing the slice pins) and       staged top
-                              within 2 um of each slice are cut, while one              which in the south band, before a layout run.
-                              stage maps to 1,404 cells, 254 um2 and 497
-                              flops before scan, hold and repair buffers.
+R1 channel capacity           The row channel holds 11 rows of 158.1 um       medium    Decided: the flops that drive a north slice's   top global routes,
+                              (2.97 um, 470 um2 a column) once the rows                 inputs (about 90 a slice, with their            runs ST-1 and those
+                              within 2 um of each slice are cut, while one              inverters) are locked in the channel under      after it
+                              stage maps to 1,404 cells, 254 um2 and 497                their pins for the global placement, about 40
+                              flops before scan, hold and repair buffers.               um2 a column. The flops that its outputs drive
+                                                                                        are left to the placer: locked in the channel
+                                                                                        too, they took the send decision with them
+                                                                                        and its enables crossed the south row (ST-1,
+                                                                                        -264.8 ps). Open until a global route of the
+                                                                                        staged top meets the route gate.
 
 R2 return credit loop         The return credit comes back six cycles after   low       Open. The specification gives six cycles and    workload
                               the stage's pop decision, not five: three                 names three entries as the minimum.

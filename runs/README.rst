@@ -262,7 +262,7 @@ RS-8       Murphi models          cd6faf9       n/a         n/a          n/a    
 RS-9       slice bench, mutants   cd6faf9       n/a         n/a          n/a         n/a          n/a         28/30, 17/20      north_stage.rst
 RS-10      top synthesis          cdb405d       n/a         n/a          n/a         n/a          n/a         140,121 cells     north_stage.rst
 RS-11      top early sign-off     cdb405d       n/a         n/a          n/a         n/a          n/a         pass              north_stage.rst
-RS-12      top bench, stage_reset 6c8eccd       n/a         n/a          n/a         n/a          n/a         16 of 16 pass     north_stage.rst
+RS-12      stage_reset bench      6c8eccd       n/a         n/a          n/a         n/a          n/a         16 of 16 pass     north_stage.rst
 RS-13      stage_reset, probes    a7ce9f7       n/a         n/a          n/a         n/a          n/a         pass, 2 held min  north_stage.rst
 RS-14      stage_reset, no reset  a7ce9f7       n/a         n/a          n/a         n/a          n/a         fails             north_stage.rst
 RS-15      stage_reset, south     a7ce9f7       n/a         n/a          n/a         n/a          n/a         A passes (miss)   north_stage.rst
