@@ -82,57 +82,47 @@ with 6 the design would still be about 2.6 times the first estimate, with
 
 ## Status
 
-The RTL was frozen on commit 5d65f48 and is unchanged in this pass.
-`make signoff` ran end to end on commit 4a5bbf5 (MS-1): the slice signed
-off (S-SO-11), the top did not (T-SO-7); records
+The RTL was frozen on commit 5d65f48. This pass added the north row's
+staging registers to the top's RTL (below); the slice's RTL is unchanged.
+`make signoff` last ran end to end on commit 4a5bbf5 (MS-1): the slice
+signed off (S-SO-11), the top did not (T-SO-7); records
 runs/top_signoff_second.rst and earlier.
 
-This pass (runs/top_closure.rst, runs/slice_budgets.rst) worked on the
-top's closure under locked limits that now carry the cell ceilings of the
-frozen RTL's counts and die-area goals for both levels:
-- The top's global route of the previous build (T-GR-13) was read by a new
-  script, `scripts/route_facts.tcl` (RF-1): worst paths, clock arrival by
-  sink group, the north row's net chains and their M7 use (18 of 524
-  return chains cross the south row), and hold buffers by the first pin
-  they serve (11,847, 5,371 of them on the drain's scan inputs).
-- The slice was rebuilt with the top's port budgets by pin group (a 60 fF
-  load and 60% of the period outside for the returns, 65% for the drain,
-  update-row and memory-test controls), 20 ps of hold margin and an
-  outline held within the die-area goal (S-SYN-13 to S-ECO-5), and signed
-  off under the new limits: SIGNOFF PASS (S-SO-13: setup +12.3 ps, hold
-  +16.0 ps at FF; S-SO-12 before it failed only the run-record
-  comparison, since its figures moved with the change). The slice's
-  routed ECO now recovers from a pin that loses its access point
-  (DRT-1231), which stopped its first attempt.
-- The top's flow moves cells off the slice rows before each legalization,
-  routes its clock nets on M5 to M7, repairs `test_mode`'s slew on global
-  routes with its case analysis lifted, repairs slew once more after the
-  hold repair, and threads the top's scan flops again by clock leaf once
-  the tree is built; a route gate (`scripts/route_gate.py`) stops the
-  detailed route of a global route that misses setup by more than 20 ps
-  or has any hold, slew or load miss. Judged on global routes on the
-  earlier slice's views (GK-1 to GK-7): setup -232.6 ps at best (GK-1),
-  hold buffers from 11,847 to 7,644 and slew or load misses at slow from
-  18 to 6 (GK-7); a cut
-  of the gaps' vertical tracks sent three times as many returns across on
-  M7 but read worse setup and is not kept.
-- Staging registers for the north row were written in the top's RTL,
-  passed the benches, mutants, coverage, latency and models, and were
-  read by a reviewer with no part in them; two medium findings (room in
-  the row channel, a reset case with held bundles) keep them out of the
-  design for now (runs/top_closure.rst, section 9).
-- Hand-off and release work: `make handoff` with every view read back
-  (HO-1, on T-RT-4), the per-layer grid description (GD-1), memory BIST on
-  the final netlists of both levels from the register port and from the
-  TAP with the clocks taken in turn (`make bist-final`, BF-1 to BF-20), the
-  DONE clear's edge in the interface and the bench, integration notes
-  (doc/integration.rst), and the slice's Murphi model under five minutes
-  on one thread (MM-2).
+The slice, rebuilt with the top's port budgets by pin group (a 60 fF load
+and 60% of the period outside for the returns, 65% for the drain,
+update-row and memory-test controls), 20 ps of hold margin and an outline
+within the die-area goal, signs off under the current limits: SIGNOFF
+PASS (S-SO-13: setup +12.3 ps, hold +16.0 ps at FF; runs/slice_budgets.rst).
 
-The build stages now hash only the part of each design description that
-the flow reads, so a bench list no longer rebuilds the layout. CI on a
-clean clone of commit f6614a3 with an empty HOME (CI-13) passed in 21.5
-minutes; later commits change records and this file only.
+The top's closure (runs/top_closure.rst):
+- Flow changes judged on global routes of the unstaged top (GK-1 to GK-7):
+  cells moved off the slice rows before each legalization, clock nets on
+  M5 to M7, `test_mode`'s slew repaired, slew repaired again after the
+  hold repair, the top's scan flops threaded again by clock leaf after the
+  tree, and a route gate (`scripts/route_gate.py`) that stops the detailed
+  route of a global route missing setup by more than 20 ps or with any
+  hold, slew or load miss. The best unstaged global route missed setup by
+  232.6 ps (GK-1), on the buses between the south band and the north row.
+- The north row's staging registers are now in the design: a stage for
+  each north slice registers every bus, with three hold entries, eleven
+  credits for a north slice and a three-entry return buffer at the drain
+  (latency 13 cycles in the south row, 14 in the north). Benches, mutants,
+  coverage, latency and models passed (RS-1 to RS-11), a reviewer with no
+  part in the change read it (findings R1 to R5 in doc/design_review.rst),
+  and its reset case with held bundles was added (`stage_reset`, RS-12 to
+  RS-16).
+- The first staged layout (ST-1, on the slice of S-ECO-5) met setup after
+  the tree (+0.22 ps at slow, against -38.1 ps unstaged) but missed it by
+  264.8 ps on global routes, for two causes read on its paths: every flop
+  facing a north slice's pins had been locked in the row channel, which
+  took the stage's send decision away from the hold entries it enables,
+  and the hold sessions' incremental route had lost the clock layer
+  settings, so branches into the channel ran on M2 and M3 with 722 ps of
+  slew. The flow now locks only the flops at the north slices' inputs and
+  sets the route's layers again in every hold session (commit e4d3aff).
+- A top ECO stage (`make top-eco`, mk/eco.mk) repairs slew, load, setup
+  and hold on the routed top, one corner a session, between the route and
+  the final stage.
 
 Closed:
 - Specification, interface, integration notes and review table (doc/),
@@ -163,23 +153,18 @@ Closed:
   bad input (`make signoff-scripts-bad`, now with the route gate's case).
 
 Open:
-- The top does not sign off. Its last routed database (T-RT-4) misses
-  setup by 519.5 ps, hold by 80 ps in func and 655.6 ps in shift, port
-  skew, clock slew and signal slew (T-SO-7). This pass's flow has not
-  been built through to a routed top: its best global route misses setup
-  by 232.6 ps on the returns into the drain lanes and on the drain and
-  update controls into the north row (GK-1), on the earlier slice's
-  views; the rebuilt slice's earlier returns have not yet been seen at the
-  top.
+- The top does not sign off. Its last routed database (T-RT-4, unstaged)
+  misses setup by 519.5 ps, hold by 80 ps in func and 655.6 ps in shift,
+  port skew, clock slew and signal slew (T-SO-7). No staged top has been
+  routed: the first staged global route missed setup by 264.8 ps (ST-1),
+  and the build on the changed flow and the rebuilt slice's stages was
+  under way when this file was written (the build state below).
 - The north row's nets still run round the south row through the column
-  gaps, which the global router prefers while they are open; cutting the
-  gaps' vertical tracks made them cross but read worse setup (GK-7).
-- The clock tree is still deep: the registers are reached at about 720 ps
-  and the slices' pins at about 490 to 565 ps, sharing only the first
-  139 ps (GK-1). Estimating the clock wires on M6 and the tree builder's
-  level balancing did not make it shallower (GK-3, GK-5).
-- Staging registers for the north row wait on their placement in the row
-  channel and a reset case with held bundles (review findings R1 and R4).
+  gaps where the router may, now from flop to flop with the staging.
+- The clock tree is still deep: the registers are reached at about 700
+  to 770 ps at slow and the slices' pins at about 540 ps (ST-1).
+- Review findings R1 (room in the row channel) and I4 stay open until a
+  staged global route meets the route gate; R2 and R3 are low and open.
 - The flat timing across both levels (SO-FLAT-5) fails with the same
   paths as sign-off, and the latency row stays until `make signoff` runs
   the fixed script.
@@ -233,6 +218,16 @@ are not yet mended:
   read-backs have not been seen to fail on a bad input.
 - The shared scan-link code of `scan_stitch.tcl` and `scan_restitch.tcl`
   is written twice, since the first is among the slice's build inputs.
+- The `stage_reset` bench run infers held bundles from the ports. A
+  stream sent to a south slice looks the same there, so its reset case
+  passes with none held (RS-15); the probe patch in tests/cases/bench
+  shows the real count and is run by hand.
+- A stage's key hashes the flow-sources file by its absolute path under
+  the checkout, so a build folder is reused only from a checkout at the
+  same path; a clean clone elsewhere builds every stage again.
+- The slice's routed ECO once stopped with a segmentation fault in the
+  router's pin access (build b11, stage slice-eco); the same stage run
+  again went past that point.
 
 ## Mutants
 
