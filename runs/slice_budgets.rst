@@ -1,6 +1,6 @@
-=======================================
+================================================
 Slice with the top's budgets, under the new lock
-=======================================
+================================================
 
 The slice was built again through its keyed stages on commit 0f6ea05 with
 three changes: port budgets and loads by pin group from the top's global

@@ -62,17 +62,17 @@ parasitics from the global routes, started from a worse figure than the
 tree's, since the routes are longer than the placement estimate, and
 ended at the following.
 
-===================  ================  ================
-Figure               S-RT-1 (global)   S-RT-2 (global)
-===================  ================  ================
-Overflow             0                 0
-M2 usage             59.6%             58.9%
-Setup WNS before     -44.2 ps          -68.5 ps
-Setup WNS after      +0.4 ps           +0.4 ps
-Hold WNS after       +10.1 ps          +10.0 ps
-Buffers added        42 setup, 44 hold 46 setup, 61 hold
-Cell area (um2)      8,839 (58%)       8,905 (58%)
-===================  ================  ================
+===================  =================  =================
+Figure               S-RT-1 (global)    S-RT-2 (global)
+===================  =================  =================
+Overflow             0                  0
+M2 usage             59.6%              58.9%
+Setup WNS before     -44.2 ps           -68.5 ps
+Setup WNS after      +0.4 ps            +0.4 ps
+Hold WNS after       +10.1 ps           +10.0 ps
+Buffers added        42 setup, 44 hold  46 setup, 61 hold
+Cell area (um2)      8,839 (58%)        8,905 (58%)
+===================  =================  =================
 
 2. Stage times
 ==============

@@ -1,6 +1,6 @@
-=========================
+==========================
 Slice: second route to GDS
-=========================
+==========================
 
 The slice was taken again from synthesis to a routed GDS, on the RTL that
 was later frozen, at eight threads with the machine's memory free for
@@ -37,17 +37,17 @@ order but now stand at least three tracks apart
 The stages are compared below with the first pass's last runs (S-CTS-5
 and S-RT-2, commit f74016c, on the adder's earlier register plan).
 
-===================  ================  ================  ================  ================
-Figure               S-CTS-5           S-RT-2 (global)   S-CTS-6           S-RT-4 (global)
-===================  ================  ================  ================  ================
-Cells at synthesis   80,430 (S-SYN-7)                    71,856 (S-SYN-10)
-Setup WNS (ps)       +0.5              +0.4              +34.2             +2.6
-Hold WNS (ps)        +10.1             +10.0             +10.0             +10.0
-Hold buffers         1,050             61 more           1,286             80 more
-Cell area (um2)      8,819 (57%)       8,905 (58%)       8,668 (54%)       8,768 (54%)
-Overflow                               0                                   0
-M2, M3 usage                           58.9%, 43%                          54.4%, 39.7%
-===================  ================  ================  ================  ================
+===================  =================  =================  =================  =================
+Figure               S-CTS-5            S-RT-2 (global)    S-CTS-6            S-RT-4 (global)
+===================  =================  =================  =================  =================
+Cells at synthesis   80,430 (S-SYN-7)                      71,856 (S-SYN-10)
+Setup WNS (ps)       +0.5               +0.4               +34.2              +2.6
+Hold WNS (ps)        +10.1              +10.0              +10.0              +10.0
+Hold buffers         1,050              61 more            1,286              80 more
+Cell area (um2)      8,819 (57%)        8,905 (58%)        8,668 (54%)        8,768 (54%)
+Overflow                                0                                     0
+M2, M3 usage                            58.9%, 43%                            54.4%, 39.7%
+===================  =================  =================  =================  =================
 
 Placement (S-PL-10) met setup with +58.8 ps and no TNS with ideal clocks.
 The tree has 672 buffers. Its setup skew as the report reads it is 68 ps,

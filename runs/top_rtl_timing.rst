@@ -189,7 +189,7 @@ figures. Hold was met in every placement (+11.4 to +12.3 ps).
 ===========================
 
 The drain's step is a two-sum of the stored pair. A stored pair is
-normalized (the slice's last two-sum leaves |low| at most half an ulp of
+normalized (the slice's last two-sum leaves \|low\| at most half an ulp of
 high), so an order stage could be dropped only if that precondition were
 part of the lane's function. It is not: the specification's drain section
 does not state it, the reference model's ``renormalize_lane`` computes
@@ -197,7 +197,7 @@ the exact error of any pair, and the lane's unit bench checks unnormalized
 pairs against a full two-sum. The order logic also lies inside
 ``cre_two_sum``, which the top only instantiates. The order stage is
 therefore kept. The interface's formula for the returned pair, e = lo -
-(s - hi), is exact only for |hi| >= |lo|, so for other pairs it differs
+(s - hi), is exact only for \|hi\| >= \|lo\|, so for other pairs it differs
 from the model and the RTL, although no port can show such a pair.
 
 No stage register can be left out either. In run T-PL-3 each lane stage
