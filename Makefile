@@ -61,3 +61,4 @@ unit-test:
 -include mk/handoff.mk
 -include mk/bist.mk
 -include mk/eco.mk
+-include mk/slice_eco.mk

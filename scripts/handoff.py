@@ -22,7 +22,7 @@ LEVELS = ("cre_slice", "cre_top")
 
 # Stage whose run wrote each source: the slice's final database comes from its
 # ECO stage, which runs the final steps again.
-STAGES = {"slice views": "slice-views", "slice database": "slice-eco", "top database": "top-finish"}
+STAGES = {"slice views": "slice-views", "slice database": "slice-eco-stage", "top database": "top-finish"}
 
 
 # -----------------------------------------------------------------------------

@@ -225,9 +225,11 @@ are not yet mended:
 - A stage's key hashes the flow-sources file by its absolute path under
   the checkout, so a build folder is reused only from a checkout at the
   same path; a clean clone elsewhere builds every stage again.
-- The slice's routed ECO once stopped with a segmentation fault in the
-  router's pin access (build b11, stage slice-eco); the same stage run
-  again went past that point.
+- The slice's routed ECO stopped twice in its hold repair with a
+  segmentation fault in the router's pin access (build b11). The build's
+  ECO stage (`slice-eco-stage`, mk/slice_eco.mk) now runs the same ECO
+  with pin access left out of the session (flow/eco/eco_no_access.tcl);
+  `make slice-eco` keeps the first form.
 
 ## Mutants
 
