@@ -95,11 +95,11 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # -----------------------------------------------------------------------------
 export PLACE_DENSITY                 = 0.60
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/stage_place.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(TOP_FLOW)/pins.tcl
 export IO_PLACER_H                   = M4 M6
 export IO_PLACER_V                   = M5 M7
-export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW)/place_release.tcl
+export POST_GLOBAL_PLACE_TCL         = $(COMMON_FLOW)/place_checks.tcl
 # The flow SDC's case analysis on test_mode keeps the resizer off its net and
 # the scan outputs; the resize step lifts it (test_mode.tcl).
 export PRE_RESIZE_TCL                = $(TOP_FLOW)/test_mode.tcl
