@@ -218,16 +218,17 @@ The review of the change for I4 gave these findings.
 ============================  ==============================================  ========  ==============================================  ========================
 Finding                       Failing case                                    Severity  Fix, or reason for none                         Covered by
 ============================  ==============================================  ========  ==============================================  ========================
-R1 channel capacity           The row channel holds 11 rows of 158.1 um       medium    Decided: the flops that drive a north slice's   top global routes,
-                              (2.97 um, 470 um2 a column) once the rows                 inputs (about 90 a slice, with their            runs ST-1 and those
-                              within 2 um of each slice are cut, while one              inverters) are locked in the channel under      after it
-                              stage maps to 1,404 cells, 254 um2 and 497                their pins for the global placement, about 40
-                              flops before scan, hold and repair buffers.               um2 a column. The flops that its outputs drive
-                                                                                        are left to the placer: locked in the channel
-                                                                                        too, they took the send decision with them
-                                                                                        and its enables crossed the south row (ST-1,
-                                                                                        -264.8 ps). Open until a global route of the
-                                                                                        staged top meets the route gate.
+R1 channel capacity           The row channel holds 11 rows of 158.1 um       medium    Decided: no stage flop is held in the channel.  top global routes,
+                              (2.97 um, 470 um2 a column) once the rows                 The slice's port budgets (60% of the period     runs ST-1 to ST-3
+                              within 2 um of each slice are cut, while one              outside for outputs, 65% for inputs) cover a
+                              stage maps to 1,404 cells, 254 um2 and 497                flop on either side of the south row. Locking
+                              flops before scan, hold and repair buffers.               the capture flops in the channel moved the
+                                                                                        send decision away from the hold entries
+                                                                                        (ST-1, -264.8 ps); locking the flops at the
+                                                                                        slice's inputs raised hold at fast before
+                                                                                        repair to -109.7 ps against -11.0 ps with
+                                                                                        none locked (ST-3, ST-2). Open until a global
+                                                                                        route of the staged top meets the route gate.
 
 R2 return credit loop         The return credit comes back six cycles after   low       Open. The specification gives six cycles and    workload
                               the stage's pop decision, not five: three                 names three entries as the minimum.

@@ -633,21 +633,16 @@ centre. Up to 512 bits cross the band on each side of it, which needs
 about 28 um of M4 and M6 at half their tracks, so the band holds that
 wiring as well.
 
-The staging flops of the north row (section 2.5) that drive a north
-slice's inputs stand in the channel between the rows, so that the wire of
-each such bus across the south row ends at a flop. They are about 90 flops
-a slice, each with the inverter behind it, since the scan flop has only an
-inverted output. Before the full global placement they are packed into the
-channel's rows under their pins and locked, and the placer then places the
-rest of each stage and the return buffers around them. The channel keeps
-11 rows of 157.68 um a column (about 470 um2) once the rows within 2 um of
-each slice are cut, against about 40 um2 of such cells.
-
-The flops that a north slice's outputs drive are left to the placer, since
-the slice's output budget (60% of the period outside the slice) covers a
-flop on either side of the south row. Locked in the channel as well, the
-credit return's flop took the stage's send decision with it, and the hold
-entries' enables then crossed the south row (run ST-1).
+The staging flops of the north row (section 2.5) are placed by the tool.
+The slice's port budgets leave 60% of the period outside the slice for its
+outputs and 65% for its inputs, which covers the wire across the south row
+from a stage flop on either side of it, so no flop is held in the channel
+between the rows. Runs ST-1 and ST-3 locked such flops in the channel: the
+capture flops took the stage's send decision with them, so that its
+enables crossed the south row (ST-1, -264.8 ps on global routes), and the
+flops at the slice's inputs, clocked from leaves that hang from branches
+in the south band, missed hold at fast by up to 110 ps before repair
+(ST-3), against 11 ps with nothing locked (ST-2).
 
 The port pins are grouped as follows.
 

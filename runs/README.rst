@@ -268,6 +268,7 @@ RS-14      stage_reset, no reset  a7ce9f7       n/a         n/a          n/a    
 RS-15      stage_reset, south     a7ce9f7       n/a         n/a          n/a         n/a          n/a         A passes (miss)   north_stage.rst
 RS-16      stage_reset, short     a7ce9f7       n/a         n/a          n/a         n/a          n/a         fails             north_stage.rst
 ST-1       top GR trial           ec6e692 (42)  -264.8      -112.7       +11.2       0            not run     8,850 hold bufs   top_closure.rst
+ST-3       top GR trial           e4d3aff (43)  n/a         n/a          +17.3 (43)  0            not run     stopped           top_closure.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -431,6 +432,10 @@ depth changed in a copy of the tree.
 (42) On the slice of S-ECO-5 (its views as the slice build wrote them), at
 five threads; facts by route_facts.tcl one corner a session; hold at slow
 (at fast -94.7 ps on 104 endpoints).
+
+(43) ST-1's synthesis and floorplan, the slice of S-ECO-5, four threads;
+stopped after the hold session at fast on global routes (-0.4 ps after
+945 hold buffers); the hold figure is after the tree, at slow.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run

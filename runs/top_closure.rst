@@ -365,4 +365,24 @@ The build that follows keeps the lock only for the flops that drive the
 north slices' inputs, leaves the capture flops to the placer (the slice's
 output budget, 60% of the period outside it, covers a flop on either side
 of the south row), and has route_hold.tcl set the route's layers again
-(commit e4d3aff). A trial with no lock at all (ST-2) runs beside it.
+(commit e4d3aff). A trial with no lock at all (ST-2) ran beside it.
+
+Both trials ran on ST-1's synthesis and floorplan, with the route's layers
+set again in the hold sessions:
+
+==========================================  ==========  ==========
+Figure                                      ST-3 lock   ST-2 none
+==========================================  ==========  ==========
+setup WNS after the tree, slow              -10.9 ps    -3.6 ps
+hold WNS after the tree, slow               +17.3 ps    +2.4 ps
+repair buffers on global routes             738         551
+hold WNS at fast before its repair          -109.7 ps   -11.0 ps
+hold endpoints at fast before its repair    115         14
+hold buffers of that repair                 945         330
+==========================================  ==========  ==========
+
+In ST-3 the misses at fast were the flops at the slice's inputs, such as
+``g_column[1].u_north_stage.slice_upd_data[37]``, whose leaves in the
+channel hang from branch buffers in the south band. ST-3 was stopped after
+that session to free its threads. With nothing locked the build's flow
+follows ST-2 (commit 9a97d9a).

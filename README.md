@@ -118,8 +118,11 @@ The top's closure (runs/top_closure.rst):
   took the stage's send decision away from the hold entries it enables,
   and the hold sessions' incremental route had lost the clock layer
   settings, so branches into the channel ran on M2 and M3 with 722 ps of
-  slew. The flow now locks only the flops at the north slices' inputs and
-  sets the route's layers again in every hold session (commit e4d3aff).
+  slew. The route's layers are now set again in every hold session, and no
+  stage cell is locked in the channel: a second trial that locked only the
+  flops at the north slices' inputs (ST-3) missed hold at fast by 109.7 ps
+  before repair, where the same flow with nothing locked (ST-2) missed it
+  by 11.0 ps (commit 9a97d9a).
 - A top ECO stage (`make top-eco`, mk/eco.mk) repairs slew, load, setup
   and hold on the routed top, one corner a session, between the route and
   the final stage.
