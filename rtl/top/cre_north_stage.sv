@@ -100,6 +100,10 @@ module cre_north_stage
   // Reset
   // ---------------------------------------------------------------------------
 
+  // The reset and memory-test registers of the four stages hold equal
+  // values, and synthesis would merge them into one flop that drives every
+  // north slice across the array (run ST-2), so each stage keeps its own.
+  (* keep *)
   always_ff @(posedge clk) begin
     reset <= column_reset;
   end
@@ -225,6 +229,7 @@ module cre_north_stage
   // Memory BIST
   // ---------------------------------------------------------------------------
 
+  (* keep *)
   always_ff @(posedge clk) begin
     slice_bist_select  <= bist_select;
     slice_bist_write   <= bist_write;
