@@ -87,8 +87,9 @@ top-clock-report:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cre_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(REPORT_CORNER) \
 	    REPORT_CORNER=$(REPORT_CORNER)
 
-# Global route, then hold repair on its parasitics one corner a session
-# (route_hold.tcl), then the detailed route. Ideas are judged on the global
+# Global route, then repair on its parasitics one corner a session
+# (route_hold.tcl: setup at slow, hold at fast, hold at slow), then the
+# detailed route. Ideas are judged on the global
 # route alone (top-global-route). The detailed route starts only from a
 # global route that the gate passes (scripts/route_gate.py): no overflow,
 # setup within 20 ps of met and no hold, slew, capacitance or fanout miss
@@ -115,6 +116,7 @@ top-route-gate:
 
 top-global-route:
 	$(TOP_FLOW) do-5_1_grt
+	$(TOP_FLOW) CORNERS=slow REPAIR_STEPS=setup run RUN_SCRIPT=$(CURDIR)/flow/cre_top/route_hold.tcl RUN_LOG_NAME_STEM=5_1_setup_slow
 	$(TOP_FLOW) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/cre_top/route_hold.tcl RUN_LOG_NAME_STEM=5_1_hold_fast
 	$(TOP_FLOW) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/cre_top/route_hold.tcl RUN_LOG_NAME_STEM=5_1_hold_slow
 

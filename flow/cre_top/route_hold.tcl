@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# route_hold.tcl  Hold repair on global-route parasitics, one corner a session
+# route_hold.tcl  Repair on global-route parasitics, one corner a session
 # -----------------------------------------------------------------------------
 # Hold repaired after the tree on placement estimates is missed again on the
 # global routes, where the gated branches and the port paths are longer
@@ -33,15 +33,26 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-puts "Hold repair on global routes at corner $::env(CORNERS)"
+puts "Repair on global routes at corner $::env(CORNERS)"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 puts "hold violating endpoints: [sta::endpoint_violation_count min]"
 puts "setup violating endpoints: [sta::endpoint_violation_count max]"
 
+# REPAIR_STEPS names what the session repairs (hold by default). Setup is
+# repaired on global routes at slow as well, since the tree's repair read
+# placement estimates and the routes then cost 66 ps (run ST-2: -3.6 ps
+# after the tree, -69.7 ps on global routes).
+set steps [expr {[info exists ::env(REPAIR_STEPS)] ? $::env(REPAIR_STEPS) : "hold"}]
 global_route -start_incremental
-repair_timing_helper -hold
+foreach step $steps {
+    switch -- $step {
+        setup   { repair_timing_helper -setup }
+        hold    { repair_timing_helper -hold }
+        default { utl::error FLW 972 "Unknown repair step '$step'." }
+    }
+}
 
 # Hold buffers and the moves of legalization leave a few slews over the
 # limit (run GK-1: 24 pins at slow after the last session), which the
