@@ -269,6 +269,7 @@ RS-15      stage_reset, south     a7ce9f7       n/a         n/a          n/a    
 RS-16      stage_reset, short     a7ce9f7       n/a         n/a          n/a         n/a          n/a         fails             north_stage.rst
 ST-1       top GR trial           ec6e692 (42)  -264.8      -112.7       +11.2       0            not run     8,850 hold bufs   top_closure.rst
 ST-3       top GR trial           e4d3aff (43)  n/a         n/a          +17.3 (43)  0            not run     stopped           top_closure.rst
+ST-2       top GR trial           e4d3aff (44)  -69.7       -7.7         +13.2       0            not run     gate: 3 misses    top_closure.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -436,6 +437,11 @@ five threads; facts by route_facts.tcl one corner a session; hold at slow
 (43) ST-1's synthesis and floorplan, the slice of S-ECO-5, four threads;
 stopped after the hold session at fast on global routes (-0.4 ps after
 945 hold buffers); the hold figure is after the tree, at slow.
+
+(44) e4d3aff with the stage placement hooks taken out of the top's
+configuration (commit 9a97d9a has the same configuration), on ST-1's
+synthesis and floorplan and the slice of S-ECO-5, three threads; facts
+at both corners, hold at slow (+10.0 ps at fast).
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run

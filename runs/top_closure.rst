@@ -386,3 +386,43 @@ In ST-3 the misses at fast were the flops at the slice's inputs, such as
 channel hang from branch buffers in the south band. ST-3 was stopped after
 that session to free its threads. With nothing locked the build's flow
 follows ST-2 (commit 9a97d9a).
+
+ST-2 went on to the route gate:
+
+==========================================  ==========
+Figure on global routes                     ST-2
+==========================================  ==========
+overflow                                    0
+setup WNS at slow                           -69.7 ps
+setup TNS at slow                           -7.7 ns
+setup endpoints at slow                     461
+hold WNS at slow, at fast                   +13.2 ps, +10.0 ps
+slew, load or fanout misses, slow and fast  3, 2
+==========================================  ==========
+
+The gate refused it for setup and for three slews of 324 to 354 ps on
+capture flops of the returns in the channel. The endpoints that miss, by
+register group:
+
+==========================================================  =========  ==========
+Endpoints                                                   Count      Worst (ps)
+==========================================================  =========  ==========
+slice 7's ``bist_expect``, ``bist_address``, ``bist_read``   4          -69.7
+drain lane inputs (``lane_in_high``, ``lane_in_low``)       170        -52.9
+drain lane outputs and selects                              102        -48.9
+stage hold entries (``held``)                               116        -45.6
+``res_payload`` outputs                                     67         -22.6
+==========================================================  =========  ==========
+
+The worst path starts at one flop, ``g_column[1].u_north_stage.slice_bist_expect``,
+that drives the ``bist_expect`` pins of all four north slices: the four
+stages' memory-test and reset registers hold equal values, and synthesis
+merged them, so the path runs through six buffers across the array
+(730 ps). The stage now keeps these registers apart with a keep attribute
+on their blocks (commit 5361d81). The drain's lane inputs are paths from
+a south slice's ``ret_valid``, which leaves the slice 437 ps after its
+clock pin, through the drain's selection logic and a fanout of 84 to the
+lane registers; the south row has no stage. The setup after the tree was
+-3.6 ps, and no session repaired setup on global-route parasitics, which
+cost the 66 ps. The build after ST-2 repairs setup at slow on the global
+routes in a session of its own before the hold sessions (commit 20da5e8).
