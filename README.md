@@ -123,6 +123,16 @@ The top's closure (runs/top_closure.rst):
   flops at the north slices' inputs (ST-3) missed hold at fast by 109.7 ps
   before repair, where the same flow with nothing locked (ST-2) missed it
   by 11.0 ps (commit 9a97d9a).
+- ST-2 reached the route gate at -69.7 ps of setup at slow (461
+  endpoints), hold met at both corners and five slews, with no overflow.
+  Its worst path came from one flop that synthesis had made of the four
+  stages' equal memory-test registers and that drove all four north
+  slices across the array; each stage now keeps its own (commit 5361d81).
+  Next came the south row's returns into the drain's selection logic
+  (-52.9 ps) and the stage's hold-entry enables (-45.6 ps). Setup had
+  been repaired on placement estimates only, and the global routes cost
+  66 ps; the flow now repairs setup at slow on the global routes before
+  the hold sessions (commit 20da5e8).
 - A top ECO stage (`make top-eco`, mk/eco.mk) repairs slew, load, setup
   and hold on the routed top, one corner a session, between the route and
   the final stage.
