@@ -43,12 +43,17 @@ puts "setup violating endpoints: [sta::endpoint_violation_count max]"
 # REPAIR_STEPS names what the session repairs (hold by default). Setup is
 # repaired on global routes at slow as well, since the tree's repair read
 # placement estimates and the routes then cost 66 ps (run ST-2: -3.6 ps
-# after the tree, -69.7 ps on global routes).
+# after the tree, -69.7 ps on global routes). The setup repair keeps every
+# buffer: with buffer removal the incremental route stopped after 200
+# rounds with an edge usage of 65534 (GRT-0228, trial ST-2S at -43.6 ps).
 set steps [expr {[info exists ::env(REPAIR_STEPS)] ? $::env(REPAIR_STEPS) : "hold"}]
 global_route -start_incremental
 foreach step $steps {
     switch -- $step {
-        setup   { repair_timing_helper -setup }
+        setup   {
+            set ::env(SKIP_BUFFER_REMOVAL) 1
+            repair_timing_helper -setup
+        }
         hold    { repair_timing_helper -hold }
         default { utl::error FLW 972 "Unknown repair step '$step'." }
     }
