@@ -270,6 +270,7 @@ RS-16      stage_reset, short     a7ce9f7       n/a         n/a          n/a    
 ST-1       top GR trial           ec6e692 (42)  -264.8      -112.7       +11.2       0            not run     8,850 hold bufs   top_closure.rst
 ST-3       top GR trial           e4d3aff (43)  n/a         n/a          +17.3 (43)  0            not run     stopped           top_closure.rst
 ST-2       top GR trial           e4d3aff (44)  -69.7       -7.7         +13.2       0            not run     gate: 3 misses    top_closure.rst
+ST-2S      top GR setup repair    3c47b61 (45)  -6.8        -0.01        +13.2       0            not run     gate: 2 misses    top_closure.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -442,6 +443,11 @@ stopped after the hold session at fast on global routes (-0.4 ps after
 configuration (commit 9a97d9a has the same configuration), on ST-1's
 synthesis and floorplan and the slice of S-ECO-5, three threads; facts
 at both corners, hold at slow (+10.0 ps at fast).
+
+(45) route_hold.tcl of that commit with REPAIR_STEPS=setup at slow on a
+copy of ST-2's database after its hold sessions, then route_facts.tcl at
+both corners; three threads. The gate's misses are slews (5 at slow, 2 at
+fast); hold at fast +2.7 ps.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run

@@ -426,3 +426,31 @@ lane registers; the south row has no stage. The setup after the tree was
 -3.6 ps, and no session repaired setup on global-route parasitics, which
 cost the 66 ps. The build after ST-2 repairs setup at slow on the global
 routes in a session of its own before the hold sessions (commit 20da5e8).
+
+That session was tried on ST-2's routed database (ST-2S, after its hold
+sessions). Its first form stopped after 200 rounds at -43.6 ps::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed.
+    (236, 88) usage=65534 limit=3300
+
+The usage had wrapped below zero while the repair removed buffers (seven by
+then). With buffer removal left out (commit 3c47b61) the session ran to
+its end, resized 196 cells (166 of them to a faster threshold voltage) and
+added 19 buffers:
+
+==========================================  ==========  ==========
+Figure on global routes                     ST-2        ST-2S
+==========================================  ==========  ==========
+setup WNS at slow                           -69.7 ps    -6.8 ps
+setup TNS at slow                           -7.7 ns     -0.01 ns
+setup endpoints at slow                     461         5
+hold WNS at slow, at fast                   +13.2 ps,   +13.2 ps,
+                                            +10.0 ps    +2.7 ps
+slew misses, slow and fast                  3, 2        5, 2
+==========================================  ==========  ==========
+
+The gate still refuses ST-2S for its slews, all on capture flops of north
+slices' returns that the placer put in the south band away from their
+pins, for example ``g_column[3].u_north_stage.ret_high[57]`` at (615, 48) um
+fed by a buffer in the channel at (532, 176) um through 35 fF of wire
+across the south row (358 ps against 320 ps at slow).

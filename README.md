@@ -132,7 +132,11 @@ The top's closure (runs/top_closure.rst):
   (-52.9 ps) and the stage's hold-entry enables (-45.6 ps). Setup had
   been repaired on placement estimates only, and the global routes cost
   66 ps; the flow now repairs setup at slow on the global routes before
-  the hold sessions (commit 20da5e8).
+  the hold sessions, keeping every buffer, since with buffer removal the
+  incremental route stopped on a wrapped edge usage (GRT-0228). Tried on
+  ST-2's database, that session took setup from -69.7 ps to -6.8 ps at
+  slow with hold met at both corners (ST-2S); the gate still refuses it
+  for five slews of up to 358 ps on return wires across the south row.
 - A top ECO stage (`make top-eco`, mk/eco.mk) repairs slew, load, setup
   and hold on the routed top, one corner a session, between the route and
   the final stage.
