@@ -271,6 +271,8 @@ ST-1       top GR trial           ec6e692 (42)  -264.8      -112.7       +11.2  
 ST-3       top GR trial           e4d3aff (43)  n/a         n/a          +17.3 (43)  0            not run     stopped           top_closure.rst
 ST-2       top GR trial           e4d3aff (44)  -69.7       -7.7         +13.2       0            not run     gate: 3 misses    top_closure.rst
 ST-2S      top GR setup repair    3c47b61 (45)  -6.8        -0.01        +13.2       0            not run     gate: 2 misses    top_closure.rst
+CI-14      CI, clean clone        fc905d6       n/a         n/a          n/a         n/a          n/a         passed, 28.3 m    top_closure.rst
+CI-15      CI, clean clone        8e2fb94       n/a         n/a          n/a         n/a          n/a         passed, 19.9 m    top_closure.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the

@@ -141,6 +141,11 @@ The top's closure (runs/top_closure.rst):
   and hold on the routed top, one corner a session, between the route and
   the final stage.
 
+The staged top was being built on commit 3c47b61 from the stamped slice
+stages when this file was last written; its figures are not in it yet.
+CI on a clean clone of commit 8e2fb94 with an empty HOME (CI-15) passed in
+19.9 minutes; CI-14 on fc905d6 took 28.3 minutes beside a layout build.
+
 Closed:
 - Specification, interface, integration notes and review table (doc/),
   with the corrected sizes and the slice and die outlines held as goals.
