@@ -88,7 +88,10 @@ top-clock-report:
 	    REPORT_CORNER=$(REPORT_CORNER)
 
 # Global route, then repair on its parasitics one corner a session
-# (route_hold.tcl: setup at slow, hold at fast, hold at slow), then the
+# (route_hold.tcl: hold at fast, hold at slow, then setup at slow, since the
+# fast session's hold buffers on the port paths undo a setup repair made
+# before them: run T-GR-14 -12.2 ps after setup, -62.0 ps after the hold
+# sessions, -9.2 ps with setup repaired again after them in OF-S), then the
 # detailed route. Ideas are judged on the global
 # route alone (top-global-route). The detailed route starts only from a
 # global route that the gate passes (scripts/route_gate.py): no overflow,
@@ -116,9 +119,9 @@ top-route-gate:
 
 top-global-route:
 	$(TOP_FLOW) do-5_1_grt
-	$(TOP_FLOW) CORNERS=slow REPAIR_STEPS=setup run RUN_SCRIPT=$(CURDIR)/flow/cre_top/route_hold.tcl RUN_LOG_NAME_STEM=5_1_setup_slow
 	$(TOP_FLOW) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/cre_top/route_hold.tcl RUN_LOG_NAME_STEM=5_1_hold_fast
 	$(TOP_FLOW) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/cre_top/route_hold.tcl RUN_LOG_NAME_STEM=5_1_hold_slow
+	$(TOP_FLOW) CORNERS=slow REPAIR_STEPS=setup run RUN_SCRIPT=$(CURDIR)/flow/cre_top/route_hold.tcl RUN_LOG_NAME_STEM=5_1_setup_slow
 
 top-finish:
 	$(TOP_FLOW) do-finish do-gds

@@ -273,6 +273,13 @@ ST-2       top GR trial           e4d3aff (44)  -69.7       -7.7         +13.2  
 ST-2S      top GR setup repair    3c47b61 (45)  -6.8        -0.01        +13.2       0            not run     gate: 2 misses    top_closure.rst
 CI-14      CI, clean clone        fc905d6       n/a         n/a          n/a         n/a          n/a         passed, 28.3 m    top_closure.rst
 CI-15      CI, clean clone        8e2fb94       n/a         n/a          n/a         n/a          n/a         passed, 19.9 m    top_closure.rst
+S-ECO-6    slice ECO stage        fc905d6 (46)  +10.2       0            +20.0       0            n/a         61 hold bufs      top_closure.rst
+T-SYN-16   top synthesis          3c47b61       n/a         n/a          n/a         n/a          n/a         140,671 cells     top_closure.rst
+T-FP-14    top floorplan          3c47b61       n/a         n/a          n/a         n/a          n/a         199,408 um2       top_closure.rst
+T-PL-14    top placement          3c47b61       n/a         n/a          n/a         not routed   not run     n/a               top_closure.rst
+T-CTS-13   top clock tree         3c47b61       +0.01       0            +16.9       not routed   not run     n/a               top_closure.rst
+T-GR-14    top GR and repairs     3c47b61 (47)  -62.0       -3.95        +23.7       0            not run     gate: 3 misses    top_closure.rst
+OF-S       top GR setup session   3c47b61 (48)  -9.2        -0.06        +23.7       0            not run     gate: 2 misses    top_closure.rst
 =========  =====================  ============  ==========  ===========  ==========  ===========  ==========  ================  ===============
 
 (1) Working tree after commit a5a3d50, from RTL snapshots taken while the
@@ -450,6 +457,19 @@ at both corners, hold at slow (+10.0 ps at fast).
 copy of ST-2's database after its hold sessions, then route_facts.tcl at
 both corners; three threads. The gate's misses are slews (5 at slow, 2 at
 fast); hold at fast +2.7 ps.
+
+(46) The build's stage slice-eco-stage in build b11 (stamped with the
+commit checked out when it ended; its inputs are those of fc905d6); ECO
+session figures at the ECO's margins, not a sign-off run.
+
+(47) The build stages from the slice stages of b11, twelve threads, with
+ROUTE_GATE=0; its detailed route was stopped. Hold at fast +9.7 ps; 1,394
+hold buffers at fast and 6,503 in all.
+
+(48) route_hold.tcl with REPAIR_STEPS=setup at slow on a copy of T-GR-14's
+database after its hold sessions, then route_facts.tcl at both corners;
+three threads. Hold at fast +1.6 ps; the gate's misses are slews (8 at
+slow, 5 at fast).
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run of each level (S-SO-4 for the slice), written by ``signoff run

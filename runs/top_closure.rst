@@ -454,3 +454,83 @@ slices' returns that the placer put in the south band away from their
 pins, for example ``g_column[3].u_north_stage.ret_high[57]`` at (615, 48) um
 fed by a buffer in the channel at (532, 176) um through 35 fF of wire
 across the south row (358 ps against 320 ps at slow).
+
+
+11. The staged top built through the stages
+===========================================
+
+The build stages ran the staged top on commit 3c47b61 from the slice stages
+that build b11 had stamped (the slice's ECO stage without pin access,
+section 12). With the route gate set to print only (ROUTE_GATE=0), so that
+the decision could be made on its figures while the detailed route ran:
+
+===========  ==========================================================  ========
+Run          Result                                                      Time
+===========  ==========================================================  ========
+T-SYN-16     140,671 cells, 17,064 um2 (126,480 before the staging)      182 s
+T-FP-14      die 691.524 x 288.360 um (199,408 um2)                      80 s
+T-PL-14      placed, nothing locked in the channel                       814 s
+T-CTS-13     setup +0.01 ps, hold +16.9 ps at slow after the repairs     1,310 s
+T-GR-14      gate: setup -62.0 ps at slow (255 endpoints), hold +23.7    about
+             ps at slow and +9.7 ps at fast, 8 and 7 slews, no overflow  35 min
+===========  ==========================================================  ========
+
+The die is 3.5% over the goal of 192,700 um2: the staging adds about
+14,000 cells, and the floorplan sizes the south band at 40% of its area,
+so the band grew by 10.8 um. The row is in signoff/pending.
+
+On the global routes the repairs went as follows at slow:
+
+============================================  ==========  ==========
+Session on global routes                      WNS (ps)    Endpoints
+============================================  ==========  ==========
+after the route and its slew repair           -61.9       187
+after the setup session                       -12.2       3
+after the hold sessions (gate)                -62.0       255
+setup session again after them (OF-S)         -9.2        20
+============================================  ==========  ==========
+
+The hold session at fast put 1,394 buffers on the paths from the
+contribution port into the ingress (``u_ingress.p0_payload``, min input
+delay 0), which it cannot see miss setup at slow, and these paths, with the
+drain's output selects (``select_zero``, ``select_one``), made the -62 ps.
+Repaired once more at slow after the hold sessions (OF-S, on a copy of the
+database), setup came to -9.2 ps with hold still met at both corners
+(+23.7 ps slow, +1.6 ps fast). The flow now runs the setup session after
+the two hold sessions (commit after 3c47b61 in mk/top.mk).
+
+OF-S still misses the gate on slews: eight at slow and five at fast, the
+worst at a leaf clock buffer's input (``clkbuf_leaf_119_core_clk_regs``,
+401 ps at slow) and the rest on north return wires across the south row
+(up to 342 ps), as in ST-2S. The merged memory-test flop of ST-2 is gone:
+no slice pin is among the endpoints that miss.
+
+The build's detailed route of T-GR-14 was stopped once OF-S had shown the
+better database, and OF-S's global route is being routed as a trial
+(OF-R) to read how setup and the slews move from global routes to the
+extracted route. That trial is outside the build stages.
+
+
+12. The slice's ECO stage in build b11
+======================================
+
+The slice stages were run again in build b11 on the content of f6614a3
+(the retry of routes past a pin without access had changed an input of
+every slice stage). Synthesis to the grid stage passed. The ECO stage then
+stopped twice at the same point, in its hold repair, with a segmentation
+fault in the detailed router's pin access::
+
+    Signal 11 received
+     3# drt::FlexGCWorker::Impl::initDesign(drt::frDesign const*, bool)
+     8# drt::FlexPA::genInstRowPattern(...)
+
+The ECO session runs pin access before its global route, and the
+incremental route then computes pin patterns again for each cell that the
+repair adds. The build's ECO stage (``slice-eco-stage``, mk/slice_eco.mk)
+now runs the same ECO with pin access left out of that session
+(flow/eco/eco_no_access.tcl). It passed in 2,227 s (S-ECO-6): 61 hold
+buffers, 2,297 nets routed again, and on the ECO's own timing setup
+-14.4 ps to +10.2 ps and hold +11.0 ps to +20.0 ps at the ECO's margins.
+The slice's views were then written from it (stage slice-views). The slice
+of this build has not been signed off by itself: its RTL, constraints and
+flow inputs are those of S-SO-13's slice, but the ECO session differs.
