@@ -497,7 +497,7 @@ drain's output selects (``select_zero``, ``select_one``), made the -62 ps.
 Repaired once more at slow after the hold sessions (OF-S, on a copy of the
 database), setup came to -9.2 ps with hold still met at both corners
 (+23.7 ps slow, +1.6 ps fast). The flow now runs the setup session after
-the two hold sessions (commit after 3c47b61 in mk/top.mk).
+the two hold sessions (commit f9e0e07).
 
 OF-S still misses the gate on slews: eight at slow and five at fast, the
 worst at a leaf clock buffer's input (``clkbuf_leaf_119_core_clk_regs``,

@@ -141,8 +141,18 @@ The top's closure (runs/top_closure.rst):
   and hold on the routed top, one corner a session, between the route and
   the final stage.
 
-The staged top was being built on commit 3c47b61 from the stamped slice
-stages when this file was last written; its figures are not in it yet.
+The staged top was built through the stages on commit 3c47b61 to its
+global route (T-SYN-16 to T-GR-14): setup +0.01 ps after the tree, and at
+the route gate -62.0 ps at slow with hold met at both corners, since the
+hold session at fast, run after the setup session, put 1,394 buffers on
+the contribution port's paths. A setup session run once more after the
+hold sessions took a copy of that database to -9.2 ps with hold still met
+(OF-S), and the flow now runs it last (commit f9e0e07). The gate still
+refuses OF-S for eight slews at slow and five at fast (a leaf clock
+buffer's input at 401 ps, the rest on north return wires across the south
+row). OF-S's global route was being routed as a trial outside the stages
+(OF-R) when this file was last written. The staged die is 691.524 x
+288.360 um (199,408 um2), 3.5% over its goal (signoff/pending).
 CI on a clean clone of commit 8e2fb94 with an empty HOME (CI-15) passed in
 19.9 minutes; CI-14 on fc905d6 took 28.3 minutes beside a layout build.
 
@@ -178,9 +188,12 @@ Open:
 - The top does not sign off. Its last routed database (T-RT-4, unstaged)
   misses setup by 519.5 ps, hold by 80 ps in func and 655.6 ps in shift,
   port skew, clock slew and signal slew (T-SO-7). No staged top has been
-  routed: the first staged global route missed setup by 264.8 ps (ST-1),
-  and the build on the changed flow and the rebuilt slice's stages was
-  under way when this file was written (the build state below).
+  routed through the stages; the best staged global route reads -9.2 ps
+  at slow with hold met and thirteen slew misses (OF-S).
+- The staged top's die is 3.5% over its area goal (T-FP-14).
+- The south row's returns reach the drain's selection logic straight from
+  the slices (-52.9 ps in ST-2); a return stage for the south row is
+  written on a branch and not yet in the design.
 - The north row's nets still run round the south row through the column
   gaps where the router may, now from flop to flop with the staging.
 - The clock tree is still deep: the registers are reached at about 700
