@@ -25,12 +25,15 @@ figures moved with the change, and S-SO-13 recorded them).
 The top does not sign off: its last whole run (T-SO-7, on the routed top
 of T-RT-4 and commit 4a5bbf5) missed setup by 519.5 ps at SS, hold in
 func and shift, clock skew and slew and signal slew, while drc, lvs, ir
-(1.01% and 1.03% against 1.7%) and levels passed. It has not been routed
-again: the best global route of this pass reads -232.6 ps at SS (GK-1, on
-the earlier slice's views), and the flow now refuses to start the
-detailed route until the global route passes a gate (setup within 20 ps,
-no hold, slew or load miss). Every miss is in `signoff/pending` with its
-figure and cause; records: runs/top_closure.rst, runs/slice_budgets.rst.
+(1.01% and 1.03% against 1.7%) and levels passed. The top now carries
+staging registers for the north row of slices and has not been routed
+since: its best global route reads -9.2 ps at SS with hold met at both
+corners and thirteen slew misses (OF-S, on the build stages' database of
+commit 3c47b61), against -232.6 ps for the best unstaged flow (GK-1). The
+flow starts the detailed route only from a global route that passes a
+gate (setup within 20 ps, no hold, slew or load miss). Every miss is in
+`signoff/pending` with its figure and cause; records:
+runs/top_closure.rst, runs/slice_budgets.rst, runs/north_stage.rst.
 
 <img src="runs/cre_top_route_fourth.png" width="720" alt="cre_top after routing">
 
@@ -51,20 +54,20 @@ its commit and record.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 937.5 MHz at SS | +12.3 ps setup at SS, every mode, with the top's port budgets, SIGNOFF PASS | S-SO-13, S-SO-12 |
-| Core clock, top | 937.5 MHz at SS | -519.5 ps routed (802 endpoints); -232.6 ps on the global routes of this pass's best flow, not routed (the north row's nets run round the south row) | T-SO-7, GK-1 |
+| Core clock, top | 937.5 MHz at SS | -519.5 ps routed, unstaged (802 endpoints); staged, on global routes: -9.2 ps (20 endpoints), not routed | T-SO-7, OF-S |
 | Placed setup slack, both levels | no worse than -53 ps | slice +58.8 ps (met), top -60.0 ps (missed by 7 ps) | S-PL-10, T-PL-9 |
 | Hold, both corners | met | slice +16.0 ps at FF (S-SO-12, against +0.5 ps in S-SO-11); top -80.0 ps in func at FF (714 endpoints), -655.6 ps in shift at SS from the TAP into its synchronizer (T-SO-7) | S-SO-12, T-SO-7 |
 | Throughput, random FP64, fan-in 2 | at least 400 Gb/s | 419.1 Gb/s | B-9 |
 | Same-accumulator update interval | at most 16 cycles | 9 cycles | B-9 |
-| Port to write-back latency | at most 16 cycles | 14 cycles by design (section 2.1 of the specification); 13 measured on the frozen RTL (make signoff's own run failed to build, SO-LAT-1) | SO-LAT-2 |
+| Port to write-back latency | at most 16 cycles | 13 cycles to the south row and 14 to the north row with the staging (RS-7); 13 on the frozen RTL (SO-LAT-2; make signoff's own run failed to build, SO-LAT-1) | RS-7, SO-LAT-2 |
 | Slice cells | first estimate 25,000; corrected plan about 72,300 (the size check counts at most 1.5 times the 145,000 ceiling) | 72,293 at the flow's synthesis of the frozen RTL, 72,289 at sign-off's; the size check passes | S-SYN-12, S-SO-9 |
-| Top own cells | first estimate 14,500; corrected plan about 105,100 (the size check counts at most 1.5 times the 210,000 ceiling) | 126,481 at synthesis (T-SYN-15); the size check passes (126,480) | SO-SIZE-1 |
+| Top own cells | first estimate 14,500; corrected plan about 105,100 (the size check counts at most 1.5 times the 210,000 ceiling) | 140,671 at the flow's synthesis with the staging (T-SYN-16); 126,481 before it (T-SYN-15), where the size check passed (126,480) | T-SYN-16, SO-SIZE-1 |
 | Total placed cells | first estimate about 215,000 | about 700,000 from the two syntheses | S-SYN-10, T-SYN-12 |
 | `NUM_SLICES` | 8 (6 only by a reviewed redesign, never 7) | 8 | |
 | SLVT share | at most 35% | slice 15.21% routed; top 10.94% routed | SO-SLVT-4 |
 | Slice outline | 1.5:1 at 54% | 155.520 x 103.680 um core at 53.7% (scan flops counted), 54% placed | S-PL-10 |
 | Die area, slice | at most 16,700 um2 | 157.680 x 105.840 um, 16,689 um2, at 54.1% with the frozen RTL (the signed-off slice of S-SO-11 is 158.112 x 106.110 um, 16,777 um2) | S-PL-11 (floorplan) |
-| Die area, top | at most 192,700 um2 | 693.252 x 277.830 um, 192,606 um2 (the rebuilt grid's die, with the larger slice); 691.524 x 277.560 um by the floorplan's rule with the slice at its goal, not built yet | T-FP-12 |
+| Die area, top | at most 192,700 um2 | staged top: 691.524 x 288.360 um, 199,408 um2, over (the south band grew with the stages); before the staging 693.252 x 277.830 um, 192,606 um2 | T-FP-14, T-FP-12 |
 | Channels between slices | at most 12 um | 7.290 to 11.664 um on the routed top | SO-FP-3 |
 | Mutants, top | 85% of all, 70% of control | 28 of 30, 18 of 20 | M-T-4 |
 | Mutants, slice | 85% of all, 70% of control | 28 of 30, 17 of 20 (93.3%, 85.0%) | M-S-5, S-SO-9 |
