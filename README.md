@@ -195,8 +195,12 @@ Open:
   at slow with hold met and thirteen slew misses (OF-S).
 - The staged top's die is 3.5% over its area goal (T-FP-14).
 - The south row's returns reach the drain's selection logic straight from
-  the slices (-52.9 ps in ST-2); a return stage for the south row is
-  written on a branch and not yet in the design.
+  the slices. They missed by 52.9 ps in ST-2 and met (+9.1 ps) once setup
+  was repaired on the global routes (OF-S), where the last misses are the
+  drain's output selects, `res_payload` and the contribution port's paths
+  (-9.2 ps). A return stage for the south row is written and reviewed on
+  a branch; the review finds no function fault and asks for a global
+  route that shows its gain before it goes in.
 - The north row's nets still run round the south row through the column
   gaps where the router may, now from flop to flop with the staging.
 - The clock tree is still deep: the registers are reached at about 700
