@@ -499,6 +499,11 @@ database), setup came to -9.2 ps with hold still met at both corners
 (+23.7 ps slow, +1.6 ps fast). The flow now runs the setup session after
 the two hold sessions (commit f9e0e07).
 
+The 20 endpoints left in OF-S are the drain's output selects (9),
+``res_payload`` outputs (6, -9.2 ps at worst) and the contribution port's
+paths into the ingress (5); the drain's lane inputs from the south slices'
+returns, -52.9 ps in ST-2, now meet (+9.1 ps at worst).
+
 OF-S still misses the gate on slews: eight at slow and five at fast, the
 worst at a leaf clock buffer's input (``clkbuf_leaf_119_core_clk_regs``,
 401 ps at slow) and the rest on north return wires across the south row
