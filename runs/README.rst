@@ -273,6 +273,7 @@ ST-2       top GR trial           e4d3aff (44)  -69.7       -7.7         +13.2  
 ST-2S      top GR setup repair    3c47b61 (45)  -6.8        -0.01        +13.2       0            not run     gate: 2 misses    top_closure.rst
 CI-14      CI, clean clone        fc905d6       n/a         n/a          n/a         n/a          n/a         passed, 28.3 m    top_closure.rst
 CI-15      CI, clean clone        8e2fb94       n/a         n/a          n/a         n/a          n/a         passed, 19.9 m    top_closure.rst
+CI-16      CI, clean clone        c4af6cd       n/a         n/a          n/a         n/a          n/a         passed, 24.6 m    top_closure.rst
 S-ECO-6    slice ECO stage        fc905d6 (46)  +10.2       0            +20.0       0            n/a         61 hold bufs      top_closure.rst
 T-SYN-16   top synthesis          3c47b61       n/a         n/a          n/a         n/a          n/a         140,671 cells     top_closure.rst
 T-FP-14    top floorplan          3c47b61       n/a         n/a          n/a         n/a          n/a         199,408 um2       top_closure.rst

@@ -539,3 +539,7 @@ buffers, 2,297 nets routed again, and on the ECO's own timing setup
 The slice's views were then written from it (stage slice-views). The slice
 of this build has not been signed off by itself: its RTL, constraints and
 flow inputs are those of S-SO-13's slice, but the ECO session differs.
+
+CI on clean clones with an empty HOME passed on fc905d6 (CI-14, 28.3
+minutes beside layout runs), 8e2fb94 (CI-15, 19.9 minutes) and c4af6cd
+(CI-16, 24.6 minutes beside a detailed route).

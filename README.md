@@ -156,8 +156,9 @@ buffer's input at 401 ps, the rest on north return wires across the south
 row). OF-S's global route was being routed as a trial outside the stages
 (OF-R) when this file was last written. The staged die is 691.524 x
 288.360 um (199,408 um2), 3.5% over its goal (signoff/pending).
-CI on a clean clone of commit 8e2fb94 with an empty HOME (CI-15) passed in
-19.9 minutes; CI-14 on fc905d6 took 28.3 minutes beside a layout build.
+CI on a clean clone with an empty HOME passed on commit c4af6cd (CI-16,
+24.6 minutes beside a layout route) and on 8e2fb94 (CI-15, 19.9 minutes);
+later commits change records and this file only.
 
 Closed:
 - Specification, interface, integration notes and review table (doc/),
