@@ -420,7 +420,8 @@ around the slice's netlist. The size column gives the result and the
 planted fault (slice, bank, word).
 
 (37) Working tree on e234d2f with the first form of the bench change, in
-a copy beside ``../shared/lock``; the fault is in the record. BF-22 to
+a copy placed where sign-off finds the specification's lock; the fault is
+in the record. BF-22 to
 BF-24 ran the same way on the content of c3571e5.
 
 (38) Working trees on that commit with the flow changes named in the

@@ -62,8 +62,8 @@ slice netlist. The other runs of this pass are listed below.
 Run     Command or step                                            Outcome
 ======  =========================================================  ========================
 BF-21   ``signoff run signoff/cre_top.toml --only bench -j 2`` on  FAIL, 13 of 15 items
-        the first bench change, in a copy beside
-        ``../shared/lock``
+        the first bench change, in a copy placed where
+        sign-off finds the specification's lock
 BF-22   the same after the fix of section 3                        PASS, 15 of 15, 203 s
 BF-23   ``signoff run signoff/cre_slice.toml --only bench -j 1``   PASS, 14 of 14, 351 s
 BF-24   the bench's bad inputs on RTL (section 5), on BF-22's      each fails as expected
@@ -236,5 +236,5 @@ bist-final-bad`` requires.
   a rising edge. The bench always loads 0 with ``clk`` running after a
   run. No run tested the other order.
 - ``signoff lock`` fails in this working tree, whose locked limit files
-  differ from those in ``../shared/lock``, so the lock was not part of
+  differ from those of the specification's lock, so the lock was not part of
   BF-22 and BF-23.

@@ -86,7 +86,7 @@ the cycle after P1, and the table now gives 13 cycles for the south row and
 The runs are listed below. The bench, coverage and mutant runs are
 ``signoff run signoff/cre_top.toml --only lock,design,bench,mutants,coverage``
 (and the same for ``cre_slice``), with ``lock`` not applicable since the
-worktree has no ``../shared/lock``. RS-4 to RS-6 ran the top's bench on a
+working tree had no copy of the specification's lock beside it. RS-4 to RS-6 ran the top's bench on a
 copy of the tree with one size changed.
 
 =======  ============  =============================================  =======  =========
