@@ -101,6 +101,13 @@ top-clock-report:
 # from the best database.
 ROUTE_GATE ?= 1
 
+# The setup session on global routes repairs to 20 ps over met: on the 142
+# loaded nets of the worst slice-pin paths the extraction of the routed top
+# read a median 6.5% more capacitance than the global-route estimate, and
+# 15% more wire delay (OF-S against OF-R); the closed column gaps
+# (global_route.tcl) take away only part of that.
+ROUTE_SETUP_MARGIN ?= 20
+
 top-route:
 	$(MAKE) top-global-route
 	$(MAKE) top-route-gate
@@ -121,7 +128,8 @@ top-global-route:
 	$(TOP_FLOW) do-5_1_grt
 	$(TOP_FLOW) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/cre_top/route_hold.tcl RUN_LOG_NAME_STEM=5_1_hold_fast
 	$(TOP_FLOW) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/cre_top/route_hold.tcl RUN_LOG_NAME_STEM=5_1_hold_slow
-	$(TOP_FLOW) CORNERS=slow REPAIR_STEPS=setup run RUN_SCRIPT=$(CURDIR)/flow/cre_top/route_hold.tcl RUN_LOG_NAME_STEM=5_1_setup_slow
+	$(TOP_FLOW) CORNERS=slow REPAIR_STEPS=setup SETUP_SLACK_MARGIN=$(ROUTE_SETUP_MARGIN) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/cre_top/route_hold.tcl RUN_LOG_NAME_STEM=5_1_setup_slow
 
 top-finish:
 	$(TOP_FLOW) do-finish do-gds

@@ -18,3 +18,58 @@ set_global_routing_layer_adjustment M2-M6 0.15
 # and below the slices' branch took 60 to 90 ps for each 100 um leg at SS
 # (run T-GR-13).
 set_routing_layers -clock M5-M7
+
+# -----------------------------------------------------------------------------
+# Column gaps over the south row closed below M7
+# -----------------------------------------------------------------------------
+# The north row's pins face the row channel, and its nets to the south band
+# cross the south row. Below M7 they can do that only through the 12 um gaps
+# between the columns, and the router took most of them there on M2 and M3:
+# slice 7's return into its stage register (net26720 in run OF-R) had guides
+# on M1 to M3 only, 29.2 fF of wire and 250 ps of slew on global routes, and
+# 46.9 fF and 643 ps once routed and extracted, since the gap's wires lie
+# side by side. That database read 471 slew misses and setup 86 ps worse than
+# its global route. With the gaps' lower layers given no capacity over the
+# south row, those nets cross it on M7, as section 8.2 of the specification
+# has them, where the estimate and the extraction agree better. No pin lies
+# in a gap: the slices' pins are all on their south edge.
+proc ::close_south_gaps {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "cre_slice"} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $boxes] != 8} {
+        utl::error FLW 986 "Expected eight slices, found [llength $boxes]."
+    }
+    set south [lindex [lsort -integer -index 1 $boxes] 0 1]
+    set row {}
+    foreach box $boxes {
+        if {[lindex $box 1] == $south} {
+            lappend row $box
+        }
+    }
+    set row [lsort -integer -index 0 $row]
+    set top [lindex $row 0 3]
+    # One micron in from the row's edges, so that the band's and the
+    # channel's cells keep their capacity.
+    set y1 [expr {double($south) / $dbu + 1.0}]
+    set y2 [expr {double($top) / $dbu - 1.0}]
+    set gaps 0
+    for {set i 0} {$i < [llength $row] - 1} {incr i} {
+        set x1 [expr {double([lindex $row $i 2]) / $dbu}]
+        set x2 [expr {double([lindex $row [expr {$i + 1}] 0]) / $dbu}]
+        foreach layer {M2 M3 M4 M5 M6} {
+            set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer $layer -adjustment 1.0
+        }
+        puts [format "Gap closed below M7: %.3f %.3f %.3f %.3f um" $x1 $y1 $x2 $y2]
+        incr gaps
+    }
+    if {$gaps != 3} {
+        utl::error FLW 987 "Expected three gaps in the south row, found $gaps."
+    }
+}
+close_south_gaps
