@@ -5,9 +5,9 @@
 # one corner each, since with both corners loaded the register clock mixes
 # their latencies. Each session starts from its own extraction, repairs slew,
 # load, setup and hold at its corner, and routes the changed nets again
-# (flow/common/eco_timing.tcl, through flow/cre_top/eco_route.tcl for the
-# top's route settings). The fast session writes 5_route.odb, which the
-# final stage reads, so the stage can run again on the same input.
+# (flow/top_eco/eco_top.tcl, with the top's route settings). The fast
+# session writes 5_route.odb, which the final stage reads, so the stage can
+# run again on the same input.
 TOP_ECO_SETUP_MARGIN ?= 10
 
 .PHONY: top-eco
@@ -15,9 +15,9 @@ TOP_ECO_SETUP_MARGIN ?= 10
 top_eco_corner = \
 	$(TOP_FLOW) CORNERS=$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_spef.tcl \
 	    RUN_LOG_NAME_STEM=5_4_extract_$(1) EXTRACT_INPUT=$(2) EXTRACT_OUTPUT=5_4_eco_$(1).spef && \
-	$(TOP_FLOW) CORNERS=$(1) run RUN_SCRIPT=$(CURDIR)/flow/cre_top/eco_route.tcl \
+	$(TOP_FLOW) CORNERS=$(1) run RUN_SCRIPT=$(CURDIR)/flow/top_eco/eco_top.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco_$(1) ECO_INPUT=$(2) ECO_SPEF=5_4_eco_$(1).spef ECO_OUTPUT=$(3) \
-	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_NO_ACCESS_DIR=$(CURDIR)/flow/eco ECO_COMMON_DIR=$(CURDIR)/flow/common
+	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_COMMON_DIR=$(CURDIR)/flow/common
 
 top-eco:
 	$(call top_eco_corner,slow,5_3_fillcell.odb,5_4_eco_slow.odb)

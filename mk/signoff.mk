@@ -85,7 +85,7 @@ signoff-build:
 	    case $$stage in \
 	        slice-eco-stage) inputs="$(SLICE_STAGE_INPUTS) flow/eco mk/slice_eco.mk"; cores=$(SLICE_CORES);; \
 	        slice-*) inputs="$(SLICE_STAGE_INPUTS)"; cores=$(SLICE_CORES);; \
-	        top-eco) inputs="$(TOP_STAGE_INPUTS) flow/eco mk/eco.mk"; cores=$(TOP_CORES);; \
+	        top-eco) inputs="$(TOP_STAGE_INPUTS) flow/top_eco mk/eco.mk"; cores=$(TOP_CORES);; \
 	        *)       inputs="$(TOP_STAGE_INPUTS)";   cores=$(TOP_CORES);; \
 	    esac; \
 	    ($(call timed,$$stage,NUM_CORES=$$cores $(PYTHON) scripts/stage.py --stamps $(STAGE_STAMPS) --name $$stage \

@@ -543,3 +543,79 @@ flow inputs are those of S-SO-13's slice, but the ECO session differs.
 CI on clean clones with an empty HOME passed on fc905d6 (CI-14, 28.3
 minutes beside layout runs), 8e2fb94 (CI-15, 19.9 minutes) and c4af6cd
 (CI-16, 24.6 minutes beside a detailed route).
+
+
+13. From global route to the extracted route
+============================================
+
+OF-R routed OF-S's global route in detail (outside the build stages, twelve
+threads, 7,857 s), filled it and wrote the final report. Its extraction
+(route_facts.tcl with the final SPEF, one corner a session) against OF-S's
+global-route estimate on the same netlist:
+
+==========================================  ==========  ==========
+At slow                                     OF-S (GR)   OF-R
+==========================================  ==========  ==========
+setup WNS (ps)                              -9.2        -95.3
+setup endpoints that miss                   20          475
+hold WNS at fast (ps)                       +1.6        -7.6
+slew or load misses, slow / fast            8 / 5       471 / 380
+==========================================  ==========  ==========
+
+The detailed route left 4 metal-spacing violations on M2 at slice 6's edge.
+Of the 475 endpoints, 292 are the drain's lane inputs, 76 the contribution
+port's paths into the ingress, 32 ``res_payload`` and 21 the north stage's
+hold entries. The worst (slice 0's ``ret_valid`` into
+``u_drain.lane_in_low[124]``, -95.3 ps) took 71 ps more in its data path at
+the top than on global routes, and its capture clock, on the register tree,
+arrived 26 ps earlier while the slice's branch was 18 ps later.
+
+Eleven nets read from both databases (``report_net``; wire capacitance in
+fF, global-route estimate against extraction):
+
+==================================================  ======  ======  ==========
+Net (load pin)                                      GR      OF-R    Guides
+==================================================  ======  ======  ==========
+north stage ``ret_high[35]`` of column 3            29.2    46.9    M1-M3
+``place19419/A``                                    32.9    44.8    M1-M3
+slice 7 ``upd_data[56]``                            40.6    55.3    M1-M5
+slice 5 ``rst``                                     39.6    63.9    M1-M6
+``_107791_/A``                                      39.6    56.4    M1-M5
+north stage ``ret_low[38]`` of column 0             47.8    58.7    M1-M4
+``clkbuf_leaf_119_core_clk_regs/A`` (clock)         66.3    58.5    M1-M6
+``place15230/Y`` (60 loads, drain)                  19.7    20.8    M1-M4
+``_113665_/Y`` (drain)                              23.8    29.3    M1-M4
+``place19544/Y`` (drain)                            25.1    27.3    M1-M4
+``clock_slice_half_0/Y`` (clock)                    36.6    42.0    M1-M7
+==================================================  ======  ======  ==========
+
+The six nets that cross the south row read 23 to 62% more capacitance once
+routed: their guides lie on M1 to M6 only, so they cross through the 12 um
+gaps between the south row's columns, where the routed wires run side by
+side. The north stage's ``ret_high[35]`` went from 250 ps of slew on the
+global route to 643 ps. The drain's nets in the band read 6 to 23% more.
+Over the 142 loaded nets of the worst slice-pin paths of both databases the
+median ratio was 1.065 and the wire delays summed 15% more (675 against
+775 ps).
+
+Changes made for it, judged below:
+
+- The global route gives the lower layers (M2 to M6) a tenth of their
+  capacity in the three gaps over the south row (global_route.tcl,
+  ``narrow_south_gaps``), so that most nets that cross the row take M7
+  over it, as the specification's section 8.2 has them. No slice pin lies
+  in a gap. With no capacity at all (commit 5b454cf, trial GC-1 on the
+  tree of T-CTS-13) the first global route passed with no overflow and M7
+  at 6.3% use (against about 3% before), but the incremental route after
+  the route's slew repair stopped with GRT-0232 on one repair net routed
+  across a gap, so a track a gap cell is left.
+- The setup session on global routes repairs to 20 ps over met
+  (``ROUTE_SETUP_MARGIN``), for the capacitance that the band's nets gain.
+- The top's ECO has a session of its own (flow/top_eco/eco_top.tcl): the
+  common ECO session routes the database globally first, which on the
+  routed top took none of its nets with pin access left out, so that its
+  slew repair saw none of the 471 misses and its incremental route then
+  stopped with GRT-0232 (trial OF-E on OF-R). The top's session reads the
+  extraction, opens an incremental route with the top's route settings,
+  repairs slew, load, setup and hold, legalizes, takes the wires off every
+  changed net and routes those again.

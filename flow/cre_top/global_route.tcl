@@ -20,7 +20,7 @@ set_global_routing_layer_adjustment M2-M6 0.15
 set_routing_layers -clock M5-M7
 
 # -----------------------------------------------------------------------------
-# Column gaps over the south row closed below M7
+# Column gaps over the south row narrowed below M7
 # -----------------------------------------------------------------------------
 # The north row's pins face the row channel, and its nets to the south band
 # cross the south row. Below M7 they can do that only through the 12 um gaps
@@ -29,11 +29,14 @@ set_routing_layers -clock M5-M7
 # on M1 to M3 only, 29.2 fF of wire and 250 ps of slew on global routes, and
 # 46.9 fF and 643 ps once routed and extracted, since the gap's wires lie
 # side by side. That database read 471 slew misses and setup 86 ps worse than
-# its global route. With the gaps' lower layers given no capacity over the
-# south row, those nets cross it on M7, as section 8.2 of the specification
-# has them, where the estimate and the extraction agree better. No pin lies
-# in a gap: the slices' pins are all on their south edge.
-proc ::close_south_gaps {} {
+# its global route. With the gaps' lower layers given a tenth of their
+# capacity over the south row, most of those nets cross it on M7, as section
+# 8.2 of the specification has them, where the estimate and the extraction
+# agree better. No slice pin lies in a gap (they are all on the slices'
+# south edge), but a repair buffer that legalization puts back in a gap
+# needs a track there: with no capacity at all the incremental route after
+# the route's slew repair stopped on one such net (GRT-0232, trial GC-1).
+proc ::narrow_south_gaps {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set boxes {}
@@ -63,13 +66,13 @@ proc ::close_south_gaps {} {
         set x1 [expr {double([lindex $row $i 2]) / $dbu}]
         set x2 [expr {double([lindex $row [expr {$i + 1}] 0]) / $dbu}]
         foreach layer {M2 M3 M4 M5 M6} {
-            set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer $layer -adjustment 1.0
+            set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer $layer -adjustment 0.9
         }
-        puts [format "Gap closed below M7: %.3f %.3f %.3f %.3f um" $x1 $y1 $x2 $y2]
+        puts [format "Gap narrowed below M7: %.3f %.3f %.3f %.3f um" $x1 $y1 $x2 $y2]
         incr gaps
     }
     if {$gaps != 3} {
         utl::error FLW 987 "Expected three gaps in the south row, found $gaps."
     }
 }
-close_south_gaps
+narrow_south_gaps
