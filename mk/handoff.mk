@@ -143,3 +143,20 @@ grid-description:
 	$(PYTHON) scripts/grid_description.py --slice $(GRID_FACTS)/cre_slice.tsv --top $(GRID_FACTS)/cre_top.tsv \
 	    --slice-odb $(abspath $(GRID_SLICE_RESULTS))/6_final.odb --top-odb $(abspath $(GRID_TOP_RESULTS))/6_final.odb \
 	    --slice-run '$(GRID_SLICE_RUN)' --top-run '$(GRID_TOP_RUN)' --out doc/grid_description.rst
+
+# -----------------------------------------------------------------------------
+# Layout pictures of the routed top
+# -----------------------------------------------------------------------------
+# The routed top on M2 to M6 from its GDS, and its M7 signal and clock wires
+# from its DEF (supply straps left out), into runs/ under the names given.
+PICTURE_TOP_RESULTS ?= $(HANDOFF_TOP_RESULTS)
+PICTURE_SLICE_LEF   ?= $(HANDOFF_SLICE_VIEWS)/cre_slice.lef
+PICTURE_ROUTE       ?= runs/cre_top_route.png
+PICTURE_M7          ?= runs/cre_top_m7.png
+
+.PHONY: pictures
+pictures:
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $(PICTURE_TOP_RESULTS)/6_final.gds \
+	    --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out $(PICTURE_ROUTE) --width 900
+	$(PYTHON_EXE) scripts/m7_picture.py --def $(PICTURE_TOP_RESULTS)/6_final.def \
+	    --lef $(PICTURE_SLICE_LEF) --out $(PICTURE_M7) --width 900

@@ -26,6 +26,8 @@ def main():
     view.load_layout(arguments.gds, True)
     view.load_layer_props(arguments.layers)
     view.max_hier()
+    view.set_config("text-visible", "false")
+    view.set_config("background-color", "#000000")
 
     shown = set(arguments.metals)
     found = set()
