@@ -619,3 +619,80 @@ Changes made for it, judged below:
   extraction, opens an incremental route with the top's route settings,
   repairs slew, load, setup and hold, legalizes, takes the wires off every
   changed net and routes those again.
+
+
+15. Build MS-2: make signoff with the gaps narrowed
+===================================================
+
+``make signoff ROUTE_GATE=0`` started on commit 5b454cf from the slice
+stages that build b11 had stamped (all nine reused). The top's stages to
+the tree ran on that commit's content; the route stage started after
+commit 3bfee76 had narrowed the gaps to a tenth of their capacity, and ran
+on its content. The route gate was set to print only, so that the routed
+top and its sign-off figures come from this build whatever the gate reads.
+
+===========  ==========================================================  ========
+Run          Result                                                      Time
+===========  ==========================================================  ========
+T-SYN-17     140,671 cells, 17,064 um2 (as T-SYN-16)                     190 s
+T-FP-15      die 691.524 x 288.360 um (199,408 um2)                      90 s
+T-PL-15      placed                                                      935 s
+T-CTS-14     setup +0.01 ps, hold +16.9 ps at slow after the repairs     1,239 s
+             (as T-CTS-13)
+T-GR-15      gate: setup -22.6 ps at slow (18 endpoints), hold -2.2 ps   about
+             at slow (1) and -14.7 ps at fast (17), 11 and 10 slews, no  26 min
+             overflow, M7 at 5.4% of its capacity
+===========  ==========================================================  ========
+
+On the global routes the sessions went as follows at slow:
+
+============================================  ==========  ==========
+Session on global routes                      WNS (ps)    Endpoints
+============================================  ==========  ==========
+after the hold session at fast                n/a (1)     n/a
+after the hold session at slow                -76.9       682
+after the setup session (20 ps margin)        -22.6       18
+============================================  ==========  ==========
+
+(1) The hold session at fast reads setup at the fast corner only
+(+107.3 ps).
+
+The fast hold session put 953 hold buffers in; the setup session at slow,
+repairing to 20 ps over met, then left 17 hold misses at fast (-14.7 ps),
+which the gate counts, and the route's slews were 11 at slow and 10 at
+fast, the worst again at the leaf clock buffer ``clkbuf_leaf_119``
+(459 ps against 320 ps) and the rest on the north stages' return inputs
+(up to 350 ps).
+
+How the nets between the south band and the rows above it cross the south
+row, by bus, on the global routes of OF-S and of T-GR-15
+(scripts/crossing_facts.tcl; a net with guides of two kinds counts under
+both):
+
+=====  =============  =============  =============  =============
+Bus    Nets           On M7          Through gaps   Round west
+=====  =============  =============  =============  =============
+ret    453 / 465      83 / 252       241 / 219      82 / 78
+upd    212 / 214      38 / 85        144 / 118      1 / 1
+drn    9 / 13         4 / 6          7 / 8          0 / 0
+bist   6 / 7          0 / 3          4 / 4          0 / 0
+other  188 / 176      10 / 40        131 / 106      6 / 5
+=====  =============  =============  =============  =============
+
+With a tenth of the gaps' capacity the crossings on M7 nearly tripled (135
+to 386), but 455 still go through the gaps (527 before).
+
+scripts/crossing_facts.tcl fails on a database without global routes:
+on T-CTS-14's database (``4_cts.odb``) it found 901 crossing nets and no
+guides, printed "no global route to read" and exited with status 1, writing
+no table.
+
+Two ways to close the gaps entirely were tried on T-CTS-14's tree:
+
+- GC-2: no capacity in the gaps below M7 and a hard placement blockage
+  over each gap, so that legalization could not put a cell back there. The
+  route's slew repair then stopped in its check of the placement
+  (DPL-0033): the gap rows' fixed end caps stand under the blockage.
+- GC-3: no rows in the gaps at all (``MACRO_ROWS_HALO_X`` of 6 um, against
+  gaps of 11.7 um) and no capacity in them below M7, from the floorplan on
+  (branch ``gc2``), three threads; running when this section was written.
