@@ -696,3 +696,30 @@ Two ways to close the gaps entirely were tried on T-CTS-14's tree:
 - GC-3: no rows in the gaps at all (``MACRO_ROWS_HALO_X`` of 6 um, against
   gaps of 11.7 um) and no capacity in them below M7, from the floorplan on
   (branch ``gc2``), three threads; running when this section was written.
+
+The detailed route (T-RT-6) took 1 h 49 min and left 8 violations. On
+its extraction (route_facts.tcl with the ECO stage's SPEF, one corner a
+session):
+
+==========================================  ==========  ==========
+At slow                                     T-GR-15     T-RT-6
+==========================================  ==========  ==========
+setup WNS (ps)                              -22.6       -99.6
+setup endpoints that miss                   18          438
+hold WNS at slow (ps)                       -2.2        -17.6
+slew or load misses at slow                 11          524
+==========================================  ==========  ==========
+
+Of the 438 endpoints, 347 are the drain's lane inputs (``lane_in_low``
+184, ``lane_in_high`` 163), 42 the north stages' inputs, 16 the drain's
+output selects and 11 ``res_payload``. The worst (slice 6's ``ret_valid``
+into ``u_drain.lane_in_high[225]``, -99.6 ps) runs through a BUFx5 that
+drives 53 loads over 46.6 fF in 181 ps. The worst slews are again north
+returns into their stage registers (611 ps). Narrowing the gaps left the
+difference between the global route and the extraction where it was
+(77 ps here, 86 ps in OF-R): most of it is in the band, not in the gaps.
+
+The ECO stage's session at slow (flow/top_eco/eco_top.tcl) read the same
+-99.6 ps, repaired 575 endpoints and 1,270 nets, and reached -15.1 ps at
+slow with hold +10.1 ps on its estimates (changed nets from placement
+estimates) before routing the changed nets again.

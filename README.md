@@ -26,10 +26,11 @@ The top does not sign off: its last whole run (T-SO-7, on the routed top
 of T-RT-4 and commit 4a5bbf5) missed setup by 519.5 ps at SS, hold in
 func and shift, clock skew and slew and signal slew, while drc, lvs, ir
 (1.01% and 1.03% against 1.7%) and levels passed. The top now carries
-staging registers for the north row of slices and has not been routed
-since: its best global route reads -9.2 ps at SS with hold met at both
-corners and thirteen slew misses (OF-S, on the build stages' database of
-commit 3c47b61), against -232.6 ps for the best unstaged flow (GK-1). The
+staging registers for the north row of slices. Routed through the build
+stages (T-RT-6, build MS-2), it reads -99.6 ps at SS on the flow's
+extraction before its ECO, 77 ps worse than its global route (-22.6 ps,
+T-GR-15), with 524 slew or load misses; its ECO and sign-off had not
+ended when this file was last written. The
 flow starts the detailed route only from a global route that passes a
 gate (setup within 20 ps, no hold, slew or load miss). Every miss is in
 `signoff/pending` with its figure and cause; records:
@@ -54,7 +55,7 @@ its commit and record.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 937.5 MHz at SS | +12.3 ps setup at SS, every mode, with the top's port budgets, SIGNOFF PASS | S-SO-13, S-SO-12 |
-| Core clock, top | 937.5 MHz at SS | -519.5 ps routed, unstaged (802 endpoints); staged, on global routes: -9.2 ps (20 endpoints), not routed | T-SO-7, OF-S |
+| Core clock, top | 937.5 MHz at SS | sign-off: -519.5 ps routed, unstaged (802 endpoints); staged, routed through the stages: -99.6 ps on the flow's extraction before the ECO (438 endpoints), not yet through sign-off | T-SO-7, T-RT-6 |
 | Placed setup slack, both levels | no worse than -53 ps | slice +58.8 ps (met), top -60.0 ps (missed by 7 ps) | S-PL-10, T-PL-9 |
 | Hold, both corners | met | slice +16.0 ps at FF (S-SO-12, against +0.5 ps in S-SO-11); top -80.0 ps in func at FF (714 endpoints), -655.6 ps in shift at SS from the TAP into its synchronizer (T-SO-7) | S-SO-12, T-SO-7 |
 | Throughput, random FP64, fan-in 2 | at least 400 Gb/s | 419.1 Gb/s | B-9 |
@@ -153,12 +154,40 @@ hold sessions took a copy of that database to -9.2 ps with hold still met
 (OF-S), and the flow now runs it last (commit f9e0e07). The gate still
 refuses OF-S for eight slews at slow and five at fast (a leaf clock
 buffer's input at 401 ps, the rest on north return wires across the south
-row). OF-S's global route was being routed as a trial outside the stages
-(OF-R) when this file was last written. The staged die is 691.524 x
-288.360 um (199,408 um2), 3.5% over its goal (signoff/pending).
-CI on a clean clone with an empty HOME passed on commit c4af6cd (CI-16,
-24.6 minutes beside a layout route) and on 8e2fb94 (CI-15, 19.9 minutes);
-later commits change records and this file only.
+row).
+
+Routed in detail outside the stages (OF-R), OF-S read -95.3 ps at slow
+over 475 endpoints on its extraction, with 471 slew or load misses: the
+routed top is about 86 ps worse than its global route. Two causes were
+read on the same nets in both databases (runs/top_closure.rst, section
+13): nets that cross the south row through the 12 um gaps between its
+columns on M2 and M3 gain 23 to 62% of capacitance once routed (a north
+return at 643 ps of slew against 250 ps estimated), and the drain's dense
+nets in the band 6 to 23%. The global route now gives the gaps a tenth of
+their capacity below M7 (with none, the incremental route stopped: GC-1),
+and
+the setup session on global routes repairs to 20 ps over met.
+
+Build MS-2 (`make signoff ROUTE_GATE=0`, started on commit 5b454cf, its
+route on 3bfee76's content; runs/top_closure.rst, section 15) reproduced
+the tree (T-CTS-14: +0.01 ps), read -22.6 ps at slow on its global route
+with hold -14.7 ps at fast and 11 and 10 slews (T-GR-15, gate refused),
+and routed with 8 violations left in 1 h 49 min (T-RT-6). With the gaps
+at a tenth, the crossings of the south row on M7 nearly tripled (135 to
+386) but 455 still go through the gaps. On its extraction the routed top
+reads -99.6 ps at slow over 438 endpoints, 347 of them the drain's lane
+inputs from the south slices' returns (a 53-load select buffer at 181 ps),
+hold -17.6 ps at slow, and 524 slew or load misses. The top's ECO stage
+now has a session of its own (flow/top_eco/eco_top.tcl), since the common
+one routed none of the routed top's nets globally and stopped (OF-E); its
+first session at slow took MS-2 from -99.6 ps to -15.1 ps on its
+estimates before routing 1,270 nets again. MS-2's ECO, final stage and
+sign-off were still running when this file was last written.
+
+CI on commit 971c14a failed after 144 s: the machine's disk was full of
+trial build folders and the bench could not write its objects (ENOSPC).
+The folders were removed; CI on a clean clone with an empty HOME then
+passed on commit 5b454cf (CI-17, 22.3 minutes beside the layout runs).
 
 Closed:
 - Specification, interface, integration notes and review table (doc/),
@@ -189,11 +218,16 @@ Closed:
   bad input (`make signoff-scripts-bad`, now with the route gate's case).
 
 Open:
-- The top does not sign off. Its last routed database (T-RT-4, unstaged)
-  misses setup by 519.5 ps, hold by 80 ps in func and 655.6 ps in shift,
-  port skew, clock slew and signal slew (T-SO-7). No staged top has been
-  routed through the stages; the best staged global route reads -9.2 ps
-  at slow with hold met and thirteen slew misses (OF-S).
+- The top does not sign off. Its last signed-off database (T-RT-4,
+  unstaged) misses setup by 519.5 ps, hold by 80 ps in func and 655.6 ps
+  in shift, port skew, clock slew and signal slew (T-SO-7). The staged top
+  is routed through the stages (T-RT-6) and reads -99.6 ps at slow on its
+  extraction before its ECO, with hold -17.6 ps and 524 slew or load
+  misses; it has not been through sign-off.
+- The routed top is 77 to 86 ps worse than its global route (OF-S to
+  OF-R, T-GR-15 to T-RT-6), mostly on the drain's lane inputs from the
+  south slices' returns, so the route gate's 20 ps does not predict it;
+  the ECO stage has to carry that difference or the estimate must improve.
 - The staged top's die is 3.5% over its area goal (T-FP-14).
 - The south row's returns reach the drain's selection logic straight from
   the slices. They missed by 52.9 ps in ST-2 and met (+9.1 ps) once setup
@@ -202,8 +236,12 @@ Open:
   (-9.2 ps). A return stage for the south row is written and reviewed on
   a branch; the review finds no function fault and asks for a global
   route that shows its gain before it goes in.
-- The north row's nets still run round the south row through the column
-  gaps where the router may, now from flop to flop with the staging.
+- 455 crossings of the south row still go through the column gaps with
+  the gaps at a tenth of their capacity (T-GR-15). No capacity at all
+  stopped the incremental route on a buffer that legalization put in a
+  gap (GC-1), and a placement blockage over the gaps failed the placement
+  check on the gap rows' end caps (GC-2); a floorplan with no rows in the
+  gaps is being tried (GC-3, branch `gc2`).
 - The clock tree is still deep: the registers are reached at about 700
   to 770 ps at slow and the slices' pins at about 540 ps (ST-1).
 - Review findings R1 (room in the row channel) and I4 stay open until a
@@ -268,6 +306,13 @@ are not yet mended:
 - A stage's key hashes the flow-sources file by its absolute path under
   the checkout, so a build folder is reused only from a checkout at the
   same path; a clean clone elsewhere builds every stage again.
+- The top's ECO session (flow/top_eco/eco_top.tcl) repeats the net
+  snapshot and route set-up of the common one (flow/common/eco_timing.tcl),
+  since the common folder is among the slice's build inputs and a shared
+  file there would build the slice again.
+- Build MS-2's stamps do not agree with any one commit: its top stages to
+  the tree were keyed on 5b454cf's flow and its route on 3bfee76's, so the
+  next `make signoff` builds the top again from synthesis.
 - The slice's routed ECO stopped twice in its hold repair with a
   segmentation fault in the router's pin access (build b11). The build's
   ECO stage (`slice-eco-stage`, mk/slice_eco.mk) now runs the same ECO
