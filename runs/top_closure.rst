@@ -723,3 +723,36 @@ The ECO stage's session at slow (flow/top_eco/eco_top.tcl) read the same
 -99.6 ps, repaired 575 endpoints and 1,270 nets, and reached -15.1 ps at
 slow with hold +10.1 ps on its estimates (changed nets from placement
 estimates) before routing the changed nets again.
+
+
+16. The global-route estimate scaled to the extraction
+======================================================
+
+The estimate on global routes reads the platform's layer RC. The routed
+top's extraction exceeds it, mostly in the band (section 15). The route
+facts of T-GR-15's database were read again with the layer RC of M2 to M7
+scaled, and compared with the extraction of the same netlist routed
+(T-RT-6), at slow:
+
+=====================================  ==========  ==========  ==========
+Estimate of T-GR-15's database         WNS (ps)    Endpoints   TNS (ns)
+=====================================  ==========  ==========  ==========
+platform RC (T-GR-15)                  -22.6       18          -0.23
+1.0 R, 1.15 C (CAL-1)                  -33.8       218         -2.53
+1.1 R, 1.2 C (CAL-2)                   -70.6       606         -14.56
+extraction of the route (T-RT-6)       -99.6       438         -16.61
+=====================================  ==========  ==========  ==========
+
+The global-route sessions, their slew repair and the route gate now scale
+M2 to M7 by 1.1 in resistance and 1.2 in capacitance
+(flow/cre_top/route_rc.tcl, ``ROUTE_RC_SCALE_R`` and ``ROUTE_RC_SCALE_C``
+in the top's configuration), once a session, after the layer RC is set.
+CAL-3 ran them on T-CTS-14's tree (gaps at a tenth, two threads): the
+fast hold session put in 455 hold buffers (953 in T-GR-15), the slow hold
+session read -125.8 ps over 1,240 endpoints on the scaled estimate, and
+the setup session at slow (20 ps margin) brought it to -39.7 ps over 58
+endpoints (0.96 ns of TNS), against -70.6 ps and 14.6 ns for T-GR-15's
+database on the same estimate. The gate refuses CAL-3 as well: setup
+-39.7 ps, hold -3.8 ps at slow (7 endpoints) and -14.9 ps at fast (48),
+27 and 25 slews. CAL-3 has not been routed in detail, so whether the
+scaled estimate predicts its route is not yet shown.

@@ -19,6 +19,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set parasitics [expr {[string match 5_1* $database] ? "-global_routing" : "-placement"}]
+# On global routes the estimate's layer RC is scaled as the repair sessions
+# scale it (flow/cre_top/route_rc.tcl), so that the gate reads what they do.
+if {$parasitics eq "-global_routing" && ![info exists ::env(FACTS_SPEF)]} {
+    source [file join $::env(TOP_FLOW_DIR) route_rc.tcl]
+    route_estimate_rc
+}
 if {[info exists ::env(FACTS_SPEF)]} {
     read_spef $::env(FACTS_SPEF)
 } else {

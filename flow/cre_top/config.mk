@@ -127,6 +127,10 @@ export SKIP_REPORT_METRICS    = 1
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
+# Layer RC of the estimate on global routes, against the routed top's
+# extraction (route_rc.tcl).
+export ROUTE_RC_SCALE_R = 1.1
+export ROUTE_RC_SCALE_C = 1.2
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_repair.tcl
 # As in the detailed route that ended clean in five iterations (run T-RT-2).

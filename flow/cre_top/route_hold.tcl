@@ -23,6 +23,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # -94.7 ps at fast; -35.1 ps with the whole route run again under them).
 source [file join $::env(TOP_FLOW_DIR) global_route.tcl]
 
+# The estimate's layer RC is scaled to what the routed top's extraction
+# reads (route_rc.tcl).
+source [file join $::env(TOP_FLOW_DIR) route_rc.tcl]
+route_estimate_rc
+
 # As after the tree, the port budgets count from the mean arrival of the
 # propagated clocks, so the constraints are read again once they are.
 set ::clock_tree_built 1

@@ -12,6 +12,8 @@
 # T-CTS-7, HT-1); repair_design touches no hold path. The nets it changes
 # are routed again, and the guides written again for the detailed route.
 source [file join $::env(TOP_FLOW_DIR) clear_gaps.tcl]
+source [file join $::env(TOP_FLOW_DIR) route_rc.tcl]
+route_estimate_rc
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/route_repair_before.rpt
 
