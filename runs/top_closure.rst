@@ -756,3 +756,58 @@ database on the same estimate. The gate refuses CAL-3 as well: setup
 -39.7 ps, hold -3.8 ps at slow (7 endpoints) and -14.9 ps at fast (48),
 27 and 25 slews. CAL-3 has not been routed in detail, so whether the
 scaled estimate predicts its route is not yet shown.
+
+
+17. MS-2's ECO and final stages
+===============================
+
+The ECO stage (make top-eco, flow/top_eco/eco_top.tcl) ran on T-RT-6's
+database in 7,460 s, one corner a session, each from its own extraction:
+
+==========================================  ==============  ==============
+Session                                     slow            fast
+==========================================  ==============  ==============
+input: setup WNS / hold WNS (ps)            -99.6 / -14.5   +103.2 / -12.4
+slew repair                                 270 buffers,    70 buffers,
+                                            604 nets        441 nets
+setup repair                                575 endpoints   none needed
+hold repair                                 none needed     295 buffers
+on its estimates after repair (ps)          -15.1 / +10.1   +92.0 / +10.0
+nets routed again                           1,270           2,473
+violations left by the detailed route       6               6
+==========================================  ==============  ==============
+
+The final stage (T-FIN-3) then extracted the whole top again. On that
+extraction (route_facts.tcl with the final SPEF, one corner a session):
+
+==========================================  ==========  ==========
+At slow                                     T-RT-6      T-FIN-3
+==========================================  ==========  ==========
+setup WNS (ps)                              -99.6       -79.8
+setup TNS (ns)                              -16.61      -17.34
+setup endpoints that miss                   438         456
+hold WNS at slow (ps)                       -17.6       +22.8
+slew or load misses at slow                 524         457
+==========================================  ==========  ==========
+
+The ECO gained 20 ps of WNS and mended hold at slow, but its estimate of
+the changed nets (placement RC) was again short of their extraction: the
+repaired -15.1 ps came out at -79.8 ps, with more endpoints and TNS than
+before. Of the 456 endpoints, 378 are the drain's lane inputs and 49 its
+output selects. The worst path (slice 6's ``ret_valid`` into
+``u_drain.lane_in_high[112]``) leaves the slice 447 ps after its clock pin,
+and its wire to the drain's valid logic, 38 fF behind a BUFx16f, takes
+about 230 ps to the AND4 that qualifies it: the drain's selection logic
+sits near the array's middle, up to 300 um from the outer south slices'
+pins. The worst slews after the ECO are on nets to and from the north row
+(slice 5's ``drn_valid`` 905 ps, ``upd_data[51]`` 778 ps, north stage
+return inputs 772 ps), nets that the ECO routed again.
+
+The build's bump comparison failed after the final stage: the staged die
+moved every bump point (1,743 VDD and 1,764 VSS points unmatched). The
+configuration's table was written again from MS-2's final database
+(commit 55638d0) and the comparison passes on it. MS-2's sign-off run was
+stopped once the final stage had ended, since the slice's and the top's
+whole runs (2 h 52 min in MS-1) could not end within the working time
+left; sign-off's timing group was run on the top by itself instead
+(SO-T-TIM-1, below).

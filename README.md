@@ -29,17 +29,25 @@ func and shift, clock skew and slew and signal slew, while drc, lvs, ir
 staging registers for the north row of slices. Routed through the build
 stages (T-RT-6, build MS-2), it reads -99.6 ps at SS on the flow's
 extraction before its ECO, 77 ps worse than its global route (-22.6 ps,
-T-GR-15), with 524 slew or load misses; its ECO and sign-off had not
-ended when this file was last written. The
+T-GR-15), and -79.8 ps after its ECO stage (T-FIN-3: 456 endpoints, hold
+met at both corners in the flow's timing, 457 slew or load misses); it has
+not been through a whole sign-off run. The
 flow starts the detailed route only from a global route that passes a
 gate (setup within 20 ps, no hold, slew or load miss). Every miss is in
 `signoff/pending` with its figure and cause; records:
 runs/top_closure.rst, runs/slice_budgets.rst, runs/north_stage.rst.
 
-<img src="runs/cre_top_route_fourth.png" width="720" alt="cre_top after routing">
+<img src="runs/cre_top_route_ms2.png" width="720" alt="cre_top after routing and its ECO">
 
-*The top after routing on the new grid and slice (run T-RT-4, M2 to M6):
-the eight slices in two rows, the top logic in the south band.*
+*The staged top after its detailed route and ECO (build MS-2, run T-FIN-3;
+M2 to M6, drawn by `make pictures`): the eight slices in two rows, the top
+logic in the south band.*
+
+<img src="runs/cre_top_m7_ms2.png" width="720" alt="cre_top M7 signal wires">
+
+*The same top's M7 signal wires (red; clock in blue; supply straps left
+out): 1,038 nets with 44,264 um of M7, most of them crossing the south
+row beside the column gaps.*
 
 <img src="runs/cre_top_ir_vdd.png" width="560" alt="cre_top static drop on VDD at 1.25 times peak">
 
@@ -55,7 +63,7 @@ its commit and record.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 937.5 MHz at SS | +12.3 ps setup at SS, every mode, with the top's port budgets, SIGNOFF PASS | S-SO-13, S-SO-12 |
-| Core clock, top | 937.5 MHz at SS | sign-off: -519.5 ps routed, unstaged (802 endpoints); staged, routed through the stages: -99.6 ps on the flow's extraction before the ECO (438 endpoints), not yet through sign-off | T-SO-7, T-RT-6 |
+| Core clock, top | 937.5 MHz at SS | sign-off: -519.5 ps routed, unstaged (802 endpoints); staged, routed through the stages: -99.6 ps on the flow's extraction before the ECO (438 endpoints), -79.8 ps after it (456), not yet through a whole sign-off run | T-SO-7, T-RT-6, T-FIN-3 |
 | Placed setup slack, both levels | no worse than -53 ps | slice +58.8 ps (met), top -60.0 ps (missed by 7 ps) | S-PL-10, T-PL-9 |
 | Hold, both corners | met | slice +16.0 ps at FF (S-SO-12, against +0.5 ps in S-SO-11); top -80.0 ps in func at FF (714 endpoints), -655.6 ps in shift at SS from the TAP into its synchronizer (T-SO-7) | S-SO-12, T-SO-7 |
 | Throughput, random FP64, fan-in 2 | at least 400 Gb/s | 419.1 Gb/s | B-9 |
@@ -181,8 +189,18 @@ hold -17.6 ps at slow, and 524 slew or load misses. The top's ECO stage
 now has a session of its own (flow/top_eco/eco_top.tcl), since the common
 one routed none of the routed top's nets globally and stopped (OF-E); its
 first session at slow took MS-2 from -99.6 ps to -15.1 ps on its
-estimates before routing 1,270 nets again. MS-2's ECO, final stage and
-sign-off were still running when this file was last written.
+estimates before routing 1,270 nets again, and the fast session mended
+hold (295 buffers). On the final stage's extraction (T-FIN-3) the top
+reads -79.8 ps at slow over 456 endpoints (378 of them the drain's lane
+inputs), hold +22.8 ps at slow and +5.0 ps at fast, and 457 slew or load
+misses at slow: the ECO's estimate of the nets it changes was short of
+their extraction too. The global-route sessions and the route gate now
+scale the estimate's layer RC to the extraction (1.1 R, 1.2 C;
+flow/cre_top/route_rc.tcl), which read T-GR-15's database at -70.6 ps
+(CAL-2); on T-CTS-14's tree they then reach -39.7 ps on that estimate
+(CAL-3, not routed). MS-2's sign-off run was stopped after the final
+stage for want of time; its bump comparison had failed on the staged
+die's moved bumps, and the configuration's bump table was written again.
 
 CI on commit 971c14a failed after 144 s: the machine's disk was full of
 trial build folders and the bench could not write its objects (ENOSPC).
