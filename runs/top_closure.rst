@@ -810,4 +810,33 @@ configuration's table was written again from MS-2's final database
 stopped once the final stage had ended, since the slice's and the top's
 whole runs (2 h 52 min in MS-1) could not end within the working time
 left; sign-off's timing group was run on the top by itself instead
-(SO-T-TIM-1, below).
+(SO-TIM-1, below).
+
+Sign-off's timing group on MS-2's final top (SO-TIM-1: ``signoff run
+signoff/cre_top.toml --only timing`` with its own output folder, eight
+jobs, on the build's checkout, which holds the final files; not a
+sign-off run). The checks that had ended when this was written:
+
+==============  ==========  ====================================================
+Check           Result      Sign-off's own line (worst)
+==============  ==========  ====================================================
+parasitics      pass        3 of 3
+corners         pass        14 of 14
+slack           open        setup func/mbist SS -79.8 ps, 452 endpoints, 17.31 ns
+                            in all (slice 6 ``ret_valid`` to
+                            ``u_drain.lane_in_high[112]``); output setup
+                            -8.9 ps on 4 ``res_payload`` outputs; hold in shift
+                            -46.7 ps at SS, -61.1 ps at TT, -65.6 ps at FF
+                            (``u_mbist.fail_map[15]`` to ``u_tap.dr_shift[17]``,
+                            10, 13 and 68 endpoints); hold in func and mbist met
+electrical      open        slew over 0.32 ns on 356 pins at SS, 278 at TT, 258
+                            at FF, worst 0.772 ns at a north stage's
+                            ``ret_low[1]`` input
+==============  ==========  ====================================================
+
+Sign-off's setup figure equals the flow's on the final extraction
+(-79.8 ps). The clocks, sdc, constrained and exceptions checks had not
+ended. The shift-mode hold misses are the TAP's capture of the memory-test
+status, which the static crossing entry in the configuration describes
+(MBIST_STATUS is captured on ``tck`` only while ``clk`` is stopped); they
+are timed here as a path all the same.

@@ -31,7 +31,11 @@ stages (T-RT-6, build MS-2), it reads -99.6 ps at SS on the flow's
 extraction before its ECO, 77 ps worse than its global route (-22.6 ps,
 T-GR-15), and -79.8 ps after its ECO stage (T-FIN-3: 456 endpoints, hold
 met at both corners in the flow's timing, 457 slew or load misses); it has
-not been through a whole sign-off run. The
+not been through a whole sign-off run. Sign-off's timing group on it
+(SO-TIM-1, partial) reads the same -79.8 ps of setup over 452 endpoints,
+output setup -8.9 ps, hold met in func and mbist and missed in shift by
+up to 65.6 ps (the TAP's capture of the memory-test status), and slew
+over the limit on 356 pins at SS. The
 flow starts the detailed route only from a global route that passes a
 gate (setup within 20 ps, no hold, slew or load miss). Every miss is in
 `signoff/pending` with its figure and cause; records:
@@ -205,7 +209,9 @@ die's moved bumps, and the configuration's bump table was written again.
 CI on commit 971c14a failed after 144 s: the machine's disk was full of
 trial build folders and the bench could not write its objects (ENOSPC).
 The folders were removed; CI on a clean clone with an empty HOME then
-passed on commit 5b454cf (CI-17, 22.3 minutes beside the layout runs).
+passed on commits 5b454cf (CI-17, 22.3 minutes beside the layout runs)
+and 55638d0 (CI-18, 20.6 minutes); later commits change records and this
+file only.
 
 Closed:
 - Specification, interface, integration notes and review table (doc/),
