@@ -1,24 +1,44 @@
 # -----------------------------------------------------------------------------
 # eco.mk  Timing repair on the routed top
 # -----------------------------------------------------------------------------
-# The routed and filled top (5_3_fillcell.odb) is repaired in two sessions of
+# The routed and filled top (5_3_fillcell.odb) is repaired in sessions of
 # one corner each, since with both corners loaded the register clock mixes
-# their latencies. Each session starts from its own extraction, repairs slew,
-# load, setup and hold at its corner, and routes the changed nets again
-# (flow/top_eco/eco_top.tcl, with the top's route settings). The fast
-# session writes 5_route.odb, which the final stage reads, so the stage can
-# run again on the same input.
+# their latencies. Each session starts from its own extraction, repairs what
+# its steps name at its corner, and routes the changed nets again
+# (flow/top_eco/eco_top.tcl, with the top's route settings):
+#   slow:  slow clock leaves and the clk port registers' skew, useful skew
+#          on register leaves, slew and load, hold in shift, setup, hold;
+#   fast:  slew and load, hold in shift, hold.
+# The fast session writes 5_route.odb, which the final stage reads, so the
+# stage can run again on the same input.
 TOP_ECO_SETUP_MARGIN ?= 10
+
+# Placement-estimate wire RC of the nets that a session changes. On MS-2's
+# slow session, its 1,254 changed nets at 1.3 times the platform's RC read
+# -65.6 ps and at 1.5 times -127.9 ps, with the rest extracted, against
+# -79.6 ps with all extracted (CAL-4).
+TOP_ECO_WIRE_RC_SCALE ?= 1.35
+TOP_ECO_PORT_SKEW_PS ?= 30
+TOP_ECO_CLOCK_SLEW_PS ?= 75
+TOP_ECO_CLOCK_REACH_UM ?= 40
+TOP_ECO_SKEW_MARGIN_PS ?= 15
+TOP_ECO_SKEW_LIMIT_PS ?= 100
+TOP_ECO_SKEW_BUFFER ?= BUFx2_ASAP7_75t_L
 
 .PHONY: top-eco
 
-top_eco_corner = \
-	$(TOP_FLOW) CORNERS=$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_spef.tcl \
-	    RUN_LOG_NAME_STEM=5_4_extract_$(1) EXTRACT_INPUT=$(2) EXTRACT_OUTPUT=5_4_eco_$(1).spef && \
-	$(TOP_FLOW) CORNERS=$(1) run RUN_SCRIPT=$(CURDIR)/flow/top_eco/eco_top.tcl \
-	    RUN_LOG_NAME_STEM=5_4_eco_$(1) ECO_INPUT=$(2) ECO_SPEF=5_4_eco_$(1).spef ECO_OUTPUT=$(3) \
-	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_COMMON_DIR=$(CURDIR)/flow/common
+# $(1) session, $(2) corner, $(3) input, $(4) output, $(5) steps
+top_eco_session = \
+	$(TOP_FLOW) CORNERS=$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_spef.tcl \
+	    RUN_LOG_NAME_STEM=5_4_extract_$(1) EXTRACT_INPUT=$(3) EXTRACT_OUTPUT=5_4_eco_$(1).spef && \
+	$(TOP_FLOW) CORNERS=$(2) run RUN_SCRIPT=$(CURDIR)/flow/top_eco/eco_top.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_$(1) ECO_INPUT=$(3) ECO_SPEF=5_4_eco_$(1).spef ECO_OUTPUT=$(4) \
+	    ECO_STEPS='$(5)' ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_WIRE_RC_SCALE=$(TOP_ECO_WIRE_RC_SCALE) \
+	    ECO_PORT_SKEW_PS=$(TOP_ECO_PORT_SKEW_PS) ECO_CLOCK_SLEW_PS=$(TOP_ECO_CLOCK_SLEW_PS) \
+	    ECO_CLOCK_REACH_UM=$(TOP_ECO_CLOCK_REACH_UM) ECO_SKEW_MARGIN_PS=$(TOP_ECO_SKEW_MARGIN_PS) \
+	    ECO_SKEW_LIMIT_PS=$(TOP_ECO_SKEW_LIMIT_PS) ECO_SKEW_BUFFER=$(TOP_ECO_SKEW_BUFFER) \
+	    ECO_COMMON_DIR=$(CURDIR)/flow/common
 
 top-eco:
-	$(call top_eco_corner,slow,5_3_fillcell.odb,5_4_eco_slow.odb)
-	$(call top_eco_corner,fast,5_4_eco_slow.odb,5_route.odb)
+	$(call top_eco_session,slow,slow,5_3_fillcell.odb,5_4_eco_slow.odb,clock skew design shift setup hold)
+	$(call top_eco_session,fast,fast,5_4_eco_slow.odb,5_route.odb,design shift hold)

@@ -12,8 +12,16 @@
 # top's route settings, the repair, the moved cells legalized, the wires of
 # every changed net taken off, the incremental route closed and the changed
 # nets routed in detail. Nets that the repair changes are timed from the
-# placement estimate until the session ends; the final stage extracts the
+# placement estimate until the session ends, with the signal wire RC scaled
+# by ECO_WIRE_RC_SCALE, since MS-2's ECO read -15.1 ps on that estimate and
+# -79.8 ps once extracted (T-ECO-1, T-FIN-3); the final stage extracts the
 # whole database again.
+#
+# ECO_STEPS lists what the session repairs, in this order: clock (slow clock
+# leaves and the clk port registers' skew, flow/top_eco/clock_fix.tcl),
+# skew (register leaves clocked later where their inputs miss setup),
+# design (slew and load), shift (hold with test_mode and scan_en at 1),
+# setup (sizing and pin swaps only), hold.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -24,14 +32,35 @@ if {[llength $::env(CORNERS)] != 1} {
 }
 read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 
+# Nets that the repair makes or changes are not in the extraction, and with
+# no estimate source set they are timed without wire: MS-2's ECO read
+# -15.1 ps on them and -79.6 ps once they were extracted.
+est::set_parasitics_src placement
+
 puts "ECO input at $::env(CORNERS)"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators > \
-    $::env(REPORTS_DIR)/5_4_eco_electrical_before_$::env(CORNERS).rpt
+    $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_electrical_before.rpt
 puts "setup violating endpoints: [sta::endpoint_violation_count max]"
 puts "hold violating endpoints: [sta::endpoint_violation_count min]"
+
+source [file join [file dirname [info script]] clock_fix.tcl]
+set steps $::env(ECO_STEPS)
+foreach step $steps {
+    if {$step ni {clock skew design shift setup hold}} {
+        utl::error FLW 996 "Unknown ECO step '$step'."
+    }
+}
+
+# The flavour swaps of the port registers' clock buffers change no wire, so
+# they come before the net snapshot and their nets keep their routes.
+set port_inputs  {ctb_valid ctb_header* ctb_payload* res_ready}
+set port_outputs {ctb_ready res_valid res_header* res_payload* reg_phase}
+if {"clock" in $steps} {
+    eco_port_skew $port_inputs $port_outputs $::env(ECO_PORT_SKEW_PS)
+}
 
 # -----------------------------------------------------------------------------
 # Net snapshot
@@ -68,21 +97,60 @@ foreach net [signal_nets $block] {
 remove_fillers
 source [file join $::env(TOP_FLOW_DIR) global_route.tcl]
 source [file join $::env(TOP_FLOW_DIR) clear_gaps.tcl]
-global_route -start_incremental
 
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
+
+# Nets that the repair makes or changes have no extraction and are timed
+# from the placement estimate: its signal wire RC is scaled here.
+set wire_scale $::env(ECO_WIRE_RC_SCALE)
+foreach scene [sta::scenes] {
+    set r [expr {[est::wire_signal_resistance $scene] * $wire_scale}]
+    set c [expr {[est::wire_signal_capacitance $scene] * $wire_scale}]
+    est::set_h_wire_signal_rc_cmd $scene $r $c
+    est::set_v_wire_signal_rc_cmd $scene $r $c
+}
+puts "ECO placement estimate: signal wire RC at $wire_scale times the platform's"
+
+if {"clock" in $steps} {
+    eco_clock_slew $::env(ECO_CLOCK_SLEW_PS) $::env(ECO_CLOCK_REACH_UM) [lindex $::env(CTS_BUF_LIST) 0]
+}
+if {"skew" in $steps} {
+    eco_useful_skew $::env(ECO_SKEW_MARGIN_PS) $::env(ECO_SKEW_LIMIT_PS) $::env(ECO_SKEW_BUFFER) \
+        [eco_port_registers $port_inputs $port_outputs]
+}
 # Slew and load first, against the extraction: the routed top read 471
 # slew or load misses at slow where its global route read 8 (OF-R, OF-S).
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {"design" in $steps} {
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
+if {"shift" in $steps} {
+    eco_shift_hold $::env(HOLD_SLACK_MARGIN)
+}
+if {"setup" in $steps} {
+    # Gate cloning, timed on estimates, swung the worst slack between -57.1
+    # and -148.8 ps (trial ET-3).
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+}
+if {"hold" in $steps} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 
 clear_gaps
 detailed_placement
 check_placement -verbose
 
+puts "ECO repair at $::env(CORNERS), changed nets on estimates"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# The incremental route opens only now: open during the repair, it stopped
+# with GRT-0703 after some hundred resizes and pin swaps (trials ET-1,
+# ET-4). A changed net has one pin taken off and put back inside it, so
+# that the route takes it as changed.
+global_route -start_incremental
 set changed 0
 foreach net [signal_nets $block] {
     set name [$net getName]
@@ -91,21 +159,35 @@ foreach net [signal_nets $block] {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+    set touched 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] isDoNotTouch]} continue
+        $iterm disconnect
+        $iterm connect $net
+        set touched 1
+        break
+    }
+    if {!$touched} {
+        foreach bterm [$net getBTerms] {
+            $bterm disconnect
+            $bterm connect $net
+            set touched 1
+            break
+        }
+    }
+    if {!$touched} {
+        utl::error FLW 997 "Net $name changed but has no pin that can be taken off."
+    }
     incr changed
 }
 puts "ECO nets to route again: $changed"
 global_route -end_incremental -congestion_report_file \
-    $::env(REPORTS_DIR)/congestion_eco_$::env(CORNERS).rpt
-
-puts "ECO repair at $::env(CORNERS), changed nets on estimates"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+    $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_congestion.rpt
 
 # -----------------------------------------------------------------------------
 # Detailed routing of the changed nets
 # -----------------------------------------------------------------------------
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$::env(CORNERS).rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1

@@ -213,6 +213,25 @@ passed on commits 5b454cf (CI-17, 22.3 minutes beside the layout runs)
 and 55638d0 (CI-18, 20.6 minutes); later commits change records and this
 file only.
 
+The top's ECO stage timed the nets that its repair changed without any
+wire, since no estimate source was set after the extraction was read:
+MS-2's session read -15.1 ps on them and -79.6 ps once they were routed
+and extracted (CAL-4, runs/top_closure.rst, section 18). It now estimates
+them from placement at 1.35 times the platform's wire RC, where CAL-4's
+figures meet the extraction's, opens the incremental route only after the
+repair (open during it, the route stopped with GRT-0703 in trials ET-1
+and ET-4), and repairs in its slow session, before slew, setup and hold:
+clock pins over 75 ps of slew (the TAP's far flops, 142.7 ps at TT in
+SO-TIM-1), the clk port registers' skew by threshold swaps of their last
+clock buffers, hold in shift with test_mode and scan_en at 1 (the TAP's
+capture of the memory-test status, -65.6 ps at FF in SO-TIM-1), and
+register leaves whose inputs miss setup while their outputs have room,
+which are clocked later by up to 100 ps. On MS-2's routed database that
+session reached -48.6 ps at slow on its estimates (ET-6, not routed).
+Build MS-3 (`make signoff-build ROUTE_GATE=0` on commit 3375371's flow,
+twelve threads) was started with it and had reached its detailed route
+when this was written.
+
 Closed:
 - Specification, interface, integration notes and review table (doc/),
   with the corrected sizes and the slice and die outlines held as goals.
@@ -337,6 +356,14 @@ are not yet mended:
 - Build MS-2's stamps do not agree with any one commit: its top stages to
   the tree were keyed on 5b454cf's flow and its route on 3bfee76's, so the
   next `make signoff` builds the top again from synthesis.
+- The ECO session's clock arrival procedure (flow/top_eco/clock_fix.tcl)
+  has the shape of the one in flow/cre_top/clock_balance.tcl, since that
+  file runs the tree's balance when it is sourced and is among the top's
+  build inputs.
+- The ECO session marks a changed net for the incremental route by taking
+  one of its pins off and putting it back, since the route takes only nets
+  changed while it is open; the detailed route of the 4,382 nets that ET-6
+  changed was not tried outside the build.
 - The slice's routed ECO stopped twice in its hold repair with a
   segmentation fault in the router's pin access (build b11). The build's
   ECO stage (`slice-eco-stage`, mk/slice_eco.mk) now runs the same ECO
