@@ -226,19 +226,26 @@ proc ::eco_port_skew {inputs outputs limit} {
 # outputs (SKEW-1). The delay is the input miss plus $margin, at most the
 # output slack less $margin, the hold slack at the inputs less $margin, and
 # $limit ps. Scan inputs do not bound it, since their hold misses are
-# mended later by buffers that no setup path sees. Leaves that hold a port
-# register, a clock gate or a macro are left, and so are leaves under a
-# clock gate.
+# mended later by buffers that no setup path sees. A port register may move
+# up to $port_limit ps past the port registers' mean, which keeps it inside
+# sign-off's port-register skew: port registers sat up to 76 ps before the
+# registers' mean arrival that the port budgets count from (the drain's
+# read selects, T-GR-16). Leaves that hold a clock gate or anything
+# but registers are left, and so are leaves under a clock gate.
 proc ::eco_pin_slack {iterm kind} {
     return [get_property [get_pins [eco_pin_name $iterm]] slack_$kind]
 }
 
-proc ::eco_useful_skew {margin limit buffer skip_registers} {
+proc ::eco_useful_skew {margin limit buffer port_registers port_limit} {
     set block [ord::get_db_block]
-    set skip  [dict create]
-    foreach iterm $skip_registers {
-        dict set skip [[$iterm getInst] getName] 1
+    set ports [dict create]
+    set total 0.0
+    foreach iterm $port_registers {
+        set arrival [eco_clock_arrival [eco_pin_name $iterm]]
+        dict set ports [[$iterm getInst] getName] $arrival
+        set total [expr {$total + $arrival}]
     }
+    set port_mean [expr {$total / max(1, [llength $port_registers])}]
     sta::find_timing
     set plans {}
     dict for {net_name iterms} [eco_clock_sinks] {
@@ -257,12 +264,16 @@ proc ::eco_useful_skew {margin limit buffer skip_registers} {
         set in_setup  1e9
         set in_hold   1e9
         set out_setup 1e9
+        set port_room 1e9
         set usable 1
         foreach iterm $iterms {
             set inst [$iterm getInst]
-            if {[dict exists $skip [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+            if {[string match ICG* [[$inst getMaster] getName]]} {
                 set usable 0
                 break
+            }
+            if {[dict exists $ports [$inst getName]]} {
+                set port_room [expr {min($port_room, $port_mean + $port_limit - [dict get $ports [$inst getName]])}]
             }
             foreach pin [$inst getITerms] {
                 if {[$pin getNet] eq "NULL" || [$pin getSigType] in {POWER GROUND}} continue
@@ -289,7 +300,7 @@ proc ::eco_useful_skew {margin limit buffer skip_registers} {
         }
         if {!$usable} continue
         if {$in_setup >= 0.0} continue
-        set delay [expr {min($margin - $in_setup, $out_setup - $margin, $in_hold - $margin, $limit)}]
+        set delay [expr {min($margin - $in_setup, $out_setup - $margin, $in_hold - $margin, $port_room, $limit)}]
         if {$delay < 10.0} continue
         lappend plans [list $net_name [$driver getInst] $delay $in_setup $out_setup $in_hold [lindex $iterms 0]]
     }

@@ -118,7 +118,7 @@ if {"clock" in $steps} {
 }
 if {"skew" in $steps} {
     eco_useful_skew $::env(ECO_SKEW_MARGIN_PS) $::env(ECO_SKEW_LIMIT_PS) $::env(ECO_SKEW_BUFFER) \
-        [eco_port_registers $port_inputs $port_outputs]
+        [eco_port_registers $port_inputs $port_outputs] $::env(ECO_PORT_SKEW_PS)
 }
 # Slew and load first, against the extraction: the routed top read 471
 # slew or load misses at slow where its global route read 8 (OF-R, OF-S).
