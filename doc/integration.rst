@@ -8,13 +8,15 @@ built in ASAP7 for 937.5 MHz at the SS corner (0.63 V, 100 C). The ports
 and registers are specified in the Agena-CRE Interface Specification, and
 the design behind them in the Agena-CRE Specification.
 
-The top is not signed off (section 9). Its figures below come from the last
-routed top (run T-RT-4) and its sign-off run T-SO-7, and the slice's from
-the slice's sign-off run S-SO-11. The top is being built again (runs
-T-SYN-15 to T-RT-5), so its timing, clock, power and drop figures will be
-replaced by those of that build's sign-off run. Its floorplan has the same
-die (T-FP-13), and its pin groups, bumps and grid come from the same
-scripts, though the placer may move single pins within their groups.
+The top is not signed off (section 9). It carries a staging register for
+each slice of the north row (section 1.3). Its outline, pins, bumps, grid,
+clock arrivals and hand-off views below are those of the staged top of
+build MS-2 (floorplan T-FP-15 on the die of T-FP-14, detailed route T-RT-6,
+ECO T-ECO-1 and final stage T-FIN-3), which has not been through a whole
+sign-off run. Its power and drop figures are still those of the unstaged
+top (routed in T-RT-4, judged in sign-off run T-SO-7) and are marked so.
+The slice's figures come from its sign-off run S-SO-11 unless another
+run is named.
 
 
 1. Outline and placement
@@ -23,22 +25,29 @@ scripts, though the placer may move single pins within their groups.
 1.1 Outline
 -----------
 
-The block's outline is listed below (T-RT-4, judged in T-SO-7). The origin
-is the lower left corner of the die, and the block is placed unrotated and
-unmirrored (R0), because its pin sides and its bump array are fixed to
-that orientation.
+The block's outline is listed below. The die is that of the staged
+floorplan (T-FP-14), and the slice places were read from the final
+database of build MS-2 (T-FIN-3, run GD-2). The origin is the lower left
+corner of the die, and the block is placed unrotated and unmirrored (R0),
+because its pin sides and its bump array are fixed to that orientation.
 
 =========================  =============================================
 Quantity                   Value
 =========================  =============================================
-die                        693.252 um x 277.830 um, 192,606 um2
-core                       691.092 um x 275.670 um, 1.08 um inside the die
-slices                     4 columns of 2, at x = 22.896, 192.672,
-                           362.448 and 532.224 um, y = 55.080 um (south
-                           row) and 168.480 um (north row), each
-                           158.112 um x 106.110 um, R0
+die                        691.524 um x 288.360 um, 199,408 um2
+core                       689.364 um x 286.200 um, 1.08 um inside the die
+slices                     4 columns of 2, at x = 22.896, 192.240,
+                           361.584 and 530.928 um, y = 65.880 um (south
+                           row) and 179.280 um (north row), each
+                           157.680 um x 105.840 um, R0
 standard cell rows         0.270 um, site 0.054 um
 =========================  =============================================
+
+The staging adds about 14,000 cells to the top (140,671 at synthesis in
+T-SYN-16 against 126,480 before it), and the floorplan sizes the south
+band at 40% utilization, so the band is 10.8 um deeper than in the
+unstaged floorplan (693.252 um x 277.830 um, T-FP-12) and the die is 3.5%
+over its area goal (section 9).
 
 The layers are used as listed below. M8 and M9 are covered by the supply
 meshes (section 2), so no route of the chip can cross the block.
@@ -62,23 +71,23 @@ M9     supply mesh only, the block's supply pins
 --------
 
 The 1,226 signal pins lie on the south and west edges in the groups below,
-placed by the flow's pin script on T-RT-4. Spans are those of the pin
-centres along the edge. The exact position of every pin is in that
-build's DEF (``build/cre_top/results/6_final.def``, written by ``make
-top-finish``).
+placed by the flow's pin script in build MS-2 and read from its final DEF
+(T-FIN-3). Spans are those of the pin centres along the edge. The exact
+position of every pin is in that build's DEF
+(``build/cre_top/results/6_final.def``, written by ``make top-finish``).
 
 =================  =====  =====  ========================  ======
 Group              Count  Edge   Span (um)                 Layers
 =================  =====  =====  ========================  ======
-column 0 data      128    south  x = 22.956 to 86.544      M5, M7
-column 1 data      128    south  x = 192.684 to 242.700    M5, M7
-column 2 data      128    south  x = 362.508 to 416.556    M5, M7
-column 3 data      128    south  x = 532.236 to 594.960    M5, M7
-centre             582    south  x = 286.668 to 406.572    M5, M7
-register port      104    west   y = 27.152 to 45.804      M4, M6
-unused address     4      west   y = 276.684 to 276.972    M4
-unused response    1      west   y = 116.556               M4
-test               23     west   y = 52.620 to 54.732      M4
+column 0 data      128    south  x = 22.956 to 65.552      M5, M7
+column 1 data      128    south  x = 192.300 to 243.468    M5, M7
+column 2 data      128    south  x = 361.644 to 412.908    M5, M7
+column 3 data      128    south  x = 551.696 to 584.268    M5, M7
+centre             582    south  x = 285.804 to 405.708    M5, M7
+register port      104    west   y = 32.460 to 102.252     M4, M6
+unused address     4      west   y = 287.244 to 287.532    M4
+unused response    1      west   y = 87.276                M4
+test               23     west   y = 63.180 to 65.292      M4
 =================  =====  =====  ========================  ======
 
 Column c data is ``ctb_payload[128c+127:128c]``. The centre group holds
@@ -92,11 +101,38 @@ group holds, from south to north, ``scan_en``, ``scan_in[7:0]``,
 ``trst_n``.
 
 Each contribution column lies under its own column of slices. The centre
-group lies within 60 um of the die's centre line (x = 346.626 um), so that
+group lies within 60 um of the die's centre line (x = 345.762 um), so that
 ``res_ready`` reaches the results buffer's select flops in time. The
 pin shapes are 0.024 um x 0.084 um on M5, 0.032 um x 0.069 um on M7,
 0.084 um x 0.024 um on M4 and 0.069 um x 0.032 um on M6, each touching the
 die edge.
+
+1.3 North row staging
+---------------------
+
+The north row's nets to the south band cross the south row, where the top
+can place no buffer. Each north slice (slice 2c + 1) therefore has a stage,
+``g_column[c].u_north_stage``, that registers every bus between the slice
+and the bands, and the drain has a three-entry return buffer for it,
+``g_column[c].u_return_buffer``. The placer places the stage cells with the
+rest of the top's logic, and none is locked in the row channel. The
+Agena-CRE Specification, section 2.5, gives the structure.
+
+The stage adds one cycle to the north row's path from the contributions
+port to write-back. The latencies and the reset figure that the ports show
+are listed below (run RS-7, the latency script on the staged RTL).
+
+=====================================  ===========  ========
+Figure                                 Measured     Required
+=====================================  ===========  ========
+port to write-back, south row          13 cycles    16
+port to write-back, north row          14 cycles    16
+``ctb_ready`` after the joint reset    142 cycles   160
+=====================================  ===========  ========
+
+No port protocol changes with the stage. The ingress gives a north slice
+11 credits instead of 8, and the workload run takes 419.2 Gb/s with them
+against 419.1 Gb/s before the stage (runs RS-3 and RS-1).
 
 
 2. Bumps and supply
@@ -109,8 +145,8 @@ The block is supplied from a flip-chip bump array over the whole die, with
 VDD and VSS alternating along rows and columns. Sign-off takes each bump
 as ideal points on the M9 straps of its net under the bump's pad, so the
 chip's bump array must lie on the positions below. The figures are those
-that the bump script writes for T-RT-4's die and that sign-off read in
-T-SO-7.
+that the bump script writes for the staged die from T-FIN-3's database
+(run GD-2), and they equal the table of the sign-off configuration.
 
 =========================  ===============================================
 Quantity                   Value
@@ -118,21 +154,23 @@ Quantity                   Value
 pitch                      50 um in both directions
 array                      14 columns x 6 rows, 84 bumps
 nets                       42 VDD, 42 VSS
-first bump centre          x = 21.626 um, y = 13.915 um, VDD
-bump centres               x = 21.626 + 50 i, y = 13.915 + 50 j
+first bump centre          x = 20.762 um, y = 19.180 um, VDD
+bump centres               x = 20.762 + 50 i, y = 19.180 + 50 j
                            (i = 0 to 13, j = 0 to 5)
 net of bump (i, j)         VDD where i + j is even, VSS where it is odd
 pad                        25 um square
-sign-off points            1,743 on each net, every 3.5 um along the M9
-                           straps under each pad
+sign-off points            1,743 on VDD and 1,764 on VSS, every 3.5 um
+                           along the M9 straps under each pad
 =========================  ===============================================
 
 2.2 Supply pins and grid
 ------------------------
 
-The block's supply pins are its M9 straps, 164 for VDD and 165 for VSS,
-each 2 um wide and 275.688 um long, in pairs at a 4.2 um pitch (T-RT-4's
-DEF). The grid is listed below, from the grid scripts of both levels.
+The block's supply pins are its M9 straps, 164 for VDD and 164 for VSS,
+each 2 um wide and 286.218 um long, in pairs at a 4.2 um pitch (T-FIN-3's
+database, run GD-2). The grid is listed below, from the grid scripts of
+both levels. The Power Grid Description gives every strap set and via
+count of both levels as built.
 
 =====  =====  ====================================================  ===========
 Level  Layer  Straps                                                Direction
@@ -148,11 +186,18 @@ top    M1,    rails of 0.018 um at 0.54 um outside the slices       horizontal
 top    M5     0.120 um at 2.7 um                                    vertical
 top    M6     0.288 um at 5.4 um, in line with the slices' pins     horizontal
 top    M7     0.544 um at 10.8 um, and one more pair on each slice  vertical
-              column's centre line
+              column's centre line (column 0's VDD strap
+              is not laid, see below)
 top    M8     two pairs of 1.25 um straps in each 5.4 um, one pair  horizontal
               over each pair of slice M6 pins
 top    M9     pairs of 2 um straps at 4.2 um                        vertical
 =====  =====  ====================================================  ===========
+
+In the staged die the VDD strap of the first column's centre pair
+(x = 101.144 to 101.688 um) would overlap the 10.8 um VDD strap at
+x = 100.648 to 101.192 um, and the database holds no strap there (GD-2).
+That column's centre line therefore has its nearest VDD strap on M7
+0.5 um further west than the other columns.
 
 2.3 Static drop
 ---------------
@@ -163,7 +208,8 @@ Sign-off computes power and drop at the typical corner and states the drop
 as a share of its 0.70 V. The limit counts from the bumps, which sign-off
 takes as ideal sources, so the drop in the package and the bumps is not
 included. The figures are listed below. They rest on the estimated macro
-power of section 7.
+power of section 7, and the top's are those of the unstaged top
+(T-RT-4). No drop has been computed on the staged top yet.
 
 =====  ===========  ==============  ===================  =================
 Level  Limit        At 1.0x peak    At 1.25x peak        Runs
@@ -236,26 +282,32 @@ The TAP runs on ``tck`` in every mode. A change between ``func`` and
 3.3 Insertion delay
 -------------------
 
-The insertion delays are the mean arrivals of each clock at the registers
-it reaches, from its port, as T-SO-7 measured them on T-RT-4. They will
-change with the build under way, whose tree delays the TAP's branch and the
-register tree's root (run T-CTS-12).
+The insertion delays of the staged top are listed below as the arrivals of
+``clk`` from its port at each group's registers and at the slices' clock
+pins. They come from the flow's timing of T-FIN-3's database on its own
+extraction at the slow (SS) and fast (FF) corners (route_facts.tcl). The
+typical corner was not read, and sign-off's clock check on the staged top
+had not ended in its timing run (SO-TIM-1).
 
-=================================  ========  ========  ========
-Clock at the registers             SS (ps)   TT (ps)   FF (ps)
-=================================  ========  ========  ========
-``clk`` in ``func`` and ``mbist``  693       515       415
-``clk_reg``                        710       526       421
-``tck`` (TAP) in ``func``          184       139       115
-``tck`` in ``shift``               875       663       544
-=================================  ========  ========  ========
+=================================  =========  ================  =========
+Registers or pins                  Sinks      SS mean (range)   FF mean
+=================================  =========  ================  =========
+ingress                            1,125      729 (699 to 767)  427
+job table                          2,324      737 (706 to 767)  433
+drain                              14,096     685 (479 to 791)  396
+BIST controller                    69         730 (711 to 766)  429
+register block (``clk_reg``)       170        748 (741 to 755)  431
+slice clock pins, south row        4          585 (574 to 596)  346
+slice clock pins, north row        4          565 (551 to 575)  341
+=================================  =========  ================  =========
 
-The slices' clock pins are reached at about 707 ps at SS (slice 1 in
-T-SO-7's worst setup path), and the slice's own tree adds 232 ps at SS
-(S-SO-11). The port budgets of section 5 count from the clock as it
-reaches the block's registers, so the chip must clock its registers at the
-ports in step with the block's, 693 ps after the edge at the ``clk`` pin
-at SS in T-SO-7.
+The slice's own tree adds 232 ps at SS (S-SO-11). For ``tck`` only the
+unstaged top's figures exist: 184 ps at SS to the TAP in ``func`` and
+875 ps to every scan flop in ``shift`` (T-SO-7 on T-RT-4). The port
+budgets of section 5 count from the clock as it reaches the block's
+registers, so the chip must clock its registers at the ports in step with
+the block's, about 729 ps after the edge at the ``clk`` pin at SS for the
+contributions port's capture (ingress) in T-FIN-3.
 
 
 4. Resets
@@ -336,9 +388,9 @@ resets                 none                            one ``clk`` period (10 ns
 
 Inputs are timed as driven by a ``BUFx2_ASAP7_75t_R`` and outputs with a
 load of 10 fF. ``test_mode`` and ``scan_en`` are held at 0 in ``func`` and
-``mbist``, so their budgets apply in ``shift`` only. The routed top does
-not yet meet the budgets of the contributions port and of ``res_ready``
-(section 9).
+``mbist``, so their budgets apply in ``shift`` only. In sign-off's timing
+run on the staged top, four ``res_payload`` outputs miss their budget by
+up to 8.9 ps at SS (SO-TIM-1, section 9).
 
 
 6. Test
@@ -381,8 +433,10 @@ top, 8 chains     71,262 in all, the longest 8,908   SO-SCAN-7
 
 A full load of the longest chain takes 8,908 ``tck`` cycles (89.1 us at
 100 MHz). Both runs shifted patterns through every chain of the final netlists
-that S-SO-11 and T-SO-7 signed off (``make signoff``, run MS-1). The
-constraints time shift only (``scan_en`` held at 1), so capture through the
+that S-SO-11 and T-SO-7 signed off (``make signoff``, run MS-1), that is
+of the unstaged top. The staged top's synthesis holds 3,523 more flops
+(RS-10), and its chains have not been counted or shifted yet. The constraints time shift
+only (``scan_en`` held at 1), so capture through the
 functional paths at 100 MHz is not timed.
 
 6.3 Memory BIST
@@ -438,8 +492,9 @@ block                       577.68       T-SO-7
 block at 1.25x peak         722.1        from T-SO-7
 ==========================  ===========  =========
 
-The top's own figure will change with the build under way, which adds
-hold and repair buffers (runs T-CTS-12, T-GR-13).
+The top's figures are those of the unstaged top. No power run has been
+made on the staged top, whose own logic is 140,671 cells at synthesis
+(T-SYN-16) against 126,489 before the staging (T-SYN-15).
 
 
 8. Hand-off files
@@ -454,55 +509,47 @@ abstract and timing views of the top are not written yet.
 9. Known limitations
 ====================
 
-The block is not signed off. The slice signs off (S-SO-11), and the top's
-last run ends in SIGNOFF FAIL (T-SO-7 on T-RT-4). The open misses of the
-top are listed below with the figures of that run. The fixes for the
-causes found so far are in the build under way, which has no routed
-result yet, and the remaining setup miss is not yet understood in full.
+The block is not signed off. The slice signs off (S-SO-13), and the top's
+last whole sign-off run ended in SIGNOFF FAIL on the unstaged top (T-SO-7
+on T-RT-4). The staged top of build MS-2 has been through sign-off's
+timing group alone (SO-TIM-1, a partial run on T-FIN-3's files). Its open
+misses are listed below.
 
-- Setup: -519.5 ps at SS on 802 endpoints, from the slices' clock branch,
-  whose north leg was balanced on placement estimates and routed longer,
-  and from long nets between the slice rows and the south band, buffered
-  on their straight length while the router takes them round the slices.
-  Among them are 85 endpoints from ``ctb_payload``, 13 from
-  ``ctb_header`` and 52 from ``res_ready``, so those ports do not yet meet
-  their budgets. On global routes the build under way reads -244.9 ps
-  (T-GR-13).
-- Hold: -80 ps in ``func`` (714 endpoints at FF) on the drain lanes' scan
-  inputs, and -656 ps in ``shift`` from the TAP into its synchronizer,
-  since in shift the core takes ``tck`` through the multiplexer and the
-  register tree's delay.
-- Clocks: ``clk`` port-register skew 53.43 ps against 53.33 ps (one
-  register), clock slew 67.1 ps against 60 ps on three lane registers at
-  TT, ``tck`` port skew 694 ps against 500 ps in ``shift``.
-- Electrical: slew over 320 ps on 1,176 pins (worst 1.245 ns) and
-  capacitance over the limit on two buffers, on the same long nets.
-- Flat timing across both levels (SO-FLAT-5) fails with the same paths.
-- In the build under way, ``test_mode``'s net reads up to 883 ps of slew
-  on global routes at the slices' pins and the clock multiplexer's select
-  (T-GR-13), which the repair on global routes leaves because the flow's
-  constraints hold the net by case analysis.
-- Hold buffers: the tree's repair in the build under way inserted about
-  7,000 (T-CTS-12), most for the contribution ports, whose 0 ps minimum
-  input delay counts from a register clocked 5% early by the derate, and
-  for the lanes' scan inputs.
-- Size: T-SO-7 counted 1.0509e+05 logic cells against the 43,500 that the
-  size check allowed under the first ceiling. The ceilings were corrected
-  to 145,000 for a slice and 210,000 for the top (Agena-CRE Specification,
-  section 12), and no sign-off run has been made under them yet.
-- Die area: the built slice's 16,777 um2 exceeds its goal of 16,700 um2
-  by 77 um2 (Agena-CRE Specification, section 8.1). The top's 192,606 um2
-  is within its goal of 192,700 um2. No sign-off run has judged either
-  goal yet.
+- Setup: -79.8 ps at SS in ``func`` and ``mbist`` over 452 endpoints
+  (17.31 ns in all). Of the flow's 456 endpoints on the same database, 378
+  are the drain's lane inputs from the south slices' returns and 49 its
+  output selects (T-FIN-3). The worst path runs from slice 6's
+  ``ret_valid`` to ``u_drain.lane_in_high[112]``.
+- Output budget: -8.9 ps on four ``res_payload`` outputs (SO-TIM-1).
+- Hold: met in ``func`` and ``mbist``. In ``shift`` it misses by 46.7 ps
+  at SS, 61.1 ps at TT and 65.6 ps at FF, from the BIST controller's fail
+  map into the TAP's status register (``u_mbist.fail_map[15]`` to
+  ``u_tap.dr_shift[17]``). The TAP captures MBIST_STATUS only while
+  ``clk`` is stopped (section 6.3), and these paths are timed all the
+  same.
+- Electrical: slew over 0.32 ns on 356 pins at SS, 278 at TT and 258 at
+  FF, the worst 0.772 ns at a north stage's ``ret_low[1]`` input
+  (SO-TIM-1).
+- Not yet judged on the staged top: sign-off's clock and constraint
+  checks, which had not ended in SO-TIM-1, its placement, routing, drc,
+  lvs and ir checks, flat timing across both levels, the scan shift and
+  four-state scripts and the size check. On the unstaged
+  top, drc, lvs, ir and levels passed and clock skew, clock slew and flat
+  timing failed (T-SO-7, SO-FLAT-5).
+- Die area: the staged top's 199,408 um2 is 3.5% over its goal of
+  192,700 um2 (T-FP-14, section 1.1). The slice of MS-2 measures
+  157.680 um x 105.840 um (GD-2), the outline of S-PL-11, whose
+  16,689 um2 is within its goal of 16,700 um2.
 
 The following also bear on integration.
 
-- The power and drop figures rest on the estimated macro power (section
-  7).
-- The slice keeps almost no hold margin: +0.5 ps at FF (S-SO-11), and its
-  fast timing view reads -5.16 ps in a session of its own.
-- The BIST select is timed only in ``mbist``, whose worst paths in T-SO-7
-  are those of ``func``. The select's own slack has not been read on a
-  routed top.
-- The bench runs ``tck`` and ``clk`` together in its TAP steps, although a
-  tester takes them in turn.
+- The power and drop figures rest on the estimated macro power and are
+  those of the unstaged top (sections 2.3 and 7).
+- The slice in MS-2 and in the hand-off views is that of build b11 (ECO
+  stage S-ECO-6, hold +20.0 ps at its ECO's margins). The slice that signs
+  off in S-SO-13 (hold +16.0 ps at FF) is another build of the same RTL
+  and outline, and the b11 slice has not been through a sign-off run of
+  its own.
+- The BIST select is timed only in ``mbist``, whose worst paths in
+  SO-TIM-1 are those of ``func``. The select's own slack has not been read
+  on a routed top.
