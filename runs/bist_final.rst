@@ -238,3 +238,72 @@ bist-final-bad`` requires.
 - ``signoff lock`` fails in this working tree, whose locked limit files
   differ from those of the specification's lock, so the lock was not part of
   BF-22 and BF-23.
+
+
+7. Staged top of build MS-2
+===========================
+
+The same twenty runs were made on the staged top. Level "top" is the final
+netlist of MS-2's top (T-FIN-3, written after its ECO stage T-ECO-1) with
+the final netlist of the slice that MS-2 was built with (S-ECO-6, build
+b11) in its eight places: 640,795 kit cells (132,203 of the top and 63,574
+in each slice) and 32 macro models. Level "slice" is the top's RTL, which
+now holds the north row's stages, with the same slice netlist. ``make
+bist-final`` ran on commit 3375371 with its inputs as make variables
+(``BIST_TOP_NETLIST``, ``BIST_SLICE_NETLIST``, ``BIST_OUT`` in a build
+folder of its own, ``BIST_JOBS=2``, ``BIST_PARALLEL=1``) and ended in
+``BIST FINAL PASS`` after 5,436 s.
+
+All 20 runs pass. Every planted fault is named by BIST_FAIL and
+MBIST_STATUS in its own macro and no other, and every TAP run found BIST
+done after 1,536 ``clk`` cycles in six spans of 256 with the clocks taken
+in turn, as on the unstaged top. The runs are listed below. They ran one
+simulation at a time.
+
+=====  =====  ========  ==================================  ========  ======  ========
+Run    Level  Start     Planted fault (slice/bank word)     Named     Result  Time (s)
+=====  =====  ========  ==================================  ========  ======  ========
+BF-30  top    register  no fault                            none      pass    66
+BF-31  top    TAP       no fault                            none      pass    99
+BF-32  top    register  0/1 high, row 77 bit 5 stuck at 1   0/1 high  pass    63
+BF-33  top    TAP       0/1 high, row 77 bit 5 stuck at 1   0/1 high  pass    98
+BF-34  top    register  3/0 low, row 0 bit 63 stuck at 0    3/0 low   pass    74
+BF-35  top    TAP       3/0 low, row 0 bit 63 stuck at 0    3/0 low   pass    92
+BF-36  top    register  6/1 low, row 127 bit 31 stuck at 1  6/1 low   pass    63
+BF-37  top    TAP       6/1 low, row 127 bit 31 stuck at 1  6/1 low   pass    109
+BF-38  top    register  7/0 high, row 42 bit 0 stuck at 0   7/0 high  pass    72
+BF-39  top    TAP       7/0 high, row 42 bit 0 stuck at 0   7/0 high  pass    98
+BF-40  slice  register  no fault                            none      pass    51
+BF-41  slice  TAP       no fault                            none      pass    56
+BF-42  slice  register  0/1 high, row 77 bit 5 stuck at 1   0/1 high  pass    63
+BF-43  slice  TAP       0/1 high, row 77 bit 5 stuck at 1   0/1 high  pass    61
+BF-44  slice  register  3/0 low, row 0 bit 63 stuck at 0    3/0 low   pass    56
+BF-45  slice  TAP       3/0 low, row 0 bit 63 stuck at 0    3/0 low   pass    53
+BF-46  slice  register  6/1 low, row 127 bit 31 stuck at 1  6/1 low   pass    55
+BF-47  slice  TAP       6/1 low, row 127 bit 31 stuck at 1  6/1 low   pass    58
+BF-48  slice  register  7/0 high, row 42 bit 0 stuck at 0   7/0 high  pass    40
+BF-49  slice  TAP       7/0 high, row 42 bit 0 stuck at 0   7/0 high  pass    56
+=====  =====  ========  ==================================  ========  ======  ========
+
+The build steps took the times below, each with its largest process as the
+script measured it. The front end is single-threaded, so it took most of
+the wall time.
+
+====================================  ==================  ==================
+Step                                  Top level           Slice level
+====================================  ==================  ==================
+Verilator front end                   1,725 s, 9.1 GiB    1,035 s, 6.6 GiB
+C++ compile, 2 jobs                   779 s, 5.5 GiB      515 s, 5.4 GiB
+Ten simulations, one at a time        834 s               549 s
+====================================  ==================  ==================
+
+Against BF-29 (the unstaged top) the top's front end grew from 1,623 s and
+8.6 GiB to 1,725 s and 9.1 GiB, with about 45,000 more kit cells.
+
+Nothing failed. What section 6 lists as not run or not checked holds here
+as well: the cells carry no delay, the slice level holds the top's RTL
+around the slice's netlist, and sign-off's ``gatesim`` did not run on
+these netlists. The slice netlist is that of build b11, which has not been
+through a sign-off run of its own (the slice of S-SO-13 is another build
+of the same RTL), and the top's netlist is that of MS-2, whose stages
+ran on two commits (runs/top_closure.rst, section 15).
