@@ -56,7 +56,15 @@ if {"liberty" in $views} {
     set ::clock_tree_built 1
     read_sdc $::env(HANDOFF_MODEL_SDC)
     set_propagated_clock [all_clocks]
-    set_clock_latency -source 0 [all_clocks]
+
+    # Only the port clocks lose their source latency. A generated clock keeps
+    # the tree from its master's port to its gate, without which clk_reg's
+    # registers were timed about 560 ps early (run HO-5).
+    foreach clock [all_clocks] {
+        if {![get_property $clock is_generated]} {
+            set_clock_latency -source 0 $clock
+        }
+    }
 
     report_worst_slack -max
     report_worst_slack -min
