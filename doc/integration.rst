@@ -463,9 +463,14 @@ raises the macro select, waits 4 cycles, and runs the test. It overwrites
 every row, so ``ctb_ready`` and the drain stay stopped until a core reset,
 which also clears the fail bits. Register accesses are served throughout.
 
-Both bench runs of BIST (``mbist`` and ``mbist_fault``, the latter with a
-stuck bit planted in one macro) pass in gate simulation of the routed
-top's final netlist, from four start states each (T-SO-7).
+On the staged top's final netlists (build MS-2), BIST started from the
+register port and from the TAP with the clocks taken in turn passes clean
+and with each of four stuck bits planted in different slices, banks and
+words, and each fault is named in its own macro and no other (runs BF-30
+to BF-49, without cell delays). Every TAP run was done within 1,536
+``clk`` cycles. On the unstaged top, both bench runs of BIST (``mbist``
+and ``mbist_fault``) passed in sign-off's gate simulation of the final
+netlist, from four start states each (T-SO-7).
 
 
 7. Power
@@ -500,10 +505,32 @@ made on the staged top, whose own logic is 140,671 cells at synthesis
 8. Hand-off files
 =================
 
-``make top-finish`` writes the routed top's database, GDS (with the
-slices merged), DEF and netlist. The slice has an abstract, Liberty views
-of three corners, a netlist and parasitics (``make slice-views``). An
-abstract and timing views of the top are not written yet.
+``make handoff`` collects the views of both levels in one folder with a
+manifest of sizes, checksums and sources, and reads each view back with
+OpenROAD or KLayout. The files of each level are listed below. The folder
+of the staged top (run HO-7, from T-FIN-3 and the slice of build b11)
+holds 26 files of 1,688,243,532 bytes, and every view passed its
+read-back.
+
+==========================  ==================================================
+File                        Content
+==========================  ==================================================
+``LEVEL.gds``               layout, the top's with the slices merged
+``LEVEL.lef``               abstract with pins and obstructions
+``LEVEL_CORNER.lib``        timing model at slow, typical and fast
+``LEVEL.v``                 final netlist
+``LEVEL_pg.v``              final netlist with supply pins
+``LEVEL_CORNER.spef``       parasitics at slow, typical and fast
+``LEVEL_MODE.sdc``          constraints of ``func``, ``shift`` and ``mbist``
+==========================  ==================================================
+
+The top's timing models give no arc for the register port (the 106
+``axi_*`` pins) or ``irq``, whose constraints count from the generated
+``clk_reg``. Every arc of the models is related to ``clk`` or ``tck``
+(HO-7). The register port's budgets must therefore be taken from section
+5. The three SPEF files of each level hold the same parasitics, since the
+kit has one extraction rule set, and the mode constraints source the
+sign-off command's ``sdc.tcl``.
 
 
 9. Known limitations
@@ -550,6 +577,8 @@ The following also bear on integration.
   off in S-SO-13 (hold +16.0 ps at FF) is another build of the same RTL
   and outline, and the b11 slice has not been through a sign-off run of
   its own.
+- The top's timing models carry no arc for the register port (section
+  8).
 - The BIST select is timed only in ``mbist``, whose worst paths in
   SO-TIM-1 are those of ``func``. The select's own slack has not been read
   on a routed top.

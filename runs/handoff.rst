@@ -9,7 +9,9 @@ constraints of the three modes, with a manifest of names, sizes, checksums
 and sources. It was written by ``make handoff`` from the slice of run
 S-ECO-4 and the routed top of run T-RT-4, which is not signed off (T-SO-7).
 The Power Grid Description (doc/grid_description.rst) was generated from
-the same two databases. Outputs and logs are in /var/cache/cre/ho.
+the same two databases. Outputs and logs are in /var/cache/cre/ho. Section
+6 gives the same runs on the staged top of build MS-2 (HO-5 to HO-7,
+GD-2), whose folder and description replace these.
 
 
 1. Runs
@@ -222,3 +224,192 @@ strap of that net lies within 0.2 um. The top's M6 and M8 offsets were
 worked out from the lowest slice pins (slice origin at y 55.080 um) as the
 top's pdn.tcl computes them. The via counts, the rails' cuts at the macros
 and the bump map were not cross-checked.
+
+
+6. Staged top of build MS-2
+===========================
+
+``make handoff`` and ``make grid-description`` ran again on the staged
+top: the final database of build MS-2 (T-FIN-3, after its ECO stage
+T-ECO-1) and the slice that MS-2 was built with, whose final results,
+views and stage stamps come from build b11 (S-ECO-6). The inputs were
+given as make variables (``HANDOFF_TOP_RESULTS``,
+``HANDOFF_SLICE_RESULTS``, ``HANDOFF_SLICE_VIEWS`` and
+``HANDOFF_BUILT_WITH`` on the b11 views, both ``HANDOFF_*_STAMPS`` on
+MS-2's stamp folder, ``HANDOFF_CORES=2``), with the output and work
+folders in a build folder of their own. No input had to be linked in: the
+hand-off reads only the final database and GDS of each level and the
+stamps of the stages top-finish, slice-eco-stage and slice-views. MS-2's
+stamp folder has no top-synth stamp, and no step of the hand-off asked
+for one.
+
+The runs are listed below.
+
+=====  ============================================================  =======  =======  =========
+Run    Command                                                       Commit   Threads  Wall time
+=====  ============================================================  =======  =======  =========
+GD-2   ``make grid-description``                                     3375371  1        11 s
+HO-5   ``make handoff``                                              33c68e2  2        906 s
+HO-6   the slow model session's inputs again, with path reports      dd63117  2        about
+       before and after the change below                                               5 min
+HO-7   ``make handoff`` with that change, from empty folders         3494592  2        904 s
+=====  ============================================================  =======  =======  =========
+
+HO-5 passed every step and wrote 26 files of 1,688,243,532 bytes with
+their manifest, but the slow model session's own report read setup
+-247.2 ps and hold -434.9 ps, where sign-off's timing group reads -79.8 ps
+of setup and met hold in ``func`` on the same database (SO-TIM-1). HO-6
+found the cause on the path:
+
+.. code-block:: text
+
+   Startpoint: u_job_table.job_received[427]$_SDFFE_PP0P_ (clocked by clk)
+   Endpoint: u_reg_block.axi_rdata[11]$_DFFE_PP_ (clocked by clk_reg)
+                       2133.33 2133.33   clock clk_reg (rise edge)
+                          0.00 2133.33   clock source latency
+        1.38 25.98     0.00 2133.33 ^ u_clock_reset.u_register_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)
+                               -247.23   slack (VIOLATED)
+
+The session set the source latency of every clock to 0 after reading the
+constraints. For the generated ``clk_reg`` that drops the tree from the
+``clk`` port to the register clock gate (about 560 ps at SS), so every
+path into the register block was timed as if its registers were clocked
+that much early. With only the port clocks zeroed the same path meets by
+246.9 ps, and the session reads sign-off's -79.8 ps (commit 3494592,
+scripts/handoff_views.tcl). HO-7 wrote the folder again with the change.
+Its three Liberty models, netlists, abstract and SPEF files are the same
+byte for byte as HO-5's, so the change corrects the session's report and
+not the views. The figures of each top session are listed below.
+
+========  ==========================  ==========================
+Corner    HO-5 setup / hold (ps)      HO-7 setup / hold (ps)
+========  ==========================  ==========================
+slow      -247.23 / -434.86           -79.75 / +18.48
+typical   +53.97 / -341.44            +53.97 / +16.56
+fast      +96.72 / -289.12            +96.72 / +4.16
+========  ==========================  ==========================
+
+The HO-7 slow setup figure is sign-off's (SO-TIM-1) and the flow's
+(T-FIN-3), on the same worst path (slice 6's ``ret_valid`` into
+``u_drain.lane_in_high[112]``). The hold figures come from the flow
+constraints without input drivers and are not sign-off figures. HO-1's
+hold figures in section 2 were read with the same zeroed latency and were
+not read again.
+
+The steps of HO-7 took the times below, from its times file (HO-5's differ
+by a few seconds).
+
+=====================  =======  =========
+Step                   Verdict  Wall time
+=====================  =======  =========
+handoff-collect        pass     0 s
+handoff-slice-netlist  pass     7 s
+handoff-top-views      pass     673 s
+handoff-readback       pass     221 s
+handoff-manifest       pass     3 s
+=====================  =======  =========
+
+The folder holds the 26 files below and the manifest (12,849 bytes).
+
+======================  ===========  =================================================
+File                    Bytes        Source
+======================  ===========  =================================================
+cre_slice.gds           91,690,360   b11 slice views, equal to results/6_final.gds
+cre_slice.lef           38,390       b11 slice views
+cre_slice_CORNER.lib    216,124 to   b11 slice views, one a corner
+                        216,381
+cre_slice.v             12,580,147   b11 slice views
+cre_slice_pg.v          16,307,953   written from the slice's 6_final.odb
+cre_slice_CORNER.spef   107,073,835  b11 slice views, one a corner
+cre_top.gds             330,814,498  MS-2's 6_final.gds
+cre_top.lef             207,891      written from 6_final.odb, slow session
+cre_top_CORNER.lib      909,822 to   written from 6_final.odb, one session a corner
+                        912,853
+cre_top.v               31,231,153   written from 6_final.odb, slow session
+cre_top_pg.v            41,035,501   written from 6_final.odb, slow session
+cre_top_CORNER.spef     279,903,706  extracted from 6_final.odb, one a corner
+cre_*_MODE.sdc          2,282 to     constraints of the commit
+                        5,861
+======================  ===========  =================================================
+
+Every slice view equals the b11 view that MS-2 was built with, the slice's
+GDS view equals its final GDS, and past its date line the top's slow SPEF
+equals MS-2's ``6_final.spef``. The manifest records the stamps as they
+stand: the slice views from stage slice-views (commit 9a97d9a), the
+slice's database from slice-eco-stage (fc905d6) and the top's from
+top-finish (987103b), although MS-2's top stages ran on the content of two
+commits (runs/top_closure.rst, section 15).
+
+All 20 views were read back. The lines below are from HO-7's log.
+
+.. code-block:: text
+
+   READBACK cre_slice.lef pass size 157.68 x 105.84 um, 242 signal pins
+   READBACK cre_slice.v pass 139429 instances, 242 ports
+   READBACK cre_slice_slow.spef pass 495 unannotated drivers, 0 of them with a load; 0 partially annotated
+   READBACK cre_slice_pg.v pass 139429 instances, 244 ports, 0 supply terminals unconnected
+   READBACK cre_top_slow.lib pass cell cre_top, 1228 pins, 1636 timing arc sets
+   READBACK cre_top.lef pass size 691.524 x 288.36 um, 1226 signal pins
+   READBACK cre_top.v pass 375460 instances, 1226 ports
+   READBACK cre_top_slow.spef pass 1588 unannotated drivers, 0 of them with a load; 0 partially annotated
+   READBACK cre_top_pg.v pass 375460 instances, 1228 ports, 0 supply terminals unconnected
+   READBACK cre_top.gds pass top cell cre_top, 49 layers, box (0.0, 0.0, 691.524, 288.36) um, LEF (0.0, 0.0, 691.524, 288.36) um
+   HANDOFF VERDICTS PASS
+
+Reading the top's models found that the 106 ``axi_*`` pins and
+``irq`` carry no timing group at all, in HO-5 and HO-7 alike. Their
+constraints count from ``clk_reg``, which is made inside the block, and
+every arc of the models is related to ``clk`` (1,626) or ``tck`` (6), so
+an integrator gets no setup, hold or output delay for the register port
+from the views. The other pins without one are the supplies, the scan and
+``test_mode`` pins (false paths in ``func``) and the 15 ``res_header``
+bits tied low. HO-1's models have the same count of pins and arc sets and
+were not read for this.
+
+GD-2 wrote doc/grid_description.rst from the final databases of the b11
+slice and of MS-2's top. The bump array was laid by the flow's bumps.tcl
+on the staged die, and its table equals the sign-off configuration's
+(``scripts/power_sources.py`` on it: ``POWER SOURCES PASS``, 1,743 VDD and
+1,764 VSS points). The changes from GD-1 follow the staged floorplan and
+the slice of S-ECO-6, and are listed below.
+
+==============================  =======================  =======================
+Figure                          GD-1 (T-RT-4)            GD-2 (T-FIN-3)
+==============================  =======================  =======================
+Top die (um)                    693.252 x 277.830        691.524 x 288.360
+Lowest slice row y (um)         55.080                   65.880
+Slice column pitch (um)         169.776                  169.344
+Top M6, M8 offsets              unchanged                unchanged
+First bump centre (um)          21.626, 13.915           20.762, 19.180
+M9 supply pins, VDD and VSS     164 and 165              164 and 164
+Top M7 column pair straps       4 VDD, 4 VSS             3 VDD, 4 VSS
+Slice die (um)                  158.112 x 106.110        157.680 x 105.840
+==============================  =======================  =======================
+
+The slice rows moved up by 10.8 um, two periods of the 5.4 um M6 pitch and
+four of the 2.7 um M8 pitch, so the offsets that pdn.tcl computes from the
+slice pins are unchanged. The bump array is centred on the die at a 50 um
+pitch. The first column's VDD strap of the centre pair (x = 101.144 to
+101.688 um) would overlap the 10.8 um VDD strap at x = 100.648 to
+101.192 um, and the database holds none there. At the core's east edge
+(x = 689.856 to 690.272 um) the top also holds 40 short VDD shapes on M6
+(0.276 x 0.288 um), which the description lists as one vertical strap,
+and one 0.160 um M7 strap of each net from about y = 62 um to 287 um.
+They were not traced to a setting of pdn.tcl.
+
+
+7. Not checked on the staged top
+================================
+
+- What section 4 lists still holds: the mode SDCs were not read onto the
+  netlists, the models carry the supplies as plain inputs, the GDS
+  read-back checks the outline only, and the LEF, netlist and GDS
+  read-backs have not been seen to fail.
+- The register port has no arcs in the top's models (section 6).
+- The slice in the folder is that of build b11 (S-ECO-6), which has not
+  been through a sign-off run of its own. The slice that signs off
+  (S-SO-13) is another build of the same RTL and outline.
+- The top is not signed off (SO-TIM-1 is a partial run), so the folder
+  holds the views of the best routed top, not of a signed-off one.
+- No drop run was made on the staged grid, so the missing centre strap of
+  the first column is not judged.
