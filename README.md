@@ -236,8 +236,9 @@ Closed:
   grid (T-RT-4), GDS with the slices merged, and whole sign-off runs
   (T-SO-6, T-SO-7) in which drc, lvs, ir, levels and most other checks
   pass.
-- Memory BIST on the final netlists (BF-1 to BF-20), the hand-off views
-  (HO-1) and the grid description (GD-1), each on the last routed top.
+- Memory BIST on the final netlists (BF-30 to BF-49), the hand-off views
+  (HO-7) and the grid description (GD-2), each on the staged top of build
+  MS-2 (T-FIN-3); on the unstaged top before it BF-1 to BF-20, HO-1, GD-1.
 - The project's own scripts under `make signoff`, each seen to fail on a
   bad input (`make signoff-scripts-bad`, now with the route gate's case).
 
@@ -321,6 +322,15 @@ are not yet mended:
   the supplies as plain input pins; the GDS read-back checks the top
   cell, layer count and outline only, and the LEF, netlist and GDS
   read-backs have not been seen to fail on a bad input.
+- The top's timing models carry no arc for the register port (the 106
+  `axi_*` pins) or `irq`, whose constraints count from the generated
+  `clk_reg`; every arc is related to `clk` or `tck` (HO-5, HO-7).
+- The slice in MS-2 and in its hand-off views is build b11's (S-ECO-6),
+  which has not been through a sign-off run of its own; S-SO-13 signed
+  off another build of the same RTL.
+- On the staged die the first slice column has no VDD strap of its M7
+  centre pair, which would overlap a 10.8 um strap (GD-2); no drop run
+  has judged the staged grid.
 - The shared scan-link code of `scan_stitch.tcl` and `scan_restitch.tcl`
   is written twice, since the first is among the slice's build inputs.
 - The `stage_reset` bench run infers held bundles from the ports. A
@@ -379,10 +389,10 @@ rumur (Debian) for `make model`.
 | `make signoff` | both levels to GDS (`make signoff-build`), `signoff run` on the slice and then on the top, and the project's own scripts; it takes hours and runs outside CI (MS-1: 2 h 52 min with every build stage reused) |
 | `make signoff-build` | the build stages alone, slice then top; each runs only when its key has changed (`scripts/stage.py`: content of its inputs, command, thread count, tool versions, the stage before), and its stamp in build/stages/ names the commit and wall time it was built on; `make -n signoff-build` lists which stages would run |
 | `make signoff-scripts-bad` | each own script on its bad input, which must fail |
-| `make bist-final` | memory BIST on the final netlists of both levels: a clean run and four planted faults in different slices, banks and words, each from the register port and from the TAP with `tck` and `clk` taken in turn (BF-1 to BF-20) |
+| `make bist-final` | memory BIST on the final netlists of both levels: a clean run and four planted faults in different slices, banks and words, each from the register port and from the TAP with `tck` and `clk` taken in turn (BF-30 to BF-49 on MS-2's staged top: 91 min on two threads) |
 | `make bist-final-bad`, `make bench-checks-bad` | the BIST script and the bench's new checks on bad inputs, which must fail (BF-24, BF-25) |
-| `make handoff` | both levels' hand-off views (GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists with and without supply pins, the mode SDCs) in build/handoff with a manifest of checksums, each view read back by OpenROAD or KLayout; inputs as `HANDOFF_*` make variables (HO-1: 14 min) |
+| `make handoff` | both levels' hand-off views (GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists with and without supply pins, the mode SDCs) in build/handoff with a manifest of checksums, each view read back by OpenROAD or KLayout; inputs as `HANDOFF_*` make variables (HO-7 on MS-2's staged top: 15 min on two threads) |
 | `make handoff-bad` | the hand-off's read-back on a truncated Liberty, which must fail (HO-2) |
-| `make grid-description` | doc/grid_description.rst, the per-layer grid of both levels read from their routed databases (GD-1) |
+| `make grid-description` | doc/grid_description.rst, the per-layer grid of both levels read from their routed databases (GD-2) |
 
 CI (`.ci/run`) calls `make test`.
