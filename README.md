@@ -31,8 +31,10 @@ stages (T-RT-6, build MS-2), it reads -99.6 ps at SS on the flow's
 extraction before its ECO, 77 ps worse than its global route (-22.6 ps,
 T-GR-15), and -79.8 ps after its ECO stage (T-FIN-3: 456 endpoints, hold
 met at both corners in the flow's timing, 457 slew or load misses); it has
-not been through a whole sign-off run. Sign-off's timing group on it
-(SO-TIM-1, partial) reads the same -79.8 ps of setup over 452 endpoints,
+not been through a whole sign-off run. Build MS-3, whose global-route
+sessions repair on an estimate scaled to the extraction, reads -16.2 ps
+at SS over 26 endpoints before its ECO (T-RT-7). Sign-off's timing group
+on MS-2's top (SO-TIM-1, partial) reads the same -79.8 ps of setup over 452 endpoints,
 output setup -8.9 ps, hold met in func and mbist and missed in shift by
 up to 65.6 ps (the TAP's capture of the memory-test status), and slew
 over the limit on 356 pins at SS. The
@@ -67,7 +69,7 @@ its commit and record.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 937.5 MHz at SS | +12.3 ps setup at SS, every mode, with the top's port budgets, SIGNOFF PASS | S-SO-13, S-SO-12 |
-| Core clock, top | 937.5 MHz at SS | sign-off: -519.5 ps routed, unstaged (802 endpoints); staged, routed through the stages: -99.6 ps on the flow's extraction before the ECO (438 endpoints), -79.8 ps after it (456), not yet through a whole sign-off run | T-SO-7, T-RT-6, T-FIN-3 |
+| Core clock, top | 937.5 MHz at SS | sign-off: -519.5 ps routed, unstaged (802 endpoints); staged: MS-2 -79.8 ps after its ECO (456 endpoints, sign-off's timing group the same); MS-3 -16.2 ps on the flow's extraction before its ECO (26 endpoints); no staged top through a whole sign-off run | T-SO-7, T-FIN-3, SO-TIM-1, T-RT-7 |
 | Placed setup slack, both levels | no worse than -53 ps | slice +58.8 ps (met), top -60.0 ps (missed by 7 ps) | S-PL-10, T-PL-9 |
 | Hold, both corners | met | slice +16.0 ps at FF (S-SO-12, against +0.5 ps in S-SO-11); top -80.0 ps in func at FF (714 endpoints), -655.6 ps in shift at SS from the TAP into its synchronizer (T-SO-7) | S-SO-12, T-SO-7 |
 | Throughput, random FP64, fan-in 2 | at least 400 Gb/s | 419.1 Gb/s | B-9 |
@@ -229,8 +231,19 @@ register leaves whose inputs miss setup while their outputs have room,
 which are clocked later by up to 100 ps. On MS-2's routed database that
 session reached -48.6 ps at slow on its estimates (ET-6, not routed).
 Build MS-3 (`make signoff-build ROUTE_GATE=0` on commit 3375371's flow,
-twelve threads) was started with it and had reached its detailed route
+twelve threads, runs/top_closure.rst, section 20) repeated MS-2 up to the
+tree and CAL-3 on its global route (T-GR-16: -39.7 ps on the scaled
+estimate). Its detailed route (T-RT-7, 44 violations left) reads -16.2 ps
+at slow over 26 endpoints on its extraction, against -99.6 ps over 438 in
+MS-2 (T-RT-6): with the scaled estimate the global-route sessions repair
+against figures on the safe side of the route. Its ECO stage was running
 when this was written.
+
+The drain's lane input registers, which held 378 of MS-2's 456 failing
+endpoints, are clock-gated by the fetch on branch `drain-gate`. That
+change is not merged: the top's bench passes on it, but sign-off's mutant
+check fails with no mutant on, on the RTL as Yosys reads it (DG-5), for a
+cause not yet found (runs/top_closure.rst, section 19).
 
 Closed:
 - Specification, interface, integration notes and review table (doc/),
@@ -265,13 +278,22 @@ Open:
 - The top does not sign off. Its last signed-off database (T-RT-4,
   unstaged) misses setup by 519.5 ps, hold by 80 ps in func and 655.6 ps
   in shift, port skew, clock slew and signal slew (T-SO-7). The staged top
-  is routed through the stages (T-RT-6) and reads -99.6 ps at slow on its
-  extraction before its ECO, with hold -17.6 ps and 524 slew or load
-  misses; it has not been through sign-off.
-- The routed top is 77 to 86 ps worse than its global route (OF-S to
-  OF-R, T-GR-15 to T-RT-6), mostly on the drain's lane inputs from the
-  south slices' returns, so the route gate's 20 ps does not predict it;
-  the ECO stage has to carry that difference or the estimate must improve.
+  of MS-3 reads -16.2 ps at slow on its extraction before its ECO, with
+  hold -15.5 ps at slow and 268 slew misses (T-RT-7); no staged top has
+  been through a whole sign-off run. MS-3's stamps match one flow, so
+  `make signoff` run from the same checkout path (/work/wt/b11 on this
+  machine) with its build folder reuses every stage.
+- MS-3's detailed route left 44 violations (MS-2's 8).
+- On MS-3's global route the last setup misses are the drain's read
+  selects, which capture `res_ready`, and `res_payload` (-39.7 ps): three
+  hold buffers sit on the `res_ready` input ahead of all 68 selects
+  (54 ps), and the selects are clocked 76 ps before the registers' mean
+  arrival from which the port budgets count.
+- The earlier gap between the route and its global route (77 to 86 ps,
+  OF-R, T-RT-6) is closed by the scaled estimate (T-RT-7 better than
+  T-GR-16), which the route gate does not yet use as its threshold's
+  basis: the gate still refuses MS-3's global route, so MS-3 was routed
+  with the gate off.
 - The staged top's die is 3.5% over its area goal (T-FP-14).
 - The south row's returns reach the drain's selection logic straight from
   the slices. They missed by 52.9 ps in ST-2 and met (+9.1 ps) once setup
@@ -285,7 +307,8 @@ Open:
   stopped the incremental route on a buffer that legalization put in a
   gap (GC-1), and a placement blockage over the gaps failed the placement
   check on the gap rows' end caps (GC-2); a floorplan with no rows in the
-  gaps is being tried (GC-3, branch `gc2`).
+  gaps (GC-3, branch `gc2`) was not carried on, since the scaled estimate
+  closed most of the route's loss without it.
 - The clock tree is still deep: the registers are reached at about 700
   to 770 ps at slow and the slices' pins at about 540 ps (ST-1).
 - Review findings R1 (room in the row channel) and I4 stay open until a
