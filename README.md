@@ -242,8 +242,9 @@ when this was written.
 The drain's lane input registers, which held 378 of MS-2's 456 failing
 endpoints, are clock-gated by the fetch on branch `drain-gate`. That
 change is not merged: the top's bench passes on it, but sign-off's mutant
-check fails with no mutant on, on the RTL as Yosys reads it (DG-5), for a
-cause not yet found (runs/top_closure.rst, section 19).
+check failed with no mutant on, on the RTL as Yosys reads it (DG-5), which
+was traced to Yosys's threaded `opt_clean` dropping logic in some reads
+(runs/top_closure.rst, section 19).
 
 Closed:
 - Specification, interface, integration notes and review table (doc/),
@@ -389,6 +390,13 @@ are not yet mended:
 - Build MS-2's stamps do not agree with any one commit: its top stages to
   the tree were keyed on 5b454cf's flow and its route on 3bfee76's, so the
   next `make signoff` builds the top again from synthesis.
+- Yosys 0.69 runs `opt_clean` on a thread pool sized from the machine's
+  cores, and some reads of the same RTL drop logic (the slice input
+  queue's entry writes in some slice copies, DG-13 to DG-17 on branch
+  `dg-diag`); single-threaded reads were all equal. Neither sign-off's
+  Yosys reads nor the flow's synthesis pin that pool, so a check or a
+  netlist can change from run to run; the entry flops of every layout
+  netlist checked so far are all present.
 - The ECO session's clock arrival procedure (flow/top_eco/clock_fix.tcl)
   has the shape of the one in flow/cre_top/clock_balance.tcl, since that
   file runs the tree's balance when it is sourced and is among the top's
