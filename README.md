@@ -237,7 +237,10 @@ estimate). Its detailed route (T-RT-7, 44 violations left) reads -16.2 ps
 at slow over 26 endpoints on its extraction, against -99.6 ps over 438 in
 MS-2 (T-RT-6): with the scaled estimate the global-route sessions repair
 against figures on the safe side of the route. Its ECO stage was running
-when this was written.
+when this was written; its slow session's setup repair read -72.0 ps on
+its own timing before its route, since the 1.35 factor (fitted on the nets
+that MS-2's ECO routed again) overstates nets that a move only resizes
+(CAL-5: MS-3's route is within 1.2 of the placement estimate).
 
 The drain's lane input registers, which held 378 of MS-2's 456 failing
 endpoints, are clock-gated by the fetch on branch `drain-gate`. That
