@@ -236,11 +236,13 @@ tree and CAL-3 on its global route (T-GR-16: -39.7 ps on the scaled
 estimate). Its detailed route (T-RT-7, 44 violations left) reads -16.2 ps
 at slow over 26 endpoints on its extraction, against -99.6 ps over 438 in
 MS-2 (T-RT-6): with the scaled estimate the global-route sessions repair
-against figures on the safe side of the route. Its ECO stage was running
-when this was written; its slow session's setup repair read -72.0 ps on
-its own timing before its route, since the 1.35 factor (fitted on the nets
-that MS-2's ECO routed again) overstates nets that a move only resizes
-(CAL-5: MS-3's route is within 1.2 of the placement estimate).
+against figures on the safe side of the route. Its ECO stage was stopped
+(T-ECO-2): the slow session's setup repair read -72.0 ps on its own timing,
+since the 1.35 factor (fitted on the nets that MS-2's ECO routed again)
+overstates nets that a move only resizes (CAL-5: MS-3's route is within
+1.2 of the placement estimate), and the detailed route of its 3,328
+changed nets still had 12,121 violations after three passes. MS-3 ends at
+its routed database, with no final stage.
 
 The drain's lane input registers, which held 378 of MS-2's 456 failing
 endpoints, are clock-gated by the fetch on branch `drain-gate`. That
@@ -284,9 +286,10 @@ Open:
   in shift, port skew, clock slew and signal slew (T-SO-7). The staged top
   of MS-3 reads -16.2 ps at slow on its extraction before its ECO, with
   hold -15.5 ps at slow and 268 slew misses (T-RT-7); no staged top has
-  been through a whole sign-off run. MS-3's stamps match one flow, so
-  `make signoff` run from the same checkout path (/work/wt/b11 on this
-  machine) with its build folder reuses every stage.
+  been through a whole sign-off run. MS-3's stages up to its route are
+  stamped against one flow, so `make signoff` run from the same checkout
+  path (/work/wt/b11 on this machine) with its build folder starts at the
+  ECO stage, which does not yet converge on it (T-ECO-2).
 - MS-3's detailed route left 44 violations (MS-2's 8).
 - On MS-3's global route the last setup misses are the drain's read
   selects, which capture `res_ready`, and `res_payload` (-39.7 ps): three
@@ -404,6 +407,11 @@ are not yet mended:
   has the shape of the one in flow/cre_top/clock_balance.tcl, since that
   file runs the tree's balance when it is sourced and is among the top's
   build inputs.
+- The top's ECO stage, as committed, did not finish on MS-3: its slow
+  session changed 3,328 nets and their detailed route still had 12,121
+  violations after three passes (T-ECO-2). Every net that a move touches
+  loses its wires, a threshold swap included, and is timed at 1.35 times
+  the placement estimate until the session ends.
 - The ECO session marks a changed net for the incremental route by taking
   one of its pins off and putting it back, since the route takes only nets
   changed while it is open; the detailed route of the 4,382 nets that ET-6
