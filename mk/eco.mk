@@ -7,17 +7,22 @@
 # its steps name at its corner, and routes the changed nets again
 # (flow/top_eco/eco_top.tcl, with the top's route settings):
 #   slow:  slow clock leaves and the clk port registers' skew, useful skew
-#          on register leaves, slew and load, hold in shift, setup, hold;
+#          on register leaves, slew and load, hold in shift, hold;
 #   fast:  slew and load, hold in shift, hold.
+# Setup is not repaired here for now: on MS-3's route (-16.2 ps at slow) the
+# slow session's setup repair read -72.0 ps on its own timing and changed
+# 3,328 nets, whose detailed route had 12,121 violations after three passes
+# (T-ECO-2); without it the session changed 1,371 nets (ET-9).
 # The fast session writes 5_route.odb, which the final stage reads, so the
 # stage can run again on the same input.
 TOP_ECO_SETUP_MARGIN ?= 10
 
-# Placement-estimate wire RC of the nets that a session changes. On MS-2's
-# slow session, its 1,254 changed nets at 1.3 times the platform's RC read
-# -65.6 ps and at 1.5 times -127.9 ps, with the rest extracted, against
-# -79.6 ps with all extracted (CAL-4).
-TOP_ECO_WIRE_RC_SCALE ?= 1.35
+# Placement-estimate wire RC of the nets that a session changes. The nets
+# that MS-2's ECO routed again needed about 1.35 times the platform's RC to
+# meet their extraction (CAL-4), while MS-3's route reads within 1.2 of the
+# estimate and its WNS is better than the estimate's (CAL-5); at 1.35 the
+# slew repair put in 388 buffers where 1.0 put in 175 (T-ECO-2, ET-9).
+TOP_ECO_WIRE_RC_SCALE ?= 1.0
 TOP_ECO_PORT_SKEW_PS ?= 30
 TOP_ECO_CLOCK_SLEW_PS ?= 75
 TOP_ECO_CLOCK_REACH_UM ?= 40
@@ -40,5 +45,5 @@ top_eco_session = \
 	    ECO_COMMON_DIR=$(CURDIR)/flow/common
 
 top-eco:
-	$(call top_eco_session,slow,slow,5_3_fillcell.odb,5_4_eco_slow.odb,clock skew design shift setup hold)
+	$(call top_eco_session,slow,slow,5_3_fillcell.odb,5_4_eco_slow.odb,clock skew design shift hold)
 	$(call top_eco_session,fast,fast,5_4_eco_slow.odb,5_route.odb,design shift hold)

@@ -13,9 +13,9 @@
 # every changed net taken off, the incremental route closed and the changed
 # nets routed in detail. Nets that the repair changes are timed from the
 # placement estimate until the session ends, with the signal wire RC scaled
-# by ECO_WIRE_RC_SCALE, since MS-2's ECO read -15.1 ps on that estimate and
-# -79.8 ps once extracted (T-ECO-1, T-FIN-3); the final stage extracts the
-# whole database again.
+# by ECO_WIRE_RC_SCALE; MS-2's ECO timed them without wire, read -15.1 ps
+# and came out at -79.8 ps once extracted (T-ECO-1, T-FIN-3). The final
+# stage extracts the whole database again.
 #
 # ECO_STEPS lists what the session repairs, in this order: clock (slow clock
 # leaves and the clk port registers' skew, flow/top_eco/clock_fix.tcl),

@@ -289,7 +289,7 @@ Open:
   been through a whole sign-off run. MS-3's stages up to its route are
   stamped against one flow, so `make signoff` run from the same checkout
   path (/work/wt/b11 on this machine) with its build folder starts at the
-  ECO stage, which does not yet converge on it (T-ECO-2).
+  ECO stage, which now runs without its setup step (T-ECO-2, ET-9).
 - MS-3's detailed route left 44 violations (MS-2's 8).
 - On MS-3's global route the last setup misses are the drain's read
   selects, which capture `res_ready`, and `res_payload` (-39.7 ps): three
@@ -407,11 +407,13 @@ are not yet mended:
   has the shape of the one in flow/cre_top/clock_balance.tcl, since that
   file runs the tree's balance when it is sourced and is among the top's
   build inputs.
-- The top's ECO stage, as committed, did not finish on MS-3: its slow
-  session changed 3,328 nets and their detailed route still had 12,121
-  violations after three passes (T-ECO-2). Every net that a move touches
-  loses its wires, a threshold swap included, and is timed at 1.35 times
-  the placement estimate until the session ends.
+- The top's ECO stage did not finish on MS-3: its slow session changed
+  3,328 nets and their detailed route still had 12,121 violations after
+  three passes (T-ECO-2). The stage now leaves setup alone and times
+  changed nets at 1.0 times the placement estimate, which changed 1,371
+  nets on MS-3 (ET-9, whose route had not ended when this was written),
+  so MS-3's -16.2 ps of setup is not repaired by it. Every net that a move
+  touches loses its wires, a threshold swap included.
 - The ECO session marks a changed net for the incremental route by taking
   one of its pins off and putting it back, since the route takes only nets
   changed while it is open; the detailed route of the 4,382 nets that ET-6
