@@ -411,7 +411,8 @@ are not yet mended:
   3,328 nets and their detailed route still had 12,121 violations after
   three passes (T-ECO-2). The stage now leaves setup alone and times
   changed nets at 1.0 times the placement estimate, which changed 1,371
-  nets on MS-3 (ET-9, whose route had not ended when this was written),
+  nets on MS-3 (ET-9, whose route the kernel ended for memory in its
+  first pass, so its convergence is not shown),
   so MS-3's -16.2 ps of setup is not repaired by it. Every net that a move
   touches loses its wires, a threshold swap included.
 - The ECO session marks a changed net for the incremental route by taking
