@@ -5,6 +5,12 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
+# Yosys sizes the thread pool of opt_clean from the machine, and reads of the
+# same RTL then differed from run to run, some losing logic (runs DG-13 to
+# DG-17). Every Yosys run started from here, sign-off's reads included, takes
+# one thread.
+export YOSYS_MAX_THREADS := 1
+
 .PHONY: all ci ci-slice-layout ci-top-early test bench bench-top bench-slice unit-test early-slice early-top
 
 all: test

@@ -400,10 +400,11 @@ are not yet mended:
 - Yosys 0.69 runs `opt_clean` on a thread pool sized from the machine's
   cores, and some reads of the same RTL drop logic (the slice input
   queue's entry writes in some slice copies, DG-13 to DG-17 on branch
-  `dg-diag`); single-threaded reads were all equal. Neither sign-off's
-  Yosys reads nor the flow's synthesis pin that pool, so a check or a
-  netlist can change from run to run; the entry flops of every layout
-  netlist checked so far are all present.
+  `dg-diag`); single-threaded reads were all equal. The Makefile now
+  exports `YOSYS_MAX_THREADS=1`, so every Yosys run started by make, sign-off's
+  included, takes one thread; the layout netlists built before that (MS-3
+  included) were made with the machine's pool, and the entry flops of every
+  one checked so far are all present.
 - The ECO session's clock arrival procedure (flow/top_eco/clock_fix.tcl)
   has the shape of the one in flow/cre_top/clock_balance.tcl, since that
   file runs the tree's balance when it is sourced and is among the top's
