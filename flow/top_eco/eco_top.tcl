@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eco_top.tcl  Timing repair on the routed top, one corner a session
+# eco_top.tcl  Timing repair on the routed top, by session
 # -----------------------------------------------------------------------------
 # The common ECO session (flow/common/eco_timing.tcl) routes the routed
 # database globally before its repair. On the top, with pin access left out
@@ -18,19 +18,36 @@
 # stage extracts the whole database again.
 #
 # ECO_STEPS lists what the session repairs, in this order: clock (slow clock
-# leaves and the clk port registers' skew, flow/top_eco/clock_fix.tcl),
-# skew (register leaves clocked later where their inputs miss setup),
-# design (slew and load), shift (hold with test_mode and scan_en at 1),
-# setup (sizing and pin swaps only), hold.
+# leaves and the clk port registers' skew, flow/top_eco/clock_fix.tcl), vt
+# (setup by threshold swaps that keep the wires, flow/top_eco/vt_setup.tcl),
+# unhold (hold buffers taken off paths that miss setup, for the hold step to
+# place again where setup has room), skew (register leaves clocked later
+# where their inputs miss setup), design (slew and load), shift (hold with
+# test_mode and scan_en at 1), setup (sizing and pin swaps only), hold.
+#
+# A session loads one corner or two (CORNERS). The fast session's hold
+# repair, with the fast corner alone, judged setup at fast, where every
+# path has room: on MS-3's route it put 247 hold buffers in and left the
+# slow corner at -37.3 ps on the contribution ports, from +8.4 ps after the
+# slow session (trials ET-11, ET-12, ET-13). With the slow corner loaded
+# too, the hold repair keeps to places where slow setup has room.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-if {[llength $::env(CORNERS)] != 1} {
-    utl::error FLW 991 "eco_top.tcl wants one corner, not '$::env(CORNERS)'."
+# The extraction is the same at every corner of the kit's rules, so one
+# file serves each corner that the session loads, read once a corner.
+set corners $::env(CORNERS)
+if {[llength $corners] == 1} {
+    read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+} elseif {[llength $corners] == 2} {
+    foreach corner $corners {
+        read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+    }
+} else {
+    utl::error FLW 991 "eco_top.tcl wants one or two corners, not '$corners'."
 }
-read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 
 # Nets that the repair makes or changes are not in the extraction, and with
 # no estimate source set they are timed without wire: MS-2's ECO read
@@ -47,9 +64,10 @@ puts "setup violating endpoints: [sta::endpoint_violation_count max]"
 puts "hold violating endpoints: [sta::endpoint_violation_count min]"
 
 source [file join [file dirname [info script]] clock_fix.tcl]
+source [file join [file dirname [info script]] vt_setup.tcl]
 set steps $::env(ECO_STEPS)
 foreach step $steps {
-    if {$step ni {clock skew design shift setup hold}} {
+    if {$step ni {clock vt unhold skew design shift setup hold}} {
         utl::error FLW 996 "Unknown ECO step '$step'."
     }
 }
@@ -61,18 +79,26 @@ set port_outputs {ctb_ready res_valid res_header* res_payload* reg_phase}
 if {"clock" in $steps} {
     eco_port_skew $port_inputs $port_outputs $::env(ECO_PORT_SKEW_PS)
 }
+# Threshold swaps keep every wire too, and are timed on the extraction.
+if {"vt" in $steps} {
+    eco_vt_setup $::env(ECO_VT_MARGIN_PS) $::env(ECO_VT_ROUNDS)
+}
 
 # -----------------------------------------------------------------------------
 # Net snapshot
 # -----------------------------------------------------------------------------
 # A net keeps its wires only if its pins, their cells and their places are
-# unchanged by the repair.
+# unchanged by the repair. A cell's threshold flavour does not count: the
+# kit's LVT, RVT and SLVT twins have the same outline and pin shapes, so a
+# threshold swap leaves the wires valid. MS-3's ECO (T-ECO-2) counted them
+# and routed the nets of its clock buffers' swaps again.
 proc net_signature {net} {
     set items {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
+        set master [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {_ASAP7_75t}]
         lappend items [list [$inst getName] [[$iterm getMTerm] getName] \
-            [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+            $master [$inst getLocation] [$inst getOrient]]
     }
     return [lsort $items]
 }
@@ -113,6 +139,9 @@ foreach scene [sta::scenes] {
 }
 puts "ECO placement estimate: signal wire RC at $wire_scale times the platform's"
 
+if {"unhold" in $steps} {
+    eco_unhold $::env(ECO_VT_MARGIN_PS)
+}
 if {"clock" in $steps} {
     eco_clock_slew $::env(ECO_CLOCK_SLEW_PS) $::env(ECO_CLOCK_REACH_UM) [lindex $::env(CTS_BUF_LIST) 0]
 }
@@ -136,7 +165,6 @@ if {"setup" in $steps} {
 if {"hold" in $steps} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
-
 clear_gaps
 detailed_placement
 check_placement -verbose
@@ -150,34 +178,37 @@ report_tns
 # with GRT-0703 after some hundred resizes and pin swaps (trials ET-1,
 # ET-4). A changed net has one pin taken off and put back inside it, so
 # that the route takes it as changed.
-global_route -start_incremental
-set changed 0
-foreach net [signal_nets $block] {
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+proc route_again {net} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    set touched 0
     foreach iterm [$net getITerms] {
         if {[[$iterm getInst] isDoNotTouch]} continue
         $iterm disconnect
         $iterm connect $net
-        set touched 1
-        break
+        return
     }
-    if {!$touched} {
-        foreach bterm [$net getBTerms] {
-            $bterm disconnect
-            $bterm connect $net
-            set touched 1
-            break
-        }
+    foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $net
+        return
     }
-    if {!$touched} {
-        utl::error FLW 997 "Net $name changed but has no pin that can be taken off."
-    }
+    utl::error FLW 997 "Net [$net getName] changed but has no pin that can be taken off."
+}
+
+# Nets whose pins the router found without access in an earlier session
+# of this stage are routed again too (flow/top_eco/route_rerun.tcl).
+source [file join [file dirname [info script]] route_rerun.tcl]
+set pin_file [file join $::env(RESULTS_DIR) $::env(RUN_LOG_NAME_STEM)_no_access.txt]
+set recorded [eco_recorded_nets $pin_file]
+
+global_route -start_incremental
+set changed 0
+foreach net [signal_nets $block] {
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net] && $net ni $recorded} continue
+    route_again $net
     incr changed
 }
 puts "ECO nets to route again: $changed"
@@ -193,8 +224,7 @@ append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
-source [file join $::env(ECO_COMMON_DIR) route_retry.tcl]
-route_with_retry $route_args
+eco_route $route_args $pin_file
 
 filler_placement $::env(FILL_CELLS)
 global_connect
