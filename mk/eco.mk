@@ -9,11 +9,14 @@
 #          setup by threshold swaps, hold buffers off paths that miss
 #          setup, useful skew on register leaves, slew and load, hold in
 #          shift, hold;
-#   fast (slow and fast corners): slew and load, hold in shift, hold, each
-#          kept to places where slow setup has room. With both corners the
-#          register clock's latency at fast takes the slow corner's up to
-#          its divider, which can add hold buffers on register-port paths
-#          that sign-off, one corner at a time, does not need.
+#   fast (fast corner): slew and load, hold in shift, hold.
+# The fast session's hold repair judges setup at fast, where every path has
+# room, and on MS-3's route it took the slow corner from +8.4 ps after the
+# slow session to -37.3 ps on the contribution ports (trials ET-11 to
+# ET-13); held off the nets of paths within 50 ps of slow setup it left 8
+# hold misses and -25.6 ps (ET-12). With the slow corner loaded beside the
+# fast one, the register clock's latency at fast takes the slow corner's
+# up to its divider, and hold read -285.9 ps on 220 endpoints (ET-14).
 # Setup repair by sizing and buffering is not used: on MS-3's route (-16.2
 # ps at slow) it read -72.0 ps on its own timing and changed 3,328 nets,
 # whose detailed route had 12,121 violations after three passes (T-ECO-2).
@@ -63,9 +66,6 @@ top_eco_session = \
 	    cp $(TOP_BUILD)/logs/5_4_eco_$(1).log $(TOP_BUILD)/logs/5_4_eco_$(1)_$$((attempt - 1)).log; \
 	done
 
-# The slow session repairs at slow alone. The fast session loads the slow
-# corner too, so that its hold repair keeps to places where slow setup has
-# room (trial ET-13).
 top-eco:
 	$(call top_eco_session,slow,slow,5_3_fillcell.odb,5_4_eco_slow.odb,clock vt unhold skew design shift hold)
-	$(call top_eco_session,fast,slow fast,5_4_eco_slow.odb,5_route.odb,design shift hold)
+	$(call top_eco_session,fast,fast,5_4_eco_slow.odb,5_route.odb,design shift hold)

@@ -25,12 +25,10 @@
 # where their inputs miss setup), design (slew and load), shift (hold with
 # test_mode and scan_en at 1), setup (sizing and pin swaps only), hold.
 #
-# A session loads one corner or two (CORNERS). The fast session's hold
-# repair, with the fast corner alone, judged setup at fast, where every
-# path has room: on MS-3's route it put 247 hold buffers in and left the
-# slow corner at -37.3 ps on the contribution ports, from +8.4 ps after the
-# slow session (trials ET-11, ET-12, ET-13). With the slow corner loaded
-# too, the hold repair keeps to places where slow setup has room.
+# A session loads one corner or two (CORNERS); mk/eco.mk gives each one
+# corner, since with the slow corner beside the fast one the register
+# clock's latency at fast takes the slow corner's up to its divider (hold
+# -285.9 ps on 220 endpoints, trial ET-14).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_route.sdc
 set_propagated_clock [all_clocks]
