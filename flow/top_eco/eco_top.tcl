@@ -90,13 +90,16 @@ if {"vt" in $steps} {
 # kit's LVT, RVT and SLVT twins have the same outline and pin shapes, so a
 # threshold swap leaves the wires valid. MS-3's ECO (T-ECO-2) counted them
 # and routed the nets of its clock buffers' swaps again.
+proc footprint {inst} {
+    return [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {_ASAP7_75t}]
+}
+
 proc net_signature {net} {
     set items {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        set master [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {_ASAP7_75t}]
         lappend items [list [$inst getName] [[$iterm getMTerm] getName] \
-            $master [$inst getLocation] [$inst getOrient]]
+            [footprint $inst] [$inst getLocation] [$inst getOrient]]
     }
     return [lsort $items]
 }
@@ -113,6 +116,10 @@ proc signal_nets {block} {
 set before [dict create]
 foreach net [signal_nets $block] {
     dict set before [$net getName] [net_signature $net]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [footprint $inst] [$inst getLocation]]
 }
 
 # -----------------------------------------------------------------------------
@@ -163,9 +170,27 @@ if {"setup" in $steps} {
 if {"hold" in $steps} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
+# Cells that the repair left as they were are locked while the new and
+# resized ones are legalized, so that only those move: the legalizer
+# otherwise shifted their neighbours, and each shifted cell's nets were
+# routed again (the fast session on MS-3's route: 404 buffers, 2,985 nets,
+# trial ET-12b).
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    if {[dict get $cells_before $name] ne [list [footprint $inst] [$inst getLocation]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+puts "Cells locked while the changed ones are legalized: [llength $locked]"
 clear_gaps
 detailed_placement
 check_placement -verbose
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 puts "ECO repair at $::env(CORNERS), changed nets on estimates"
 report_worst_slack -max
