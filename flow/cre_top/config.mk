@@ -54,7 +54,13 @@ export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/parasitics.tcl
 # Synthesis
 # -----------------------------------------------------------------------------
 export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc
+# -nofsm keeps each state register in the RTL's encoding. Yosys's FSM pass
+# recoded the register port's write_step (two bits) one-hot, and sign-off's
+# rtl check then found 75 registers of the register block whose next states
+# it could not match to the RTL, on MS-3's netlist and on a one-thread
+# synthesis alike (T-SO-9, SYN-1); with -nofsm the check passes (SYN-2,
+# 139,978 cells against 140,663).
+export SYNTH_ARGS             = -noabc -nofsm
 export ABC_AREA               = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1066
 export SYNTH_HIERARCHICAL     = 0
