@@ -22,26 +22,28 @@ the current locked limits (S-SO-13, 28 checks: setup +12.3 ps, hold
 +16.0 ps at FF, drop 0.37%, die 16,689 um2 within its 16,700 um2 goal;
 the run before it, S-SO-12, failed only the run-record comparison, whose
 figures moved with the change, and S-SO-13 recorded them).
-The top does not sign off: its last whole run (T-SO-7, on the routed top
-of T-RT-4 and commit 4a5bbf5) missed setup by 519.5 ps at SS, hold in
-func and shift, clock skew and slew and signal slew, while drc, lvs, ir
-(1.01% and 1.03% against 1.7%) and levels passed. The top now carries
-staging registers for the north row of slices. Routed through the build
-stages (T-RT-6, build MS-2), it reads -99.6 ps at SS on the flow's
-extraction before its ECO, 77 ps worse than its global route (-22.6 ps,
-T-GR-15), and -79.8 ps after its ECO stage (T-FIN-3: 456 endpoints, hold
-met at both corners in the flow's timing, 457 slew or load misses); it has
-not been through a whole sign-off run. Build MS-3, whose global-route
-sessions repair on an estimate scaled to the extraction, reads -16.2 ps
-at SS over 26 endpoints before its ECO (T-RT-7). Sign-off's timing group
-on MS-2's top (SO-TIM-1, partial) reads the same -79.8 ps of setup over 452 endpoints,
-output setup -8.9 ps, hold met in func and mbist and missed in shift by
-up to 65.6 ps (the TAP's capture of the memory-test status), and slew
-over the limit on 356 pins at SS. The
-flow starts the detailed route only from a global route that passes a
-gate (setup within 20 ps, no hold, slew or load miss). Every miss is in
-`signoff/pending` with its figure and cause; records:
-runs/top_closure.rst, runs/slice_budgets.rst, runs/north_stage.rst.
+The top does not sign off. The first whole sign-off run of the staged top
+(T-SO-9: MS-3's route with the committed final stage and no ECO, commit
+8e4f89b, run outside make) passed 21 checks, drc, lvs, crossings, equiv
+and gatesim among them, and ir without the slices' power (no slice run of
+its own). It missed setup by 16.0 ps at SS (23
+endpoints, `res_ready` into the drain's read selects) and output setup by
+15.0 ps on `res_payload`; hold on the contribution port's inputs (-26.4 ps
+at FF) and in shift (-55.5 ps at FF, the TAP's capture of the memory-test
+status); clk port-register skew (64.0 ps against 53.3 ps) and the TAP's
+clock slew at TT (139.2 ps against 60 ps); slew on 209 pins at SS; the
+die-area goal; the route's 44 shapes at the slices' edges (routing); the
+rtl check, since synthesis had recoded the register port's state register
+one-hot (the top is now synthesized with `-nofsm`, which passes it:
+SYN-2); levels, since build b11's slice has no sign-off run of its own;
+and the record. The ECO stage that is to mend the hold, clock and slew
+misses did not converge on that route (T-ECO-3); its new form (threshold
+swaps for setup, unchanged cells locked, a rerun on pins without access)
+is running as `make signoff` in the same build (MS-4, commit c7c2394).
+The unstaged top's last whole run (T-SO-7) had missed setup by 519.5 ps.
+Every miss is in `signoff/pending` with its figure and cause; records:
+runs/top_closure.rst (section 21 for this pass), runs/slice_budgets.rst,
+runs/north_stage.rst.
 
 <img src="runs/cre_top_route_ms2.png" width="720" alt="cre_top after routing and its ECO">
 
@@ -69,14 +71,14 @@ its commit and record.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 937.5 MHz at SS | +12.3 ps setup at SS, every mode, with the top's port budgets, SIGNOFF PASS | S-SO-13, S-SO-12 |
-| Core clock, top | 937.5 MHz at SS | sign-off: -519.5 ps routed, unstaged (802 endpoints); staged: MS-2 -79.8 ps after its ECO (456 endpoints, sign-off's timing group the same); MS-3 -16.2 ps on the flow's extraction before its ECO (26 endpoints); no staged top through a whole sign-off run | T-SO-7, T-FIN-3, SO-TIM-1, T-RT-7 |
+| Core clock, top | 937.5 MHz at SS | staged top, sign-off of MS-3's route without ECO: -16.0 ps (23 endpoints, `res_ready` into the read selects), output setup -15.0 ps; unstaged: -519.5 ps (802 endpoints) | T-SO-9, T-SO-7 |
 | Placed setup slack, both levels | no worse than -53 ps | slice +58.8 ps (met), top -60.0 ps (missed by 7 ps) | S-PL-10, T-PL-9 |
-| Hold, both corners | met | slice +16.0 ps at FF (S-SO-12, against +0.5 ps in S-SO-11); top -80.0 ps in func at FF (714 endpoints), -655.6 ps in shift at SS from the TAP into its synchronizer (T-SO-7) | S-SO-12, T-SO-7 |
+| Hold, both corners | met | slice +16.0 ps at FF (S-SO-12, against +0.5 ps in S-SO-11); staged top -26.4 ps in func at FF (75 endpoints, contribution port inputs), -55.5 ps in shift at FF (191 endpoints, memory-test status into the TAP) (T-SO-9) | S-SO-12, T-SO-9 |
 | Throughput, random FP64, fan-in 2 | at least 400 Gb/s | 419.1 Gb/s | B-9 |
 | Same-accumulator update interval | at most 16 cycles | 9 cycles | B-9 |
 | Port to write-back latency | at most 16 cycles | 13 cycles to the south row and 14 to the north row with the staging (RS-7); 13 on the frozen RTL (SO-LAT-2; make signoff's own run failed to build, SO-LAT-1) | RS-7, SO-LAT-2 |
 | Slice cells | first estimate 25,000; corrected plan about 72,300 (the size check counts at most 1.5 times the 145,000 ceiling) | 72,293 at the flow's synthesis of the frozen RTL, 72,289 at sign-off's; the size check passes | S-SYN-12, S-SO-9 |
-| Top own cells | first estimate 14,500; corrected plan about 105,100 (the size check counts at most 1.5 times the 210,000 ceiling) | 140,671 at the flow's synthesis with the staging (T-SYN-16); 126,481 before it (T-SYN-15), where the size check passed (126,480) | T-SYN-16, SO-SIZE-1 |
+| Top own cells | first estimate 14,500; corrected plan about 105,100 (the size check counts at most 1.5 times the 210,000 ceiling) | 140,671 at the flow's synthesis with the staging (T-SYN-16), 139,978 without FSM recoding (SYN-2); the size check passes on the staged top (T-SO-9) | T-SYN-16, SYN-2, T-SO-9 |
 | Total placed cells | first estimate about 215,000 | about 700,000 from the two syntheses | S-SYN-10, T-SYN-12 |
 | `NUM_SLICES` | 8 (6 only by a reviewed redesign, never 7) | 8 | |
 | SLVT share | at most 35% | slice 15.21% routed; top 10.94% routed | SO-SLVT-4 |
@@ -246,6 +248,31 @@ overstates nets that a move only resizes (CAL-5: MS-3's route is within
 changed nets still had 12,121 violations after three passes. MS-3 ends at
 its routed database, with no final stage.
 
+`make signoff` in MS-3's build on commit 8e4f89b ran the ECO stage again
+without its setup step (T-ECO-3): 1,373 nets to route again; its detailed
+route stopped at 80% of its first pass on a pin without access
+(DRT-1231, a lane flop's scan enable on a net the repair had not
+touched), and the retry in the same session stalled near 6,200 violations
+in its third pass, so it was stopped. The committed final stage was then
+run on MS-3's route as it is (T-FIN-4) and signed off (T-SO-9, above).
+Trials on MS-3's route (ET-10 to ET-17, runs/top_closure.rst, section 21)
+gave the ECO its present form (commits 2d9950d to c7c2394): setup by
+threshold swaps, which keep every wire since the kit's threshold twins
+share their outline and pins, and by taking hold buffers off paths that
+miss setup (the three on `res_ready`, which only the drain's `res_valid`,
+`buffer_full` and `drain_finish` need), which took the slow session from
+-16.2 ps to +8.4 ps on its timing; a cell's threshold flavour no longer
+marks its nets for a new route; unchanged cells are locked while the new
+ones are legalized (nets to route again 1,379 to 418 at slow and 2,985
+to 801 at fast); and a session that the router stops on a pin without
+access records it, fails, and is run again by make with that pin's net
+routed again. The fast session's hold repair still costs slow setup on
+the contribution ports (-25.6 to -37.3 ps at slow, ET-12, ET-13): the
+ports sit between slow setup and fast hold because 5% derates on about
+700 ps of unshared clock tree cost about 84 ps on each side. MS-4 (`make
+signoff` on c7c2394 in the same build) is running that ECO: the slow
+session recorded the same pin without access, ran again and routed.
+
 The drain's lane input registers, which held 378 of MS-2's 456 failing
 endpoints, are clock-gated by the fetch on branch `drain-gate`. That
 change is not merged: the top's bench passes on it, but sign-off's mutant
@@ -283,21 +310,34 @@ Closed:
   bad input (`make signoff-scripts-bad`, now with the route gate's case).
 
 Open:
-- The top does not sign off. Its last signed-off database (T-RT-4,
-  unstaged) misses setup by 519.5 ps, hold by 80 ps in func and 655.6 ps
-  in shift, port skew, clock slew and signal slew (T-SO-7). The staged top
-  of MS-3 reads -16.2 ps at slow on its extraction before its ECO, with
-  hold -15.5 ps at slow and 268 slew misses (T-RT-7); no staged top has
-  been through a whole sign-off run. MS-3's stages up to its route are
-  stamped against one flow, so `make signoff` run from the same checkout
-  path (/work/wt/b11 on this machine) with its build folder starts at the
-  ECO stage, which now runs without its setup step (T-ECO-2, ET-9).
-- MS-3's detailed route left 44 violations (MS-2's 8).
+- The top does not sign off. The staged top's first whole sign-off run
+  (T-SO-9, MS-3's route with no ECO) leaves open setup (-16.0 ps at SS),
+  output setup (-15.0 ps), hold in func (-26.4 ps at FF) and shift
+  (-55.5 ps at FF), clk port-register skew, the TAP's clock slew at TT,
+  slew on 209 pins and the die-area goal, and fails routing, rtl, levels
+  and the record. MS-4 runs the new ECO stage and then `make signoff` on
+  the same route; its figures are not yet in.
+- MS-3's detailed route left 44 violations (MS-2's 8), all at the edges
+  of slices 2, 4 and 6; sign-off's routing check finds the same 44
+  (T-SO-9).
+- The top's netlist in MS-3 and MS-4 was synthesized with FSM recoding:
+  the register port's `write_step` is one-hot there and sign-off's rtl
+  check cannot match 75 of the register block's registers to the RTL
+  (T-SO-9). The synthesis now runs with `-nofsm` and passes that check
+  (SYN-2), so the next `make signoff` builds the top again from
+  synthesis; no layout has been made from it yet.
+- The ECO's fast session repairs hold at fast alone and costs slow setup
+  on the contribution ports (ET-12, ET-13); with both corners loaded the
+  register clock's latency mixes and hold reads -285.9 ps (ET-14). The
+  ports are squeezed by the clock's depth (5% derates on about 700 ps of
+  unshared tree, about 84 ps on each side).
 - On MS-3's global route the last setup misses are the drain's read
   selects, which capture `res_ready`, and `res_payload` (-39.7 ps): three
   hold buffers sit on the `res_ready` input ahead of all 68 selects
   (54 ps), and the selects are clocked 76 ps before the registers' mean
-  arrival from which the port budgets count.
+  arrival from which the port budgets count. The ECO's hold-buffer step
+  takes those three off and the hold repair puts delay back on the
+  branches to the registers that need it (ET-11: -14.8 ps to +7.6 ps).
 - The earlier gap between the route and its global route (77 to 86 ps,
   OF-R, T-RT-6) is closed by the scaled estimate (T-RT-7 better than
   T-GR-16), which the route gate does not yet use as its threshold's
@@ -327,7 +367,11 @@ Open:
   the fixed script.
 - No release has been made: the release commit's `make signoff` from a
   clean checkout and the release notes wait on a top that signs off or on
-  the best routed top of the next build.
+  the best routed top of the next build. From an empty build folder that
+  run takes longer than one working session of eight hours (the slice's
+  stages about 2.5 h in build b10, the top's about 5.5 h in MS-3, sign-off
+  about 1.5 h), so it can end only by reusing the stages that an earlier
+  start of it stamped.
 
 ## Known weaknesses
 
@@ -405,19 +449,25 @@ are not yet mended:
   exports `YOSYS_MAX_THREADS=1`, so every Yosys run started by make, sign-off's
   included, takes one thread; the layout netlists built before that (MS-3
   included) were made with the machine's pool, and the entry flops of every
-  one checked so far are all present.
+  one checked so far are all present. T-SO-9's rtl failure was not this:
+  a one-thread synthesis fails the same way (SYN-1); FSM recoding was its
+  cause (SYN-2).
+- A stage's key does not hold the Yosys thread count, so the stages
+  stamped before the Makefile pinned it (build b11's slice, MS-3's top) are
+  reused although their synthesis ran on the machine's pool. The top's are
+  built again anyway since its synthesis options changed (`-nofsm`); the
+  slice's netlist is judged by the slice's own rtl check in `make signoff`.
 - The ECO session's clock arrival procedure (flow/top_eco/clock_fix.tcl)
   has the shape of the one in flow/cre_top/clock_balance.tcl, since that
   file runs the tree's balance when it is sourced and is among the top's
   build inputs.
-- The top's ECO stage did not finish on MS-3: its slow session changed
-  3,328 nets and their detailed route still had 12,121 violations after
-  three passes (T-ECO-2). The stage now leaves setup alone and times
-  changed nets at 1.0 times the placement estimate, which changed 1,371
-  nets on MS-3 (ET-9, whose route the kernel ended for memory in its
-  first pass, so its convergence is not shown),
-  so MS-3's -16.2 ps of setup is not repaired by it. Every net that a move
-  touches loses its wires, a threshold swap included.
+- The top's ECO stage has not yet finished on any top: on MS-3 its
+  session with setup repair did not converge (T-ECO-2) and the one
+  without it stalled after an in-session retry (T-ECO-3). The stage now
+  repairs setup by threshold swaps and hold-buffer removal only, locks
+  unchanged cells and runs a session again when the router stops on a pin
+  without access (MS-4 runs it). Its fast session judges setup at fast
+  only (ET-12, ET-13).
 - The ECO session marks a changed net for the incremental route by taking
   one of its pins off and putting it back, since the route takes only nets
   changed while it is open; the detailed route of the 4,382 nets that ET-6
