@@ -248,8 +248,8 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 # The router otherwise runs to its 64th pass: MS-4's slow session stood at
 # 1,813 violations after its first pass, 57 after its fourth, 42 after its
-# seventh and 36 after its sixteenth, about 1.5 minutes a pass from the
-# fourth on (T-ECO-4).
+# seventh, 40 after its twelfth and 36 after its seventeenth, about 1.5
+# minutes a pass from the fourth on (T-ECO-4).
 lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
 
 eco_route $route_args $pin_file

@@ -45,16 +45,17 @@ Every miss is in `signoff/pending` with its figure and cause; records:
 runs/top_closure.rst (section 21 for this pass), runs/slice_budgets.rst,
 runs/north_stage.rst.
 
-<img src="runs/cre_top_route_ms2.png" width="720" alt="cre_top after routing and its ECO">
+<img src="runs/cre_top_route_ms3.png" width="720" alt="cre_top after routing and its final stage">
 
-*The staged top after its detailed route and ECO (build MS-2, run T-FIN-3;
-M2 to M6, drawn by `make pictures`): the eight slices in two rows, the top
-logic in the south band.*
+*The staged top that T-SO-9 signed off: build MS-3's detailed route with
+the final stage and no ECO (run T-FIN-4; M2 to M6, drawn by `make
+pictures`): the eight slices in two rows, the top logic in the south
+band.*
 
-<img src="runs/cre_top_m7_ms2.png" width="720" alt="cre_top M7 signal wires">
+<img src="runs/cre_top_m7_ms3.png" width="720" alt="cre_top M7 signal wires">
 
 *The same top's M7 signal wires (red; clock in blue; supply straps left
-out): 1,038 nets with 44,264 um of M7, most of them crossing the south
+out): 1,042 nets with 45,668 um of M7, most of them crossing the south
 row beside the column gaps.*
 
 <img src="runs/cre_top_ir_vdd.png" width="560" alt="cre_top static drop on VDD at 1.25 times peak">
@@ -270,8 +271,17 @@ routed again. The fast session's hold repair still costs slow setup on
 the contribution ports (-25.6 to -37.3 ps at slow, ET-12, ET-13): the
 ports sit between slow setup and fast hold because 5% derates on about
 700 ps of unshared clock tree cost about 84 ps on each side. MS-4 (`make
-signoff` on c7c2394 in the same build) is running that ECO: the slow
-session recorded the same pin without access, ran again and routed.
+signoff` on c7c2394 in the same build) ran that ECO (T-ECO-4): the slow
+session changed 418 nets, was stopped by the router on the same pin
+without access, recorded it and ran again, and its second route went
+from 1,813 violations after the first pass to 57 after the fourth and
+36 after the seventeenth (MS-3's route itself has 44), at 1.5 minutes a
+pass and up to 64 passes. It was stopped there for time: the ECO's route
+now ends after 16 passes (commit 96ada08). Since the top's synthesis
+changed (`-nofsm`), MS-5 (`make signoff ROUTE_GATE=0` on 96ada08 in the
+same build, slice stages reused) builds the top again from synthesis; it
+was started at 21:41 UTC and takes longer than this session has left, so
+its completed stages stay stamped for the next.
 
 The drain's lane input registers, which held 378 of MS-2's 456 failing
 endpoints, are clock-gated by the fetch on branch `drain-gate`. That
@@ -315,8 +325,9 @@ Open:
   output setup (-15.0 ps), hold in func (-26.4 ps at FF) and shift
   (-55.5 ps at FF), clk port-register skew, the TAP's clock slew at TT,
   slew on 209 pins and the die-area goal, and fails routing, rtl, levels
-  and the record. MS-4 runs the new ECO stage and then `make signoff` on
-  the same route; its figures are not yet in.
+  and the record. The new ECO stage's slow session converged on MS-3's
+  route (T-ECO-4, stopped in its eighteenth pass for time); no ECO stage
+  has yet ended on a top.
 - MS-3's detailed route left 44 violations (MS-2's 8), all at the edges
   of slices 2, 4 and 6; sign-off's routing check finds the same 44
   (T-SO-9).
@@ -466,8 +477,11 @@ are not yet mended:
   without it stalled after an in-session retry (T-ECO-3). The stage now
   repairs setup by threshold swaps and hold-buffer removal only, locks
   unchanged cells and runs a session again when the router stops on a pin
-  without access (MS-4 runs it). Its fast session judges setup at fast
-  only (ET-12, ET-13).
+  without access; its slow session then converged (T-ECO-4), and its
+  fast session has not been run with a route. The fast session judges
+  setup at fast only (ET-12, ET-13).
+- A stage's key does not hold the make variables given on the command
+  line, such as ROUTE_GATE=0, with which MS-3 and MS-5 were built.
 - The ECO session marks a changed net for the incremental route by taking
   one of its pins off and putting it back, since the route takes only nets
   changed while it is open; the detailed route of the 4,382 nets that ET-6
