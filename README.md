@@ -218,7 +218,8 @@ passed on commits 5b454cf (CI-17, 22.3 minutes beside the layout runs)
 and 55638d0 (CI-18, 20.6 minutes), on cdfcf56 (CI-21, 23.6 minutes
 beside a layout trial), on 09244b7 (CI-22, 21.7 minutes) and on cf7e6a2
 (CI-23, 19.7 minutes, with Yosys on one thread) and on b052549 (CI-24,
-18.9 minutes, after the ECO's new steps and the top's `-nofsm`).
+18.9 minutes, after the ECO's new steps and the top's `-nofsm`); later
+commits change records and this file only.
 
 The top's ECO stage timed the nets that its repair changed without any
 wire, since no estimate source was set after the extraction was read:
