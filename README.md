@@ -329,9 +329,14 @@ Open:
   and the record. The new ECO stage's slow session converged on MS-3's
   route (T-ECO-4, stopped in its eighteenth pass for time); no ECO stage
   has yet ended on a top.
-- MS-3's detailed route left 44 violations (MS-2's 8), all at the edges
-  of slices 2, 4 and 6; sign-off's routing check finds the same 44
-  (T-SO-9).
+- MS-3's detailed route left 44 violations (MS-2's 8), which sign-off's
+  routing check finds too (T-SO-9): vias on the tracks nearest the
+  obstructions of slices 2, 4 and 6 at their west edges, in the 1.08 um
+  strip inside the slices' outlines that the global route's narrowing of
+  the gaps leaves at full capacity (EDGE-1, runs/top_closure.rst, section
+  22). Branch `gap-obs` narrows the gaps from obstruction to obstruction;
+  it is not yet judged on a global route of the whole top, and merging it
+  builds the top again.
 - The top's netlist in MS-3 and MS-4 was synthesized with FSM recoding:
   the register port's `write_step` is one-hot there and sign-off's rtl
   check cannot match 75 of the register block's registers to the RTL
