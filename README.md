@@ -473,7 +473,8 @@ are not yet mended:
   stamped before the Makefile pinned it (build b11's slice, MS-3's top) are
   reused although their synthesis ran on the machine's pool. The top's are
   built again anyway since its synthesis options changed (`-nofsm`); the
-  slice's netlist is judged by the slice's own rtl check in `make signoff`.
+  slice's final netlist of build b11 passes sign-off's rtl check
+  (S-RTL-2).
 - The ECO session's clock arrival procedure (flow/top_eco/clock_fix.tcl)
   has the shape of the one in flow/cre_top/clock_balance.tcl, since that
   file runs the tree's balance when it is sourced and is among the top's
