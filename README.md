@@ -282,7 +282,14 @@ now ends after 16 passes (commit 96ada08). Since the top's synthesis
 changed (`-nofsm`), MS-5 (`make signoff ROUTE_GATE=0` on 96ada08 in the
 same build, slice stages reused) builds the top again from synthesis; it
 was started at 21:41 UTC and takes longer than this session has left, so
-its completed stages stay stamped for the next.
+its completed stages stay stamped for the next. Its tree reads -80.7 ps
+at slow (T-CTS-16, against +0.01 ps in MS-3) and its global route
+-117.7 ps over 587 endpoints after the setup session (T-GR-17, against
+-39.7 ps over 58): with only two small state registers changed, the
+drain's output paths to `res_payload` moved by about 80 ps with the
+placement. The same tree routed globally with branch `gap-obs`'s
+narrowing read -111.0 ps over 380 endpoints with no overflow and 27% more
+M7 demand (GC-4).
 
 The drain's lane input registers, which held 378 of MS-2's 456 failing
 endpoints, are clock-gated by the fetch on branch `drain-gate`. That
@@ -335,8 +342,13 @@ Open:
   strip inside the slices' outlines that the global route's narrowing of
   the gaps leaves at full capacity (EDGE-1, runs/top_closure.rst, section
   22). Branch `gap-obs` narrows the gaps from obstruction to obstruction;
-  it is not yet judged on a global route of the whole top, and merging it
-  builds the top again.
+  on MS-5's tree its global route has no overflow and setup no worse
+  (GC-4), but its detailed route has not been run, and merging it builds
+  the top again from synthesis.
+- The drain's output paths to `res_payload` (read select to port, 65% of
+  the period outside) vary by about 80 ps with the placement: -39.7 ps at
+  MS-3's global route, -117.7 ps at MS-5's, with nearly the same netlist
+  (T-GR-16, T-GR-17).
 - The top's netlist in MS-3 and MS-4 was synthesized with FSM recoding:
   the register port's `write_step` is one-hot there and sign-off's rtl
   check cannot match 75 of the register block's registers to the RTL
