@@ -37,13 +37,17 @@ rtl check, since synthesis had recoded the register port's state register
 one-hot (the top is now synthesized with `-nofsm`, which passes it:
 SYN-2); levels, since build b11's slice has no sign-off run of its own;
 and the record. The ECO stage that is to mend the hold, clock and slew
-misses did not converge on that route (T-ECO-3); its new form (threshold
-swaps for setup, unchanged cells locked, a rerun on pins without access)
-is running as `make signoff` in the same build (MS-4, commit c7c2394).
-The unstaged top's last whole run (T-SO-7) had missed setup by 519.5 ps.
-Every miss is in `signoff/pending` with its figure and cause; records:
-runs/top_closure.rst (section 21 for this pass), runs/slice_budgets.rst,
-runs/north_stage.rst.
+misses did not converge on that route (T-ECO-3); in its new form
+(threshold swaps for setup, unchanged cells locked, a rerun on pins
+without access) its slow session converged on the same route (T-ECO-4),
+and no ECO stage has yet ended on a top. The top is being built again
+with `-nofsm` (MS-5); the unstaged top's last whole run (T-SO-7) had
+missed setup by 519.5 ps.
+The slack, clock, electrical and die-area misses are listed in
+`signoff/pending` with their figures and causes, so sign-off reports them
+as open; routing, rtl, levels and the record have no such row and fail.
+Records: runs/top_closure.rst (sections 21 and 22 for this pass),
+runs/slice_budgets.rst, runs/north_stage.rst.
 
 <img src="runs/cre_top_route_ms3.png" width="720" alt="cre_top after routing and its final stage">
 
