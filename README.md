@@ -273,9 +273,11 @@ ones are legalized (nets to route again 1,379 to 418 at slow and 2,985
 to 801 at fast); and a session that the router stops on a pin without
 access records it, fails, and is run again by make with that pin's net
 routed again. The fast session's hold repair still costs slow setup on
-the contribution ports (-25.6 to -37.3 ps at slow, ET-12, ET-13): the
-ports sit between slow setup and fast hold because 5% derates on about
-700 ps of unshared clock tree cost about 84 ps on each side. MS-4 (`make
+the contribution ports (-25.6 to -37.3 ps at slow, ET-12, ET-13): on an
+input port the budget's reference pin counts late for setup and early for
+hold, so 5% derates on the clock tree it shares with no capture register
+cost about 56 ps of setup (`res_ready` into a read select) and about
+84 ps of hold (`res_ready` into `res_valid`) at slow (ET-10). MS-4 (`make
 signoff` on c7c2394 in the same build) ran that ECO (T-ECO-4): the slow
 session changed 418 nets, was stopped by the router on the same pin
 without access, recorded it and ran again, and its second route went
@@ -362,8 +364,18 @@ Open:
 - The ECO's fast session repairs hold at fast alone and costs slow setup
   on the contribution ports (ET-12, ET-13); with both corners loaded the
   register clock's latency mixes and hold reads -285.9 ps (ET-14). The
-  ports are squeezed by the clock's depth (5% derates on about 700 ps of
-  unshared tree, about 84 ps on each side).
+  input ports are squeezed by the clock's depth: 5% derates on the tree
+  between the budget's reference pin and a capture register cost about
+  56 ps of setup and 84 ps of hold at slow (ET-10). On the output ports
+  the clock's derates cancel and the data path's 5% costs about 20 ps
+  (RP-1a).
+- The results buffer's output muxes are placed on their entry flops,
+  beside the drain's data and up to 146 um from their pins, and each read
+  select lands where the placer leaves it, so which group of `res_payload`
+  misses is placement noise (RP-1a, RP-1b; runs/top_closure.rst, section
+  23). A placement region for the results buffer under the `res_*` pins
+  took a scratch copy of MS-5's tree from -80.7 ps to -4.8 ps on those
+  ports (RP-4, with artefacts of its own); it is not in the flow.
 - On MS-3's global route the last setup misses are the drain's read
   selects, which capture `res_ready`, and `res_payload` (-39.7 ps): three
   hold buffers sit on the `res_ready` input ahead of all 68 selects
