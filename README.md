@@ -46,7 +46,7 @@ missed setup by 519.5 ps.
 The slack, clock, electrical and die-area misses are listed in
 `signoff/pending` with their figures and causes, so sign-off reports them
 as open; routing, rtl, levels and the record have no such row and fail.
-Records: runs/top_closure.rst (sections 21 and 22 for this pass),
+Records: runs/top_closure.rst (sections 21 to 23 for this pass),
 runs/slice_budgets.rst, runs/north_stage.rst.
 
 <img src="runs/cre_top_route_ms3.png" width="720" alt="cre_top after routing and its final stage">
