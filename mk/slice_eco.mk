@@ -3,13 +3,14 @@
 # -----------------------------------------------------------------------------
 .PHONY: slice-grid-stage slice-eco-stage
 
-# As slice-grid (mk/flow.mk), with the nets that the strap session's route
-# leaves in violation routed again (flow/eco/grid_reroute.tcl).
+# As slice-grid (mk/flow.mk), from the route before the fill cells, which
+# are placed at the session's end, and with the nets that the strap
+# session's route leaves in violation routed again (flow/eco/grid_reroute.tcl).
 GRID_REROUTE_ROUNDS ?= 3
 
 slice-grid-stage:
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/grid_reroute.tcl RUN_LOG_NAME_STEM=5_3_grid \
-	    GRID_INPUT=5_3_fillcell.odb GRID_STRAPS=$(CURDIR)/flow/cre_slice/macro_straps.tcl GRID_OUTPUT=5_3_grid.odb \
+	    GRID_INPUT=5_2_route.odb GRID_STRAPS=$(CURDIR)/flow/cre_slice/macro_straps.tcl GRID_OUTPUT=5_3_grid.odb \
 	    GRID_COMMON_DIR=$(CURDIR)/flow/common GRID_REROUTE_ROUNDS=$(GRID_REROUTE_ROUNDS)
 
 # As slice-eco (mk/flow.mk), from the grid stage's database without running

@@ -1,15 +1,21 @@
 # -----------------------------------------------------------------------------
-# grid_reroute.tcl  Macro straps with the violating nets routed again
+# grid_reroute.tcl  Macro straps before the fill, violating nets rerouted
 # -----------------------------------------------------------------------------
 # The strap session (flow/common/eco_grid.tcl) routes only the nets that its
-# new straps cut. In build b12 its detailed route ended with 16 spacing
-# violations on the slice's top clock nets at the input pins of their
-# BUFx12 buffers (M1 and M2 against the rails), none of them on the eight
-# nets it had cut, and held that count for 60 passes (FLW-0962). Here the
-# detailed route of that session goes on, while violations are left, by
-# taking every net named in its report off and routing those again from a
-# global route; from the second such round the nets also lose their
-# non-default rule, whose wider spacing the clock nets missed.
+# new straps cut. In build b12, started on the filled database, its detailed
+# route ended with 16 spacing violations on the slice's top clock nets at
+# the input pins of their BUFx12 buffers (M1 and M2 against the rails),
+# none of them on the eight nets it had cut, and held that count for 60
+# passes (FLW-0962). Taking those nets off and routing them again, with and
+# without their non-default rule, gave the same 16 shapes at the same
+# places each time, so the route's pin access in that session is taken to
+# be the cause: the session now starts from the route before the fill
+# cells, as the main route did, and places the fill cells at its end.
+#
+# While violations are left, the session still takes every net named in
+# the route's report off and routes it again from a global route, up to
+# GRID_REROUTE_ROUNDS times, the nets losing their non-default rule from
+# the second round.
 rename detailed_route ::grid_route_once
 
 proc detailed_route {args} {
@@ -50,3 +56,10 @@ proc detailed_route {args} {
 }
 
 source [file join $::env(GRID_COMMON_DIR) eco_grid.tcl]
+
+# -----------------------------------------------------------------------------
+# Fill cells
+# -----------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/$::env(GRID_OUTPUT)
