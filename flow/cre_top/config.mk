@@ -101,6 +101,12 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # -----------------------------------------------------------------------------
 export PLACE_DENSITY                 = 0.60
+# The results buffer is placed in a region under the results pins, above a
+# strip of 8 rows left for the port buffers (results_region.tcl).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_FLOW)/results_region.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(TOP_FLOW)/results_region.tcl
+export RESULTS_REGION_DENSITY        = 0.50
+export RESULTS_REGION_FOOT_ROWS      = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(TOP_FLOW)/pins.tcl
 export IO_PLACER_H                   = M4 M6

@@ -36,14 +36,48 @@ set_routing_layers -clock M5-M7
 # south edge), but a repair buffer that legalization puts back in a gap
 # needs a track there: with no capacity at all the incremental route after
 # the route's slew repair stopped on one such net (GRT-0232, trial GC-1).
+#
+# The narrowing runs from obstruction to obstruction on M2 to M6, not from
+# outline to outline: the slice's obstructions stop 1.08 um inside its
+# outline, and the strip between kept its whole capacity. The north row's
+# nets climbed there beside the west edges of slices 2, 4 and 6, and the
+# detailed route left 44 vias within 88 nm of those obstructions (run
+# EDGE-1 on MS-3's route). Narrowed from obstruction to obstruction, the
+# global route of MS-5's tree put the crossings on M7 (M7 demand 92,715 to
+# 117,909) with no overflow and setup no worse (run GC-4).
+proc ::slice_obstruction_span {inst layers} {
+    set master [$inst getMaster]
+    set low  {}
+    set high {}
+    foreach obs [$master getObstructions] {
+        set layer [$obs getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ni $layers} continue
+        set low  [expr {$low eq "" ? [$obs xMin] : min($low, [$obs xMin])}]
+        set high [expr {$high eq "" ? [$obs xMax] : max($high, [$obs xMax])}]
+    }
+    if {$low eq ""} {
+        utl::error FLW 943 "Slice [$inst getName] has no obstruction on $layers."
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 MX}} {
+        return [list [expr {[$box xMin] + $low}] [expr {[$box xMin] + $high}]]
+    } elseif {[$inst getOrient] in {MY R180}} {
+        set width [$master getWidth]
+        return [list [expr {[$box xMin] + $width - $high}] [expr {[$box xMin] + $width - $low}]]
+    }
+    utl::error FLW 944 "Slice [$inst getName] has orientation [$inst getOrient]."
+}
+
 proc ::narrow_south_gaps {} {
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set boxes {}
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set layers {M2 M3 M4 M5 M6}
+    set boxes  {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "cre_slice"} continue
         set box [$inst getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lassign [slice_obstruction_span $inst $layers] west east
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $west $east]
     }
     if {[llength $boxes] != 8} {
         utl::error FLW 986 "Expected eight slices, found [llength $boxes]."
@@ -63,9 +97,9 @@ proc ::narrow_south_gaps {} {
     set y2 [expr {double($top) / $dbu - 1.0}]
     set gaps 0
     for {set i 0} {$i < [llength $row] - 1} {incr i} {
-        set x1 [expr {double([lindex $row $i 2]) / $dbu}]
-        set x2 [expr {double([lindex $row [expr {$i + 1}] 0]) / $dbu}]
-        foreach layer {M2 M3 M4 M5 M6} {
+        set x1 [expr {double([lindex $row $i 5]) / $dbu}]
+        set x2 [expr {double([lindex $row [expr {$i + 1}] 4]) / $dbu}]
+        foreach layer $layers {
             set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer $layer -adjustment 0.9
         }
         puts [format "Gap narrowed below M7: %.3f %.3f %.3f %.3f um" $x1 $y1 $x2 $y2]
