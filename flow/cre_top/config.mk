@@ -101,9 +101,9 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # -----------------------------------------------------------------------------
 export PLACE_DENSITY                 = 0.60
-# The results buffer is placed in a region under the results pins, above a
-# strip of 8 rows left for the port buffers (results_region.tcl).
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_FLOW)/results_region.tcl
+# The results buffer is set under the results pins for the global placement,
+# above a strip of 8 rows left for the port buffers (results_region.tcl), and
+# freed after it (results_release.tcl).
 export PRE_GLOBAL_PLACE_TCL          = $(TOP_FLOW)/results_region.tcl
 export RESULTS_REGION_DENSITY        = 0.50
 export RESULTS_REGION_FOOT_ROWS      = 8
@@ -111,7 +111,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(TOP_FLOW)/pins.tcl
 export IO_PLACER_H                   = M4 M6
 export IO_PLACER_V                   = M5 M7
-export POST_GLOBAL_PLACE_TCL         = $(COMMON_FLOW)/place_checks.tcl
+export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW)/results_release.tcl
 # The flow SDC's case analysis on test_mode keeps the resizer off its net and
 # the scan outputs; the resize step lifts it (test_mode.tcl).
 export PRE_RESIZE_TCL                = $(TOP_FLOW)/test_mode.tcl

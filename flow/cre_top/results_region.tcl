@@ -1,43 +1,33 @@
 # -----------------------------------------------------------------------------
-# results_region.tcl  The results buffer held under the results pins
+# results_region.tcl  Results buffer placed under the results pins
 # -----------------------------------------------------------------------------
 # The drain's results buffer (two entries of 544 bits, read through AND-OR
 # multiplexers by one-hot selects) drives res_header, res_payload and
-# res_valid (545 ports, 15 of res_header's bits tied low), whose pins lie at the die's south edge within 60 um of its
-# centre (pins.tcl). Left to itself the placer puts each 16-bit group's
-# multiplexers at the median of its entry flops, which follow the lanes
-# across about 200 to 545 um, up to 146 um from the group's pins, and each
-# read select lands where it is left; the output paths then swung by about
-# 80 ps from one placement to the next (runs RP-1a and RP-1b). A scratch
-# move of each group's multiplexers, entries and selects under its pins
-# took those ports from -80.7 to -4.8 ps on MS-5's tree (run RP-4).
+# res_valid (545 ports, 15 of res_header's bits tied low), whose pins lie at
+# the die's south edge within 60 um of its centre (pins.tcl). Left to
+# itself the placer puts each 16-bit group's multiplexers at the median of
+# its entry flops, which follow the lanes across about 200 to 545 um, up to
+# 146 um from the group's pins, and each read select lands where it is
+# left; the output paths then swung by about 80 ps from one placement to
+# the next (runs RP-1a and RP-1b). A scratch move of each group's
+# multiplexers, entries and selects under its pins took those ports from
+# -80.7 to -4.8 ps on MS-5's tree (run RP-4).
 #
-# Here the buffer becomes a placement group with a region under the pins,
-# from the pin window's west end to its east end and from a strip left for
-# the port buffers up to the height that the members fill at
-# RESULTS_REGION_DENSITY, under the placement density so that the global
-# placer can spread them. The placers treat such a region as a fence: the
-# members stay inside it and other cells stay out (a trial on the flow's
-# own small example, gcd: 32 members inside, no other cell inside, after
-# detailed placement). On the top's synthesized netlist of the change's
-# commit, read by a script of the trial, the fan-in below found 1,805 cells
-# (1,127 flops: 1,058 entry bits, 68 selects, res_valid) at depth 2 at most,
-# and 1,127 single-load data-input drivers.
+# Before the global placement that follows pin placement, the buffer's
+# cells are set in rows under the pins, ordered by the mean position of the
+# pins that each one reaches, and held FIRM, so that the placer puts the
+# rest of the design round them; results_release.tcl frees them again after
+# it, for the resizer and the legalizer. A placement region would do the
+# same, but the global placer counted 12,440 um2 of row gaps into a region
+# of 1,199 um2 here and diverged (trial TV-1).
 #
 # Members, found from the netlist rather than by name: every cell in the
 # combinational fan-in of each results output port back to and including
 # the flops that launch it (entries, read selects, res_valid), and for each
 # such flop the cell driving its D pin where that cell drives nothing else
-# (the entries' load-enable multiplexers, the selects' toggles). The script
-# runs before the first global placement and again before the second; the
-# second finds the region in the database and leaves it.
+# (the entries' load-enable logic, the selects' toggles).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-
-if {[$block findRegion results_buffer] ne "NULL"} {
-    puts "Results region: kept from the previous step"
-    return
-}
 
 proc ::results_is_flop {inst} {
     return [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]
@@ -55,46 +45,65 @@ proc ::results_driver {net} {
     return NULL
 }
 
-# Fan-in from the results outputs, through combinational cells, to flops
+# -----------------------------------------------------------------------------
+# Members and the pins each one reaches
+# -----------------------------------------------------------------------------
+set reach   [dict create]
 set members [dict create]
 set flops   {}
-set ports   0
-set stack   {}
+set ports 0
 foreach bterm [$block getBTerms] {
     if {![regexp {^(res_valid|res_header|res_payload)(\[|$)} [$bterm getName]]} continue
     incr ports
-    lappend stack [list [results_driver [$bterm getNet]] 0]
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set stack [list [list [results_driver [$bterm getNet]] 0]]
+    set seen  [dict create]
+    while {[llength $stack]} {
+        lassign [lindex $stack end] inst depth
+        set stack [lrange $stack 0 end-1]
+        if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} continue
+        if {[[$inst getMaster] isBlock]} continue
+        if {$depth > 8} {
+            utl::error FLW 946 "Results region: the fan-in of [$bterm getName] is deeper than 8 cells at [$inst getName]."
+        }
+        dict set seen [$inst getName] 1
+        if {![dict exists $reach [$inst getName]]} {
+            dict set members [$inst getName] $inst
+            if {[results_is_flop $inst]} {
+                lappend flops $inst
+            }
+        }
+        dict lappend reach [$inst getName] $pin_x
+        if {[results_is_flop $inst]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lappend stack [list [results_driver [$iterm getNet]] [expr {$depth + 1}]]
+        }
+    }
 }
 if {$ports != 1 + 32 + 512} {
     utl::error FLW 945 "Results region: expected 545 results output ports, found $ports."
 }
-while {[llength $stack]} {
-    lassign [lindex $stack end] inst depth
-    set stack [lrange $stack 0 end-1]
-    if {$inst eq "NULL" || [dict exists $members [$inst getName]]} continue
-    if {[[$inst getMaster] isBlock]} continue
-    if {$depth > 8} {
-        utl::error FLW 946 "Results region: the fan-in of the results ports is deeper than 8 cells at [$inst getName]."
+
+set targets [dict create]
+dict for {name xs} $reach {
+    set inst [dict get $members $name]
+    set total 0.0
+    foreach x $xs {
+        set total [expr {$total + $x}]
     }
-    dict set members [$inst getName] $inst
-    if {[results_is_flop $inst]} {
-        lappend flops $inst
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lappend stack [list [results_driver [$iterm getNet]] [expr {$depth + 1}]]
-    }
+    dict set targets $name [list $inst [expr {$total / [llength $xs]}]]
 }
 
-# Single-load drivers of the flops' data inputs
+# Single-load drivers of the flops' data inputs, at their flop's position
 set feeders 0
 foreach flop $flops {
     set pin [$flop findITerm D]
     if {$pin eq "NULL"} continue
     set net [$pin getNet]
     set driver [results_driver $net]
-    if {$driver eq "NULL" || [dict exists $members [$driver getName]]} continue
+    if {$driver eq "NULL" || [dict exists $targets [$driver getName]]} continue
     if {[[$driver getMaster] isBlock] || [results_is_flop $driver]} continue
     set sinks 0
     foreach iterm [$net getITerms] {
@@ -103,50 +112,85 @@ foreach flop $flops {
         }
     }
     if {$sinks != 1 || [llength [$net getBTerms]]} continue
-    dict set members [$driver getName] $driver
+    dict set targets [$driver getName] [list $driver [lindex [dict get $targets [$flop getName]] 1]]
     incr feeders
 }
 
-set area 0.0
-dict for {name inst} $members {
-    set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+# -----------------------------------------------------------------------------
+# Rows under the pin window
+# -----------------------------------------------------------------------------
+set row_site [[lindex [$block getRows] 0] getSite]
+set row_h    [$row_site getHeight]
+set site_w   [$row_site getWidth]
+set die      [$block getDieArea]
+set core     [$block getCoreArea]
+set centre   [expr {([$die xMin] + [$die xMax]) / 2}]
+set x1       [expr {($centre - 60 * $dbu) / $site_w * $site_w}]
+set x2       [expr {($centre + 60 * $dbu) / $site_w * $site_w}]
+set y1       [expr {[$core yMin] + $::env(RESULTS_REGION_FOOT_ROWS) * $row_h}]
+
+set area 0
+dict for {name entry} $targets {
+    set master [[lindex $entry 0] getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+}
+set rows [expr {int(ceil($area / $::env(RESULTS_REGION_DENSITY) / ($x2 - $x1) / $row_h))}]
+set y2   [expr {$y1 + $rows * $row_h}]
+
+set orients [dict create]
+foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {$row_y >= $y1 && $row_y < $y2} {
+        dict set orients $row_y [$row getOrient]
+    }
+}
+if {[dict size $orients] != $rows} {
+    utl::error FLW 947 "Results region: found [dict size $orients] rows of the $rows needed under the pins."
 }
 
-# Region: the pin window of pins.tcl, above a strip for the port buffers
-set die     [$block getDieArea]
-set core    [$block getCoreArea]
-set centre  [expr {double([$die xMin] + [$die xMax]) / 2 / $dbu}]
-set row     [[lindex [$block getRows] 0] getSite]
-set row_h   [expr {double([$row getHeight]) / $dbu}]
-set site_w  [expr {double([$row getWidth]) / $dbu}]
-set density $::env(RESULTS_REGION_DENSITY)
-set x1      [expr {round(($centre - 60.0) / $site_w) * $site_w}]
-set x2      [expr {round(($centre + 60.0) / $site_w) * $site_w}]
-set y1      [expr {double([$core yMin]) / $dbu + $::env(RESULTS_REGION_FOOT_ROWS) * $row_h}]
-set rows    [expr {int(ceil($area / $density / ($x2 - $x1) / $row_h))}]
-set y2      [expr {$y1 + $rows * $row_h}]
-
-set lowest 1e9
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set lowest [expr {min($lowest, double([[$inst getBBox] yMin]) / $dbu)}]
+# Columns of one cell a row, in order of target, spread over the window
+set order {}
+dict for {name entry} $targets {
+    lappend order [list [lindex $entry 1] $name [lindex $entry 0]]
 }
-if {$y2 > $lowest - 2.0} {
-    utl::error FLW 947 [format "Results region: its top edge %.3f um reaches the lowest block at %.3f um." $y2 $lowest]
+set order [lsort -real -index 0 [lsort -index 1 $order]]
+set columns {}
+for {set first 0} {$first < [llength $order]} {incr first $rows} {
+    set column [lrange $order $first [expr {$first + $rows - 1}]]
+    set width 0
+    foreach entry $column {
+        set width [expr {max($width, [[[lindex $entry 2] getMaster] getWidth])}]
+    }
+    lappend columns [list $width $column]
 }
-
-set region [odb::dbRegion_create $block results_buffer]
-odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
-set group [odb::dbGroup_create $region results_buffer]
-dict for {name inst} $members {
-    $group addInst $inst
+set used 0
+foreach column $columns {
+    set used [expr {$used + [lindex $column 0]}]
+}
+set spare [expr {($x2 - $x1 - $used) / [llength $columns] / $site_w * $site_w}]
+if {$spare < 0} {
+    utl::error FLW 948 "Results region: its cells need [expr {double($used) / $dbu}] um of columns in [expr {double($x2 - $x1) / $dbu}] um."
 }
 
-set summary [format "Results region: %d cells (%d flops, %d data-input drivers) of %.1f um2 from %d ports, in %.3f %.3f %.3f %.3f um (%d rows) at %.0f%%" \
-    [dict size $members] [llength $flops] $feeders $area $ports $x1 $y1 $x2 $y2 $rows \
-    [expr {100.0 * $area / (($x2 - $x1) * ($y2 - $y1))}]]
+set x $x1
+foreach column $columns {
+    lassign $column width cells
+    set y $y1
+    foreach entry $cells {
+        set inst [lindex $entry 2]
+        $inst setOrient [dict get $orients $y]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        odb::dbBoolProperty_create $inst results_buffer 1
+        set y [expr {$y + $row_h}]
+    }
+    set x [expr {$x + $width + $spare}]
+}
+
+set summary [format "Results buffer: %d cells (%d flops, %d data-input drivers) of %.1f um2 from %d ports, held in %.3f %.3f %.3f %.3f um (%d rows, %d columns) at %.0f%%" \
+    [dict size $targets] [llength $flops] $feeders [expr {$area / $dbu / $dbu}] $ports \
+    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}] \
+    $rows [llength $columns] [expr {100.0 * $area / (double($x2 - $x1) * ($y2 - $y1))}]]
 puts $summary
 set report [open $::env(REPORTS_DIR)/results_region.txt w]
 puts $report $summary
