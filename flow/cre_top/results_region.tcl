@@ -181,11 +181,33 @@ foreach column $columns {
         $inst setOrient [dict get $orients $y]
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
-        odb::dbBoolProperty_create $inst results_buffer 1
+        odb::dbBoolProperty_create $inst held_for_placement 1
         set y [expr {$y + $row_h}]
     }
     set x [expr {$x + $width + $spare}]
 }
+
+# -----------------------------------------------------------------------------
+# Clock multiplexer beside the clock pin
+# -----------------------------------------------------------------------------
+# The clock pin lies in the same window, and with the rows above it taken
+# the placer put the multiplexer 255 um west of it (trial TV-2, at 42.0 um
+# against the pin's 297.2 um). The tree's repair then buffered the port's
+# net, and the global route's repair, which frees the port's one load to
+# buffer test_mode's net into the multiplexer, freed that buffer instead and
+# stopped (RSZ-3006). The multiplexer is held in the lowest row at the pin.
+set clock_port [$block findBTerm clk]
+set clock_loads [[$clock_port getNet] getITerms]
+if {[llength $clock_loads] != 1} {
+    utl::error FLW 954 "Results region: the clock port drives [llength $clock_loads] pins, not one multiplexer."
+}
+set clock_mux [[lindex $clock_loads 0] getInst]
+set box [$clock_port getBBox]
+set lowest_row [lindex [lsort -integer -index 1 [lmap row [$block getRows] {list $row [lindex [$row getOrigin] 1]}]] 0 0]
+$clock_mux setOrient [$lowest_row getOrient]
+$clock_mux setLocation [expr {([$box xMin] + [$box xMax]) / 2 / $site_w * $site_w}] [lindex [$lowest_row getOrigin] 1]
+$clock_mux setPlacementStatus FIRM
+odb::dbBoolProperty_create $clock_mux held_for_placement 1
 
 set summary [format "Results buffer: %d cells (%d flops, %d data-input drivers) of %.1f um2 from %d ports, held in %.3f %.3f %.3f %.3f um (%d rows, %d columns) at %.0f%%" \
     [dict size $targets] [llength $flops] $feeders [expr {$area / $dbu / $dbu}] $ports \
