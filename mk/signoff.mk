@@ -57,7 +57,7 @@ signoff:
 # only when its key has changed (scripts/stage.py): the content of its input
 # paths, its command, the thread count, the tools' versions and the key of the
 # stage before it. A stage that is reused is listed in the times file as such.
-BUILD_STAGES := slice-synth slice-floorplan slice-place slice-cts slice-route slice-grid-stage slice-eco-stage slice-views \
+BUILD_STAGES := slice-synth slice-floorplan slice-place slice-cts slice-route slice-grid slice-eco-stage slice-views \
                 slice-sources top-synth top-floorplan top-place top-cts top-route top-eco top-finish
 STAGE_STAMPS       ?= $(FLOW_BUILD)/stages
 # The slice's stages read its own RTL folders, so that a change to the top's
@@ -83,7 +83,7 @@ signoff-build:
 	$(PYTHON) scripts/flow_sources.py design.json $(FLOW_SOURCES)/cre_top.json && \
 	previous=; for stage in $(BUILD_STAGES); do \
 	    case $$stage in \
-	        slice-grid-stage|slice-eco-stage) inputs="$(SLICE_STAGE_INPUTS) flow/eco mk/slice_eco.mk"; cores=$(SLICE_CORES);; \
+	        slice-eco-stage) inputs="$(SLICE_STAGE_INPUTS) flow/eco mk/slice_eco.mk"; cores=$(SLICE_CORES);; \
 	        slice-*) inputs="$(SLICE_STAGE_INPUTS)"; cores=$(SLICE_CORES);; \
 	        top-eco) inputs="$(TOP_STAGE_INPUTS) flow/top_eco mk/eco.mk"; cores=$(TOP_CORES);; \
 	        *)       inputs="$(TOP_STAGE_INPUTS)";   cores=$(TOP_CORES);; \
