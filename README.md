@@ -40,13 +40,16 @@ and the record. The ECO stage that is to mend the hold, clock and slew
 misses did not converge on that route (T-ECO-3); in its new form
 (threshold swaps for setup, unchanged cells locked, a rerun on pins
 without access) its slow session converged on the same route (T-ECO-4),
-and no ECO stage has yet ended on a top. The top is being built again
-with `-nofsm` (MS-5); the unstaged top's last whole run (T-SO-7) had
-missed setup by 519.5 ps.
+and no ECO stage has yet ended on a top. The top was being built again
+with `-nofsm` (MS-5), but that build folder did not survive a change of
+machine; the next build (b12) stopped in the slice's grid stage, whose
+route leaves 12 to 16 spacing shapes on the slice's top clock nets
+(S-GRID-1 to S-GRID-4, open). The unstaged top's last whole run (T-SO-7)
+had missed setup by 519.5 ps.
 The slack, clock, electrical and die-area misses are listed in
 `signoff/pending` with their figures and causes, so sign-off reports them
 as open; routing, rtl, levels and the record have no such row and fail.
-Records: runs/top_closure.rst (sections 21 to 23 for this pass),
+Records: runs/top_closure.rst (sections 21 to 24 for this pass),
 runs/slice_budgets.rst, runs/north_stage.rst.
 
 <img src="runs/cre_top_route_ms3.png" width="720" alt="cre_top after routing and its final stage">
@@ -297,6 +300,32 @@ placement. The same tree routed globally with branch `gap-obs`'s
 narrowing read -111.0 ps over 380 endpoints with no overflow and 27% more
 M7 demand (GC-4).
 
+On a new machine, with no build folder left, build b12 (runs/top_closure.rst,
+section 24) rebuilt the slice from synthesis on commit f7dec54. Its grid
+stage, which adds the macro straps and routes again the eight nets that
+they cut, stopped with 16 spacing shapes of the slice's top clock nets
+at the input pins of their BUFx12 buffers (FLW-0962, S-GRID-1). Routing
+those nets again, with and without their non-default rule, starting from
+the route before the fill cells and leaving out the session's own pin
+access each left 12 to 16 on the same nets (S-GRID-2 to S-GRID-4), so
+the stage is back as it was and the slice's build stops there; its cause
+is open. Builds b10 and b11 passed the same stage on the same flow.
+
+Meanwhile the top's flow took two changes, judged on views written from
+b12's routed slice (TV-1 to TV-3). The drain's results buffer (2,946
+cells: entries, read selects, multiplexers and their drivers) is set in
+rows under the results pins and held there through the global placement
+(flow/cre_top/results_region.tcl), since a placement region made the
+global placer diverge (TV-1); with it the tree's repair left -46.8 ps at
+slow over 2 endpoints, none of them a results port, against MS-5's
+-80.7 ps over 24 (TV-2 against T-CTS-16). The column gaps are narrowed
+below M7 from obstruction to obstruction (formerly branch `gap-obs`), and
+TV-2's global route had no overflow. Its route repair then stopped on the
+clock multiplexer, which the placer had put 255 um from the clock pin, so
+the multiplexer is now held at the pin as well (commit b219ad2); TV-3
+repeats the trial with it. Neither change has been through a detailed
+route.
+
 The drain's lane input registers, which held 378 of MS-2's 456 failing
 endpoints, are clock-gated by the fetch on branch `drain-gate`. That
 change is not merged: the top's bench passes on it, but sign-off's mutant
@@ -342,15 +371,18 @@ Open:
   and the record. The new ECO stage's slow session converged on MS-3's
   route (T-ECO-4, stopped in its eighteenth pass for time); no ECO stage
   has yet ended on a top.
+- The slice's grid stage fails in build b12 (S-GRID-1 to S-GRID-4): 12
+  to 16 spacing shapes of its top clock nets at their BUFx12 input pins,
+  which the main route had left clean. Until it passes, no build gets
+  past the slice's route.
 - MS-3's detailed route left 44 violations (MS-2's 8), which sign-off's
   routing check finds too (T-SO-9): vias on the tracks nearest the
   obstructions of slices 2, 4 and 6 at their west edges, in the 1.08 um
   strip inside the slices' outlines that the global route's narrowing of
-  the gaps leaves at full capacity (EDGE-1, runs/top_closure.rst, section
-  22). Branch `gap-obs` narrows the gaps from obstruction to obstruction;
-  on MS-5's tree its global route has no overflow and setup no worse
-  (GC-4), but its detailed route has not been run, and merging it builds
-  the top again from synthesis.
+  the gaps left at full capacity (EDGE-1, runs/top_closure.rst, section
+  22). The gaps are now narrowed from obstruction to obstruction; on
+  MS-5's tree (GC-4) and in TV-2 the global route has no overflow, but no
+  detailed route has been run with it.
 - The drain's output paths to `res_payload` (read select to port, 65% of
   the period outside) vary by about 80 ps with the placement: -39.7 ps at
   MS-3's global route, -117.7 ps at MS-5's, with nearly the same netlist
@@ -369,13 +401,13 @@ Open:
   56 ps of setup and 84 ps of hold at slow (ET-10). On the output ports
   the clock's derates cancel and the data path's 5% costs about 20 ps
   (RP-1a).
-- The results buffer's output muxes are placed on their entry flops,
-  beside the drain's data and up to 146 um from their pins, and each read
-  select lands where the placer leaves it, so which group of `res_payload`
-  misses is placement noise (RP-1a, RP-1b; runs/top_closure.rst, section
-  23). A placement region for the results buffer under the `res_*` pins
-  took a scratch copy of MS-5's tree from -80.7 ps to -4.8 ps on those
-  ports (RP-4, with artefacts of its own); it is not in the flow.
+- The results buffer's output muxes were placed on their entry flops,
+  beside the drain's data and up to 146 um from their pins, so which
+  group of `res_payload` missed was placement noise (RP-1a, RP-1b;
+  runs/top_closure.rst, section 23). The buffer is now held under its
+  pins through the global placement: no results port misses after the
+  tree's repair in TV-2, on the slice's pre-ECO views; it costs 5.6% more
+  wire, and its routed timing has not been read.
 - On MS-3's global route the last setup misses are the drain's read
   selects, which capture `res_ready`, and `res_payload` (-39.7 ps): three
   hold buffers sit on the `res_ready` input ahead of all 68 selects
@@ -422,6 +454,14 @@ Open:
 
 These were found by the bench, the models, the scripts or by reading, and
 are not yet mended:
+- The branches that earlier records name (`gap-obs`, `gc2`, `drain-gate`,
+  `dg-diag` and the south row's return stage) are not in this repository;
+  their records stand, and the gap narrowing of `gap-obs` was written
+  again on main.
+- The results buffer and the clock multiplexer are placed by script for
+  the global placement (results_region.tcl), not by the placer, so they
+  take no part in its timing-driven moves; the legalizer and the later
+  repairs may move them.
 - BIST names the failing macro, not the row or bit. The collar fail bit
   stuck at 0 in a macro without a planted fault survives the mutant draw
   (M-T-4, BF-28).
