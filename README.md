@@ -225,8 +225,11 @@ passed on commits 5b454cf (CI-17, 22.3 minutes beside the layout runs)
 and 55638d0 (CI-18, 20.6 minutes), on cdfcf56 (CI-21, 23.6 minutes
 beside a layout trial), on 09244b7 (CI-22, 21.7 minutes) and on cf7e6a2
 (CI-23, 19.7 minutes, with Yosys on one thread) and on b052549 (CI-24,
-18.9 minutes, after the ECO's new steps and the top's `-nofsm`); later
-commits change records and this file only.
+18.9 minutes, after the ECO's new steps and the top's `-nofsm`), on
+dedfe90 (CI-25, 32.1 minutes beside a slice build) and on 17beae3 (CI-27,
+31.2 minutes beside a top trial), the last change to code. CI-26 on
+dbdbf94 failed when the memory killer took the slice bench's compiler
+while a slice route and a top trial ran beside it.
 
 The top's ECO stage timed the nets that its repair changed without any
 wire, since no estimate source was set after the extraction was read:
