@@ -9,7 +9,7 @@ NUM_CORES  ?= 8
 # command line. DFFHQx4 has no scan twin, so synthesis must not map to it.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish slice-grid slice-eco slice-views slice-sources slice-check slice-check-bad slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish slice-eco slice-views slice-sources slice-check slice-check-bad slice-clean
 
 # -----------------------------------------------------------------------------
 # Slice
@@ -47,24 +47,17 @@ slice-route:
 slice-finish:
 	$(SLICE_ORFS) do-finish do-gds
 
-# Denser supply straps over the macros on the flow's filled route, and the
-# signal nets they cross routed again.
-slice-grid:
-	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_grid.tcl RUN_LOG_NAME_STEM=5_3_grid \
-	    GRID_INPUT=5_3_fillcell.odb GRID_STRAPS=$(CURDIR)/flow/cre_slice/macro_straps.tcl GRID_OUTPUT=5_3_grid.odb
-
-# Timing repair on the routed database. It starts from the route with the
-# macro straps, so it can run again, and writes the route that the final stage
-# reads. The final steps are called without the flow's file dependencies,
+# Timing repair on the routed database. It starts from the filled route, so
+# it can run again, and writes the route that the final stage reads. The final steps are called without the flow's file dependencies,
 # which rebuild placement, clock tree and route (and lose the ECO) whenever an
 # earlier stage's file is newer than the route.
 SLICE_ECO_SETUP_MARGIN ?= 10
 
-slice-eco: slice-grid
+slice-eco:
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_spef.tcl RUN_LOG_NAME_STEM=5_4_extract \
-	    EXTRACT_INPUT=5_3_grid.odb EXTRACT_OUTPUT=5_4_eco_input.spef
+	    EXTRACT_INPUT=5_3_fillcell.odb EXTRACT_OUTPUT=5_4_eco_input.spef
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_INPUT=5_3_grid.odb ECO_SPEF=5_4_eco_input.spef ECO_OUTPUT=5_route.odb \
+	    ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_4_eco_input.spef ECO_OUTPUT=5_route.odb \
 	    ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN)
 	$(SLICE_ORFS) do-finish do-gds
 

@@ -57,7 +57,7 @@ signoff:
 # only when its key has changed (scripts/stage.py): the content of its input
 # paths, its command, the thread count, the tools' versions and the key of the
 # stage before it. A stage that is reused is listed in the times file as such.
-BUILD_STAGES := slice-synth slice-floorplan slice-place slice-cts slice-route slice-grid slice-eco-stage slice-views \
+BUILD_STAGES := slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco-stage slice-views \
                 slice-sources top-synth top-floorplan top-place top-cts top-route top-eco top-finish
 STAGE_STAMPS       ?= $(FLOW_BUILD)/stages
 # The slice's stages read its own RTL folders, so that a change to the top's

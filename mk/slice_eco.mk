@@ -1,14 +1,13 @@
 # -----------------------------------------------------------------------------
 # slice_eco.mk  Slice ECO stage of the build
 # -----------------------------------------------------------------------------
-# As slice-eco (mk/flow.mk), from the grid stage's database without running
-# that stage again, and with the ECO session of flow/eco/eco_no_access.tcl.
+# As slice-eco (mk/flow.mk), with the ECO session of flow/eco/eco_no_access.tcl.
 .PHONY: slice-eco-stage
 
 slice-eco-stage:
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_spef.tcl RUN_LOG_NAME_STEM=5_4_extract \
-	    EXTRACT_INPUT=5_3_grid.odb EXTRACT_OUTPUT=5_4_eco_input.spef
+	    EXTRACT_INPUT=5_3_fillcell.odb EXTRACT_OUTPUT=5_4_eco_input.spef
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco_no_access.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_INPUT=5_3_grid.odb ECO_SPEF=5_4_eco_input.spef ECO_OUTPUT=5_route.odb \
+	    ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_4_eco_input.spef ECO_OUTPUT=5_route.odb \
 	    ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_COMMON_DIR=$(CURDIR)/flow/common
 	$(SLICE_ORFS) do-finish do-gds

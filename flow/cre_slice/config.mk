@@ -69,6 +69,7 @@ export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 
 export PDN_TCL           = $(SLICE_FLOW)/pdn.tcl
+export POST_PDN_TCL      = $(SLICE_FLOW)/macro_straps.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 

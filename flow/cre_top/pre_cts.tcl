@@ -9,8 +9,13 @@ set block [ord::get_db_block]
 # The tree builder reconnects the multiplexer's inputs when it buffers the
 # test clock, which a dont_touch cell refuses (ODB-0370). The flag is lifted
 # for the tree alone and set again in post_cts.tcl, ahead of any repair.
+# Without the flag the tree's net repair moved the multiplexer 100 um off its
+# pin and buffered the port's net, so the later sessions, which find the
+# multiplexer as the port's first load, took a buffer for it. It is held
+# FIRM at the pin instead.
 set ::clock_root [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
 $::clock_root setDoNotTouch 0
+$::clock_root setPlacementStatus FIRM
 
 # -----------------------------------------------------------------------------
 # Slice clock pins
