@@ -46,9 +46,12 @@ machine; the next build (b12) stopped in the slice's grid stage, whose
 route leaves 12 to 16 spacing shapes on the slice's top clock nets
 (S-GRID-1 to S-GRID-4, open). The unstaged top's last whole run (T-SO-7)
 had missed setup by 519.5 ps.
-The slack, clock, electrical and die-area misses are listed in
-`signoff/pending` with their figures and causes, so sign-off reports them
-as open; routing, rtl, levels and the record have no such row and fail.
+Each slack, clock-tree and electrical item that T-SO-9 missed has a row
+of its own in `signoff/pending` (by mode and corner, and by clock for the
+port-register skew), as has the die-area goal, each with its figure and
+cause. Sign-off reports those items as open and fails on any other miss
+of the same checks; routing, rtl, levels and the record have no row and
+fail.
 Records: runs/top_closure.rst (sections 21 to 24 for this pass),
 runs/slice_budgets.rst, runs/north_stage.rst.
 
