@@ -77,13 +77,14 @@ AXI4-Lite protection signals are not present. ``test_mode`` and
 -------------
 
 A beat is accepted at a rising edge of ``clk`` at which ``ctb_valid`` and
-``ctb_ready`` are both high. ``ctb_ready`` comes from a flop and never
-depends on ``ctb_valid`` or the header in the same cycle. It is low while
-the core is in reset, until every slice has cleared its rows after reset
-(section 8), while memory BIST runs (section 7), and while any slice has no
-queue credit. With no same-row stalls and no drain traffic it stays high
-for a stream at one beat per cycle. The credit rules are given in the
-Agena-CRE Specification, section 2.4.
+``ctb_ready`` are both high. ``ctb_valid`` may fall, and the header and
+payload may change, before a beat is taken. ``ctb_ready`` comes from a flop
+and never depends on ``ctb_valid`` or the header in the same cycle. It is
+low while the core is in reset, until every slice has cleared its rows
+after reset (section 8), while memory BIST runs (section 7), and while any
+slice has no queue credit. With no same-row stalls and no drain traffic it
+stays high for a stream at one beat per cycle. The credit rules are given
+in the Agena-CRE Specification, section 2.4.
 
 2.2 Header
 ----------
@@ -199,11 +200,13 @@ sticky bit per job. The states are listed below.
 =====  ==========  ========================================================
 Code   State       Entered when
 =====  ==========  ========================================================
-0      IDLE        reset, or the job's last results beat has left (DONE is
-                   set in the same cycle)
+0      IDLE        reset, or the job's last results beat has left, at the
+                   ``clk`` edge after its handshake (DONE is set at the
+                   same edge)
 1      OPEN        an open is accepted
 2      FINISHED    received reaches expected, queued for the drain
-3      DRAINING    the drain starts on the job
+3      DRAINING    the drain takes the job from the queue, before its first
+                   results beat
 =====  ==========  ========================================================
 
 4.2 Open command
@@ -262,19 +265,19 @@ JOB_OPEN overtaken by a core reset     SLVERR 2'b10  open not decided
 
 RW registers take the bytes whose ``wstrb`` bit is set. BIST_CONTROL and
 JOB_OPEN act only when ``wstrb[0]`` is set, taking every field from
-``wdata`` whatever the other strobes. DONE clears the bits of each byte
-whose strobe is set. A read returns the register as it stood at the
-``clk_reg`` edge after its AR handshake, and a write accepted on the same
-edge as the read is not seen. The B response of every write is given only
-after the write has acted, so a read accepted at or after the B handshake
-sees it. For JOB_OPEN that means after the open has been decided, and
-OPEN_RESULT then holds its outcome. For DONE it means that the bits clear
-at the second ``clk_reg`` edge after the later of the AW and W handshakes,
-which is the first edge at which the B handshake can complete, so a read
-whose AR handshake is at an earlier edge returns them as they stood before
-the write. ``irq`` is a flop on ``clk_reg`` equal to the OR of DONE and
-IRQ_ENABLE bit by bit, and follows them one ``clk_reg`` edge later. It is
-held low while the register reset is asserted (section 8).
+``wdata`` whatever the other strobes. DONE clears the bits written 1 in
+each byte whose strobe is set. A read returns the register as it stood at
+the ``clk_reg`` edge after its AR handshake, and a write accepted on the
+same edge as the read is not seen. The B response of every write is given
+only after the write has acted, so a read accepted at or after the B
+handshake sees it. For JOB_OPEN that means after the open has been decided,
+and OPEN_RESULT then holds its outcome. For DONE it means that the bits
+clear at the second ``clk_reg`` edge after the later of the AW and W
+handshakes, which is the first edge at which the B handshake can complete,
+so a read whose AR handshake is at an earlier edge returns them as they
+stood before the write. ``irq`` is a flop on ``clk_reg`` equal to the OR of
+DONE and IRQ_ENABLE bit by bit, and follows them one ``clk_reg`` edge
+later. It is held low while the register reset is asserted (section 8).
 
 5.2 Register map
 ----------------
@@ -383,9 +386,10 @@ Reset          Minimum length    Seen at the ports
                                  low from assertion, and ``ctb_ready`` from
                                  at most three ``clk`` edges later, until
                                  the slices have cleared their rows, within
-                                 160 ``clk`` cycles of release. ``irq`` falls.
-                                 ``clk_reg``, ``reg_phase`` and the register
-                                 port's own registers carry on.
+                                 160 ``clk`` cycles of release. ``irq``
+                                 falls within seven ``clk`` edges of
+                                 assertion. ``clk_reg``, ``reg_phase`` and
+                                 the register port's own registers carry on.
 ``rst_reg_n``  4 ``clk_reg``     JOB_BASE, JOB_EXPECT, IRQ_ENABLE and the AXI
                cycles            channels clear. The AXI ready and valid
                                  outputs and ``irq`` are low from
@@ -403,10 +407,12 @@ Reset          Minimum length    Seen at the ports
 =============  ================  ==============================================
 
 While both ``rst_n`` and ``rst_reg_n`` are asserted, ``clk_reg`` stops and
-``reg_phase`` is low. ``clk_reg`` restarts two ``clk`` edges after the first
-of the two resets rises. The register port releases at the second
-``clk_reg`` edge at which ``clk_reg`` is running and ``rst_reg_n`` is high.
-Its AXI outputs are low from the first assertion until then.
+``reg_phase`` is low. The ``clk_reg`` divider leaves its clear two ``clk``
+edges after the first of the two resets rises, and the first ``clk_reg``
+rising edge is the fourth ``clk`` edge after that rise. The register port
+releases at the second ``clk_reg`` edge at which ``clk_reg`` is running and
+``rst_reg_n`` is high. Its AXI outputs are low from the first assertion
+until then.
 
 
 9. Requests that meet
@@ -452,9 +458,14 @@ Read between a write's W and B      Free, old or new value.
 handshakes
 Register read against core updates  The value at one edge, so each 32-bit
                                     register (JOB_COUNT included) is
-                                    consistent.
-BIST start against traffic          Section 7. Accepted beats complete, the
-                                    draining job finishes, then the test runs.
+                                    consistent. A read sampled at the third
+                                    ``clk`` edge after a beat's acceptance or
+                                    later shows its outcome in JOB_STATUS,
+                                    JOB_COUNT, ERROR and DROPPED. One sampled
+                                    earlier may show the state before it.
+BIST start against traffic          Section 7. Accepted beats complete, a job
+                                    being drained stops once its issued rows
+                                    are returned, then the test runs.
 BIST start during a run, or from    One run. Starts during a run are ignored.
 both sources at once
 ``rst_n`` against a contributions   ``ctb_ready`` falls within three ``clk``
@@ -468,7 +479,8 @@ transfer                            edges of assertion, before the core logic
                                     whose decision was overtaken by the reset
                                     gets SLVERR, and OPEN_RESULT reads 0
                                     afterwards. Another write to core state
-                                    may be lost in the reset.
+                                    may be lost in the reset, and never acts
+                                    after the release.
 ``rst_reg_n`` against an AXI        Outputs fall at once and a pending response
 transfer                            is not given. A write already handed to the
                                     core acts once or not at all. An access
