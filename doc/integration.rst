@@ -354,8 +354,9 @@ The order of the resets is as follows.
 
 - At power-on ``rst_n`` and ``rst_reg_n`` must be asserted together for at
   least 8 ``clk`` cycles. Only this joint reset clears the ``clk_reg``
-  divider, which restarts two ``clk`` edges after the first of the two
-  resets rises. A reset of one domain alone is defined only after it.
+  divider, which leaves its clear two ``clk`` edges after the first of the
+  two resets rises, and the first ``clk_reg`` rising edge is the fourth
+  ``clk`` edge after that rise. A reset of one domain alone is defined only after it.
 - After the joint reset, each reset may be asserted alone at any time, in
   any order.
 - ``trst_n`` is independent of the others. Since a TAP reset alone touches

@@ -275,8 +275,8 @@ and OPEN_RESULT then holds its outcome. For DONE it means that the bits
 clear at the second ``clk_reg`` edge after the later of the AW and W
 handshakes, which is the first edge at which the B handshake can complete,
 so a read whose AR handshake is at an earlier edge returns them as they
-stood before the write. ``irq`` is a flop on ``clk_reg`` equal to the OR of
-DONE and IRQ_ENABLE bit by bit, and follows them one ``clk_reg`` edge
+stood before the write. ``irq`` is a flop on ``clk_reg`` equal to the OR over
+all bits of DONE AND IRQ_ENABLE, and follows them one ``clk_reg`` edge
 later. It is held low while the register reset is asserted (section 8).
 
 5.2 Register map

@@ -363,8 +363,10 @@ into the core domain.
 
 The divider is held clear only while both resets are asserted, so
 ``clk_reg`` runs through a reset of either domain alone. Its clear passes
-its own synchronizer on ``clk``. After a joint reset ``clk_reg`` restarts
-two ``clk`` edges after the first of the two resets is released.
+its own synchronizer on ``clk``. After a joint reset the divider leaves its
+clear two ``clk`` edges after the first of the two resets is released, and
+the first ``clk_reg`` rising edge is the fourth ``clk`` edge after that
+release.
 
 4.2 Resets
 ----------
