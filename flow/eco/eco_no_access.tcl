@@ -12,4 +12,20 @@ proc pin_access {args} {
     puts "pin_access left out of this session"
 }
 
+# The incremental global route of the changed nets is allowed to end with
+# congestion: in build b13 one M2 cell overflowed by one track after 36 hold
+# buffers and stopped the session (GRT-0116). The detailed route below then
+# has to clear it, and the session fails if any violation is left.
+rename global_route global_route_checked
+proc global_route {args} {
+    if {"-end_incremental" in $args} {
+        lappend args -allow_congestion
+    }
+    global_route_checked {*}$args
+}
+
 source [file join $::env(ECO_COMMON_DIR) eco_timing.tcl]
+
+if {[detailed_route_num_drvs] > 0} {
+    utl::error FLW 964 "The ECO's detailed route left [detailed_route_num_drvs] violations."
+}
