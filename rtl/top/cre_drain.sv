@@ -116,7 +116,10 @@ module cre_drain
   assign return_room   = outstanding < OUTSTANDING_WIDTH'(RETURN_DEPTH);
   assign drain_issue   = active & drain_credit_ok & return_room & ~bist_stop;
   assign drain_waiting = active;
-  assign drain_quiet   = ~active & (outstanding == '0);
+
+  // A job being drained stops where it is once BIST holds the engine, so the
+  // drain is quiet as soon as its issued rows are back, with rows still left.
+  assign drain_quiet   = (~active | bist_stop) & (outstanding == '0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
