@@ -71,7 +71,9 @@ module cre_tap
     endcase
   end
 
-  always_ff @(posedge tck) begin
+  // trst_n acts without tck through the asynchronous reset, and its release
+  // passes the synchronizer on tck.
+  always_ff @(posedge tck or posedge reset) begin
     if (reset) begin
       state <= TEST_LOGIC_RESET;
     end else begin
@@ -83,8 +85,11 @@ module cre_tap
   // Instruction register
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge tck) begin
-    if (reset | (state == TEST_LOGIC_RESET)) begin
+  always_ff @(posedge tck or posedge reset) begin
+    if (reset) begin
+      instruction <= IR_IDCODE;
+      ir_shift    <= IR_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
       instruction <= IR_IDCODE;
       ir_shift    <= IR_IDCODE;
     end else begin
@@ -137,7 +142,7 @@ module cre_tap
   // Test data out
   // ---------------------------------------------------------------------------
 
-  always_ff @(negedge tck) begin
+  always_ff @(negedge tck or posedge reset) begin
     if (reset) begin
       tdo <= 1'b0;
     end else if (state == SHIFT_DR) begin
