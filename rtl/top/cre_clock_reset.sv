@@ -19,7 +19,8 @@ module cre_clock_reset (
   output logic core_reset,
   output logic core_reset_register,
   output logic reg_reset,
-  output logic tap_reset
+  output logic tap_reset,
+  output logic tap_start_reset
 );
 
   logic       divider_clear;
@@ -112,10 +113,18 @@ module cre_clock_reset (
     .reset      (core_reset_register)
   );
 
+  // Both TAP resets act on the TAP's flops asynchronously, because tck runs
+  // only on a tester. The core reset clears the TAP's MBIST start request.
   cre_reset_sync u_tap_sync (
     .clk        (tck),
     .reset_in_n (trst_n),
     .reset      (tap_reset)
+  );
+
+  cre_reset_sync u_tap_start_reset_sync (
+    .clk        (tck),
+    .reset_in_n (rst_n),
+    .reset      (tap_start_reset)
   );
 
 endmodule

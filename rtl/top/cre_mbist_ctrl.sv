@@ -13,6 +13,7 @@ module cre_mbist_ctrl
   // Start requests
   input  logic                              start_register,
   input  logic                              start_tap,
+  output logic                              tap_taken,
 
   // Quiet engine
   input  logic                              slices_idle,
@@ -48,7 +49,6 @@ module cre_mbist_ctrl
   } bist_state_t;
 
   bist_state_t  state;
-  logic         tap_level;
   logic         start;
   logic [2:0]   quiet;
   logic [3:0]   wait_count;
@@ -66,13 +66,15 @@ module cre_mbist_ctrl
   // Start
   // ---------------------------------------------------------------------------
 
-  // The edge detector runs through core reset, so a TAP request still set
-  // from before the reset does not start a second run.
+  // The TAP request toggles once for each start, and a run starts on any
+  // change of it. The copy has no reset and follows the request through every
+  // core reset, so it settles on the request's power-up value during the joint
+  // reset and only a later change starts a run.
   always_ff @(posedge clk) begin
-    tap_level <= start_tap;
+    tap_taken <= start_tap;
   end
 
-  assign start = (core_phase & start_register) | (start_tap & ~tap_level);
+  assign start = (core_phase & start_register) | (start_tap ^ tap_taken);
 
   // Idle flags from the slices lag their pipelines by two cycles. An operation
   // also spends a cycle in a north stage, after the ingress and before its

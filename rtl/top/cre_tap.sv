@@ -7,12 +7,14 @@ module cre_tap
 (
   input  logic                         tck,
   input  logic                         reset,
+  input  logic                         start_reset,
   input  logic                         tms,
   input  logic                         tdi,
   output logic                         tdo,
 
   // Memory BIST
-  output logic                         mbist_start,
+  output logic                         start_request,
+  input  logic                         start_taken,
   input  logic                         mbist_busy,
   input  logic                         mbist_done,
   input  logic [NUM_SLICES*MACROS-1:0] mbist_fail
@@ -45,6 +47,7 @@ module cre_tap
   logic [3:0]          ir_shift;
   logic [DR_WIDTH-1:0] dr_shift;
   logic [DR_WIDTH-1:0] dr_shifted;
+  logic                start_pending;
 
   // ---------------------------------------------------------------------------
   // State machine
@@ -121,7 +124,7 @@ module cre_tap
       case (instruction)
         IR_IDCODE:       dr_shift <= DR_WIDTH'(CHIP_ID);
         IR_MBIST_STATUS: dr_shift <= {mbist_fail, mbist_done, mbist_busy};
-        IR_MBIST_START:  dr_shift <= DR_WIDTH'(mbist_start);
+        IR_MBIST_START:  dr_shift <= DR_WIDTH'(start_pending);
         IR_BYPASS:       dr_shift <= '0;
         default:         dr_shift <= '0;
       endcase
@@ -130,11 +133,22 @@ module cre_tap
     end
   end
 
-  always_ff @(posedge tck) begin
-    if (reset | (state == TEST_LOGIC_RESET)) begin
-      mbist_start <= 1'b0;
-    end else if ((state == UPDATE_DR) & (instruction == IR_MBIST_START)) begin
-      mbist_start <= dr_shift[0];
+  // ---------------------------------------------------------------------------
+  // Memory BIST start
+  // ---------------------------------------------------------------------------
+
+  // Each Update-DR with 1 toggles the request, and the core starts a run on
+  // each change. start_taken is the core's copy, read as a static signal
+  // because clk is stopped while tck runs. A pending request takes no second
+  // toggle, so two updates before clk runs give one run, not none. A TAP reset
+  // leaves the request standing, and only a core reset clears it.
+  assign start_pending = start_request ^ start_taken;
+
+  always_ff @(posedge tck or posedge start_reset) begin
+    if (start_reset) begin
+      start_request <= 1'b0;
+    end else if ((state == UPDATE_DR) & (instruction == IR_MBIST_START) & dr_shift[0] & ~start_pending) begin
+      start_request <= ~start_request;
     end
   end
 

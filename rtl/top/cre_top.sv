@@ -68,6 +68,7 @@ module cre_top
   logic                                    core_reset_register;
   logic                                    reg_reset;
   logic                                    tap_reset;
+  logic                                    tap_start_reset;
   logic                                    core_ready;
 
   // Job table
@@ -125,8 +126,9 @@ module cre_top
   logic                                    bist_busy;
   logic                                    bist_done;
   logic [NUM_SLICES*MACROS-1:0]            bist_fail_map;
-  logic                                    tap_mbist_start;
+  logic                                    tap_start_request;
   logic                                    bist_start_tap;
+  logic                                    bist_tap_taken;
 
   // Ingress and drain side of the slice buses
   logic [NUM_SLICES-1:0]                   slice_reset;
@@ -196,7 +198,8 @@ module cre_top
     .core_reset          (core_reset),
     .core_reset_register (core_reset_register),
     .reg_reset           (reg_reset),
-    .tap_reset           (tap_reset)
+    .tap_reset           (tap_reset),
+    .tap_start_reset     (tap_start_reset)
   );
 
   // ---------------------------------------------------------------------------
@@ -389,7 +392,7 @@ module cre_top
 
   cre_bit_sync u_tap_start_sync (
     .clk      (core_clk),
-    .data_in  (tap_mbist_start),
+    .data_in  (tap_start_request),
     .data_out (bist_start_tap)
   );
 
@@ -400,6 +403,7 @@ module cre_top
     .core_ready     (core_ready),
     .start_register (bist_start_register),
     .start_tap      (bist_start_tap),
+    .tap_taken      (bist_tap_taken),
     .slices_idle    (&idle_seen),
     .top_quiet      (ingress_empty & drain_quiet),
     .bist_hold      (bist_hold),
@@ -421,15 +425,17 @@ module cre_top
   // ---------------------------------------------------------------------------
 
   cre_tap u_tap (
-    .tck         (tck),
-    .reset       (tap_reset),
-    .tms         (tms),
-    .tdi         (tdi),
-    .tdo         (tdo),
-    .mbist_start (tap_mbist_start),
-    .mbist_busy  (bist_busy),
-    .mbist_done  (bist_done),
-    .mbist_fail  (bist_fail_map)
+    .tck           (tck),
+    .reset         (tap_reset),
+    .start_reset   (tap_start_reset),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .start_request (tap_start_request),
+    .start_taken   (bist_tap_taken),
+    .mbist_busy    (bist_busy),
+    .mbist_done    (bist_done),
+    .mbist_fail    (bist_fail_map)
   );
 
   // ---------------------------------------------------------------------------
