@@ -227,11 +227,12 @@ module cre_top_tb;
       fail($sformatf("AXI outputs not low in register reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
                      axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
 
-    // Core reset holds every ready low
+    // Core reset holds every ready low from the third clk edge, the AXI
+    // readies from a clk_reg edge
     if (core_reset_cycles >= 4 && ctb_ready !== 1'b0)
       fail($sformatf("ctb_ready high %0d edges into core reset", core_reset_cycles - 1));
-    if (!rst_n && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0))
-      fail("AXI ready high in core reset");
+    if (core_reset_cycles >= 4 && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0))
+      fail($sformatf("AXI ready high %0d edges into core reset", core_reset_cycles - 1));
     if (core_reset_cycles >= 7 && res_valid !== 1'b0)
       fail($sformatf("res_valid high %0d edges into core reset", core_reset_cycles - 1));
     if (rst_n && ctb_ready === 1'b1)

@@ -15,9 +15,9 @@ module cre_clock_reset (
   output logic reg_phase,
   output logic core_phase,
 
+  output logic core_reset_sampled,
   output logic core_reset_early,
   output logic core_reset,
-  output logic core_reset_register,
   output logic reg_reset,
   output logic tap_reset,
   output logic tap_start_reset
@@ -81,14 +81,16 @@ module cre_clock_reset (
     .reset      (core_reset_async)
   );
 
-  // The register block and ctb_ready see the early copy two clk edges (one
-  // clk_reg edge) before the core logic takes reset. The first delay flop only
-  // resolves the asynchronous assertion and is used by nothing else.
+  // The first delay flop resolves the asynchronous assertion. The register
+  // block samples it on clk_reg to close the AXI readies, at the second or
+  // third clk edge, and ctb_ready closes on the early copy at the third. The
+  // core logic takes reset at the fourth edge.
   always_ff @(posedge core_clk) begin
     core_delay <= {core_delay[1:0], core_reset_async};
   end
 
-  assign core_reset_early = core_delay[1];
+  assign core_reset_sampled = core_delay[0];
+  assign core_reset_early   = core_delay[1];
 
   always_ff @(posedge core_clk) begin
     core_reset <= core_delay[2];
@@ -102,15 +104,6 @@ module cre_clock_reset (
     .clk        (clk_reg),
     .reset_in_n (rst_reg_n),
     .reset      (reg_reset)
-  );
-
-  // The core reset as seen by the register block. It closes the AXI ready
-  // outputs at once, like the core synchronizer, but releases on clk_reg, so
-  // that no clk flop drives a register-port output.
-  cre_reset_sync u_core_register_sync (
-    .clk        (clk_reg),
-    .reset_in_n (rst_n),
-    .reset      (core_reset_register)
   );
 
   // Both TAP resets act on the TAP's flops asynchronously, because tck runs

@@ -7,7 +7,7 @@ module cre_reg_block
 (
   input  logic                                  clk_reg,
   input  logic                                  reg_reset,
-  input  logic                                  core_reset_register,
+  input  logic                                  core_reset_sampled,
   input  logic                                  core_reset_early,
   input  logic                                  core_ready,
 
@@ -99,18 +99,16 @@ module cre_reg_block
   // Port gating
   // ---------------------------------------------------------------------------
 
-  // The synchronizer outputs assert asynchronously, so the handshakes close in
-  // the same cycle as either reset input falls. Every term is a clk_reg flop,
-  // so the ready outputs have the whole clk_reg period.
+  // A core reset closes the readies from core_open, a clk_reg flop, so the
+  // master and the channel flops always see the same handshake, and they close
+  // at least one clk edge before the core takes its reset. The register reset
+  // gates them at once, because it resets the channel flops themselves at the
+  // next clk_reg edge.
   always_ff @(posedge clk_reg) begin
-    if (core_reset_register) begin
-      core_open <= 1'b0;
-    end else begin
-      core_open <= core_ready;
-    end
+    core_open <= core_ready & ~core_reset_sampled;
   end
 
-  assign port_closed = reg_reset | core_reset_register | ~core_open;
+  assign port_closed = reg_reset | ~core_open;
 
   assign axi_awready = ~aw_full & ~port_closed;
   assign axi_wready  = ~w_full & ~port_closed;

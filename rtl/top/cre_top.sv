@@ -63,9 +63,9 @@ module cre_top
   logic                                    core_clk;
   logic                                    clk_reg;
   logic                                    core_phase;
+  logic                                    core_reset_sampled;
   logic                                    core_reset_early;
   logic                                    core_reset;
-  logic                                    core_reset_register;
   logic                                    reg_reset;
   logic                                    tap_reset;
   logic                                    tap_start_reset;
@@ -194,9 +194,9 @@ module cre_top
     .clk_reg             (clk_reg),
     .reg_phase           (reg_phase),
     .core_phase          (core_phase),
+    .core_reset_sampled  (core_reset_sampled),
     .core_reset_early    (core_reset_early),
     .core_reset          (core_reset),
-    .core_reset_register (core_reset_register),
     .reg_reset           (reg_reset),
     .tap_reset           (tap_reset),
     .tap_start_reset     (tap_start_reset)
@@ -338,7 +338,7 @@ module cre_top
   cre_reg_block u_reg_block (
     .clk_reg             (clk_reg),
     .reg_reset           (reg_reset),
-    .core_reset_register (core_reset_register),
+    .core_reset_sampled  (core_reset_sampled),
     .core_reset_early    (core_reset_early),
     .core_ready          (core_ready),
     .axi_awvalid         (axi_awvalid),
