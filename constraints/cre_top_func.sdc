@@ -44,8 +44,10 @@ set_case_analysis 0 [get_pins */bist_select]
 # -----------------------------------------------------------------------------
 # Test access port and core
 # -----------------------------------------------------------------------------
-# tck never runs while clk runs, and the TAP's controls and the status that it
-# reads are static while the other clock runs. The bound keeps the wires short.
+# tck never runs while clk runs. The TAP's MBIST start request enters the core
+# through a two-flop synchronizer, and the core's copy of that request and the
+# status that the TAP reads are static while tck runs. The bound keeps the
+# wires short.
 set_max_delay $period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
@@ -65,7 +67,10 @@ set_false_path -hold -from [get_ports scan_in*] -to [get_clocks clk]
 # Asynchronous resets
 # -----------------------------------------------------------------------------
 # Each reset asserts asynchronously and is released through its synchronizer,
-# so only a bound on the wire to the synchronizer is kept.
+# so only a bound on the wire to the synchronizer is kept. rst_n also reaches
+# a synchronizer on tck that clears the TAP's start request. The synchronizer
+# outputs that reset TAP flops asynchronously keep recovery and removal checks
+# on tck.
 set resets [get_ports {rst_n rst_reg_n trst_n}]
 set_max_delay $period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

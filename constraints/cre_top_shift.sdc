@@ -33,7 +33,10 @@ set_case_analysis 1 [get_ports scan_en]
 # Asynchronous resets
 # -----------------------------------------------------------------------------
 # Each reset asserts asynchronously and is released through its synchronizer,
-# so only a bound on the wire to the synchronizer is kept.
+# so only a bound on the wire to the synchronizer is kept. rst_n also reaches
+# a synchronizer on tck that clears the TAP's start request. The synchronizer
+# outputs that reset TAP flops asynchronously keep recovery and removal checks
+# on tck.
 set resets [get_ports {rst_n rst_reg_n trst_n}]
 set_max_delay $test_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
