@@ -83,8 +83,9 @@ module cre_clock_reset (
 
   // The first delay flop resolves the asynchronous assertion. The register
   // block samples it on clk_reg to close the AXI readies, at the second or
-  // third clk edge, and ctb_ready closes on the early copy at the third. The
-  // core logic takes reset at the fourth edge.
+  // third clk edge, and it masks a TAP start in the BIST controller. ctb_ready
+  // closes on the early copy at the third edge, and the core logic takes reset
+  // at the fourth.
   always_ff @(posedge core_clk) begin
     core_delay <= {core_delay[1:0], core_reset_async};
   end

@@ -7,6 +7,7 @@ module cre_mbist_ctrl
 (
   input  logic                              clk,
   input  logic                              reset,
+  input  logic                              reset_sampled,
   input  logic                              core_phase,
   input  logic                              core_ready,
 
@@ -69,12 +70,14 @@ module cre_mbist_ctrl
   // The TAP request toggles once for each start, and a run starts on any
   // change of it. The copy has no reset and follows the request through every
   // core reset, so it settles on the request's power-up value during the joint
-  // reset and only a later change starts a run.
+  // reset and only a later change starts a run. rst_n also clears the request,
+  // and the change could be taken as a start at the third clk edge, ahead of
+  // the core's own reset. The reset's first delay flop masks it from there on.
   always_ff @(posedge clk) begin
     tap_taken <= start_tap;
   end
 
-  assign start = (core_phase & start_register) | (start_tap ^ tap_taken);
+  assign start = (core_phase & start_register) | ((start_tap ^ tap_taken) & ~reset_sampled);
 
   // Idle flags from the slices lag their pipelines by two cycles. An operation
   // also spends a cycle in a north stage, after the ingress and before its

@@ -399,6 +399,7 @@ module cre_top
   cre_mbist_ctrl u_mbist (
     .clk            (core_clk),
     .reset          (core_reset),
+    .reset_sampled  (core_reset_sampled),
     .core_phase     (core_phase),
     .core_ready     (core_ready),
     .start_register (bist_start_register),
