@@ -327,11 +327,13 @@ Reset          Minimum length    Effect alone
                                  bits, credits, ingress, drain and results
                                  port, and every slice, which then clears
                                  its 256 rows in 128 cycles. The AXI ready
-                                 outputs fall at assertion and
-                                 ``ctb_ready`` within three ``clk`` edges,
-                                 and they stay low until the rows are
-                                 clear, within 160 ``clk`` cycles of
-                                 release. ``res_valid`` falls within six
+                                 outputs fall at a ``clk_reg`` edge, the
+                                 second or third ``clk`` edge after
+                                 assertion, and ``ctb_ready`` at the
+                                 third, and they stay low until the rows
+                                 are clear, within 160 ``clk`` cycles of
+                                 release. A pending TAP start request is
+                                 withdrawn. ``res_valid`` falls within six
                                  ``clk`` edges, and a beat offered is
                                  lost. ``irq`` falls.
                                  ``clk_reg``, ``reg_phase`` and the
@@ -344,10 +346,12 @@ Reset          Minimum length    Effect alone
                                  rises. Contributions, results, jobs and
                                  BIST carry on.
 ``trst_n``     2 ``tck``         The TAP enters Test-Logic-Reset with
-               cycles            IDCODE selected, and stays there for the
-                                 first two ``tck`` rising edges after
-                                 ``trst_n`` rises. The core, the register
-                                 port and a running BIST carry on.
+               cycles            IDCODE selected at assertion, without
+                                 ``tck``, with ``tdo`` at 0, and stays
+                                 there for the first two ``tck`` rising
+                                 edges after ``trst_n`` rises. The core,
+                                 the register port, a running BIST and a
+                                 pending start request carry on.
 =============  ================  ===========================================
 
 The order of the resets is as follows.
@@ -409,7 +413,9 @@ Code     Instruction     Length  Data register
 =======  ==============  ======  ==============================================
 4'b0001  IDCODE          32      captures 32'h1C4E_0001
 4'b1111  BYPASS          1       captures 0
-4'b1000  MBIST_START     1       Update-DR with 1 requests a BIST run
+4'b1000  MBIST_START     1       captures 1 while a start request is
+                                 pending, else 0; Update-DR with 1
+                                 requests a BIST run
 4'b1001  MBIST_STATUS    34      captures [0] busy, [1] done, [33:2] fail map
 other    BYPASS          1       captures 0
 =======  ==============  ======  ==============================================
@@ -453,15 +459,18 @@ of two ways.
   stopped, load MBIST_START and pass Update-DR with 1. Stop ``tck`` and run
   ``clk`` for the test, about 1,300 cycles once the start has crossed its
   two-flop synchronizer and every slice is idle. Stop ``clk`` and read
-  MBIST_STATUS. If bit 1 (done) is not yet set, run ``clk`` again.
+  MBIST_STATUS. If bit 1 (done) is not yet set, run ``clk`` again. Each
+  Update-DR with 1 starts one run, also after an earlier run or a TAP
+  reset, and a second update before ``clk`` runs adds nothing.
 
 After the start, ``ctb_ready`` falls and the drain issues no further
-operation. Beats already accepted complete, and rows already issued by the
-drain are still returned on the results port, so ``res_ready`` must take
-them before the test can begin. Once every slice is idle the controller
-raises the macro select, waits 4 cycles, and runs the test. It overwrites
-every row, so ``ctb_ready`` and the drain stay stopped until a core reset,
-which also clears the fail bits. Register accesses are served throughout.
+operation. Beats already accepted complete, a job being drained stops where
+it is, and rows already issued by the drain are still returned on the
+results port, so ``res_ready`` must take them before the test can begin.
+Once every slice is idle the controller raises the macro select, waits 4
+cycles, and runs the test. It overwrites every row, so ``ctb_ready`` and the
+drain stay stopped until a core reset, which also clears the fail bits.
+Register accesses are served throughout.
 
 On the staged top's final netlists (build MS-2), BIST started from the
 register port and from the TAP with the clocks taken in turn passes clean

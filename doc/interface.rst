@@ -330,23 +330,38 @@ accepted. Addresses 0x030 to 0x0FC and 0x200 to 0xFFC are unmapped.
 The TAP follows IEEE 1149.1 with a 4-bit instruction register that resets
 to IDCODE and captures 4'b0001. Data registers shift from ``tdi`` to
 ``tdo`` least significant bit first. ``tdo`` changes on the falling edge
-of ``tck`` and is driven 0 outside Shift-IR and Shift-DR. The instructions
-are listed below.
+of ``tck`` and is driven 0 outside Shift-IR and Shift-DR. ``trst_n`` acts
+without ``tck``: while it is low the controller is in Test-Logic-Reset with
+IDCODE selected and ``tdo`` is 0 (section 8). The instructions are listed
+below.
 
 =======  ==============  ======  ==============================================
 Code     Instruction     Length  Data register
 =======  ==============  ======  ==============================================
 4'b0001  IDCODE          32      captures 32'h1C4E_0001
 4'b1111  BYPASS          1       captures 0
-4'b1000  MBIST_START     1       Update-DR with 1 requests a BIST run
+4'b1000  MBIST_START     1       captures 1 while a start request is
+                                 pending, else 0; Update-DR with 1
+                                 requests a BIST run
 4'b1001  MBIST_STATUS    34      captures [0] busy, [1] done, [33:2] fail map
                                  (BIST_FAIL)
 other    BYPASS          1       captures 0
 =======  ==============  ======  ==============================================
 
-The start request passes a synchronizer into the core domain. On a tester
-the clocks are taken in turn (``tck`` to load MBIST_START, ``clk`` to run,
-``tck`` to read MBIST_STATUS), and ``tck`` never runs while ``clk`` runs.
+On a tester the clocks are taken in turn (``tck`` to load MBIST_START,
+``clk`` to run, ``tck`` to read MBIST_STATUS), and ``tck`` never runs while
+``clk`` runs. Each Update-DR of MBIST_START with 1 requests one run,
+whatever the power-up state and whatever earlier starts left behind. The
+request is made at the ``tck`` rising edge that leaves Update-DR, and the
+core takes it within the first three ``clk`` edges once ``clk`` runs. Until
+then it is pending: Capture-DR of MBIST_START loads 1, and a further
+Update-DR with 1 adds nothing, so two updates before ``clk`` runs give one
+run. Update-DR with 0 has no effect. A TAP reset leaves a pending request
+standing, and a core reset withdraws it. With ``trst_n`` high from
+power-up, the five ``tck`` cycles with ``tms`` at 1 that reach
+Test-Logic-Reset can pass Update-DR with a random instruction and data
+register, and so make a request, as in any TAP without a power-on reset.
+Asserting ``trst_n`` at power-up avoids it.
 
 
 7. Memory BIST
@@ -354,9 +369,13 @@ the clocks are taken in turn (``tck`` to load MBIST_START, ``clk`` to run,
 
 A start, from BIST_CONTROL or from the TAP, is taken when no run is in
 progress. It sets STATUS busy and clears done, and ``ctb_ready`` falls.
-Beats already accepted complete their updates. The drain issues no further
-operation, so a job being drained stops where it is, and the rows already
-issued are still returned on the results port. Once every slice is idle
+After a BIST_CONTROL write, ``ctb_ready`` falls at the ``clk`` edge after
+the first ``clk_reg`` edge at which the write's ``axi_bvalid`` is high, so
+no later than the ``clk`` edge after its B handshake. After a TAP start it
+falls at the fourth ``clk`` edge once ``clk`` runs. Beats already accepted
+complete their updates. The drain issues no further operation, so a job
+being drained stops where it is, and the rows already issued are still
+returned on the results port. Once every slice is idle
 and every issued operation has been returned, the March C- test runs on
 all 32 macros. When it ends, busy clears, done is set, and the fail bits of
 failing macros are set. Every row's contents are then undefined, so
@@ -379,11 +398,15 @@ Specification, section 4.2.
 Reset          Minimum length    Seen at the ports
 =============  ================  ==============================================
 ``rst_n``      8 ``clk`` cycles  Core state clears (section 5.2, reset by
-                                 ``rst_n``). The three AXI ready outputs are
-                                 low from assertion, and ``ctb_ready`` from
-                                 at most three ``clk`` edges later, until
-                                 the slices have cleared their rows, within
-                                 160 ``clk`` cycles of release. ``irq`` falls.
+                                 ``rst_n``), and a pending TAP start request
+                                 is withdrawn. The three AXI ready outputs
+                                 fall at the first ``clk_reg`` edge after
+                                 the first ``clk`` edge of the reset, that
+                                 is at the second or third ``clk`` edge
+                                 after assertion, and ``ctb_ready`` at the
+                                 third. They stay low until the slices have
+                                 cleared their rows, within 160 ``clk``
+                                 cycles of release. ``irq`` falls.
                                  ``clk_reg``, ``reg_phase`` and the register
                                  port's own registers carry on.
 ``rst_reg_n``  4 ``clk_reg``     JOB_BASE, JOB_EXPECT, IRQ_ENABLE and the AXI
@@ -394,12 +417,14 @@ Reset          Minimum length    Seen at the ports
                                  rises. Contributions, results, jobs and
                                  BIST carry on.
 ``trst_n``     2 ``tck`` cycles  The TAP enters Test-Logic-Reset with IDCODE
-                                 selected. The controller stays there for the
-                                 first two ``tck`` rising edges after
-                                 ``trst_n`` rises, whatever ``tms`` holds, so
-                                 an access starts at the third edge. The
-                                 core, the register port and a BIST run
-                                 carry on.
+                                 selected at assertion, without ``tck``, and
+                                 ``tdo`` is 0 while ``trst_n`` is low. The
+                                 controller stays there for the first two
+                                 ``tck`` rising edges after ``trst_n`` rises,
+                                 whatever ``tms`` holds, so an access starts
+                                 at the third edge. The core, the register
+                                 port, a BIST run and a pending start
+                                 request carry on.
 =============  ================  ==============================================
 
 While both ``rst_n`` and ``rst_reg_n`` are asserted, ``clk_reg`` stops and
@@ -453,8 +478,10 @@ handshakes
 Register read against core updates  The value at one edge, so each 32-bit
                                     register (JOB_COUNT included) is
                                     consistent.
-BIST start against traffic          Section 7. Accepted beats complete, the
-                                    draining job finishes, then the test runs.
+BIST start against traffic          Section 7. Accepted beats complete, a job
+                                    being drained stops where it is and stays
+                                    DRAINING, its rows already issued are
+                                    returned, then the test runs.
 BIST start during a run, or from    One run. Starts during a run are ignored.
 both sources at once
 ``rst_n`` against a contributions   ``ctb_ready`` falls within three ``clk``
@@ -463,17 +490,21 @@ transfer                            edges of assertion, before the core logic
                                     falls is discarded with the core state.
 ``rst_n`` against a results beat    ``res_valid`` falls within six ``clk``
                                     edges of assertion, and the beat is lost.
-``rst_n`` against an AXI transfer   Readies fall at once. A transfer already
-                                    accepted gets its response. A JOB_OPEN
-                                    whose decision was overtaken by the reset
-                                    gets SLVERR, and OPEN_RESULT reads 0
-                                    afterwards. Another write to core state
-                                    may be lost in the reset.
+``rst_n`` against an AXI transfer   Readies fall at a ``clk_reg`` edge, the
+                                    second or third ``clk`` edge after
+                                    assertion, before the core takes the reset
+                                    at the fourth. Every transfer is accepted
+                                    by both sides or by neither. A transfer
+                                    already accepted gets its response. A
+                                    JOB_OPEN whose decision was overtaken by
+                                    the reset gets SLVERR, and OPEN_RESULT
+                                    reads 0 afterwards. Another write to core
+                                    state may be lost in the reset.
 ``rst_reg_n`` against an AXI        Outputs fall at once and a pending response
 transfer                            is not given. A write already handed to the
                                     core acts once or not at all. An access
                                     presented during reset is accepted after
                                     release.
-``trst_n`` against a TAP shift      The shift is abandoned. A start request
-                                    already updated stands.
+``trst_n`` against a TAP shift      The shift is abandoned at assertion. A
+                                    start request already updated stands.
 ==================================  =============================================

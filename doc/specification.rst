@@ -371,9 +371,10 @@ two ``clk`` edges after the first of the two resets is released.
 
 Each reset input is asynchronous and active low, and passes a two-flop
 synchronizer (``cre_reset_sync``, asynchronous assert, synchronous release)
-whose output serves as a synchronous active-high reset. Datapath flops have
-no reset. The effect of each reset alone and its minimum length are listed
-below.
+whose output serves as a synchronous active-high reset. The TAP is the
+exception: ``tck`` runs only on a tester, so its synchronizers on ``tck``
+reset the TAP's flops asynchronously. Datapath flops have no reset. The
+effect of each reset alone and its minimum length are listed below.
 
 =============  ===========  ================  =================================
 Reset          Clock        Minimum length    Clears
@@ -382,11 +383,13 @@ Reset          Clock        Minimum length    Clears
                                               OPEN_RESULT, BIST state, credits,
                                               ingress, drain, results port,
                                               north stages, return buffers,
-                                              slices (then the 256-row clear)
+                                              slices (then the 256-row clear),
+                                              the TAP's MBIST start request
 ``rst_reg_n``  ``clk_reg``  4 ``clk_reg``     JOB_BASE, JOB_EXPECT, IRQ_ENABLE,
                             cycles (8 clk)    AXI channel state, ``irq``
-``trst_n``     ``tck``      2 ``tck`` cycles  TAP controller, instruction
-                                              register (IDCODE), data registers
+``trst_n``     ``tck``      2 ``tck`` cycles  TAP controller
+                                              (Test-Logic-Reset), instruction
+                                              register (IDCODE), ``tdo`` flop
 =============  ===========  ================  =================================
 
 At power-on ``rst_n`` and ``rst_reg_n`` must be asserted together, for at
@@ -398,13 +401,19 @@ defined state, and the job table and the BIST controller take its
 requests as the core leaves reset. A reset of one domain alone is
 therefore defined only after the joint power-on reset.
 
-A second synchronizer of ``rst_n``, clocked by ``clk_reg``, closes the
-register port's ready outputs as soon as it asserts. The register block
-reopens them from a ``clk_reg`` copy of the core's ready state, so every
-term of a ready output is a ``clk_reg`` flop. Two ``clk`` edges after the
-core synchronizer asserts, an early copy clears ``ctb_ready``, and the
-core's own reset flop asserts one ``clk_reg`` cycle (two ``clk`` edges)
-after the early copy. The south slices take the reset
+The core synchronizer's output passes three delay flops on ``clk`` and
+then the core's own reset flop. The first delay flop resolves the
+asynchronous assertion at the first ``clk`` edge after ``rst_n`` falls. The
+register block samples it on ``clk_reg`` together with the core's ready
+state, and that flop closes ``axi_awready``, ``axi_wready`` and
+``axi_arready`` at the next ``clk_reg`` edge, which is the second or third
+``clk`` edge after ``rst_n`` falls (the first or second ``clk_reg`` edge).
+The second delay flop is an early copy that clears ``ctb_ready`` at the
+third edge, and the core's own reset flop asserts at the fourth. Every term
+of an AXI ready output is a ``clk_reg`` flop, so the master and the register
+block see the same handshake at every edge, and the last transfer that
+either port accepts is accepted before the core logic takes the reset. The
+south slices take the reset
 through a column flop and their own input flop, six edges after the
 synchronizer asserts, and their ``init_done`` is low one edge after that.
 A north slice takes it through its stage's reset flop as well, which
@@ -431,11 +440,16 @@ act. The gating keeps its outputs low all the same, and the register
 synchronizer releases two ``clk_reg`` edges after the clock restarts, so
 the synchronous reset always acts on at least two edges.
 
-``tck`` runs only on a tester. ``trst_n`` must therefore be held across two
-``tck`` cycles. A rising edge puts the controller in Test-Logic-Reset
-and loads IDCODE, and the falling edge after it clears the ``tdo`` flop.
-A TAP reset alone leaves the core, the register port and a running BIST
-untouched.
+``trst_n`` acts without ``tck``. While it is low the controller is in
+Test-Logic-Reset with IDCODE selected and ``tdo`` is 0, whether or not
+``tck`` runs. Its release passes the synchronizer on ``tck``, so the
+controller stays in Test-Logic-Reset for the first two ``tck`` rising edges
+after ``trst_n`` rises. When ``tck`` runs during the reset, the minimum of
+two ``tck`` cycles applies. A TAP reset alone leaves the core, the register
+port, a running BIST and a pending MBIST start request untouched. The start
+request is cleared by ``rst_n`` alone, through a synchronizer of its own on
+``tck`` that holds it clear from assertion until the second ``tck`` edge
+after release.
 
 The outcome of each reset against traffic and transfers is given in the
 Agena-CRE Interface Specification, section 8.
@@ -490,9 +504,28 @@ MBIST_START on a tester, with the clocks taken in turn (``tck`` to load,
 ``clk`` to run, ``tck`` to read MBIST_STATUS). The controller lowers
 ``ctb_ready`` and stops the drain from issuing operations, waits until
 every slice is idle and every drain operation already issued has been
-returned, and then raises the select. The test overwrites the
+returned, and then raises the select. A job being drained stops where it
+is and stays DRAINING, since the drain counts as quiet once the BIST hold
+is set and nothing it issued is outstanding. The test overwrites the
 accumulators, so ``ctb_ready`` and the drain stay stopped after the run
 until a core reset, which also clears the fail bits.
+
+The TAP's start request is a flop on ``tck`` that each Update-DR of
+MBIST_START with 1 toggles. It passes a two-flop synchronizer, and the
+controller starts on any difference between the synchronized bit and its
+own copy, which follows it one edge later. That copy has no reset and
+follows the request through every core reset, so during the joint power-on
+reset it settles on whatever the request holds, and only a later toggle
+starts a run. Once ``clk`` runs after an update, the run starts at the
+third ``clk`` edge and ``ctb_ready`` falls at the fourth. The TAP reads the
+copy back as a static signal, because ``clk`` is stopped while ``tck`` runs.
+While the request differs from the copy it is pending: Capture-DR of
+MBIST_START loads 1, and a further Update-DR with 1 leaves the request as it
+is, so two updates before ``clk`` runs give one run. ``rst_n`` clears the
+request (section 4.2) and the copy settles on it during that reset. The
+change can reach the controller at the third ``clk`` edge, ahead of the
+core's own reset, so the reset's first delay flop masks the TAP start from
+the second edge on.
 
 The slices' idle flags reach the controller two cycles after the state
 that they describe, and an operation spends one cycle in a north stage

@@ -469,9 +469,10 @@ are not yet mended:
   stuck at 0 in a macro without a planted fault survives the mutant draw
   (M-T-4, BF-28).
 - DROPPED wrapping needs 2^32 beats and is not run.
-- If a tester leaves MBIST_START at 1 and writes 1 again with `clk`
-  stopped, no BIST run starts, since the core acts on a rising start; the
-  interface does not say so and no run tests it.
+- With `trst_n` high from power-up, the five `tck` cycles with `tms` at 1
+  that bring the TAP to Test-Logic-Reset can pass Update-DR with a random
+  instruction and data register and so request a BIST run (interface,
+  section 6); asserting `trst_n` at power-up avoids it.
 - A reset of one domain alone from power-on leaves the `clk_reg` divider
   unknown in a four-state simulation, so the specification requires both
   resets together at power-on (section 4.2). Icarus cannot compile the
