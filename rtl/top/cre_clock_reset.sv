@@ -15,11 +15,12 @@ module cre_clock_reset (
   output logic reg_phase,
   output logic core_phase,
 
+  output logic core_reset_sampled,
   output logic core_reset_early,
   output logic core_reset,
-  output logic core_reset_register,
   output logic reg_reset,
-  output logic tap_reset
+  output logic tap_reset,
+  output logic tap_start_reset
 );
 
   logic       divider_clear;
@@ -80,14 +81,17 @@ module cre_clock_reset (
     .reset      (core_reset_async)
   );
 
-  // The register block and ctb_ready see the early copy two clk edges (one
-  // clk_reg edge) before the core logic takes reset. The first delay flop only
-  // resolves the asynchronous assertion and is used by nothing else.
+  // The first delay flop resolves the asynchronous assertion. The register
+  // block samples it on clk_reg to close the AXI readies, at the second or
+  // third clk edge, and it masks a TAP start in the BIST controller. ctb_ready
+  // closes on the early copy at the third edge, and the core logic takes reset
+  // at the fourth.
   always_ff @(posedge core_clk) begin
     core_delay <= {core_delay[1:0], core_reset_async};
   end
 
-  assign core_reset_early = core_delay[1];
+  assign core_reset_sampled = core_delay[0];
+  assign core_reset_early   = core_delay[1];
 
   always_ff @(posedge core_clk) begin
     core_reset <= core_delay[2];
@@ -103,19 +107,18 @@ module cre_clock_reset (
     .reset      (reg_reset)
   );
 
-  // The core reset as seen by the register block. It closes the AXI ready
-  // outputs at once, like the core synchronizer, but releases on clk_reg, so
-  // that no clk flop drives a register-port output.
-  cre_reset_sync u_core_register_sync (
-    .clk        (clk_reg),
-    .reset_in_n (rst_n),
-    .reset      (core_reset_register)
-  );
-
+  // Both TAP resets act on the TAP's flops asynchronously, because tck runs
+  // only on a tester. The core reset clears the TAP's MBIST start request.
   cre_reset_sync u_tap_sync (
     .clk        (tck),
     .reset_in_n (trst_n),
     .reset      (tap_reset)
+  );
+
+  cre_reset_sync u_tap_start_reset_sync (
+    .clk        (tck),
+    .reset_in_n (rst_n),
+    .reset      (tap_start_reset)
   );
 
 endmodule
