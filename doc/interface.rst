@@ -360,11 +360,13 @@ core takes it within the first three ``clk`` edges once ``clk`` runs. Until
 then it is pending: Capture-DR of MBIST_START loads 1, and a further
 Update-DR with 1 adds nothing, so two updates before ``clk`` runs give one
 run. Update-DR with 0 has no effect. A TAP reset leaves a pending request
-standing, and a core reset withdraws it. With ``trst_n`` high from
-power-up, the five ``tck`` cycles with ``tms`` at 1 that reach
-Test-Logic-Reset can pass Update-DR with a random instruction and data
-register, and so make a request, as in any TAP without a power-on reset.
-Asserting ``trst_n`` at power-up avoids it.
+standing, and a core reset withdraws it. After a core reset, and so after
+power-up, an Update-DR makes a request only once the TAP controller has
+been in Run-Test/Idle or Test-Logic-Reset at a ``tck`` rising edge, the
+third or a later one after ``rst_n`` rises. Without ``trst_n`` the
+controller powers up in any state, and the ``tms`` sequence that takes it
+to Test-Logic-Reset can pass Update-DR on the way, which then makes no
+request.
 
 
 7. Memory BIST

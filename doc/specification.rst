@@ -527,7 +527,11 @@ is, so two updates before ``clk`` runs give one run. ``rst_n`` clears the
 request (section 4.2) and the copy settles on it during that reset. The
 change can reach the controller at the third ``clk`` edge, ahead of the
 core's own reset, so the reset's first delay flop masks the TAP start from
-the second edge on.
+the second edge on. After a core reset the TAP takes an Update-DR as a
+start only once its controller has been in Run-Test/Idle or
+Test-Logic-Reset, since a controller that powers up in a random state
+without ``trst_n`` can pass Update-DR on its way to Test-Logic-Reset with
+``tms`` at 1, and no such path visits either state.
 
 The slices' idle flags reach the controller two cycles after the state
 that they describe, and an operation spends one cycle in a north stage

@@ -48,6 +48,7 @@ module cre_tap
   logic [DR_WIDTH-1:0] dr_shift;
   logic [DR_WIDTH-1:0] dr_shifted;
   logic                start_pending;
+  logic                start_armed;
 
   // ---------------------------------------------------------------------------
   // State machine
@@ -147,8 +148,21 @@ module cre_tap
   always_ff @(posedge tck or posedge start_reset) begin
     if (start_reset) begin
       start_request <= 1'b0;
-    end else if ((state == UPDATE_DR) & (instruction == IR_MBIST_START) & dr_shift[0] & ~start_pending) begin
+    end else if ((state == UPDATE_DR) & (instruction == IR_MBIST_START) & dr_shift[0] & ~start_pending & start_armed) begin
       start_request <= ~start_request;
+    end
+  end
+
+  // Without trst_n at power-up the controller starts in any state, and the
+  // tms sequence that takes it to Test-Logic-Reset can pass Update-DR of a
+  // random MBIST_START with 1 on the way. A start is therefore taken only
+  // after the controller has been in Run-Test/Idle or Test-Logic-Reset since
+  // the last core reset, which no path to Update-DR with tms at 1 visits.
+  always_ff @(posedge tck or posedge start_reset) begin
+    if (start_reset) begin
+      start_armed <= 1'b0;
+    end else if ((state == TEST_LOGIC_RESET) | (state == RUN_TEST_IDLE)) begin
+      start_armed <= 1'b1;
     end
   end
 

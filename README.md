@@ -472,10 +472,11 @@ are not yet mended:
   stuck at 0 in a macro without a planted fault survives the mutant draw
   (M-T-4, BF-28).
 - DROPPED wrapping needs 2^32 beats and is not run.
-- With `trst_n` high from power-up, the five `tck` cycles with `tms` at 1
-  that bring the TAP to Test-Logic-Reset can pass Update-DR with a random
-  instruction and data register and so request a BIST run (interface,
-  section 6); asserting `trst_n` at power-up avoids it.
+- After a core reset the TAP takes a BIST start only once its controller
+  has been in Run-Test/Idle or Test-Logic-Reset at the third or a later
+  `tck` edge after `rst_n` rises (interface, section 6). A tester that
+  leaves Run-Test/Idle within the first two `tck` edges after the reset
+  and loads MBIST_START without passing either state again gets no run.
 - A reset of one domain alone from power-on leaves the `clk_reg` divider
   unknown in a four-state simulation, so the specification requires both
   resets together at power-on (section 4.2). Icarus cannot compile the
