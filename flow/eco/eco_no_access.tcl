@@ -18,10 +18,38 @@ proc pin_access {args} {
 # has to clear it, and the session fails if any violation is left.
 rename global_route global_route_checked
 proc global_route {args} {
+    if {"-start_incremental" in $args} {
+        set ::cells_before [dict create]
+        foreach inst [[ord::get_db_block] getInsts] {
+            dict set ::cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        }
+    }
     if {"-end_incremental" in $args} {
         lappend args -allow_congestion
     }
     global_route_checked {*}$args
+}
+
+# Cells that the repair left alone are locked while the new and resized ones
+# are legalized. In build b13 the legalizer shifted their neighbours (353.8 um
+# in all), 2,367 nets lost their wires, and the router then stalled at 3,969
+# violations against the kept wires of nets it may not move.
+rename detailed_placement detailed_placement_all
+proc detailed_placement {args} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {![dict exists $::cells_before $name]} continue
+        if {[dict get $::cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    puts "Cells locked while the changed ones are legalized: [llength $locked]"
+    detailed_placement_all {*}$args
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 }
 
 source [file join $::env(ECO_COMMON_DIR) eco_timing.tcl]
