@@ -25,9 +25,32 @@ proc global_route {args} {
         }
     }
     if {"-end_incremental" in $args} {
+        mark_changed_nets
         lappend args -allow_congestion
     }
     global_route_checked {*}$args
+}
+
+# The incremental route takes only the nets whose pins the repair changed
+# through its own calls, and a net that the session's snapshot finds changed
+# otherwise loses its wires without a new guide. In build b13 that left
+# 2,367 nets to route again against 1,112 in the global route, and the
+# detailed route stalled at 3,969 violations. Each changed net has one pin
+# taken off and put back while the route is open, so that it gets a guide.
+proc mark_changed_nets {} {
+    set marked 0
+    foreach net [signal_nets [ord::get_db_block]] {
+        set name [$net getName]
+        if {[dict exists $::before $name] && [dict get $::before $name] eq [net_signature $net]} continue
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getInst] isDoNotTouch]} continue
+            $iterm disconnect
+            $iterm connect $net
+            incr marked
+            break
+        }
+    }
+    puts "Changed nets marked for the incremental route: $marked"
 }
 
 # Cells that the repair left alone are locked while the new and resized ones
