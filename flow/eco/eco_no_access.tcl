@@ -12,11 +12,14 @@ proc pin_access {args} {
     puts "pin_access left out of this session"
 }
 
-# The incremental global route of the changed nets is allowed to end with
-# congestion: in build b13 one M2 cell overflowed by one track after 36 hold
-# buffers and stopped the session (GRT-0116). The detailed route below then
-# has to clear it, and the session fails if any violation is left.
-rename global_route global_route_checked
+# The slice is routed again whole once the repair is legalized. In build
+# b13 the detailed route of the changed nets alone (1,797 to 2,367 of them)
+# stalled at 2,969 to 3,969 shorts and spacing violations against the kept
+# wires, the same in every pass up to the 64th, with and without the
+# unchanged cells locked and with every changed net given a new guide.
+# With no wire kept, the global and detailed routes run as in the route
+# stage.
+rename global_route global_route_incremental
 proc global_route {args} {
     if {"-start_incremental" in $args} {
         set ::cells_before [dict create]
@@ -24,39 +27,28 @@ proc global_route {args} {
             dict set ::cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
         }
     }
+    # The incremental route's guides are replaced below, so congestion in
+    # them (one M2 cell in build b13, GRT-0116) does not stop the session.
     if {"-end_incremental" in $args} {
-        mark_changed_nets
         lappend args -allow_congestion
     }
-    global_route_checked {*}$args
-}
-
-# The incremental route takes only the nets whose pins the repair changed
-# through its own calls, and a net that the session's snapshot finds changed
-# otherwise loses its wires without a new guide. In build b13 that left
-# 2,367 nets to route again against 1,112 in the global route, and the
-# detailed route stalled at 3,969 violations. Each changed net has one pin
-# taken off and put back while the route is open, so that it gets a guide.
-proc mark_changed_nets {} {
-    set marked 0
-    foreach net [signal_nets [ord::get_db_block]] {
-        set name [$net getName]
-        if {[dict exists $::before $name] && [dict get $::before $name] eq [net_signature $net]} continue
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getInst] isDoNotTouch]} continue
-            $iterm disconnect
-            $iterm connect $net
-            incr marked
-            break
+    global_route_incremental {*}$args
+    if {"-end_incremental" in $args} {
+        set cleared 0
+        foreach net [signal_nets [ord::get_db_block]] {
+            set wire [$net getWire]
+            if {$wire eq "NULL"} continue
+            odb::dbWire_destroy $wire
+            incr cleared
         }
+        puts "Wires taken off every signal net for the route: $cleared"
+        global_route_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt \
+            {*}$::env(GLOBAL_ROUTE_ARGS)
     }
-    puts "Changed nets marked for the incremental route: $marked"
 }
 
 # Cells that the repair left alone are locked while the new and resized ones
-# are legalized. In build b13 the legalizer shifted their neighbours (353.8 um
-# in all), 2,367 nets lost their wires, and the router then stalled at 3,969
-# violations against the kept wires of nets it may not move.
+# are legalized, so that the repair's timing holds on the new route.
 rename detailed_placement detailed_placement_all
 proc detailed_placement {args} {
     set locked {}
