@@ -60,7 +60,7 @@ module cre_top_tb;
   logic         rst_n       = 1'b0;
   logic         rst_reg_n   = 1'b0;
   logic         tck         = 1'b0;
-  logic         trst_n      = 1'b0;
+  logic         trst_n      = 1'b1;
   logic         tms         = 1'b1;
   logic         tdi         = 1'b0;
   logic         tdo;
@@ -227,11 +227,12 @@ module cre_top_tb;
       fail($sformatf("AXI outputs not low in register reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
                      axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
 
-    // Core reset holds every ready low
+    // Core reset holds every ready low from the third clk edge, the AXI
+    // readies from a clk_reg edge
     if (core_reset_cycles >= 4 && ctb_ready !== 1'b0)
       fail($sformatf("ctb_ready high %0d edges into core reset", core_reset_cycles - 1));
-    if (!rst_n && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0))
-      fail("AXI ready high in core reset");
+    if (core_reset_cycles >= 4 && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0))
+      fail($sformatf("AXI ready high %0d edges into core reset", core_reset_cycles - 1));
     if (core_reset_cycles >= 7 && res_valid !== 1'b0)
       fail($sformatf("res_valid high %0d edges into core reset", core_reset_cycles - 1));
     if (rst_n && ctb_ready === 1'b1)
@@ -1097,6 +1098,11 @@ module cre_top_tb;
     rst_reg_n = 1'b0;
     trst_n    = 1'b0;
     step(4);
+
+    // trst_n alone clears tdo, with tck idle. It starts high and falls here,
+    // so that its asynchronous reset sees an edge from any power-up state.
+    if (tdo !== 1'b0)
+      fail($sformatf("tdo %b with trst_n low before tck has run", tdo));
     repeat (2)
       tap_cycle(1'b1, 1'b0, unused);
     trst_n = 1'b1;
@@ -2147,6 +2153,189 @@ module cre_top_tb;
       fail("JOB_OPEN answered SLVERR but the job is open");
   endtask
 
+  // TAP reset without tck
+  task automatic trst_without_tck();
+    bit unused;
+
+    // BYPASS in Shift-DR holding a 1, tck stopped
+    tap_reset();
+    tap_ir(IR_BYPASS);
+    tap_moves("100");
+    tap_cycle(1'b0, 1'b1, unused);
+    #(TCK_HALF);
+    if (tdo !== 1'b1)
+      fail($sformatf("tdo %b in Shift-DR after a 1 was shifted into BYPASS", tdo));
+
+    // trst_n alone, clk running
+    trst_n = 1'b0;
+    step(2);
+    if (tdo !== 1'b0)
+      fail($sformatf("tdo %b two clk cycles after trst_n fell, tck stopped in Shift-DR", tdo));
+    step(20);
+    if (tdo !== 1'b0)
+      fail($sformatf("tdo %b after trst_n held low for two tck periods without tck", tdo));
+    trst_n = 1'b1;
+    #(TCK_HALF);
+
+    // No TMS reset sequence. TMS is low on the first two edges, which hold
+    // Test-Logic-Reset after a release, and IDCODE must be selected.
+    repeat (2) begin
+      tap_cycle(1'b0, 1'b0, unused);
+      if (tdo !== 1'b0)
+        fail("tdo not low in the first tck cycles after a trst_n without tck");
+    end
+    tap_check_idcode("after a trst_n without tck, with no TMS reset");
+  endtask
+
+  // AXI handshake outputs change only at clk_reg edges
+  // The register reset's gating at its assertion is the one exception. A
+  // change between edges can complete a handshake on one side only.
+  realtime reg_reset_fall = -1.0;
+
+  always @(negedge rst_reg_n)
+    reg_reset_fall = $realtime;
+
+  always @(axi_awready or axi_wready or axi_arready or axi_bvalid or axi_rvalid) begin
+    realtime changed;
+    changed = $realtime;
+    #(0.001);
+    if (changed > 1.0 && changed != reg_reset_fall && !(changed == last_clk_edge && sampled_phase))
+      fail($sformatf("AXI handshake output changed %0.3f ns after a clk edge, not at a clk_reg edge (awready %b wready %b arready %b bvalid %b rvalid %b)",
+                     changed - last_clk_edge, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+  end
+
+  // Core reset against a late master
+  // The master's flops see the AXI outputs 600 ps late, within the 960 ps
+  // output budget. It presents a write of IRQ_ENABLE and a read of ID after
+  // a clk_reg edge, and rst_n falls a lead time before the next clk_reg edge
+  // (edge 1) for six clk_reg cycles. Each transfer must be taken on both
+  // sides or on neither, and answered once.
+  localparam realtime MASTER_LAG   = 0.6;
+  localparam int      LATE_EDGES   = 200;
+  localparam realtime LATE_LEADS[7] = '{0.05, 0.3, 0.55, 0.8, 1.5, 2.4, 3.5};
+
+  task automatic late_master_transfer(realtime lead, logic [31:0] value);
+    realtime     period;
+    realtime     start;
+    bit          aw_done = 1'b0;
+    bit          w_done  = 1'b0;
+    bit          ar_done = 1'b0;
+    bit          b_done  = 1'b0;
+    bit          r_done  = 1'b0;
+    bit          seen_awready;
+    bit          seen_wready;
+    bit          seen_arready;
+    bit          seen_bvalid;
+    bit          seen_rvalid;
+    logic [1:0]  seen_bresp;
+    logic [33:0] seen_read;
+    int          edges      = 0;
+    int          write_edge = -1;
+    int          read_edge  = -1;
+    reg_write(ADDR_IRQ_ENABLE, 32'd0);
+    axi_acquire();
+    @(posedge clk);
+    start = $realtime;
+    @(posedge clk);
+    period = $realtime - start;
+    reg_edge();
+    fork
+      begin
+        #(6.0 * period - DRIVE - lead);
+        rst_n = 1'b0;
+        ctb_queue.delete();
+        model_core_reset();
+        #(12.0 * period);
+        rst_n = 1'b1;
+      end
+      begin
+        reg_edge();
+        reg_edge();
+        axi_awaddr  = ADDR_IRQ_ENABLE;
+        axi_awvalid = 1'b1;
+        axi_wdata   = value;
+        axi_wstrb   = 4'hF;
+        axi_wvalid  = 1'b1;
+        axi_bready  = 1'b1;
+        axi_araddr  = ADDR_ID;
+        axi_arvalid = 1'b1;
+        axi_rready  = 1'b1;
+        while (!(b_done && r_done) && edges < LATE_EDGES) begin
+          #(2.0 * period - DRIVE - MASTER_LAG);
+          seen_awready = axi_awready === 1'b1;
+          seen_wready  = axi_wready === 1'b1;
+          seen_arready = axi_arready === 1'b1;
+          seen_bvalid  = axi_bvalid === 1'b1;
+          seen_rvalid  = axi_rvalid === 1'b1;
+          seen_bresp   = axi_bresp;
+          seen_read    = {axi_rresp, axi_rdata};
+          @(posedge clk);
+          #(DRIVE);
+          edges++;
+
+          // Responses at this edge
+          if (seen_bvalid && !b_done) begin
+            if (!(aw_done && w_done))
+              fail($sformatf("rst_n %0.0f ps before a clk_reg edge: B response for a write the master has not seen taken",
+                             lead * 1000.0));
+            else if (seen_bresp !== RESP_OKAY)
+              fail($sformatf("rst_n %0.0f ps before a clk_reg edge: IRQ_ENABLE write answered %b", lead * 1000.0, seen_bresp));
+            b_done     = 1'b1;
+            axi_bready = 1'b0;
+            axi_wait_b = 1'b0;
+          end
+          if (seen_rvalid && !r_done) begin
+            if (!ar_done)
+              fail($sformatf("rst_n %0.0f ps before a clk_reg edge: R response for a read the master has not seen taken",
+                             lead * 1000.0));
+            else if (seen_read !== {RESP_OKAY, ID_VALUE})
+              fail($sformatf("rst_n %0.0f ps before a clk_reg edge: ID read returned %b %h", lead * 1000.0,
+                             seen_read[33:32], seen_read[31:0]));
+            r_done     = 1'b1;
+            axi_rready = 1'b0;
+            axi_wait_r = 1'b0;
+          end
+
+          // Handshakes at this edge, as the master sees them
+          if (axi_awvalid && seen_awready) begin
+            aw_done     = 1'b1;
+            axi_awvalid = 1'b0;
+          end
+          if (axi_wvalid && seen_wready) begin
+            w_done     = 1'b1;
+            axi_wvalid = 1'b0;
+          end
+          if (aw_done && w_done && write_edge < 0) begin
+            write_edge = edges;
+            axi_wait_b = 1'b1;
+          end
+          if (axi_arvalid && seen_arready) begin
+            ar_done     = 1'b1;
+            axi_arvalid = 1'b0;
+            axi_wait_r  = 1'b1;
+            read_edge   = edges;
+          end
+        end
+        if (!b_done || !r_done)
+          fail($sformatf("rst_n %0.0f ps before a clk_reg edge: after %0d clk_reg edges the master has aw %0d w %0d b %0d ar %0d r %0d",
+                         lead * 1000.0, edges, aw_done, w_done, b_done, ar_done, r_done));
+        axi_awvalid = 1'b0;
+        axi_wvalid  = 1'b0;
+        axi_arvalid = 1'b0;
+        axi_bready  = 1'b0;
+        axi_rready  = 1'b0;
+        axi_wait_b  = 1'b0;
+        axi_wait_r  = 1'b0;
+      end
+    join
+    axi_lock = 1'b0;
+    $display("rst_n %0.0f ps before clk_reg edge 1: write taken at edge %0d, read at edge %0d", lead * 1000.0,
+             write_edge, read_edge);
+    wait_ready();
+    model_irq_enable = value;
+    reg_check(ADDR_IRQ_ENABLE, value, 32'hFFFF_FFFF, "IRQ_ENABLE written by the late master");
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic [1:0]  response;
@@ -2253,6 +2442,7 @@ module cre_top_tb;
     tap_check_idcode("in the third tck cycle after trst_n");
     wait_ctb_empty();
     wait_results();
+    trst_without_tck();
 
     // Both resets together
     reg_write(ADDR_IRQ_ENABLE, 32'h0000_FFFF);
@@ -2313,6 +2503,11 @@ module cre_top_tb;
         fail($sformatf("ID read cut by a reset returned %h", data));
       reg_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a cut read");
     end
+
+    // Core reset against a master that sees the readies late, before and
+    // after its sampling point and before the transfer is presented
+    foreach (LATE_LEADS[k])
+      late_master_transfer(LATE_LEADS[k], 32'h0000_00FF);
 
     // Normal traffic at the end
     start_traffic(0);
@@ -2450,6 +2645,123 @@ module cre_top_tb;
     wait_results();
   endtask
 
+  // Tester's start through the TAP
+  // MBIST_START is updated with 1 while clk is stopped, then clk runs. With
+  // release_trst, trst_n is low on entry and rises once clk has stopped. With
+  // trst_after, trst_n is held low over two tck cycles after the update.
+  task automatic tap_start_in_turn(bit release_trst, bit trst_after);
+    logic [63:0] unused_status;
+    bit          unused;
+    stop_clk();
+    clocks_in_turn = 1'b1;
+    if (release_trst)
+      trst_n = 1'b1;
+    tap_reset();
+    tap_ir(IR_MBIST_START);
+    tap_dr(1, 64'h1, unused_status);
+    if (trst_after) begin
+      trst_n = 1'b0;
+      repeat (2)
+        tap_cycle(1'b0, 1'b0, unused);
+      trst_n = 1'b1;
+    end
+    start_clk();
+    clocks_in_turn = 1'b0;
+  endtask
+
+  // One run from the start just made
+  task automatic check_tap_run(string how);
+    logic [31:0] data;
+    step(60);
+    reg_read(ADDR_STATUS, data);
+    if (data !== 32'h3) begin
+      fail($sformatf("STATUS %h 60 clk cycles after a TAP start %s, expected 3 (busy)", data, how));
+      return;
+    end
+    wait_bist_register({"by TAP ", how});
+    check_one_run(32'h0000_0005, {"by TAP ", how});
+  endtask
+
+  // One run for each tester's start, none by itself
+  task automatic tap_starts_in_turn();
+    reg_check(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after power-on");
+    tap_start_in_turn(1'b0, 1'b0);
+    check_tap_run("after power-on");
+
+    // Again after done, with the request as the first start left it
+    tap_start_in_turn(1'b0, 1'b0);
+    check_tap_run("after a TAP run reached done");
+
+    // Joint reset with the TAP in reset and tck idle
+    trst_n = 1'b0;
+    joint_reset();
+    wait_ready();
+    step(100);
+    if (tdo !== 1'b0)
+      fail($sformatf("tdo %b with trst_n low through a joint reset", tdo));
+    reg_check(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after a joint reset with trst_n low");
+    tap_start_in_turn(1'b1, 1'b0);
+    check_tap_run("after a joint reset with trst_n low");
+
+    // TAP reset after the update
+    tap_start_in_turn(1'b0, 1'b1);
+    check_tap_run("with trst_n pulsed after the update");
+    core_reset();
+    wait_ready();
+    reg_check(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after TAP runs and a core reset");
+  endtask
+
+  // BIST start behind a held drain
+  // The rows already issued must still leave the results port, then the test
+  // runs, and the drain stays where it stopped until a core reset.
+  task automatic bist_behind_drain();
+    logic [31:0] data;
+    longint      beats_at_start;
+    longint      ready_count;
+    longint      start;
+    longint      returned;
+    beats_at_start = res_beats;
+    res_mode = 2;
+    open_ok(4, 1'b1, 0, 64, 64);
+    for (int beat = 0; beat < 64; beat++)
+      push_beat(make_header(4, 1'b1, beat, 8'hFF), payload_f64(-8, 8));
+    wait_ctb_empty();
+    start = cycle;
+    while (res_valid !== 1'b1 && cycle < start + 200)
+      step();
+    if (res_valid !== 1'b1)
+      fail("no results beat offered for job 4 with res_ready low");
+
+    reg_write(ADDR_BIST_CONTROL, 32'h1, 4'h1);
+    res_mode = 0;
+    start    = cycle;
+    step(4);
+    ready_count = ready_high_count;
+    do
+      reg_read(ADDR_STATUS, data);
+    while (data !== 32'h5 && cycle < start + 3000);
+    if (data !== 32'h5)
+      fail($sformatf("STATUS %h %0d clk cycles after a BIST start behind a drain, expected 5 (done)", data, cycle - start));
+    $display("BIST behind a drain: done %0d clk cycles after the start", cycle - start);
+
+    // The drain stays where it stopped
+    step(50);
+    returned = res_beats - beats_at_start;
+    if (returned < 2 || returned % 2 != 0)
+      fail($sformatf("%0d results beats of job 4 returned around a BIST start, expected whole rows", returned));
+    if (res_valid === 1'b1)
+      fail("results offered after a BIST run behind a drain");
+    if (ready_high_count != ready_count)
+      fail("ctb_ready rose after a BIST start behind a drain");
+    reg_read(ADDR_JOB_STATUS + 12'(4 * 4), data);
+    if (data[1:0] !== 2'd3)
+      fail($sformatf("JOB_STATUS[4] %h after a BIST run behind its drain, expected DRAINING", data));
+    $display("BIST behind a drain: %0d rows of job 4 returned", returned / 2);
+    core_reset();
+    wait_ready();
+    reg_check(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after BIST behind a drain and a core reset");
+  endtask
+
   task automatic test_mbist();
     logic [63:0] status;
     int          polls;
@@ -2457,6 +2769,8 @@ module cre_top_tb;
     bit          seen_busy = 1'b0;
     longint      busy_count = 0;
     res_mode = 0;
+    tap_starts_in_turn();
+    bist_behind_drain();
 
     // Start by register with a drained job and a stalled stream in flight
     run_simple_job(0, 1'b1, 0, 8);
