@@ -2647,10 +2647,12 @@ module cre_top_tb;
 
   // Tester's start through the TAP
   // MBIST_START is updated with 1 while clk is stopped, then clk runs. With
-  // release_trst, trst_n is low on entry and rises once clk has stopped. With
-  // trst_after, trst_n is held low over two tck cycles after the update.
-  task automatic tap_start_in_turn(bit release_trst, bit trst_after);
-    logic [63:0] unused_status;
+  // release_trst, trst_n is low on entry and rises once clk has stopped. A
+  // second scan captures the pending request and updates with 0, or with 1
+  // again when update_twice is set, and neither may change the one run. With
+  // trst_after, trst_n is held low over two tck cycles after the updates.
+  task automatic tap_start_in_turn(bit release_trst, bit update_twice, bit trst_after);
+    logic [63:0] captured;
     bit          unused;
     stop_clk();
     clocks_in_turn = 1'b1;
@@ -2658,7 +2660,12 @@ module cre_top_tb;
       trst_n = 1'b1;
     tap_reset();
     tap_ir(IR_MBIST_START);
-    tap_dr(1, 64'h1, unused_status);
+    tap_dr(1, 64'h1, captured);
+    if (captured[0] !== 1'b0)
+      fail("MBIST_START captured 1 before the update, with no start pending");
+    tap_dr(1, {63'd0, update_twice}, captured);
+    if (captured[0] !== 1'b1)
+      fail("MBIST_START captured 0 after an update with 1, before clk ran");
     if (trst_after) begin
       trst_n = 1'b0;
       repeat (2)
@@ -2685,11 +2692,11 @@ module cre_top_tb;
   // One run for each tester's start, none by itself
   task automatic tap_starts_in_turn();
     reg_check(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after power-on");
-    tap_start_in_turn(1'b0, 1'b0);
+    tap_start_in_turn(1'b0, 1'b0, 1'b0);
     check_tap_run("after power-on");
 
     // Again after done, with the request as the first start left it
-    tap_start_in_turn(1'b0, 1'b0);
+    tap_start_in_turn(1'b0, 1'b1, 1'b0);
     check_tap_run("after a TAP run reached done");
 
     // Joint reset with the TAP in reset and tck idle
@@ -2700,11 +2707,11 @@ module cre_top_tb;
     if (tdo !== 1'b0)
       fail($sformatf("tdo %b with trst_n low through a joint reset", tdo));
     reg_check(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after a joint reset with trst_n low");
-    tap_start_in_turn(1'b1, 1'b0);
+    tap_start_in_turn(1'b1, 1'b0, 1'b0);
     check_tap_run("after a joint reset with trst_n low");
 
     // TAP reset after the update
-    tap_start_in_turn(1'b0, 1'b1);
+    tap_start_in_turn(1'b0, 1'b1, 1'b1);
     check_tap_run("with trst_n pulsed after the update");
     core_reset();
     wait_ready();
