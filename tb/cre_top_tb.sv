@@ -970,16 +970,19 @@ module cre_top_tb;
   endtask
 
   task automatic tap_ir(logic [3:0] code);
-    bit unused;
+    bit         unused;
+    logic [3:0] captured;
     tap_cycle(1'b0, 1'b0, unused);
     tap_cycle(1'b1, 1'b0, unused);
     tap_cycle(1'b1, 1'b0, unused);
     tap_cycle(1'b0, 1'b0, unused);
     tap_cycle(1'b0, 1'b0, unused);
     for (int k = 0; k < 4; k++)
-      tap_cycle(k == 3, code[k], unused);
+      tap_cycle(k == 3, code[k], captured[k]);
     tap_cycle(1'b1, 1'b0, unused);
     tap_cycle(1'b0, 1'b0, unused);
+    if (captured !== 4'b0001)
+      fail($sformatf("instruction register captured %b, expected 0001", captured));
   endtask
 
   task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
