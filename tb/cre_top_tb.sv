@@ -2692,6 +2692,31 @@ module cre_top_tb;
     check_one_run(32'h0000_0005, {"by TAP ", how});
   endtask
 
+  // STATUS read against a core reset after a TAP run
+  // rst_n falls just after a clk edge that follows a clk_reg edge, so the
+  // port takes a read at the third clk edge of the reset and samples STATUS
+  // at the fifth. The reset withdraws the TAP request, and that must not
+  // show as a run.
+  task automatic status_into_core_reset();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          completed;
+    fork
+      begin
+        reg_edge();
+        step();
+        core_reset();
+      end
+      begin
+        reg_edge();
+        axi_read(ADDR_STATUS, data, response, completed);
+      end
+    join
+    if (completed && (data[1] !== 1'b0 || response !== RESP_OKAY))
+      fail($sformatf("STATUS read into a core reset after a TAP run: %h, response %b", data, response));
+    wait_ready();
+  endtask
+
   // One run for each tester's start, none by itself
   task automatic tap_starts_in_turn();
     reg_check(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after power-on");
@@ -2712,12 +2737,12 @@ module cre_top_tb;
     reg_check(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after a joint reset with trst_n low");
     tap_start_in_turn(1'b1, 1'b0, 1'b0);
     check_tap_run("after a joint reset with trst_n low");
+    status_into_core_reset();
 
     // TAP reset after the update
     tap_start_in_turn(1'b0, 1'b1, 1'b1);
     check_tap_run("with trst_n pulsed after the update");
-    core_reset();
-    wait_ready();
+    status_into_core_reset();
     reg_check(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after TAP runs and a core reset");
   endtask
 
