@@ -2720,7 +2720,7 @@ module cre_top_tb;
   // One run for each tester's start, none by itself
   task automatic tap_starts_in_turn();
     reg_check(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after power-on");
-    tap_start_in_turn(1'b0, 1'b0, 1'b0);
+    tap_start_in_turn(1'b0, 1'b1, 1'b0);
     check_tap_run("after power-on");
 
     // Again after done, with the request as the first start left it
