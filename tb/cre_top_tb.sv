@@ -1109,83 +1109,156 @@ module cre_top_tb;
   endtask
 
   // ===========================================================================
-  // workload: random-address FP64 jobs of fan-in 2 at full rate
+  // workload: eight FP64 jobs of fan-in 2 open, every beat to a random row
   // ===========================================================================
-  localparam int WORK_ROWS    = 32;
-  localparam int WORK_REGIONS = NUM_ROWS / WORK_ROWS;
-  localparam int WORK_JOBS    = 64;
-  localparam int WORK_FILLING = 4;
+  localparam int WORK_ROWS   = 32;
+  localparam int WORK_SLOTS  = NUM_ROWS / WORK_ROWS;
+  localparam int WORK_JOBS   = 128;
+  localparam int WORK_RECENT = 8;
 
-  logic [543:0] job_beats [NUM_JOBS][$];
-  int           filling[$];
-  bit           feeding = 1'b0;
+  int     slot_job [WORK_SLOTS];
+  int     slot_rows [WORK_SLOTS][$];
+  bit     feeding        = 1'b0;
+  int     recent_rows[$];
+  longint recent_repeats = 0;
 
-  // Keeps the contributions queue topped up from a random filling job
+  // One beat offered each cycle, to a uniformly random remaining row and
+  // contribution of the open jobs
   initial begin
     forever begin
       @(posedge clk);
       #(PUSH / 2.0);
-      while (feeding && ctb_queue.size() < 3 && filling.size() != 0) begin
+      if (feeding && ctb_queue.size() == 0) begin
+        int total;
         int pick;
-        int job;
-        pick = $urandom_range(filling.size() - 1);
-        job  = filling[pick];
-        ctb_queue.push_back(job_beats[job].pop_front());
-        if (job_beats[job].size() == 0)
-          filling.delete(pick);
+        int row;
+        total = 0;
+        foreach (slot_job[s])
+          if (slot_job[s] >= 0 && job_state[slot_job[s]] == JOB_OPEN)
+            total += slot_rows[s].size();
+        if (total != 0) begin
+          pick = $urandom_range(total - 1);
+          foreach (slot_job[s])
+            if (pick >= 0 && slot_job[s] >= 0 && job_state[slot_job[s]] == JOB_OPEN) begin
+              if (pick < slot_rows[s].size()) begin
+                row = slot_rows[s][pick];
+                slot_rows[s].delete(pick);
+                push_beat(make_header(slot_job[s], 1'b1, row, 8'hFF), payload_f64(-20, 20));
+                row += s * WORK_ROWS;
+                foreach (recent_rows[k])
+                  if (recent_rows[k] == row) begin
+                    recent_repeats++;
+                    break;
+                  end
+                recent_rows.push_back(row);
+                if (recent_rows.size() > WORK_RECENT)
+                  void'(recent_rows.pop_front());
+                pick = -1;
+              end else begin
+                pick -= slot_rows[s].size();
+              end
+            end
+        end
       end
     end
   end
 
-  task automatic test_workload();
-    int  region_job[WORK_REGIONS];
-    int  opened   = 0;
-    int  next_job = 0;
-    real gbps;
-    longint idle_start;
-    longint stall_start;
-    foreach (region_job[r])
-      region_job[r] = -1;
-    res_mode = 0;
-    feeding  = 1'b1;
-    ctb_first_accept = -1;
-    ctb_accepts      = 0;
-    reg_write(ADDR_JOB_EXPECT, 2 * WORK_ROWS);
-    idle_start  = -1;
-    stall_start = -1;
+  // Each row of the slot twice, taken in random order by the feeder
+  task automatic open_slot(int slot, inout int job);
+    while (job_state[job] != JOB_IDLE)
+      job = (job + 1) % NUM_JOBS;
+    open_ok(job, 1'b1, slot * WORK_ROWS, WORK_ROWS, 2 * WORK_ROWS);
+    slot_job[slot] = job;
+    slot_rows[slot].delete();
+    for (int r = 0; r < WORK_ROWS; r++) begin
+      slot_rows[slot].push_back(r);
+      slot_rows[slot].push_back(r);
+    end
+    job = (job + 1) % NUM_JOBS;
+  endtask
 
-    while (opened < WORK_JOBS) begin
-      int region;
-      region = -1;
-      for (int r = 0; r < WORK_REGIONS; r++)
-        if (region == -1 && (region_job[r] < 0 || job_state[region_job[r]] == JOB_IDLE))
-          region = r;
-      if (filling.size() < WORK_FILLING && region >= 0 && job_state[next_job] == JOB_IDLE) begin
-        open_ok(next_job, 1'b1, region * WORK_ROWS, WORK_ROWS, 2 * WORK_ROWS);
-        region_job[region] = next_job;
-        job_beats[next_job].delete();
-        fan_in_two(job_beats[next_job], next_job, 1'b1, WORK_ROWS, 1'b0);
-        filling.push_back(next_job);
-        opened++;
-        if (idle_start < 0) begin
-          idle_start  = ctb_idle_count;
-          stall_start = ctb_stall_count;
-        end
-        next_job = (next_job + 1) % NUM_JOBS;
-      end else begin
+  function automatic int rows_left();
+    int total = 0;
+    foreach (slot_rows[s])
+      total += slot_rows[s].size();
+    return total;
+  endfunction
+
+  task automatic test_workload();
+    int      opened   = 0;
+    int      next_job = 0;
+    int      released = -1;
+    longint  accepts_from;
+    longint  stalls_from;
+    longint  idles_from;
+    longint  repeats_from;
+    longint  accepts;
+    longint  stalls;
+    longint  idles;
+    longint  repeats;
+    realtime from_ns;
+    realtime to_ns;
+    real     gbps;
+    real     whole_gbps;
+    foreach (slot_job[s])
+      slot_job[s] = -1;
+    res_mode = 0;
+    reg_write(ADDR_JOB_EXPECT, 2 * WORK_ROWS);
+
+    // First opens
+    for (int s = 0; s < WORK_SLOTS; s++) begin
+      open_slot(s, next_job);
+      opened++;
+    end
+
+    // Steady part, until the first slot whose job is not replaced
+    feeding = 1'b1;
+    step();
+    from_ns      = $realtime - PUSH;
+    accepts_from = ctb_accepts;
+    stalls_from  = ctb_stall_count;
+    idles_from   = ctb_idle_count;
+    repeats_from = recent_repeats;
+    while (released < 0) begin
+      int slot;
+      slot = -1;
+      foreach (slot_job[s])
+        if (slot < 0 && job_state[slot_job[s]] == JOB_IDLE)
+          slot = s;
+      if (slot < 0) begin
         step();
+      end else if (opened < WORK_JOBS) begin
+        open_slot(slot, next_job);
+        opened++;
+      end else begin
+        released = slot;
       end
     end
-    while (filling.size() != 0)
+    step();
+    to_ns   = $realtime - PUSH;
+    accepts = ctb_accepts - accepts_from;
+    stalls  = ctb_stall_count - stalls_from;
+    idles   = ctb_idle_count - idles_from;
+    repeats = recent_repeats - repeats_from;
+    // Cycles with no beat offered are left out. Every open job is then
+    // waiting for its drain, or a slot for its next open over the register port.
+    gbps    = real'(accepts) * 512.0 / (real'(accepts + stalls) * period_ns);
+
+    // Final drain
+    while (rows_left() != 0)
       step();
     wait_ctb_empty();
     feeding = 1'b0;
-    gbps = real'(ctb_accepts) * 512.0 / (real'(ctb_last_accept - ctb_first_accept + 1) * period_ns);
+    whole_gbps = real'(ctb_accepts - accepts_from) * 512.0 /
+                 (real'(ctb_accepts - accepts_from + ctb_stall_at_accept - stalls_from) * period_ns);
     wait_results();
-    $display("workload: %0d beats in %0d cycles, %0d results beats, %0d cycles without a beat offered, %0d with ctb_ready low",
-             ctb_accepts, ctb_last_accept - ctb_first_accept + 1, res_beats,
-             ctb_idle_at_accept - idle_start, ctb_stall_at_accept - stall_start);
+    $display("workload: %0d jobs; steady part %0.1f to %0.1f ns: %0d beats accepted in %0d cycles with a beat offered, %0d of them with ctb_ready low, %0d cycles without a beat",
+             opened, from_ns, to_ns, accepts, accepts + stalls, stalls, idles);
+    $display("workload: %0d beats (%0.1f%%) to a row among the %0d beats before; %0.1f Gb/s over every cycle with a beat offered",
+             repeats, 100.0 * real'(repeats) / real'(accepts), WORK_RECENT, whole_gbps);
     $display("FIGURE throughput_gbps %0.1f", gbps);
+    $display("FIGURE steady_from_ns %0.1f", from_ns);
+    $display("FIGURE steady_to_ns %0.1f", to_ns);
     step(10);
     reg_check(ADDR_DONE, done_mask(), 32'hFFFF_FFFF, "DONE");
     reg_check(ADDR_ERROR, 32'd0, 32'hFFFF_FFFF, "ERROR");
