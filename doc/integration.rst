@@ -131,8 +131,9 @@ port to write-back, north row          14 cycles    16
 =====================================  ===========  ========
 
 No port protocol changes with the stage. The ingress gives a north slice
-11 credits instead of 8, and the workload run takes 419.2 Gb/s with them
-against 419.1 Gb/s before the stage (runs RS-3 and RS-1).
+11 credits instead of 8, and the workload run takes 360.5 to 366.5 Gb/s
+with them over seeds 1 to 4, against 360.9 to 367.1 Gb/s before the stage
+(runs W-1 to W-4 and W-10).
 
 
 2. Bumps and supply
@@ -486,13 +487,24 @@ netlist, from four start states each (T-SO-7).
 7. Power
 ========
 
-The power figures are computed at the typical corner (0.70 V) with the
-activity of the bench's workload run, random-address FP64 updates in
-every slice at full rate (5,459.5 ns). Each macro is counted at about
-8.2 mW (32.78 mW for the four of a slice, S-SO-11), the kit Liberty's
-figure plus the estimated 3 mW a macro of the Agena-CRE Specification,
-section 3, since the macro models carry no power. Every figure below
-therefore rests on that estimate.
+Sign-off computes power at the typical corner (0.70 V) from the activity
+of the bench's workload run (``test=workload``, seed 1), in which eight
+FP64 jobs of 32 rows are open, fan-in 2, and each beat goes to a uniformly
+random remaining row and contribution. The slice's sign-off counts the
+activity over the run's steady part only, from its figure
+``steady_from_ns`` to its figure ``steady_to_ns`` (452.5 to 12,479.1 ns in
+run W-1). That part starts once reset, the row clear and the first eight
+opens are done, and ends when the first slot is not given a new job,
+before the final drain. The top's sign-off sets no window, so the top's
+own logic is counted over the whole run.
+
+The figures below were computed before the window was set, over the whole
+of the earlier workload run (5,459.5 ns), whose beats went to rows in an
+order that never stalled. No power run has used the window yet. Each
+macro is counted at about 8.2 mW (32.78 mW for the four of a slice,
+S-SO-11), the kit Liberty's figure plus the estimated 3 mW a macro of the
+Agena-CRE Specification, section 3, since the macro models carry no power.
+Every figure below therefore rests on that estimate.
 
 ==========================  ===========  =========
 Part                        Power (mW)   Run

@@ -40,7 +40,9 @@ The sustained rate follows from the clock and the slice count. The port
 carries 400 Gb/s, which on a 512-bit bus is one beat every 1.28 ns
 (781.25 MHz). The core clock is 1.2 times that word rate, and eight slices
 each retiring one 64-bit update per cycle take 8 x 64 bit x 937.5 MHz =
-480 Gb/s. The 20% margin absorbs same-row stalls and the drain traffic.
+480 Gb/s. The 20% margin is meant for same-row stalls and the drain
+traffic. On random addresses they take more than that, and the engine
+misses 400 Gb/s (section 13).
 
 Additions are IEEE 754 binary64, or binary32 on each 32-bit lane alone,
 rounded to nearest even, with subnormals kept. The compensated step for an
@@ -223,12 +225,32 @@ credits in the south row and 8.75 in the north row. Of 8 and 11 credits
 that leaves 1.75 and 2.25 for operations that wait in a queue behind a
 same-row stall. With 8 credits a north slice could take only 8/7 = 1.14
 operations a cycle, less than the port needs, and with 10 it would keep
-less room for stalls than a south slice. The workload run measures 346.2
-Gb/s with 8 credits for a north slice, 402.3 with 10 and 419.2 with 11
-(runs RS-4, RS-6 and RS-3), against 419.1 before the stage (RS-1). The
+less room for stalls than a south slice.
+
+The sizes are measured on the workload run, in which eight FP64 jobs of 32
+rows are open, fan-in 2, and each beat goes to a uniformly random remaining
+row and contribution. Its throughput over seeds 1 to 4 is listed below for
+the design as built, for copies with one size changed and for the design
+before the north stage.
+
+======================================  =================  ==========
+Sizes                                   Throughput (Gb/s)  Runs
+======================================  =================  ==========
+as built, 11 credits for a north slice  360.5 to 366.5     W-1 to W-4
+8 credits for a north slice             327.1 to 339.0     W-6
+10 credits for a north slice            351.6 to 360.8     W-7
+queues of 16, with 16 and 19 credits    356.1 to 361.9     W-9
+before the north stage                  360.9 to 367.1     W-10
+======================================  =================  ==========
+
+While the stream of seed 1 runs, a south slice has on average 6.1 of its 8
+credits out and none left in 8.6% of cycles, and a north slice 8.2 of its
+11 and never none (run W-5). Fewer credits for a north slice cost
+throughput. Deeper queues gain nothing, because issue takes the queue in
+order, so a full queue only holds more operations behind a stall. The
 queue depth therefore stays 8 and the slice is unchanged, and the three
-extra credits are held by the stage, which alone can tell when the queue
-is full.
+extra credits are held by the stage, which alone can tell when the queue is
+full.
 
 2.5 North row staging
 ---------------------
@@ -300,9 +322,11 @@ returns the credit through one flop. A credit is spent when the stage
 decides a pop and can be spent again five cycles later (pop, capture,
 buffer write, drain pop, credit register), so three entries sustain a pop
 every second cycle. With two the drain falls behind, and the workload run
-drops to 347.9 Gb/s (run RS-5). Every pair is popped once from the slice, written once
-into the buffer and popped once by the drain, so none is lost or
-repeated. The drain's count of drain operations sent minus pops still
+drops to 327.6 to 332.2 Gb/s over seeds 1 to 4 (run W-8). With three, the
+first column's buffer holds 0.7 pairs on average and is never full while
+the stream of seed 1 runs (run W-5). Every pair is popped once from the
+slice, written once into the buffer and popped once by the drain, so none
+is lost or repeated. The drain's count of drain operations sent minus pops still
 bounds the pairs in the slice's FIFO, the stage and the buffer together,
 so the slice's FIFO of 8 never overflows.
 
@@ -883,7 +907,13 @@ die area                            192,700 um2     192,606 um2       192,606 um
                                                     (500 x 185 um)    277.830 um)
 port to write-back latency          16 cycles       14 cycles         13 south, 14 north      RS-7
 same-row interval                   16 cycles       9 cycles          9 cycles                B-9
-throughput, workload run            400 Gb/s (min)  480 Gb/s (peak)   419.1 Gb/s              B-9
+throughput, workload run            400 Gb/s (min)  480 Gb/s (peak)   360.5 to 366.5 Gb/s,    W-1 to
+                                                                      missed, on eight FP64   W-4
+                                                                      jobs of 32 rows open,
+                                                                      fan-in 2, each beat to
+                                                                      a uniformly random
+                                                                      remaining row and
+                                                                      contribution
 setup slack, every mode and corner  0 ps (min)                        slice +9.2 ps, top      S-SO-11,
                                                                       -519.5 ps               T-SO-7
 hold slack, every mode and corner   0 ps (min)                        slice +0.5 ps, top      S-SO-11,
@@ -893,6 +923,16 @@ static drop, top at 0.70 V          1.7%                              1.01% VDD,
 SLVT share of cells, slice          35%                               15.21%                  SO-SLVT-4
 SLVT share of cells, top            35%                               10.94%                  SO-SLVT-4
 ==================================  ==============  ================  ======================  =========
+
+The throughput misses its goal by 8% to 10%. While the stream of the
+workload run's seed 1 runs, a slice issues an update in 72.4% of its
+cycles, those without a beat offered included, and 400 Gb/s needs 83.3%
+(400 of 480 Gb/s). Issue stalls on a
+same-row hazard (section 2.2) in 11.0% of cycles, since 4.0% of the beats
+go to a row among the eight before. It sends a drain operation with no
+update beside it in 14.6%, which is 42% of the drain operations, and finds
+its queue empty in 2.0% (run W-5). More credits or deeper queues do not
+raise the rate (section 2.4). The miss is listed in ``signoff/pending``.
 
 The top's figures are those of its last routed database (T-RT-4). The top
 is being built again (T-SYN-15 to T-RT-5), and its timing, drop and cell

@@ -28,11 +28,16 @@ name  = "fakeregfile_128x64"
 model = ["rtl/mem/fakeregfile_128x64.sv"]
 
 # Power and drop
-# The activity is that of the bench's sustained workload. The supply enters at
-# the feed points in the included sources file.
+# The activity is that of the bench's workload run, eight FP64 jobs open with
+# every beat to a random row, over its steady part only: after reset, the row
+# clear and the first opens, and before the final drain (452.5 to 12,479.1 ns
+# in run W-1). The supply enters at the feed points in the included sources
+# file.
 [power]
 mode     = "func"
 workload = "test=workload,seed=1"
+from_ns  = "steady_from_ns"
+to_ns    = "steady_to_ns"
 
 # Ports without a reader
 [[allow]]

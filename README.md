@@ -48,10 +48,10 @@ route leaves 12 to 16 spacing shapes on the slice's top clock nets
 had missed setup by 519.5 ps.
 Each slack, clock-tree and electrical item that T-SO-9 missed has a row
 of its own in `signoff/pending` (by mode and corner, and by clock for the
-port-register skew), as has the die-area goal, each with its figure and
-cause. Sign-off reports those items as open and fails on any other miss
-of the same checks; routing, rtl, levels and the record have no row and
-fail.
+port-register skew), as have the die-area and throughput goals, each with
+its figure and cause. Sign-off reports those items as open and fails on
+any other miss of the same checks; routing, rtl, levels and the record
+have no row and fail.
 Records: runs/top_closure.rst (sections 21 to 24 for this pass),
 runs/slice_budgets.rst, runs/north_stage.rst.
 
@@ -85,7 +85,7 @@ its commit and record.
 | Core clock, top | 937.5 MHz at SS | staged top, sign-off of MS-3's route without ECO: -16.0 ps (23 endpoints, `res_ready` into the read selects), output setup -15.0 ps; unstaged: -519.5 ps (802 endpoints) | T-SO-9, T-SO-7 |
 | Placed setup slack, both levels | no worse than -53 ps | slice +58.8 ps (met), top -60.0 ps (missed by 7 ps) | S-PL-10, T-PL-9 |
 | Hold, both corners | met | slice +16.0 ps at FF (S-SO-12, against +0.5 ps in S-SO-11); staged top -26.4 ps in func at FF (75 endpoints, contribution port inputs), -55.5 ps in shift at FF (191 endpoints, memory-test status into the TAP) (T-SO-9) | S-SO-12, T-SO-9 |
-| Throughput, random FP64, fan-in 2 | at least 400 Gb/s | 419.1 Gb/s | B-9 |
+| Throughput: eight FP64 jobs of 32 rows open, fan-in 2, each beat to a uniformly random remaining row and contribution | at least 400 Gb/s | missed: 360.5 to 366.5 Gb/s over four seeds, 362.6 on seed 1. A slice issues an update in 72% of its cycles against the 83% needed, since it stalls on a same-row hazard in 11% and issues a drain operation alone in 15% (W-5). Deeper queues gain nothing (W-9). Listed in `signoff/pending` | W-1 to W-4 |
 | Same-accumulator update interval | at most 16 cycles | 9 cycles | B-9 |
 | Port to write-back latency | at most 16 cycles | 13 cycles to the south row and 14 to the north row with the staging (RS-7); 13 on the frozen RTL (SO-LAT-2; make signoff's own run failed to build, SO-LAT-1) | RS-7, SO-LAT-2 |
 | Slice cells | first estimate 25,000; corrected plan about 72,300 (the size check counts at most 1.5 times the 145,000 ceiling) | 72,293 at the flow's synthesis of the frozen RTL, 72,289 at sign-off's; the size check passes | S-SYN-12, S-SO-9 |
