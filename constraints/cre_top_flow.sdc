@@ -71,9 +71,10 @@ set_false_path -from [get_clocks {clk clk_reg}] -to [get_ports scan_out*]
 # -----------------------------------------------------------------------------
 # Each reset asserts asynchronously and is released through its synchronizer,
 # so only a bound on the wire to the synchronizer is kept. rst_n also reaches
-# a synchronizer on tck that clears the TAP's start request. The synchronizer
-# outputs that reset TAP flops asynchronously keep recovery and removal checks
-# on tck.
+# a synchronizer on tck that clears the TAP's start request, whose output
+# keeps recovery and removal checks on tck. trst_n also resets the TAP's
+# controller, instruction register and tdo directly, and their release is held
+# two tck edges by the synchronizer, so the bound covers that pin too.
 set resets [get_ports {rst_n rst_reg_n trst_n}]
 set_max_delay $period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

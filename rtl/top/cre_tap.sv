@@ -6,6 +6,7 @@ module cre_tap
   import cre_pkg::*;
 (
   input  logic                         tck,
+  input  logic                         trst_n,
   input  logic                         reset,
   input  logic                         start_reset,
   input  logic                         tms,
@@ -75,10 +76,16 @@ module cre_tap
     endcase
   end
 
-  // trst_n acts without tck through the asynchronous reset, and its release
-  // passes the synchronizer on tck.
-  always_ff @(posedge tck or posedge reset) begin
-    if (reset) begin
+  // trst_n resets the controller, the instruction register and tdo at once,
+  // without tck. The synchronizer's copy holds them for two tck edges after
+  // the release, so that the release is synchronous. The raw pin is the
+  // asynchronous reset, not the synchronizer's output, because that output
+  // can be asserted from power-up and then gives the flops no edge in a
+  // gate-level simulation from an all-ones start.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      state <= TEST_LOGIC_RESET;
+    end else if (reset) begin
       state <= TEST_LOGIC_RESET;
     end else begin
       state <= state_next;
@@ -89,11 +96,11 @@ module cre_tap
   // Instruction register
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge tck or posedge reset) begin
-    if (reset) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       instruction <= IR_IDCODE;
       ir_shift    <= IR_IDCODE;
-    end else if (state == TEST_LOGIC_RESET) begin
+    end else if (reset | (state == TEST_LOGIC_RESET)) begin
       instruction <= IR_IDCODE;
       ir_shift    <= IR_IDCODE;
     end else begin
@@ -170,8 +177,10 @@ module cre_tap
   // Test data out
   // ---------------------------------------------------------------------------
 
-  always_ff @(negedge tck or posedge reset) begin
-    if (reset) begin
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo <= 1'b0;
+    end else if (reset) begin
       tdo <= 1'b0;
     end else if (state == SHIFT_DR) begin
       tdo <= dr_shift[0];

@@ -427,6 +427,7 @@ module cre_top
 
   cre_tap u_tap (
     .tck           (tck),
+    .trst_n        (trst_n),
     .reset         (tap_reset),
     .start_reset   (tap_start_reset),
     .tms           (tms),
