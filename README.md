@@ -16,12 +16,26 @@ BIST and the test access port.
 four register-file macros stacked in pairs against the west and east
 edges, the pins along the south edge.*
 
-The design is **not signed off**: the slice is, the top is not. The
-slice, rebuilt with the top's port budgets, ends in **SIGNOFF PASS** under
-the current locked limits (S-SO-13, 28 checks: setup +12.3 ps, hold
-+16.0 ps at FF, drop 0.37%, die 16,689 um2 within its 16,700 um2 goal;
-the run before it, S-SO-12, failed only the run-record comparison, whose
-figures moved with the change, and S-SO-13 recorded them).
+The design is **not signed off**. The slice signed off in an earlier build
+under the current locked limits (**SIGNOFF PASS**, S-SO-13, 28 checks:
+setup +12.3 ps, hold +16.0 ps at FF, drop 0.37%, die 16,689 um2 within
+its 16,700 um2 goal). Rebuilt in build b13 with its macro straps drawn in
+the floorplan's grid and its ECO routing the whole slice again, it failed
+two of those checks (S-SO-14, commit 2ede526): setup by 0.8 ps at SS on
+2 of 13,687 endpoints, and the gate-level runs from the all-ones start,
+where the TAP's `tdo` stayed at 1 with `trst_n` low (a fault of the top's
+RTL, which the slice's bench simulates around it, mended in d7e451e). Its
+power over the steady part of the random-address workload run is
+63.14 mW, with a static drop of 0.36% on VDD and 0.37% on VSS (limit
+0.45%) and 3.13 and 3.23 mV at 1.25 times peak, resting on the estimated
+macro power. The ECO stage now repairs to 20 ps of setup and the slice is
+being built again (below).
+The top's RTL was mended in this pass for four faults: a BIST start
+behind a drain never ran, TAP start requests were lost, `trst_n` did
+nothing without `tck`, and a core reset closed the AXI readies between
+`clk_reg` edges (runs/top_rtl_faults.rst). The bench has a test for each,
+and passes on the mended RTL. The mended top has not been laid out: the
+layout figures below are of the RTL before the mends.
 The top does not sign off. The first whole sign-off run of the staged top
 (T-SO-9: MS-3's route with the committed final stage and no ECO, commit
 8e4f89b, run outside make) passed 21 checks, drc, lvs, crossings, equiv
@@ -42,9 +56,9 @@ misses did not converge on that route (T-ECO-3); in its new form
 without access) its slow session converged on the same route (T-ECO-4),
 and no ECO stage has yet ended on a top. The top was being built again
 with `-nofsm` (MS-5), but that build folder did not survive a change of
-machine; the next build (b12) stopped in the slice's grid stage, whose
-route leaves 12 to 16 spacing shapes on the slice's top clock nets
-(S-GRID-1 to S-GRID-4, open). The unstaged top's last whole run (T-SO-7)
+machine; build b12 stopped in the slice's grid stage (S-GRID-1 to
+S-GRID-4), which the flow no longer has: the macro straps are now drawn
+with the slice's grid, and build b13 took the slice to its views. The unstaged top's last whole run (T-SO-7)
 had missed setup by 519.5 ps.
 Each slack, clock-tree and electrical item that T-SO-9 missed has a row
 of its own in `signoff/pending` (by mode and corner, and by clock for the
@@ -52,8 +66,9 @@ port-register skew), as have the die-area and throughput goals, each with
 its figure and cause. Sign-off reports those items as open and fails on
 any other miss of the same checks; routing, rtl, levels and the record
 have no row and fail.
-Records: runs/top_closure.rst (sections 21 to 24 for this pass),
-runs/slice_budgets.rst, runs/north_stage.rst.
+Records: runs/top_closure.rst (section 25 for this pass, 21 to 24
+before), runs/top_rtl_faults.rst, runs/slice_budgets.rst,
+runs/north_stage.rst.
 
 <img src="runs/cre_top_route_ms3.png" width="720" alt="cre_top after routing and its final stage">
 
@@ -73,6 +88,13 @@ row beside the column gaps.*
 *The top's static drop on VDD at 1.25 times peak power (run SO-IR-3, drawn
 by scripts/ir_map.py from sign-off run T-SO-7): 8.82 mV worst, at the
 slices' supply points, where sign-off draws each slice's current.*
+
+<img src="runs/cre_slice_ir_1p25x_vss.png" width="480" alt="cre_slice static drop on VSS at 1.25 times peak">
+
+*The slice's static drop on VSS at 1.25 times peak power over the steady
+part of the random-address workload run (drawn by scripts/ir_map.py from
+sign-off run S-SO-14, build b13): 3.23 mV worst, resting on the estimated
+macro power; runs/cre_slice_ir_1p25x_vdd.png holds VDD (3.13 mV).*
 
 ## Targets
 
@@ -100,7 +122,7 @@ its commit and record.
 | Mutants, top | 85% of all, 70% of control | 28 of 30, 18 of 20 | M-T-4 |
 | Mutants, slice | 85% of all, 70% of control | 28 of 30, 17 of 20 (93.3%, 85.0%) | M-S-5, S-SO-9 |
 | Coverage, lines and branches | 90% | 100% at both levels after one exclusion with its reason | C-T-5, S-SO-9 |
-| Static IR drop | 0.45% slice, 1.7% top | slice 0.37% (S-SO-12); top 1.01% on VDD and 1.03% on VSS with each slice at its own run's 63.14 mW, on the rebuilt grid (T-SO-7) | S-SO-12, T-SO-7 |
+| Static IR drop | 0.45% slice, 1.7% top | slice 0.36% on VDD and 0.37% on VSS over the random-address workload run's steady part (3.13 and 3.23 mV at 1.25 times peak; S-SO-14, build b13); top 1.01% on VDD and 1.03% on VSS with each slice at 63.14 mW over the whole earlier workload run, on the rebuilt grid (T-SO-7) | S-SO-14, T-SO-7 |
 
 The first estimates (25,000 cells a slice, 14,500 of the top's own, about
 215,000 placed) came before the datapath was written. Synthesis of the
@@ -313,9 +335,9 @@ they cut, stopped with 16 spacing shapes of the slice's top clock nets
 at the input pins of their BUFx12 buffers (FLW-0962, S-GRID-1). Routing
 those nets again, with and without their non-default rule, starting from
 the route before the fill cells and leaving out the session's own pin
-access each left 12 to 16 on the same nets (S-GRID-2 to S-GRID-4), so
-the stage is back as it was and the slice's build stops there; its cause
-is open. Builds b10 and b11 passed the same stage on the same flow.
+access each left 12 to 16 on the same nets (S-GRID-2 to S-GRID-4).
+Builds b10 and b11 had passed the same stage on the same flow. The stage
+is gone: the straps are drawn in the floorplan's grid (below).
 
 Meanwhile the top's flow took two changes, judged on views written from
 b12's routed slice (TV-1 to TV-3). The drain's results buffer (2,946
@@ -354,9 +376,9 @@ Closed:
   five minutes on one thread.
 - Constraints for `func`, `shift` and `mbist` at both levels, with the
   slice's port budgets by pin group.
-- Slice: built through the keyed stages to GDS with its routed ECO and
-  grid stage, its views for the top one corner a session; SIGNOFF PASS
-  under the current limits (S-SO-13).
+- Slice: built through the keyed stages to GDS with its routed ECO, its
+  views for the top one corner a session; SIGNOFF PASS under the current
+  limits (S-SO-13, an earlier build).
 - `make signoff` end to end on a committed state (MS-1, commit 4a5bbf5).
 - Top: placed, its tree built, routed with no violation on the rebuilt
   grid (T-RT-4), GDS with the slices merged, and whole sign-off runs
@@ -605,8 +627,8 @@ rumur (Debian) for `make model`.
 | `make slice-place`, `make slice-cts` | the slice flow to a stage |
 | `make top-synth` | the top's synthesis with the slice as a black box |
 | `make top-floorplan`, `make top-place`, `make top-cts`, `make top-route` | the top flow to a stage, from the slice views in build/cre_slice/views |
-| `make slice-route`, `make slice-finish`, `make slice-grid`, `make slice-eco`, `make slice-views` | the slice to its GDS, the straps over the macros and the timing ECO on its routed database (which runs the final stage again), and its views for the top, one corner a session |
-| `make slice-eco-stage` | the slice's ECO as the build runs it: from the grid stage's database, with the router's pin access left out of the ECO session |
+| `make slice-route`, `make slice-finish`, `make slice-eco`, `make slice-views` | the slice to its GDS, the timing ECO on its routed database (which runs the final stage again), and its views for the top, one corner a session |
+| `make slice-eco-stage` | the slice's ECO as the build runs it: the repair on the extracted route, then the whole slice routed again, with the router's pin access left out of the repair's session |
 | `make top-eco` | timing repair on the routed top (slew, load, setup, hold), one corner a session, slow then fast, writing the route that the final stage reads |
 | `make signoff` | both levels to GDS (`make signoff-build`), `signoff run` on the slice and then on the top, and the project's own scripts; it takes hours and runs outside CI (MS-1: 2 h 52 min with every build stage reused) |
 | `make signoff-build` | the build stages alone, slice then top; each runs only when its key has changed (`scripts/stage.py`: content of its inputs, command, thread count, tool versions, the stage before), and its stamp in build/stages/ names the commit and wall time it was built on; `make -n signoff-build` lists which stages would run |
