@@ -2817,6 +2817,39 @@ module cre_top_tb;
     check_tap_run("with trst_n pulsed after the update");
     status_into_core_reset();
     reg_check(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after TAP runs and a core reset");
+
+    update_without_idle();
+    tap_start_in_turn(1'b0, 1'b1, 1'b0);
+    check_tap_run("after an update with no idle since a core reset");
+    status_into_core_reset();
+  endtask
+
+  // Update-DR with no idle since a core reset
+  // MBIST_START holds 1 in Pause-DR across a core reset with tck stopped.
+  // tck then leaves Update-DR at its fifth edge, on the way through Select-IR
+  // to Test-Logic-Reset without passing Run-Test/Idle, and no run may follow.
+  task automatic update_without_idle();
+    bit unused;
+    stop_clk();
+    clocks_in_turn = 1'b1;
+    tap_reset();
+    tap_ir(IR_MBIST_START);
+    tap_moves("100");
+    tap_cycle(1'b1, 1'b1, unused);
+    tap_moves("0");
+
+    start_clk();
+    core_reset();
+    wait_ready();
+    stop_clk();
+    tap_moves("0011111");
+
+    start_clk();
+    clocks_in_turn = 1'b0;
+    step(60);
+    reg_check(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS 60 clk cycles after an update with no idle since a core reset");
+    step(1600);
+    reg_check(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS 1,660 clk cycles after an update with no idle since a core reset");
   endtask
 
   // BIST start behind a held drain
