@@ -399,10 +399,19 @@ Open:
   and the record. The new ECO stage's slow session converged on MS-3's
   route (T-ECO-4, stopped in its eighteenth pass for time); no ECO stage
   has yet ended on a top.
-- The slice's grid stage fails in build b12 (S-GRID-1 to S-GRID-4): 12
-  to 16 spacing shapes of its top clock nets at their BUFx12 input pins,
-  which the main route had left clean. Until it passes, no build gets
-  past the slice's route.
+- The mended top RTL has not been laid out, so no timing, crossing,
+  scan or gate-level run of the top has read the new asynchronous TAP
+  resets, the TAP start request or the readies' flop. Build b13 builds the
+  top again from synthesis after the slice (below).
+- The slice of build b13 failed sign-off on setup (-0.8 ps at SS on 2
+  endpoints, S-SO-14) and on the gate-level runs from all ones (the TAP's
+  reset, mended; the same netlists then passed the gate-level runs,
+  S-GS-1). Its ECO stage runs again with 20 ps of setup margin; that
+  slice has no sign-off run yet.
+- The throughput goal is missed on the random-address workload (362.6 Gb/s
+  against 400, W-1 to W-4; runs/bench_random.rst): a slice stalls on
+  same-row hazards in 11.0% of its cycles and sends a drain operation with
+  no update in 14.6% (W-5).
 - MS-3's detailed route left 44 violations (MS-2's 8), which sign-off's
   routing check finds too (T-SO-9): vias on the tracks nearest the
   obstructions of slices 2, 4 and 6 at their west edges, in the 1.08 um
@@ -521,6 +530,16 @@ are not yet mended:
 - Macro power is an estimate. Sign-off counts each macro at the kit
   Liberty's 5.2 mW plus the specification's 3 mW (8.2 mW), so the slice's
   drop figures are on the safe side of the specification's count.
+- `trst_n` resets the TAP's flops directly as well as through its
+  synchronizer, so its crossing entry is of scheme `other`, which the
+  crossing check takes on its reason without tracing the structure.
+- The slice's ECO stage routes the whole slice again after its repair
+  (36 minutes in build b13), since the route of the changed nets alone
+  stalled against the kept wires (S-ECO-9 to S-ECO-11); why the router
+  left those shorts is not known.
+- One draw of the top's mutants (`--seed 2`, FX-5) gave no result: the
+  check's runs with no mutant failed on the RTL as Yosys read it there.
+  The default draw, which CI runs, and `--seed 3` ran clean.
 - A beat offered in the cycle after a BIST start is accepted and its
   update is then taken by the collar and never lands, against the
   interface's promise that accepted beats complete (found by reading and
