@@ -209,20 +209,23 @@ Sign-off computes power and drop at the typical corner and states the drop
 as a share of its 0.70 V. The limit counts from the bumps, which sign-off
 takes as ideal sources, so the drop in the package and the bumps is not
 included. The figures are listed below. They rest on the estimated macro
-power of section 7, and the top's are those of the unstaged top
-(T-RT-4). No drop has been computed on the staged top yet.
+power of section 7. The slice's are those of build b13's slice over the
+steady part of the random-address workload run (S-SO-14), and the top's
+those of the unstaged top over the whole earlier workload run (T-RT-4).
+No drop has been computed on the staged top yet.
 
 =====  ===========  ==============  ===================  =================
 Level  Limit        At 1.0x peak    At 1.25x peak        Runs
 =====  ===========  ==============  ===================  =================
-slice  0.45%        0.355%          0.435% VDD,          S-SO-11, SO-IR-2
-                    (2.49 mV)       0.444% VSS
+slice  0.45%        0.357% VDD,     0.447% VDD (3.13     S-SO-14
+                    0.370% VSS      mV), 0.462% VSS
+                    (2.59 mV)       (3.23 mV)
 top    1.7%         1.01% VDD,      1.260% VDD (8.82     T-SO-7, SO-IR-3
                     1.03% VSS       mV), 1.290% VSS
                     (7.22 mV)       (9.03 mV)
 =====  ===========  ==============  ===================  =================
 
-The worst VSS drops of the two levels add to 12.1 mV at 1.25 times peak
+The worst VSS drops of the two levels add to 12.3 mV at 1.25 times peak
 against the 18.9 mV limit. The top's worst nodes are the slices' supply
 points, where sign-off draws each slice's whole current.
 
@@ -490,28 +493,28 @@ netlist, from four start states each (T-SO-7).
 Sign-off computes power at the typical corner (0.70 V) from the activity
 of the bench's workload run (``test=workload``, seed 1), in which eight
 FP64 jobs of 32 rows are open, fan-in 2, and each beat goes to a uniformly
-random remaining row and contribution. The slice's sign-off counts the
-activity over the run's steady part only, from its figure
+random remaining row and contribution. Sign-off at both levels
+counts the activity over the run's steady part only, from its figure
 ``steady_from_ns`` to its figure ``steady_to_ns`` (452.5 to 12,479.1 ns in
 run W-1). That part starts once reset, the row clear and the first eight
 opens are done, and ends when the first slot is not given a new job,
-before the final drain. The top's sign-off sets no window, so the top's
-own logic is counted over the whole run.
+before the final drain.
 
-The figures below were computed before the window was set, over the whole
-of the earlier workload run (5,459.5 ns), whose beats went to rows in an
-order that never stalled. No power run has used the window yet. Each
-macro is counted at about 8.2 mW (32.78 mW for the four of a slice,
-S-SO-11), the kit Liberty's figure plus the estimated 3 mW a macro of the
-Agena-CRE Specification, section 3, since the macro models carry no power.
-Every figure below therefore rests on that estimate.
+Each macro is counted at about 8.2 mW (32.77 mW for the four of a slice),
+the kit Liberty's figure plus the estimated 3 mW a macro of the Agena-CRE
+Specification, section 3, since the macro models carry no power. Every
+figure below therefore rests on that estimate. The slice's figures are
+those of build b13's slice over the steady part (S-SO-14). The top's were
+computed before the window was set, over the whole of the earlier
+workload run (5,459.5 ns), whose beats went to rows in an order that
+never stalled, and no top power run has used the window yet.
 
 ==========================  ===========  =========
 Part                        Power (mW)   Run
 ==========================  ===========  =========
-one slice                   63.14        S-SO-11
-of which its four macros    32.78        S-SO-11
-of which its clock tree     7.03         S-SO-11
+one slice                   63.14        S-SO-14
+of which its four macros    32.77        S-SO-14
+of which its clock tree     7.06         S-SO-14
 eight slices                505.11       T-SO-7
 top's own logic             72.57        T-SO-7
 of which its clock tree     18.95        T-SO-7
