@@ -406,7 +406,7 @@ Open:
 - The slice of build b13 failed sign-off on setup (-0.8 ps at SS on 2
   endpoints, S-SO-14) and on the gate-level runs from all ones (the TAP's
   reset, mended; the same netlists then passed the gate-level runs,
-  S-GS-1). Its ECO stage runs again with 20 ps of setup margin; that
+  S-GS-3). Its ECO stage runs again with 20 ps of setup margin; that
   slice has no sign-off run yet.
 - The throughput goal is missed on the random-address workload (362.6 Gb/s
   against 400, W-1 to W-4; runs/bench_random.rst): a slice stalls on
