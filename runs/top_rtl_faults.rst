@@ -85,6 +85,10 @@ tap_starts_in_turn    mbist   each tester start shows busy after 60 ``clk`` cycl
                               a joint reset with ``trst_n`` low, an update followed
                               by a ``trst_n`` pulse, double updates and an update
                               with 0; MBIST_START's capture before and after
+update_without_idle   mbist   after a core reset, an Update-DR of MBIST_START
+                              with 1 reached from Pause-DR with ``tms`` at 1
+                              starts no run, and a tester start after it runs
+                              once
 trst_without_tck      resets  ``tdo`` falls with ``trst_n`` while ``tck`` is stopped
                               in Shift-DR of BYPASS, and IDCODE reads out after the
                               release without a ``tms`` reset
@@ -142,6 +146,16 @@ FX-7    four-state script on FX-6's netlist  pass, no output unknown after reset
 FX-8    main 2ede526 (mends, arming, tests,  bench 16 of 16 and 14 of 14
         random-address workload)
 ======  ===================================  =====================================
+
+FX-8's draw left a survivor of the arming flop stuck at 1. A test in
+the mbist run (``update_without_idle``) now leaves MBIST_START at 1 in
+Pause-DR across a core reset and then passes Update-DR on the way to
+Test-Logic-Reset with ``tms`` at 1, and expects no run; with it the
+draw of CI-29 on eccb74f caught 28 of 30 at the top and 19 of 20 in
+control logic (M-T-5), and 28 of 30 and 17 of 20 at the slice (M-S-6).
+That CI run failed its two bench builds when the memory killer took their
+compilers beside the slice's ECO route; its mutant and coverage checks
+passed.
 
 FX-5 is not understood. Its runs were started without the Makefile's
 single Yosys thread, which earlier dropped logic in some reads of the same
