@@ -210,14 +210,14 @@ as a share of its 0.70 V. The limit counts from the bumps, which sign-off
 takes as ideal sources, so the drop in the package and the bumps is not
 included. The figures are listed below. They rest on the estimated macro
 power of section 7. The slice's are those of build b13's slice over the
-steady part of the random-address workload run (S-SO-14), and the top's
+steady part of the random-address workload run (S-SO-15), and the top's
 those of the unstaged top over the whole earlier workload run (T-RT-4).
 No drop has been computed on the staged top yet.
 
 =====  ===========  ==============  ===================  =================
 Level  Limit        At 1.0x peak    At 1.25x peak        Runs
 =====  ===========  ==============  ===================  =================
-slice  0.45%        0.357% VDD,     0.447% VDD (3.13     S-SO-14
+slice  0.45%        0.357% VDD,     0.447% VDD (3.13     S-SO-15
                     0.370% VSS      mV), 0.462% VSS
                     (2.59 mV)       (3.23 mV)
 top    1.7%         1.01% VDD,      1.260% VDD (8.82     T-SO-7, SO-IR-3
@@ -504,7 +504,7 @@ Each macro is counted at about 8.2 mW (32.77 mW for the four of a slice),
 the kit Liberty's figure plus the estimated 3 mW a macro of the Agena-CRE
 Specification, section 3, since the macro models carry no power. Every
 figure below therefore rests on that estimate. The slice's figures are
-those of build b13's slice over the steady part (S-SO-14). The top's were
+those of build b13's slice over the steady part (S-SO-15). The top's were
 computed before the window was set, over the whole of the earlier
 workload run (5,459.5 ns), whose beats went to rows in an order that
 never stalled, and no top power run has used the window yet.
@@ -512,9 +512,9 @@ never stalled, and no top power run has used the window yet.
 ==========================  ===========  =========
 Part                        Power (mW)   Run
 ==========================  ===========  =========
-one slice                   63.14        S-SO-14
-of which its four macros    32.77        S-SO-14
-of which its clock tree     7.06         S-SO-14
+one slice                   63.14        S-SO-15
+of which its four macros    32.77        S-SO-15
+of which its clock tree     7.06         S-SO-15
 eight slices                505.11       T-SO-7
 top's own logic             72.57        T-SO-7
 of which its clock tree     18.95        T-SO-7

@@ -16,20 +16,17 @@ BIST and the test access port.
 four register-file macros stacked in pairs against the west and east
 edges, the pins along the south edge.*
 
-The design is **not signed off**. The slice signed off in an earlier build
-under the current locked limits (**SIGNOFF PASS**, S-SO-13, 28 checks:
-setup +12.3 ps, hold +16.0 ps at FF, drop 0.37%, die 16,689 um2 within
-its 16,700 um2 goal). Rebuilt in build b13 with its macro straps drawn in
-the floorplan's grid and its ECO routing the whole slice again, it failed
-two of those checks (S-SO-14, commit 2ede526): setup by 0.8 ps at SS on
-2 of 13,687 endpoints, and the gate-level runs from the all-ones start,
-where the TAP's `tdo` stayed at 1 with `trst_n` low (a fault of the top's
-RTL, which the slice's bench simulates around it, mended in d7e451e). Its
-power over the steady part of the random-address workload run is
-63.14 mW, with a static drop of 0.36% on VDD and 0.37% on VSS (limit
+The design is **not signed off**: the slice is, the top is not. The slice,
+rebuilt in build b13 with its macro straps drawn in the floorplan's grid
+and its ECO routing the whole slice again, ends in **SIGNOFF PASS** under
+the current locked limits (S-SO-15, 28 checks, commit d756ca1: setup
++3.4 ps at SS, hold +12.9 ps, die 16,689 um2 within its 16,700 um2
+goal). Its power over the steady part of the random-address workload run
+is 63.14 mW, with a static drop of 0.357% on VDD and 0.370% on VSS (limit
 0.45%) and 3.13 and 3.23 mV at 1.25 times peak, resting on the estimated
-macro power. The ECO stage now repairs to 20 ps of setup and the slice is
-being built again (below).
+macro power. The run before it on the same build (S-SO-14) had missed
+setup by 0.8 ps and the gate-level runs from all ones (the TAP's reset,
+mended in the top's RTL); the ECO stage now repairs to 20 ps of setup.
 The top's RTL was mended in this pass for four faults: a BIST start
 behind a drain never ran, TAP start requests were lost, `trst_n` did
 nothing without `tck`, and a core reset closed the AXI readies between
@@ -93,7 +90,7 @@ slices' supply points, where sign-off draws each slice's current.*
 
 *The slice's static drop on VSS at 1.25 times peak power over the steady
 part of the random-address workload run (drawn by scripts/ir_map.py from
-sign-off run S-SO-14, build b13): 3.23 mV worst, resting on the estimated
+sign-off run S-SO-15, build b13): 3.23 mV worst, resting on the estimated
 macro power; runs/cre_slice_ir_1p25x_vdd.png holds VDD (3.13 mV).*
 
 ## Targets
@@ -103,10 +100,10 @@ its commit and record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 937.5 MHz at SS | +12.3 ps setup at SS, every mode, with the top's port budgets, SIGNOFF PASS | S-SO-13, S-SO-12 |
+| Core clock, slice | 937.5 MHz at SS | +3.4 ps setup at SS, every mode, with the top's port budgets, SIGNOFF PASS (build b13) | S-SO-15 |
 | Core clock, top | 937.5 MHz at SS | staged top, sign-off of MS-3's route without ECO: -16.0 ps (23 endpoints, `res_ready` into the read selects), output setup -15.0 ps; unstaged: -519.5 ps (802 endpoints) | T-SO-9, T-SO-7 |
 | Placed setup slack, both levels | no worse than -53 ps | slice +58.8 ps (met), top -60.0 ps (missed by 7 ps) | S-PL-10, T-PL-9 |
-| Hold, both corners | met | slice +16.0 ps at FF (S-SO-12, against +0.5 ps in S-SO-11); staged top -26.4 ps in func at FF (75 endpoints, contribution port inputs), -55.5 ps in shift at FF (191 endpoints, memory-test status into the TAP) (T-SO-9) | S-SO-12, T-SO-9 |
+| Hold, both corners | met | slice +12.9 ps (S-SO-15, build b13); staged top -26.4 ps in func at FF (75 endpoints, contribution port inputs), -55.5 ps in shift at FF (191 endpoints, memory-test status into the TAP) (T-SO-9) | S-SO-15, T-SO-9 |
 | Throughput: eight FP64 jobs of 32 rows open, fan-in 2, each beat to a uniformly random remaining row and contribution | at least 400 Gb/s | missed: 360.5 to 366.5 Gb/s over four seeds, 362.6 on seed 1. A slice issues an update in 72% of its cycles against the 83% needed, since it stalls on a same-row hazard in 11% and issues a drain operation alone in 15% (W-5). Deeper queues gain nothing (W-9). Listed in `signoff/pending` | W-1 to W-4 |
 | Same-accumulator update interval | at most 16 cycles | 9 cycles | B-9 |
 | Port to write-back latency | at most 16 cycles | 13 cycles to the south row and 14 to the north row with the staging (RS-7); 13 on the frozen RTL (SO-LAT-2; make signoff's own run failed to build, SO-LAT-1) | RS-7, SO-LAT-2 |
@@ -120,9 +117,9 @@ its commit and record.
 | Die area, top | at most 192,700 um2 | staged top: 691.524 x 288.360 um, 199,408 um2, over (the south band grew with the stages); before the staging 693.252 x 277.830 um, 192,606 um2 | T-FP-14, T-FP-12 |
 | Channels between slices | at most 12 um | 7.290 to 11.664 um on the routed top | SO-FP-3 |
 | Mutants, top | 85% of all, 70% of control | 28 of 30, 19 of 20 with the mended TAP, drain and register port | M-T-5 |
-| Mutants, slice | 85% of all, 70% of control | 28 of 30, 17 of 20 (93.3%, 85.0%) | M-S-6, S-SO-14 |
+| Mutants, slice | 85% of all, 70% of control | 28 of 30, 17 of 20 (93.3%, 85.0%) | M-S-6, S-SO-15 |
 | Coverage, lines and branches | 90% | 100% at both levels after one exclusion with its reason | C-T-5, S-SO-9 |
-| Static IR drop | 0.45% slice, 1.7% top | slice 0.36% on VDD and 0.37% on VSS over the random-address workload run's steady part (3.13 and 3.23 mV at 1.25 times peak; S-SO-14, build b13); top 1.01% on VDD and 1.03% on VSS with each slice at 63.14 mW over the whole earlier workload run, on the rebuilt grid (T-SO-7) | S-SO-14, T-SO-7 |
+| Static IR drop | 0.45% slice, 1.7% top | slice 0.36% on VDD and 0.37% on VSS over the random-address workload run's steady part (3.13 and 3.23 mV at 1.25 times peak; S-SO-15, build b13); top 1.01% on VDD and 1.03% on VSS with each slice at 63.14 mW over the whole earlier workload run, on the rebuilt grid (T-SO-7) | S-SO-15, T-SO-7 |
 
 The first estimates (25,000 cells a slice, 14,500 of the top's own, about
 215,000 placed) came before the datapath was written. Synthesis of the
@@ -403,11 +400,6 @@ Open:
   scan or gate-level run of the top has read the new asynchronous TAP
   resets, the TAP start request or the readies' flop. Build b13 builds the
   top again from synthesis after the slice (below).
-- The slice of build b13 failed sign-off on setup (-0.8 ps at SS on 2
-  endpoints, S-SO-14) and on the gate-level runs from all ones (the TAP's
-  reset, mended; the same netlists then passed the gate-level runs,
-  S-GS-3). Its ECO stage runs again with 20 ps of setup margin; that
-  slice has no sign-off run yet.
 - The throughput goal is missed on the random-address workload (362.6 Gb/s
   against 400, W-1 to W-4; runs/bench_random.rst): a slice stalls on
   same-row hazards in 11.0% of its cycles and sends a drain operation with
