@@ -375,7 +375,7 @@ Closed:
   slice's port budgets by pin group.
 - Slice: built through the keyed stages to GDS with its routed ECO, its
   views for the top one corner a session; SIGNOFF PASS under the current
-  limits (S-SO-13, an earlier build).
+  limits (S-SO-15, build b13).
 - `make signoff` end to end on a committed state (MS-1, commit 4a5bbf5).
 - Top: placed, its tree built, routed with no violation on the rebuilt
   grid (T-RT-4), GDS with the slices merged, and whole sign-off runs
@@ -398,8 +398,9 @@ Open:
   has yet ended on a top.
 - The mended top RTL has not been laid out, so no timing, crossing,
   scan or gate-level run of the top has read the new asynchronous TAP
-  resets, the TAP start request or the readies' flop. Build b13 builds the
-  top again from synthesis after the slice (below).
+  resets, the TAP start request or the readies' flop. Build b13 was
+  building the top again from synthesis on the signed-off slice when this
+  was written (its tree stage running).
 - The throughput goal is missed on the random-address workload (362.6 Gb/s
   against 400, W-1 to W-4; runs/bench_random.rst): a slice stalls on
   same-row hazards in 11.0% of its cycles and sends a drain operation with
