@@ -157,6 +157,17 @@ That CI run failed its two bench builds when the memory killer took their
 compilers beside the slice's ECO route; its mutant and coverage checks
 passed.
 
+A draw on the arming test's own branch, whose RTL was that of 2ede526
+(before ``trst_n`` reset the TAP directly), left the job table's
+``u_reset_seen`` reset stuck at 0 (survivor 1) beside the three listed in
+runs/bench_mutants.rst. The default draw on main at 28744e3, whose RTL is
+that of c461353 (M-T-6: ``signoff run signoff/cre_top.toml --only
+design,bench,mutants -j 3`` with one Yosys thread, in a worktree of its
+own), caught it: 28 of 30 and 19 of 20, the survivors being those three
+(the hazard compare's drain row bit 3 stuck at 1, slice 0's collar fail
+bit stuck at 0, slice 5's ``clearing`` inverted in ``clear_pending``),
+each with its reason in that record.
+
 FX-5 is not understood. Its runs were started without the Makefile's
 single Yosys thread, which earlier dropped logic in some reads of the same
 RTL; the default draw and ``--seed 3`` ran clean.

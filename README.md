@@ -116,7 +116,7 @@ its commit and record.
 | Die area, slice | at most 16,700 um2 | 157.680 x 105.840 um, 16,689 um2, at 54.1% with the frozen RTL (the signed-off slice of S-SO-11 is 158.112 x 106.110 um, 16,777 um2) | S-PL-11 (floorplan) |
 | Die area, top | at most 192,700 um2 | staged top: 691.524 x 288.360 um, 199,408 um2, over (the south band grew with the stages); before the staging 693.252 x 277.830 um, 192,606 um2 | T-FP-14, T-FP-12 |
 | Channels between slices | at most 12 um | 7.290 to 11.664 um on the routed top | SO-FP-3 |
-| Mutants, top | 85% of all, 70% of control | 28 of 30, 19 of 20 with the mended TAP, drain and register port | M-T-5 |
+| Mutants, top | 85% of all, 70% of control | 28 of 30, 19 of 20 with the mended TAP, drain and register port | M-T-5, M-T-6 |
 | Mutants, slice | 85% of all, 70% of control | 28 of 30, 17 of 20 (93.3%, 85.0%) | M-S-6, S-SO-15 |
 | Coverage, lines and branches | 90% | 100% at both levels after one exclusion with its reason | C-T-5, S-SO-9 |
 | Static IR drop | 0.45% slice, 1.7% top | slice 0.36% on VDD and 0.37% on VSS over the random-address workload run's steady part (3.13 and 3.23 mV at 1.25 times peak; S-SO-15, build b13); top 1.01% on VDD and 1.03% on VSS with each slice at 63.14 mW over the whole earlier workload run, on the rebuilt grid (T-SO-7) | S-SO-15, T-SO-7 |
@@ -617,7 +617,9 @@ logic (M-T-5), and the slice 28 of 30 and 17 of 20 (M-S-6); on the frozen
 RTL they caught 28 of 30 and 18 of 20 (M-T-4) and 28 of 30 and 17 of 20
 (M-S-4). Both meet the bars. A survivor of the TAP's start arming (stuck
 at 1) was caught by a new test of an update that passes no idle state
-after a core reset. The survivors left are listed with the reason no port
+after a core reset. A draw on an earlier tree left the job table's
+reset-seen flop's reset stuck at 0; the same draw on main at 28744e3
+caught it (M-T-6: 28 of 30, 19 of 20). The survivors left are listed with the reason no port
 shows them in runs/bench_mutants.rst, section 3, and runs/bench_faults.rst:
 a stall-window compare bit that only adds stalls, the collar fail bit of a
 macro without a planted fault, one slice's `init_done` rising a cycle early
