@@ -13,8 +13,9 @@ each slice of the north row (section 1.3). Its outline, pins, bumps, grid,
 clock arrivals and hand-off views below are those of the staged top of
 build MS-2 (floorplan T-FP-15 on the die of T-FP-14, detailed route T-RT-6,
 ECO T-ECO-1 and final stage T-FIN-3), which has not been through a whole
-sign-off run. Its power and drop figures are still those of the unstaged
-top (routed in T-RT-4, judged in sign-off run T-SO-7) and are marked so.
+sign-off run. Its power and drop figures are those of build b13's top of
+the mended RTL (routed in T-RT-8, final stage T-FIN-5 with no ECO, judged
+in sign-off run T-SO-10).
 The slice's figures come from its sign-off run S-SO-11 unless another
 run is named.
 
@@ -211,8 +212,8 @@ takes as ideal sources, so the drop in the package and the bumps is not
 included. The figures are listed below. They rest on the estimated macro
 power of section 7. The slice's are those of build b13's slice over the
 steady part of the random-address workload run (S-SO-15), and the top's
-those of the unstaged top over the whole earlier workload run (T-RT-4).
-No drop has been computed on the staged top yet.
+those of build b13's top of the mended RTL over the same steady part,
+routed with the final stage and no ECO (T-SO-10, T-FIN-5).
 
 =====  ===========  ==============  ===================  =================
 Level  Limit        At 1.0x peak    At 1.25x peak        Runs
@@ -220,13 +221,16 @@ Level  Limit        At 1.0x peak    At 1.25x peak        Runs
 slice  0.45%        0.357% VDD,     0.447% VDD (3.13     S-SO-15
                     0.370% VSS      mV), 0.462% VSS
                     (2.59 mV)       (3.23 mV)
-top    1.7%         1.01% VDD,      1.260% VDD (8.82     T-SO-7, SO-IR-3
-                    1.03% VSS       mV), 1.290% VSS
-                    (7.22 mV)       (9.03 mV)
+top    1.7%         1.595% VDD      1.994% VDD (13.96    T-SO-10
+                    (11.2 mV),      mV), 1.260% VSS
+                    1.008% VSS      (8.82 mV)
+                    (7.06 mV)
 =====  ===========  ==============  ===================  =================
 
-The worst VSS drops of the two levels add to 12.3 mV at 1.25 times peak
-against the 18.9 mV limit. The top's worst nodes are the slices' supply
+The worst drops of the two levels add to 17.1 mV on VDD and 12.1 mV on
+VSS at 1.25 times peak against the 18.9 mV limit. At 1.25 times peak the
+top's own VDD drop (1.994%) is over the 1.7% that its limit sets at peak
+power. The top's worst nodes are the slices' supply
 points, where sign-off draws each slice's whole current.
 
 
@@ -504,10 +508,9 @@ Each macro is counted at about 8.2 mW (32.77 mW for the four of a slice),
 the kit Liberty's figure plus the estimated 3 mW a macro of the Agena-CRE
 Specification, section 3, since the macro models carry no power. Every
 figure below therefore rests on that estimate. The slice's figures are
-those of build b13's slice over the steady part (S-SO-15). The top's were
-computed before the window was set, over the whole of the earlier
-workload run (5,459.5 ns), whose beats went to rows in an order that
-never stalled, and no top power run has used the window yet.
+those of build b13's slice over the steady part (S-SO-15), and the top's
+those of build b13's top over the same part (T-SO-10), each slice counted
+at its own run's 63.14 mW.
 
 ==========================  ===========  =========
 Part                        Power (mW)   Run
@@ -515,16 +518,14 @@ Part                        Power (mW)   Run
 one slice                   63.14        S-SO-15
 of which its four macros    32.77        S-SO-15
 of which its clock tree     7.06         S-SO-15
-eight slices                505.11       T-SO-7
-top's own logic             72.57        T-SO-7
-of which its clock tree     18.95        T-SO-7
-block                       577.68       T-SO-7
-block at 1.25x peak         722.1        from T-SO-7
+eight slices                505.12       T-SO-10
+top's own logic             77.44        T-SO-10
+block                       582.6        T-SO-10
+block at 1.25x peak         728.3        from T-SO-10
 ==========================  ===========  =========
 
-The top's figures are those of the unstaged top. No power run has been
-made on the staged top, whose own logic is 140,671 cells at synthesis
-(T-SYN-16) against 126,489 before the staging (T-SYN-15).
+The top's own logic is 140,269 cells at synthesis (T-SYN-20). Its clock
+tree is not broken out in T-SO-10's run.
 
 
 8. Hand-off files
@@ -561,33 +562,31 @@ sign-off command's ``sdc.tcl``.
 9. Known limitations
 ====================
 
-The block is not signed off. The slice signs off (S-SO-13), and the top's
-last whole sign-off run ended in SIGNOFF FAIL on the unstaged top (T-SO-7
-on T-RT-4). The staged top of build MS-2 has been through sign-off's
-timing group alone (SO-TIM-1, a partial run on T-FIN-3's files). Its open
-misses are listed below.
+The block is not signed off. The slice signs off (S-SO-15, build b13).
+The top of the mended RTL, build b13's route with the final stage and no
+ECO, ended its whole sign-off run in SIGNOFF FAIL (T-SO-10): 25 checks
+pass, among them drc, lvs, routing, crossings, gatesim, equiv, rtl,
+levels and ir. Its open misses are listed below; the outline, pins,
+clock arrivals and hand-off views in the sections above are still those
+of build MS-2, since the hand-off has not been written from build b13.
 
-- Setup: -79.8 ps at SS in ``func`` and ``mbist`` over 452 endpoints
-  (17.31 ns in all). Of the flow's 456 endpoints on the same database, 378
-  are the drain's lane inputs from the south slices' returns and 49 its
-  output selects (T-FIN-3). The worst path runs from slice 6's
-  ``ret_valid`` to ``u_drain.lane_in_high[112]``.
-- Output budget: -8.9 ps on four ``res_payload`` outputs (SO-TIM-1).
-- Hold: met in ``func`` and ``mbist``. In ``shift`` it misses by 46.7 ps
-  at SS, 61.1 ps at TT and 65.6 ps at FF, from the BIST controller's fail
-  map into the TAP's status register (``u_mbist.fail_map[15]`` to
-  ``u_tap.dr_shift[17]``). The TAP captures MBIST_STATUS only while
-  ``clk`` is stopped (section 6.3), and these paths are timed all the
-  same.
-- Electrical: slew over 0.32 ns on 356 pins at SS, 278 at TT and 258 at
-  FF, the worst 0.772 ns at a north stage's ``ret_low[1]`` input
-  (SO-TIM-1).
-- Not yet judged on the staged top: sign-off's clock and constraint
-  checks, which had not ended in SO-TIM-1, its placement, routing, drc,
-  lvs and ir checks, flat timing across both levels, the scan shift and
-  four-state scripts and the size check. On the unstaged
-  top, drc, lvs, ir and levels passed and clock skew, clock slew and flat
-  timing failed (T-SO-7, SO-FLAT-5).
+- Setup: -55.8 ps at SS in ``func`` and ``mbist`` over 306 endpoints
+  (6.24 ns in all), all of them the drain's lane input registers from
+  slice 0's ``ret_valid`` (T-SO-10).
+- Output budget: -42.1 ps on 157 of 573 ``res_payload`` outputs, from the
+  drain's read selects (T-SO-10).
+- Hold: -19.2 ps at SS, -18.5 ps at TT and -18.4 ps at FF in ``func`` and
+  ``mbist``, on ``ctb_payload[228]`` into the ingress (16 endpoints at
+  FF); in ``shift`` -62.0 ps at SS, -47.0 ps at TT and -42.0 ps at FF on
+  the register port's AXI inputs into their channel registers (401
+  endpoints at FF).
+- Clock slew: 85.8 ps at TT against 60 ps on four ``tck`` pins, the TAP
+  start reset synchronizer's among them. The clk port registers meet
+  their skew.
+- Electrical: slew over 0.32 ns on 94 pins at SS, 76 at TT and 77 at FF,
+  the worst 0.474 ns (T-SO-10).
+- Not yet judged on build b13's top: flat timing across both levels and
+  the project's own scan shift, four-state and latency scripts.
 - Die area: the staged top's 199,408 um2 is 3.5% over its goal of
   192,700 um2 (T-FP-14, section 1.1). The slice of MS-2 measures
   157.680 um x 105.840 um (GD-2), the outline of S-PL-11, whose
@@ -595,8 +594,8 @@ misses are listed below.
 
 The following also bear on integration.
 
-- The power and drop figures rest on the estimated macro power and are
-  those of the unstaged top (sections 2.3 and 7).
+- The power and drop figures rest on the estimated macro power (sections
+  2.3 and 7).
 - The slice in MS-2 and in the hand-off views is that of build b11 (ECO
   stage S-ECO-6, hold +20.0 ps at its ECO's margins). The slice that signs
   off in S-SO-13 (hold +16.0 ps at FF) is another build of the same RTL

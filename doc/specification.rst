@@ -897,14 +897,14 @@ differs from the first estimate, the estimate is given in parentheses.
 Figure                              Limit or goal   Planned           Measured                Run
 ==================================  ==============  ================  ======================  =========
 slice cells                         145,000         72,300 (25,000)   72,289                  S-SO-11
-top cells of its own                210,000         105,100 (14,500)  105,087 logic, 126,481  T-SO-7
-                                                                      synthesized
+top cells of its own                210,000         105,100 (14,500)  117,580 logic, 140,269  T-SO-10,
+                                                                      synthesized             T-SYN-20
 placed cells in all                                 (215,000)         595,700                 S-SO-11,
                                                                                               T-SO-7
-slice die area                      16,700 um2      16,689 um2        16,777 um2 (158.112 x   S-SO-11
-                                                    (107 x 71 um)     106.110 um), over
-die area                            192,700 um2     192,606 um2       192,606 um2 (693.252 x  T-SO-7
-                                                    (500 x 185 um)    277.830 um)
+slice die area                      16,700 um2      16,689 um2        16,689 um2 (157.680 x   S-SO-15
+                                                    (107 x 71 um)     105.840 um)
+die area                            192,700 um2     192,606 um2       199,408 um2 (691.524 x  T-SO-10
+                                                    (500 x 185 um)    288.360 um), over
 port to write-back latency          16 cycles       14 cycles         13 south, 14 north      RS-7
 same-row interval                   16 cycles       9 cycles          9 cycles                B-9
 throughput, workload run            400 Gb/s (min)  480 Gb/s (peak)   360.5 to 366.5 Gb/s,    W-1 to
@@ -914,12 +914,12 @@ throughput, workload run            400 Gb/s (min)  480 Gb/s (peak)   360.5 to 3
                                                                       a uniformly random
                                                                       remaining row and
                                                                       contribution
-setup slack, every mode and corner  0 ps (min)                        slice +9.2 ps, top      S-SO-11,
-                                                                      -519.5 ps               T-SO-7
-hold slack, every mode and corner   0 ps (min)                        slice +0.5 ps, top      S-SO-11,
-                                                                      -655.6 ps               T-SO-7
-static drop, slice at 0.70 V        0.45%                             0.355%                  S-SO-11
-static drop, top at 0.70 V          1.7%                              1.01% VDD, 1.03% VSS    T-SO-7
+setup slack, every mode and corner  0 ps (min)                        slice +3.4 ps, top      S-SO-15,
+                                                                      -55.8 ps                T-SO-10
+hold slack, every mode and corner   0 ps (min)                        slice +12.9 ps, top     S-SO-15,
+                                                                      -62.0 ps                T-SO-10
+static drop, slice at 0.70 V        0.45%                             0.357% VDD, 0.370% VSS  S-SO-15
+static drop, top at 0.70 V          1.7%                              1.595% VDD, 1.008% VSS  T-SO-10
 SLVT share of cells, slice          35%                               15.21%                  SO-SLVT-4
 SLVT share of cells, top            35%                               10.94%                  SO-SLVT-4
 ==================================  ==============  ================  ======================  =========

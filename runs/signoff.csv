@@ -16,17 +16,19 @@ cre_slice,synth_cells,72289
 cre_slice,timed_endpoints,41480
 cre_slice,wire_length_um,344063
 cre_top,bench_same_address_cycles,9
-cre_top,bench_throughput_gbps,419.1
-cre_top,cell_area_um2,16204.6
-cre_top,core_area_um2,190513
-cre_top,die_area_um2,192606
-cre_top,excepted_endpoints,264
+cre_top,bench_steady_from_ns,452.5
+cre_top,bench_steady_to_ns,12479.1
+cre_top,bench_throughput_gbps,362.6
+cre_top,cell_area_um2,18632.7
+cre_top,core_area_um2,197296
+cre_top,die_area_um2,199408
+cre_top,excepted_endpoints,346
 cre_top,exceptions,25
-cre_top,hold_slack_ns,-0.655593
+cre_top,hold_slack_ns,-0.062023
 cre_top,max_delays_ns,11.0667
 cre_top,period_ns,1.06667
-cre_top,power_mw,577.683
-cre_top,setup_slack_ns,-0.519472
-cre_top,synth_cells,126481
-cre_top,timed_endpoints,111141
-cre_top,wire_length_um,1.31084e+06
+cre_top,power_mw,582.603
+cre_top,setup_slack_ns,-0.055783
+cre_top,synth_cells,140261
+cre_top,timed_endpoints,132531
+cre_top,wire_length_um,1.36913e+06

@@ -31,60 +31,54 @@ The top's RTL was mended in this pass for four faults: a BIST start
 behind a drain never ran, TAP start requests were lost, `trst_n` did
 nothing without `tck`, and a core reset closed the AXI readies between
 `clk_reg` edges (runs/top_rtl_faults.rst). The bench has a test for each,
-and passes on the mended RTL. The mended top has not been laid out: the
-layout figures below are of the RTL before the mends.
-The top does not sign off. The first whole sign-off run of the staged top
-(T-SO-9: MS-3's route with the committed final stage and no ECO, commit
-8e4f89b, run outside make) passed 21 checks, drc, lvs, crossings, equiv
-and gatesim among them, and ir without the slices' power (no slice run of
-its own). It missed setup by 16.0 ps at SS (23
-endpoints, `res_ready` into the drain's read selects) and output setup by
-15.0 ps on `res_payload`; hold on the contribution port's inputs (-26.4 ps
-at FF) and in shift (-55.5 ps at FF, the TAP's capture of the memory-test
-status); clk port-register skew (64.0 ps against 53.3 ps) and the TAP's
-clock slew at TT (139.2 ps against 60 ps); slew on 209 pins at SS; the
-die-area goal; the route's 44 shapes at the slices' edges (routing); the
-rtl check, since synthesis had recoded the register port's state register
-one-hot (the top is now synthesized with `-nofsm`, which passes it:
-SYN-2); levels, since build b11's slice has no sign-off run of its own;
-and the record. The ECO stage that is to mend the hold, clock and slew
-misses did not converge on that route (T-ECO-3); in its new form
-(threshold swaps for setup, unchanged cells locked, a rerun on pins
-without access) its slow session converged on the same route (T-ECO-4),
-and no ECO stage has yet ended on a top. The top was being built again
-with `-nofsm` (MS-5), but that build folder did not survive a change of
-machine; build b12 stopped in the slice's grid stage (S-GRID-1 to
-S-GRID-4), which the flow no longer has: the macro straps are now drawn
-with the slice's grid, and build b13 took the slice to its views. The unstaged top's last whole run (T-SO-7)
-had missed setup by 519.5 ps.
-Each slack, clock-tree and electrical item that T-SO-9 missed has a row
-of its own in `signoff/pending` (by mode and corner, and by clock for the
-port-register skew), as have the die-area and throughput goals, each with
-its figure and cause. Sign-off reports those items as open and fails on
-any other miss of the same checks; routing, rtl, levels and the record
-have no row and fail.
-Records: runs/top_closure.rst (section 25 for this pass, 21 to 24
+and passes on the mended RTL.
+The top does not sign off. The mended top was laid out in build b13 on the
+signed-off slice (synthesis T-SYN-20, 140,269 cells; detailed route
+T-RT-8 with no violation) and signed off with the final stage and no ECO
+(T-SO-10, commit 63f140f: **SIGNOFF FAIL**). 25 checks pass, among them
+gatesim (24 of 24, the new TAP resets from all-ones and random starts),
+crossings, equiv, rtl, lvs, drc, routing, levels and ir (1.595% on VDD
+and 1.008% on VSS against 1.7%, each slice at its own 63.14 mW, 582.6 mW
+in all over the random-address run's steady part). Open: setup -55.8 ps
+at SS (306 endpoints, slice 0's `ret_valid` into the drain's lane input
+registers), output setup -42.1 ps on `res_payload`, hold -19.2 ps in func
+(`ctb_payload[228]` into the ingress) and -62.0 ps in shift (the register
+port's AXI inputs), the TAP start synchronizer's clock slew at TT (85.8 ps
+against 60 ps), slew over 320 ps on 94 pins at SS (76 at TT, 77 at FF),
+and the die-area and throughput goals. The check failed, not open, on the
+slew at TT and FF, which had no row, and on two port-skew rows that now
+covered nothing (the clk port registers meet their skew); the pending
+rows now follow T-SO-10 item by item (commit 4ec2afa), so the same run
+would end open, but it has not been run again. The ECO stage meant to
+repair the hold, clock and slew misses was ended by the memory killer
+beside that sign-off (T-ECO-5), so no ECO stage has yet ended on a top.
+Each slack, clock-tree and electrical item that T-SO-10 missed has a row
+of its own in `signoff/pending` (by mode and corner), as have the
+die-area and throughput goals, each with its figure and cause.
+Records: runs/top_closure.rst (section 26 for this pass, 21 to 25
 before), runs/top_rtl_faults.rst, runs/slice_budgets.rst,
 runs/north_stage.rst.
 
-<img src="runs/cre_top_route_ms3.png" width="720" alt="cre_top after routing and its final stage">
+<img src="runs/cre_top_route_b13.png" width="720" alt="cre_top after routing and its final stage">
 
-*The staged top that T-SO-9 signed off: build MS-3's detailed route with
-the final stage and no ECO (run T-FIN-4; M2 to M6, drawn by `make
-pictures`): the eight slices in two rows, the top logic in the south
+*The top of the mended RTL that T-SO-10 signed off: build b13's detailed
+route with the final stage and no ECO (run T-FIN-5; M2 to M6, drawn by
+`make pictures`): the eight slices in two rows, the top logic in the south
 band.*
 
-<img src="runs/cre_top_m7_ms3.png" width="720" alt="cre_top M7 signal wires">
+<img src="runs/cre_top_m7_b13.png" width="720" alt="cre_top M7 signal wires">
 
 *The same top's M7 signal wires (red; clock in blue; supply straps left
-out): 1,042 nets with 45,668 um of M7, most of them crossing the south
-row beside the column gaps.*
+out): 1,018 nets with 59,173 um of M7.*
 
-<img src="runs/cre_top_ir_vdd.png" width="560" alt="cre_top static drop on VDD at 1.25 times peak">
+<img src="runs/cre_top_ir_1p25x_vdd.png" width="560" alt="cre_top static drop on VDD at 1.25 times peak">
 
-*The top's static drop on VDD at 1.25 times peak power (run SO-IR-3, drawn
-by scripts/ir_map.py from sign-off run T-SO-7): 8.82 mV worst, at the
-slices' supply points, where sign-off draws each slice's current.*
+*The top's static drop on VDD at 1.25 times peak power over the steady
+part of the random-address workload run (drawn by scripts/ir_map.py from
+sign-off run T-SO-10): 13.96 mV worst, 1.994% of 0.7 V, at the slices'
+supply points, where sign-off draws each slice's current; resting on the
+estimated macro power. runs/cre_top_ir_1p25x_vss.png holds VSS
+(8.82 mV).*
 
 <img src="runs/cre_slice_ir_1p25x_vss.png" width="480" alt="cre_slice static drop on VSS at 1.25 times peak">
 
@@ -101,14 +95,14 @@ its commit and record.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 937.5 MHz at SS | +3.4 ps setup at SS, every mode, with the top's port budgets, SIGNOFF PASS (build b13) | S-SO-15 |
-| Core clock, top | 937.5 MHz at SS | staged top, sign-off of MS-3's route without ECO: -16.0 ps (23 endpoints, `res_ready` into the read selects), output setup -15.0 ps; unstaged: -519.5 ps (802 endpoints) | T-SO-9, T-SO-7 |
+| Core clock, top | 937.5 MHz at SS | missed: the mended top, sign-off of build b13's route without ECO: -55.8 ps (306 endpoints, slice 0's `ret_valid` into the drain's lane inputs), output setup -42.1 ps (157 `res_payload` outputs); MS-3's route of the RTL before the mends: -16.0 ps | T-SO-10, T-SO-9 |
 | Placed setup slack, both levels | no worse than -53 ps | slice +58.8 ps (met), top -60.0 ps (missed by 7 ps) | S-PL-10, T-PL-9 |
-| Hold, both corners | met | slice +12.9 ps (S-SO-15, build b13); staged top -26.4 ps in func at FF (75 endpoints, contribution port inputs), -55.5 ps in shift at FF (191 endpoints, memory-test status into the TAP) (T-SO-9) | S-SO-15, T-SO-9 |
+| Hold, both corners | met | slice +12.9 ps (S-SO-15, build b13); top missed: -19.2 ps in func at SS (`ctb_payload[228]` into the ingress; 16 endpoints at FF), -62.0 ps in shift at SS (70 endpoints, the register port's AXI inputs) (T-SO-10) | S-SO-15, T-SO-10 |
 | Throughput: eight FP64 jobs of 32 rows open, fan-in 2, each beat to a uniformly random remaining row and contribution | at least 400 Gb/s | missed: 360.5 to 366.5 Gb/s over four seeds, 362.6 on seed 1. A slice issues an update in 72% of its cycles against the 83% needed, since it stalls on a same-row hazard in 11% and issues a drain operation alone in 15% (W-5). Deeper queues gain nothing (W-9). Listed in `signoff/pending` | W-1 to W-4 |
 | Same-accumulator update interval | at most 16 cycles | 9 cycles | B-9 |
 | Port to write-back latency | at most 16 cycles | 13 cycles to the south row and 14 to the north row with the staging (RS-7); 13 on the frozen RTL (SO-LAT-2; make signoff's own run failed to build, SO-LAT-1) | RS-7, SO-LAT-2 |
 | Slice cells | first estimate 25,000; corrected plan about 72,300 (the size check counts at most 1.5 times the 145,000 ceiling) | 72,293 at the flow's synthesis of the frozen RTL, 72,289 at sign-off's; the size check passes | S-SYN-12, S-SO-9 |
-| Top own cells | first estimate 14,500; corrected plan about 105,100 (the size check counts at most 1.5 times the 210,000 ceiling) | 140,671 at the flow's synthesis with the staging (T-SYN-16), 139,978 without FSM recoding (SYN-2); the size check passes on the staged top (T-SO-9) | T-SYN-16, SYN-2, T-SO-9 |
+| Top own cells | first estimate 14,500; corrected plan about 105,100 (the size check counts at most 1.5 times the 210,000 ceiling) | 140,269 at the flow's synthesis of the mended RTL without FSM recoding (T-SYN-20; 140,671 with the staging and recoding, T-SYN-16); the size check passes on the mended top (T-SO-10: 117,580 cells, buffers and ties aside) | T-SYN-20, T-SO-10 |
 | Total placed cells | first estimate about 215,000 | about 700,000 from the two syntheses | S-SYN-10, T-SYN-12 |
 | `NUM_SLICES` | 8 (6 only by a reviewed redesign, never 7) | 8 | |
 | SLVT share | at most 35% | slice 15.21% routed; top 10.94% routed | SO-SLVT-4 |
@@ -119,7 +113,7 @@ its commit and record.
 | Mutants, top | 85% of all, 70% of control | 28 of 30, 19 of 20 with the mended TAP, drain and register port | M-T-5, M-T-6 |
 | Mutants, slice | 85% of all, 70% of control | 28 of 30, 17 of 20 (93.3%, 85.0%) | M-S-6, S-SO-15 |
 | Coverage, lines and branches | 90% | 100% at both levels after one exclusion with its reason | C-T-5, S-SO-9 |
-| Static IR drop | 0.45% slice, 1.7% top | slice 0.36% on VDD and 0.37% on VSS over the random-address workload run's steady part (3.13 and 3.23 mV at 1.25 times peak; S-SO-15, build b13); top 1.01% on VDD and 1.03% on VSS with each slice at 63.14 mW over the whole earlier workload run, on the rebuilt grid (T-SO-7) | S-SO-15, T-SO-7 |
+| Static IR drop | 0.45% slice, 1.7% top | slice 0.36% on VDD and 0.37% on VSS over the random-address workload run's steady part (3.13 and 3.23 mV at 1.25 times peak; S-SO-15, build b13); top 1.595% on VDD and 1.008% on VSS over the same steady part, each slice at its own 63.14 mW, 582.6 mW in all (13.96 and 8.82 mV at 1.25 times peak; T-SO-10, build b13) | S-SO-15, T-SO-10 |
 
 The first estimates (25,000 cells a slice, 14,500 of the top's own, about
 215,000 placed) came before the datapath was written. Synthesis of the
@@ -348,8 +342,9 @@ below M7 from obstruction to obstruction (formerly branch `gap-obs`), and
 TV-2's global route had no overflow. Its route repair then stopped on the
 clock multiplexer, which the placer had put 255 um from the clock pin, so
 the multiplexer is now held at the pin as well (commit b219ad2); TV-3
-repeats the trial with it. Neither change has been through a detailed
-route.
+repeats the trial with it. Build b13's top went through a detailed route
+with both (T-RT-8, no violation; the results buffer's outputs then missed
+by 42.1 ps at sign-off, T-SO-10).
 
 The drain's lane input registers, which held 378 of MS-2's 456 failing
 endpoints, are clock-gated by the fetch on branch `drain-gate`. That
@@ -357,6 +352,17 @@ change is not merged: the top's bench passes on it, but sign-off's mutant
 check failed with no mutant on, on the RTL as Yosys reads it (DG-5), which
 was traced to Yosys's threaded `opt_clean` dropping logic in some reads
 (runs/top_closure.rst, section 19).
+
+Build b13 then laid out the mended top on the signed-off slice
+(runs/top_closure.rst, section 26): synthesis 140,269 cells (T-SYN-20),
+the tree's repair at +0.5 ps of setup (T-CTS-17), the global route with no
+overflow but -88.4 ps on its scaled estimate after the setup session
+(T-GR-18; the route gate failed and ROUTE_GATE=0 routed all the same),
+and a detailed route with no violation after nine passes in 2 h 32 min
+(T-RT-8). The held clock multiplexer let both of its global routes' repair
+run through. The ECO stage was ended for memory beside sign-off (T-ECO-5),
+so sign-off ran on the route with the final stage and no ECO (T-FIN-5,
+T-SO-10; figures above).
 
 Closed:
 - Specification, interface, integration notes and review table (doc/),
@@ -377,10 +383,11 @@ Closed:
   views for the top one corner a session; SIGNOFF PASS under the current
   limits (S-SO-15, build b13).
 - `make signoff` end to end on a committed state (MS-1, commit 4a5bbf5).
-- Top: placed, its tree built, routed with no violation on the rebuilt
-  grid (T-RT-4), GDS with the slices merged, and whole sign-off runs
-  (T-SO-6, T-SO-7) in which drc, lvs, ir, levels and most other checks
-  pass.
+- Top: the mended RTL placed, its tree built and routed with no
+  violation through the keyed stages (build b13, T-RT-8), GDS with the
+  slices merged, and a whole sign-off run (T-SO-10) in which 25 checks
+  pass: gatesim, crossings, equiv, rtl, drc, lvs, routing, levels, ir and
+  power among them (slack, clocks, electrical and goals do not).
 - Memory BIST on the final netlists (BF-30 to BF-49), the hand-off views
   (HO-7) and the grid description (GD-2), each on the staged top of build
   MS-2 (T-FIN-3); on the unstaged top before it BF-1 to BF-20, HO-1, GD-1.
@@ -388,41 +395,39 @@ Closed:
   bad input (`make signoff-scripts-bad`, now with the route gate's case).
 
 Open:
-- The top does not sign off. The staged top's first whole sign-off run
-  (T-SO-9, MS-3's route with no ECO) leaves open setup (-16.0 ps at SS),
-  output setup (-15.0 ps), hold in func (-26.4 ps at FF) and shift
-  (-55.5 ps at FF), clk port-register skew, the TAP's clock slew at TT,
-  slew on 209 pins and the die-area goal, and fails routing, rtl, levels
-  and the record. The new ECO stage's slow session converged on MS-3's
-  route (T-ECO-4, stopped in its eighteenth pass for time); no ECO stage
-  has yet ended on a top.
-- The mended top RTL has not been laid out, so no timing, crossing,
-  scan or gate-level run of the top has read the new asynchronous TAP
-  resets, the TAP start request or the readies' flop. Build b13 was
-  building the top again from synthesis on the signed-off slice when this
-  was written (its tree stage running).
+- The top does not sign off. The mended top's sign-off (T-SO-10, build
+  b13's route with the final stage and no ECO) leaves open setup (-55.8 ps
+  at SS, slice 0's `ret_valid` into the drain's lane input registers),
+  output setup (-42.1 ps on `res_payload`), hold in func (-19.2 ps at SS)
+  and shift (-62.0 ps at SS, the register port's AXI inputs), the TAP
+  start synchronizer's clock slew at TT, slew on 94 pins at SS, 76 at TT
+  and 77 at FF, and the die-area and throughput goals. The ECO stage's
+  slow session on that route (T-ECO-5: 1,458 threshold swaps, -55.8 to
+  -40.3 ps on its estimate) stopped on a pin without access, and its
+  second session was ended by the memory killer beside T-SO-10; no ECO
+  stage has yet ended on a top. The pending rows follow T-SO-10, but no
+  sign-off run has read them yet.
+- The setup miss on the drain's lane inputs is in the top's structure:
+  slice 0's `ret_valid` leaves the slice 441.8 ps after its clock pin at
+  slow, crosses the south band behind four wire buffers and selects 306
+  lane input registers through a decode of fanout 33. Threshold swaps
+  alone do not close it (T-ECO-5); no change to the drain's input
+  registers or the slice's return port has been tried.
 - The throughput goal is missed on the random-address workload (362.6 Gb/s
   against 400, W-1 to W-4; runs/bench_random.rst): a slice stalls on
   same-row hazards in 11.0% of its cycles and sends a drain operation with
   no update in 14.6% (W-5).
-- MS-3's detailed route left 44 violations (MS-2's 8), which sign-off's
-  routing check finds too (T-SO-9): vias on the tracks nearest the
-  obstructions of slices 2, 4 and 6 at their west edges, in the 1.08 um
-  strip inside the slices' outlines that the global route's narrowing of
-  the gaps left at full capacity (EDGE-1, runs/top_closure.rst, section
-  22). The gaps are now narrowed from obstruction to obstruction; on
-  MS-5's tree (GC-4) and in TV-2 the global route has no overflow, but no
-  detailed route has been run with it.
+- MS-3's detailed route left 44 violations at the slices' west edges
+  (EDGE-1, runs/top_closure.rst, section 22). With the gaps narrowed from
+  obstruction to obstruction, build b13's route ended with none (T-RT-8),
+  and sign-off's routing check passes (T-SO-10).
 - The drain's output paths to `res_payload` (read select to port, 65% of
   the period outside) vary by about 80 ps with the placement: -39.7 ps at
   MS-3's global route, -117.7 ps at MS-5's, with nearly the same netlist
   (T-GR-16, T-GR-17).
-- The top's netlist in MS-3 and MS-4 was synthesized with FSM recoding:
-  the register port's `write_step` is one-hot there and sign-off's rtl
-  check cannot match 75 of the register block's registers to the RTL
-  (T-SO-9). The synthesis now runs with `-nofsm` and passes that check
-  (SYN-2), so the next `make signoff` builds the top again from
-  synthesis; no layout has been made from it yet.
+- The top is synthesized with `-nofsm` (MS-3's netlist had the register
+  port's `write_step` recoded one-hot, which failed sign-off's rtl check
+  in T-SO-9); build b13's top passes that check (T-SO-10).
 - The ECO's fast session repairs hold at fast alone and costs slow setup
   on the contribution ports (ET-12, ET-13); with both corners loaded the
   register clock's latency mixes and hold reads -285.9 ps (ET-14). The
