@@ -48,8 +48,9 @@ against 60 ps), slew over 320 ps on 94 pins at SS (76 at TT, 77 at FF),
 and the die-area and throughput goals. The check failed, not open, on the
 slew at TT and FF, which had no row, and on two port-skew rows that now
 covered nothing (the clk port registers meet their skew); the pending
-rows now follow T-SO-10 item by item (commit 4ec2afa), so the same run
-would end open, but it has not been run again. The ECO stage meant to
+rows now follow T-SO-10 item by item (commit 4ec2afa); a partial run on
+the same database (T-SO-11) ends slack and electrical OPEN, every miss on
+its row, and its clocks check had not ended at this landing. The ECO stage meant to
 repair the hold, clock and slew misses was ended by the memory killer
 beside that sign-off (T-ECO-5), so no ECO stage has yet ended on a top.
 Each slack, clock-tree and electrical item that T-SO-10 missed has a row
@@ -405,8 +406,8 @@ Open:
   slow session on that route (T-ECO-5: 1,458 threshold swaps, -55.8 to
   -40.3 ps on its estimate) stopped on a pin without access, and its
   second session was ended by the memory killer beside T-SO-10; no ECO
-  stage has yet ended on a top. The pending rows follow T-SO-10, but no
-  sign-off run has read them yet.
+  stage has yet ended on a top. The pending rows follow T-SO-10; T-SO-11
+  read the slack and electrical rows (OPEN), not yet the clock rows.
 - The setup miss on the drain's lane inputs is in the top's structure:
   slice 0's `ret_valid` leaves the slice 441.8 ps after its clock pin at
   slow, crosses the south band behind four wire buffers and selects 306
