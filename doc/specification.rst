@@ -398,8 +398,10 @@ release.
 Each reset input is asynchronous and active low, and passes a two-flop
 synchronizer (``cre_reset_sync``, asynchronous assert, synchronous release)
 whose output serves as a synchronous active-high reset. The TAP is the
-exception: ``tck`` runs only on a tester, so its synchronizers on ``tck``
-reset the TAP's flops asynchronously. Datapath flops have no reset. The
+exception, because ``tck`` runs only on a tester: ``trst_n`` itself resets
+the TAP controller, the instruction register and the ``tdo`` flop
+asynchronously, and the synchronizer of ``rst_n`` on ``tck`` resets the
+MBIST start request asynchronously. Datapath flops have no reset. The
 effect of each reset alone and its minimum length are listed below.
 
 =============  ===========  ================  =================================
@@ -899,8 +901,8 @@ Figure                              Limit or goal   Planned           Measured  
 slice cells                         145,000         72,300 (25,000)   72,289                  S-SO-11
 top cells of its own                210,000         105,100 (14,500)  117,580 logic, 140,269  T-SO-10,
                                                                       synthesized             T-SYN-20
-placed cells in all                                 (215,000)         595,700                 S-SO-11,
-                                                                                              T-SO-7
+placed cells in all                                 (215,000)         not counted on build    n/a
+                                                                      b13's top
 slice die area                      16,700 um2      16,689 um2        16,689 um2 (157.680 x   S-SO-15
                                                     (107 x 71 um)     105.840 um)
 die area                            192,700 um2     192,606 um2       199,408 um2 (691.524 x  T-SO-10
@@ -934,6 +936,6 @@ update beside it in 14.6%, which is 42% of the drain operations, and finds
 its queue empty in 2.0% (run W-5). More credits or deeper queues do not
 raise the rate (section 2.4). The miss is listed in ``signoff/pending``.
 
-The top's figures are those of its last routed database (T-RT-4). The top
-is being built again (T-SYN-15 to T-RT-5), and its timing, drop and cell
-counts will come from that build's sign-off run.
+The top's figures come from build b13, whose route (T-RT-8) took the final
+stage without an ECO (T-FIN-5) and was signed off in T-SO-10. The placed
+cells of that database were not counted.

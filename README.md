@@ -16,49 +16,39 @@ BIST and the test access port.
 four register-file macros stacked in pairs against the west and east
 edges, the pins along the south edge.*
 
-The design is **not signed off**: the slice is, the top is not. The slice,
-rebuilt in build b13 with its macro straps drawn in the floorplan's grid
-and its ECO routing the whole slice again, ends in **SIGNOFF PASS** under
-the current locked limits (S-SO-15, 28 checks, commit d756ca1: setup
-+3.4 ps at SS, hold +12.9 ps, die 16,689 um2 within its 16,700 um2
-goal). Its power over the steady part of the random-address workload run
-is 63.14 mW, with a static drop of 0.357% on VDD and 0.370% on VSS (limit
-0.45%) and 3.13 and 3.23 mV at 1.25 times peak, resting on the estimated
-macro power. The run before it on the same build (S-SO-14) had missed
-setup by 0.8 ps and the gate-level runs from all ones (the TAP's reset,
-mended in the top's RTL); the ECO stage now repairs to 20 ps of setup.
-The top's RTL was mended in this pass for four faults: a BIST start
-behind a drain never ran, TAP start requests were lost, `trst_n` did
-nothing without `tck`, and a core reset closed the AXI readies between
-`clk_reg` edges (runs/top_rtl_faults.rst). The bench has a test for each,
-and passes on the mended RTL.
-The top does not sign off. The mended top was laid out in build b13 on the
-signed-off slice (synthesis T-SYN-20, 140,269 cells; detailed route
-T-RT-8 with no violation) and signed off with the final stage and no ECO
-(T-SO-10, commit 63f140f: **SIGNOFF FAIL**). 25 checks pass, among them
-gatesim (24 of 24, the new TAP resets from all-ones and random starts),
-crossings, equiv, rtl, lvs, drc, routing, levels and ir (1.595% on VDD
-and 1.008% on VSS against 1.7%, each slice at its own 63.14 mW, 582.6 mW
-in all over the random-address run's steady part). Open: setup -55.8 ps
-at SS (306 endpoints, slice 0's `ret_valid` into the drain's lane input
-registers), output setup -42.1 ps on `res_payload`, hold -19.2 ps in func
-(`ctb_payload[228]` into the ingress) and -62.0 ps in shift (the register
-port's AXI inputs), the TAP start synchronizer's clock slew at TT (85.8 ps
-against 60 ps), slew over 320 ps on 94 pins at SS (76 at TT, 77 at FF),
-and the die-area and throughput goals. The check failed, not open, on the
-slew at TT and FF, which had no row, and on two port-skew rows that now
-covered nothing (the clk port registers meet their skew); the pending
-rows now follow T-SO-10 item by item (commit 4ec2afa); a partial run on
-the same database (T-SO-11) ends slack and electrical OPEN, every miss on
-its row, and its clocks check had not ended at this landing. The ECO stage meant to
-repair the hold, clock and slew misses was ended by the memory killer
-beside that sign-off (T-ECO-5), so no ECO stage has yet ended on a top.
-Each slack, clock-tree and electrical item that T-SO-10 missed has a row
-of its own in `signoff/pending` (by mode and corner), as have the
-die-area and throughput goals, each with its figure and cause.
-Records: runs/top_closure.rst (section 26 for this pass, 21 to 25
-before), runs/top_rtl_faults.rst, runs/slice_budgets.rst,
-runs/north_stage.rst.
+The design is **not signed off**: the slice is, the top is not.
+
+The slice of build b13 ends in **SIGNOFF PASS** under the locked limits
+(S-SO-15, commit d756ca1, 28 checks): setup +3.4 ps at SS, hold +12.9 ps
+and a die of 16,689 um2 within its 16,700 um2 goal. Over the steady part
+of the random-address workload run it draws 63.14 mW, with a static drop
+of 0.357% on VDD and 0.370% on VSS against 0.45% (3.13 and 3.23 mV at 1.25
+times peak), resting on the estimated macro power.
+
+The top of build b13, laid out on that slice (synthesis T-SYN-20 with
+140,269 cells, detailed route T-RT-8 with no violation, final stage T-FIN-5
+without an ECO), ends in **SIGNOFF FAIL** (T-SO-10, commit 63f140f). 25
+checks pass, among them gatesim, crossings, equiv, rtl, lvs, drc, routing,
+levels and ir (1.595% on VDD and 1.008% on VSS against 1.7%, 582.6 mW in
+all). These items are missed:
+
+| Item | Figure (T-SO-10) |
+|---|---|
+| Setup, SS | -55.8 ps, 306 endpoints (slice 0's `ret_valid` into the drain's lane input registers) |
+| Output setup | -42.1 ps, 157 `res_payload` outputs |
+| Hold, func | -19.2 ps at SS (`ctb_payload[228]` into the ingress) |
+| Hold, shift | -62.0 ps at SS (the register port's AXI inputs) |
+| Clock slew, TT | 85.8 ps against 60 ps on the TAP start synchronizer |
+| Slew | over 320 ps on 94 pins at SS, 76 at TT and 77 at FF |
+| Goals | die 199,408 um2 against 192,700 um2, throughput 362.6 Gb/s against 400 |
+
+Each has its row in `signoff/pending` with its figure and cause. The run
+failed rather than ended open because the slew at TT and FF had no row
+and two port-skew rows covered nothing. On the corrected rows (commit
+4ec2afa) the slack and electrical checks end OPEN on the same database
+(T-SO-11), and no whole run has been made on them.
+Records: runs/top_closure.rst (section 26 for build b13),
+runs/top_rtl_faults.rst, runs/slice_budgets.rst, runs/north_stage.rst.
 
 <img src="runs/cre_top_route_b13.png" width="720" alt="cre_top after routing and its final stage">
 
