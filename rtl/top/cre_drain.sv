@@ -225,7 +225,15 @@ module cre_drain
   always_ff @(posedge clk) begin
     if (fetch) begin
       lane_in_second <= second_half;
-      lane_in_meta   <= meta_head;
+    end
+  end
+
+  // The lane inputs load on every advance, so that the slices' return valids
+  // reach only the valid and half flops. lane_in_valid marks the loads that
+  // count, and the lanes and the beat assembly act only on those.
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      lane_in_meta <= meta_head;
       for (int lane = 0; lane < RENORM_LANES; lane++) begin
         if (second_half) begin
           lane_in_high[lane] <= ret_high[lane + RENORM_LANES];
