@@ -67,7 +67,8 @@ STAGE_STAMPS       ?= $(FLOW_BUILD)/stages
 FLOW_SOURCES       := $(STAGE_STAMPS)/sources
 SLICE_STAGE_INPUTS := rtl/common rtl/slice rtl/mem $(FLOW_SOURCES)/cre_slice.json constraints/cre_slice_flow.sdc \
                       flow/cre_slice flow/common mk/flow.mk $(FLOW_HOME)/scripts
-TOP_STAGE_INPUTS   := rtl $(FLOW_SOURCES)/cre_top.json constraints/cre_top_flow.sdc flow/cre_top flow/common mk/top.mk \
+TOP_STAGE_INPUTS   := rtl $(FLOW_SOURCES)/cre_top.json constraints/cre_top_flow.sdc constraints/cre_top_shift.sdc \
+                      flow/cre_top flow/common mk/top.mk \
                       $(FLOW_HOME)/scripts
 
 # Thread counts are pinned, since a run repeats exactly only at the same

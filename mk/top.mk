@@ -88,10 +88,11 @@ top-clock-report:
 	    REPORT_CORNER=$(REPORT_CORNER)
 
 # Global route, then repair on its parasitics one corner a session
-# (route_hold.tcl: hold at fast, hold at slow, then setup at slow, since the
-# fast session's hold buffers on the port paths undo a setup repair made
-# before them: run T-GR-14 -12.2 ps after setup, -62.0 ps after the hold
-# sessions, -9.2 ps with setup repaired again after them in OF-S), then the
+# (route_hold.tcl: hold in shift at fast and slow, hold at fast, hold at
+# slow, then setup at slow, since the fast session's hold buffers on the
+# port paths undo a setup repair made before them: run T-GR-14 -12.2 ps
+# after setup, -62.0 ps after the hold sessions, -9.2 ps with setup repaired
+# again after them in OF-S), then the
 # detailed route. Ideas are judged on the global
 # route alone (top-global-route). The detailed route starts only from a
 # global route that the gate passes (scripts/route_gate.py): no overflow,
@@ -126,6 +127,10 @@ top-route-gate:
 
 top-global-route:
 	$(TOP_FLOW) do-5_1_grt
+	$(TOP_FLOW) CORNERS=fast REPAIR_STEPS=shift run RUN_SCRIPT=$(CURDIR)/flow/cre_top/route_hold.tcl \
+	    RUN_LOG_NAME_STEM=5_1_shift_fast
+	$(TOP_FLOW) CORNERS=slow REPAIR_STEPS=shift run RUN_SCRIPT=$(CURDIR)/flow/cre_top/route_hold.tcl \
+	    RUN_LOG_NAME_STEM=5_1_shift_slow
 	$(TOP_FLOW) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/cre_top/route_hold.tcl RUN_LOG_NAME_STEM=5_1_hold_fast
 	$(TOP_FLOW) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/cre_top/route_hold.tcl RUN_LOG_NAME_STEM=5_1_hold_slow
 	$(TOP_FLOW) CORNERS=slow REPAIR_STEPS=setup SETUP_SLACK_MARGIN=$(ROUTE_SETUP_MARGIN) run \

@@ -25,6 +25,7 @@ export VERILOG_FILES      = $(addprefix $(SOURCE_ROOT)/,$(filter-out %/fakeregfi
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = $(PROJECT)/constraints/cre_top_flow.sdc
 export FLOW_SDC           = $(SDC_FILE)
+export SHIFT_SDC          = $(PROJECT)/constraints/cre_top_shift.sdc
 
 # -----------------------------------------------------------------------------
 # Libraries and corners

@@ -13,7 +13,26 @@ source [file join $::env(TOP_FLOW_DIR) clear_gaps.tcl]
 if {[llength $::env(CORNERS)] != 1} {
     utl::error FLW 971 "route_hold.tcl wants one corner, not '$::env(CORNERS)'."
 }
-load_design 5_1_grt.odb 5_1_grt.sdc
+
+# REPAIR_STEPS names what the session repairs (hold by default). The shift
+# step reads the shift constraints in place of the flow's. The flow holds
+# test_mode at 0 and times the register port's inputs against clk_reg, so
+# no session timed them in shift, where tck reaches their channel registers
+# through the multiplexer and the register clock's gate, later than the
+# tree's mean arrival that the inputs count from (run T-SO-10: hold -62.0 ps
+# at SS on 70 endpoints).
+set steps [expr {[info exists ::env(REPAIR_STEPS)] ? $::env(REPAIR_STEPS) : "hold"}]
+if {"shift" in $steps} {
+    if {$steps ne "shift"} {
+        utl::error FLW 973 "The shift step takes a session of its own, not '$steps'."
+    }
+    set mode_sdc $::env(SHIFT_SDC)
+    file copy -force $mode_sdc $::env(RESULTS_DIR)/5_1_shift.sdc
+    load_design 5_1_grt.odb 5_1_shift.sdc
+} else {
+    set mode_sdc $::env(FLOW_SDC)
+    load_design 5_1_grt.odb 5_1_grt.sdc
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The incremental route keeps the first route's layer settings only if they
@@ -31,27 +50,25 @@ route_estimate_rc
 # As after the tree, the port budgets count from the mean arrival of the
 # propagated clocks, so the constraints are read again once they are.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-read_sdc $::env(FLOW_SDC)
+read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-puts "Repair on global routes at corner $::env(CORNERS)"
+puts "Repair on global routes at corner $::env(CORNERS): $steps"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 puts "hold violating endpoints: [sta::endpoint_violation_count min]"
 puts "setup violating endpoints: [sta::endpoint_violation_count max]"
 
-# REPAIR_STEPS names what the session repairs (hold by default). Setup is
-# repaired on global routes at slow as well, since the tree's repair read
-# placement estimates and the routes then cost 66 ps (run ST-2: -3.6 ps
-# after the tree, -69.7 ps on global routes). The setup repair keeps every
-# buffer: with buffer removal the incremental route stopped after 200
+# Setup is repaired on global routes at slow as well, since the tree's
+# repair read placement estimates and the routes then cost 66 ps (run ST-2:
+# -3.6 ps after the tree, -69.7 ps on global routes). The setup repair keeps
+# every buffer: with buffer removal the incremental route stopped after 200
 # rounds with an edge usage of 65534 (GRT-0228, trial ST-2S at -43.6 ps).
-set steps [expr {[info exists ::env(REPAIR_STEPS)] ? $::env(REPAIR_STEPS) : "hold"}]
 global_route -start_incremental
 foreach step $steps {
     switch -- $step {
@@ -60,6 +77,7 @@ foreach step $steps {
             repair_timing_helper -setup
         }
         hold    { repair_timing_helper -hold }
+        shift   { repair_timing_helper -hold }
         default { utl::error FLW 972 "Unknown repair step '$step'." }
     }
 }
