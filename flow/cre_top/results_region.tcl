@@ -46,6 +46,47 @@ proc ::results_driver {net} {
 }
 
 # -----------------------------------------------------------------------------
+# Read selects without synthesis buffers
+# -----------------------------------------------------------------------------
+# Synthesis drives each read select's 16 multiplexers and its toggle through
+# two BUFx2 in series behind the x1 flop, which cost 130 ps of the 342 ps
+# from the select to the results pin at slow (trial TV-5, placement: the
+# flop 61.6 ps, the buffers 59.4 and 71.1 ps). The flop and its loads lie
+# within a few microns here, so those buffers are removed before placement
+# and the resizer buffers or sizes the net on its placed load.
+set select_buffers {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_drain\.select_(zero|one)\\?\[\d+\\?\]} [$inst getName]]} continue
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set net  [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {![regexp {^BUFx} [[$load getMaster] getName]]} continue
+            lappend select_buffers [$load getName]
+            foreach output [$load getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+}
+# remove_buffers with no argument would remove every buffer of the design.
+if {[llength $select_buffers] == 0} {
+    utl::error FLW 976 "Results region: no synthesis buffer found behind the read selects."
+}
+remove_buffers {*}$select_buffers
+puts "Read-select buffers removed: [llength $select_buffers]"
+
+# -----------------------------------------------------------------------------
 # Members and the pins each one reaches
 # -----------------------------------------------------------------------------
 set reach   [dict create]
@@ -85,6 +126,49 @@ foreach bterm [$block getBTerms] {
 if {$ports != 1 + 32 + 512} {
     utl::error FLW 945 "Results region: expected 545 results output ports, found $ports."
 }
+
+# The flops that capture res_ready join them at its pin. Of the 71 such
+# flops all but the drain's finish flag were members already, and that flag,
+# left to the placer beside the job table that reads it, took res_ready 290
+# um across the band (trial TV-6, placement: -37.2 ps at slow).
+set ready_port [$block findBTerm res_ready]
+set box [$ready_port getBBox]
+set ready_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set stack [list [list [$ready_port getNet] 0]]
+set seen  [dict create]
+set ready_flops 0
+while {[llength $stack]} {
+    lassign [lindex $stack end] net depth
+    set stack [lrange $stack 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[results_is_flop $inst]} {
+            if {![dict exists $reach [$inst getName]]} {
+                dict set members [$inst getName] $inst
+                dict lappend reach [$inst getName] $ready_x
+                lappend flops $inst
+                incr ready_flops
+            }
+            continue
+        }
+        if {$depth >= 8} {
+            utl::error FLW 977 "Results region: res_ready reaches further than 8 cells, at [$inst getName]."
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+                lappend stack [list [$output getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+}
+if {$ready_flops > 16} {
+    utl::error FLW 978 "Results region: res_ready reaches $ready_flops flops outside the results buffer, more than 16."
+}
+puts "Flops that capture res_ready added: $ready_flops"
 
 set targets [dict create]
 dict for {name xs} $reach {
