@@ -47,7 +47,19 @@ failed rather than ended open because the slew at TT and FF had no row
 and two port-skew rows covered nothing. On the corrected rows (commit
 4ec2afa) the slack and electrical checks end OPEN on the same database
 (T-SO-11), and no whole run has been made on them.
-Records: runs/top_closure.rst (section 26 for build b13),
+Main's top has changed since build b13 to mend two of these misses: the
+drain's lane input registers load on every advance, so that slice 0's
+`ret_valid` no longer reaches their 529 enables (commit 4f182a7), and the
+top flow repairs hold in shift on the global routes (commit 567c0c4). For
+the output-setup miss the flow now sets the results pins in bit order across
+their window, takes synthesis's buffers off the read selects and holds the
+flops that capture `res_ready` at its pin (commit 9d67936; trials TV-5 and
+TV-7 on one netlist and floorplan: the results outputs' worst slack at slow
+on placement from -1.2 to +71.9 ps, `res_ready`'s from +48.4 to +41.7 ps).
+None of these has been laid out whole or signed off yet, so the figures
+above are those of build b13 (RTL and flow of commit 6afc2c7).
+Records: runs/top_closure.rst (section 26 for build b13, 27 and on for the
+mends),
 runs/top_rtl_faults.rst, runs/slice_budgets.rst, runs/north_stage.rst.
 
 <img src="runs/cre_top_route_b13.png" width="720" alt="cre_top after routing and its final stage">
