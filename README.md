@@ -74,6 +74,12 @@ band.*
 *The same top's M7 signal wires (red; clock in blue; supply straps left
 out): 1,018 nets with 59,173 um of M7.*
 
+<img src="runs/cre_top_place_b15.png" width="720" alt="cre_top of build b15 after placement">
+
+*Main's top (commit 9d67936) after placement in build b15 (run T-PL-17,
+drawn by `make top-place-report`): +40.9 ps of setup at slow with ideal
+clocks. It has not been routed or signed off yet.*
+
 <img src="runs/cre_top_ir_1p25x_vdd.png" width="560" alt="cre_top static drop on VDD at 1.25 times peak">
 
 *The top's static drop on VDD at 1.25 times peak power over the steady
@@ -99,13 +105,13 @@ its commit and record.
 |---|---|---|---|
 | Core clock, slice | 937.5 MHz at SS | +3.4 ps setup at SS, every mode, with the top's port budgets, SIGNOFF PASS (build b13) | S-SO-15 |
 | Core clock, top | 937.5 MHz at SS | missed: the mended top, sign-off of build b13's route without ECO: -55.8 ps (306 endpoints, slice 0's `ret_valid` into the drain's lane inputs), output setup -42.1 ps (157 `res_payload` outputs); MS-3's route of the RTL before the mends: -16.0 ps | T-SO-10, T-SO-9 |
-| Placed setup slack, both levels | no worse than -53 ps | slice +58.8 ps (met), top -60.0 ps (missed by 7 ps) | S-PL-10, T-PL-9 |
+| Placed setup slack, both levels | no worse than -53 ps | slice +58.8 ps (met), top +40.9 ps at slow with ideal clocks (met; build b15's placement of main's top at 9d67936) | S-PL-10, T-PL-17 |
 | Hold, both corners | met | slice +12.9 ps (S-SO-15, build b13); top missed: -19.2 ps in func at SS (`ctb_payload[228]` into the ingress; 16 endpoints at FF), -62.0 ps in shift at SS (70 endpoints, the register port's AXI inputs) (T-SO-10) | S-SO-15, T-SO-10 |
 | Throughput: eight FP64 jobs of 32 rows open, fan-in 2, each beat to a uniformly random remaining row and contribution | at least 400 Gb/s | missed: 360.5 to 366.5 Gb/s over four seeds, 362.6 on seed 1. A slice issues an update in 72% of its cycles against the 83% needed, since it stalls on a same-row hazard in 11% and issues a drain operation alone in 15% (W-5). Deeper queues gain nothing (W-9). Listed in `signoff/pending` | W-1 to W-4 |
 | Same-accumulator update interval | at most 16 cycles | 9 cycles | B-9 |
 | Port to write-back latency | at most 16 cycles | 13 cycles to the south row and 14 to the north row with the staging (RS-7); 13 on the frozen RTL (SO-LAT-2; make signoff's own run failed to build, SO-LAT-1) | RS-7, SO-LAT-2 |
 | Slice cells | first estimate 25,000; corrected plan about 72,300 (the size check counts at most 1.5 times the 145,000 ceiling) | 72,293 at the flow's synthesis of the frozen RTL, 72,289 at sign-off's; the size check passes | S-SYN-12, S-SO-9 |
-| Top own cells | first estimate 14,500; corrected plan about 105,100 (the size check counts at most 1.5 times the 210,000 ceiling) | 140,269 at the flow's synthesis of the mended RTL without FSM recoding (T-SYN-20; 140,671 with the staging and recoding, T-SYN-16); the size check passes on the mended top (T-SO-10: 117,580 cells, buffers and ties aside) | T-SYN-20, T-SO-10 |
+| Top own cells | first estimate 14,500; corrected plan about 105,100 (the size check counts at most 1.5 times the 210,000 ceiling) | 140,030 at the flow's synthesis of main's RTL without FSM recoding (T-SYN-22, build b15); the size check passes on build b13's top (T-SO-10: 117,580 cells, buffers and ties aside) | T-SYN-22, T-SO-10 |
 | Total placed cells | first estimate about 215,000 | about 700,000 from the two syntheses | S-SYN-10, T-SYN-12 |
 | `NUM_SLICES` | 8 (6 only by a reviewed redesign, never 7) | 8 | |
 | SLVT share | at most 35% | slice 15.21% routed; top 10.94% routed | SO-SLVT-4 |
