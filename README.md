@@ -18,8 +18,9 @@ edges, the pins along the south edge.*
 
 The design is **not signed off**: the slice is, the top is not.
 
-The slice of build b13 ends in **SIGNOFF PASS** under the locked limits
-(S-SO-15, commit d756ca1, 28 checks): setup +3.4 ps at SS, hold +12.9 ps
+The slice ends in **SIGNOFF PASS** under the locked limits (S-SO-17, build
+b15 at commit 9d67936, 28 checks; S-SO-15 on build b13 gave the same
+figures): setup +3.4 ps at SS, hold +12.9 ps
 and a die of 16,689 um2 within its 16,700 um2 goal. Over the steady part
 of the random-address workload run it draws 63.14 mW, with a static drop
 of 0.357% on VDD and 0.370% on VSS against 0.45% (3.13 and 3.23 mV at 1.25
@@ -47,17 +48,22 @@ failed rather than ended open because the slew at TT and FF had no row
 and two port-skew rows covered nothing. On the corrected rows (commit
 4ec2afa) the slack and electrical checks end OPEN on the same database
 (T-SO-11), and no whole run has been made on them.
-Main's top has changed since build b13 to mend two of these misses: the
-drain's lane input registers load on every advance, so that slice 0's
-`ret_valid` no longer reaches their 529 enables (commit 4f182a7), and the
-top flow repairs hold in shift on the global routes (commit 567c0c4). For
-the output-setup miss the flow now sets the results pins in bit order across
+Main's top has changed since build b13 to mend the setup, output-setup
+and shift-hold misses: the drain's lane input registers load on every
+advance, so that slice 0's `ret_valid` no longer reaches their 529 enables
+(commit 4f182a7); the top flow repairs hold in shift on the global routes
+(commit 567c0c4); and for the output paths the flow sets the results pins in bit order across
 their window, takes synthesis's buffers off the read selects and holds the
 flops that capture `res_ready` at its pin (commit 9d67936; trials TV-5 and
 TV-7 on one netlist and floorplan: the results outputs' worst slack at slow
 on placement from -1.2 to +71.9 ps, `res_ready`'s from +48.4 to +41.7 ps).
-None of these has been laid out whole or signed off yet, so the figures
-above are those of build b13 (RTL and flow of commit 6afc2c7).
+Build b15 lays out main's top at 9d67936: its placement meets setup by
+40.9 ps at slow with ideal clocks (T-PL-17), its tree by 0.05 ps (T-CTS-19),
+and its global route reads -1.9 ps at slow on the scaled estimate with hold
+-11.1 ps at fast and 12 slew or load misses (T-GR-19; build b13 read
+-88.4 ps there). Its detailed route had not ended at this commit, and it has
+not been signed off, so the figures in the table above are those of build
+b13 (RTL and flow of commit 6afc2c7).
 Records: runs/top_closure.rst (section 26 for build b13, 27 and on for the
 mends),
 runs/top_rtl_faults.rst, runs/slice_budgets.rst, runs/north_stage.rst.
