@@ -61,9 +61,13 @@ Build b15 lays out main's top at 9d67936: its placement meets setup by
 40.9 ps at slow with ideal clocks (T-PL-17), its tree by 0.05 ps (T-CTS-19),
 and its global route reads -1.9 ps at slow on the scaled estimate with hold
 -11.1 ps at fast and 12 slew or load misses (T-GR-19; build b13 read
--88.4 ps there). Its detailed route had not ended at this commit, and it has
-not been signed off, so the figures in the table above are those of build
-b13 (RTL and flow of commit 6afc2c7).
+-88.4 ps there). Its detailed route ended with no violations (T-RT-9), and
+the ECO stage's extraction of it read -18.43 ps at slow on 12 endpoints
+before repair (T-ECO-6, the flow's own figure); that stage had not ended
+when build b15's folder was lost with the machine. Build b16 lays out the
+same flow again from an empty folder. No sign-off has run on either, so
+the figures in the table above are those of build b13 (RTL and flow of
+commit 6afc2c7).
 Records: runs/top_closure.rst (section 26 for build b13, 27 and on for the
 mends),
 runs/top_rtl_faults.rst, runs/slice_budgets.rst, runs/north_stage.rst.
