@@ -40,7 +40,7 @@ TOP_ECO_SKEW_MARGIN_PS ?= 15
 TOP_ECO_SKEW_LIMIT_PS ?= 100
 TOP_ECO_SKEW_BUFFER ?= BUFx2_ASAP7_75t_L
 
-.PHONY: top-eco
+.PHONY: top-eco top-eco-slow top-eco-fast
 
 # $(1) session, $(2) corners, $(3) input, $(4) output, $(5) steps. The
 # extraction is one file for every corner. A session that the router stops
@@ -68,6 +68,13 @@ top_eco_session = \
 	    cp $(TOP_BUILD)/logs/5_4_eco_$(1).log $(TOP_BUILD)/logs/5_4_eco_$(1)_$$((attempt - 1)).log; \
 	done
 
+# The build runs the two sessions as stages of their own (mk/signoff.mk).
 top-eco:
+	$(MAKE) top-eco-slow
+	$(MAKE) top-eco-fast
+
+top-eco-slow:
 	$(call top_eco_session,slow,slow,5_3_fillcell.odb,5_4_eco_slow.odb,clock vt unhold skew design shift hold)
+
+top-eco-fast:
 	$(call top_eco_session,fast,fast,5_4_eco_slow.odb,5_route.odb,design shift hold)

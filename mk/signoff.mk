@@ -58,7 +58,8 @@ signoff:
 # paths, its command, the thread count, the tools' versions and the key of the
 # stage before it. A stage that is reused is listed in the times file as such.
 BUILD_STAGES := slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco-stage slice-views \
-                slice-sources top-synth top-floorplan top-place top-cts top-route top-eco top-finish
+                slice-sources top-synth top-floorplan top-place top-cts top-route-global top-route-detail \
+                top-eco-slow top-eco-fast top-finish
 STAGE_STAMPS       ?= $(FLOW_BUILD)/stages
 # The slice's stages read its own RTL folders, so that a change to the top's
 # RTL alone leaves the slice built. Of each design description they read the
@@ -86,7 +87,7 @@ signoff-build:
 	    case $$stage in \
 	        slice-eco-stage) inputs="$(SLICE_STAGE_INPUTS) flow/eco mk/slice_eco.mk"; cores=$(SLICE_CORES);; \
 	        slice-*) inputs="$(SLICE_STAGE_INPUTS)"; cores=$(SLICE_CORES);; \
-	        top-eco) inputs="$(TOP_STAGE_INPUTS) flow/top_eco mk/eco.mk"; cores=$(TOP_CORES);; \
+	        top-eco-*) inputs="$(TOP_STAGE_INPUTS) flow/top_eco mk/eco.mk"; cores=$(TOP_CORES);; \
 	        *)       inputs="$(TOP_STAGE_INPUTS)";   cores=$(TOP_CORES);; \
 	    esac; \
 	    ($(call timed,$$stage,NUM_CORES=$$cores $(PYTHON) scripts/stage.py --stamps $(STAGE_STAMPS) --name $$stage \

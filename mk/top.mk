@@ -25,7 +25,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
     NUM_CORES=$(NUM_CORES) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: top-synth top-views top-floorplan top-place top-place-report top-cts top-clock-report top-global-route top-route-gate top-route top-finish top-bumps top-clean
+.PHONY: top-synth top-views top-floorplan top-place top-place-report top-cts top-clock-report top-global-route top-route-gate top-route top-route-global top-route-detail top-finish top-bumps top-clean
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -109,9 +109,17 @@ ROUTE_GATE ?= 1
 # (global_route.tcl) take away only part of that.
 ROUTE_SETUP_MARGIN ?= 20
 
+# The build runs the route as two stages (mk/signoff.mk), so that a build
+# stopped during the detailed route starts again after the global route.
 top-route:
+	$(MAKE) top-route-global
+	$(MAKE) top-route-detail
+
+top-route-global:
 	$(MAKE) top-global-route
 	$(MAKE) top-route-gate
+
+top-route-detail:
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-route-gate:

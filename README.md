@@ -668,10 +668,10 @@ rumur (Debian) for `make model`.
 | `make model` | the Murphi models and their mutants |
 | `make slice-place`, `make slice-cts` | the slice flow to a stage |
 | `make top-synth` | the top's synthesis with the slice as a black box |
-| `make top-floorplan`, `make top-place`, `make top-cts`, `make top-route` | the top flow to a stage, from the slice views in build/cre_slice/views |
+| `make top-floorplan`, `make top-place`, `make top-cts`, `make top-route` | the top flow to a stage, from the slice views in build/cre_slice/views; `make top-route` runs `make top-route-global` (global route, its repair sessions and the route gate) and `make top-route-detail` (detailed route and fill), which the build runs as stages of their own |
 | `make slice-route`, `make slice-finish`, `make slice-eco`, `make slice-views` | the slice to its GDS, the timing ECO on its routed database (which runs the final stage again), and its views for the top, one corner a session |
 | `make slice-eco-stage` | the slice's ECO as the build runs it: the repair on the extracted route, then the whole slice routed again, with the router's pin access left out of the repair's session |
-| `make top-eco` | timing repair on the routed top (slew, load, setup, hold), one corner a session, slow then fast, writing the route that the final stage reads |
+| `make top-eco` | timing repair on the routed top (slew, load, setup, hold), one corner a session, slow then fast (`make top-eco-slow`, `make top-eco-fast`, which the build runs as stages of their own), writing the route that the final stage reads |
 | `make signoff` | both levels to GDS (`make signoff-build`), `signoff run` on the slice and then on the top, and the project's own scripts; it takes hours and runs outside CI (MS-1: 2 h 52 min with every build stage reused) |
 | `make signoff-build` | the build stages alone, slice then top; each runs only when its key has changed (`scripts/stage.py`: content of its inputs, command, thread count, tool versions, the stage before), and its stamp in build/stages/ names the commit and wall time it was built on; `make -n signoff-build` lists which stages would run |
 | `make signoff-scripts-bad` | each own script on its bad input, which must fail |
