@@ -18,9 +18,10 @@ edges, the pins along the south edge.*
 
 The design is **not signed off**: the slice is, the top is not.
 
-The slice ends in **SIGNOFF PASS** under the locked limits (S-SO-17, build
-b15 at commit 9d67936, 28 checks; S-SO-15 on build b13 gave the same
-figures): setup +3.4 ps at SS, hold +12.9 ps
+The slice ends in **SIGNOFF PASS** under the locked limits (S-SO-15 on
+build b13, on which the top below is laid out, 28 checks; S-SO-17 on build
+b15 gave the same figures, and S-SO-18 on build b16 at commit f755371
+passes with setup +9.6 ps and hold +13.4 ps): setup +3.4 ps at SS, hold +12.9 ps
 and a die of 16,689 um2 within its 16,700 um2 goal. Over the steady part
 of the random-address workload run it draws 63.14 mW, with a static drop
 of 0.357% on VDD and 0.370% on VSS against 0.45% (3.13 and 3.23 mV at 1.25
@@ -65,9 +66,12 @@ and its global route reads -1.9 ps at slow on the scaled estimate with hold
 the ECO stage's extraction of it read -18.43 ps at slow on 12 endpoints
 before repair (T-ECO-6, the flow's own figure); that stage had not ended
 when build b15's folder was lost with the machine. Build b16 lays out the
-same flow again from an empty folder. No sign-off has run on either, so
-the figures in the table above are those of build b13 (RTL and flow of
-commit 6afc2c7).
+same flow again from an empty folder (commit f755371, which runs the top's
+route and ECO as stages of their own): its slice signs off (S-SO-18) and
+its top's tree meets setup by 0.73 ps at slow on the flow's estimate
+(T-CTS-20); its global route was running at this commit. No sign-off has
+run on the top of b15 or b16, so the figures in the table above are those
+of build b13 (RTL and flow of commit 6afc2c7).
 Records: runs/top_closure.rst (section 26 for build b13, 27 and on for the
 mends),
 runs/top_rtl_faults.rst, runs/slice_budgets.rst, runs/north_stage.rst.
