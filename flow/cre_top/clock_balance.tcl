@@ -161,36 +161,8 @@ foreach gate $gates {
 set reference [mean_arrival $registers]
 
 # -----------------------------------------------------------------------------
-# Slice insertion delay from the views
+# Clock stages
 # -----------------------------------------------------------------------------
-# The views give the slice's own tree from its clock pin to its flops as the
-# clock-tree-path arcs of that pin. Each slice pin is clocked that much ahead
-# of the mean register, so that both ends of a path between the top and a
-# slice see the same clock.
-set view [lsearch -inline $::env(SLOW_LIB_FILES) *cre_slice_slow.lib]
-set channel [open $view]
-set text [read $channel]
-close $channel
-set clock_pin [string range $text [string first {pin("clk")} $text] end]
-foreach kind {min max} {
-    set pattern [string cat timing_type {\s*:\s*} $kind {_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"}]
-    if {![regexp $pattern $clock_pin -> tree($kind)]} {
-        utl::error FLW 952 "No ${kind}_clock_tree_path arc on the slice clock pin in $view."
-    }
-}
-set insertion [expr {($tree(min) + $tree(max)) / 2.0}]
-set target    [expr {$reference - $insertion}]
-puts [format "Slice tree %.1f to %.1f ps from the views, pins due at %.1f ps" $tree(min) $tree(max) $target]
-
-# -----------------------------------------------------------------------------
-# Slice branch
-# -----------------------------------------------------------------------------
-# The register tree reaches the slices too late, since its nets that arrive
-# in time are few and far away (pins at 1,380 to 1,580 ps against 431 ps due
-# when fed from it, run T-CTS-4). The slices get a branch of their own from
-# the multiplexer: a buffer beside it, one at the centre of the array, one
-# under each half and one under each column, which drives the south slice's
-# pin and a buffer beside the north slice's pin.
 proc ::output_net {inst name} {
     set output [$inst findITerm Y]
     if {[$output getNet] eq "NULL"} {
@@ -234,6 +206,178 @@ proc ::clock_stage {driver name x y} {
     return $driver
 }
 
+# Delay cells of the kit cell "cell" ahead of an input pin, beside it at
+# location, until the mean arrival at sinks comes within 5 ps of target, with
+# limit cells at most. The delay of one cell is measured on the first. The
+# cells are named stem_0, stem_1 and so on; their count is returned.
+proc ::delay_cells {pin sinks target location stem cell limit} {
+    set early [expr {$target - [mean_arrival $sinks]}]
+    set count 0
+    set step  0.0
+    while {$early > 5.0 && $count < $limit} {
+        set before [mean_arrival $sinks]
+        set cells  [expr {$step > 0 ? max(1, int($early / $step)) : 1}]
+        for {set index 0} {$index < $cells} {incr index} {
+            insert_buffer -buffer_cell $cell -load_pins [sta_pin $pin] \
+                -location $location -buffer_name ${stem}_$count -net_name ${stem}_$count
+            incr count
+        }
+        estimate_parasitics -placement
+        set step  [expr {max(3.0, ([mean_arrival $sinks] - $before) / $cells)}]
+        set early [expr {$target - [mean_arrival $sinks]}]
+    }
+    return $count
+}
+
+# -----------------------------------------------------------------------------
+# Row channel feed
+# -----------------------------------------------------------------------------
+# The builder groups sinks by distance alone, and put leaf buffers in the row
+# channel on nets driven from the south band (build b16: four leaf buffers at
+# y 169 to 176 um on nets driven from y 47 to 63 um). Such a net crosses the
+# south row (row_crossings.tcl), and on the global routes their inputs read
+# 584 to 1,011 ps of slew at fast (run T-GR-20), which the placement estimate
+# does not see. Each load of the register tree above the clock gates that
+# stands in the channel with its driver in the band is fed from the channel
+# instead: a branch from the multiplexer rises through the middle column gap,
+# as the north slices' does, runs along the channel to a feed beside each
+# group of loads (60 um wide at most), and delay cells ahead of each feed
+# bring its group to the mean arrival that the builder gave it.
+source [file join $::env(TOP_FLOW_DIR) row_crossings.tcl]
+set geometry [row_geometry]
+report_clock_crossings $geometry
+
+set tree_nets {}
+set pending   [list $root_net]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+            lappend pending $output
+        }
+    }
+}
+set channel_loads {}
+foreach net $tree_nets {
+    foreach crossing [net_crossings $geometry $net] {
+        lassign $crossing iterm from to
+        if {$from eq "band" && $to eq "channel"} {
+            lappend channel_loads [list $iterm [clock_arrival $iterm] [lindex [location [$iterm getInst]] 0]]
+        }
+    }
+}
+
+if {[llength $channel_loads]} {
+    set groups {}
+    set group  {}
+    foreach load [lsort -real -index 2 $channel_loads] {
+        if {[llength $group] && [lindex $load 2] - [lindex $group 0 2] > 60.0} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $load
+    }
+    lappend groups $group
+
+    set emptied {}
+    foreach load $channel_loads {
+        set iterm [lindex $load 0]
+        set net   [$iterm getNet]
+        $iterm disconnect
+        if {$net ni $emptied} {
+            lappend emptied $net
+        }
+    }
+    # Buffers whose loads have all gone, such as the wire buffers that the
+    # builder's net repair put on a crossing net, are taken out.
+    set removed 0
+    while {[llength $emptied]} {
+        set emptied [lassign $emptied net]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        set driver [driver_of $net]
+        if {$loads || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        if {$input ne "NULL" && $input ni $emptied} {
+            lappend emptied $input
+        }
+    }
+
+    set channel_y [expr {([dict get $geometry south_top] + [dict get $geometry north_bottom]) / 2}]
+    set gap_x     [dict get $geometry gap_x]
+    set riser [clock_stage $root clock_channel_riser $gap_x [expr {[dict get $geometry south_bottom] - 4.0}]]
+    set entry [clock_stage $riser clock_channel_entry $gap_x $channel_y]
+    estimate_parasitics -placement
+    set index 0
+    foreach group $groups {
+        set xs     [lmap load $group {lindex $load 2}]
+        set x      [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set feed   [clock_stage $entry clock_channel_feed_$index $x $channel_y]
+        set net    [output_net $feed clock_channel_feed_${index}_out]
+        set iterms {}
+        set target 0.0
+        foreach load $group {
+            lassign $load iterm arrival
+            $iterm connect $net
+            lappend iterms $iterm
+            set target [expr {$target + $arrival / [llength $group]}]
+        }
+        estimate_parasitics -placement
+        set count [delay_cells [$feed findITerm A] $iterms $target [location $feed] \
+            clock_channel_delay_$index $::env(CLOCK_DELAY_CELL) 40]
+        puts [format "  channel feed %2d at x %7.1f um: %3d loads, %2d delay cells, mean %7.1f ps, due %7.1f ps" \
+            $index $x [llength $group] $count [mean_arrival $iterms] $target]
+        incr index
+    }
+    puts [format "Row channel feed: %d loads in %d groups, %d emptied buffers taken out" \
+        [llength $channel_loads] [llength $groups] $removed]
+    report_clock_crossings $geometry
+}
+set reference [mean_arrival $registers]
+
+# -----------------------------------------------------------------------------
+# Slice insertion delay from the views
+# -----------------------------------------------------------------------------
+# The views give the slice's own tree from its clock pin to its flops as the
+# clock-tree-path arcs of that pin. Each slice pin is clocked that much ahead
+# of the mean register, so that both ends of a path between the top and a
+# slice see the same clock.
+set view [lsearch -inline $::env(SLOW_LIB_FILES) *cre_slice_slow.lib]
+set channel [open $view]
+set text [read $channel]
+close $channel
+set clock_pin [string range $text [string first {pin("clk")} $text] end]
+foreach kind {min max} {
+    set pattern [string cat timing_type {\s*:\s*} $kind {_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"}]
+    if {![regexp $pattern $clock_pin -> tree($kind)]} {
+        utl::error FLW 952 "No ${kind}_clock_tree_path arc on the slice clock pin in $view."
+    }
+}
+set insertion [expr {($tree(min) + $tree(max)) / 2.0}]
+set target    [expr {$reference - $insertion}]
+puts [format "Slice tree %.1f to %.1f ps from the views, pins due at %.1f ps" $tree(min) $tree(max) $target]
+
+# -----------------------------------------------------------------------------
+# Slice branch
+# -----------------------------------------------------------------------------
+# The register tree reaches the slices too late, since its nets that arrive
+# in time are few and far away (pins at 1,380 to 1,580 ps against 431 ps due
+# when fed from it, run T-CTS-4). The slices get a branch of their own from
+# the multiplexer: a buffer beside it, one at the centre of the array, one
+# under each half and one under each column, which drives the south slice's
+# pin and a buffer beside the north slice's pin.
 set columns {}
 set outlines {}
 foreach inst [$block getInsts] {
@@ -359,21 +503,7 @@ puts [format "Register tree root delayed by %d buffers, mean register arrival %.
 # than its lead. The delay of one cell is measured on the first.
 foreach {pin feed} $feeds {
     set stem  clock_delay_[regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _]
-    set early [expr {$target - [clock_arrival $pin]}]
-    set count 0
-    set step  0.0
-    while {$early > 5.0 && $count < 40} {
-        set before [clock_arrival $pin]
-        set cells [expr {$step > 0 ? max(1, int($early / $step)) : 1}]
-        for {set index 0} {$index < $cells} {incr index} {
-            insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [sta_pin $pin] \
-                -location [location $feed] -buffer_name ${stem}_$count -net_name ${stem}_$count
-            incr count
-        }
-        estimate_parasitics -placement
-        set step  [expr {max(3.0, ([clock_arrival $pin] - $before) / $cells)}]
-        set early [expr {$target - [clock_arrival $pin]}]
-    }
+    set count [delay_cells $pin [list $pin] $target [location $feed] $stem $::env(CLOCK_DELAY_CELL) 40]
     puts [format "  %-24s %2d delay cells, arrival %7.1f ps, due %7.1f ps" \
         [[$pin getInst] getName] $count [clock_arrival $pin] $target]
 }

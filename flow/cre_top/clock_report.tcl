@@ -93,6 +93,12 @@ foreach cell [get_cells -filter "ref_name == cre_slice" *] {
 }
 
 # -----------------------------------------------------------------------------
+# Clock nets across a slice row
+# -----------------------------------------------------------------------------
+source [file join $::env(TOP_FLOW_DIR) row_crossings.tcl]
+report_clock_crossings [row_geometry]
+
+# -----------------------------------------------------------------------------
 # Slack
 # -----------------------------------------------------------------------------
 report_worst_slack -max

@@ -98,23 +98,9 @@ if {$insert eq ""} {
 set below_insert [llength [lindex [registers_below [[[$insert getInst] findITerm Y] getNet]] 0]]
 
 set target [expr {$reference - [clock_arrival $clk_input] + [clock_arrival $tck_input]}]
-set early  [expr {$target - [mean_arrival $tap_registers]}]
 puts [format "TAP branch at %s: %d of %d tck registers, mean %.1f ps, core under tck %.1f ps" \
     [[$insert getInst] getName] $below_insert [llength $tap_registers] [mean_arrival $tap_registers] $target]
-set count 0
-set step  0.0
-while {$early > 5.0 && $count < 60} {
-    set before [mean_arrival $tap_registers]
-    set cells  [expr {$step > 0 ? max(1, int($early / $step)) : 1}]
-    for {set index 0} {$index < $cells} {incr index} {
-        insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins [sta_pin $insert] \
-            -location [location [$insert getInst]] \
-            -buffer_name clock_tap_delay_$count -net_name clock_tap_delay_$count
-        incr count
-    }
-    estimate_parasitics -placement
-    set step  [expr {max(3.0, ([mean_arrival $tap_registers] - $before) / $cells)}]
-    set early [expr {$target - [mean_arrival $tap_registers]}]
-}
+set count [delay_cells $insert $tap_registers $target [location [$insert getInst]] clock_tap_delay \
+    $::env(CTS_BUF_LIST) 60]
 puts [format "TAP branch delayed by %d buffers: mean %.1f ps against %.1f ps" \
     $count [mean_arrival $tap_registers] $target]
