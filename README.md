@@ -20,8 +20,9 @@ The design is **not signed off**: the slice is, the top is not.
 
 The slice ends in **SIGNOFF PASS** under the locked limits (S-SO-15 on
 build b13, on which the top below is laid out, 28 checks; S-SO-17 on build
-b15 gave the same figures, and S-SO-18 on build b16 at commit f755371
-passes with setup +9.6 ps and hold +13.4 ps): setup +3.4 ps at SS, hold +12.9 ps
+b15 and S-SO-19 on build b17 at commit 5eb54f7 gave the same figures, and
+S-SO-18 on build b16 passed with setup +9.6 ps and hold +13.4 ps): setup
++3.4 ps at SS, hold +12.9 ps
 and a die of 16,689 um2 within its 16,700 um2 goal. Over the steady part
 of the random-address workload run it draws 63.14 mW, with a static drop
 of 0.357% on VDD and 0.370% on VSS against 0.45% (3.13 and 3.23 mV at 1.25
@@ -58,20 +59,28 @@ their window, takes synthesis's buffers off the read selects and holds the
 flops that capture `res_ready` at its pin (commit 9d67936; trials TV-5 and
 TV-7 on one netlist and floorplan: the results outputs' worst slack at slow
 on placement from -1.2 to +71.9 ps, `res_ready`'s from +48.4 to +41.7 ps).
-Build b15 lays out main's top at 9d67936: its placement meets setup by
+Build b15 laid out the top at 9d67936: its placement met setup by
 40.9 ps at slow with ideal clocks (T-PL-17), its tree by 0.05 ps (T-CTS-19),
-and its global route reads -1.9 ps at slow on the scaled estimate with hold
+and its global route read -1.9 ps at slow on the scaled estimate with hold
 -11.1 ps at fast and 12 slew or load misses (T-GR-19; build b13 read
 -88.4 ps there). Its detailed route ended with no violations (T-RT-9), and
 the ECO stage's extraction of it read -18.43 ps at slow on 12 endpoints
-before repair (T-ECO-6, the flow's own figure); that stage had not ended
-when build b15's folder was lost with the machine. Build b16 lays out the
-same flow again from an empty folder (commit f755371, which runs the top's
-route and ECO as stages of their own): its slice signs off (S-SO-18) and
-its top's tree meets setup by 0.73 ps at slow on the flow's estimate
-(T-CTS-20); its global route was running at this commit. No sign-off has
-run on the top of b15 or b16, so the figures in the table above are those
-of build b13 (RTL and flow of commit 6afc2c7).
+before repair (T-ECO-6, the flow's own figure); that build's folder was
+lost with the machine before its ECO stage ended. Build b16 repeated the
+same flow: its tree builder put leaf buffers of the row channel on nets
+driven from the south band, which crossed the south slice row through the
+narrowed column gaps, and its global route missed setup by 359.7 ps at
+slow (T-GR-20). The top's clock balance now feeds such leaves from the row
+channel (commit 5eb54f7); on a trial with that feed the global route reads
++6.0 ps of setup at slow, -5.6 ps of hold at fast on 18 endpoints and 27
+slew or load misses (TV-8). Build b17 lays out main's top at 5eb54f7:
+its tree meets setup by 3.20 ps at slow and hold by 10.0 ps at fast on the
+flow's estimates (T-CTS-21), and its global route reads -7.1 ps of setup
+at slow and -12.4 ps of hold at fast on 38 endpoints, with 18 slew or load
+misses and no overflow (T-GR-21); its detailed route was running at this
+commit. No sign-off has run on the top of
+b15, b16 or b17, so the figures in the table above are those of build b13
+(RTL and flow of commit 6afc2c7).
 Records: runs/top_closure.rst (section 26 for build b13, 27 and on for the
 mends),
 runs/top_rtl_faults.rst, runs/slice_budgets.rst, runs/north_stage.rst.
@@ -434,8 +443,9 @@ Open:
   slice 0's `ret_valid` leaves the slice 441.8 ps after its clock pin at
   slow, crosses the south band behind four wire buffers and selects 306
   lane input registers through a decode of fanout 33. Threshold swaps
-  alone do not close it (T-ECO-5); no change to the drain's input
-  registers or the slice's return port has been tried.
+  alone do not close it (T-ECO-5). Main's drain loads those registers on
+  every advance (commit 4f182a7), so that `ret_valid` no longer reaches
+  their enables; no top with that change has been signed off.
 - The throughput goal is missed on the random-address workload (362.6 Gb/s
   against 400, W-1 to W-4; runs/bench_random.rst): a slice stalls on
   same-row hazards in 11.0% of its cycles and sends a drain operation with
@@ -516,6 +526,14 @@ are not yet mended:
   `dg-diag` and the south row's return stage) are not in this repository;
   their records stand, and the gap narrowing of `gap-obs` was written
   again on main.
+- The row channel's clock feed (clock_balance.tcl) mends only loads of
+  the register tree above the clock gates that stand in the channel with
+  their driver in the south band. Clock nets that cross a slice row in any
+  other way, such as a gated branch or a load above the north row, are
+  listed by the balance and by `make top-clock-report` but not mended;
+  builds b17 and TV-8 had none of them after the feed. A load in the west
+  band at the channel's height is fed from the channel too, though its net
+  could go round the array.
 - The results buffer and the clock multiplexer are placed by script for
   the global placement (results_region.tcl), not by the placer, so they
   take no part in its timing-driven moves; the legalizer and the later
